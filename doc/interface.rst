@@ -1,0 +1,304 @@
+Hoarfrost-FRC interface
+=======================
+
+The reconciler takes normalized trade and quote records from a venue's direct
+feed and from the consolidated tape, pairs the two copies of each event, and
+reports every record that finds no partner as a gap. This note gives what is
+seen at the ports and registers of the top module ``frc``, fully enough to
+verify the block from. The plan (Hoarfrost-FRC plan) gives the structure behind
+it.
+
+Ports
+-----
+
+All stream ports are in ``core_clk``. The register interface is AXI4-Lite in
+``cfg_clk`` with 32-bit data and no ``prot`` signals.
+
+================================  =====  =========  ==========================================
+port                              dir    width      use
+================================  =====  =========  ==========================================
+``core_clk``                      in     1          core clock, 909 ps
+``cfg_clk``                       in     1          register clock, ``core_clk`` divided by 2
+``core_rst_n``                    in     1          core reset, active low
+``cfg_rst_n``                     in     1          register interface reset, active low
+``direct_tvalid``                 in     1          direct feed
+``direct_tready``                 out    1
+``direct_tdata``                  in     256        input record
+``consolidated_tvalid``           in     1          consolidated feed
+``consolidated_tready``           out    1
+``consolidated_tdata``            in     256        input record
+``result_tvalid``                 out    1          result stream
+``result_tready``                 in     1
+``result_tdata``                  out    256        result beat
+``csr_awvalid``, ``csr_awready``  in/out 1          write address
+``csr_awaddr``                    in     8          byte address
+``csr_wvalid``, ``csr_wready``    in/out 1          write data
+``csr_wdata``                     in     32
+``csr_wstrb``                     in     4          byte strobes
+``csr_bvalid``, ``csr_bready``    out/in 1          write response
+``csr_bresp``                     out    2          always OKAY (0)
+``csr_arvalid``, ``csr_arready``  in/out 1          read address
+``csr_araddr``                    in     8          byte address
+``csr_rvalid``, ``csr_rready``    out/in 1          read data
+``csr_rdata``                     out    32
+``csr_rresp``                     out    2          always OKAY (0)
+``scan_en``                       in     1          scan shift enable, low in functional mode
+``scan_in``                       in     16         scan chain inputs
+``scan_out``                      out    16         scan chain outputs
+================================  =====  =========  ==========================================
+
+``cfg_clk`` rises with every second rising edge of ``core_clk``. Both clocks
+run whenever either reset is released. In functional mode ``scan_en`` is low
+and ``scan_in`` is ignored. ``scan_out`` is low in functional mode before
+scan insertion, and carries the chains after it.
+
+Input record
+------------
+
+Both feeds carry the same record format. Bits not listed are reserved and are
+not read.
+
+==========  ===========  ==========================================================
+bits        field        meaning
+==========  ===========  ==========================================================
+1:0         kind         0 heartbeat, 1 trade, 2 bid, 3 ask
+31:8        instrument   24 bits
+63:32       price        32 bits
+87:64       size         24 bits
+159:96      timestamp    64 bits, nanoseconds, from the feed decoder's capture clock
+181:160     tag          22-bit upstream tag
+==========  ===========  ==========================================================
+
+The key is ``tdata[87:8]`` (80 bits). A heartbeat carries only its timestamp.
+Its key and tag are not read.
+
+Two forms of time are used. The event time of a record is ``timestamp[63:7]``
+(57 bits, in units of 128 ns). The entry time is ``timestamp[29:7]`` (23 bits),
+which is what the table keeps and what results report. Differences of entry
+times are taken modulo 2^23 as signed numbers.
+
+Hash
+----
+
+The key is read as a polynomial over GF(2), with ``tdata[8+i]`` the coefficient
+of x^i. Its remainder modulo the primitive polynomial x^11 + x^2 + 1 gives an
+11-bit value ``g``, with bit i the coefficient of x^i. The table index is
+``g`` when ``BANKS`` is 8 and ``(g * BANKS) >> 3`` otherwise. The bank is
+``index[10:8]`` and the row is ``index[7:0]``. The kind is not hashed, so a
+trade and a quote with one key share a bucket.
+
+Result beat
+-----------
+
+================  =================  =====================================================
+bits              field              meaning
+================  =================  =====================================================
+1:0               result             0 match, 1 gap expired, 2 gap evicted, 3 gap out of sequence
+3:2               type               1 trade, 2 bid, 3 ask
+4                 direct present     the beat carries a direct record
+5                 consolidated pres. the beat carries a consolidated record
+87:8              key                as in the input record
+117:96            direct tag
+150:128           direct time        entry time of the direct record
+181:160           consolidated tag
+214:192           consolidated time  entry time of the consolidated record
+================  =================  =====================================================
+
+A match carries both sides. A gap carries the one record that it reports, and
+the fields of the absent side are zero. Every reserved bit is driven low.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. ``csr_awaddr[1:0]`` and
+``csr_araddr[1:0]`` are ignored. Write strobes are honoured byte by byte.
+Unlisted addresses read as zero and ignore writes. Every response is OKAY.
+Counters count modulo 2^32.
+
+=======  ============================  ======  ===========  =======================================================
+address  name                          access  reset        fields
+=======  ============================  ======  ===========  =======================================================
+0x00     CONTROL                       RW      0x00000003   [0] direct enable, [1] consolidated enable
+0x04     WINDOW                        RW      0x00000400   [19:0] match window in 128 ns units
+0x08     LEAD_LIMIT                    RW      0x00100000   [20:0] lead limit in 128 ns units, at most 2^20
+0x0C     STATUS                        RO      0x00000000   [0] ready, [1] direct watermark valid, [2] consolidated watermark valid
+0x10     DIRECT_RECORDS                RO      0            records accepted on the direct feed, heartbeats excluded
+0x14     CONSOLIDATED_RECORDS          RO      0            records accepted on the consolidated feed, heartbeats excluded
+0x18     MATCHES                       RO      0            match beats transferred on the result stream
+0x1C     GAPS_EXPIRED                  RO      0            gap expired beats transferred
+0x20     GAPS_EVICTED                  RO      0            gap evicted beats transferred
+0x24     GAPS_OUT_OF_SEQUENCE          RO      0            gap out of sequence beats transferred
+0x28     DIRECT_OUT_OF_SEQUENCE        RO      0            direct records and heartbeats found out of sequence
+0x2C     CONSOLIDATED_OUT_OF_SEQUENCE  RO      0            consolidated records and heartbeats found out of sequence
+0x30     DIRECT_RESTARTS               RO      0            restarts of the direct reference time
+0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated reference time
+0x38     COUNTER_CLEAR                 WO      0            writing 1 to bit 0 clears every counter; reads as 0
+0x3C     INFO                          RO      0x46520008   [3:0] ``BANKS``, [31:16] 0x4652
+=======  ============================  ======  ===========  =======================================================
+
+INFO is shown for ``BANKS`` = 8. A LEAD_LIMIT write above 2^20
+is stored as 2^20. STATUS bit 0 is set once the table clear that follows a
+core reset has finished.
+
+Register access
+---------------
+
+The slave takes one write and one read at a time. It raises ``csr_awready``
+and ``csr_wready`` together, in a cycle in which both ``csr_awvalid`` and
+``csr_wvalid`` are high and no write response is waiting, and ``csr_arready``
+in a cycle in which ``csr_arvalid`` is high and no read response is waiting.
+The B or R response follows in a later ``cfg_clk`` cycle.
+
+- A write takes effect at the ``core_clk`` edge that ends its address and data
+  handshake. Every acceptance decision and every bank operation that starts
+  after the B handshake uses the new value. Operations already in flight may
+  use either value.
+- A read returns the register's value at a ``core_clk`` edge between its
+  address handshake and its R handshake. A read and a write of one register
+  accepted in the same cycle give either the old or the new value: the order
+  is free.
+- A counter clear and a counted event in the same cycle leave the counter at
+  zero.
+- Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
+  its watermark. A disabled feed holds ``tready`` low. Its records that were
+  accepted before are still processed.
+
+Event time
+----------
+
+Each feed keeps a reference time R, the smaller of its last two in-sequence
+event times, and a watermark valid flag. Heartbeats and records are treated
+alike here, but only records go to the banks.
+
+For each record or heartbeat with event time T, in acceptance order:
+
+1. If the feed has no valid watermark, T is in sequence. R becomes T and the
+   watermark becomes valid.
+2. Else if R <= T <= R + 2^20, T is in sequence. R becomes the smaller of T
+   and the previous in-sequence event time.
+3. Else if the previous record or heartbeat of the feed was out of sequence
+   with event time O, and O <= T <= O + 2^20, the feed restarts. T is in
+   sequence, R becomes O, and the restart counter is incremented. Every bank
+   then reloads its effective horizon (below) before it ages again.
+4. Otherwise T is out of sequence. The out-of-sequence counter is incremented,
+   R is unchanged, and a record (not a heartbeat) leaves as a gap out of
+   sequence without touching the table.
+
+A restart lets a feed recover after a break longer than 2^20 units (134 ms)
+or after a bad first timestamp, at the cost of one gap out of sequence.
+
+The watermark of a feed is its R, valid from its first record or heartbeat
+after a core reset or after it is enabled or disabled. An idle decoder must
+send a heartbeat at least every 2^19 units.
+
+Acceptance
+----------
+
+``direct_tready`` and ``consolidated_tready`` are registered. A feed's
+``tready`` is low in any cycle in which one of these held in the cycle before:
+
+- the core reset is active, or the table clear after it has not finished;
+- the feed is disabled;
+- alignment: the feed has a valid watermark, the other feed is enabled, and
+  either the other feed has no valid watermark or the feed's watermark leads
+  the other's by more than LEAD_LIMIT;
+- range: the feed has a valid watermark and it is more than 2^20 units past
+  the smallest valid effective horizon of any bank;
+- room: some bank could not take one more record of this feed in each of the
+  next two cycles.
+
+Because the watermark moves one cycle after acceptance and ``tready`` is
+registered, a feed can be accepted up to two records past its alignment or
+range bound, so its watermark may lead by at most LEAD_LIMIT + 2^21 units. A
+feed without a valid watermark may always deliver, so both feeds start after
+reset. An accepted record never waits in the ingress, so acceptance order is
+the order of processing.
+
+Matching
+--------
+
+Results are a function of the acceptance order, with direct before
+consolidated within one cycle. Each bank processes its records in that order.
+
+A probe of a record (type y, key K, source s, entry time t) looks at the two
+entries of its bucket. A candidate is an entry of type y and key K from the
+other source with ``|t - t_entry| <= WINDOW``.
+
+- With one candidate, the entry is deleted and one match beat is emitted.
+- With two candidates, the older one matches (smaller entry time, then lower
+  tag, then way 0).
+- With no candidate, the record takes an empty way (way 0 first). If both ways
+  are full, the older entry (smaller entry time, then lower tag, then way 0)
+  is evicted as a gap evicted and the record takes its way.
+
+A record out of sequence passes its bank and leaves as a gap out of sequence.
+
+Aging
+-----
+
+Each bank keeps a horizon H, the smallest event time that it can still be
+asked to process. For each enabled feed it takes the reference time R that
+the feed had before its oldest record still queued in that bank was accepted,
+or the feed's watermark when none is queued, and H is the minimum of these.
+H is frozen while an enabled feed has no valid watermark or no feed is
+enabled.
+
+Each bank ages against an effective horizon E. After a core reset, and after a
+restart of either feed, E is invalid, and the bank issues no age operation
+until H is valid. The first age operation then loads E from H. After that E
+advances toward H by at most 2^20 units per complete sweep of the bank's 256
+rows, and it never moves back.
+
+An age operation visits one row, retires each entry with ``E - t_entry >
+WINDOW`` (entry times, modulo 2^23, signed), and emits a gap expired for each,
+way 0 first. A record that is still to come cannot match such an entry. An
+expired entry is always older than a live one, so the live contents of the
+table do not depend on when the ager runs. The only thing that does is whether
+an expired entry leaves as a gap expired or, when a probe finds its bucket
+full, as a gap evicted. Either reason is correct for an entry that was older
+than the horizon by more than the window.
+
+Every row is visited at least once in 4,096 cycles, so an entry leaves as gap
+expired within 4,096 cycles of E passing its time by more than the window, and
+within the same bound of the result stream's back-pressure being released.
+
+Result order
+------------
+
+Results of one bank leave in the order in which the bank made them, except
+that gap expired beats may leave ahead of record results. The order across
+banks is free. A match is emitted once, and every accepted record leaves in
+exactly one beat, or stays pending in the table.
+
+Latency
+-------
+
+The latency of a match is the number of ``core_clk`` edges from the edge that
+accepts the record to the edge that transfers its match beat. When the
+partner is already pending, ``result_tready`` is high, and neither the bank
+nor the merge has other work, the latency is at most 10.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` may fall at any time. Each passes a
+two-stage synchronizer in its own clock and then acts synchronously.
+
+============  ===================  =============================================================
+reset         minimum low time     effect
+============  ===================  =============================================================
+core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows, about 260 cycles)
+cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting B or R response; registers, counters and traffic are not touched
+============  ===================  =============================================================
+
+- While the core reset is active and until the table clear has finished,
+  ``direct_tready``, ``consolidated_tready`` and ``result_tvalid`` are low.
+  ``tready`` rises no earlier than the cycle after STATUS.ready is set.
+- While either reset is active, ``csr_awready``, ``csr_wready`` and
+  ``csr_arready`` are low, and ``csr_bvalid`` and ``csr_rvalid`` are low while
+  the register interface's own reset is active.
+- A write accepted before a core reset and applied during it is lost. A read
+  answered during a core reset returns the reset value or the earlier value.
+- Both resets together act as each alone.
+- Accesses are accepted from the first cycles after both resets end, and
+  stream transfers from the end of the table clear.
