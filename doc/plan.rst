@@ -1,0 +1,263 @@
+Hoarfrost-FRC plan
+==================
+
+Hoarfrost-FRC matches a venue's direct feed against the consolidated tape.
+A trade or quote arrives on both with no shared sequence number, so the block
+pairs the two copies by instrument, price, size and type within a programmable
+window of event time, and reports every record that finds no partner as a gap.
+The ASIC carries four of these blocks, one per group of venues.
+
+It is one flat block, ``frc``, in ASAP7 on a seven-layer stack (M1 to M7),
+closed at 1.1 GHz at the slow corner. What is seen at the ports and registers
+is specified in the Hoarfrost-FRC interface note. This note gives the
+structure, the budgets behind it, the floorplan and the clocking.
+
+Names
+-----
+
+=====================  =====================================================
+item                   name
+=====================  =====================================================
+top and sign-off level ``frc``, one flat level
+clocks                 ``core_clk`` (909 ps), ``cfg_clk`` (1818 ps, generated from ``core_clk`` at its own port)
+resets                 ``core_rst_n``, ``cfg_rst_n``
+modes                  ``func``, ``shift``
+sizing parameter       ``BANKS`` (planned 8, legal 6 to 8)
+=====================  =====================================================
+
+We keep one level. The hazards of this design (the broadcast to eight banks,
+the convergence at the merge and the bank loop) all lie between units that a
+partition boundary would cut.
+
+Data flow
+---------
+
+Two 256-bit AXI4-Stream feeds enter on the west edge. Each ingress registers
+its port, checks the record's event time against the feed's reference time,
+hashes the 80-bit key to a bank and a row, and broadcasts the record to every
+bank in the next cycle. Each bank holds 512 pending records in two SRAM ways
+of 256 rows by 128 bits. A probe reads both ways of the record's row, finds
+the other source's copy inside the window, and either deletes it and emits a
+match or inserts the newcomer, evicting the older entry as a gap when the row
+is full. An ager visits the rows in turn and retires expired entries as gaps.
+The merge on the east edge collects the banks' results onto one 256-bit
+AXI4-Stream. The registers sit behind AXI4-Lite in ``cfg_clk``.
+
+Units
+-----
+
+=================  ==================  ==============================================================
+unit               module              contents
+=================  ==================  ==============================================================
+ingress (2)        ``frc_ingress``     port register, sequence and restart rule, watermark, alignment, hash, broadcast
+bank (``BANKS``)   ``frc_bank``        queue per feed with arrival order, issue arbiter, ager, table clear, two SRAM ways, compare and update, bypass, result queue, age buffer
+merge              ``frc_merge``       transport registers, age results first then round robin, output register and skid buffer
+registers          ``frc_csr``         AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``
+wrappers           ``frc_sram``, ``frc_clock_gate``, ``frc_sync``   ``fakeram_256x128``, the ICG cell, the two-stage synchronizer
+=================  ==================  ==============================================================
+
+Pipeline and latency
+--------------------
+
+A record accepted in cycle 0 moves as below when its partner is pending and
+neither its bank nor the merge has other work.
+
+=====  =============================================================  ==============
+cycle  stage                                                          place
+=====  =============================================================  ==============
+0      handshake, port register                                       west
+1      sequence check, hash, bank select, broadcast, queue write      west to bank
+2      issue (I): SRAM read of both ways                              bank
+3      memory (M): read data registered, flags computed               bank
+4      compare and update (C)                                         bank
+5      write-back (W), result into the bank result queue              bank
+6      transport to the merge                                         bank to east
+7      merge select, output register                                  east
+8      ``result_tvalid`` high, transferred at the end of the cycle     east port
+=====  =============================================================  ==============
+
+That is 8 clocks against the limit of 10. An idle bank issues an age
+operation at most once in three cycles, so at most one age write can delay
+the record by one cycle. The ager's forced slot (one in 16 cycles) can add
+one more, which gives 10 at worst. No spare register is left for the
+west-to-east crossing, so the broadcast in cycle 1 must close at 909 ps.
+
+Acceptance never stalls after the handshake. The ingress lowers ``tready`` one
+cycle ahead whenever some bank queue of that feed could not take two more
+records, so an accepted record never waits in the ingress and the acceptance
+order is the processing order. The port register therefore needs no skid
+buffer. The result port keeps its skid buffer because the merge stalls.
+
+Bank schedule
+-------------
+
+An operation (record or age) reads both ways in I, registers the data in M,
+decides in C and writes the changed ways in W, three cycles after I. The only
+stalls are these:
+
+- issue is blocked in a cycle in which W writes, because the SRAMs have one
+  port;
+- a record operation reserves its one result in the result queue at issue, and
+  an age operation needs room for two in its two-entry age buffer;
+- a record waits for its queue. An age operation issues when no record waits
+  (at most once in three cycles) and also takes one issue slot in every 16
+  cycles, so every row is visited at least once in 4,096 cycles.
+
+C takes the row from the first of these that holds the same row: the W
+register (the operation issued one cycle before), the register of the row
+written in the previous cycle (two before), or the registered read data. An
+operation issued three cycles before writes on the edge of the read, which
+blocks the issue, so these two bypasses are enough. Way positions never move,
+so each way seen at C holds the read data of that way, the record of one of
+the two operations ahead, or nothing.
+
+Loop budget
+-----------
+
+The compare-and-update loop runs from the W register through the bypass
+select, the way decision and the write mux back to the W register in one
+clock, because three operations on one row can issue back to back.
+
+==================================  ======
+item                                ps
+==================================  ======
+period                              909
+setup uncertainty                   -27
+5% late derate on the data path     about -40
+clock-to-output and setup           about -60
+available for logic and wires       about 780
+==================================  ======
+
+With the whole compare in C the loop came to about 926 ps. The stages before
+C therefore compare the operation against the records of the two operations
+ahead and against both ways of its read data (type, key, source, window,
+older-than, and for an age operation the expiry test) and register those
+flags. C is then a flag select, a way decision and the write mux, with its own
+copy of the W register for the bypass. SLVT goes on this loop first.
+
+Event time
+----------
+
+Event time is the timestamp in units of 128 ns. The ingress keeps it 57 bits
+wide (timestamp bits 63:7) for the sequence check, watermarks, alignment and
+horizons, so two feeds that start far apart never look aligned a wrap apart.
+Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
+difference inside a bank is taken modulo 2^23. The rules keep those
+differences inside 2^22 units:
+
+- a record is in sequence only within 2^20 units above its feed's reference
+  time, so one step moves the watermark by at most 2^20;
+- a feed waits while its watermark leads the other's by more than LEAD_LIMIT
+  (at most 2^20), or leads the smallest effective horizon by more than 2^20;
+  both act one cycle before acceptance, so a feed can pass them by two steps;
+- the effective horizon moves toward the horizon by at most 2^20 per sweep of
+  4,096 cycles, and entries older than it by more than the window are retired.
+
+So a live entry lies within WINDOW + 2^20 below the effective horizon, a
+watermark within 3 x 2^20 above it, and a probe's difference stays under 2^22.
+A jump of any size in both feeds only slows acceptance while the sweeps catch
+up. A restart reloads the effective horizon, and the differences against
+entries from before the restart may then wrap. Those entries are older than
+the restart and can be retired early or, rarely, match a record with the same
+key a wrap later. We accept that for a feed that has lost its time.
+
+Floorplan
+---------
+
+The outline comes from the first synthesis. Cell area with scan flops plus
+22,470 um2 of macros (16 of 16.72 x 84 um) is 58% of a core 1.5 times as wide
+as tall. At 14,000 um2 of cells that is about 306 x 204 um. The flow computes
+it from the netlist's area and records it. It joins the limits at RTL freeze.
+
+- Data flows west to east. The ingress units sit in a west strip, the merge
+  in an east strip, and the register block in the south-west corner above its
+  pins.
+- The macros stand upright in two rows, flush with the north and south core
+  edges. Banks 0 to 3 fill the north row and banks 4 to 7 the south row, so
+  banks b and b+4 share a column. In each bank way 0 is mirrored and way 1 is
+  not, so their pins face a logic strip of about 29 um between them that holds
+  the bank pipeline. Neighbouring banks stand back to back.
+- The channel between the rows is 204 - 2 x 84 = 36 um. It carries the feed
+  broadcast and the bank queues, which sit at its edge next to their bank.
+- Each macro row sends its four banks' results (176 wires a bank, about 700 a
+  row) east on M6 over its own macros, which block M1 to M4 only, because the
+  channel alone has about 1,100 horizontal tracks and the broadcast needs
+  about 400 of them.
+- Feed pins sit on the west edge (direct on the north half, consolidated on
+  the south), result pins on the east edge, and AXI4-Lite, clock, reset and
+  scan pins on the south edge in the spans that face their logic.
+
+Clocks, resets and scan
+-----------------------
+
+- ``cfg_clk`` rises with every second rising edge of ``core_clk``. The SDC
+  makes it a generated clock of ``core_clk`` on its port, so the crossings
+  between them are ordinary timed paths. The layout balances the two trees.
+- Registers, enables and counters live in ``core_clk``. Only the AXI4-Lite
+  handshake lives in ``cfg_clk``.
+- Each reset passes a ``frc_sync`` in its own domain and is then distributed as
+  a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+  The minimum lengths are in the interface note.
+- Shift mode runs both clocks at 200 MHz with ``scan_en`` high. All flip-flops
+  are scan flops in 16 chains whose lengths differ by at most one, stitched by
+  location after global placement, with lockup latches where a chain crosses
+  between clocks. No chain ends on a synchronizer's first stage.
+- Every register that holds under an enable is clocked through
+  ``frc_clock_gate``. The synchronized reset of its domain is ORed into every
+  gate enable, so a gated register still takes its reset. The test enable of
+  each gate is ``scan_en``.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay is not charged to them. Every port is registered next to its
+pin.
+
+=========================  =========  ==========================================
+interface                  budget     left inside at SS
+=========================  =========  ==========================================
+stream inputs              360 ps     909 - 360 - 27 = 522 ps to the port register
+stream outputs             410 ps     909 - 410 - 27 = 472 ps from the output register
+AXI4-Lite, both ways       900 ps     1818 - 900 - 27 = 891 ps against ``cfg_clk``
+=========================  =========  ==========================================
+
+Port registers must arrive within 5% of the period (45 ps) of the mean.
+
+Power and stack
+---------------
+
+- Supply enters only at feed points on M7. VDD points lie at x = 20 + 40i,
+  y = 20 + 40j um from the die origin, and VSS points at x = 40 + 40i on the
+  same rows. M7 straps run north-south through those columns.
+- The grid has M1 and M2 rails, M5 straps over cells and macros (which meet
+  the macros' M4 pins), M6 straps and the M7 straps. M6 and M7 straps take at
+  most 30% of each layer's tracks over the core, measured by our own script.
+- Static drop stays within 3% per rail at the workload's power with each SRAM
+  at 2 mW.
+- Signals use M2 to M7. Clock trunks use M5 to M7 with a double-width,
+  double-space rule.
+- LVT is the base library. SLVT stays under 28% of cells, measured by our own
+  script.
+
+The seven-layer set-up is a Python script that reads the installed kit at
+build time and writes the technology LEF, layer maps, RC tables and router
+settings without M8, M9, V7, V8, V9 and the Pad layer. A test shows that every
+difference from the kit is a removal, and a check of the final GDS finds no
+shape on those layers.
+
+Verification
+------------
+
+- A Python reference model of this note and the interface note, and two
+  Murphi models (the record and entry protocol, and the bank pipeline cycle by
+  cycle) come before the bank's RTL. Each counterexample becomes a test.
+- The self-checking testbench is written from the interface note by another
+  author than the RTL's. It carries its own reference model, compares results
+  by record identity per bank, and runs twelve runs under 40 seconds. The
+  workload run prints ``FIGURE records_per_1000_cycles N`` and gives the
+  activity for power. The latency run prints ``FIGURE match_latency_cycles N``.
+- ``signoff`` is the sign-off. The locked limits hold the clocks, port
+  budgets, drop, top layer, macro power and the two figures. Utilization, SLVT
+  share, strap share, skew, insertion delay, chain balance and the technology
+  differences are measured by our own scripts.
