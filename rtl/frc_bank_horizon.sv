@@ -1,0 +1,178 @@
+// Horizon H and effective horizon E of a bank, and the range limits that E sets on the feeds.
+module frc_bank_horizon #(
+  parameter int COUNT_BITS = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        restart,
+
+  input  logic        direct_enable,
+  input  logic        direct_watermark_valid,
+  input  logic [56:0] direct_watermark,
+  input  logic        direct_queued,
+  input  logic [56:0] direct_head_reference,
+
+  input  logic        consolidated_enable,
+  input  logic        consolidated_watermark_valid,
+  input  logic [56:0] consolidated_watermark,
+  input  logic        consolidated_queued,
+  input  logic [56:0] consolidated_head_reference,
+
+  input  logic [COUNT_BITS-1:0] queued_count,
+  input  logic        record_issue,
+
+  input  logic        age_issue,
+  output logic        age_allowed,
+  output logic [22:0] age_horizon,
+
+  output logic        direct_range_block,
+  output logic        consolidated_range_block
+);
+
+  localparam logic [56:0] STEP = 57'h100000;
+  localparam logic [56:0] RANGE = 57'h100000;
+
+  // HORIZON
+  // H is built in two register stages. Every input only rises between restarts, so a late H is a low H
+  // and ages less, never wrongly. A restart breaks that: records queued before it can hold references
+  // above the new R, and the records behind them do not. So after a restart H stays invalid until those
+  // records have issued and both stages hold values from after them.
+  logic [56:0] direct_candidate;
+  logic [56:0] consolidated_candidate;
+  logic        frozen;
+  logic [COUNT_BITS-1:0] earlier_records;
+  logic        settling;
+  logic        settling_delayed;
+
+  always_ff @(posedge clk) begin
+    direct_candidate <= !direct_enable ? '1 : (direct_queued ? direct_head_reference : direct_watermark);
+    consolidated_candidate <= !consolidated_enable ? '1 : (consolidated_queued ? consolidated_head_reference : consolidated_watermark);
+    frozen <= !(direct_enable | consolidated_enable) | (direct_enable & !direct_watermark_valid) | (consolidated_enable & !consolidated_watermark_valid);
+  end
+
+  logic earlier_clk;
+
+  frc_clock_gate u_gate_earlier (
+    .clk        (clk),
+    .enable     (restart | record_issue | rst),
+    .test_enable(scan_en),
+    .gated_clk  (earlier_clk)
+  );
+
+  always_ff @(posedge earlier_clk) begin
+    if (rst) begin
+      earlier_records <= '0;
+    end else if (restart) begin
+      earlier_records <= queued_count - COUNT_BITS'(record_issue);
+    end else if (earlier_records != '0) begin
+      earlier_records <= earlier_records - 1'b1;
+    end
+  end
+
+  assign settling = restart | (earlier_records != '0);
+
+  always_ff @(posedge clk) begin
+    settling_delayed <= !rst & settling;
+  end
+
+  logic [56:0] horizon;
+  logic        horizon_valid;
+  logic        horizon_clk;
+
+  frc_clock_gate u_gate_horizon (
+    .clk        (clk),
+    .enable     (!frozen | rst),
+    .test_enable(scan_en),
+    .gated_clk  (horizon_clk)
+  );
+
+  always_ff @(posedge horizon_clk) begin
+    horizon <= (direct_candidate < consolidated_candidate) ? direct_candidate : consolidated_candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    horizon_valid <= !(rst | settling | settling_delayed) & (horizon_valid | !frozen);
+  end
+
+  // EFFECTIVE HORIZON
+  // E is loaded from H by the first age op that finds it invalid, and moves by at most STEP toward H
+  // at the first age op after 256 age ops have used its current value.
+  logic [56:0] effective;
+  logic        effective_valid;
+  logic [56:0] effective_step;
+  logic [56:0] effective_plus;
+  logic [8:0]  sweep_count;
+  logic        sweep_done;
+  logic        load;
+  logic        advance;
+
+  assign sweep_done = sweep_count[8];
+  assign load = age_issue & !effective_valid;
+  assign advance = age_issue & effective_valid & sweep_done;
+  assign effective_plus = effective + STEP;
+
+  always_ff @(posedge clk) begin
+    if (horizon > effective) begin
+      effective_step <= (horizon > effective_plus) ? effective_plus : horizon;
+    end else begin
+      effective_step <= effective;
+    end
+  end
+
+  logic        effective_clk;
+  logic [56:0] effective_next;
+  logic [56:0] range_limit;
+
+  assign effective_next = effective_valid ? effective_step : horizon;
+
+  frc_clock_gate u_gate_effective (
+    .clk        (clk),
+    .enable     (load | advance | rst),
+    .test_enable(scan_en),
+    .gated_clk  (effective_clk)
+  );
+
+  // E + 2^20 is kept beside E, so the range limits that leave the bank are one comparator deep.
+  always_ff @(posedge effective_clk) begin
+    effective <= effective_next;
+    range_limit <= effective_next + RANGE;
+  end
+
+  always_ff @(posedge clk) begin
+    effective_valid <= !(rst | restart) & (effective_valid | age_issue);
+  end
+
+  logic sweep_clk;
+
+  frc_clock_gate u_gate_sweep (
+    .clk        (clk),
+    .enable     (age_issue | rst),
+    .test_enable(scan_en),
+    .gated_clk  (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    if (rst) begin
+      sweep_count <= '0;
+    end else if (load | advance) begin
+      sweep_count <= 9'd1;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 9'd1;
+    end
+  end
+
+  // AGE OPERATION
+  assign age_allowed = effective_valid | horizon_valid;
+  assign age_horizon = !effective_valid ? horizon[22:0] : (sweep_done ? effective_step[22:0] : effective[22:0]);
+
+  // RANGE
+  assign direct_range_block = effective_valid & direct_watermark_valid & (direct_watermark > range_limit);
+  assign consolidated_range_block = effective_valid & consolidated_watermark_valid & (consolidated_watermark > range_limit);
+
+  // CHECKS
+  a_age_has_horizon: assert property (@(posedge clk) disable iff (rst) !(age_issue && !age_allowed));
+  a_earlier_records: assert property (@(posedge clk) disable iff (rst) earlier_records <= queued_count);
+  a_effective_forward: assert property (@(posedge clk) disable iff (rst) !(advance && (effective_step < effective)));
+
+endmodule
