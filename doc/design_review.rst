@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with its failing case, and the plan was
 fixed before the RTL. R1 to R13 come from the first round, R14 to R18 from a
-second reading of the plan, and R19 from writing the specification.
+second reading of the plan, R19 from writing the specification, and R20 from
+the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ second reading of the plan, and R19 from writing the specification.
    * - R3
      - serious
      - With the result port saturated a sweep took 2^15 cycles, so the event-time range was four times too wide.
-     - The ager takes one issue slot in 16 cycles and has its own two-entry buffer that the merge serves first; a sweep takes at most 4,096 cycles.
+     - The ager takes one issue slot in 15 cycles and has its own two-entry buffer that the merge serves first; a sweep takes at most 4,096 cycles.
      - bench ``review`` (saturated port with expiring entries)
    * - R4
      - serious
@@ -112,3 +113,8 @@ second reading of the plan, and R19 from writing the specification.
      - The ingress skid buffer of the plan can never fill once accepted records never wait (R18), so it is logic that serves no function.
      - The ingress keeps its port register and registered ``tready`` without a skid buffer; the result port keeps its skid buffer.
      - bench ``order``, ``workload``
+   * - R20
+     - serious
+     - At 8 banks the first synthesis gave about 108,900 cells and about 128,700 placed instances, against the planned 80,000 and near the largest design one sign-off run fits.
+     - ``BANKS`` = 6 (81,474 synthesized cells, 12 macros); the floorplan takes three banks a row. The requirements accept 6 banks at banks/8 records per clock.
+     - bench ``workload`` (FIGURE records_per_1000_cycles); runs/ cell counts

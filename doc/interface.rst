@@ -133,10 +133,10 @@ address  name                          access  reset        fields
 0x30     DIRECT_RESTARTS               RO      0            restarts of the direct reference time
 0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated reference time
 0x38     COUNTER_CLEAR                 WO      0            writing 1 to bit 0 clears every counter; reads as 0
-0x3C     INFO                          RO      0x46520008   [3:0] ``BANKS``, [31:16] 0x4652
+0x3C     INFO                          RO      0x46520006   [3:0] ``BANKS``, [31:16] 0x4652
 =======  ============================  ======  ===========  =======================================================
 
-INFO is shown for ``BANKS`` = 8. A LEAD_LIMIT write above 2^20
+INFO is shown for ``BANKS`` = 6, the value the block is built with. A LEAD_LIMIT write above 2^20
 is stored as 2^20. STATUS bit 0 is set once the table clear that follows a
 core reset has finished.
 
@@ -202,17 +202,18 @@ Acceptance
 - alignment: the feed has a valid watermark, the other feed is enabled, and
   either the other feed has no valid watermark or the feed's watermark leads
   the other's by more than LEAD_LIMIT;
-- range: the feed has a valid watermark and it is more than 2^20 units past
+- range: the feed has a valid watermark and it is more than 2^19 units past
   the smallest valid effective horizon of any bank;
-- room: some bank could not take one more record of this feed in each of the
-  next two cycles.
+- room: some bank queue of this feed has fewer than three free entries.
 
-Because the watermark moves one cycle after acceptance and ``tready`` is
-registered, a feed can be accepted up to two records past its alignment or
-range bound, so its watermark may lead by at most LEAD_LIMIT + 2^21 units. A
-feed without a valid watermark may always deliver, so both feeds start after
-reset. An accepted record never waits in the ingress, so acceptance order is
-the order of processing.
+The alignment and range conditions are taken from registered copies of the
+watermarks and of the banks' flags, so they act on state up to two cycles
+old. A feed can therefore be accepted up to three records past its alignment
+bound, and its watermark may lead the other's by at most LEAD_LIMIT + 3 x 2^20
+units. ``tready`` can also be low in other cycles. A feed without a valid
+watermark may always deliver, so both feeds start after reset. An accepted
+record never waits in the ingress, so acceptance order is the order of
+processing.
 
 Matching
 --------

@@ -22,12 +22,27 @@ top and sign-off level ``frc``, one flat level
 clocks                 ``core_clk`` (909 ps), ``cfg_clk`` (1818 ps, generated from ``core_clk`` at its own port)
 resets                 ``core_rst_n``, ``cfg_rst_n``
 modes                  ``func``, ``shift``
-sizing parameter       ``BANKS`` (planned 8, legal 6 to 8)
+sizing parameter       ``BANKS`` (planned 8, legal 6 to 8, built with 6)
 =====================  =====================================================
 
 We keep one level. The hazards of this design (the broadcast to eight banks,
 the convergence at the merge and the bank loop) all lie between units that a
 partition boundary would cut.
+
+Size and bank count
+-------------------
+
+The first full synthesis at 8 banks gave about 108,900 cells, of which each
+bank takes about 11,650 (4,400 flip-flops: queues, result queue, age buffer
+and the three row registers). Placed with taps and repair buffers that came
+to about 128,700 instances, far above the planned 80,000 and near the size
+that one sign-off run fits on our machine. We build with ``BANKS`` = 6, which
+comes nearest: 81,474 synthesized cells and 12 macros. The requirements
+accept 6 to 8 banks with a sustained rate of banks/8 records per clock. The
+workload still reaches well over one record per clock at 6 banks, because a
+bank can issue up to one operation every two cycles and the result port, not
+the banks, limits a workload of matched pairs. The figures and their runs are
+in runs/.
 
 Data flow
 ---------
@@ -78,13 +93,13 @@ cycle  stage                                                          place
 
 That is 8 clocks against the limit of 10. An idle bank issues an age
 operation at most once in three cycles, so at most one age write can delay
-the record by one cycle. The ager's forced slot (one in 16 cycles) can add
+the record by one cycle. The ager's forced slot (one in 15 cycles) can add
 one more, which gives 10 at worst. No spare register is left for the
 west-to-east crossing, so the broadcast in cycle 1 must close at 909 ps.
 
-Acceptance never stalls after the handshake. The ingress lowers ``tready`` one
-cycle ahead whenever some bank queue of that feed could not take two more
-records, so an accepted record never waits in the ingress and the acceptance
+Acceptance never stalls after the handshake. The ingress lowers ``tready``
+whenever some bank queue of that feed has fewer than three free entries (two
+records can be in flight behind the registered ``tready``), so an accepted record never waits in the ingress and the acceptance
 order is the processing order. The port register therefore needs no skid
 buffer. The result port keeps its skid buffer because the merge stalls.
 
@@ -100,8 +115,10 @@ stalls are these:
 - a record operation reserves its one result in the result queue at issue, and
   an age operation needs room for two in its two-entry age buffer;
 - a record waits for its queue. An age operation issues when no record waits
-  (at most once in three cycles) and also takes one issue slot in every 16
-  cycles, so every row is visited at least once in 4,096 cycles.
+  (at most once in three cycles) and also takes one issue slot in every 15
+  cycles. That slot can wait up to three cycles for write-backs, so every row
+  is visited at least once in 256 x 15 + 3 = 3,843 cycles, inside the 4,096
+  that the range rule assumes.
 
 C takes the row from the first of these that holds the same row: the W
 register (the operation issued one cycle before), the register of the row
@@ -148,15 +165,20 @@ differences inside 2^22 units:
 - a record is in sequence only within 2^20 units above its feed's reference
   time, so one step moves the watermark by at most 2^20;
 - a feed waits while its watermark leads the other's by more than LEAD_LIMIT
-  (at most 2^20), or leads the smallest effective horizon by more than 2^20;
-  both act one cycle before acceptance, so a feed can pass them by two steps;
+  (at most 2^20), or leads the smallest effective horizon by more than 2^19;
+  both act on registered state, so a feed can pass them by three steps;
 - the effective horizon moves toward the horizon by at most 2^20 per sweep of
   4,096 cycles, and entries older than it by more than the window are retired.
 
-So a live entry lies within WINDOW + 2^20 below the effective horizon, a
-watermark within 3 x 2^20 above it, and a probe's difference stays under 2^22.
-A jump of any size in both feeds only slows acceptance while the sweeps catch
-up. A restart reloads the effective horizon, and the differences against
+So a new entry lies at most 2^19 + 3 x 2^20 (3.5 x 2^20) above the effective
+horizon, and the ager's difference E - t stays inside +-2^22. A live entry
+lies within WINDOW + 2^20 below the effective horizon, so the window test of a
+probe, which would need a difference near 2^23 to wrap, is never fooled. The
+older-than test between two entries can be: it wraps when they lie more than
+2^22 apart, which needs the feeds to run more than a sweep's step ahead of
+the ager while a bucket is full. An eviction can then pick the newer entry. We
+list that as a known weakness. A jump of any size in both feeds only slows
+acceptance while the sweeps catch up. A restart reloads the effective horizon, and the differences against
 entries from before the restart may then wrap. Those entries are older than
 the restart and can be retired early or, rarely, match a record with the same
 key a wrap later. We accept that for a feed that has lost its time.

@@ -1,6 +1,6 @@
 // Direct-versus-consolidated feed reconciler.
 module frc #(
-  parameter int BANKS = 8
+  parameter int BANKS = 6
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
@@ -41,6 +41,8 @@ module frc #(
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
+
+  localparam int QUEUE_DEPTH = 4;   // records per feed in each bank
 
   // RESETS
   logic core_rst_synced;
@@ -94,7 +96,7 @@ module frc #(
   logic [22:0] direct_time;
   logic [21:0] direct_tag;
   logic        direct_in_sequence;
-  logic [56:0] direct_reference;
+  logic [56:0] direct_reference;         // R before the record, T for a first record, O for a restarting one
   logic [56:0] direct_watermark;
   logic        direct_watermark_valid;
   logic        direct_restart;
@@ -111,7 +113,7 @@ module frc #(
   logic [22:0] consolidated_time;
   logic [21:0] consolidated_tag;
   logic        consolidated_in_sequence;
-  logic [56:0] consolidated_reference;
+  logic [56:0] consolidated_reference;   // R before the record, T for a first record, O for a restarting one
   logic [56:0] consolidated_watermark;
   logic        consolidated_watermark_valid;
   logic        consolidated_restart;
@@ -202,8 +204,9 @@ module frc #(
 
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     frc_bank #(
-      .BANK_INDEX(b),
-      .BANKS     (BANKS)
+      .BANK_INDEX (b),
+      .BANKS      (BANKS),
+      .QUEUE_DEPTH(QUEUE_DEPTH)
     ) u_bank (
       .clk                         (core_clk),
       .rst                         (rst),

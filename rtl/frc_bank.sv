@@ -1,7 +1,8 @@
 // One bank of the reconciler table: feed queues, issue, ager and the probe and update pipeline.
 module frc_bank #(
   parameter int BANK_INDEX = 0,
-  parameter int BANKS = 8
+  parameter int BANKS = 8,
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -15,7 +16,7 @@ module frc_bank #(
   input  logic [22:0]  direct_time,
   input  logic [21:0]  direct_tag,
   input  logic         direct_in_sequence,
-  input  logic [56:0]  direct_reference,
+  input  logic [56:0]  direct_reference,         // R before the record, T for a first record, O for a restarting one
 
   input  logic         consolidated_valid,
   input  logic [2:0]   consolidated_bank,
@@ -25,7 +26,7 @@ module frc_bank #(
   input  logic [22:0]  consolidated_time,
   input  logic [21:0]  consolidated_tag,
   input  logic         consolidated_in_sequence,
-  input  logic [56:0]  consolidated_reference,
+  input  logic [56:0]  consolidated_reference,   // R before the record, T for a first record, O for a restarting one
 
   input  logic [56:0]  direct_watermark,
   input  logic         direct_watermark_valid,
@@ -48,11 +49,15 @@ module frc_bank #(
   input  logic         result_ready
 );
 
-  localparam int QUEUE_DEPTH = 4;
   localparam int ORDER_DEPTH = 2 * QUEUE_DEPTH;
   localparam int RESULT_DEPTH = 4;
-  localparam int AGE_INTERVAL = 16;
   localparam int AGE_SPACING = 3;
+
+  // A forced age slot can wait three cycles for W writes, so 256 slots of 15 cycles visit every row
+  // within 3,843 cycles, inside the bound of 4,096.
+  localparam int AGE_INTERVAL = 15;
+  localparam int AGE_TIMER_BITS = $clog2(AGE_INTERVAL);
+  localparam logic [AGE_TIMER_BITS-1:0] AGE_TIMER_LAST = AGE_TIMER_BITS'(AGE_INTERVAL - 1);
 
   // Table entry, one per way: {type[1:0], source, key[79:0], time[22:0], tag[21:0]}.
   // Bits 127:126 type (0 empty), 125 source (1 consolidated), 124:45 key, 44:22 entry time, 21:0 tag.
@@ -278,10 +283,10 @@ module frc_bank #(
   // AGER
   // An age op takes a free slot at most once in AGE_SPACING cycles, and a credit every AGE_INTERVAL
   // cycles gives it priority over waiting records until it issues.
-  logic [7:0] age_row;
-  logic       age_row_clk;
-  logic [3:0] age_timer;
-  logic       age_due;
+  logic [7:0]                age_row;
+  logic                      age_row_clk;
+  logic [AGE_TIMER_BITS-1:0] age_timer;
+  logic                      age_due;
   logic [1:0] age_spacing;
   logic       age_spaced;
   logic       issue_age;
@@ -309,10 +314,18 @@ module frc_bank #(
       age_due <= 1'b0;
       age_spacing <= 2'(AGE_SPACING - 1);
     end else begin
-      age_timer <= age_timer + 4'd1;
-      age_due <= (age_timer == 4'(AGE_INTERVAL - 1)) | (age_due & !issue_age);
+      age_timer <= (age_timer == AGE_TIMER_LAST) ? '0 : age_timer + 1'b1;
+      age_due <= (age_timer == AGE_TIMER_LAST) | (age_due & !issue_age);
       age_spacing <= issue_age ? 2'd0 : (age_spaced ? age_spacing : age_spacing + 2'd1);
     end
+  end
+
+  // RESTART
+  // The pulse comes across the die from either ingress, so it is registered before any use.
+  logic restart_seen;
+
+  always_ff @(posedge clk) begin
+    restart_seen <= !rst & restart;
   end
 
   // HORIZON
@@ -325,7 +338,7 @@ module frc_bank #(
     .clk                         (clk),
     .rst                         (rst),
     .scan_en                     (scan_en),
-    .restart                     (restart),
+    .restart                     (restart_seen),
     .direct_enable               (direct_enable),
     .direct_watermark_valid      (direct_watermark_valid),
     .direct_watermark            (direct_watermark),
@@ -782,14 +795,23 @@ module frc_bank #(
   );
 
   // CHECKS
-  a_bank_index: assert property (@(posedge clk) (BANK_INDEX >= 0) && (BANK_INDEX < BANKS));
-  a_no_issue_on_write: assert property (@(posedge clk) disable iff (rst) !((issue_record | issue_age) && w_write));
-  a_no_issue_while_clearing: assert property (@(posedge clk) disable iff (rst) !((issue_record | issue_age) && clearing));
-  a_one_access: assert property (@(posedge clk) disable iff (rst) !(clearing && (w_write || issue_read)));
-  a_order_matches_queues: assert property (@(posedge clk) disable iff (rst) !(record_waiting && !(order_head ? consolidated_queued : direct_queued)));
-  a_one_change_per_record: assert property (@(posedge clk) disable iff (rst) !(w_record && ((w_set | w_clear) != 2'b01) && ((w_set | w_clear) != 2'b10)));
-  a_bypass_one_valid: assert property (@(posedge clk) disable iff (rst) !((c_record | c_age) && c_use_one && !(w_record | w_age)));
-  a_bypass_two_valid: assert property (@(posedge clk) disable iff (rst) !((c_record | c_age) && c_use_two && !p_write));
-  a_distinct_origins: assert property (@(posedge clk) disable iff (rst) !((c_record | c_age) && (origin[0] == origin[1]) && ((origin[0] == FROM_ONE) || (origin[0] == FROM_TWO))));
+  a_bank_index: assert property (@(posedge clk) disable iff (rst !== 1'b0) (BANK_INDEX >= 0) && (BANK_INDEX < BANKS));
+  a_no_issue_on_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_record | issue_age) && w_write));
+  a_no_issue_while_clearing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_record | issue_age) && clearing));
+  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(clearing && (w_write || issue_read)));
+  a_order_matches_queues: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(record_waiting && !(order_head ? consolidated_queued : direct_queued)));
+  a_one_change_per_record: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_record && ((w_set | w_clear) != 2'b01) && ((w_set | w_clear) != 2'b10)));
+  a_bypass_one_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && c_use_one && !(w_record | w_age)));
+  a_bypass_two_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && c_use_two && !p_write));
+  a_distinct_origins: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && (origin[0] == origin[1]) && ((origin[0] == FROM_ONE) || (origin[0] == FROM_TWO))));
+
+  // Revisit bound: a due age op that has room and a horizon is held only by a W write, and W holds
+  // the op issued three cycles before, so the hold lasts three cycles at most.
+  logic age_starved;
+
+  assign age_starved = ready & age_due & age_room & age_allowed & !issue_age;
+
+  a_age_slot_held_by_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_starved && !w_write));
+  a_write_has_op: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_write && !(w_record | w_age)));
 
 endmodule

@@ -11,13 +11,13 @@ module frc_bank_horizon #(
   input  logic        direct_watermark_valid,
   input  logic [56:0] direct_watermark,
   input  logic        direct_queued,
-  input  logic [56:0] direct_head_reference,
+  input  logic [56:0] direct_head_reference,         // R before the record, T for a first record, O for a restarting one
 
   input  logic        consolidated_enable,
   input  logic        consolidated_watermark_valid,
   input  logic [56:0] consolidated_watermark,
   input  logic        consolidated_queued,
-  input  logic [56:0] consolidated_head_reference,
+  input  logic [56:0] consolidated_head_reference,   // R before the record, T for a first record, O for a restarting one
 
   input  logic [COUNT_BITS-1:0] queued_count,
   input  logic        record_issue,
@@ -31,13 +31,14 @@ module frc_bank_horizon #(
 );
 
   localparam logic [56:0] STEP = 57'h100000;
-  localparam logic [56:0] RANGE = 57'h100000;
+  localparam logic [56:0] RANGE = 57'h80000;
 
   // HORIZON
   // H is built in two register stages. Every input only rises between restarts, so a late H is a low H
   // and ages less, never wrongly. A restart breaks that: records queued before it can hold references
   // above the new R, and the records behind them do not. So after a restart H stays invalid until those
-  // records have issued and both stages hold values from after them.
+  // records have issued and both stages hold values from after them. The pulse arrives here one cycle
+  // late, so the restarting record is counted with them, which only waits one issue longer.
   logic [56:0] direct_candidate;
   logic [56:0] consolidated_candidate;
   logic        frozen;
@@ -133,7 +134,7 @@ module frc_bank_horizon #(
     .gated_clk  (effective_clk)
   );
 
-  // E + 2^20 is kept beside E, so the range limits that leave the bank are one comparator deep.
+  // E + 2^19 is kept beside E, so each range flag is one comparator from the watermark to its register.
   always_ff @(posedge effective_clk) begin
     effective <= effective_next;
     range_limit <= effective_next + RANGE;
@@ -163,16 +164,19 @@ module frc_bank_horizon #(
   end
 
   // AGE OPERATION
-  assign age_allowed = effective_valid | horizon_valid;
+  // No age op issues in the cycle of a restart, since E and H still hold their values from before it.
+  assign age_allowed = !restart & (effective_valid | horizon_valid);
   assign age_horizon = !effective_valid ? horizon[22:0] : (sweep_done ? effective_step[22:0] : effective[22:0]);
 
   // RANGE
-  assign direct_range_block = effective_valid & direct_watermark_valid & (direct_watermark > range_limit);
-  assign consolidated_range_block = effective_valid & consolidated_watermark_valid & (consolidated_watermark > range_limit);
+  always_ff @(posedge clk) begin
+    direct_range_block <= !rst & effective_valid & direct_watermark_valid & (direct_watermark > range_limit);
+    consolidated_range_block <= !rst & effective_valid & consolidated_watermark_valid & (consolidated_watermark > range_limit);
+  end
 
   // CHECKS
-  a_age_has_horizon: assert property (@(posedge clk) disable iff (rst) !(age_issue && !age_allowed));
-  a_earlier_records: assert property (@(posedge clk) disable iff (rst) earlier_records <= queued_count);
-  a_effective_forward: assert property (@(posedge clk) disable iff (rst) !(advance && (effective_step < effective)));
+  a_age_has_horizon: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_issue && !age_allowed));
+  a_earlier_records: assert property (@(posedge clk) disable iff (rst !== 1'b0) earlier_records <= queued_count);
+  a_effective_forward: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(advance && (effective_step < effective)));
 
 endmodule

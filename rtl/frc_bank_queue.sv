@@ -33,7 +33,7 @@ module frc_bank_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
-  localparam logic [COUNT_BITS:0] ROOM_LIMIT = (COUNT_BITS + 1)'(DEPTH - 2);
+  localparam logic [COUNT_BITS-1:0] ROOM_LIMIT = COUNT_BITS'(DEPTH - 3);
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -103,11 +103,13 @@ module frc_bank_queue #(
   assign {head_row, head_type, head_key, head_tag, head_in_sequence, head_reference} = entry[read_pointer];
   assign head_time = entry_time[time_pointer];
 
-  // Room counts this cycle's write and two more after it, and ignores this cycle's pop.
-  assign room = ({1'b0, count} + (COUNT_BITS + 1)'(write)) <= ROOM_LIMIT;
+  // Room comes from the count alone, so no broadcast path reaches the ingress tready. Three free
+  // entries cover this cycle's write and the two records that the registered tready can still admit.
+  assign room = (count <= ROOM_LIMIT);
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) !(write && (count == FULL)));
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst) !(pop && (count == '0)));
+  a_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0) DEPTH >= 3);
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && (count == FULL)));
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && (count == '0)));
 
 endmodule
