@@ -1,0 +1,90 @@
+# LAYOUT FLOW
+# Included by the top Makefile ahead of its own variables, so paths here are spelt out. The tools come
+# from tools/tools.mk as $(PNR_RUN), $(PNR_VERSION) and $(OPENROAD_RUN).
+
+FLOW_OUT ?= build/flow
+FLOW_NETLIST ?= build/synth/frc.v
+FLOW_SDC ?= constraints/frc_func.sdc
+FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
+FLOW_PLATFORM ?= build/platform
+FLOW_PLATFORM_FILES = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/openRoad/make_tracks.tcl \
+	$(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/fastroute.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
+FLOW_ENV = FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	FLOW_HOME=$(FLOW_HOME)
+FLOW_PYTHON = $(or $(PYTHON),python3)
+
+# STAGE INPUTS
+# Each stage also reads its own script, the settings and the stage before it.
+FLOW_INPUTS_01_floorplan = $(FLOW_NETLIST) $(FLOW_PLATFORM_FILES)
+FLOW_INPUTS_03_pins = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_06_place = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_08_repair = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_congestion = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+
+# CONTENT STAMPS
+# A stage's stamp holds the hashes of its inputs and the stamp of the stage before, and is rewritten
+# only when that text changes. The database depends on the stamp, so a stage reruns on new content,
+# not on new dates.
+define flow_stage
+$(FLOW_OUT)/$(1).sha256: FORCE $(if $(2),$(FLOW_OUT)/$(2).sha256)
+	@mkdir -p $$(@D)
+	@{ echo "$$(PNR_VERSION)"; sha256sum flow/$(1).tcl $(FLOW_SCRIPTS) $$(FLOW_INPUTS_$(1)) \
+	   $(if $(2),$(FLOW_OUT)/$(2).sha256); } > $$@.next
+	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv -f $$@.next $$@; echo "$(1): inputs changed"; fi
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha256 $(if $(2),$(FLOW_OUT)/$(2).odb) $$(FLOW_INPUTS_$(1))
+	$$(if $$(PNR_RUN),,$$(error PNR_RUN is not set: tools/tools.mk defines it))
+	$(FLOW_ENV) $$(PNR_RUN) flow/$(1).tcl > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
+endef
+
+# STAGES
+$(eval $(call flow_stage,01_floorplan,))
+$(eval $(call flow_stage,02_macros,01_floorplan))
+$(eval $(call flow_stage,03_pins,02_macros))
+$(eval $(call flow_stage,04_power,03_pins))
+$(eval $(call flow_stage,05_scan_swap,04_power))
+$(eval $(call flow_stage,06_place,05_scan_swap))
+$(eval $(call flow_stage,07_scan_stitch,06_place))
+$(eval $(call flow_stage,08_repair,07_scan_stitch))
+
+# The global-route estimate writes no database: its report stands for it.
+$(FLOW_OUT)/congestion.sha256: FORCE $(FLOW_OUT)/08_repair.sha256
+	@{ echo "$(PNR_VERSION)"; sha256sum flow/congestion.tcl $(FLOW_SCRIPTS) $(FLOW_INPUTS_congestion) \
+	   $(FLOW_OUT)/08_repair.sha256; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+$(FLOW_OUT)/congestion.rpt: $(FLOW_OUT)/congestion.sha256 $(FLOW_OUT)/08_repair.odb
+	$(FLOW_ENV) $(PNR_RUN) flow/congestion.tcl > $(FLOW_OUT)/congestion.log 2>&1 || { tail -20 $(FLOW_OUT)/congestion.log; exit 1; }
+
+# PLACED LAYOUT
+$(FLOW_OUT)/place.def: $(FLOW_OUT)/08_repair.odb
+	cp $(FLOW_OUT)/08_repair.def $@
+
+$(FLOW_OUT)/frc_placed.png: $(FLOW_OUT)/place.def flow/picture.tcl
+	$(if $(OPENROAD_RUN),,$(error OPENROAD_RUN is not set: tools/tools.mk defines it))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(FLOW_ENV) $(OPENROAD_RUN) flow/picture.tcl \
+	    > $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
+
+# CHECKS
+# The floorplan and scan targets are held on the placed layout, and every check is then seen to fail on
+# an edited copy of it.
+flow-check: $(FLOW_OUT)/place.def $(FLOW_OUT)/05_scan_swap.odb
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/floorplan_check.py \
+	    --placed $(FLOW_OUT)/place.def --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/floorplan_faults.py \
+	    --placed $(FLOW_OUT)/place.def --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
+
+# TARGETS
+flow-floorplan: $(FLOW_OUT)/02_macros.odb
+flow-pins: $(FLOW_OUT)/03_pins.odb
+flow-power: $(FLOW_OUT)/04_power.odb
+place: $(FLOW_OUT)/place.def
+flow-congestion: $(FLOW_OUT)/congestion.rpt
+flow-picture: $(FLOW_OUT)/frc_placed.png
+
+.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check
+FORCE:
+
+clean::
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,19 @@
+source flow/settings.tcl
+
+set def_file [from_env PICTURE_DEF $flow_out/08_repair.def]
+set png_file [file normalize [from_env PICTURE_PNG $flow_out/frc_placed.png]]
+set width    [from_env PICTURE_WIDTH 800]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+
+# Cells are below a pixel at this width, so the picture shows their density
+# as a heat map, with the macros, the pins and the M7 feed columns.
+set options [list -display_option [list "Heat Maps/Placement Density" true]]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $width {*}$options $png_file

@@ -1,0 +1,114 @@
+proc from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# INPUTS
+set top_module  frc
+set flow_out    [from_env FLOW_OUT build/flow]
+set netlist     [from_env NETLIST build/synth/frc.v]
+set sdc_func    [from_env SDC_FUNC constraints/frc_func.sdc]
+
+# PLATFORM
+# The seven-layer set-up (technology LEF, tracks, RC values, router
+# settings) is generated into build/platform; cells and macros are the kit's.
+set kit_dir       $::env(FLOW_HOME)/platforms/asap7
+set platform_dir  [from_env PLATFORM_DIR build/platform]
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set tracks_tcl    $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl        $platform_dir/setRC.tcl
+set groute_tcl    $platform_dir/fastroute.tcl
+foreach file [list $tech_lef $tracks_tcl $rc_tcl $groute_tcl] {
+  if {![file exists $file]} {
+    error "$file is missing: the seven-layer platform is not built"
+  }
+}
+# LVT is the base and SLVT the fast flavour, as in synthesis; repairs may
+# choose no other threshold.
+set vt_tags       {L SL}
+set vt_names      {LVT SLVT}
+set cell_lefs     {}
+set slow_libs     {}
+foreach tag $vt_tags name $vt_names {
+  lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+}
+set macro_master  fakeram_256x128
+set macro_lefs    [list $kit_dir/lef/$macro_master.lef]
+set macro_libs    [list $kit_dir/lib/NLDM/$macro_master.lib]
+set site_name     asap7sc7p5t
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* ICG*}
+
+# STAGE 1: FLOORPLAN
+# Core area = (cells with scan flops + macros) / target, width = aspect * height.
+set target_utilization  0.58
+set core_aspect         1.5
+set core_margin         2.16
+# Height on 2.16 um: rows (0.27) and M4 tracks (0.048) meet there, so macros
+# flush with both core edges keep their M4 pins on track.
+set height_step         2.16
+set width_step          0.432
+set min_channel         20.0
+set outline_frozen      {}
+
+# STAGE 2: MACROS AND TAPS
+set bank_pattern        {bank\D*?(\d+)}
+set way_pattern         {way\D*?(\d)}
+set macro_strip         29.0
+set min_side_strip      20.0
+set way_orient          {MY R0}
+set macro_halo          {1.0 1.0}
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# STAGE 3: PINS
+set pin_layers_hor      {M4 M6}
+set pin_layers_ver      {M5}
+set pin_corner_keepout  3.0
+
+# STAGE 4: POWER GRID
+set rail_width          0.018
+# M5 straps at half the kit's pitch: most of the drop between feed points
+# is in the rails and their via stacks, not in M6 and M7.
+set m5_strap            {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set m6_strap            {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M7 takes no wider wire than 0.544 um (its width table), so each feed
+# column is a group of three straps with the feed point on the middle one.
+set m7_strap            {width 0.544 pitch 0.768 count 3}
+set feed_pitch          40.0
+set feed_vdd_x          20.0
+set feed_vss_x          40.0
+set v6_cut_pitch        0.078
+set strap_share_limit   0.30
+
+# STAGE 5: SCAN SWAP
+set scan_twins {
+  DFFHQNx1 {SDFHx1 0}  DFFHQNx2 {SDFHx2 0}  DFFHQNx3 {SDFHx3 0}  DFFHQx4 {SDFHx4 1}
+  DFFLQNx1 {SDFLx1 0}  DFFLQNx2 {SDFLx2 0}  DFFLQNx3 {SDFLx3 0}  DFFLQx4 {SDFLx4 1}
+}
+
+# STAGE 6: GLOBAL PLACEMENT
+set min_routing_layer   M2
+set max_routing_layer   M7
+set place_density       0.60
+set place_threads       8
+
+# STAGE 7: SCAN STITCH
+set scan_chains         16
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set lockup_master       DLLx1_ASAP7_75t_L
+set lockup_master_fall  DHLx1_ASAP7_75t_L
+set scan_buffer_master  BUFx4_ASAP7_75t_L
+set scan_buffer_fanout  24
+# Synchronizer flops are found by this in their instance name; the first
+# stage is the one whose D comes from outside the synchronizer.
+set sync_pattern        {sync}
+
+# STAGE 8: REPAIR
+set repair_threads      8
+set setup_margin        0
