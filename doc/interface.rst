@@ -143,11 +143,12 @@ core reset has finished.
 Register access
 ---------------
 
-The slave takes one write and one read at a time. It raises ``csr_awready``
-and ``csr_wready`` together, in a cycle in which both ``csr_awvalid`` and
-``csr_wvalid`` are high and no write response is waiting, and ``csr_arready``
-in a cycle in which ``csr_arvalid`` is high and no read response is waiting.
-The B or R response follows in a later ``cfg_clk`` cycle.
+The slave takes one write and one read at a time. A transfer happens only at
+a ``cfg_clk`` edge at which both valid and ready are high. ``csr_awready`` and
+``csr_wready`` are high together, and a write is taken only at an edge where
+both ``csr_awvalid`` and ``csr_wvalid`` are high. The slave may raise a ready
+before the valid, so a master that withdraws a request in reset leaves no
+transfer behind. The B or R response follows in a later ``cfg_clk`` cycle.
 
 - A write takes effect at the ``core_clk`` edge that ends its address and data
   handshake. Every acceptance decision and every bank operation that starts
@@ -252,7 +253,12 @@ rows, and it never moves back.
 
 An age operation visits one row, retires each entry with ``E - t_entry >
 WINDOW`` (entry times, modulo 2^23, signed), and emits a gap expired for each,
-way 0 first. A record that is still to come cannot match such an entry. An
+way 0 first. The 23-bit difference is only meaningful while no entry lies more
+than 2^22 units above E, which can happen when one feed's first records enter
+before the other feed starts far behind it. Each bank therefore keeps the
+largest event time that any record it inserted can have (its reference time
+plus 2^20), and retires nothing while that bound is more than 3 x 2^20 units
+above E. Aging resumes once E has caught up. A record that is still to come cannot match such an entry. An
 expired entry is always older than a live one, so the live contents of the
 table do not depend on when the ager runs. The only thing that does is whether
 an expired entry leaves as a gap expired or, when a probe finds its bucket

@@ -1,0 +1,2460 @@
+`timescale 1ns/1ps
+
+module frc_tb;
+  import frc_tb_pkg::*;
+
+  // PORTS
+  logic         core_clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         direct_tvalid = 1'b0;
+  wire          direct_tready;
+  logic [255:0] direct_tdata = '0;
+  logic         consolidated_tvalid = 1'b0;
+  wire          consolidated_tready;
+  logic [255:0] consolidated_tdata = '0;
+  wire          result_tvalid;
+  logic         result_tready = 1'b0;
+  wire  [255:0] result_tdata;
+  logic         csr_awvalid = 1'b0;
+  wire          csr_awready;
+  logic [7:0]   csr_awaddr = '0;
+  logic         csr_wvalid = 1'b0;
+  wire          csr_wready;
+  logic [31:0]  csr_wdata = '0;
+  logic [3:0]   csr_wstrb = '0;
+  wire          csr_bvalid;
+  logic         csr_bready = 1'b0;
+  wire  [1:0]   csr_bresp;
+  logic         csr_arvalid = 1'b0;
+  wire          csr_arready;
+  logic [7:0]   csr_araddr = '0;
+  wire          csr_rvalid;
+  logic         csr_rready = 1'b0;
+  wire  [31:0]  csr_rdata;
+  wire  [1:0]   csr_rresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  frc dut (
+    .core_clk            (core_clk),
+    .cfg_clk             (cfg_clk),
+    .core_rst_n          (core_rst_n),
+    .cfg_rst_n           (cfg_rst_n),
+    .direct_tvalid       (direct_tvalid),
+    .direct_tready       (direct_tready),
+    .direct_tdata        (direct_tdata),
+    .consolidated_tvalid (consolidated_tvalid),
+    .consolidated_tready (consolidated_tready),
+    .consolidated_tdata  (consolidated_tdata),
+    .result_tvalid       (result_tvalid),
+    .result_tready       (result_tready),
+    .result_tdata        (result_tdata),
+    .csr_awvalid         (csr_awvalid),
+    .csr_awready         (csr_awready),
+    .csr_awaddr          (csr_awaddr),
+    .csr_wvalid          (csr_wvalid),
+    .csr_wready          (csr_wready),
+    .csr_wdata           (csr_wdata),
+    .csr_wstrb           (csr_wstrb),
+    .csr_bvalid          (csr_bvalid),
+    .csr_bready          (csr_bready),
+    .csr_bresp           (csr_bresp),
+    .csr_arvalid         (csr_arvalid),
+    .csr_arready         (csr_arready),
+    .csr_araddr          (csr_araddr),
+    .csr_rvalid          (csr_rvalid),
+    .csr_rready          (csr_rready),
+    .csr_rdata           (csr_rdata),
+    .csr_rresp           (csr_rresp),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // SETTINGS
+  string  test_name = "workload";
+  bit     trace;
+  int     seed = 1;
+  real    period_ns = 0.909;
+  longint watchdog_edges = 400000;
+
+  frc_model model = new();
+  int banks = 8;
+  bit banks_known;
+
+  // CLOCKS
+  // cfg_clk toggles on every rising edge of core_clk, so it rises on every second one
+  initial begin
+    real low_ns;
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    high_ns = period_ns - low_ns;
+    forever begin
+      #(low_ns);
+      cfg_clk = !cfg_clk;
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // MONITOR STATE
+  longint edge_count = 0;
+  int     core_low = 0;              // edges in a row with core_rst_n low
+  int     cfg_low = 0;               // cfg edges in a row with cfg_rst_n low
+  bit     core_known = 0;            // a core reset has acted
+  bit     cfg_known = 0;
+  longint core_assert_edge = -1;
+  longint core_release_edge = -1;
+  longint core_drop_edge = -1;
+  longint cfg_assert_edge = -1;
+  longint cfg_release_edge = -1;
+  bit     recovering = 1;            // until STATUS.ready is read as 1 after a core reset
+  longint ready_zero_edge = -1;      // address edge of the latest STATUS read with ready low
+  longint first_active_edge = -1;    // first tready or result_tvalid after the reset acted
+  longint ready_read_edge = -1;      // edge at which STATUS.ready was last read as 1
+  logic [1:0] control_ring[16];
+
+  // FEEDS
+  record_t direct_queue[$];
+  record_t consolidated_queue[$];
+  bit      offered[2];
+  record_t offer[2];
+  int      offer_percent[2] = '{100, 100};
+  bit      feed_pause[2];
+  int      past_bound[2];
+  longint  accept_edge_of[int];
+  longint  accepted_total[2];
+
+  // RESULTS
+  int      ready_percent = 100;
+  longint  ready_low_until = 0;
+  bit      result_held;
+  logic [255:0] result_held_data;
+  longint  beat_total;
+  longint  last_beat_edge = -1;
+  longint  latency_log_edge[$];      // transfer edge of each match
+  longint  latency_log_value[$];
+  int      latency_log_bank[$];
+  longint  beat_edges[$];            // transfer edges of the latest beats
+  int      expired_rows[$];          // rows of gap expired beats of bank 0
+  longint  expired_edges[$];
+  longint  held_edges;               // edges with the direct feed held past its lead bound
+
+  // REGISTER ACCESS
+  typedef struct {
+    int          id;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          response_delay;     // cfg cycles before bready or rready rises
+    int          data_lag;           // cfg cycles from awvalid to wvalid, negative for wvalid first
+  } csr_request_t;
+
+  typedef struct {
+    bit          done;
+    bit          dropped;
+    bit          responded;
+    longint      address_edge;
+    longint      response_edge;
+    logic [31:0] data;
+  } csr_status_t;
+
+  csr_request_t write_requests[$];
+  csr_request_t read_requests[$];
+  csr_status_t  write_status[int];
+  csr_status_t  read_status[int];
+  int           csr_next_id = 1;
+  bit           csr_hold_in_reset;
+
+  int           write_phase;         // 0 idle, 1 address and data, 2 response, 3 abandoned
+  csr_request_t write_current;
+  int           write_wait;
+  bit           aw_done;
+  bit           w_done;
+  logic [7:0]   aw_address;
+  longint       abandon_edge;
+  int           read_phase;
+  csr_request_t read_current;
+  int           read_wait;
+  logic         bvalid_held;
+  logic         rvalid_held;
+  logic [31:0]  rdata_held;
+
+  // TEST STATE
+  logic [21:0] tag_next[2];
+  int          next_record_id = 1;
+  longint      now_time;
+  int          bucket_key_g[2048];
+
+  // FEED QUEUES
+  function automatic int queued(int source);
+    return source == DIRECT ? direct_queue.size() : consolidated_queue.size();
+  endfunction
+
+  function automatic void enqueue(int source, record_t r);
+    if (source == DIRECT)
+      direct_queue.push_back(r);
+    else
+      consolidated_queue.push_back(r);
+  endfunction
+
+  function automatic void enqueue_front(int source, record_t r);
+    if (source == DIRECT)
+      direct_queue.push_front(r);
+    else
+      consolidated_queue.push_front(r);
+  endfunction
+
+  function automatic record_t dequeue(int source);
+    return source == DIRECT ? direct_queue.pop_front() : consolidated_queue.pop_front();
+  endfunction
+
+  // CHECKS
+  function automatic void fail(string message);
+    model.now = edge_count;
+    model.fail(message);
+  endfunction
+
+  function automatic logic [1:0] control_at(longint edge_number);
+    return control_ring[edge_number % 16];
+  endfunction
+
+  // ACCEPTANCE
+  function automatic void accept_feed(int source, bit beyond);
+    record_t r;
+    longint t;
+    int other;
+    r = offer[source];
+    other = 1 - source;
+    offered[source] = 0;
+    accept_edge_of[r.id] = edge_count;
+    accepted_total[source]++;
+
+    if (core_low >= 5) begin
+      fail($sformatf("%s record accepted during the core reset",
+                     source == DIRECT ? "direct" : "consolidated"));
+      return;
+    end
+
+    if (beyond) begin
+      past_bound[source]++;
+      if (past_bound[source] > 2)
+        fail($sformatf("%s feed accepted %0d records past its alignment bound (watermark %0h, other %0h%s)",
+                       source == DIRECT ? "direct" : "consolidated", past_bound[source],
+                       model.reference[source], model.reference[other],
+                       model.mark_valid[other] ? "" : " not valid"));
+    end else begin
+      past_bound[source] = 0;
+    end
+
+    model.now = edge_count;
+    model.accept(r, edge_count);
+    if (trace)
+      $display("TRACE edge %0d accept %s kind %0d time %0h entry %h tag %h record %0d", edge_count,
+               source == DIRECT ? "direct" : "consolidated", r.kind, event_time_of(r.timestamp),
+               entry_time_of(r.timestamp), r.tag, r.id);
+
+    // lead bound after the record, away from restarts and register changes
+    t = event_time_of(r.timestamp);
+    if (model.mark_valid[source] && model.mark_valid[other] && model.enabled(other) &&
+        edge_count - model.special_edge[source] > 3 && edge_count - model.special_edge[other] > 3 &&
+        !model.config_changed_since(0, edge_count - 8) &&
+        model.reference[source] - model.reference[other] >
+        model.lead_maximum(edge_count - 16) + 2 * SPAN)
+      fail($sformatf("%s watermark %0h leads %0h by more than LEAD_LIMIT + 2^21",
+                     source == DIRECT ? "direct" : "consolidated", model.reference[source],
+                     model.reference[other]));
+  endfunction
+
+  // beyond the alignment bound by the state before this edge's records
+  function automatic bit beyond_bound(int source);
+    int other;
+    other = 1 - source;
+    if (!model.mark_valid[source])
+      return 0;
+    for (longint e = edge_count - 5; e < edge_count; e++)
+      if (!control_at(e)[other])
+        return 0;
+    if (!model.mark_valid[other])
+      return 1;
+    return model.reference[source] - model.reference[other] > model.lead_maximum(edge_count - 16);
+  endfunction
+
+  function automatic void check_ready_edge(string what);
+    if (core_low >= 5)
+      fail($sformatf("%s high during the core reset", what));
+    if (recovering) begin
+      if (ready_zero_edge >= 0 && edge_count < ready_zero_edge + 2)
+        fail($sformatf("%s high before STATUS.ready (read as 0 at edge %0d)", what, ready_zero_edge));
+      if (first_active_edge < 0)
+        first_active_edge = edge_count;
+    end
+  endfunction
+
+  // RESULT BEATS
+  function automatic void take_beat(logic [255:0] data);
+    beat_t b;
+    logic [255:0] reserved;
+    b = beat_decode(data);
+    reserved = data & beat_reserved_mask();
+    beat_total++;
+    last_beat_edge = edge_count;
+    beat_edges.push_back(edge_count);
+    if (beat_edges.size() > 64)
+      void'(beat_edges.pop_front());
+    if (core_low >= 5) begin
+      fail("result transferred during the core reset");
+      return;
+    end
+    if (^data === 1'bx)
+      fail($sformatf("result beat has unknown bits: %h", data));
+    if (reserved != 0)
+      fail($sformatf("result beat reserved bits set: %h", reserved));
+    if (b.kind == 0)
+      fail($sformatf("result beat with type 0: %s", beat_text(b)));
+    if (b.result != MATCH && b.direct == b.consolidated)
+      fail($sformatf("gap with %s side: %s", b.direct ? "both" : "neither", beat_text(b)));
+    if (b.result == MATCH && !(b.direct && b.consolidated))
+      fail($sformatf("match without both sides: %s", beat_text(b)));
+    if (b.result == GAP_EXPIRED && bucket_of(b.key, banks) < 256) begin
+      expired_rows.push_back(bucket_of(b.key, banks));
+      expired_edges.push_back(edge_count);
+    end
+    if (trace)
+      $display("TRACE edge %0d beat %s", edge_count, beat_text(b));
+    model.now = edge_count;
+    model.on_beat(b, edge_count);
+    if (model.latency_edge >= 0) begin
+      latency_log_edge.push_back(edge_count);
+      latency_log_value.push_back(model.latency_edge);
+      latency_log_bank.push_back(model.latency_bank);
+    end
+  endfunction
+
+  // REGISTER READ CHECK
+  function automatic void check_read(csr_request_t request, csr_status_t status);
+    int index;
+    logic [7:0] address;
+    address = {request.address[7:2], 2'b00};
+    index = config_index(address);
+    if (index >= 0) begin
+      if (!model.config_read_ok(index, status.data, status.address_edge, status.response_edge))
+        fail($sformatf("read of %02h gave %h, expected %h", address, status.data,
+                       model.config_value[index] & config_mask(index)));
+      model.config_settle(index, status.data, edge_count);
+    end else if (address == REG_INFO) begin
+      if (status.data[31:4] !== 28'h4652_000 || (banks_known && status.data[3:0] !== 4'(banks)))
+        fail($sformatf("INFO read %h, expected %h", status.data, 32'h4652_0000 | banks));
+    end else if (address == REG_COUNTER_CLEAR || address >= 8'h40) begin
+      if (status.data !== 32'h0)
+        fail($sformatf("read of %02h gave %h, expected 0", address, status.data));
+    end else if (address == REG_STATUS) begin
+      if (status.data[31:3] !== '0)
+        fail($sformatf("STATUS reserved bits read %h", status.data));
+      if (status.data[0]) begin
+        if (recovering && status.address_edge > core_drop_edge) begin
+          recovering = 0;
+          ready_read_edge = edge_count;
+        end
+      end else begin
+        if (recovering) begin
+          if (status.address_edge > ready_zero_edge)
+            ready_zero_edge = status.address_edge;
+          if (first_active_edge >= 0 && first_active_edge < status.address_edge + 2)
+            fail($sformatf("tready or result_tvalid at edge %0d before STATUS.ready (read as 0 at edge %0d)",
+                           first_active_edge, status.address_edge));
+        end else if (core_assert_edge <= ready_read_edge) begin
+          fail("STATUS.ready read as 0 outside a core reset");
+        end
+      end
+    end
+  endfunction
+
+  // MONITOR AND DRIVERS
+  always @(posedge core_clk) begin
+    bit cfg_edge;
+    bit direct_beyond;
+    bit consolidated_beyond;
+    logic sampled_tready[2];
+    logic sampled_tvalid[2];
+
+    edge_count++;
+    model.now = edge_count;
+    cfg_edge = cfg_clk;
+    if (edge_count == 1)
+      void'($urandom(seed + 17));
+
+    // core reset tracking
+    if (core_rst_n === 1'b0) begin
+      if (core_low == 0)
+        core_assert_edge = edge_count;
+      core_low++;
+    end else begin
+      if (core_low >= 4)
+        core_release_edge = edge_count;
+      core_low = 0;
+    end
+
+    // stream transfers
+    sampled_tvalid[DIRECT] = direct_tvalid;
+    sampled_tvalid[CONSOLIDATED] = consolidated_tvalid;
+    sampled_tready[DIRECT] = direct_tready;
+    sampled_tready[CONSOLIDATED] = consolidated_tready;
+    if (core_known) begin
+      direct_beyond = beyond_bound(DIRECT);
+      consolidated_beyond = beyond_bound(CONSOLIDATED);
+      if (offered[DIRECT] && direct_tready !== 1'b1 && direct_beyond)
+        held_edges++;
+      for (int s = 0; s < 2; s++) begin
+        if (sampled_tready[s] === 1'bx)
+          fail($sformatf("%s_tready unknown", s == DIRECT ? "direct" : "consolidated"));
+        if (sampled_tready[s] === 1'b1) begin
+          check_ready_edge(s == DIRECT ? "direct_tready" : "consolidated_tready");
+          if (!control_at(edge_count - 2)[s] && core_low == 0 && edge_count - core_drop_edge > 4)
+            fail($sformatf("%s_tready high while the feed is disabled",
+                           s == DIRECT ? "direct" : "consolidated"));
+        end
+        if (sampled_tvalid[s] && sampled_tready[s] === 1'b1 && offered[s])
+          accept_feed(s, s == DIRECT ? direct_beyond : consolidated_beyond);
+      end
+
+      if (result_tvalid === 1'bx)
+        fail("result_tvalid unknown");
+      if (result_tvalid === 1'b1)
+        check_ready_edge("result_tvalid");
+      if (result_held && core_low == 0 && edge_count - core_release_edge > 8 &&
+          edge_count - core_drop_edge > 8) begin
+        if (result_tvalid !== 1'b1)
+          fail("result_tvalid withdrawn before its transfer");
+        else if (result_tdata !== result_held_data)
+          fail($sformatf("result_tdata changed while waiting: %h to %h", result_held_data,
+                         result_tdata));
+      end
+      if (result_tvalid === 1'b1 && result_tready)
+        take_beat(result_tdata);
+      result_held = result_tvalid === 1'b1 && !result_tready;
+      result_held_data = result_tdata;
+    end
+
+    // the reset has acted: drop what it drops
+    if (core_low == 4) begin
+      if (core_known)
+        model.core_reset(edge_count);
+      core_known = 1;
+      core_drop_edge = edge_count;
+      recovering = 1;
+      ready_zero_edge = -1;
+      first_active_edge = -1;
+      past_bound = '{0, 0};
+      result_held = 0;
+    end
+
+    if (cfg_edge)
+      csr_step();
+
+    control_ring[edge_count % 16] = model.control()[1:0];
+
+    // feed drivers
+    for (int s = 0; s < 2; s++)
+      if (!offered[s] && queued(s) > 0 && !feed_pause[s] &&
+          $urandom_range(99) < offer_percent[s]) begin
+        offer[s] = dequeue(s);
+        offered[s] = 1;
+      end
+    direct_tvalid <= offered[DIRECT];
+    consolidated_tvalid <= offered[CONSOLIDATED];
+    if (offered[DIRECT])
+      direct_tdata <= offer[DIRECT].tdata;
+    if (offered[CONSOLIDATED])
+      consolidated_tdata <= offer[CONSOLIDATED].tdata;
+
+    if (edge_count < ready_low_until)
+      result_tready <= 1'b0;
+    else
+      result_tready <= (ready_percent >= 100) ? 1'b1 : ($urandom_range(99) < ready_percent);
+
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: run longer than %0d edges", watchdog_edges));
+      report();
+    end
+  end
+
+  // REGISTER ACCESS DRIVER
+  task automatic csr_step();
+    bit checks;
+    csr_status_t status;
+
+    if (cfg_rst_n === 1'b0) begin
+      if (cfg_low == 0)
+        cfg_assert_edge = edge_count;
+      cfg_low++;
+    end else begin
+      if (cfg_low >= 4)
+        cfg_release_edge = edge_count;
+      cfg_low = 0;
+    end
+    if (cfg_low == 4)
+      cfg_known = 1;
+    checks = cfg_known && core_known && cfg_low < 1 && edge_count - cfg_release_edge > 6;
+
+    // slave rules
+    if (cfg_known && core_known) begin
+      if (cfg_low >= 4 || core_low >= 9) begin
+        if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
+          fail("csr ready high during a reset");
+      end
+      if (cfg_low >= 4 && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
+        fail("csr response valid during the cfg reset");
+      if (csr_awready !== csr_wready)
+        fail("csr_awready and csr_wready differ");
+      if (csr_awready === 1'b1 && !(csr_awvalid && csr_wvalid && csr_bvalid === 1'b0))
+        fail("csr_awready high without both valids or with a response waiting");
+      if (csr_arready === 1'b1 && !(csr_arvalid && csr_rvalid === 1'b0))
+        fail("csr_arready high without arvalid or with a response waiting");
+      if (csr_bvalid === 1'b1 && csr_bresp !== 2'b00)
+        fail($sformatf("csr_bresp %0d", csr_bresp));
+      if (csr_rvalid === 1'b1 && csr_rresp !== 2'b00)
+        fail($sformatf("csr_rresp %0d", csr_rresp));
+      if (checks && bvalid_held && csr_bvalid !== 1'b1)
+        fail("csr_bvalid withdrawn before its handshake");
+      if (checks && rvalid_held && (csr_rvalid !== 1'b1 || csr_rdata !== rdata_held))
+        fail("csr_rvalid withdrawn or csr_rdata changed before the handshake");
+    end
+    bvalid_held = csr_bvalid === 1'b1 && !csr_bready;
+    rvalid_held = csr_rvalid === 1'b1 && !csr_rready;
+    rdata_held = csr_rdata;
+
+    if (trace)
+      $display("TRACE edge %0d cfg_rst_n %b core_rst_n %b aw %b%b w %b%b b %b%b ar %b%b r %b%b phases %0d %0d",
+               edge_count, cfg_rst_n, core_rst_n, csr_awvalid, csr_awready, csr_wvalid, csr_wready,
+               csr_bvalid, csr_bready, csr_arvalid, csr_arready, csr_rvalid, csr_rready,
+               write_phase, read_phase);
+
+    // write channel
+    if (csr_awvalid && csr_awready === 1'b1 && !aw_done) begin
+      aw_done = 1;
+      aw_address = csr_awaddr;
+    end
+    if (csr_wvalid && csr_wready === 1'b1 && !w_done)
+      w_done = 1;
+    if (write_phase == 1 && aw_done && w_done) begin
+      bit uncertain;
+      uncertain = core_low >= 4 || (core_release_edge >= 0 && edge_count <= core_release_edge + 3);
+      model.now = edge_count;
+      model.csr_write(aw_address, write_current.data, write_current.strobe, edge_count, uncertain);
+      status = write_status[write_current.id];
+      status.address_edge = edge_count;
+      write_status[write_current.id] = status;
+      write_phase = 2;
+      write_wait = 0;
+    end
+    if (csr_bvalid === 1'b1 && csr_bready) begin
+      if (write_phase == 2 || write_phase == 3) begin
+        status = write_status[write_current.id];
+        status.done = 1;
+        status.responded = 1;
+        status.response_edge = edge_count;
+        write_status[write_current.id] = status;
+        write_phase = 0;
+      end else if (cfg_known && core_known) begin
+        fail("write response without a write");
+      end
+    end
+    if (write_phase == 3 && edge_count > abandon_edge + 8) begin
+      status = write_status[write_current.id];
+      status.done = 1;
+      status.dropped = 1;
+      write_status[write_current.id] = status;
+      write_phase = 0;
+    end
+
+    // read channel
+    if (read_phase == 1 && csr_arvalid && csr_arready === 1'b1) begin
+      status = read_status[read_current.id];
+      status.address_edge = edge_count;
+      read_status[read_current.id] = status;
+      read_phase = 2;
+      read_wait = 0;
+    end
+    if (csr_rvalid === 1'b1 && csr_rready) begin
+      if (read_phase == 2 || read_phase == 3) begin
+        status = read_status[read_current.id];
+        status.done = 1;
+        status.responded = 1;
+        status.response_edge = edge_count;
+        status.data = csr_rdata;
+        read_status[read_current.id] = status;
+        read_phase = 0;
+        check_read(read_current, status);
+      end else if (cfg_known && core_known) begin
+        fail("read data without a read");
+      end
+    end
+    if (read_phase == 3 && edge_count > abandon_edge + 8) begin
+      status = read_status[read_current.id];
+      status.done = 1;
+      status.dropped = 1;
+      read_status[read_current.id] = status;
+      read_phase = 0;
+    end
+
+    // the master drops what it has started when its own reset comes, unless told to hold
+    if (cfg_rst_n === 1'b0 && cfg_low >= 1) begin
+      if (cfg_low == 1 || write_phase == 2 || read_phase == 2)
+        abandon_edge = edge_count;
+      if (write_phase == 1 && !csr_hold_in_reset && cfg_low == 1) begin
+        status = write_status[write_current.id];
+        status.done = 1;
+        status.dropped = 1;
+        write_status[write_current.id] = status;
+        write_phase = 0;
+      end else if (write_phase == 2) begin
+        write_phase = 3;
+      end
+      if (read_phase == 1 && !csr_hold_in_reset && cfg_low == 1) begin
+        status = read_status[read_current.id];
+        status.done = 1;
+        status.dropped = 1;
+        read_status[read_current.id] = status;
+        read_phase = 0;
+      end else if (read_phase == 2) begin
+        read_phase = 3;
+      end
+    end
+
+    // next requests
+    if (write_phase == 0 && write_requests.size() > 0 && (cfg_rst_n === 1'b1 || csr_hold_in_reset)) begin
+      write_current = write_requests.pop_front();
+      write_phase = 1;
+      write_wait = 0;
+      aw_done = 0;
+      w_done = 0;
+    end
+    if (read_phase == 0 && read_requests.size() > 0 && (cfg_rst_n === 1'b1 || csr_hold_in_reset)) begin
+      read_current = read_requests.pop_front();
+      read_phase = 1;
+      read_wait = 0;
+    end
+
+    // drive
+    if (write_phase == 1) begin
+      csr_awvalid <= !aw_done && write_wait >= (write_current.data_lag < 0 ? -write_current.data_lag : 0);
+      csr_wvalid <= !w_done && write_wait >= (write_current.data_lag > 0 ? write_current.data_lag : 0);
+      csr_awaddr <= write_current.address;
+      csr_wdata <= write_current.data;
+      csr_wstrb <= write_current.strobe;
+      write_wait++;
+    end else begin
+      csr_awvalid <= 1'b0;
+      csr_wvalid <= 1'b0;
+    end
+    if (write_phase == 2) begin
+      csr_bready <= write_wait >= write_current.response_delay;
+      write_wait++;
+    end else if (write_phase == 3) begin
+      csr_bready <= 1'b0;
+    end else begin
+      csr_bready <= 1'b1;
+    end
+
+    if (read_phase == 1) begin
+      csr_arvalid <= 1'b1;
+      csr_araddr <= read_current.address;
+    end else begin
+      csr_arvalid <= 1'b0;
+    end
+    if (read_phase == 2) begin
+      csr_rready <= read_wait >= read_current.response_delay;
+      read_wait++;
+    end else if (read_phase == 3) begin
+      csr_rready <= 1'b0;
+    end else begin
+      csr_rready <= 1'b1;
+    end
+  endtask
+
+  // END OF RUN
+  function automatic void report();
+    longint accepted;
+    $display("SUMMARY test %s seed %0d edges %0d", test_name, seed, edge_count);
+    $display("SUMMARY records direct %0d consolidated %0d heartbeats direct %0d consolidated %0d",
+             model.accepted_records[DIRECT], model.accepted_records[CONSOLIDATED],
+             model.accepted_heartbeats[DIRECT], model.accepted_heartbeats[CONSOLIDATED]);
+    $display("SUMMARY results match %0d gap_expired %0d gap_evicted %0d gap_out_of_sequence %0d",
+             model.results[MATCH], model.results[GAP_EXPIRED], model.results[GAP_EVICTED],
+             model.results[GAP_OUT_OF_SEQUENCE]);
+    $display("SUMMARY out_of_sequence direct %0d consolidated %0d restarts direct %0d consolidated %0d",
+             model.out_of_sequence_total[DIRECT], model.out_of_sequence_total[CONSOLIDATED],
+             model.restarts_total[DIRECT], model.restarts_total[CONSOLIDATED]);
+    $display("SUMMARY dropped_by_reset %0d still_pending %0d expiry_checks %0d ambiguous_probes %0d",
+             model.dropped, model.outstanding(), model.expired_checked, model.ambiguous_probes);
+    accepted = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
+    if (model.reported + model.dropped + model.outstanding() != accepted)
+      fail($sformatf("records unaccounted: %0d accepted, %0d reported, %0d dropped, %0d pending",
+                     accepted, model.reported, model.dropped, model.outstanding()));
+    if (model.errors > 0) begin
+      $display("SUMMARY errors %0d", model.errors);
+      $display("BENCH FAIL");
+      $error("BENCH FAIL: %0d errors", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // TEST SEQUENCES
+  // The sequences live in a class so that each task is compiled once, not inlined at every call.
+  class frc_tb_runner;
+
+    // RECORDS
+    function automatic logic [79:0] random_key();
+      logic [95:0] bits;
+      bits = {$urandom, $urandom, $urandom};
+      return bits[79:0];
+    endfunction
+
+    function automatic logic [79:0] key_in_bucket(int bucket);
+      logic [79:0] key;
+      key = random_key();
+      key[10:0] = key[10:0] ^ key_hash(key) ^ bucket_key_g[bucket][10:0];
+      return key;
+    endfunction
+
+    function automatic logic [79:0] key_in_bank(int bank);
+      return key_in_bucket(bank * 256 + $urandom_range(255));
+    endfunction
+
+    // a bucket that is empty now and not used by another directed case
+    bit bucket_used[int];
+
+    function automatic int fresh_bucket();
+      int bucket;
+      do
+        bucket = $urandom_range(banks * 256 - 1);
+      while (bucket_used.exists(bucket) || model.table_entry[2 * bucket].valid ||
+             model.table_entry[2 * bucket + 1].valid);
+      bucket_used[bucket] = 1;
+      return bucket;
+    endfunction
+
+    function automatic logic [79:0] fresh_key();
+      return key_in_bucket(fresh_bucket());
+    endfunction
+
+    function automatic int random_bank(int mask);
+      int bank;
+      if ((mask & ((1 << banks) - 1)) == 0)
+        mask = (1 << banks) - 1;
+      do
+        bank = $urandom_range(banks - 1);
+      while (!mask[bank]);
+      return bank;
+    endfunction
+
+    function automatic int random_kind();
+      return 1 + $urandom_range(2);
+    endfunction
+
+    function automatic record_t make_record(int source, int kind, logic [79:0] key, longint t);
+      record_t r;
+      logic [255:0] filler;
+      longint stamp;
+      for (int i = 0; i < 8; i++)
+        filler[32*i +: 32] = $urandom;
+      r.id = next_record_id++;
+      r.source = source;
+      r.kind = kind;
+      r.key = key;
+      if (kind == HEARTBEAT) begin
+        r.key = random_key();
+        r.tag = filler[21:0];
+      end else begin
+        r.tag = tag_next[source];
+        tag_next[source] = tag_next[source] + 1;
+      end
+      stamp = (t << 7) | longint'($urandom_range(127));
+      r.timestamp = stamp;
+      r.tdata = record_tdata(r, filler);
+      return r;
+    endfunction
+
+    function automatic record_t send(int source, int kind, logic [79:0] key, longint t);
+      record_t r;
+      r = make_record(source, kind, key, t);
+      enqueue(source, r);
+      return r;
+    endfunction
+
+    function automatic void send_pair(int kind, logic [79:0] key, longint direct_time,
+                                      longint consolidated_time);
+      void'(send(DIRECT, kind, key, direct_time));
+      void'(send(CONSOLIDATED, kind, key, consolidated_time));
+    endfunction
+
+    function automatic void heartbeat(int source, longint t);
+      void'(send(source, HEARTBEAT, '0, t));
+    endfunction
+
+    function automatic record_t with_tag(record_t r, logic [21:0] tag);
+      r.tag = tag;
+      r.tdata[181:160] = tag;
+      return r;
+    endfunction
+
+    // WAITING
+    task automatic cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_sent(int limit = 60000);
+      longint start;
+      start = edge_count;
+      while (queued(DIRECT) > 0 || queued(CONSOLIDATED) > 0 ||
+             offered[DIRECT] || offered[CONSOLIDATED]) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("feeds stalled: %0d direct and %0d consolidated records not accepted in %0d cycles",
+                         queued(DIRECT) + offered[DIRECT],
+                         queued(CONSOLIDATED) + offered[CONSOLIDATED], limit));
+          $display("  CONTROL %h, watermarks %b %0h and %b %0h, last beat at edge %0d, %0d results due",
+                   model.control(), model.mark_valid[DIRECT], model.reference[DIRECT],
+                   model.mark_valid[CONSOLIDATED], model.reference[CONSOLIDATED], last_beat_edge,
+                   model.results_due());
+          abort_run();
+        end
+      end
+    endtask
+
+    task automatic wait_accepted(int id, int limit = 20000);
+      longint start;
+      start = edge_count;
+      while (!accept_edge_of.exists(id)) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("record %0d not accepted in %0d cycles", id, limit));
+          abort_run();
+        end
+      end
+    endtask
+
+    task automatic wait_results(int limit = 20000);
+      longint start;
+      start = edge_count;
+      while (model.results_due() > 0) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("%0d record results not transferred in %0d cycles",
+                         model.results_due(), limit));
+          model.list_outstanding(12);
+          abort_run();
+        end
+      end
+    endtask
+
+    task automatic wait_quiet(int quiet = 40, int limit = 40000);
+      longint start;
+      wait_sent(limit);
+      wait_results(limit);
+      start = edge_count;
+      while (edge_count - last_beat_edge < quiet && edge_count - start < limit)
+        @(negedge core_clk);
+    endtask
+
+    // wait until the record has left the table as a gap
+    task automatic wait_gone(int id, int limit);
+      longint start;
+      start = edge_count;
+      while (model.holds(id)) begin
+        cycles(16);
+        if (edge_count - start > limit) begin
+          fail($sformatf("record %0d still pending %0d cycles after it could expire", id, limit));
+          model.list_outstanding(8);
+          return;
+        end
+      end
+    endtask
+
+    // REGISTER ACCESS
+    function automatic int start_write(logic [7:0] address, logic [31:0] data,
+                                       logic [3:0] strobe = 4'hF, int response_delay = 0,
+                                       int data_lag = 0);
+      csr_request_t request;
+      request.id = csr_next_id++;
+      request.address = address;
+      request.data = data;
+      request.strobe = strobe;
+      request.response_delay = response_delay;
+      request.data_lag = data_lag;
+      write_status[request.id] = '{default: '0};
+      write_requests.push_back(request);
+      return request.id;
+    endfunction
+
+    function automatic int start_read(logic [7:0] address, int response_delay = 0);
+      csr_request_t request;
+      request = '{default: '0};
+      request.id = csr_next_id++;
+      request.address = address;
+      request.response_delay = response_delay;
+      read_status[request.id] = '{default: '0};
+      read_requests.push_back(request);
+      return request.id;
+    endfunction
+
+    task automatic wait_write(int id, int limit = 4000);
+      longint start;
+      start = edge_count;
+      while (!write_status[id].done) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("register write %0d not answered in %0d cycles", id, limit));
+          abort_run();
+        end
+      end
+    endtask
+
+    task automatic wait_read(int id, output logic [31:0] data, input int limit = 4000);
+      longint start;
+      start = edge_count;
+      while (!read_status[id].done) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("register read %0d not answered in %0d cycles", id, limit));
+          abort_run();
+        end
+      end
+      data = read_status[id].data;
+    endtask
+
+    task automatic csr_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      int id;
+      id = start_write(address, data, strobe);
+      wait_write(id);
+    endtask
+
+    task automatic csr_read(logic [7:0] address, output logic [31:0] data);
+      int id;
+      id = start_read(address);
+      wait_read(id, data);
+    endtask
+
+    task automatic expect_register(logic [7:0] address, logic [31:0] expected);
+      logic [31:0] value;
+      csr_read(address, value);
+      if (value !== expected)
+        fail($sformatf("register %02h read %h, expected %h", address, value, expected));
+    endtask
+
+    // a quiet design: counters and watermark flags against the model
+    task automatic check_counters();
+      logic [31:0] value;
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_read(REG_DIRECT_RECORDS + 8'(4 * i), value);
+        if (value !== model.counter[i][31:0])
+          fail($sformatf("counter at %02h read %0d, model %0d", REG_DIRECT_RECORDS + 4 * i, value,
+                         model.counter[i]));
+      end
+      csr_read(REG_STATUS, value);
+      if (value !== {29'b0, model.mark_valid[CONSOLIDATED], model.mark_valid[DIRECT], 1'b1})
+        fail($sformatf("STATUS read %h, model %h", value,
+                       {29'b0, model.mark_valid[CONSOLIDATED], model.mark_valid[DIRECT], 1'b1}));
+    endtask
+
+    // RESETS
+    task automatic core_reset(int length = 8);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cycles(length);
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic cfg_reset(int length = 4);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b0;
+      repeat (length) @(posedge cfg_clk);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+    endtask
+
+    task automatic both_resets(int core_length, int cfg_length);
+      int core_edges;
+      int cfg_count;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      core_edges = 0;
+      cfg_count = 0;
+      while (!core_rst_n || !cfg_rst_n) begin
+        @(posedge core_clk);
+        core_edges++;
+        if (cfg_clk)
+          cfg_count++;
+        @(negedge core_clk);
+        if (core_edges >= core_length)
+          core_rst_n = 1'b1;
+        if (cfg_count >= cfg_length)
+          cfg_rst_n = 1'b1;
+      end
+    endtask
+
+    task automatic wait_ready(int limit = 1500);
+      logic [31:0] value;
+      longint start;
+      start = edge_count;
+      while (recovering) begin
+        csr_read(REG_STATUS, value);
+        if (recovering && edge_count - start > limit) begin
+          fail($sformatf("STATUS.ready not set %0d cycles after the core reset", limit));
+          abort_run();
+        end
+      end
+    endtask
+
+    // MODEL OF THE RUN
+    function automatic void set_banks(logic [31:0] info);
+      if (info[31:16] !== 16'h4652 || info[3:0] == 0 || info[3:0] > 8) begin
+        fail($sformatf("INFO read %h: no valid BANKS, taking 8", info));
+        banks = 8;
+      end else begin
+        banks = int'(info[3:0]);
+      end
+      model.banks = banks;
+      banks_known = 1;
+      for (int b = 0; b < 2048; b++)
+        bucket_key_g[b] = -1;
+      for (int g = 2047; g >= 0; g--)
+        bucket_key_g[(banks == 8) ? g : ((g * banks) >> 3)] = g;
+    endfunction
+
+    task automatic start_run(int core_length = 8, int cfg_length = 8);
+      logic [31:0] info;
+      int core_edges;
+      int cfg_count;
+      core_edges = 0;
+      cfg_count = 0;
+      while (!core_rst_n || !cfg_rst_n) begin
+        @(posedge core_clk);
+        core_edges++;
+        if (cfg_clk)
+          cfg_count++;
+        @(negedge core_clk);
+        if (core_edges >= core_length)
+          core_rst_n = 1'b1;
+        if (cfg_count >= cfg_length)
+          cfg_rst_n = 1'b1;
+      end
+      csr_read(REG_INFO, info);
+      set_banks(info);
+      wait_ready();
+      tag_next[DIRECT] = 22'($urandom);
+      tag_next[CONSOLIDATED] = 22'($urandom);
+      now_time = 64'h0000_0040_0000_0000 + longint'($urandom);
+    endtask
+
+    function automatic void prime();
+      heartbeat(DIRECT, now_time);
+      heartbeat(CONSOLIDATED, now_time);
+    endfunction
+
+    function automatic longint later(longint a, longint b);
+      return a > b ? a : b;
+    endfunction
+
+    // move both feeds' time to at least the target, in steps that stay in sequence
+    task automatic advance(longint target, int limit = 60000);
+      longint start;
+      start = edge_count;
+      for (int s = 0; s < 2; s++)
+        if (!model.mark_valid[s] && model.enabled(s))
+          heartbeat(s, later(now_time, model.mark_valid[1 - s] ? model.reference[1 - s] : 0));
+      wait_sent(limit);
+      while ((model.enabled(DIRECT) && model.reference[DIRECT] < target) ||
+             (model.enabled(CONSOLIDATED) && model.reference[CONSOLIDATED] < target)) begin
+        for (int s = 0; s < 2; s++)
+          if (model.enabled(s) && model.reference[s] < target) begin
+            longint step;
+            step = model.reference[s] + SPAN / 2;
+            if (step > target)
+              step = target;
+            heartbeat(s, step);
+            heartbeat(s, step);
+          end
+        wait_sent(limit);
+        if (edge_count - start > 40 * limit) begin
+          fail("time could not be moved forward");
+          abort_run();
+        end
+      end
+      if (target > now_time)
+        now_time = target;
+    endtask
+
+    // send heartbeats until every pending entry has left as gap expired
+    task automatic drain();
+      longint target;
+      longint start;
+      longint steps;
+      wait_sent();
+      ready_percent = 100;
+      ready_low_until = 0;
+      feed_pause = '{0, 0};
+      offer_percent = '{100, 100};
+      if (model.control()[1:0] != 2'b11)
+        csr_write(REG_CONTROL, 32'h3);
+      target = later(now_time, later(model.reference[DIRECT], model.reference[CONSOLIDATED]));
+      target = later(target, model.latest_pending_time());
+      target += model.window() + 64;
+      steps = (target - later(model.reference[DIRECT], model.reference[CONSOLIDATED])) / SPAN + 1;
+      if (steps < 1)
+        steps = 1;
+      advance(target);
+      start = edge_count;
+      while (model.outstanding() > 0) begin
+        cycles(16);
+        if (edge_count - start > (steps + 3) * 8192 + 4000) begin
+          fail($sformatf("%0d records still pending %0d cycles after their time passed",
+                         model.outstanding(), edge_count - start));
+          model.list_outstanding(12);
+          break;
+        end
+      end
+      wait_quiet(200);
+      now_time = target + 1;
+    endtask
+
+    // END OF RUN
+    task automatic finish_run();
+      drain();
+      check_counters();
+      report();
+    endtask
+
+    task automatic abort_run();
+      $display("NOTE run stopped early");
+      report();
+    endtask
+
+    // TRAFFIC
+    typedef struct {
+      int          kind;
+      logic [79:0] key;
+      longint      t;
+      int          sides;              // 1 direct, 2 consolidated, 3 both
+    } event_t;
+
+    // events in time order, each on both feeds unless single; the consolidated copy is
+    // displaced by a few places and stamped by its own clock a little later
+    function automatic void traffic(int events, int single_per_mille = 10, int swaps = 3,
+                                    int bank_mask = 255, int pool = 0, int heartbeat_every = 200,
+                                    int per_unit = 4, int delay = 3);
+      event_t list[$];
+      int order[$];
+      logic [79:0] keys[$];
+      longint consolidated_time;
+      int sent[2];
+      for (int i = 0; i < pool; i++)
+        keys.push_back(key_in_bank(random_bank(bank_mask)));
+      for (int i = 0; i < events; i++) begin
+        event_t e;
+        e.kind = random_kind();
+        e.key = (pool > 0) ? keys[$urandom_range(pool - 1)] : key_in_bank(random_bank(bank_mask));
+        e.t = now_time + i / per_unit;
+        e.sides = 3;
+        if ($urandom_range(999) < single_per_mille)
+          e.sides = 1 + $urandom_range(1);
+        list.push_back(e);
+        order.push_back(i);
+      end
+      for (int pass = 0; pass < swaps; pass++)
+        for (int k = 0; k + 1 < events; k++)
+          if ($urandom_range(3) == 0) begin
+            int swap;
+            swap = order[k];
+            order[k] = order[k + 1];
+            order[k + 1] = swap;
+          end
+
+      sent = '{0, 0};
+      foreach (list[i])
+        if (list[i].sides[0]) begin
+          void'(send(DIRECT, list[i].kind, list[i].key, list[i].t));
+          sent[DIRECT]++;
+          if (heartbeat_every > 0 && sent[DIRECT] % heartbeat_every == 0)
+            heartbeat(DIRECT, list[i].t);
+        end
+      consolidated_time = now_time;
+      foreach (order[k]) begin
+        event_t e;
+        e = list[order[k]];
+        consolidated_time = later(consolidated_time, e.t + $urandom_range(delay));
+        if (e.sides[1]) begin
+          void'(send(CONSOLIDATED, e.kind, e.key, consolidated_time));
+          sent[CONSOLIDATED]++;
+          if (heartbeat_every > 0 && sent[CONSOLIDATED] % heartbeat_every == 0)
+            heartbeat(CONSOLIDATED, consolidated_time);
+        end
+      end
+      now_time = consolidated_time + 1;
+    endfunction
+
+    // LATENCY PROBES
+    longint probe_samples;
+    longint probe_max;
+    longint probe_busy_samples;
+    longint probe_busy_max;
+    bit     probe_phase_seen[32];
+    bit     probe_background;
+    int     probe_background_mask;
+
+    function automatic void top_up();
+      if (!probe_background)
+        return;
+      while (queued(DIRECT) < 4 || queued(CONSOLIDATED) < 4)
+        send_pair(random_kind(), key_in_bank(random_bank(probe_background_mask)), now_time, now_time);
+    endfunction
+
+    task automatic busy_cycles(int count);
+      repeat (count) begin
+        top_up();
+        @(negedge core_clk);
+      end
+    endtask
+
+    // a pending consolidated entry, then its direct partner after some cycles
+    task automatic probe(int bank, int pre_wait, output longint latency, output bit busy);
+      record_t partner;
+      record_t record;
+      logic [79:0] key;
+      int kind;
+      int match_count;
+      longint accepted;
+      longint start;
+      kind = random_kind();
+      key = key_in_bank(bank);
+      partner = make_record(CONSOLIDATED, kind, key, now_time);
+      enqueue_front(CONSOLIDATED, partner);
+      start = edge_count;
+      while (!accept_edge_of.exists(partner.id)) begin
+        busy_cycles(1);
+        if (edge_count - start > 20000) begin
+          fail("probe entry not accepted");
+          abort_run();
+        end
+      end
+      busy_cycles(24 + pre_wait);
+      match_count = latency_log_edge.size();
+      record = make_record(DIRECT, kind, key, now_time);
+      enqueue_front(DIRECT, record);
+      start = edge_count;
+      latency = -1;
+      busy = 0;
+      while (latency < 0) begin
+        busy_cycles(1);
+        for (int i = match_count; i < latency_log_edge.size(); i++)
+          if (latency_log_bank[i] == bank) begin
+            latency = latency_log_value[i];
+            accepted = latency_log_edge[i] - latency;
+            foreach (beat_edges[k])
+              if (beat_edges[k] >= accepted - 4 && beat_edges[k] < latency_log_edge[i])
+                busy = 1;
+          end
+        if (edge_count - start > 20000) begin
+          fail("probe match not seen");
+          abort_run();
+        end
+      end
+      if (!busy) begin
+        probe_samples++;
+        if (latency > probe_max)
+          probe_max = latency;
+        probe_phase_seen[accepted % 32] = 1;
+      end else begin
+        probe_busy_samples++;
+        if (latency > probe_busy_max)
+          probe_busy_max = latency;
+      end
+      now_time++;
+    endtask
+
+    function automatic int phases_seen();
+      int count;
+      count = 0;
+      foreach (probe_phase_seen[i])
+        count += probe_phase_seen[i];
+      return count;
+    endfunction
+
+    // RUN 1: WORKLOAD
+    task automatic test_workload();
+      longint first_edge;
+      longint first_records;
+      longint last_edge;
+      longint last_records;
+      longint figure;
+      watchdog_edges = 120000;
+      start_run();
+      prime();
+      wait_sent();
+      traffic(4200, 10, 3, 255, 0, 150);
+      cycles(300);
+      first_edge = edge_count;
+      first_records = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
+      while (queued(DIRECT) > 0 && queued(CONSOLIDATED) > 0)
+        @(negedge core_clk);
+      last_edge = edge_count;
+      last_records = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
+      figure = (last_records - first_records) * 1000 / (last_edge - first_edge);
+      $display("FIGURE records_per_1000_cycles %0d", figure);
+      $display("NOTE steady state from edge %0d to %0d, %0d records", first_edge, last_edge,
+               last_records - first_records);
+      if (figure < 1000)
+        fail($sformatf("throughput %0d records per 1000 cycles is below 1000", figure));
+      finish_run();
+    endtask
+
+    // RUN 2: LATENCY
+    task automatic test_latency();
+      longint latency;
+      bit busy;
+      record_t stale[$];
+      longint clean_a;
+      longint clean_b;
+      longint busy_b;
+      int samples_a;
+      watchdog_edges = 120000;
+      start_run();
+      prime();
+      wait_sent();
+
+      // idle bank, ager has nothing to retire
+      for (int p = 0; p < 64; p++)
+        probe(0, p % 32 + $urandom_range(3), latency, busy);
+      clean_a = probe_max;
+      samples_a = probe_samples;
+      if (phases_seen() < 16)
+        fail($sformatf("latency probes hit only %0d of 32 phases", phases_seen()));
+
+      // every row of the bank holds an entry that expires during the probes
+      for (int row = 0; row < 256; row++)
+        stale.push_back(send(CONSOLIDATED, random_kind(), key_in_bucket(row), now_time));
+      wait_sent();
+      cycles(40);
+      advance(now_time + model.window() + 16);
+      probe_max = 0;
+      foreach (probe_phase_seen[i])
+        probe_phase_seen[i] = 0;
+      for (int p = 0; p < 400 && model.outstanding() > 0; p++)
+        probe(0, p % 32 + $urandom_range(3), latency, busy);
+      clean_b = probe_max;
+      $display("NOTE latency probes: %0d without retirements (max %0d), %0d with retirements in the bank (max %0d)",
+               samples_a, clean_a, probe_samples - samples_a, clean_b);
+      $display("NOTE latency probes with other beats in the merge: %0d (max %0d, not bounded)",
+               probe_busy_samples, probe_busy_max);
+      if (clean_b > clean_a)
+        probe_max = clean_b;
+      else
+        probe_max = clean_a;
+      $display("FIGURE match_latency_cycles %0d", probe_max);
+      if (probe_max > 10)
+        fail($sformatf("match latency %0d cycles is above 10", probe_max));
+      finish_run();
+    endtask
+
+    // RUN 3: LOADED
+    task automatic test_loaded();
+      longint latency;
+      longint loaded_max;
+      bit busy;
+      watchdog_edges = 120000;
+      start_run();
+      prime();
+      wait_sent();
+      probe_background = 1;
+      probe_background_mask = 8'hFE;
+      loaded_max = 0;
+      for (int p = 0; p < 48; p++) begin
+        probe(0, p % 32 + $urandom_range(7), latency, busy);
+        if (latency > loaded_max)
+          loaded_max = latency;
+      end
+      probe_background = 0;
+      $display("loaded_match_latency_cycles %0d", loaded_max);
+      finish_run();
+    endtask
+
+    // RUN 4: CORE RESET
+    task automatic test_reset_core();
+      record_t earlier[$];
+      int write_id;
+      int read_id;
+      logic [31:0] value;
+      longint release_edge;
+      longint start;
+      watchdog_edges = 150000;
+      start_run();
+      prime();
+      csr_write(REG_WINDOW, 32'h300);
+      csr_write(REG_LEAD_LIMIT, 32'h8000);
+      for (int i = 0; i < 32; i++)
+        earlier.push_back(send(CONSOLIDATED, random_kind(), random_key(), now_time));
+      wait_sent();
+      cycles(20);
+      ready_percent = 50;
+      traffic(800, 10, 3, 255, 0, 100);
+      cycles(200);
+      if (model.outstanding() == 0)
+        fail("bench: nothing pending before the core reset");
+
+      // the reset, with offers held across it
+      core_reset(6);
+      release_edge = edge_count;
+      write_id = start_write(REG_WINDOW, 32'h123);
+      read_id = start_read(REG_CONTROL);
+      feed_pause = '{1, 1};
+      wait_write(write_id);
+      wait_read(read_id, value);
+      if (write_status[write_id].address_edge - release_edge > 16)
+        fail($sformatf("register write after the core reset accepted only %0d cycles later",
+                       write_status[write_id].address_edge - release_edge));
+      if (read_status[read_id].address_edge - release_edge > 16)
+        fail($sformatf("register read after the core reset accepted only %0d cycles later",
+                       read_status[read_id].address_edge - release_edge));
+      wait_ready();
+
+      // registers and counters at reset values
+      expect_register(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+      expect_register(REG_CONTROL, CONTROL_RESET);
+      csr_read(REG_WINDOW, value);
+      start = edge_count;
+      while ((offered[DIRECT] || offered[CONSOLIDATED]) && edge_count - start < 2000)
+        cycles(1);
+      if (offered[DIRECT] || offered[CONSOLIDATED])
+        fail("records offered across the core reset not accepted after it");
+      cycles(20);
+      check_counters();
+      if (!offered[DIRECT] && !offered[CONSOLIDATED] && model.accepted_records[DIRECT] +
+          model.accepted_records[CONSOLIDATED] == 0)
+        fail("bench: no record offered across the reset");
+
+      // the table was cleared: these partners must not match the entries from before
+      csr_write(REG_WINDOW, 32'h400);
+      foreach (earlier[i]) begin
+        record_t r;
+        r = earlier[i];
+        void'(send(DIRECT, r.kind, r.key, event_time_of(r.timestamp)));
+        now_time = later(now_time, event_time_of(r.timestamp));
+      end
+      feed_pause = '{0, 0};
+      ready_percent = 100;
+      wait_quiet();
+      traffic(300);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 5: CFG RESET
+    task automatic test_reset_cfg();
+      int write_id;
+      int read_id;
+      int late_write;
+      int late_read;
+      logic [31:0] value;
+      longint accepted_before;
+      longint beats_before;
+      watchdog_edges = 150000;
+      start_run();
+      prime();
+      wait_sent();
+      traffic(1500, 10, 3, 255, 0, 100);
+      cycles(100);
+
+      // a write and a read each waiting for its response
+      write_id = start_write(REG_WINDOW, 32'h500, 4'hF, 100000);
+      read_id = start_read(REG_LEAD_LIMIT, 100000);
+      while (write_status[write_id].address_edge == 0 || read_status[read_id].address_edge == 0)
+        cycles(1);
+      cycles(12);
+      if (csr_bvalid !== 1'b1 || csr_rvalid !== 1'b1)
+        fail("bench: no response waiting before the cfg reset");
+      accepted_before = accepted_total[DIRECT] + accepted_total[CONSOLIDATED];
+      beats_before = beat_total;
+      cfg_reset(6);
+      late_write = start_write(REG_LEAD_LIMIT, 32'h7000);
+      late_read = start_read(REG_WINDOW);
+      if (accepted_total[DIRECT] + accepted_total[CONSOLIDATED] - accepted_before < 8 ||
+          beat_total - beats_before < 4)
+        fail("traffic stopped during the cfg reset");
+      wait_write(late_write);
+      wait_read(late_read, value);
+      if (write_status[late_write].address_edge - cfg_release_edge > 16)
+        fail("register write after the cfg reset accepted late");
+      if (!write_status[write_id].dropped || write_status[write_id].responded)
+        fail("write response waiting across the cfg reset was not dropped");
+      if (!read_status[read_id].dropped || read_status[read_id].responded)
+        fail("read response waiting across the cfg reset was not dropped");
+      if (value !== 32'h500)
+        fail($sformatf("WINDOW read %h after the cfg reset, expected 500", value));
+      expect_register(REG_LEAD_LIMIT, 32'h7000);
+      expect_register(REG_CONTROL, 32'h3);
+      wait_sent();
+      wait_quiet();
+
+      // a reset with no access going on, then one with the master holding its request
+      cfg_reset(4);
+      csr_hold_in_reset = 1;
+      write_id = start_write(REG_LEAD_LIMIT, 32'h6000);
+      cycles(1);
+      cfg_reset(5);
+      wait_write(write_id);
+      csr_hold_in_reset = 0;
+      expect_register(REG_LEAD_LIMIT, 32'h6000);
+      csr_write(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+      csr_write(REG_WINDOW, WINDOW_RESET);
+      finish_run();
+    endtask
+
+    // RUN 6: MINIMUM RESETS
+    // one register access against one reset, the reset starting offset edges after the request
+    task automatic straddle(bit core, bit write, int offset, bit hold, logic [31:0] value);
+      int id;
+      int request_step;
+      int reset_step;
+      int cfg_count;
+      bit requested;
+      bit asserted;
+      bit released;
+      logic [31:0] data;
+
+      request_step = offset < 0 ? -offset : 0;
+      reset_step = offset < 0 ? 0 : offset;
+      @(negedge core_clk);
+      while (cfg_clk !== 1'(request_step % 2))
+        @(negedge core_clk);
+      csr_hold_in_reset = hold;
+      requested = 0;
+      asserted = 0;
+      released = 0;
+      cfg_count = 0;
+      for (int step = 0; !(requested && released); step++) begin
+        if (step == request_step) begin
+          id = write ? start_write(REG_WINDOW, value) : start_read(REG_WINDOW);
+          requested = 1;
+        end
+        if (step == reset_step) begin
+          if (core)
+            core_rst_n = 1'b0;
+          else
+            cfg_rst_n = 1'b0;
+          asserted = 1;
+        end
+        @(negedge core_clk);
+        if (asserted && !released) begin
+          if (cfg_clk)
+            cfg_count++;
+          if (core && step - reset_step + 1 >= 4) begin
+            core_rst_n = 1'b1;
+            released = 1;
+          end
+          if (!core && cfg_count >= 4) begin
+            cfg_rst_n = 1'b1;
+            released = 1;
+          end
+        end
+      end
+      $display("NOTE straddle: %s %s, reset %0d edges after the request, request %0d",
+               core ? "core reset" : "cfg reset", write ? "write" : "read", offset, id);
+      if (write)
+        wait_write(id);
+      else
+        wait_read(id, data);
+      csr_hold_in_reset = 0;
+      if (core) begin
+        if (write && !write_status[id].responded)
+          fail("register write across a core reset got no response");
+        if (!write && !read_status[id].responded)
+          fail("register read across a core reset got no response");
+        wait_ready();
+      end
+      csr_read(REG_WINDOW, data);
+    endtask
+
+    task automatic test_reset_min();
+      logic [31:0] value;
+      int id;
+      watchdog_edges = 200000;
+      start_run(4, 4);
+      prime();
+      wait_sent();
+      traffic(300);
+      wait_quiet();
+
+      // each reset alone at its minimum length in traffic, then both together
+      traffic(600);
+      cycles(150);
+      core_reset(4);
+      wait_ready();
+      wait_quiet();
+      traffic(600);
+      cycles(150);
+      id = start_read(REG_WINDOW, 20);
+      cycles(6);
+      cfg_reset(4);
+      wait_read(id, value);
+      wait_quiet();
+      traffic(600);
+      cycles(150);
+      both_resets(4, 4);
+      wait_ready();
+      wait_quiet();
+
+      // register accesses straddling a reset at every offset of the two clocks
+      for (int offset = -6; offset <= 8; offset++)
+        for (int kind = 0; kind < 4; kind++) begin
+          bit core;
+          bit write;
+          logic [31:0] written;
+          core = kind[0];
+          write = kind[1];
+          written = 32'h100 + 32'(offset + 6) * 32'h10 + 32'(kind);
+          if (!write)
+            csr_write(REG_WINDOW, written);
+          straddle(core, write, offset, !core && offset[0], written);
+        end
+      csr_write(REG_WINDOW, WINDOW_RESET);
+      finish_run();
+    endtask
+
+    // RUN 7: BACK-PRESSURE
+    task automatic test_backpressure();
+      watchdog_edges = 200000;
+      start_run();
+      prime();
+      wait_sent();
+      ready_percent = 40;
+      traffic(2000, 30);
+      wait_sent();
+
+      // a long stall while entries expire behind it
+      for (int i = 0; i < 200; i++)
+        void'(send(CONSOLIDATED, random_kind(), random_key(), now_time));
+      wait_sent();
+      ready_low_until = edge_count + 4000;
+      traffic(1000, 20);
+      advance(now_time + model.window() + 32);
+      while (edge_count < ready_low_until)
+        cycles(16);
+
+      // bursts of stalls
+      ready_percent = 70;
+      traffic(1500, 20);
+      while (queued(DIRECT) > 0 || queued(CONSOLIDATED) > 0) begin
+        ready_low_until = edge_count + $urandom_range(1, 300);
+        cycles($urandom_range(300, 600));
+      end
+      ready_percent = 100;
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 8: EVENTS
+    task automatic test_events();
+      int bucket;
+      int window;
+      longint t;
+      longint jump;
+      longint wrap;
+      longint results_before[4];
+      record_t a;
+      record_t b;
+      record_t c;
+      record_t d;
+      record_t single[$];
+      logic [79:0] key;
+      watchdog_edges = 400000;
+      start_run();
+      prime();
+      wait_sent();
+      window = model.window();
+      t = now_time;
+
+      // three records to one bucket with no partner: the oldest is evicted
+      bucket = fresh_bucket();
+      a = send(CONSOLIDATED, TRADE, key_in_bucket(bucket), t);
+      b = send(CONSOLIDATED, BID, key_in_bucket(bucket), t + 1);
+      c = send(CONSOLIDATED, ASK, key_in_bucket(bucket), t + 2);
+      results_before = model.results;
+      wait_quiet();
+      if (model.results[GAP_EVICTED] != results_before[GAP_EVICTED] + 1 || model.holds(a.id) ||
+          !model.holds(b.id) || !model.holds(c.id))
+        fail("eviction of the oldest of three records not seen");
+      void'(send(DIRECT, BID, b.key, t + 2));
+      void'(send(DIRECT, ASK, c.key, t + 2));
+
+      // equal entry times: the lower tag goes; equal tags too: way 0 goes
+      bucket = fresh_bucket();
+      a = with_tag(make_record(CONSOLIDATED, TRADE, key_in_bucket(bucket), t + 3), 22'h2000);
+      b = with_tag(make_record(CONSOLIDATED, TRADE, key_in_bucket(bucket), t + 3), 22'h1000);
+      c = make_record(CONSOLIDATED, TRADE, key_in_bucket(bucket), t + 3);
+      enqueue(CONSOLIDATED, a);
+      enqueue(CONSOLIDATED, b);
+      enqueue(CONSOLIDATED, c);
+      wait_quiet();
+      if (!model.holds(a.id) || model.holds(b.id))
+        fail("eviction by tag not seen");
+      bucket = fresh_bucket();
+      a = with_tag(make_record(DIRECT, ASK, key_in_bucket(bucket), t + 3), 22'h3000);
+      b = with_tag(make_record(DIRECT, ASK, key_in_bucket(bucket), t + 3), 22'h3000);
+      c = make_record(DIRECT, ASK, key_in_bucket(bucket), t + 4);
+      enqueue(DIRECT, a);
+      enqueue(DIRECT, b);
+      enqueue(DIRECT, c);
+      wait_quiet();
+      if (model.holds(a.id) || !model.holds(b.id))
+        fail("eviction of way 0 on a full tie not seen");
+
+      // two candidates: the older match_count, then the lower tag
+      key = fresh_key();
+      a = send(CONSOLIDATED, BID, key, t + 4);
+      b = send(CONSOLIDATED, BID, key, t + 6);
+      wait_sent();
+      d = send(DIRECT, BID, key, t + 7);
+      wait_quiet();
+      if (model.holds(a.id) || !model.holds(b.id))
+        fail("match with the older of two candidates not seen");
+      void'(send(DIRECT, BID, key, t + 7));
+      key = fresh_key();
+      a = with_tag(make_record(DIRECT, TRADE, key, t + 8), 22'h3F_0000);
+      b = with_tag(make_record(DIRECT, TRADE, key, t + 8), 22'h00_0100);
+      enqueue(DIRECT, a);
+      enqueue(DIRECT, b);
+      wait_sent();
+      void'(send(CONSOLIDATED, TRADE, key, t + 8));
+      wait_quiet();
+      if (!model.holds(a.id) || model.holds(b.id))
+        fail("match with the lower tag of two candidates not seen");
+      void'(send(CONSOLIDATED, TRADE, key, t + 8));
+      wait_quiet();
+
+      // window edges, and a trade never matches a quote
+      results_before = model.results;
+      key = fresh_key();
+      void'(send(CONSOLIDATED, ASK, key, t + 9));
+      void'(send(DIRECT, ASK, key, t + 9 + window));
+      key = fresh_key();
+      single.push_back(send(CONSOLIDATED, TRADE, key, t + 10));
+      single.push_back(send(DIRECT, TRADE, key, t + 11 + window));
+      key = fresh_key();
+      single.push_back(send(CONSOLIDATED, TRADE, key, t + 12));
+      single.push_back(send(DIRECT, BID, key, t + 12 + window));
+      wait_quiet();
+      if (model.results[MATCH] != results_before[MATCH] + 1)
+        fail("match at exactly the window not seen");
+      now_time = t + 13 + window;
+
+      // aging: pending entries leave once both feeds pass them by the window
+      advance(now_time + window + 16);
+      foreach (single[i])
+        wait_gone(single[i].id, 3 * 4096 + 2000);
+      single.delete();
+
+      // an idle feed keeps time moving with heartbeats alone
+      for (int i = 0; i < 16; i++) begin
+        single.push_back(send(DIRECT, random_kind(), random_key(), now_time + 64 * i));
+        heartbeat(CONSOLIDATED, now_time + 64 * i);
+        heartbeat(CONSOLIDATED, now_time + 64 * i);
+      end
+      now_time += 64 * 16;
+      for (int i = 0; i < (window + 64) / 64 + 2; i++) begin
+        void'(send(DIRECT, random_kind(), random_key(), now_time + 64 * i));
+        heartbeat(CONSOLIDATED, now_time + 64 * i);
+        heartbeat(CONSOLIDATED, now_time + 64 * i);
+      end
+      now_time += 64 * ((window + 64) / 64 + 2);
+      wait_sent();
+      for (int i = 0; i < 4; i++)
+        wait_gone(single[i].id, 3 * 4096 + 2000);
+      single.delete();
+      traffic(200);
+      wait_quiet();
+
+      // out of sequence: a spiked record and a late one, each with records in sequence after it
+      results_before = model.results;
+      t = model.reference[DIRECT];
+      key = fresh_key();
+      void'(send(DIRECT, TRADE, random_key(), t + SPAN + 5000));
+      void'(send(DIRECT, TRADE, key, now_time));
+      void'(send(CONSOLIDATED, TRADE, key, now_time));
+      wait_quiet();
+      heartbeat(CONSOLIDATED, model.reference[CONSOLIDATED] + 3 * SPAN);
+      void'(send(CONSOLIDATED, BID, random_key(), now_time + 1));
+      wait_quiet();
+      key = fresh_key();
+      a = send(CONSOLIDATED, ASK, key, now_time + 2);
+      wait_sent();
+      void'(send(DIRECT, ASK, key, model.reference[DIRECT] - 300));
+      void'(send(DIRECT, BID, random_key(), now_time + 2));
+      wait_quiet();
+      if (model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 2 ||
+          model.restarts_total[DIRECT] + model.restarts_total[CONSOLIDATED] != 0 ||
+          !model.holds(a.id))
+        fail("spiked or late record not handled as one gap out of sequence");
+      now_time += 3;
+      traffic(200);
+      wait_quiet();
+
+      // restart after a break of three spans, on both feeds, with a pair across it
+      results_before = model.results;
+      jump = now_time + 3 * SPAN;
+      key = fresh_key();
+      void'(send(DIRECT, TRADE, random_key(), jump));
+      void'(send(DIRECT, BID, key, jump + 1));
+      void'(send(CONSOLIDATED, ASK, random_key(), jump));
+      void'(send(CONSOLIDATED, BID, key, jump + 1));
+      now_time = jump + 2;
+      wait_quiet();
+      if (model.restarts_total[DIRECT] != 1 || model.restarts_total[CONSOLIDATED] != 1 ||
+          model.results[MATCH] != results_before[MATCH] + 1)
+        fail("restart after a break not seen on both feeds");
+      traffic(200);
+      wait_quiet();
+
+      // a restart takes the out-of-sequence time, so a record between the two is in sequence;
+      // the table is emptied first so that no entry is pending across two jumps
+      drain();
+      results_before = model.results;
+      jump = now_time + 3 * SPAN;
+      key = fresh_key();
+      for (int s = 0; s < 2; s++) begin
+        void'(send(s, TRADE, random_key(), jump));
+        void'(send(s, BID, random_key(), jump + SPAN / 2));
+        void'(send(s, ASK, key, jump + 100));
+      end
+      now_time = jump + SPAN / 2 + 1;
+      wait_quiet();
+      if (model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 2 ||
+          model.results[MATCH] != results_before[MATCH] + 1)
+        fail("record between the out-of-sequence time and the restart not in sequence");
+      traffic(200);
+      wait_quiet();
+
+      // restart after a bad first timestamp: the feed is enabled again and starts far behind
+      csr_write(REG_CONTROL, 32'h1);
+      csr_write(REG_CONTROL, 32'h3);
+      key = fresh_key();
+      void'(send(CONSOLIDATED, TRADE, random_key(), now_time - 3 * SPAN));
+      void'(send(CONSOLIDATED, ASK, random_key(), now_time));
+      void'(send(CONSOLIDATED, ASK, key, now_time + 1));
+      wait_sent();
+      void'(send(DIRECT, ASK, key, now_time + 1));
+      now_time += 2;
+      wait_quiet();
+      if (model.restarts_total[CONSOLIDATED] != 3)
+        fail("restart after a bad first timestamp not seen");
+      traffic(200);
+      wait_quiet();
+
+      // a jump by restart to just below a wrap of the entry time, pairs across the wrap; the
+      // table is emptied first because a jump of 2^22 units or more is ambiguous modulo 2^23
+      drain();
+      wrap = ((now_time + 2 * SPAN) | 64'h7F_FFFF) + 1;
+      jump = wrap - 40;
+      void'(send(DIRECT, TRADE, random_key(), jump));
+      void'(send(DIRECT, TRADE, random_key(), jump));
+      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      now_time = jump;
+      wait_quiet();
+      results_before = model.results;
+      for (int i = 0; i < 16; i++) begin
+        key = random_key();
+        void'(send(DIRECT, BID, key, wrap - 20 + 2 * i));
+        void'(send(CONSOLIDATED, BID, key, wrap - 14 + 2 * i));
+      end
+      for (int i = 0; i < 8; i++)
+        single.push_back(send(DIRECT, TRADE, random_key(), wrap + 20));
+      now_time = wrap + 20;
+      wait_quiet();
+      if (model.results[MATCH] != results_before[MATCH] + 16)
+        fail("pairs across the entry-time wrap did not match");
+
+      // a quiet stretch of heartbeats every 2^19 units across three spans
+      for (int i = 1; i <= 6; i++) begin
+        heartbeat(DIRECT, now_time + i * (SPAN / 2));
+        heartbeat(CONSOLIDATED, now_time + i * (SPAN / 2));
+        wait_sent();
+      end
+      now_time += 3 * SPAN;
+      foreach (single[i])
+        wait_gone(single[i].id, 3 * 4096 + 2000);
+      single.delete();
+      traffic(300);
+      wait_quiet();
+
+      // a restart jump of more than 2^23 units with entries pending across it
+      for (int i = 0; i < 8; i++)
+        single.push_back(send(DIRECT, random_kind(), random_key(), now_time));
+      wait_sent();
+      jump = now_time + 8 * SPAN + 5 * SPAN / 2;
+      void'(send(DIRECT, TRADE, random_key(), jump));
+      void'(send(DIRECT, TRADE, random_key(), jump));
+      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      now_time = jump;
+      wait_quiet();
+      foreach (single[i])
+        wait_gone(single[i].id, 3 * 4096 + 2000);
+      traffic(300);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 9: ORDER
+    task automatic test_order();
+      record_t saved_direct[$];
+      record_t saved_consolidated[$];
+      longint results_before[4];
+      longint start;
+      longint base;
+      watchdog_edges = 300000;
+      start_run();
+      prime();
+      wait_sent();
+
+      // one feed far faster than the other, held by a small lead limit
+      csr_write(REG_LEAD_LIMIT, 32'd16);
+      offer_percent = '{100, 15};
+      held_edges = 0;
+      traffic(600, 10, 3, 255, 0, 0, 2);
+      wait_sent();
+      offer_percent = '{100, 100};
+      wait_quiet();
+      $display("NOTE direct feed held by alignment on %0d edges", held_edges);
+      if (held_edges < 100)
+        fail("bench: the fast feed was never held by its lead limit");
+      csr_write(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+
+      // the same records in two interleavings, many of them on few keys
+      traffic(400, 20, 4, 8'h04, 12, 0, 8);
+      saved_direct = direct_queue;
+      saved_consolidated = consolidated_queue;
+      offer_percent = '{100, 25};
+      wait_quiet();
+      drain();
+      core_reset(8);
+      wait_ready();
+      foreach (saved_direct[i]) begin
+        record_t r;
+        r = saved_direct[i];
+        r.id = next_record_id++;
+        enqueue(DIRECT, r);
+      end
+      foreach (saved_consolidated[i]) begin
+        record_t r;
+        r = saved_consolidated[i];
+        r.id = next_record_id++;
+        enqueue(CONSOLIDATED, r);
+      end
+      offer_percent = '{25, 100};
+      wait_quiet();
+      offer_percent = '{100, 100};
+      drain();
+
+      // first timestamps five spans apart: the lagging feed is waited for
+      core_reset(8);
+      wait_ready();
+      results_before = model.results;
+      base = now_time + 10 * SPAN;
+      saved_direct.delete();
+      for (int i = 0; i < 8; i++)
+        saved_direct.push_back(send(DIRECT, random_kind(), random_key(), base + 5 * SPAN + i));
+      cycles(20);
+      heartbeat(CONSOLIDATED, base);
+      for (int i = 1; i <= 10; i++) begin
+        heartbeat(CONSOLIDATED, base + i * (SPAN / 2));
+        heartbeat(CONSOLIDATED, base + i * (SPAN / 2));
+      end
+      for (int i = 0; i < 8; i++)
+        void'(send(CONSOLIDATED, saved_direct[i].kind, saved_direct[i].key, base + 5 * SPAN + i));
+      now_time = base + 5 * SPAN + 8;
+      wait_quiet(40, 100000);
+      if (model.results[MATCH] != results_before[MATCH] + 8)
+        fail($sformatf("records five spans ahead: %0d of 8 matched their partners",
+                       model.results[MATCH] - results_before[MATCH]));
+
+      // a full bank queue together with full buckets
+      traffic(500, 30, 4, 8'h02, 8, 0, 16);
+      wait_quiet();
+      traffic(500, 30, 2, 8'h01, 6, 0, 32);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 10: REGISTERS
+    task automatic test_registers();
+      logic [31:0] value;
+      logic [31:0] data;
+      int id;
+      int other;
+      longint first;
+      record_t pairs[$];
+      watchdog_edges = 250000;
+      start_run();
+
+      // reset values, INFO and the unmapped space
+      expect_register(REG_CONTROL, CONTROL_RESET);
+      expect_register(REG_WINDOW, WINDOW_RESET);
+      expect_register(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+      expect_register(REG_STATUS, 32'h1);
+      for (int i = 0; i < COUNTERS; i++)
+        expect_register(REG_DIRECT_RECORDS + 8'(4 * i), 32'h0);
+      expect_register(REG_COUNTER_CLEAR, 32'h0);
+      expect_register(REG_INFO, 32'h4652_0000 | banks);
+      for (int address = 8'h40; address < 256; address += 4)
+        expect_register(8'(address), 32'h0);
+      expect_register(8'h3F, 32'h4652_0000 | banks);
+
+      // write and read back, whole and byte by byte
+      for (int i = 0; i < 24; i++) begin
+        logic [7:0] address;
+        address = 8'(4 * (i % 3));
+        data = $urandom;
+        if (address == REG_CONTROL)
+          data[1:0] = 2'b11;
+        // whether bits above the field count toward the saturation is not specified
+        if (address == REG_LEAD_LIMIT)
+          data[31:21] = '0;
+        csr_write(address | 8'($urandom_range(3)), data, 4'($urandom_range(15)));
+        csr_read(address | 8'($urandom_range(3)), value);
+      end
+      csr_write(REG_WINDOW, 32'hFFFF_FFFF);
+      expect_register(REG_WINDOW, 32'h000F_FFFF);
+      csr_write(REG_WINDOW, 32'h0000_0000, 4'b0100);
+      csr_read(REG_WINDOW, value);
+      if (value[19:0] !== 20'h0_FFFF)
+        fail($sformatf("WINDOW byte 2 write gave %h", value));
+      csr_write(REG_WINDOW, 32'h0000_5A00, 4'b0010);
+      csr_read(REG_WINDOW, value);
+      if (value[19:0] !== 20'h0_5AFF)
+        fail($sformatf("WINDOW byte 1 write gave %h", value));
+
+      // LEAD_LIMIT saturates at 2^20
+      csr_write(REG_LEAD_LIMIT, 32'h0010_0001);
+      expect_register(REG_LEAD_LIMIT, 32'h0010_0000);
+      csr_write(REG_LEAD_LIMIT, 32'hFFFF_FFFF);
+      expect_register(REG_LEAD_LIMIT, 32'h0010_0000);
+      csr_write(REG_LEAD_LIMIT, 32'h000F_FFFF);
+      expect_register(REG_LEAD_LIMIT, 32'h000F_FFFF);
+      csr_write(REG_LEAD_LIMIT, 32'h0000_0400);
+      csr_write(REG_LEAD_LIMIT, 32'h0000_12FF, 4'b0001);
+      expect_register(REG_LEAD_LIMIT, 32'h0000_04FF);
+      csr_write(REG_LEAD_LIMIT, 32'h001F_0000, 4'b0100);
+      expect_register(REG_LEAD_LIMIT, 32'h0010_0000);
+
+      // address and data arriving apart, and read-only and unmapped writes
+      id = start_write(REG_WINDOW, 32'h0000_0777, 4'hF, 0, 3);
+      wait_write(id);
+      id = start_write(REG_WINDOW, 32'h0000_0555, 4'hF, 0, -3);
+      wait_write(id);
+      expect_register(REG_WINDOW, 32'h0000_0555);
+      for (int address = 8'h0C; address < 256; address += 4)
+        if (address != REG_COUNTER_CLEAR)
+          csr_write(8'(address), $urandom);
+      expect_register(REG_CONTROL, 32'h3);
+      expect_register(REG_WINDOW, 32'h0000_0555);
+      expect_register(REG_LEAD_LIMIT, 32'h0010_0000);
+      expect_register(REG_STATUS, 32'h1);
+      expect_register(REG_INFO, 32'h4652_0000 | banks);
+      for (int i = 0; i < COUNTERS; i++)
+        expect_register(REG_DIRECT_RECORDS + 8'(4 * i), 32'h0);
+
+      // a write and a read of one register in the same cycle, and reads beside writes
+      for (int i = 0; i < 8; i++) begin
+        id = start_write(REG_WINDOW, 32'h400 + 32'(i));
+        other = start_read(i % 2 ? REG_WINDOW : REG_LEAD_LIMIT);
+        wait_write(id);
+        wait_read(other, value);
+      end
+      csr_write(REG_WINDOW, WINDOW_RESET);
+      csr_write(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+
+      // counters against the model, with out-of-sequence records and restarts
+      prime();
+      wait_sent();
+      traffic(400, 30);
+      wait_quiet();
+      void'(send(DIRECT, TRADE, random_key(), model.reference[DIRECT] + 2 * SPAN));
+      heartbeat(CONSOLIDATED, model.reference[CONSOLIDATED] - 500);
+      wait_quiet();
+      void'(send(DIRECT, TRADE, random_key(), now_time + 3 * SPAN));
+      void'(send(DIRECT, TRADE, random_key(), now_time + 3 * SPAN));
+      heartbeat(CONSOLIDATED, now_time + 3 * SPAN);
+      heartbeat(CONSOLIDATED, now_time + 3 * SPAN);
+      now_time += 3 * SPAN;
+      traffic(200, 20);
+      drain();
+      check_counters();
+
+      // COUNTER_CLEAR
+      csr_write(REG_COUNTER_CLEAR, 32'h0);
+      csr_write(REG_COUNTER_CLEAR, 32'h1, 4'b1110);
+      csr_write(REG_COUNTER_CLEAR, 32'hFFFF_FFFE);
+      check_counters();
+      if (model.counter[0] == 0)
+        fail("bench: counters are zero before COUNTER_CLEAR");
+      csr_write(REG_COUNTER_CLEAR, 32'h1);
+      check_counters();
+      for (int i = 0; i < COUNTERS; i++)
+        if (model.counter[i] != 0)
+          fail("bench: model counters not cleared");
+      traffic(100);
+      wait_quiet();
+      check_counters();
+
+      // a feed disabled with records queued in a bank, WINDOW written in traffic, the feed enabled again
+      traffic(600, 0, 2, 8'h01, 0, 0, 4);
+      cycles(60);
+      feed_pause[DIRECT] = 1;
+      while (offered[DIRECT])
+        cycles(1);
+      csr_write(REG_CONTROL, 32'h2);
+      cycles(40);
+      csr_write(REG_WINDOW, 32'h600);
+      cycles(300);
+      csr_write(REG_CONTROL, 32'h3);
+      feed_pause[DIRECT] = 0;
+      wait_quiet();
+      csr_write(REG_WINDOW, WINDOW_RESET);
+      traffic(300);
+      wait_quiet();
+
+      // a feed starting late after a core reset
+      core_reset(8);
+      wait_ready();
+      first = accepted_total[DIRECT];
+      for (int i = 0; i < 16; i++)
+        pairs.push_back(send(DIRECT, random_kind(), random_key(), now_time + i));
+      cycles(2000);
+      if (accepted_total[DIRECT] - first > 3)
+        fail($sformatf("direct feed accepted %0d records while the consolidated feed had no watermark",
+                       accepted_total[DIRECT] - first));
+      foreach (pairs[i])
+        void'(send(CONSOLIDATED, pairs[i].kind, pairs[i].key, now_time + i + 1));
+      now_time += 17;
+      wait_quiet();
+      traffic(300);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 11: DESIGN REVIEW CASES
+    task automatic test_review();
+      int window;
+      longint t;
+      longint release_edge;
+      longint deadline;
+      longint base;
+      int visits;
+      longint first_visit;
+      longint last_visit;
+      record_t stale[256];
+      record_t live[256];
+      record_t chosen[$];
+      logic [79:0] key;
+      longint results_before[4];
+      watchdog_edges = 400000;
+      start_run();
+      prime();
+      wait_sent();
+      window = model.window();
+
+      // R2: records reach rows of the bank at every phase around the ager's visit
+      t = now_time;
+      for (int row = 0; row < 256; row++) begin
+        stale[row] = send(CONSOLIDATED, random_kind(), key_in_bucket(row), t);
+        live[row] = send(CONSOLIDATED, random_kind(), key_in_bucket(row), t + window + 100);
+      end
+      wait_sent();
+      now_time = t + window + 120;
+      expired_rows.delete();
+      expired_edges.delete();
+      advance(now_time);
+      release_edge = edge_count;
+      while (expired_rows.size() < 2) begin
+        cycles(1);
+        if (edge_count - release_edge > 3 * 4096) begin
+          fail("no gap expired from the bank after its entries passed the window");
+          abort_run();
+        end
+      end
+      first_visit = expired_edges[0];
+      last_visit = expired_edges[1];
+      visits = expired_rows[1] - expired_rows[0];
+      if (visits <= 0)
+        visits = 1;
+      $display("NOTE ager seen at rows %0d and %0d, edges %0d and %0d", expired_rows[0],
+               expired_rows[1], first_visit, last_visit);
+      // partners one row ahead of the ager each, each a cycle later than the last relative to it
+      for (int k = 2; k < 250; k++) begin
+        int row;
+        longint due;
+        row = (expired_rows[0] + k * visits) % 256;
+        due = first_visit + k * (last_visit - first_visit) + (k % 17) - 12;
+        while (edge_count < due)
+          cycles(1);
+        if (model.holds(live[row].id))
+          enqueue(DIRECT, make_record(DIRECT, live[row].kind, live[row].key, now_time));
+      end
+      wait_quiet();
+      for (int row = 0; row < 256; row++)
+        if (model.holds(live[row].id))
+          void'(send(DIRECT, live[row].kind, live[row].key, now_time));
+      wait_quiet();
+      for (int row = 0; row < 256; row++)
+        wait_gone(stale[row].id, 3 * 4096);
+
+      // R4: a trade and a quote on one key, the partner missing on one side
+      results_before = model.results;
+      for (int i = 0; i < 16; i++) begin
+        record_t trade;
+        record_t quote;
+        key = fresh_key();
+        trade = send(i % 2 ? DIRECT : CONSOLIDATED, TRADE, key, now_time);
+        quote = send(i % 2 ? DIRECT : CONSOLIDATED, i % 4 < 2 ? BID : ASK, key, now_time);
+        void'(send(i % 2 ? CONSOLIDATED : DIRECT, quote.kind, key, now_time + 1));
+        chosen.push_back(trade);
+      end
+      key = fresh_key();
+      void'(send(CONSOLIDATED, TRADE, key, now_time));
+      void'(send(CONSOLIDATED, BID, key, now_time));
+      void'(send(CONSOLIDATED, ASK, key, now_time));
+      wait_sent();
+      void'(send(DIRECT, BID, key, now_time + 1));
+      void'(send(DIRECT, ASK, key, now_time + 1));
+      now_time += 2;
+      wait_quiet();
+      if (model.results[MATCH] != results_before[MATCH] + 18)
+        fail($sformatf("quotes beside an unmatched trade on one key: %0d matches, expected 18",
+                       model.results[MATCH] - results_before[MATCH]));
+      foreach (chosen[i])
+        if (!model.holds(chosen[i].id))
+          fail("a trade without partner left before its time");
+      advance(now_time + window + 16);
+      foreach (chosen[i])
+        wait_gone(chosen[i].id, 3 * 4096 + 2000);
+      chosen.delete();
+
+      // R3: a saturated result port while entries expire; each gap leaves within the bound
+      for (int i = 0; i < 300; i++)
+        chosen.push_back(send(i % 2 ? DIRECT : CONSOLIDATED, random_kind(), random_key(), now_time));
+      wait_sent();
+      cycles(20);
+      ready_low_until = edge_count + 9000;
+      traffic(400);
+      advance(now_time + window + 32);
+      traffic(200);
+      while (edge_count < ready_low_until)
+        cycles(1);
+      release_edge = edge_count;
+      deadline = release_edge + 2 * 4096 + model.outstanding() + 256;
+      foreach (chosen[i])
+        wait_gone(chosen[i].id, deadline - edge_count > 0 ? deadline - edge_count : 1);
+      chosen.delete();
+      wait_quiet();
+
+      // a queued record hides its feed's lower watermark while its partner's row is aged
+      csr_write(REG_WINDOW, 32'd8);
+      window = 8;
+      for (int trial = 0; trial < 120; trial++) begin
+        record_t partner;
+        record_t record;
+        int kind;
+        int row;
+        t = now_time;
+        kind = random_kind();
+        row = $urandom_range(255);
+        key = key_in_bucket(row);
+        partner = send(CONSOLIDATED, kind, key, t);
+        wait_sent();
+        cycles($urandom_range(0, 15));
+        for (int i = 0; i < 10; i++) begin
+          void'(send(DIRECT, random_kind(), key_in_bucket((row + 1 + i) % 256), t));
+          void'(send(CONSOLIDATED, random_kind(), key_in_bucket((row + 11 + i) % 256), t));
+        end
+        record = send(DIRECT, kind, key, t);
+        heartbeat(DIRECT, t + 64);
+        heartbeat(DIRECT, t + 64);
+        heartbeat(CONSOLIDATED, t + 64);
+        heartbeat(CONSOLIDATED, t + 64);
+        now_time = t + 64;
+        wait_quiet(4);
+        if (model.holds(partner.id) || model.holds(record.id))
+          fail("a queued record did not meet its partner");
+      end
+      csr_write(REG_WINDOW, WINDOW_RESET);
+      window = model.window();
+      drain();
+
+      // feeds starting near 5 x 2^20 after a core reset: nothing expires before its partner
+      for (int pass = 0; pass < 2; pass++) begin
+        core_reset(8);
+        wait_ready();
+        results_before = model.results;
+        base = 5 * SPAN - (pass == 0 ? 0 : 100);
+        heartbeat(DIRECT, base);
+        heartbeat(CONSOLIDATED, base);
+        for (int i = 0; i < 32; i++)
+          chosen.push_back(send(DIRECT, random_kind(), random_key(), base + i / 4));
+        wait_sent();
+        cycles(5000);
+        foreach (chosen[i])
+          void'(send(CONSOLIDATED, chosen[i].kind, chosen[i].key, base + 8 + i / 4));
+        chosen.delete();
+        wait_quiet();
+        if (model.results[MATCH] != results_before[MATCH] + 32)
+          fail("records near 5 x 2^20 after reset did not match their partners");
+        now_time = base + 20;
+      end
+      traffic(300);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // RUN 12: RANDOM
+    task automatic test_random();
+      longint budget;
+      int window;
+      watchdog_edges = 400000;
+      budget = 60000;
+      start_run();
+      prime();
+      wait_sent();
+      while (edge_count < budget && model.errors == 0) begin
+        int choice;
+        choice = $urandom_range(19);
+        offer_percent = '{$urandom_range(20, 100), $urandom_range(20, 100)};
+        ready_percent = $urandom_range(3) == 0 ? 100 : $urandom_range(20, 100);
+        if (choice < 8) begin
+          bit pooled;
+          pooled = $urandom_range(2) == 0;
+          traffic($urandom_range(100, 600), $urandom_range(0, 60), $urandom_range(0, 4),
+                  $urandom_range(1, 255), pooled ? $urandom_range(3, 40) : 0,
+                  $urandom_range(0, 1) ? 0 : $urandom_range(20, 200), $urandom_range(1, 8));
+          if ($urandom_range(3) == 0)
+            ready_low_until = edge_count + $urandom_range(100, 3000);
+          wait_sent();
+        end else if (choice < 10) begin
+          int source;
+          source = $urandom_range(1);
+          wait_sent();
+          if ($urandom_range(1))
+            void'(send(source, random_kind(), random_key(), model.reference[source] + SPAN +
+                       $urandom_range(1, 100000)));
+          else
+            void'(send(source, random_kind(), random_key(), model.reference[source] -
+                       $urandom_range(1, 1000)));
+          traffic($urandom_range(20, 100));
+          wait_sent();
+        end else if (choice < 12) begin
+          wait_quiet();
+          window = $urandom_range(64, 4096);
+          csr_write(REG_WINDOW, 32'(window));
+          csr_write(REG_LEAD_LIMIT, $urandom_range(2) == 0 ? 32'($urandom_range(64, 4096)) :
+                    32'($urandom));
+          traffic($urandom_range(100, 400));
+          wait_sent();
+        end else if (choice < 14) begin
+          int source;
+          source = $urandom_range(1);
+          wait_sent();
+          feed_pause[source] = 1;
+          csr_write(REG_CONTROL, 32'(1 << (1 - source)));
+          for (int i = 0; i < 40; i++)
+            void'(send(1 - source, random_kind(), random_key(), now_time + i / 4));
+          now_time += 10;
+          wait_sent();
+          csr_write(REG_CONTROL, 32'h3);
+          feed_pause[source] = 0;
+          traffic($urandom_range(50, 300));
+          wait_sent();
+        end else if (choice == 14) begin
+          traffic($urandom_range(200, 600));
+          cycles($urandom_range(20, 300));
+          core_reset($urandom_range(4, 12));
+          wait_ready();
+          prime();
+          wait_sent();
+        end else if (choice == 15) begin
+          int id;
+          logic [31:0] value;
+          traffic($urandom_range(200, 600));
+          cycles($urandom_range(20, 100));
+          id = start_read(8'(4 * $urandom_range(15)), $urandom_range(0, 40));
+          cycles($urandom_range(0, 12));
+          cfg_reset($urandom_range(4, 8));
+          wait_read(id, value);
+          wait_sent();
+        end else if (choice == 16) begin
+          wait_quiet();
+          advance(now_time + model.window() + $urandom_range(0, 5000));
+        end else if (choice == 17) begin
+          longint jump;
+          drain();
+          jump = now_time + SPAN + $urandom_range(SPAN, 2 * SPAN);
+          void'(send(DIRECT, random_kind(), random_key(), jump));
+          void'(send(DIRECT, random_kind(), random_key(), jump));
+          void'(send(CONSOLIDATED, random_kind(), random_key(), jump));
+          void'(send(CONSOLIDATED, random_kind(), random_key(), jump));
+          now_time = jump;
+          wait_sent();
+        end else if (choice == 18) begin
+          ready_low_until = edge_count + $urandom_range(1000, 6000);
+          traffic($urandom_range(300, 900), 20);
+          wait_sent();
+        end else begin
+          wait_quiet();
+          drain();
+          check_counters();
+          csr_write(REG_COUNTER_CLEAR, 32'h1);
+        end
+      end
+      finish_run();
+    endtask
+  endclass
+
+  frc_tb_runner runner = new();
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    model.verbose = trace;
+    void'($urandom(seed));
+    $display("NOTE test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": runner.test_workload();
+      "latency": runner.test_latency();
+      "loaded": runner.test_loaded();
+      "reset_core": runner.test_reset_core();
+      "reset_cfg": runner.test_reset_cfg();
+      "reset_min": runner.test_reset_min();
+      "backpressure": runner.test_backpressure();
+      "events": runner.test_events();
+      "order": runner.test_order();
+      "registers": runner.test_registers();
+      "review": runner.test_review();
+      "random": runner.test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        report();
+      end
+    endcase
+  end
+
+endmodule
