@@ -1,0 +1,32 @@
+TOOL_THREADS := 4
+
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_VERSION = $(shell $(PNR) --version)
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
+
+# PICTURES
+# The router draws no picture, so OpenROAD reads the DEF for that.
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
+
+# SIMULATION
+SIM := poppy
+SIM_VERSION = $(shell $(SIM) --version)
+SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
+
+# EQUIVALENCE
+# The reference is the RTL as word-level cells, written by the synthesis tool. The checker refuses
+# paths through a symbolic link and inputs in its working folder, so it runs in the real folder
+# with its inputs one level below.
+EQUIV := eqcheck
+EQUIV_VERSION = $(shell $(EQUIV) --version)
+EQUIV_JOB := tools/eqcheck.yaml.in
+EQUIV_REF = $(SYNTH) ref --threads $(TOOL_THREADS)
+EQUIV_REF_ARGS = --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3) --findings $(3).findings
+EQUIV_RUN = $(EQUIV) --config
