@@ -1,0 +1,157 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+TOP := frc
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/frc.toml
+PYTHON ?= python3
+
+RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/frc_func.sdc
+SDC_SHIFT := constraints/frc_shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# LIBRARIES
+# Slow corner only. LVT first, since the first library sets the units; the memory last.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+VT_FLAVORS := LVT SLVT
+SS_LIBS := $(foreach vt,$(VT_FLAVORS),\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(KIT_LIB)/fakeram_256x128.lib
+SYNTH_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT)/lef/fakeram_256x128.lef
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: all platform synth eq early early-placed power-sources bench mutants signoff model test ci clean FORCE \
+	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
+
+all: synth
+
+# PLATFORM
+platform:
+	$(PYTHON) platform/make_platform.py $(BUILD)/platform
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_RESETS := core_rst_n cfg_rst_n
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) $(SDC_HELPER) $(SS_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) top=$(TOP) resets=$(SYNTH_RESETS) threads=$(TOOL_THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SOURCES="$(RTL)" \
+	SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(dir $(SDC_HELPER)) \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+EQ_DIR := $(BUILD)/eq
+EQ_CLOCKS := 'core_clk', 'cfg_clk'
+EQ_CONSTANTS := scan_en: 0
+EQ_WALL_S := 3600
+
+$(EQ_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(RTL) $(EQUIV_JOB) $(SS_LIBS),$(EQUIV_VERSION) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_WALL_S))
+
+$(EQ_DIR)/$(TOP).pass: $(EQ_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_DIR)/eq.log $(EQ_DIR)/report.json $@
+	mkdir -p $(EQ_DIR)/in
+	$(EQUIV_REF) $(call EQUIV_REF_ARGS,$(TOP),$(SS_LIBS),$(EQ_DIR)/in/ref.v) $(RTL) > $(EQ_DIR)/ref.log 2>&1
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
+	    -e "s|@CLOCKS@|$(EQ_CLOCKS)|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|" -e "s|,\]|]|" $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
+	cd "$$(readlink -f $(EQ_DIR))" && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/run.log
+	touch $@
+
+eq: $(EQ_DIR)/$(TOP).pass
+
+# SIGN-OFF
+early: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
+
+PLACED_DEF ?= build/flow/place.def
+early-placed:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-placed
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
+
+# POWER FEEDS
+# Rewrites the [power] feed points in the sign-off configuration from the floorplan's die area.
+FLOORPLAN_DEF ?= build/flow/01_floorplan.def
+power-sources:
+	$(PYTHON) signoff/power_sources.py $(FLOORPLAN_DEF) $(SIGNOFF_CONFIG)
+
+# MODEL
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails; the last line counts them.
+CI_FLOW_TARGETS ?= place
+CI_CHECK_TARGETS ?= flow-check
+CI_STEPS := ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
+
+ci-bench: bench
+ci-model: model
+ci-platform: platform
+	$(PYTHON) -m pytest tests/
+ci-synth: synth
+ci-eq: eq
+ci-early: early
+ci-flow: synth
+	$(MAKE) $(CI_FLOW_TARGETS)
+ci-early-placed: early-placed
+ci-flow-check:
+	$(MAKE) $(CI_CHECK_TARGETS)
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test: ci
+
+# CLEAN
+# flow/flow.mk may add its own clean:: rule.
+clean::
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-* $(BUILD)/platform
+
+FORCE:
