@@ -331,6 +331,12 @@ module frc_bank #(
   // HORIZON
   logic        age_allowed;
   logic [22:0] age_horizon;
+  logic        age_hold;
+  logic [56:0] head_reference;
+  logic        head_in_sequence;
+
+  assign head_reference = order_head ? consolidated_head_reference : direct_head_reference;
+  assign head_in_sequence = order_head ? consolidated_head_in_sequence : direct_head_in_sequence;
 
   frc_bank_horizon #(
     .COUNT_BITS(ORDER_COUNT_BITS)
@@ -351,9 +357,12 @@ module frc_bank #(
     .consolidated_head_reference (consolidated_head_reference),
     .queued_count                (order_count),
     .record_issue                (issue_record),
+    .record_insert               (issue_record & head_in_sequence),
+    .record_reference            (head_reference),
     .age_issue                   (issue_age),
     .age_allowed                 (age_allowed),
     .age_horizon                 (age_horizon),
+    .age_hold                    (age_hold),
     .direct_range_block          (direct_range_block),
     .consolidated_range_block    (consolidated_range_block)
   );
@@ -370,14 +379,12 @@ module frc_bank #(
   logic [79:0] head_key;
   logic [22:0] head_time;
   logic [21:0] head_tag;
-  logic        head_in_sequence;
 
   assign head_row = order_head ? consolidated_head_row : direct_head_row;
   assign head_type = order_head ? consolidated_head_type : direct_head_type;
   assign head_key = order_head ? consolidated_head_key : direct_head_key;
   assign head_time = order_time_head ? consolidated_head_time : direct_head_time;
   assign head_tag = order_head ? consolidated_head_tag : direct_head_tag;
-  assign head_in_sequence = order_head ? consolidated_head_in_sequence : direct_head_in_sequence;
 
   // The SRAMs are single ported, so nothing issues while W writes.
   assign issue_blocked = !ready | w_write;
@@ -391,6 +398,7 @@ module frc_bank #(
   // TIME INTERVALS
   // A record probes the entry times [t - WINDOW, t + WINDOW]. An age op retires [E - 2^22 + 1, E - WINDOW - 1],
   // where E - t_entry > WINDOW as a signed difference modulo 2^23. M then needs only two comparators per time.
+  // A held age op gets an empty interval (low above high, no wrap), so C retires nothing for it.
   logic [23:0] direct_low;
   logic [23:0] direct_high;
   logic [23:0] consolidated_low;
@@ -447,9 +455,9 @@ module frc_bank #(
     m_low <= order_time_head ? consolidated_low[22:0] : direct_low[22:0];
     m_high <= order_time_head ? consolidated_high[22:0] : direct_high[22:0];
     m_wrap <= order_time_head ? (consolidated_low[23] | consolidated_high[23]) : (direct_low[23] | direct_high[23]);
-    m_age_low <= age_low;
-    m_age_high <= age_high;
-    m_age_wrap <= age_wrap;
+    m_age_low <= age_hold ? '1 : age_low;
+    m_age_high <= age_hold ? '0 : age_high;
+    m_age_wrap <= age_wrap & !age_hold;
   end
 
   // SRAM

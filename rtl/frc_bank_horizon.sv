@@ -21,10 +21,14 @@ module frc_bank_horizon #(
 
   input  logic [COUNT_BITS-1:0] queued_count,
   input  logic        record_issue,
+  input  logic        record_insert,
+  input  logic [56:0] record_reference,
+
 
   input  logic        age_issue,
   output logic        age_allowed,
   output logic [22:0] age_horizon,
+  output logic        age_hold,
 
   output logic        direct_range_block,
   output logic        consolidated_range_block
@@ -165,8 +169,35 @@ module frc_bank_horizon #(
 
   // AGE OPERATION
   // No age op issues in the cycle of a restart, since E and H still hold their values from before it.
+  logic [56:0] age_effective;
+
   assign age_allowed = !restart & (effective_valid | horizon_valid);
-  assign age_horizon = !effective_valid ? horizon[22:0] : (sweep_done ? effective_step[22:0] : effective[22:0]);
+  assign age_effective = !effective_valid ? horizon : (sweep_done ? effective_step : effective);
+  assign age_horizon = age_effective[22:0];
+
+  // INSERTED RECORDS
+  // Every record that can enter the table raises the peak of references. Its event time is at most its
+  // reference plus STEP, so an age op retires nothing while the peak lies more than 2 x STEP above the E
+  // it uses: an entry that far ahead would wrap in the 23-bit difference and look expired.
+  logic [56:0] reference_peak;
+  logic        peak_clk;
+
+  frc_clock_gate u_gate_peak (
+    .clk        (clk),
+    .enable     (record_insert | rst),
+    .test_enable(scan_en),
+    .gated_clk  (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (rst) begin
+      reference_peak <= '0;
+    end else if (record_reference > reference_peak) begin
+      reference_peak <= record_reference;
+    end
+  end
+
+  assign age_hold = {1'b0, reference_peak} > ({1'b0, age_effective} + 58'(2 * STEP));
 
   // RANGE
   always_ff @(posedge clk) begin
