@@ -150,10 +150,11 @@ both ``csr_awvalid`` and ``csr_wvalid`` are high. The slave may raise a ready
 before the valid, so a master that withdraws a request in reset leaves no
 transfer behind. The B or R response follows in a later ``cfg_clk`` cycle.
 
-- A write takes effect at the ``core_clk`` edge that ends its address and data
-  handshake. Every acceptance decision and every bank operation that starts
-  after the B handshake uses the new value. Operations already in flight may
-  use either value.
+- A write takes effect at the first ``core_clk`` edge after the ``cfg_clk``
+  edge of its address and data handshake, and its B response comes no earlier
+  than the ``cfg_clk`` edge after that. Every acceptance decision and every
+  bank operation that starts after the B handshake uses the new value.
+  Operations already in flight may use either value.
 - A read returns the register's value at a ``core_clk`` edge between its
   address handshake and its R handshake. A read and a write of one register
   accepted in the same cycle give either the old or the new value: the order
