@@ -143,15 +143,16 @@ core reset has finished.
 Register access
 ---------------
 
-The slave takes one write and one read at a time. A transfer happens only at
-a ``cfg_clk`` edge at which both valid and ready are high. ``csr_awready`` and
-``csr_wready`` are high together, and a write is taken only at an edge where
-both ``csr_awvalid`` and ``csr_wvalid`` are high. The slave may raise a ready
-before the valid, so a master that withdraws a request in reset leaves no
-transfer behind. The B or R response follows in a later ``cfg_clk`` cycle.
+The slave takes one write and one read at a time. A transfer on a channel
+happens only at a ``cfg_clk`` edge at which its valid and ready are both high.
+The slave raises its readies before the valids, from its own state, so a
+master that withdraws a request in reset leaves no transfer behind. The write
+address and the write data are taken in handshakes of their own, in either
+order or together, and the write is complete once the slave holds both. The
+B or R response follows in a later ``cfg_clk`` cycle.
 
 - A write takes effect at the first ``core_clk`` edge after the ``cfg_clk``
-  edge of its address and data handshake, and its B response comes no earlier
+  edge at which it is complete, and its B response comes no earlier
   than the ``cfg_clk`` edge after that. Every acceptance decision and every
   bank operation that starts after the B handshake uses the new value.
   Operations already in flight may use either value.
