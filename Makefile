@@ -121,9 +121,10 @@ model:
 # Each step runs even when an earlier one fails; the last line counts them.
 CI_FLOW_TARGETS ?= place
 CI_CHECK_TARGETS ?= flow-check
-CI_STEPS := ci-bench ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
+CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
 
 ci-bench: bench
+ci-mutants: mutants
 ci-model: model
 ci-platform: platform
 	$(PYTHON) -m pytest tests/

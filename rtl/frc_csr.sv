@@ -61,82 +61,106 @@ module frc_csr #(
   localparam logic [5:0] INFO = 6'h0f;
   localparam logic [31:0] LEAD_LIMIT_MAX = 32'h0010_0000;
 
-  // INTERFACE STATE (cfg_clk)
-  logic        core_rst_seen;
-  logic        interface_reset;
-  logic        write_start;
-  logic        write_done;
-  logic        write_ready;
+  // RESETS SEEN BY THE SLAVE
+  // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
+  // the held beats. A beat is never taken at the edge that clears the interface.
+  logic cfg_rst_seen;
+  logic interface_reset;
+  logic ready_reset;
+  logic response_reset;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_seen <= cfg_rst;
+  end
+
+  assign interface_reset = cfg_rst_seen;
+  assign ready_reset = cfg_rst | core_rst;
+  assign response_reset = cfg_rst | cfg_rst_seen;
+
+  // WRITE CHANNELS (cfg_clk)
+  logic        address_ready;
+  logic        data_ready;
+  logic        address_taken;
+  logic        data_taken;
+  logic        address_held;
+  logic        data_held;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        write_complete;
+  logic        write_commit;
   logic        write_response;
-  logic        write_capture_clk;
+  logic        write_response_next;
+  logic        address_capture_clk;
+  logic        data_capture_clk;
   logic [5:0]  write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
-  logic        read_start;
-  logic        read_done;
+
+  assign address_taken = csr_awvalid & address_ready;
+  assign data_taken = csr_wvalid & data_ready;
+  assign write_complete = (address_held | address_taken) & (data_held | data_taken);
+  assign address_held_next = !interface_reset & (address_held | address_taken) & !write_complete;
+  assign data_held_next = !interface_reset & (data_held | data_taken) & !write_complete;
+  assign write_response_next = !response_reset & (write_complete | (write_response & !csr_bready));
+
+  always_ff @(posedge cfg_clk) begin
+    address_held <= address_held_next;
+    data_held <= data_held_next;
+    write_commit <= !interface_reset & write_complete;
+    write_response <= write_response_next;
+    address_ready <= !ready_reset & !address_held_next & !write_response_next;
+    data_ready <= !ready_reset & !data_held_next & !write_response_next;
+  end
+
+  frc_clock_gate u_address_capture_gate (
+    .clk        (cfg_clk),
+    .enable     (address_taken | interface_reset),
+    .test_enable(scan_en),
+    .gated_clk  (address_capture_clk)
+  );
+
+  always_ff @(posedge address_capture_clk) begin
+    write_address <= csr_awaddr[7:2];
+  end
+
+  frc_clock_gate u_data_capture_gate (
+    .clk        (cfg_clk),
+    .enable     (data_taken | interface_reset),
+    .test_enable(scan_en),
+    .gated_clk  (data_capture_clk)
+  );
+
+  always_ff @(posedge data_capture_clk) begin
+    write_data <= csr_wdata;
+    write_strobe <= csr_wstrb;
+  end
+
+  // READ CHANNELS (cfg_clk)
   logic        read_ready;
-  logic        read_busy;
+  logic        read_taken;
+  logic        read_pending;
+  logic        read_pending_next;
   logic        read_response;
+  logic        read_response_next;
   logic        read_capture_clk;
   logic        read_data_clk;
   logic [5:0]  read_address;
   logic [31:0] read_data;
   logic [31:0] register_value;
-  logic        cfg_phase;
+
+  assign read_taken = csr_arvalid & read_ready;
+  assign read_pending_next = !interface_reset & read_taken;
+  assign read_response_next = !response_reset & (read_pending | (read_response & !csr_rready));
 
   always_ff @(posedge cfg_clk) begin
-    core_rst_seen <= core_rst;
-  end
-
-  assign interface_reset = cfg_rst | core_rst_seen;
-
-  // Ready rises a cycle after both valids are seen, with the payload already captured. AXI keeps
-  // valid and payload stable until the handshake, so the handshake ends at the next cfg_clk edge.
-  assign write_start = csr_awvalid & csr_wvalid & !write_ready & !write_response & !interface_reset;
-  assign write_done = write_ready & !interface_reset;
-  assign read_start = csr_arvalid & !read_ready & !read_busy & !read_response & !interface_reset;
-  assign read_done = read_ready & !interface_reset;
-
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      write_ready <= 1'b0;
-      write_response <= 1'b0;
-      read_ready <= 1'b0;
-      read_busy <= 1'b0;
-      read_response <= 1'b0;
-    end else begin
-      write_ready <= write_start;
-      if (write_done) begin
-        write_response <= 1'b1;
-      end else if (csr_bready) begin
-        write_response <= 1'b0;
-      end
-      read_ready <= read_start;
-      read_busy <= read_done;
-      if (read_busy) begin
-        read_response <= 1'b1;
-      end else if (csr_rready) begin
-        read_response <= 1'b0;
-      end
-    end
-  end
-
-  frc_clock_gate u_write_capture_gate (
-    .clk        (cfg_clk),
-    .enable     (write_start | cfg_rst),
-    .test_enable(scan_en),
-    .gated_clk  (write_capture_clk)
-  );
-
-  always_ff @(posedge write_capture_clk) begin
-    write_address <= csr_awaddr[7:2];
-    write_data <= csr_wdata;
-    write_strobe <= csr_wstrb;
+    read_pending <= read_pending_next;
+    read_response <= read_response_next;
+    read_ready <= !ready_reset & !read_pending_next & !read_response_next;
   end
 
   frc_clock_gate u_read_capture_gate (
     .clk        (cfg_clk),
-    .enable     (read_start | cfg_rst),
+    .enable     (read_taken | interface_reset),
     .test_enable(scan_en),
     .gated_clk  (read_capture_clk)
   );
@@ -151,13 +175,13 @@ module frc_csr #(
   // The value is taken one cfg_clk cycle after the address handshake, so it is never older than it.
   frc_clock_gate u_read_data_gate (
     .clk        (cfg_clk),
-    .enable     (read_busy | cfg_rst),
+    .enable     (read_pending | interface_reset),
     .test_enable(scan_en),
     .gated_clk  (read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    if (cfg_rst) begin
+    if (interface_reset) begin
       read_data <= '0;
     end else begin
       read_data <= register_value;
@@ -165,30 +189,26 @@ module frc_csr #(
   end
 
   // AXI OUTPUTS
-  assign csr_awready = write_ready & !interface_reset;
-  assign csr_wready = write_ready & !interface_reset;
-  assign csr_bvalid = write_response & !cfg_rst;
+  assign csr_awready = address_ready;
+  assign csr_wready = data_ready;
+  assign csr_bvalid = write_response;
   assign csr_bresp = 2'b00;
-  assign csr_arready = read_ready & !interface_reset;
-  assign csr_rvalid = read_response & !cfg_rst;
+  assign csr_arready = read_ready;
+  assign csr_rvalid = read_response;
   assign csr_rdata = read_data;
   assign csr_rresp = 2'b00;
 
-  // PHASE OF cfg_clk
-  // cfg_phase toggles at every cfg_clk edge. It differs from its core copy in the first core cycle
-  // of a cfg cycle, so a write commits once, at the core edge that ends the handshake.
-  logic phase_seen;
+  // COMMIT
+  // write_commit stays high for one cfg_clk cycle, which holds two core_clk edges. Only the first,
+  // half a cfg_clk cycle after the write is complete, takes the write.
+  logic commit_seen;
   logic commit;
 
-  always_ff @(posedge cfg_clk) begin
-    cfg_phase <= !cfg_rst & !cfg_phase;
-  end
-
   always_ff @(posedge core_clk) begin
-    phase_seen <= cfg_phase;
+    commit_seen <= write_commit;
   end
 
-  assign commit = write_done & (cfg_phase == phase_seen);
+  assign commit = write_commit & !commit_seen;
 
   // WRITE DATA
   logic [31:0] strobe_mask;
@@ -315,15 +335,11 @@ module frc_csr #(
     end
   end
 
-  // PROTOCOL ASSUMPTIONS
-  // The early ready depends on the master holding valid and payload until the handshake.
-  always_ff @(posedge cfg_clk) begin
-    if (write_done) begin
-      assert (csr_awvalid && csr_wvalid && csr_awaddr[7:2] == write_address && csr_wdata == write_data && csr_wstrb == write_strobe);
-    end
-    if (read_done) begin
-      assert (csr_arvalid && csr_araddr[7:2] == read_address);
-    end
-  end
+  // CHECKS
+  // Each check is stated from the cycle before, so it also holds from an unset start state.
+  a_ready_in_reset: assert property (@(posedge cfg_clk) ready_reset |=> !(csr_awready | csr_wready | csr_arready));
+  a_response_in_reset: assert property (@(posedge cfg_clk) response_reset |=> !(csr_bvalid | csr_rvalid));
+  a_write_once: assert property (@(posedge cfg_clk) write_complete |=> !write_complete);
+  a_commit_once: assert property (@(posedge core_clk) commit |=> !commit);
 
 endmodule

@@ -182,6 +182,11 @@ module frc_tb;
   csr_request_t read_current;
   int           read_wait;
   logic         bvalid_held;
+  bit           commit_pending;
+  logic [7:0]   commit_address;
+  logic [31:0]  commit_data;
+  logic [3:0]   commit_strobe;
+  bit           commit_uncertain;
   logic         rvalid_held;
   logic [31:0]  rdata_held;
 
@@ -386,6 +391,10 @@ module frc_tb;
     edge_count++;
     model.now = edge_count;
     cfg_edge = cfg_clk;
+    if (commit_pending) begin
+      model.csr_write(commit_address, commit_data, commit_strobe, edge_count, commit_uncertain);
+      commit_pending = 0;
+    end
     if (edge_count == 1)
       void'($urandom(seed + 17));
 
@@ -510,12 +519,10 @@ module frc_tb;
       end
       if (cfg_low >= 4 && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
         fail("csr response valid during the cfg reset");
-      if (csr_awready !== csr_wready)
-        fail("csr_awready and csr_wready differ");
-      if (csr_awready === 1'b1 && !(csr_awvalid && csr_wvalid && csr_bvalid === 1'b0))
-        fail("csr_awready high without both valids or with a response waiting");
-      if (csr_arready === 1'b1 && !(csr_arvalid && csr_rvalid === 1'b0))
-        fail("csr_arready high without arvalid or with a response waiting");
+      if (csr_awready === 1'b1 && csr_bvalid !== 1'b0)
+        fail("csr_awready high with a response waiting");
+      if (csr_arready === 1'b1 && csr_rvalid !== 1'b0)
+        fail("csr_arready high with a response waiting");
       if (csr_bvalid === 1'b1 && csr_bresp !== 2'b00)
         fail($sformatf("csr_bresp %0d", csr_bresp));
       if (csr_rvalid === 1'b1 && csr_rresp !== 2'b00)
@@ -545,8 +552,12 @@ module frc_tb;
     if (write_phase == 1 && aw_done && w_done) begin
       bit uncertain;
       uncertain = core_low >= 4 || (core_release_edge >= 0 && edge_count <= core_release_edge + 3);
-      model.now = edge_count;
-      model.csr_write(aw_address, write_current.data, write_current.strobe, edge_count, uncertain);
+      // the write takes effect one core_clk edge after its handshake
+      commit_pending = 1;
+      commit_address = aw_address;
+      commit_data = write_current.data;
+      commit_strobe = write_current.strobe;
+      commit_uncertain = uncertain;
       status = write_status[write_current.id];
       status.address_edge = edge_count;
       write_status[write_current.id] = status;
