@@ -1,0 +1,638 @@
+-- SIZES
+-- Entry times wrap at MODULUS, which stands for 2^23. STEP, RANGE and LEAD stand for 2^20
+-- and WINDOW for the largest window below it. True event times are kept, to check every
+-- modular decision against the true one. The hardware uses differences only, so after every
+-- rule all live times are shifted until the smallest is BASE. That keeps them in 0..SPAN-1
+-- and folds states that differ only by a constant time.
+const
+  MODULUS: 16;
+  HALF: 8;
+  STEP: 2;
+  RANGE: 2;
+  LEAD: 2;
+  WINDOW: 1;
+  BASE: 8;
+  SPAN: 64;
+  KEYS: 1;
+  DEPTH: 1;
+  SLOTS: 2;
+  GHOSTS: 1;
+  CHOICES: 14;
+
+-- SCENARIOS
+-- JUMPS lets a record or heartbeat take any of the out-of-sequence times below, so feeds can
+-- restart. TOGGLES lets the register interface disable and enable a feed. ADVANCE_ANY lets
+-- a sweep move the effective horizon by any amount up to STEP; else it moves as far as it may.
+-- HEARTBEATS lets a feed send heartbeats as well as records. PROGRESS checks that each feed
+-- can always be accepted again (a slow pass over every state).
+  JUMPS: false;
+  TOGGLES: false;
+  ADVANCE_ANY: true;
+  HEARTBEATS: true;
+  PROGRESS: false;
+
+-- PROPOSED RULES
+-- HOLD_UNLOADED: the range check also holds a feed with a valid watermark while some bank's
+-- effective horizon is invalid. FIRST_NEAR_OTHER: a feed's first time after reset or enable
+-- is in sequence only within LEAD of the other feed's valid reference time.
+-- EVICT_EXPIRED_FIRST: when the age test retires exactly one entry of a full bucket, the
+-- bucket gives up that entry without comparing entry times. QUEUED_OF_DISABLED: the horizon
+-- keeps the term of a disabled feed's queued records and drops only its watermark term.
+  HOLD_UNLOADED: false;
+  FIRST_NEAR_OTHER: false;
+  EVICT_EXPIRED_FIRST: false;
+  QUEUED_OF_DISABLED: false;
+
+type
+  time_t: 0..SPAN-1;
+  offset_t: -SPAN..SPAN;
+  key_t: 0..KEYS;
+  feed_t: 0..1;
+  way_t: 0..1;
+  slot_t: 0..SLOTS-1;
+  count_t: 0..SLOTS;
+  entry_state_t: enum { EMPTY, PENDING_DIRECT, PENDING_CONSOLIDATED };
+
+  entry_t: record
+    state: entry_state_t;
+    key: key_t;
+    time: time_t;
+  end;
+
+  queued_t: record
+    feed: feed_t;
+    key: key_t;
+    time: time_t;
+    reference: time_t;
+    in_sequence: boolean;
+  end;
+
+  feed_state_t: record
+    enabled: boolean;
+    valid: boolean;
+    reference: time_t;
+    last: time_t;
+    out: boolean;
+    out_time: time_t;
+    past: 0..2;                       -- records accepted while the check showed a block
+  end;
+
+  ghost_t: record
+    valid: boolean;
+    feed: feed_t;
+    key: key_t;
+    time: time_t;
+  end;
+
+var
+  feeds: array [feed_t] of feed_state_t;
+  queue: array [slot_t] of queued_t;
+  queued: count_t;
+  table: array [way_t] of entry_t;
+  effective_valid: boolean;
+  effective: time_t;
+  horizon_valid: boolean;
+  horizon: time_t;
+  row_visited: boolean;
+  ghosts: array [0..GHOSTS-1] of ghost_t;
+  outstanding: 0..SLOTS + 2;          -- records accepted and not yet in a result
+
+-- TIME ARITHMETIC
+
+function modular(a: time_t; b: time_t): offset_t;
+var d: offset_t;
+begin
+  d := ((a - b) % MODULUS + MODULUS) % MODULUS;
+  if d >= HALF then d := d - MODULUS; endif;
+  return d;
+end;
+
+function magnitude(d: offset_t): offset_t;
+begin
+  if d < 0 then return -d; endif;
+  return d;
+end;
+
+function pending(feed: feed_t): entry_state_t;
+begin
+  if feed = 0 then return PENDING_DIRECT; endif;
+  return PENDING_CONSOLIDATED;
+end;
+
+function source(state: entry_state_t): feed_t;
+begin
+  if state = PENDING_DIRECT then return 0; endif;
+  return 1;
+end;
+
+-- HORIZON
+
+function feed_queued(feed: feed_t): boolean;
+begin
+  for s: slot_t do
+    if s < queued & queue[s].feed = feed then return true; endif;
+  endfor;
+  return false;
+end;
+
+function feed_term(feed: feed_t): time_t;
+begin
+  for s: slot_t do
+    if s < queued & queue[s].feed = feed then return queue[s].reference; endif;
+  endfor;
+  return feeds[feed].reference;
+end;
+
+function counted(feed: feed_t): boolean;
+begin
+  return feeds[feed].enabled | (QUEUED_OF_DISABLED & feed_queued(feed));
+end;
+
+function current_valid(): boolean;
+var any: boolean;
+begin
+  any := false;
+  for f: feed_t do
+    if feeds[f].enabled then
+      any := true;
+      if !feeds[f].valid then return false; endif;
+    endif;
+  endfor;
+  return any;
+end;
+
+function current_horizon(): time_t;
+var h: time_t;
+var first: boolean;
+begin
+  first := true;
+  h := 0;
+  for f: feed_t do
+    if counted(f) & (first | feed_term(f) < h) then
+      h := feed_term(f);
+      first := false;
+    endif;
+  endfor;
+  return h;
+end;
+
+-- The horizon holds its last value while it is frozen.
+procedure track_horizon();
+begin
+  if current_valid() then
+    horizon_valid := true;
+    horizon := current_horizon();
+  endif;
+end;
+
+-- ACCEPTANCE
+
+function blocked(feed: feed_t; valid: boolean; reference: time_t): boolean;
+var other: feed_t;
+begin
+  other := 1 - feed;
+  if !valid then return false; endif;
+  if feeds[other].enabled & (!feeds[other].valid | reference - feeds[other].reference > LEAD) then
+    return true;
+  endif;
+  if effective_valid & reference - effective > RANGE then return true; endif;
+  if HOLD_UNLOADED & !effective_valid then return true; endif;
+  return false;
+end;
+
+-- tready is registered and the watermark moves a cycle after acceptance, so a feed can be
+-- accepted up to two records past a block.
+function may_accept(feed: feed_t): boolean;
+var count: count_t;
+begin
+  if !feeds[feed].enabled then return false; endif;
+  count := 0;
+  for s: slot_t do
+    if s < queued & queue[s].feed = feed then count := count + 1; endif;
+  endfor;
+  if count >= DEPTH then return false; endif;
+  return !blocked(feed, feeds[feed].valid, feeds[feed].reference) | feeds[feed].past < 2;
+end;
+
+function anchor(feed: feed_t): time_t;
+begin
+  if feeds[feed].valid then return feeds[feed].reference; endif;
+  if feeds[1 - feed].valid then return feeds[1 - feed].reference; endif;
+  return BASE + STEP;
+end;
+
+-- Offsets from the anchor: -2 STEP .. 2 STEP, and a jump of about one modulus.
+function choice_offset(choice: 0..CHOICES-1): offset_t;
+begin
+  if choice <= 4 * STEP then return choice - 2 * STEP; endif;
+  return MODULUS - STEP + (choice - 4 * STEP - 1);
+end;
+
+function choice_allowed(feed: feed_t; choice: 0..CHOICES-1): boolean;
+var t: offset_t;
+begin
+  t := anchor(feed) + choice_offset(choice);
+  if t < 0 | t >= SPAN then return false; endif;
+  if JUMPS then return true; endif;
+  if feeds[feed].valid then
+    return choice_offset(choice) >= 0 & choice_offset(choice) <= STEP;
+  endif;
+  return choice_offset(choice) >= -STEP & choice_offset(choice) <= STEP;
+end;
+
+-- Sequence rules; returns false for a time out of sequence.
+function observe(var state: feed_state_t; other: feed_state_t; t: time_t; var restarted: boolean): boolean;
+begin
+  restarted := false;
+  if !state.valid & FIRST_NEAR_OTHER & other.valid & magnitude(t - other.reference) > LEAD then
+    return false;
+  endif;
+  if !state.valid then
+    state.valid := true;
+    state.reference := t;
+    state.last := t;
+    state.out := false;
+    state.out_time := 0;
+    return true;
+  endif;
+  if state.reference <= t & t <= state.reference + STEP then
+    if state.last < t then state.reference := state.last; else state.reference := t; endif;
+    state.last := t;
+    state.out := false;
+    state.out_time := 0;
+    return true;
+  endif;
+  if state.out & state.out_time <= t & t <= state.out_time + STEP then
+    state.reference := state.out_time;
+    state.last := t;
+    state.out := false;
+    state.out_time := 0;
+    restarted := true;
+    return true;
+  endif;
+  state.out := true;
+  state.out_time := t;
+  return false;
+end;
+
+-- RESULTS
+
+procedure report(records: 1..2);
+begin
+  assert outstanding >= records "a result reports a record that is not pending";
+  outstanding := outstanding - records;
+end;
+
+procedure remember(entry: entry_t);
+var g: 0..GHOSTS;
+begin
+  g := GHOSTS - 1;
+  while g > 0 do
+    ghosts[g] := ghosts[g - 1];
+    g := g - 1;
+  endwhile;
+  ghosts[0].valid := true;
+  ghosts[0].feed := source(entry.state);
+  ghosts[0].key := entry.key;
+  ghosts[0].time := entry.time;
+end;
+
+procedure clear_entry(var entry: entry_t);
+begin
+  entry.state := EMPTY;
+  entry.key := 0;
+  entry.time := 0;
+end;
+
+-- Older by modular entry time, then way 0
+function older_way(): way_t;
+begin
+  if modular(table[0].time, table[1].time) <= 0 then return 0; endif;
+  return 1;
+end;
+
+function truly_older(way: way_t): boolean;
+begin
+  return table[way].time < table[1 - way].time | (table[way].time = table[1 - way].time & way = 0);
+end;
+
+-- CANONICAL TIME
+
+function live_minimum(): time_t;
+var m: time_t;
+begin
+  m := SPAN - 1;
+  for f: feed_t do
+    if feeds[f].valid then
+      if feeds[f].reference < m then m := feeds[f].reference; endif;
+      if feeds[f].last < m then m := feeds[f].last; endif;
+    endif;
+    if feeds[f].out & feeds[f].out_time < m then m := feeds[f].out_time; endif;
+  endfor;
+  if effective_valid & effective < m then m := effective; endif;
+  if horizon_valid & horizon < m then m := horizon; endif;
+  for s: slot_t do
+    if s < queued then
+      if queue[s].time < m then m := queue[s].time; endif;
+      if queue[s].reference < m then m := queue[s].reference; endif;
+    endif;
+  endfor;
+  for w: way_t do
+    if table[w].state != EMPTY & table[w].time < m then m := table[w].time; endif;
+  endfor;
+  for g: 0..GHOSTS-1 do
+    if ghosts[g].valid & ghosts[g].time < m then m := ghosts[g].time; endif;
+  endfor;
+  return m;
+end;
+
+procedure shift_times(amount: time_t);
+begin
+  for f: feed_t do
+    if feeds[f].valid then
+      feeds[f].reference := feeds[f].reference - amount;
+      feeds[f].last := feeds[f].last - amount;
+    endif;
+    if feeds[f].out then feeds[f].out_time := feeds[f].out_time - amount; endif;
+  endfor;
+  if effective_valid then effective := effective - amount; endif;
+  if horizon_valid then horizon := horizon - amount; endif;
+  for s: slot_t do
+    if s < queued then
+      queue[s].time := queue[s].time - amount;
+      queue[s].reference := queue[s].reference - amount;
+    endif;
+  endfor;
+  for w: way_t do
+    if table[w].state != EMPTY then table[w].time := table[w].time - amount; endif;
+  endfor;
+  for g: 0..GHOSTS-1 do
+    if ghosts[g].valid then ghosts[g].time := ghosts[g].time - amount; endif;
+  endfor;
+end;
+
+-- A retired entry is forgotten once no record can come near it. No record is accepted more
+-- than 2 STEP below a feed's anchor.
+procedure forget_ghosts();
+var floor: offset_t;
+begin
+  floor := SPAN;
+  for f: feed_t do
+    if anchor(f) < floor then floor := anchor(f); endif;
+  endfor;
+  for s: slot_t do
+    if s < queued & queue[s].time < floor then floor := queue[s].time; endif;
+  endfor;
+  for g: 0..GHOSTS-1 do
+    if ghosts[g].valid & ghosts[g].time + WINDOW + 2 * STEP < floor then
+      ghosts[g].valid := false;
+      ghosts[g].feed := 0;
+      ghosts[g].key := 0;
+      ghosts[g].time := 0;
+    endif;
+  endfor;
+end;
+
+procedure settle();
+begin
+  for f: feed_t do
+    if !blocked(f, feeds[f].valid, feeds[f].reference) then feeds[f].past := 0; endif;
+  endfor;
+  track_horizon();
+  forget_ghosts();
+  if live_minimum() > BASE & live_minimum() < SPAN - 1 then
+    shift_times(live_minimum() - BASE);
+  endif;
+end;
+
+procedure clear_feed_time(var state: feed_state_t);
+begin
+  state.valid := false;
+  state.reference := 0;
+  state.last := 0;
+  state.out := false;
+  state.out_time := 0;
+  state.past := 0;
+end;
+
+-- START
+
+startstate "reset"
+begin
+  for f: feed_t do
+    feeds[f].enabled := true;
+    clear_feed_time(feeds[f]);
+  endfor;
+  for s: slot_t do
+    queue[s].feed := 0;
+    queue[s].key := 0;
+    queue[s].time := 0;
+    queue[s].reference := 0;
+    queue[s].in_sequence := false;
+  endfor;
+  queued := 0;
+  for w: way_t do clear_entry(table[w]); endfor;
+  effective_valid := false;
+  effective := 0;
+  horizon_valid := false;
+  horizon := 0;
+  row_visited := false;
+  for g: 0..GHOSTS-1 do
+    ghosts[g].valid := false;
+    ghosts[g].feed := 0;
+    ghosts[g].key := 0;
+    ghosts[g].time := 0;
+  endfor;
+  outstanding := 0;
+end;
+
+-- FEEDS
+-- Key 0 is a heartbeat.
+
+ruleset feed: feed_t; key: key_t; choice: 0..CHOICES-1 do
+  rule "accept"
+    may_accept(feed) & choice_allowed(feed, choice) & (HEARTBEATS | key != 0)
+  ==>
+  var t: time_t;
+  var before: time_t;
+  var in_sequence: boolean;
+  var restarted: boolean;
+  begin
+    t := anchor(feed) + choice_offset(choice);
+    if feeds[feed].valid then before := feeds[feed].reference; else before := t; endif;
+    if blocked(feed, feeds[feed].valid, feeds[feed].reference) then
+      feeds[feed].past := feeds[feed].past + 1;
+    endif;
+    in_sequence := observe(feeds[feed], feeds[1 - feed], t, restarted);
+    if restarted then
+      effective_valid := false;
+      effective := 0;
+    endif;
+    if key != 0 then
+      outstanding := outstanding + 1;
+      queue[queued].feed := feed;
+      queue[queued].key := key;
+      queue[queued].time := t;
+      queue[queued].reference := before;
+      queue[queued].in_sequence := in_sequence;
+      queued := queued + 1;
+    endif;
+    settle();
+  end;
+end;
+
+ruleset feed: feed_t do
+  rule "toggle enable"
+    TOGGLES
+  ==>
+  begin
+    feeds[feed].enabled := !feeds[feed].enabled;
+    clear_feed_time(feeds[feed]);
+    settle();
+  end;
+end;
+
+-- BANK
+-- A record operation takes the oldest queued record: probe, then match, insert or evict.
+
+rule "record operation"
+  queued > 0
+==>
+var head: queued_t;
+var other: feed_t;
+var candidate: array [way_t] of boolean;
+var count: 0..2;
+var way: way_t;
+var empty_found: boolean;
+var expired0: boolean;
+var expired1: boolean;
+begin
+  head := queue[0];
+  for s: slot_t do
+    if s + 1 < queued then queue[s] := queue[s + 1]; endif;
+  endfor;
+  queue[queued - 1].feed := 0;
+  queue[queued - 1].key := 0;
+  queue[queued - 1].time := 0;
+  queue[queued - 1].reference := 0;
+  queue[queued - 1].in_sequence := false;
+  queued := queued - 1;
+  other := 1 - head.feed;
+
+  if !head.in_sequence then
+    report(1);
+  else
+    for g: 0..GHOSTS-1 do
+      if ghosts[g].valid & ghosts[g].feed = other & ghosts[g].key = head.key
+         & magnitude(head.time - ghosts[g].time) <= WINDOW then
+        error "an entry was retired as expired while its partner could still come";
+      endif;
+    endfor;
+
+    count := 0;
+    for w: way_t do
+      candidate[w] := table[w].state = pending(other) & table[w].key = head.key
+                      & magnitude(modular(head.time, table[w].time)) <= WINDOW;
+      if table[w].state = pending(other) & table[w].key = head.key then
+        assert candidate[w] = (magnitude(head.time - table[w].time) <= WINDOW) "window test aliased";
+      endif;
+      if candidate[w] then count := count + 1; endif;
+    endfor;
+
+    if count > 0 then
+      if count = 2 then
+        way := older_way();
+        assert truly_older(way) "the newer of two candidates matched";
+      elsif candidate[0] then way := 0;
+      else way := 1;
+      endif;
+      assert table[way].state = pending(other) "match message for an entry of the wrong state";
+      report(2);
+      clear_entry(table[way]);
+    else
+      empty_found := false;
+      for w: way_t do
+        if !empty_found & table[w].state = EMPTY then
+          way := w;
+          empty_found := true;
+        endif;
+      endfor;
+      if !empty_found then
+        way := older_way();
+        if EVICT_EXPIRED_FIRST & effective_valid then
+          expired0 := modular(effective, table[0].time) > WINDOW;
+          expired1 := modular(effective, table[1].time) > WINDOW;
+          if expired0 & !expired1 then way := 0; endif;
+          if expired1 & !expired0 then way := 1; endif;
+        endif;
+        assert truly_older(way) "a full bucket evicted the newer entry";
+        assert table[way].state != EMPTY "evict message for an empty way";
+        report(1);
+      endif;
+      table[way].state := pending(head.feed);
+      table[way].key := head.key;
+      table[way].time := head.time;
+    endif;
+  endif;
+  settle();
+end;
+
+-- AGER
+-- The bucket's own row, then the rest of the sweep; the effective horizon moves only at the
+-- end of a complete sweep, by at most STEP toward the horizon.
+
+rule "age this row"
+  effective_valid | current_valid()
+==>
+var d: offset_t;
+begin
+  if !effective_valid then
+    effective_valid := true;
+    effective := current_horizon();
+  endif;
+  for w: way_t do
+    if table[w].state != EMPTY then
+      d := modular(effective, table[w].time);
+      assert (d > WINDOW) = (effective - table[w].time > WINDOW) "age test aliased";
+      if d > WINDOW then
+        remember(table[w]);
+        report(1);
+        clear_entry(table[w]);
+      endif;
+    endif;
+  endfor;
+  row_visited := true;
+  settle();
+end;
+
+rule "age another row"
+  !effective_valid & current_valid()
+==>
+begin
+  effective_valid := true;
+  effective := current_horizon();
+  settle();
+end;
+
+ruleset advance: 0..STEP do
+  rule "end of sweep"
+    effective_valid & row_visited & horizon_valid & effective + advance <= horizon
+    & (ADVANCE_ANY | advance = STEP | effective + advance = horizon)
+  ==>
+  begin
+    effective := effective + advance;
+    row_visited := false;
+    settle();
+  end;
+end;
+
+-- PROPERTIES
+
+invariant "every accepted record is queued, pending or reported exactly once"
+  outstanding = queued + (table[0].state != EMPTY ? 1 : 0) + (table[1].state != EMPTY ? 1 : 0);
+
+liveness "direct feed accepts again"
+  !PROGRESS | may_accept(0);
+
+liveness "consolidated feed accepts again"
+  !PROGRESS | may_accept(1);

@@ -1,0 +1,222 @@
+import pathlib
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import frc_model as frc  # noqa: E402
+import bank_schedule  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+KEY = 0x640000271000ABCD
+KEY_SAME_BUCKET = 0x640002265000ABCD
+KEY_THIRD = 0x80340000271000ABCD
+UNIT = 128
+
+
+# HASH
+
+@pytest.mark.parametrize("exponent, remainder", [
+    (0, 0x001),
+    (10, 0x400),
+    (11, 0x005),      # x^11 = x^2 + 1
+    (12, 0x00A),      # x^3 + x
+    (13, 0x014),      # x^4 + x^2
+    (21, 0x40A),      # x^10 (x^2 + 1) = x^12 + x^10 = x^10 + x^3 + x
+    (22, 0x011),      # (x^2 + 1)^2 = x^4 + 1
+])
+def test_hash_of_single_powers(exponent, remainder):
+    assert frc.key_hash(1 << exponent) == remainder
+
+
+def test_hash_is_linear_and_kills_the_polynomial():
+    assert frc.key_hash(frc.HASH_POLYNOMIAL) == 0
+    assert frc.key_hash(frc.HASH_POLYNOMIAL << 40) == 0
+    assert frc.key_hash((1 << 11) | (1 << 12)) == 0x005 ^ 0x00A
+    assert frc.bank_and_row(KEY) == frc.bank_and_row(KEY_SAME_BUCKET) == frc.bank_and_row(KEY_THIRD)
+
+
+def test_index_scaling():
+    top = (1 << 11) - 1
+    assert frc.table_index(top, 8) == top
+    assert frc.table_index(top, 6) == 1535
+    assert frc.table_index(top, 7) == 1791
+    assert frc.table_index(0x100, 6) == 0xC0
+
+
+def test_hash_polynomial_is_primitive():
+    assert frc.is_irreducible(frc.HASH_POLYNOMIAL)
+    assert frc.order_of_x(frc.HASH_POLYNOMIAL) == 2047
+    assert frc.is_primitive(frc.HASH_POLYNOMIAL)
+    assert frc.check_hash_polynomial()
+
+
+@pytest.mark.parametrize("polynomial, why", [
+    ((1 << 11) | 0b11, "reducible"),                     # x^11 + x + 1 = (x^2 + x + 1) q(x)
+    ((1 << 11) | (1 << 10) | 1, "reducible"),            # its reciprocal x^11 + x^10 + 1
+    (0x8C3, "order"),                                    # irreducible, but x has order 89 or 23
+])
+def test_primitivity_check_rejects(polynomial, why):
+    assert not frc.is_primitive(polynomial)
+    assert frc.poly_mod(polynomial, 0b111) == 0 or frc.is_irreducible(polynomial)
+    with pytest.raises(ValueError, match=why):
+        frc.check_hash_polynomial(polynomial)
+
+
+def test_primitivity_on_degree_four():
+    assert frc.is_primitive(0b10011)                     # x^4 + x + 1
+    assert frc.is_irreducible(0b11111) and frc.order_of_x(0b11111) == 5
+    assert not frc.is_primitive(0b11111)
+
+
+def test_counts_of_degree_eleven_polynomials():
+    irreducible = [p for p in range(1 << 11, 1 << 12) if p & 1 and frc.is_irreducible(p)]
+    primitive = [p for p in irreducible if frc.is_primitive(p)]
+    assert len(irreducible) == (2 ** 11 - 2) // 11
+    assert len(primitive) == 1936 // 11
+
+
+# FORMATS
+
+def test_record_and_beat_round_trip():
+    record = frc.Record(2, KEY, (123456789 << 7) | 5, 0x2ABCDE)
+    tdata = frc.encode_record(record)
+    assert tdata & 0x3 == 2
+    assert (tdata >> 8) & ((1 << 80) - 1) == KEY
+    assert frc.decode_record(tdata) == record
+    beat = frc.Beat(frc.MATCH, 2, KEY, direct=(5, 77), consolidated=(6, 78))
+    data = frc.encode_beat(beat)
+    assert data >> 215 == 0
+    assert (data >> 4) & 0x3 == 0x3
+    assert frc.decode_beat(data) == beat
+    gap = frc.encode_beat(frc.Beat(frc.GAP_EVICTED, 1, KEY, consolidated=(9, 10)))
+    assert (gap >> 4) & 0x3 == 0x2 and (gap >> 96) & ((1 << 55) - 1) == 0
+
+
+# EVENT TIME
+
+def test_sequence_and_restart():
+    feed = frc.FeedTime()
+    assert feed.observe(1000) == frc.IN_SEQUENCE and feed.reference == 1000
+    assert feed.observe(1010) == frc.IN_SEQUENCE and feed.reference == 1000
+    assert feed.observe(1020) == frc.IN_SEQUENCE and feed.reference == 1010
+    assert feed.observe(1005) == frc.OUT_OF_SEQUENCE and feed.reference == 1010
+    assert feed.observe(5_000_000) == frc.OUT_OF_SEQUENCE
+    assert feed.observe(5_000_010) == frc.RESTART and feed.reference == 5_000_000
+    assert feed.observe(5_000_020) == frc.IN_SEQUENCE and feed.reference == 5_000_010
+    edge = frc.FeedTime()
+    edge.observe(0)
+    assert edge.observe(frc.STEP) == frc.IN_SEQUENCE
+    assert edge.observe(frc.STEP + frc.STEP + 1) == frc.OUT_OF_SEQUENCE
+    assert edge.observe(frc.STEP + frc.STEP + 1 + frc.STEP) == frc.RESTART
+
+
+def test_entry_time_difference_wraps():
+    assert frc.time_difference(5, (1 << 23) - 3) == 8
+    assert frc.time_difference((1 << 23) - 3, 5) == -8
+    assert frc.time_difference(1 << 22, 0) == -(1 << 22)
+
+
+# DIRECTED CASES
+
+def run_case(name):
+    with open(CASES / name) as handle:
+        events, banks = frc.parse_case(handle)
+    return frc.Reconciler(banks).run(events)
+
+
+def beats(outcome):
+    return [(r.bank, r.position, r.reasons, r.beat)
+            for r in sorted(outcome.results, key=lambda r: (r.bank, r.position is None, r.position or 0))]
+
+
+def side(tag, units):
+    return (tag, units & frc.ENTRY_TIME_MASK)
+
+
+def test_case_match():
+    outcome = run_case("match.case")
+    assert beats(outcome) == [(4, 0, (frc.MATCH,),
+                               frc.Beat(frc.MATCH, 1, KEY, direct=side(11, 1000), consolidated=side(12, 1010)))]
+    assert outcome.leftovers == [] and outcome.notes == []
+    assert outcome.counters["MATCHES"] == (1, 1)
+
+
+def test_case_two_candidates():
+    outcome = run_case("two_candidates.case")
+    assert beats(outcome) == [
+        (4, 0, (frc.MATCH,), frc.Beat(frc.MATCH, 2, KEY, direct=side(8, 1000), consolidated=side(20, 1002))),
+        (4, 1, (frc.MATCH,), frc.Beat(frc.MATCH, 2, KEY, direct=side(7, 1001), consolidated=side(21, 1002))),
+        (4, 2, (frc.MATCH,),
+         frc.Beat(frc.MATCH, 3, KEY_SAME_BUCKET, direct=side(3, 1100), consolidated=side(30, 1100))),
+    ]
+    assert [(left.way, left.entry.tag) for left in outcome.leftovers] == [(0, 5)]
+
+
+def test_case_eviction():
+    outcome = run_case("eviction.case")
+    assert beats(outcome) == [(4, 0, (frc.GAP_EVICTED,),
+                               frc.Beat(frc.GAP_EVICTED, 1, KEY, direct=side(1, 1000)))]
+    assert sorted((left.way, left.entry.key) for left in outcome.leftovers) == [(0, KEY_THIRD), (1, KEY_SAME_BUCKET)]
+    assert not any(left.may_expire for left in outcome.leftovers)
+
+
+def test_case_out_of_sequence():
+    outcome = run_case("out_of_sequence.case")
+    late = 1000 + (1 << 20) + 1
+    assert beats(outcome) == [
+        (4, 0, (frc.GAP_OUT_OF_SEQUENCE,), frc.Beat(frc.GAP_OUT_OF_SEQUENCE, 1, KEY, direct=side(1, late))),
+        (4, 1, (frc.MATCH,), frc.Beat(frc.MATCH, 1, KEY, direct=side(2, 1001), consolidated=side(3, 1001))),
+    ]
+    assert outcome.counters["DIRECT_OUT_OF_SEQUENCE"] == (1, 1)
+
+
+def test_case_restart():
+    outcome = run_case("restart.case")
+    assert beats(outcome) == [
+        (4, 0, (frc.GAP_OUT_OF_SEQUENCE,), frc.Beat(frc.GAP_OUT_OF_SEQUENCE, 1, KEY, direct=side(1, 4001000))),
+        (4, 1, (frc.MATCH,),
+         frc.Beat(frc.MATCH, 1, KEY, direct=side(2, 4001005), consolidated=side(3, 4001006))),
+    ]
+    assert outcome.counters["DIRECT_RESTARTS"] == (1, 1)
+    assert outcome.counters["CONSOLIDATED_RESTARTS"] == (0, 0)
+
+
+def test_stale_entry_may_leave_either_way():
+    window = 16
+    events = [frc.RegisterWrite(0, frc.REGISTERS["WINDOW"], window),
+              frc.Accepted(100, frc.DIRECT, frc.Record(0, timestamp=1000 * UNIT)),
+              frc.Accepted(100, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT)),
+              frc.Accepted(101, frc.DIRECT, frc.Record(1, KEY, 1000 * UNIT, 1)),
+              frc.Accepted(102, frc.DIRECT, frc.Record(1, KEY_SAME_BUCKET, 1001 * UNIT, 2)),
+              frc.Accepted(103, frc.DIRECT, frc.Record(0, timestamp=1100 * UNIT)),
+              frc.Accepted(103, frc.CONSOLIDATED, frc.Record(0, timestamp=1100 * UNIT)),
+              frc.Accepted(104, frc.DIRECT, frc.Record(0, timestamp=1100 * UNIT)),
+              frc.Accepted(104, frc.CONSOLIDATED, frc.Record(0, timestamp=1100 * UNIT)),
+              frc.Accepted(105, frc.DIRECT, frc.Record(1, KEY_THIRD, 1100 * UNIT, 3))]
+    outcome = frc.Reconciler().run(events)
+    assert [(r.position, r.reasons) for r in outcome.results] == [(None, (frc.GAP_EVICTED, frc.GAP_EXPIRED))]
+    assert [(left.entry.tag, left.must_expire) for left in outcome.leftovers] == [(3, False), (2, True)]
+
+
+def test_every_case_file_runs():
+    files = sorted(CASES.glob("*.case"))
+    assert files
+    for path in files:
+        assert path.read_text().startswith("#"), f"{path.name} must begin with what it shows"
+        assert frc.main([str(path)]) == 0
+
+
+def test_case_parser_rejects_a_bad_line():
+    with pytest.raises(ValueError, match="line 2"):
+        frc.parse_case(["10 direct heartbeat 5u", "11 direct trade 0x1 5u"])
+
+
+# SCHEDULE
+
+def test_schedule_short_run():
+    row = bank_schedule.run((8, 4, 4, 2000, 500, 3))
+    assert row["rate"] > 1000
+    assert row["max_queue"] <= 4 and row["max_results"] <= 4
