@@ -24,7 +24,7 @@ ffe33df unless a run is named.
 | target | specification | measured | state |
 |---|---|---|---|
 | core_clk at SS with OCV | 909 ps | +47.8 ps worst setup slack after placement and repair, ideal clocks | placed only |
-| sustained rate | 1000 records per 1000 cycles | 1,637 (bench workload) | met in RTL simulation |
+| sustained rate | 1000 records per 1000 cycles | 1,605 (bench workload, commit aebaff2) | met in RTL simulation |
 | match latency | at most 10 clocks | 9 (bench latency) | met in RTL simulation |
 | starting utilization | 58%, 1.5:1 | 58.21%, core 295.06 x 196.56 um | met |
 | bank count | 6 to 8 | 6 (81,474 synthesized cells at r03) | chosen from the first synthesis |
@@ -38,8 +38,6 @@ ffe33df unless a run is named.
 
 Open items, each with its reason, are in `signoff/pending`:
 
-- bench run `reset_min` fails: the register slave completes a request that the
-  master withdraws in a cfg reset;
 - the scan stitch puts a lockup latch behind a synchronizer's first stage,
   which the crossing check fails.
 
@@ -47,7 +45,8 @@ Known weaknesses: global route after placement leaves 254 tracks of overflow in
 the 26 um channel between the macro rows (runs/ r04); the older-than test
 between two entries can wrap when the feeds run more than a sweep's step ahead
 of the ager (Hoarfrost-FRC plan, Event time); bank assertions fire before reset
-in the simulator's random-start mode.
+in the simulator's random-start mode; three Murphi protocol runs fail on
+rules the specification has still to settle (model/README.rst).
 
 ## Layout of the repository
 
