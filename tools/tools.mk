@@ -30,3 +30,13 @@ EQUIV_JOB := tools/eqcheck.yaml.in
 EQUIV_REF = $(SYNTH) ref --threads $(TOOL_THREADS)
 EQUIV_REF_ARGS = --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3) --findings $(3).findings
 EQUIV_RUN = $(EQUIV) --config
+
+# OWN CHECKS
+# The gate-level checks under checks/ run a netlist with the kit's cell models without their
+# specify blocks, and the models carry a clock-to-output delay of their own. $(1) is the testbench
+# top and $(2) the file list that the check writes.
+SIM_GATE_RUN = $(SIM_RUN) -nospecify --top $(1) -f $(2)
+
+# LAYOUT HOOKS
+# Steps that the router does with commands of its own (flow/common.tcl, step).
+PNR_HOOKS := tools/flow_hooks.tcl
