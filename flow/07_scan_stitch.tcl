@@ -135,6 +135,7 @@ proc add_cell {master name x y} {
 set domains {}
 set domain_of {}
 set sync_first {}
+set sync_second {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master -> level]} {
@@ -155,6 +156,7 @@ foreach inst [$block getInsts] {
     set source [lindex [trace_back [$inst findITerm D]] 0]
     if {[string match _* $source] && [regexp -nocase $sync_pattern [$source getName]] \
         && [regexp {^SDF} [[$source getMaster] getName]]} {
+      dict set sync_second [$source getName] $inst
       continue
     }
     dict set sync_first [$inst getName] 1
@@ -224,6 +226,55 @@ foreach pair [lsort -real -index 0 $group_x] chain $chain_order {
     }
   }
   dict set chains $chain $ordered
+}
+
+# A synchronizer's first stage must drive its second stage alone, so the
+# second stage follows it directly in the chain. It trades places with the
+# flop that stood there, which may sit in another chain; lengths stay even.
+set position {}
+dict for {chain members} $chains {
+  set index 0
+  foreach inst $members {
+    dict set position [$inst getName] [list $chain $index]
+    incr index
+  }
+}
+dict for {first second} $sync_second {
+  if {![dict exists $sync_first $first]} {
+    continue
+  }
+  lassign [dict get $position $first] chain index
+  set members [dict get $chains $chain]
+  if {$index == [llength $members] - 1} {
+    error "synchronizer stage $first ends chain $chain"
+  }
+  set next [lindex $members $index+1]
+  if {$next eq $second} {
+    continue
+  }
+  lassign [dict get $position [$second getName]] other_chain other_index
+  set other_members [dict get $chains $other_chain]
+  if {$other_chain == $chain} {
+    set other_members $members
+  }
+  lset other_members $other_index $next
+  if {$other_chain == $chain} {
+    set members $other_members
+  } else {
+    dict set chains $other_chain $other_members
+  }
+  lset members $index+1 $second
+  dict set chains $chain $members
+  dict set position [$next getName] [list $other_chain $other_index]
+  dict set position [$second getName] [list $chain [expr {$index + 1}]]
+  if {[llength [dict get $domain_of $next]] && [dict get $domain_of $next] ne [dict get $domain_of $second]} {
+    puts "synchronizer $first: [$next getName] moves to chain $other_chain across clocks"
+  }
+}
+dict for {chain members} $chains {
+  if {[dict exists $sync_first [[lindex $members end] getName]]} {
+    error "chain $chain ends on synchronizer stage [[lindex $members end] getName]"
+  }
 }
 
 # STITCH
@@ -396,6 +447,7 @@ write_report 07_scan_stitch.rpt [join [concat [list \
   "domains        [join $domain_order {, }]" \
   "lockups        $latches" \
   "sync_first     [dict size $sync_first]" \
+  "sync_pairs     [dict size $sync_second]" \
   "enable_levels  $level" \
   "enable_buffers $buffers" \
   "enable_removed [llength $old_buffers]" \

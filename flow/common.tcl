@@ -1,17 +1,35 @@
-proc read_libraries {} {
+proc read_libraries {{corners 1}} {
+  if {$corners == 1} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
+# timing: 0 none, 1 the slow corner, 2 slow and fast.
 proc open_stage {previous {timing 0}} {
   read_db $::flow_out/$previous.odb
   if {$timing} {
-    read_libraries
+    read_libraries $timing
     read_sdc $::sdc_func
     source $::rc_tcl
     set_dont_use $::dont_use
   }
+}
+
+# The SDC's port budgets follow the built tree once this is set.
+proc read_sdc_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_func
+  set_propagated_clock [all_clocks]
 }
 
 proc routing_layers {} {
@@ -41,4 +59,44 @@ proc write_report {name text} {
   puts $file $text
   close $file
   puts $text
+}
+
+# STEPS WITH HOOKS
+# tools/ may give a step its own commands (FLOW_HOOKS); otherwise these
+# OpenROAD versions run, and a step that OpenROAD has no command for stops.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc step {name args} {
+  if {[info procs ::hook_$name] ne ""} {
+    return [::hook_$name {*}$args]
+  }
+  return [::default_$name {*}$args]
+}
+
+proc default_clock_trees {max_skew max_slew} {
+  clock_tree_synthesis -apply_ndr none
+}
+
+proc default_route_cleanup {} {
+  error "no command to mend router markers: give the flow a route_cleanup hook"
+}
+
+proc default_wiring_faults {} {
+  error "no wiring check: give the flow a wiring_faults hook"
+}
+
+proc default_routed_repair {rounds setup_margin hold_margin time_limit} {
+  error "no routed repair: give the flow a routed_repair hook"
+}
+
+proc default_route_markers {report} {
+  error "no rule check of the routed database: give the flow a route_markers hook"
+}
+
+proc default_extract_for_timing {spef} {
+  extract_parasitics
+  write_spef $spef
+  read_spef $spef
 }

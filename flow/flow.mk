@@ -9,8 +9,8 @@ FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
 FLOW_PLATFORM ?= build/platform
 FLOW_PLATFORM_FILES = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/openRoad/make_tracks.tcl \
 	$(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/fastroute.tcl
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
-FLOW_ENV = FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
+FLOW_ENV = FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_HOME=$(FLOW_HOME)
 FLOW_PYTHON = $(or $(PYTHON),python3)
 
@@ -20,6 +20,10 @@ FLOW_INPUTS_01_floorplan = $(FLOW_NETLIST) $(FLOW_PLATFORM_FILES)
 FLOW_INPUTS_03_pins = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_06_place = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_08_repair = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_09_cts = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_10_groute = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_11_droute = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_12_finish = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_congestion = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 
 # CONTENT STAMPS
@@ -47,6 +51,10 @@ $(eval $(call flow_stage,05_scan_swap,04_power))
 $(eval $(call flow_stage,06_place,05_scan_swap))
 $(eval $(call flow_stage,07_scan_stitch,06_place))
 $(eval $(call flow_stage,08_repair,07_scan_stitch))
+$(eval $(call flow_stage,09_cts,08_repair))
+$(eval $(call flow_stage,10_groute,09_cts))
+$(eval $(call flow_stage,11_droute,10_groute))
+$(eval $(call flow_stage,12_finish,11_droute))
 
 # The global-route estimate writes no database: its report stands for it.
 $(FLOW_OUT)/congestion.sha256: FORCE $(FLOW_OUT)/08_repair.sha256
@@ -66,6 +74,31 @@ $(FLOW_OUT)/frc_placed.png: $(FLOW_OUT)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(FLOW_ENV) $(OPENROAD_RUN) flow/picture.tcl \
 	    > $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
 
+# FINAL LAYOUT
+# The database and DEF are written before extraction, as the router's
+# patches must stay in them.
+FLOW_KIT = $(FLOW_HOME)/platforms/asap7
+FLOW_CELL_GDS = $(FLOW_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/12_finish.odb
+	cp $(FLOW_OUT)/12_finish.def $@
+	cp $(FLOW_OUT)/12_finish.odb $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds_merge.py $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	$(FLOW_PYTHON) flow/gds_merge.py --def $(FLOW_OUT)/final.def --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --cells $(FLOW_CELL_GDS) --blackbox 'fakeram_.*' --out $(FLOW_OUT)/final.next.gds > $(FLOW_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	mv -f $(FLOW_OUT)/final.next.gds $@
+
+$(FLOW_OUT)/frc_routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
+	$(if $(OPENROAD_RUN),,$(error OPENROAD_RUN is not set: tools/tools.mk defines it))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 $(FLOW_ENV) $(OPENROAD_RUN) flow/picture.tcl \
+	    > $(FLOW_OUT)/picture_routed.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
+
+# No shape may lie on M8, M9, their vias or Pad.
+gds-check: $(FLOW_OUT)/final.gds
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
+
 # CHECKS
 # The floorplan and scan targets are held on the placed layout, and every check is then seen to fail on
 # an edited copy of it.
@@ -82,8 +115,14 @@ flow-power: $(FLOW_OUT)/04_power.odb
 place: $(FLOW_OUT)/place.def
 flow-congestion: $(FLOW_OUT)/congestion.rpt
 flow-picture: $(FLOW_OUT)/frc_placed.png
+cts: $(FLOW_OUT)/09_cts.odb
+groute: $(FLOW_OUT)/10_groute.odb
+route: $(FLOW_OUT)/11_droute.odb
+finish: $(FLOW_OUT)/12_finish.odb
+gds: $(FLOW_OUT)/final.gds
+routed-picture: $(FLOW_OUT)/frc_routed.png
 
-.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check
+.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check cts groute route finish gds routed-picture gds-check
 FORCE:
 
 clean::

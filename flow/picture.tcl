@@ -10,10 +10,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# Cells are below a pixel at this width, so the picture shows their density
-# as a heat map, with the macros, the pins and the M7 feed columns.
-set options [list -display_option [list "Heat Maps/Placement Density" true]]
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  lappend options -display_option [list Layers/$layer false]
+# Cells are below a pixel at this width, so the placed picture shows their
+# density as a heat map, with the macros, the pins and the M7 feed columns.
+# The routed picture shows the wiring of every layer instead.
+set options {}
+if {[from_env PICTURE_ROUTED 0]} {
+  foreach layer {M1 M2 M3} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+} else {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
 save_image -width $width {*}$options $png_file

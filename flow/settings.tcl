@@ -29,12 +29,15 @@ set vt_tags       {L SL}
 set vt_names      {LVT SLVT}
 set cell_lefs     {}
 set slow_libs     {}
+set fast_libs     {}
 foreach tag $vt_tags name $vt_names {
   lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   foreach group {AO INVBUF OA SIMPLE} {
     lappend slow_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_2*.lib.gz]
+    lappend fast_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_FF_nldm_2*.lib.gz]
   }
   lappend slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+  lappend fast_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_FF_nldm_220123.lib
 }
 set macro_master  fakeram_256x128
 set macro_lefs    [list $kit_dir/lef/$macro_master.lef]
@@ -112,3 +115,35 @@ set sync_pattern        {sync}
 # STAGE 8: REPAIR
 set repair_threads      8
 set setup_margin        0
+
+# STAGE 9: CLOCK TREES
+# Trunks (clock nets that reach no register or macro pin) go on M5 to M7
+# with double width and spacing; leaves route with the signals.
+set cts_threads         8
+set trunk_layers        M5-M7
+set trunk_ndr           {width *2 spacing *2}
+set macro_clock_pin     clk
+set clock_max_skew      40
+set clock_max_slew      50
+set hold_margin         3
+# Scan links between neighbouring flops meet hold only narrowly, so hold
+# repair may add buffers at up to this share of the instances.
+set hold_buffer_percent 40
+set clock_delay_master  BUFx4_ASAP7_75t_L
+set clock_delay_max     24
+
+# STAGE 10: GLOBAL ROUTE
+set groute_threads      8
+
+# STAGE 11: DETAILED ROUTE
+set droute_threads      8
+set droute_time_limit   5400
+
+# STAGE 12: ROUTED REPAIR AND FILL
+set eco_rounds          3
+set filler_masters      {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$tag
+  }
+}
