@@ -119,6 +119,16 @@ module frc_tb;
   longint ready_read_edge = -1;      // edge at which STATUS.ready was last read as 1
   logic [1:0] control_ring[16];
 
+  // RANGE
+  // The range rule acts once some bank has loaded its effective horizon E, which the ports do not
+  // show. E is known to be loaded when the horizon has stood valid, with no back-pressure, for the
+  // 4,096 cycles in which the ager visits every row. A run may also set range_known where its own
+  // case makes one bank's E certain.
+  int      range_epoch = -1;
+  longint  range_clean_edges;
+  bit      range_known;
+  longint  range_checked;            // records and heartbeats accepted under the range check
+
   // FEEDS
   record_t direct_queue[$];
   record_t consolidated_queue[$];
@@ -127,6 +137,7 @@ module frc_tb;
   int      offer_percent[2] = '{100, 100};
   bit      feed_pause[2];
   int      past_bound[2];
+  int      past_range[2];
   longint  accept_edge_of[int];
   longint  accepted_total[2];
 
@@ -230,7 +241,7 @@ module frc_tb;
   endfunction
 
   // ACCEPTANCE
-  function automatic void accept_feed(int source, bit beyond);
+  function automatic void accept_feed(int source, bit beyond, bit beyond_range);
     record_t r;
     longint t;
     int other;
@@ -255,6 +266,18 @@ module frc_tb;
                        model.mark_valid[other] ? "" : " not valid"));
     end else begin
       past_bound[source] = 0;
+    end
+
+    if (range_known)
+      range_checked++;
+    if (beyond_range) begin
+      past_range[source]++;
+      if (past_range[source] > 3)
+        fail($sformatf("%s feed accepted %0d records past its range bound (watermark %0h, horizon at most %0h)",
+                       source == DIRECT ? "direct" : "consolidated", past_range[source],
+                       model.reference[source], model.horizon_bound()));
+    end else begin
+      past_range[source] = 0;
     end
 
     model.now = edge_count;
@@ -288,6 +311,32 @@ module frc_tb;
     if (!model.mark_valid[other])
       return 1;
     return model.reference[source] - model.reference[other] > model.lead_maximum(edge_count - 16);
+  endfunction
+
+  // beyond the range bound by the state before this edge's records: every valid E lies at or below
+  // the highest horizon bound of the epoch, so a watermark more than 2^19 above it is out of range
+  function automatic bit beyond_range(int source);
+    if (!range_known || !model.mark_valid[source] || model.horizon_bound() < 0)
+      return 0;
+    return model.reference[source] - model.horizon_bound() > SPAN / 2;
+  endfunction
+
+  // the horizon has stood valid without back-pressure through this edge
+  function automatic void track_range();
+    bit clean;
+    if (model.epoch_bound.size() != range_epoch || core_low > 0) begin
+      range_epoch = model.epoch_bound.size();
+      range_clean_edges = 0;
+      range_known = 0;
+      return;
+    end
+    clean = result_tready && (model.enabled(DIRECT) || model.enabled(CONSOLIDATED));
+    for (int s = 0; s < 2; s++)
+      if (model.enabled(s) && !model.mark_valid[s])
+        clean = 0;
+    range_clean_edges = clean ? range_clean_edges + 1 : 0;
+    if (range_clean_edges > 4096 + 64)
+      range_known = 1;
   endfunction
 
   function automatic void check_ready_edge(string what);
@@ -385,6 +434,8 @@ module frc_tb;
     bit cfg_edge;
     bit direct_beyond;
     bit consolidated_beyond;
+    bit direct_range;
+    bit consolidated_range;
     logic sampled_tready[2];
     logic sampled_tvalid[2];
 
@@ -417,6 +468,8 @@ module frc_tb;
     if (core_known) begin
       direct_beyond = beyond_bound(DIRECT);
       consolidated_beyond = beyond_bound(CONSOLIDATED);
+      direct_range = beyond_range(DIRECT);
+      consolidated_range = beyond_range(CONSOLIDATED);
       if (offered[DIRECT] && direct_tready !== 1'b1 && direct_beyond)
         held_edges++;
       for (int s = 0; s < 2; s++) begin
@@ -429,7 +482,8 @@ module frc_tb;
                            s == DIRECT ? "direct" : "consolidated"));
         end
         if (sampled_tvalid[s] && sampled_tready[s] === 1'b1 && offered[s])
-          accept_feed(s, s == DIRECT ? direct_beyond : consolidated_beyond);
+          accept_feed(s, s == DIRECT ? direct_beyond : consolidated_beyond,
+                      s == DIRECT ? direct_range : consolidated_range);
       end
 
       if (result_tvalid === 1'bx)
@@ -460,8 +514,12 @@ module frc_tb;
       ready_zero_edge = -1;
       first_active_edge = -1;
       past_bound = '{0, 0};
+      past_range = '{0, 0};
       result_held = 0;
     end
+
+    if (core_known)
+      track_range();
 
     if (cfg_edge)
       csr_step();
@@ -704,6 +762,7 @@ module frc_tb;
              model.restarts_total[DIRECT], model.restarts_total[CONSOLIDATED]);
     $display("SUMMARY dropped_by_reset %0d still_pending %0d expiry_checks %0d ambiguous_probes %0d",
              model.dropped, model.outstanding(), model.expired_checked, model.ambiguous_probes);
+    $display("SUMMARY range_checked %0d", range_checked);
     accepted = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
     if (model.reported + model.dropped + model.outstanding() != accepted)
       fail($sformatf("records unaccounted: %0d accepted, %0d reported, %0d dropped, %0d pending",
@@ -748,6 +807,16 @@ module frc_tb;
       int bucket;
       do
         bucket = $urandom_range(banks * 256 - 1);
+      while (bucket_used.exists(bucket) || model.table_entry[2 * bucket].valid ||
+             model.table_entry[2 * bucket + 1].valid);
+      bucket_used[bucket] = 1;
+      return bucket;
+    endfunction
+
+    function automatic int fresh_bucket_in_bank(int bank);
+      int bucket;
+      do
+        bucket = bank * 256 + $urandom_range(255);
       while (bucket_used.exists(bucket) || model.table_entry[2 * bucket].valid ||
              model.table_entry[2 * bucket + 1].valid);
       bucket_used[bucket] = 1;
@@ -1065,8 +1134,26 @@ module frc_tb;
       wait_ready();
       tag_next[DIRECT] = 22'($urandom);
       tag_next[CONSOLIDATED] = 22'($urandom);
-      now_time = 64'h0000_0040_0000_0000 + longint'($urandom);
+      now_time = start_time($urandom);
+      $display("NOTE event time starts at %0h", now_time);
     endtask
+
+    // Each run starts at its own place in the 57-bit event time, taken from its name, so that the
+    // runs between them set and clear every upper bit of the watermarks and horizons. The top 2^36
+    // units are left for the run to move forward in, and the bottom 2^30 for its steps back.
+    function automatic longint start_time(logic [31:0] low);
+      logic [63:0] hash;
+      logic [56:0] t;
+      hash = 64'hCBF2_9CE4_8422_2325;
+      for (int i = 0; i < test_name.len(); i++)
+        hash = (hash ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+      t = {hash[56:32], low ^ hash[31:0]};
+      if (&t[56:36])
+        t[36] = 1'b0;
+      if (t[56:30] == '0)
+        t[40] = 1'b1;
+      return longint'(t);
+    endfunction
 
     function automatic void prime();
       heartbeat(DIRECT, now_time);
@@ -1643,7 +1730,14 @@ module frc_tb;
 
     // RUN 7: BACK-PRESSURE
     task automatic test_backpressure();
-      watchdog_edges = 200000;
+      int window;
+      int buckets[$];
+      logic [79:0] keys[$];
+      longint t;
+      longint base;
+      longint top;
+      longint taken;
+      watchdog_edges = 400000;
       start_run();
       prime();
       wait_sent();
@@ -1670,6 +1764,84 @@ module frc_tb;
       end
       ready_percent = 100;
       wait_quiet();
+
+      // Gap expired beats made behind a stalled port leave ahead of record results made after them.
+      // Each bank gets an expired entry that shares its bucket with a live one, and a later probe that
+      // finds the way empty instead of evicting proves that the age operation came first. Gaps out of
+      // sequence from every bank fill the stalled result path beforehand, so that each gap expired
+      // waits in its own bank with no record result ahead of it.
+      drain();
+      window = model.window();
+      t = now_time;
+      for (int bank = 0; bank < banks; bank++) begin
+        buckets.push_back(fresh_bucket_in_bank(bank));
+        void'(send(CONSOLIDATED, TRADE, key_in_bucket(buckets[bank]), t));
+      end
+      for (int bank = 0; bank < banks; bank++) begin
+        void'(send(CONSOLIDATED, BID, key_in_bucket(buckets[bank]), t + window + 5000));
+        keys.push_back(key_in_bucket(fresh_bucket_in_bank(bank)));
+        void'(send(CONSOLIDATED, TRADE, keys[bank], t + window + 5000));
+      end
+      wait_sent();
+      ready_low_until = edge_count + 1000000;
+      base = model.reference[DIRECT] - 1000;
+      void'(send(DIRECT, ASK, key_in_bank(0), base));
+      void'(send(DIRECT, ASK, key_in_bank(0), base - 1));
+      wait_sent();
+      cycles(20);
+      for (int bank = 0; bank < banks; bank++)
+        for (int k = 0; k < 2; k++)
+          void'(send(DIRECT, ASK, key_in_bank(bank), base - 2 - 2 * bank - k));
+      heartbeat(DIRECT, model.reference[DIRECT]);
+      wait_sent();
+      advance(t + window + 1000);
+      cycles(5000);
+      foreach (buckets[i])
+        void'(send(DIRECT, ASK, key_in_bucket(buckets[i]), t + window + 1000));
+      foreach (keys[i])
+        void'(send(DIRECT, TRADE, keys[i], t + window + 4990));
+      cycles(2000);
+      if (queued(DIRECT) > 0 || offered[DIRECT])
+        fail("bench: probes not accepted while the result port was stalled");
+      ready_low_until = 0;
+      now_time = t + window + 5001;
+      wait_quiet();
+      buckets.delete();
+
+      // One bank alone holds a valid E: since a restart the others wait with age results behind the
+      // stalled port. Its range bound must still hold a feed that leads the other by over 2^19 units.
+      for (int free_bank = 0; free_bank < banks; free_bank++) begin
+        drain();
+        t = now_time;
+        for (int bank = 0; bank < banks; bank++)
+          if (bank != free_bank)
+            for (int k = 0; k < 5; k++)
+              void'(send(CONSOLIDATED, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)), t));
+        wait_sent();
+        ready_low_until = edge_count + 1000000;
+        advance(t + window + 1000);
+        cycles(5000);
+        base = model.reference[DIRECT];
+        heartbeat(DIRECT, base - 100);
+        heartbeat(DIRECT, base - 99);
+        wait_sent();
+        cycles(4096 + 64);
+        range_known = 1;
+        taken = accepted_total[CONSOLIDATED];
+        for (int step = 1; step <= 48; step++) begin
+          heartbeat(CONSOLIDATED, base + step * (SPAN / 64));
+          heartbeat(CONSOLIDATED, base + step * (SPAN / 64));
+        end
+        cycles(2000);
+        $display("NOTE bank %0d alone with a valid E: the consolidated feed took %0d of 96 heartbeats",
+                 free_bank, accepted_total[CONSOLIDATED] - taken);
+        top = base + 48 * (SPAN / 64);
+        heartbeat(DIRECT, top);
+        heartbeat(DIRECT, top);
+        ready_low_until = 0;
+        now_time = top + 1;
+        wait_quiet();
+      end
       finish_run();
     endtask
 
@@ -1680,12 +1852,18 @@ module frc_tb;
       longint t;
       longint jump;
       longint wrap;
+      longint hold;
+      longint back;
+      longint restarts_before;
+      longint out_of_sequence_before;
       longint results_before[4];
       record_t a;
       record_t b;
       record_t c;
       record_t d;
       record_t single[$];
+      record_t edge_entries[$];
+      record_t late[$];
       logic [79:0] key;
       watchdog_edges = 400000;
       start_run();
@@ -1920,6 +2098,82 @@ module frc_tb;
       wait_quiet();
       foreach (single[i])
         wait_gone(single[i].id, 3 * 4096 + 2000);
+      traffic(300);
+      wait_quiet();
+
+      // Entries up to one window below a horizon that stands still for several sweeps stay. The
+      // horizon's low four bits are zero, so an effective horizon off in a low bit lies above it.
+      window = model.window();
+      t = later(now_time, later(model.reference[DIRECT], model.reference[CONSOLIDATED]));
+      hold = (t + window + 64) & ~longint'(15);
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < banks; bank++)
+          edge_entries.push_back(send(CONSOLIDATED, random_kind(),
+                                      key_in_bucket(fresh_bucket_in_bank(bank)), hold - window + 2 * k));
+      for (int s = 0; s < 2; s++) begin
+        heartbeat(s, hold);
+        heartbeat(s, hold);
+      end
+      wait_sent();
+      cycles(6000);
+      foreach (edge_entries[i])
+        if (!model.holds(edge_entries[i].id))
+          fail("an entry within the window of a standing horizon left as a gap");
+      foreach (edge_entries[i])
+        void'(send(DIRECT, edge_entries[i].kind, edge_entries[i].key, hold));
+      now_time = hold + 1;
+      wait_quiet();
+
+      // a restart back in time: records after it age against the horizon that it sets
+      drain();
+      back = model.reference[DIRECT] - 2 * SPAN;
+      heartbeat(DIRECT, back);
+      heartbeat(DIRECT, back + 1);
+      for (int k = 0; k < 4; k++)
+        for (int bank = 0; bank < banks; bank++)
+          late.push_back(send(DIRECT, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)),
+                              back + 16 + k));
+      wait_sent();
+      cycles(3000);
+      if (model.restarts_total[DIRECT] == 0)
+        fail("bench: no restart back in time");
+      foreach (late[i])
+        if (!model.holds(late[i].id))
+          fail("a record written after a restart back in time left as a gap against the old horizon");
+      advance(model.reference[CONSOLIDATED]);
+      foreach (late[i])
+        wait_gone(late[i].id, 3 * 4096 + 2000);
+      traffic(300);
+      wait_quiet();
+
+      // the edges of the sequence and restart windows on both feeds: R + 2^20 is in sequence and one
+      // more is not; one below an out-of-sequence time does not restart, O + 2^20 + 1 does not,
+      // O + 2^20 does and so does O itself
+      drain();
+      t = later(model.reference[DIRECT], model.reference[CONSOLIDATED]);
+      jump = ((t + 4 * SPAN) & ~(SPAN - 1)) + SPAN / 2;
+      restarts_before = model.restarts_total[DIRECT] + model.restarts_total[CONSOLIDATED];
+      out_of_sequence_before = model.out_of_sequence_total[DIRECT] + model.out_of_sequence_total[CONSOLIDATED];
+      for (int s = 0; s < 2; s++) begin
+        heartbeat(s, t);
+        heartbeat(s, t);
+        heartbeat(s, t + SPAN);
+        heartbeat(s, t + SPAN + 1);
+        heartbeat(s, t + SPAN);
+        heartbeat(s, jump);
+        heartbeat(s, jump - 1);
+        heartbeat(s, jump + SPAN);
+        heartbeat(s, jump + 2 * SPAN);
+        heartbeat(s, jump + 4 * SPAN);
+        heartbeat(s, jump + 4 * SPAN);
+      end
+      now_time = jump + 4 * SPAN + 1;
+      wait_quiet();
+      if (model.restarts_total[DIRECT] + model.restarts_total[CONSOLIDATED] != restarts_before + 4 ||
+          model.out_of_sequence_total[DIRECT] + model.out_of_sequence_total[CONSOLIDATED] !=
+          out_of_sequence_before + 10)
+        fail("bench: the window edges did not give two restarts and five out-of-sequence times per feed");
+      check_counters();
       traffic(300);
       wait_quiet();
       finish_run();

@@ -252,7 +252,7 @@ package frc_tb_pkg;
     // table and results still to come
     entry_t  table_entry[];
     expect_t pending[$];              // record results in the order the banks make them
-    expect_t expire_only[$];          // evictions passed in order, so due as gap expired
+    expect_t expire_only[$];          // evictions already failed as out of order, still due as gap expired
 
     // horizon bound of each epoch (an epoch ends at a restart or a core reset)
     longint epoch_bound[$];
@@ -769,16 +769,17 @@ package frc_tb_pkg;
       end
       pending.delete(found);
 
-      // results of the bank made before this one are now out of order, unless they may expire
+      // Results of the bank made before this one are now out of order. An eviction that the design
+      // made as a gap expired is no exception: the probe that found its way empty came after the age
+      // operation, so the gap expired was made before this result too. It stays due as gap expired.
       for (int i = found - 1; i >= 0; i--)
         if (pending[i].bank == bank) begin
-          if (pending[i].flexible) begin
+          fail($sformatf("bank %0d order: %s left before %s", bank, beat_text(b),
+                         beat_text(pending[i].beat)));
+          if (pending[i].flexible)
             expire_only.push_back(pending[i]);
-          end else begin
-            fail($sformatf("bank %0d order: %s left before %s", bank, beat_text(b),
-                           beat_text(pending[i].beat)));
+          else
             dropped += pending[i].id_count;
-          end
           pending.delete(i);
         end
     endfunction
