@@ -309,5 +309,7 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
 - A write accepted before a core reset and applied during it is lost. A read
   answered during a core reset returns the reset value or the earlier value.
 - Both resets together act as each alone.
+- At power-up both resets must be low together for their minimum times. The
+  core reset may end before the register interface's.
 - Accesses are accepted from the first cycles after both resets end, and
   stream transfers from the end of the table clear.

@@ -201,14 +201,24 @@ module frc_csr #(
   // COMMIT
   // write_commit stays high for one cfg_clk cycle, which holds two core_clk edges. Only the first,
   // half a cfg_clk cycle after the write is complete, takes the write.
-  logic commit_seen;
-  logic commit;
+  //
+  // At power-up the core reset can end before the cfg reset has cleared write_commit. The readies
+  // stay low in the core reset, so no write can commit in the first three core_clk cycles after it,
+  // and commits are ignored there.
+  logic       commit_seen;
+  logic       commit;
+  logic [1:0] commit_hold;
 
   always_ff @(posedge core_clk) begin
     commit_seen <= write_commit;
+    if (core_rst) begin
+      commit_hold <= 2'd3;
+    end else if (commit_hold != 2'd0) begin
+      commit_hold <= commit_hold - 2'd1;
+    end
   end
 
-  assign commit = write_commit & !commit_seen;
+  assign commit = write_commit & !commit_seen & (commit_hold == 2'd0);
 
   // WRITE DATA
   logic [31:0] strobe_mask;
