@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+include checks/checks.mk
 
 TOP := frc
 BUILD := build
@@ -39,7 +40,7 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth eq early early-placed power-sources bench mutants signoff model test ci clean FORCE \
+.PHONY: all platform synth eq eq-final early early-placed power-sources bench mutants signoff model test ci clean FORCE \
 	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
 
 all: synth
@@ -89,6 +90,31 @@ $(EQ_DIR)/$(TOP).pass: $(EQ_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	touch $@
 
 eq: $(EQ_DIR)/$(TOP).pass
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The chains drive scan_out in the layout while the RTL ties it low, so the port leaves both sides,
+# and scan_en is held low. The synthesis stages still guide the matching of registers.
+EQ_FINAL_DIR := $(BUILD)/eq-final
+FINAL_NETLIST ?= $(FLOW_OUT)/final.v
+
+$(EQ_FINAL_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(FINAL_NETLIST) $(RTL) $(EQUIV_JOB) $(SS_LIBS) checks/drop_port.py,$(EQUIV_VERSION) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_WALL_S))
+
+$(EQ_FINAL_DIR)/$(TOP).pass: $(EQ_FINAL_DIR)/inputs.sha256 $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_FINAL_DIR)/in $(EQ_FINAL_DIR)/job.yaml $(EQ_FINAL_DIR)/eq.log $(EQ_FINAL_DIR)/report.json $@
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(EQUIV_REF) $(call EQUIV_REF_ARGS,$(TOP),$(SS_LIBS),$(EQ_FINAL_DIR)/in/ref.v) \
+	    $(call EQUIV_REF_REMOVE,scan_out) $(RTL) > $(EQ_FINAL_DIR)/ref.log 2>&1
+	$(PYTHON) checks/drop_port.py --top $(TOP) --port scan_out $(FINAL_NETLIST) $(EQ_FINAL_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
+	    -e "s|@CLOCKS@|$(EQ_CLOCKS)|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SS_LIBS),'$(lib)',)|" -e "s|,\]|]|" $(EQUIV_JOB) > $(EQ_FINAL_DIR)/job.yaml
+	cd "$$(readlink -f $(EQ_FINAL_DIR))" && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_FINAL_DIR)/run.log
+	touch $@
+
+eq-final: $(EQ_FINAL_DIR)/$(TOP).pass
 
 # SIGN-OFF
 early: $(SYNTH_NETLIST)
@@ -153,6 +179,6 @@ test: ci
 # CLEAN
 # flow/flow.mk may add its own clean:: rule.
 clean::
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BUILD)/signoff-* $(BUILD)/platform
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(EQ_FINAL_DIR) $(BUILD)/signoff-* $(BUILD)/platform
 
 FORCE:

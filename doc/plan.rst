@@ -229,6 +229,13 @@ Clocks, resets and scan
   gate enable, so a gated register still takes its reset. The test enable of
   each gate is ``scan_en``.
 
+The clock trees are held to these limits at the slow corner, over the flops
+of each clock (macros and clock gates are left out):
+
+- skew at most 80 ps within each clock
+- insertion delay at most 400 ps
+- mean arrivals of ``core_clk`` and ``cfg_clk`` within 30 ps of each other
+
 Port budgets
 ------------
 

@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+"""Edits copies of each check's input so that the check must fail, and runs it on both."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+from clock_check import PLAN, read_limits
+from floorplan_faults import broken_chain as def_broken_chain
+from floorplan_faults import fewer_cells
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def run(script, arguments):
+    result = subprocess.run([sys.executable, os.path.join(HERE, script), *arguments],
+                            capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout + result.stderr
+
+
+def verdicts(output):
+    return {name: verdict for verdict, name in re.findall(r"^(PASS|FAIL) (\w+):", output, re.M)}
+
+
+def line_of(output, name):
+    return next((line for line in output.splitlines() if re.match(rf"^(PASS|FAIL) {name}:", line)), "no such item")
+
+
+# NETLIST EDITS
+
+def instance_span(text, name):
+    """Start and end of an instance statement in a netlist written by the router."""
+    escaped = re.escape(name)
+    match = re.search(rf"^ \S+ (\\{escaped} |{escaped} )\s*\(", text, re.M)
+    if not match:
+        raise RuntimeError(f"no instance {name} in the netlist")
+    return match.start(), text.index(";", match.end()) + 1
+
+
+def pin_text(text, name, pin):
+    start, end = instance_span(text, name)
+    match = re.search(rf"\.{pin}\(([^()]*)\)", text[start:end])
+    if not match:
+        raise RuntimeError(f"{name} has no pin {pin}")
+    return match.group(1)
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    statement, count = re.subn(rf"\.{pin}\([^()]*\)", lambda _match: f".{pin}({net})", text[start:end], count=1)
+    if not count:
+        raise RuntimeError(f"{name} has no pin {pin}")
+    return text[:start] + statement + text[end:]
+
+
+def chain_members(chain_file):
+    with open(chain_file) as handle:
+        return {int(words[1]): [word.replace("\\", "") for word in words[2:]]
+                for words in (line.split() for line in handle) if len(words) > 2}
+
+
+def flop_feeding(text, port):
+    """The nearest scan flop behind an output port, walking back through any cells."""
+    outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+    drivers = {}
+    for match in re.finditer(r"^ (\S+) \\?(\S+)\s+\((.*?)\);", text, re.M | re.S):
+        master, name, pins = match.groups()
+        connected = [(pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^(){},]*)\)", pins)]
+        for pin, net in connected:
+            if pin in outputs:
+                drivers[net] = (master, name, [other for other_pin, other in connected if other_pin not in outputs])
+    frontier = [port]
+    for _ in range(8):
+        following = []
+        for net in frontier:
+            master, name, inputs = drivers.get(net, (None, None, []))
+            if master and master.startswith("SDF"):
+                return name
+            following.extend(inputs)
+        frontier = following
+    raise RuntimeError(f"no scan flop found behind {port}")
+
+
+# FAULTS BY CHECK
+
+def scan_faults(args, folder):
+    with open(args.netlist) as handle:
+        netlist = handle.read()
+    chains = chain_members(args.chains)
+    middle = {chain: members[len(members) // 2] for chain, members in chains.items()}
+
+    # The SI of a flop in chain 5 moves to the net that already feeds a flop of chain 6.
+    follower = chains[6][chains[6].index(middle[6]) + 1]
+    broken = set_pin(netlist, middle[5], "SI", pin_text(netlist, follower, "SI"))
+
+    # One flop of chain 9 loses scan_en, so it loads D while the chain shifts.
+    no_enable = set_pin(netlist, middle[9], "SE", "1'b0")
+
+    with open(args.chains) as handle:
+        lines = handle.read().splitlines(keepends=True)
+    short = "".join(re.sub(r" \S+\n$", "\n", line, count=1) if line.startswith("chain 7 ") else line
+                    for line in lines)
+
+    files = {}
+    for label, text, suffix in (("broken_chain", broken, ".v"), ("scan_enable_dropped", no_enable, ".v"),
+                                ("chain_file_short", short, ".txt")):
+        files[label] = os.path.join(folder, label + suffix)
+        with open(files[label], "w") as handle:
+            handle.write(text)
+
+    def check(label, netlist_path, chains_path):
+        work = os.path.join(folder, "work_" + label)
+        return run("scan_check.py", ["--netlist", netlist_path, "--chains", chains_path, "--work", work,
+                                     "--simulator", args.simulator.replace("{top}", "scan_tb"),
+                                     "--settings", args.settings])
+
+    good = check("good", args.netlist, args.chains)
+    return good, [
+        ("broken_chain", "scan_trace", check("broken_chain", files["broken_chain"], args.chains)),
+        ("scan_enable_dropped", "scan_shift_in_phase",
+         check("scan_enable_dropped", files["scan_enable_dropped"], args.chains)),
+        ("chain_file_short", "scan_chain_file", check("chain_file_short", args.netlist, files["chain_file_short"])),
+        ("missing_netlist", "run", check("missing_netlist", os.path.join(folder, "missing.v"), args.chains)),
+    ]
+
+
+def reset_faults(args, folder):
+    with open(args.netlist) as handle:
+        netlist = handle.read()
+
+    # The core reset port reaches no cell, so the synchronizer never asserts the core reset.
+    cut, count = re.subn(r"\.(\w+)\(core_rst_n\)", r".\1(1'b1)", netlist)
+    if not count:
+        raise RuntimeError("core_rst_n drives no pin in the netlist")
+
+    # The register behind csr_bvalid loses its reset: its D takes its own inverted output.
+    register = flop_feeding(netlist, "csr_bvalid")
+    loop = set_pin(netlist, register, "D", pin_text(netlist, register, "QN"))
+
+    files = {}
+    for label, text in (("core_reset_cut", cut), ("output_register_without_reset", loop)):
+        files[label] = os.path.join(folder, label + ".v")
+        with open(files[label], "w") as handle:
+            handle.write(text)
+
+    def check(label, netlist_path):
+        work = os.path.join(folder, "work_" + label)
+        return run("reset_check.py", ["--netlist", netlist_path, "--work", work,
+                                      "--simulator", args.simulator.replace("{top}", "reset_tb")])
+
+    good = check("good", args.netlist)
+    return good, [
+        ("core_reset_cut", "reset_x", check("core_reset_cut", files["core_reset_cut"])),
+        (f"output_register_without_reset ({register})", "reset_x",
+         check("output_register_without_reset", files["output_register_without_reset"])),
+        ("missing_netlist", "run", check("missing_netlist", os.path.join(folder, "missing.v"))),
+    ]
+
+
+def more_slvt(text):
+    """Every second standard cell of the final layout takes its SLVT twin."""
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        return f"{match.group(1)}_SL{match.group(2)}" if count % 2 else match.group(0)
+
+    head, body = text.split("\nCOMPONENTS ", 1)
+    body, tail = body.split("\nEND COMPONENTS", 1)
+    body = re.sub(r"(^\s*- \S+ (?!TAPCELL|FILLER|DECAP)\S+?_ASAP7_75t)_L( )", swap, body, flags=re.M)
+    return head + "\nCOMPONENTS " + body + "\nEND COMPONENTS" + tail
+
+
+def wide_straps(layer, width_um):
+    """Every strap of the layer drawn width_um wide, far more than the grid leaves between them."""
+    def edit(text):
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        return re.sub(rf"\b(ROUTED|NEW) {layer} \d+\b", lambda match: f"{match.group(1)} {layer} "
+                      f"{round(width_um * units)}", text)
+    return edit
+
+
+def layout_faults(args, folder):
+    with open(args.final) as handle:
+        final = handle.read()
+    with open(args.floorplan) as handle:
+        floorplan = handle.read()
+    edits = [("fewer_cells", "utilization_floorplan", "floorplan", fewer_cells),
+             ("more_slvt", "slvt_share", "final", more_slvt),
+             ("wide_m6_straps", "strap_share_M6", "final", wide_straps("M6", 3.0)),
+             ("wide_m7_straps", "strap_share_M7", "final", wide_straps("M7", 8.0)),
+             ("broken_chain", "scan_balance", "final", def_broken_chain)]
+
+    def check(final_path, floorplan_path):
+        return run("layout_check.py", ["--final", final_path, "--floorplan", floorplan_path,
+                                       "--settings", args.settings])
+
+    good = check(args.final, args.floorplan)
+    results = []
+    for label, item, target, edit in edits:
+        path = os.path.join(folder, label + ".def")
+        with open(path, "w") as handle:
+            handle.write(edit(floorplan if target == "floorplan" else final))
+        results.append((label, item, check(path, args.floorplan) if target == "final" else check(args.final, path)))
+        os.remove(path)
+    results.append(("missing_final_def", "run", check(os.path.join(folder, "missing.def"), args.floorplan)))
+    return good, results
+
+
+def clock_faults(args, folder):
+    limits = read_limits(args.plan)
+    with open(args.table) as handle:
+        lines = handle.read().splitlines()
+
+    def arrival(words):
+        return (float(words[3]) + float(words[4])) / 2
+
+    def rows(text_lines):
+        return [line.split() for line in text_lines if line.strip() and not line.startswith("#")]
+
+    def moved(text_lines, condition, offset):
+        """The table with the rows that meet the condition moved by offset ps, early and late alike."""
+        out = []
+        for line in text_lines:
+            words = line.split()
+            if words and not line.startswith("#") and condition(words):
+                words[3] = f"{float(words[3]) + offset:.6f}"
+                words[4] = f"{float(words[4]) + offset:.6f}"
+                line = " ".join(words)
+            out.append(line)
+        return out
+
+    def mean_of(clock):
+        values = [arrival(words) for words in rows(lines) if words[0] == clock and words[1] == "flop"]
+        return sum(values) / len(values)
+
+    core_flops = [words for words in rows(lines) if words[0] == "core_clk" and words[1] == "flop"]
+    latest = max(core_flops, key=arrival)
+    spread = arrival(latest) - arrival(min(core_flops, key=arrival))
+    port_row = next(words for words in core_flops if words[2] != "-")
+    port_offset = mean_of("core_clk") + limits["port"] + 5 - arrival(port_row)
+
+    # The balance fault starts from a copy whose cfg_clk arrivals are moved onto the core_clk mean,
+    # so that it shows the check failing even where the layout's own trees are not balanced.
+    balanced = moved(lines, lambda words: words[0] == "cfg_clk", mean_of("core_clk") - mean_of("cfg_clk"))
+    balanced_path = os.path.join(folder, "balanced.txt")
+    with open(balanced_path, "w") as handle:
+        handle.write("\n".join(balanced) + "\n")
+    edits = [
+        ("late_register", args.table, moved(lines, lambda words: words[5] == latest[5],
+                                            limits["skew"] - spread + 20), "core_clk_skew"),
+        ("late_port_register", args.table, moved(lines, lambda words: words[5] == port_row[5], port_offset),
+         "core_clk_port_registers"),
+        ("unbalanced", balanced_path, moved(balanced, lambda words: words[0] == "cfg_clk", limits["balance"] + 10),
+         "clock_balance"),
+        ("cut_short", args.table, [line for line in lines if not line.startswith("# end")], "run"),
+        ("unreadable_line", args.table, lines[:5] + ["core_clk flop - 12.0"] + lines[5:], "run"),
+    ]
+
+    good = run("clock_check.py", [args.table])
+    results = []
+    for label, good_path, text_lines, item in edits:
+        path = os.path.join(folder, label + ".txt")
+        with open(path, "w") as handle:
+            handle.write("\n".join(text_lines) + "\n")
+        bad = run("clock_check.py", [path])
+        if good_path == args.table:
+            results.append((label, item, bad))
+        else:
+            results.append((f"{label} (from the balanced copy)", item, bad, run("clock_check.py", [good_path])))
+    results.append(("missing_table", "run", run("clock_check.py", [os.path.join(folder, "missing.txt")])))
+    return good, results
+
+
+CHECKS = {"scan": scan_faults, "reset": reset_faults, "layout": layout_faults, "clocks": clock_faults}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("check", choices=sorted(CHECKS))
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
+    parser.add_argument("--final")
+    parser.add_argument("--floorplan")
+    parser.add_argument("--table")
+    parser.add_argument("--plan", default=PLAN)
+    parser.add_argument("--simulator", help="simulator command line with {top} and {files}")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args(argv)
+    folder = os.path.join(args.work, f"faults_{args.check}")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    passed = failed = 0
+
+    def item(name, ok, detail):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        passed += ok
+        failed += not ok
+
+    # A fault counts when its item passes on the good input and fails on the bad one.
+    try:
+        (good_code, good_output), results = CHECKS[args.check](args, folder)
+        for result in results:
+            label, target, (code, output) = result[:3]
+            name, _, note = label.partition(" ")
+            reference = verdicts(result[3][1] if len(result) == 4 else good_output)
+            clean = reference.get(target) == "PASS" if target != "run" else "run" not in reference
+            caught = code == 1 and verdicts(output).get(target) == "FAIL"
+            item(f"fault_{args.check}_{name}", clean and caught,
+                 f"{line_of(output, target)} {note}".strip() if clean and caught else
+                 f"good input {'passes' if clean else 'fails'} {target}, bad input exit {code} with "
+                 f"{target} {verdicts(output).get(target, 'not reported')} {note}".strip())
+        last = good_output.strip().splitlines()[-1] if good_output.strip() else "no output"
+        print(f"INFO good input: {last} (exit {good_code})")
+    except Exception as error:  # a fault that cannot be made fails
+        item("run", False, f"{type(error).__name__}: {error}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
