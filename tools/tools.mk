@@ -29,6 +29,7 @@ EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_JOB := tools/eqcheck.yaml.in
 EQUIV_REF = $(SYNTH) ref --threads $(TOOL_THREADS)
 EQUIV_REF_ARGS = --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3) --findings $(3).findings
+EQUIV_REF_REMOVE = --remove-port $(1)
 EQUIV_RUN = $(EQUIV) --config
 
 # OWN CHECKS
