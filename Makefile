@@ -31,6 +31,20 @@ SYNTH_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT)/lef/fakeram_256x128.lef
 
+# STEP LISTS
+# Runs each make target of a list even when an earlier one fails, and counts them.
+define count_steps
+passed=0; failed=0; missed=""; \
+for step in $(1); do \
+    echo "== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+done; \
+[ -z "$$missed" ] || echo "failed:$$missed"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not dates.
 define content_stamp
@@ -40,7 +54,7 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth eq eq-final early early-placed power-sources bench mutants signoff model test ci clean FORCE \
+.PHONY: all platform synth eq eq-final route-gate signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
 	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
 
 all: synth
@@ -130,8 +144,19 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
-signoff:
+# The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
+# fault sets, and then the sign-off command on the result. Each step runs even when an earlier one
+# fails; the last line counts them, and the command's own verdict stands above it.
+SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate checks checks-faults signoff-run
+
+signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
+
+signoff:
+	@$(call count_steps,$(SIGNOFF_STEPS))
+
+route-gate:
+	$(PYTHON) checks/route_gate.py --flow $(FLOW_OUT) --pending signoff/pending
 
 # POWER FEEDS
 # Rewrites the [power] feed points in the sign-off configuration from the floorplan's die area.
@@ -145,9 +170,10 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails; the last line counts them.
-CI_FLOW_TARGETS ?= place
+CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
-CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
+CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
+	route-gate gds-check eq-final checks
 
 ci-bench: bench
 ci-mutants: mutants
@@ -164,15 +190,7 @@ ci-flow-check:
 	$(MAKE) $(CI_CHECK_TARGETS)
 
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
-	done; \
-	[ -z "$$missed" ] || echo "failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call count_steps,$(CI_STEPS))
 
 test: ci
 

@@ -5,6 +5,11 @@ open_stage 05_scan_swap 1
 
 routing_layers
 
+# PORT BUFFERS
+# Every switching port meets a buffer, not a register or gate. Clock ports are
+# left to the tree builder.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -411,7 +411,8 @@ while {[llength $sinks] > 1} {
   foreach cluster $clusters {
     set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster])}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster])}]
-    set buffer [add_cell $scan_buffer_master "scan_en_buf_${level}_$index" $x $y]
+    set master [expr {$level ? $scan_buffer_upper : $scan_buffer_master}]
+    set buffer [add_cell $master "scan_en_buf_${level}_$index" $x $y]
     set net [new_net "scan_en_${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach item $cluster {

@@ -10,7 +10,7 @@ read_sdc_after_tree
 # The last setup, hold and limit misses are mended on extracted parasitics,
 # with the changed nets routed again.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-step routed_repair $eco_rounds $setup_margin $hold_margin $droute_time_limit
+step routed_repair $eco_rounds $setup_margin $eco_hold_margin $droute_time_limit
 
 # FILL
 filler_placement $filler_masters
@@ -40,4 +40,5 @@ write_report 12_finish.rpt [join [list \
   "antennas        $antennas"] "\n"]
 
 save_stage 12_finish
-write_verilog $flow_out/final.v
+# Taps, fillers and decaps carry no logic, so the netlist leaves them out.
+write_verilog -remove_cells [concat $tap_master $filler_masters] $flow_out/final.v

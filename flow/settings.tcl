@@ -107,6 +107,8 @@ set scan_out_port       scan_out
 set lockup_master       DLLx1_ASAP7_75t_L
 set lockup_master_fall  DHLx1_ASAP7_75t_L
 set scan_buffer_master  BUFx4_ASAP7_75t_L
+# Upper levels of the scan_en tree drive long wires to 24 buffers each.
+set scan_buffer_upper   BUFx12f_ASAP7_75t_L
 set scan_buffer_fanout  24
 # Synchronizer flops are found by this in their instance name; the first
 # stage is the one whose D comes from outside the synchronizer.
@@ -141,6 +143,8 @@ set droute_time_limit   5400
 
 # STAGE 12: ROUTED REPAIR AND FILL
 set eco_rounds          3
+# Sign-off read hold about 6 ps worse than the router at its worst end.
+set eco_hold_margin     8
 set filler_masters      {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
