@@ -117,6 +117,15 @@ foreach inst $macros {
   }
   lassign $best distance net registers
   $iterm connect $net
+
+  # The memory's clock pin is a large load at the end of a long wire, and
+  # routed leaves with one came out over the clock slew limit, so their
+  # drivers are raised to the strongest tree buffer.
+  foreach driver_pin [$net getITerms] {
+    if {[$driver_pin isOutputSignal]} {
+      [$driver_pin getInst] swapMaster [[ord::get_db] findMaster $macro_leaf_master]
+    }
+  }
   lappend macro_report [format "%-40s %-30s registers %4d  driver at %6.1f um" [$inst getName] [$net getName] \
     $registers [expr {double($distance) / [$block getDefUnits]}]]
 }

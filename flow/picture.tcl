@@ -12,10 +12,11 @@ read_def $def_file
 
 # Cells are below a pixel at this width, so the placed picture shows their
 # density as a heat map, with the macros, the pins and the M7 feed columns.
-# The routed picture shows the wiring of every layer instead.
+# The routed picture shows the wiring of M2 to M5 instead, under the
+# straps and long wires of M6 and M7.
 set options {}
 if {[from_env PICTURE_ROUTED 0]} {
-  foreach layer {M1 M2 M3} {
+  foreach layer {M1 M6 M7} {
     lappend options -display_option [list Layers/$layer false]
   }
 } else {

@@ -125,6 +125,7 @@ set cts_threads         8
 set trunk_layers        M5-M7
 set trunk_ndr           {width *2 spacing *2}
 set macro_clock_pin     clk
+set macro_leaf_master   BUFx12f_ASAP7_75t_L
 set clock_max_skew      40
 set clock_max_slew      50
 set hold_margin         3
