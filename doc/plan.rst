@@ -190,6 +190,8 @@ The outline comes from the first synthesis. Cell area with scan flops plus
 22,470 um2 of macros (16 of 16.72 x 84 um) is 58% of a core 1.5 times as wide
 as tall. At 14,000 um2 of cells that is about 306 x 204 um. The flow computes
 it from the netlist's area and records it. It joins the limits at RTL freeze.
+At the freeze the netlist gave a core of 295.056 x 196.56 um and a die of
+299.376 x 200.88 um (60,139 um2), and the flow now keeps that outline.
 
 - Data flows west to east. The ingress units sit in a west strip, the merge
   in an east strip, and the register block in the south-west corner above its
@@ -228,6 +230,12 @@ Clocks, resets and scan
   ``frc_clock_gate``. The synchronized reset of its domain is ORed into every
   gate enable, so a gated register still takes its reset. The test enable of
   each gate is ``scan_en``.
+
+The ``cfg_clk`` tree is far shallower than that of ``core_clk``, so the
+layout puts a chain of buffers at its port until the two mean register
+arrivals meet. Each memory's clock pin hangs on the nearest ungated register
+leaf of ``core_clk``, whose driver is the strongest tree buffer. Trunks route
+on M5 to M7.
 
 The clock trees are held to these limits at the slow corner, over the flops
 of each clock (macros and clock gates are left out):

@@ -55,7 +55,8 @@ set core_margin         2.16
 set height_step         2.16
 set width_step          0.432
 set min_channel         20.0
-set outline_frozen      {}
+# Frozen with the RTL: the core that 58% at 1.5:1 gave for the netlist of 0d49e58.
+set outline_frozen      {295.056 196.560}
 
 # STAGE 2: MACROS AND TAPS
 set bank_pattern        {bank\D*?(\d+)}
