@@ -5,7 +5,7 @@
 CHECKS_DIR ?= build/checks
 CHECKS_LAYOUT ?= build/flow
 CHECKS_NETLIST ?= $(CHECKS_LAYOUT)/final.v
-CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/07_scan_chains.txt
+CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/09_scan_chains.txt
 CHECKS_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT)/01_floorplan.def
 CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT)/final.def
 CHECKS_FINAL_DB ?= $(CHECKS_LAYOUT)/final.odb

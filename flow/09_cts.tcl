@@ -167,6 +167,12 @@ foreach buffer $chain {
 global_connect
 lappend macro_report [format "core_clk mean %.1f  cfg_clk mean %.1f  delay buffers %d" $core_mean $cfg_mean [llength $chain]]
 
+# SCAN REORDER
+source flow/scan_reorder.tcl
+lassign [reorder_scan_chains $scan_chains $sync_pattern $flow_out/09_scan_chains.txt] stretches unloaded
+lappend macro_report "scan stretches reordered $stretches, chain buffers removed $unloaded"
+global_connect
+
 # TIMING WITH THE TREE
 read_sdc_after_tree
 estimate_parasitics -placement
