@@ -12,8 +12,10 @@ files made it. A record of each such run is beside it.
 - r05_first_full_pass.rst: the first routing to GDS and whole sign-off, the
   clock balance and what the run found.
 - r06_signoff_pass.rst: the run at RTL freeze that ends in SIGNOFF PASS.
+- r07_scan_reorder.rst: the scan reorder by clock leaf, which cut the hold
+  buffers to a third; also SIGNOFF PASS.
 
-``signoff.csv`` is written by ``signoff run --record`` on the run of r06.
+``signoff.csv`` is written by ``signoff run --record`` on the run of r07.
 
 RTL freeze
 ----------

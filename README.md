@@ -11,7 +11,7 @@ on a seven-layer stack (M1 to M7).
 
 ![routed layout](doc/frc_routed.png)
 
-Routed layout at commit fd42cd5 (runs/ r06): wiring on M2 to M5 with the
+Routed layout at commit 96bd955 (runs/ r07): wiring on M2 to M5 with the
 twelve SRAM macros in two rows, the ingress strip on the west and the merge
 strip on the east. M6 and M7 are hidden.
 
@@ -21,26 +21,27 @@ The block has been routed to GDS and taken through the whole sign-off in both
 modes (`func` and `shift`). **The whole run ends in SIGNOFF PASS**: 28 checks
 passed, 5 were not applicable (no frozen placement, no antenna rules in the
 kit, no rebuilt view, no hardened block, no fault entries), and no item is
-pending. The RTL is frozen (below). Figures come from the sign-off run r06 at
-commit fd42cd5 (`build/signoff-r3`, recorded in `runs/signoff.csv`) unless
-another run is named.
+pending. The RTL is frozen (below). Figures come from the sign-off run r07 at
+commit 96bd955 (`build/signoff-r4`, recorded in `runs/signoff.csv`) unless
+another run is named. The run before it (r06, fd42cd5, without the scan
+reorder) also passed.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS with OCV | 909 ps | +34.7 ps worst setup slack (func, SS); +845 ps in shift | met |
-| hold, every mode and corner | 0 | +6.1 ps worst (FF, both modes) | met |
+| core_clk at SS with OCV | 909 ps | +46.6 ps worst setup slack (func, SS); +848 ps in shift | met |
+| hold, every mode and corner | 0 | +9.9 ps worst (FF, both modes) | met |
 | sustained rate | 1000 records per 1000 cycles | 1,605 (bench workload) | met |
 | match latency | at most 10 clocks | 9 (bench latency) | met |
 | starting utilization | 58%, 1.5:1 | 58.21%, core 295.056 x 196.56 um | met, frozen |
-| final utilization | reported | 63.9% (cells, taps and macros over the core) | reported |
+| final utilization | reported | 61.7% (cells, taps and macros over the core) | reported |
 | bank count | 6 to 8 | 6 | chosen from the first synthesis (r01 to r03) |
-| placed instances | about 80,000 | 119,518 cells without taps and fill, 22,100 of them hold buffers | above plan |
-| SLVT share | at most 28% | 4.0% of standard cells (own check) | met |
+| placed instances | about 80,000 | 103,681 cells without taps and fill, about 7,400 of them hold buffers | above plan |
+| SLVT share | at most 28% | 4.4% of standard cells (own check) | met |
 | M6 and M7 strap share | at most 30% | 14.4% and 9.1% (own check) | met |
 | scan | 16 chains, lengths within one | 16 chains of 1,909 or 1,910, 3 lockup latches; shift simulation passes | met |
-| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | core_clk skew 29.9 ps, insertion at most 324.6 ps; cfg_clk skew 2.3 ps; means 311.1 and 304.6 ps; port registers within 11.8 ps (own check); clock-pin slew 55.0 ps at TT (sign-off, limit 60) | met |
+| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | core_clk skew 31.4 ps, insertion at most 326.1 ps; cfg_clk skew 2.3 ps; means 311.0 and 304.6 ps; port registers within 12.0 ps (own check); clock-pin slew 56.0 ps at TT (sign-off, limit 60) | met |
 | static IR drop | at most 3% | 1.64% | met |
-| power at the workload | reported | 102.8 mW | reported |
+| power at the workload | reported | 102.7 mW | reported |
 | router DRC, KLayout DRC, LVS | none | 0 router violations, 0 DRC markers outside the stock rules, LVS clean (metal traced to every pin) | met |
 | no shape on M8, M9, V7 to V9, Pad | none | none in final.gds | met |
 | equivalence of the routed netlist | proved | equivalent, full proof (`make eq-final`) | met |
@@ -52,13 +53,13 @@ Open items, each with its reason, are in `signoff/pending`, which is empty.
 What the sign-off run states it left out or estimated:
 
 - The kit has no sign-off DRC deck: the flow's KLayout deck ran on 126 of the
-  die's 630 windows, and 93,918 markers in 13 rules that stock blocks also
+  die's 630 windows, and 95,154 markers in 13 rules that stock blocks also
   break were not judged. The kit has no LVS deck either: the GDS's metal and
   vias were traced to every cell pin, and no device was extracted.
 - The SRAM macro has no layout and only typical timing views: it is a black
   box of its LEF pins, paths through it are estimates with a 10% derate, and
   its power is the 2 mW per macro that the limits give.
-- Its own equivalence check rests 9,587 of 93,644 compare points on random
+- Its own equivalence check rests 9,591 of 93,644 compare points on random
   cycles; `make eq-final` proves the routed netlist in full.
 - Power comes from a run without cell delays, so glitch power is left out; the
   IR drop is static, with ideal supplies at the 70 M7 feed points.
@@ -66,12 +67,12 @@ What the sign-off run states it left out or estimated:
 
 Known weaknesses:
 
-- Hold repair adds about 22,100 buffers, most of them on scan links between
-  neighbouring flops on different clock leaves. A scan reorder by clock leaf
-  after the tree would save most of them and has not been done.
-- Global route ends with 5,509 tracks over the adjusted capacity (2% of the
-  die, none over the raw capacity), mostly on M6 over the channel; detailed
-  routing closes without a marker.
+- Hold repair still adds about 7,400 buffers, after the scan chains are
+  reordered by clock leaf; the placed cells (103,681) stay above the plan's
+  80,000, since the 30,558 flops alone are over a third of them.
+- Global route ends with 7,622 tracks over the adjusted capacity (2.9% of the
+  die, none over the raw capacity), mostly on M6; detailed routing closes
+  without a marker.
 - The older-than test between two entries can wrap when the feeds run more
   than a sweep's step ahead of the ager (Hoarfrost-FRC plan, Event time).
 - Bank assertions fire before reset in the simulator's random-start mode.
