@@ -5,4 +5,4 @@ r03_synth_6banks,a81028a,6,synthesis,,,,,,81474,,14176,BANKS = 6 chosen from r01
 r04_place_6banks,00fef17,6,placement and repair,0 (+40.5 worst; -120.6 before repair),0,not run,254,,81474,98111,17303,ideal clocks at SS; core 291.60 x 194.40 um; channel overflow
 r05_first_full_pass,bcb4095,6,routing and whole sign-off,+33.1 (sign-off SS),0,+6.5 (sign-off FF),5509 (above adjusted capacity; none above raw),0,85600,130230,20050,signoff FAIL: clock pin slew 91.3 ps at TT on 36 pins; stale pending row; no record row
 r06_signoff_pass,fd42cd5,6,routing and whole sign-off,+34.7 (sign-off SS),0,+6.1 (sign-off FF),5509 (above adjusted capacity; none above raw),0,85600,128748,19954,SIGNOFF PASS; outline frozen
-r07_scan_reorder,96bd955,6,routing and whole sign-off,+46.6 (sign-off SS),0,+9.9 (sign-off FF),7622 (above adjusted capacity; none above raw),0,85600,112900,18667,SIGNOFF PASS; scan reorder by clock leaf
+r07_scan_reorder,96bd955,6,routing and whole sign-off,+46.6 (sign-off SS),0,+9.9 (sign-off FF),7622 (above adjusted capacity; none above raw),0,85600,112951,18667,SIGNOFF PASS; scan reorder by clock leaf
