@@ -225,7 +225,10 @@ Clocks, resets and scan
 - Shift mode runs both clocks at 200 MHz with ``scan_en`` high. All flip-flops
   are scan flops in 16 chains whose lengths differ by at most one, stitched by
   location after global placement, with lockup latches where a chain crosses
-  between clocks. No chain ends on a synchronizer's first stage.
+  between clocks. No chain ends on a synchronizer's first stage, whose second
+  stage follows it directly. After the clock tree each chain's flops are
+  regrouped by clock leaf between its lockup latches, so that most links see
+  no skew and need no hold buffer.
 - Every register that holds under an enable is clocked through
   ``frc_clock_gate``. The synchronized reset of its domain is ORed into every
   gate enable, so a gated register still takes its reset. The test enable of
