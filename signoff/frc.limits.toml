@@ -64,3 +64,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_match_latency_cycles"
 max = 10
+
+# OUTLINE AT RTL FREEZE
+# Core 295.056 x 196.56 um (58% starting utilization, 1.5:1) in a die of 299.376 x 200.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 60139
