@@ -95,6 +95,12 @@ $(FLOW_OUT)/frc_routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 $(FLOW_ENV) $(OPENROAD_RUN) flow/picture.tcl \
 	    > $(FLOW_OUT)/picture_routed.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
 
+# Overview for the README: macros by bank and way, placement, M7 feed columns and pins by edge.
+$(FLOW_OUT)/frc_overview.png: $(FLOW_OUT)/final.def flow/overview.py
+	$(FLOW_PYTHON) flow/overview.py --def $< --out $@ \
+	    --lef $(FLOW_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(FLOW_KIT)/lef/fakeram_256x128.lef
+
 # No shape may lie on M8, M9, their vias or Pad.
 gds-check: $(FLOW_OUT)/final.gds
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
@@ -121,8 +127,9 @@ route: $(FLOW_OUT)/11_droute.odb
 finish: $(FLOW_OUT)/12_finish.odb
 gds: $(FLOW_OUT)/final.gds
 routed-picture: $(FLOW_OUT)/frc_routed.png
+overview: $(FLOW_OUT)/frc_overview.png
 
-.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check cts groute route finish gds routed-picture gds-check
+.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check cts groute route finish gds routed-picture overview gds-check
 FORCE:
 
 clean::

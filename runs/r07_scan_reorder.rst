@@ -44,3 +44,72 @@ simulation through all 16 chains in both clock relations, and ``make
 eq-final`` proved the routed netlist equal to the RTL. The longer scan wires
 cost 37,000 um of wire and 2,100 more overflow tracks at global route, which
 detailed routing absorbed without a marker.
+
+Worst paths
+-----------
+
+From the run's timing tables by ``runs/worst_paths.py build/signoff-r4``. The worst
+setup paths run from the ingress reference time into the banks' range flag and
+from the consolidated port into its register; the worst hold paths are scan
+shift links in the register block and a bank.
+
+Worst setup paths, func, SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - start
+     - end
+     - units
+   * - +46.6
+     - ``u_direct.reference_time[0]$_SDFF_PP0_/QN``
+     - ``u_bank[4].u_bank.u_horizon.direct_range_block$_SDFF_PP0_/D``
+     - direct ingress to bank 4
+   * - +51.5
+     - ``u_consolidated.reference_time[0]$_SDFF_PP0_/QN``
+     - ``u_bank[5].u_bank.u_horizon.consolidated_range_block$_SDFF_PP0_/D``
+     - consolidated ingress to bank 5
+   * - +51.7
+     - ``consolidated_tdata[125]``
+     - ``u_consolidated.port_high_before[16]$_SDFF_PP0_/D``
+     - port to consolidated ingress
+   * - +53.1
+     - ``consolidated_tdata[140]``
+     - ``u_consolidated.port_high_before[31]$_SDFF_PP0_/D``
+     - port to consolidated ingress
+   * - +53.7
+     - ``u_direct.reference_time[0]$_SDFF_PP0_/QN``
+     - ``u_bank[5].u_bank.u_horizon.direct_range_block$_SDFF_PP0_/D``
+     - direct ingress to bank 5
+
+Worst hold paths, func, FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - start
+     - end
+     - units
+   * - +9.9
+     - ``u_csr.address_held$_SDFF_PP0_/QN``
+     - ``u_csr.address_ready$_SDFF_PP0_/SI``
+     - registers
+   * - +10.1
+     - ``u_csr.read_data[7]$_SDFF_PP0_/QN``
+     - ``u_csr.read_data[21]$_SDFF_PP0_/SI``
+     - registers
+   * - +10.1
+     - ``u_csr.read_data[13]$_SDFF_PP0_/QN``
+     - ``u_csr.read_data[28]$_SDFF_PP0_/SI``
+     - registers
+   * - +10.1
+     - ``u_bank[3].u_bank.u_results.hold_record$_SDFF_PP0_/QN``
+     - ``u_bank[3].u_bank.c_tag[21]$_DFF_P_/SI``
+     - bank 3
+   * - +10.1
+     - ``u_csr.read_data[0]$_SDFF_PP0_/QN``
+     - ``u_csr.read_data[5]$_SDFF_PP0_/SI``
+     - registers
+
