@@ -1,89 +1,130 @@
 Hoarfrost-FRC integration notes
 ===============================
 
-These notes are for the chip team that places ``frc`` four times on the
-ASIC. The behaviour at the ports is in the Hoarfrost-FRC interface note, and
-the structure in the Hoarfrost-FRC plan.
+``frc`` is one flat hard block, placed four times on the ASIC. It is built with
+``BANKS`` = 6, so it holds 12 instances of ``fakeram_256x128``. These notes
+give what the chip team needs to place, supply, clock and time it. The
+behaviour at the ports is in the Hoarfrost-FRC interface note and the
+structure in the Hoarfrost-FRC plan. Figures come from the release run named
+in the README unless another run is named.
 
-Block
------
+Outline and metal
+-----------------
 
-- One flat hard block, ``frc``, built with ``BANKS`` = 6 (12 instances of
-  ``fakeram_256x128``).
-- Outline from the current floorplan: core 291.60 x 194.40 um, die
-  295.92 x 198.72 um (runs/ r04). The outline is not frozen yet and joins the
-  limits at RTL freeze.
-- Signals and pins use M2 to M7. Nothing of the block is drawn on M8, M9 or
-  their vias, and the block needs nothing from the chip above M7 but the
-  supply feed points.
+- Die 299.376 x 200.88 um (60,139 um2), core 295.056 x 196.56 um at an offset of
+  2.16 um on every side. The outline is frozen.
+- The block uses M1 to M7 and draws nothing on M8, M9, their vias or Pad. The
+  chip's stack ends at M7, so no metal is left to the chip above the block.
+- The LEF abstract obstructs M1 to M7 over the whole die, apart from the pins,
+  so the chip's router cannot use any track over the block. Chip routing goes
+  around it.
+- Pins sit on the die edge. Leave a keep-out of 2 um around the die for the
+  chip's wires and fill, and reach each pin on its own layer from outside.
+- Macros, taps and fill are inside the block, which is complete for DRC at
+  the block's edge. The SRAM macro is a black box in every view (see Views).
 
 Pins
 ----
 
-============================================  ======  ==============================
-ports                                         edge    span
-============================================  ======  ==============================
-``direct_*``                                  west    north half
-``consolidated_*``                            west    south half
-``result_*``                                  east    whole edge
-``csr_*``                                     south   west strip, below the registers
-``core_clk``, ``cfg_clk``, resets, ``scan_en``  south   middle bank strip
-``scan_in``, ``scan_out``                     south   spread over the bank strips
-============================================  ======  ==============================
+Every signal port is registered next to its pin, apart from the two clocks,
+the two resets and ``scan_en``. The pin placer sets the order inside each span
+to shorten the wiring, so bits do not follow their index. The exact positions
+are in the LEF abstract.
 
-Pins sit on M4 and M6 on the west and east edges and on M5 on the south
-edge. Every port is registered next to its pin.
+=============================================  ======  ===================  ==========
+ports                                          edge    span (um)            layers
+=============================================  ======  ===================  ==========
+``direct_*``                                   west    y 101 to 196         M4, M6
+``consolidated_*``                             west    y 5 to 100           M4, M6
+``result_*``                                   east    y 5 to 196           M4, M6
+``csr_*``                                      south   x 5 to 55            M5
+``core_clk``, ``cfg_clk``, resets, ``scan_en``   south   x 136 to 142         M5
+``scan_in[15:0]``, ``scan_out[15:0]``          south   x 73 to 226          M5
+=============================================  ======  ===================  ==========
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``core_clk`` is 909 ps. ``cfg_clk`` must be ``core_clk`` divided by 2,
-  rising with every second rising edge of ``core_clk``, and delivered with the
-  same phase at the block's pin. The block times the crossings between them
-  as synchronous paths, so a chip clock tree that skews ``cfg_clk`` against
-  ``core_clk`` at the pins eats into those paths.
-- Both resets are asynchronous at the pins and synchronized inside. Their
-  minimum low times are 4 cycles of their own clock, with the clocks running.
+- ``core_clk`` has a period of 909 ps (1.1 GHz).
+- ``cfg_clk`` must be ``core_clk`` divided by 2, rising with every second
+  rising edge of ``core_clk``, and delivered to its own pin. The block times
+  every path between the two clocks as a synchronous path of a generated
+  clock, with no source latency, so it assumes that the two pins see their
+  common edges at the same time.
+- Inside the block both trees are balanced to a mean register arrival of
+  about 311 ps from the pin (``core_clk``) and 305 ps (``cfg_clk``), so a skew
+  between the pins appears one for one at the crossing registers. In the
+  sign-off run r07 the worst hold slacks between the clocks at FF were 24 ps
+  from ``cfg_clk`` to ``core_clk`` and 30 ps the other way, and the worst setup
+  slacks at SS 137 ps and 296 ps. A ``cfg_clk`` that arrives early spends the
+  first, a late one the second. The chip must keep the arrival of ``cfg_clk``
+  within 20 ps of ``core_clk`` at the pins, either way, at every corner.
+- In shift mode both pins carry the same scan clock, at most 200 MHz.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass a two-stage synchronizer in
+their own clock, with the clocks running.
+
+==============  =====================  ==============================================================
+reset           minimum low time       effect of this reset alone
+==============  =====================  ==============================================================
+``core_rst_n``  4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register, drops results not yet transferred, then clears the table (about 260 cycles, STATUS.ready low)
+``cfg_rst_n``   4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting response; registers, counters and traffic are kept
+==============  =====================  ==============================================================
+
+At power-up both resets must be low together for their minimum times, with
+both clocks running. The core reset may end first. Stream transfers start once
+STATUS.ready is set after the table clear. Either reset may later be asserted
+alone at any time.
+
+Power
+-----
+
+- One supply pair, VDD and VSS, at 0.7 V nominal. The block's grid ends in
+  M7 straps, which are its supply pins. The chip must land its feeds on them
+  at the points that sign-off used: VDD at x = 20 + 40i um, VSS at
+  x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
+  each, 70 in all).
+- The block's share of the static IR-drop budget is 3% of the supply. It
+  drops 1.64% with ideal sources at those points (r07), so the chip's grid down
+  to the feed points may use the rest.
+- Power at the sustained workload is 102.7 mW at TT (r07), about 147 mA from
+  0.7 V. It includes 2 mW for each SRAM at full rate (24 mW for the 12), which
+  is an assumption in place of a memory power model, and leaves out glitch
+  power.
+
+Scan
+----
+
+- Full scan in 16 chains of 1,909 or 1,910 flip-flops (r07), from
+  ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
+  both clocks, which must then carry the same clock at 200 MHz at most.
+- A chain that crosses between the two clock trees does so through a lockup
+  latch (3 in all). The scan flops have only an inverted output, so each chain
+  inverts at every stage. The shift simulation of the flow's own checks
+  predicts every ``scan_out`` bit from the traced chains.
+- ``scan_en`` is low in functional operation. It also enables every clock gate,
+  so the block must not run functionally with ``scan_en`` high.
 
 Timing budgets
 --------------
 
 The block meets these budgets against the mean clock arrival at its port
-registers, with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+registers, with 27 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10%
+on the SRAM's delays. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+output loaded with 5 fF.
 
-=========================  ===========  ===========
-interface                  input delay  output delay
-=========================  ===========  ===========
-stream ports               360 ps       410 ps
-``csr_*`` (to ``cfg_clk``) 900 ps       900 ps
-=========================  ===========  ===========
+=================================  ===========  ============  ==============
+interface                          clock        input delay   output delay
+=================================  ===========  ============  ==============
+stream ports and ``result_tready``  ``core_clk`` 360 ps max    410 ps max
+``csr_*``                          ``cfg_clk``  900 ps max    900 ps max
+``scan_in``, ``scan_out``          ``core_clk`` 360 ps max    410 ps max
+=================================  ===========  ============  ==============
 
-The block expects a driver no stronger than ``BUFx4_ASAP7_75t_L`` and a load of
-5 fF at each port.
-
-Power
------
-
-- Supply comes only from feed points on M7: VDD at x = 20 + 40i, y = 20 + 40j
-  um from the block's origin, VSS at x = 40 + 40i on the same rows. The chip
-  grid must land on those points.
-- The block's own straps take 14.1% of the M6 and 9.2% of the M7 tracks over
-  the core (runs/ r04). The chip may route over the block on M6 and M7 in the
-  tracks that are left, but the block's result buses use M6 over the macro
-  rows.
-- Each SRAM is taken at 2 mW at full rate for IR drop.
-
-Scan
-----
-
-Full scan in 16 chains of 1,888 or 1,889 flip-flops (runs/ r04), shifted at
-200 MHz on both clocks with ``scan_en`` high. Chains cross between the two
-clocks through lockup latches.
-
-Not yet available
------------------
-
-The block has been taken through placement only. The GDS, LEF abstract,
-Liberty views at SS and FF, routed netlist, SPEF and the chip-level SDC come
-with the first full pass through routing and sign-off. Figures above that
-rest on the placed layout are estimates until then.
+Minimum input and output delays are 0 ps, so the chip must give hold at the
+ports no less than that. The resets are held to one ``core_clk`` period from
+the pin to the first synchronizer stage, and have no hold requirement. In
+shift mode every scan port has 1 ns each way at 200 MHz.

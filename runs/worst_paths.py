@@ -42,6 +42,32 @@ def worst(path, kind, count):
     return sorted(rows)[:count]
 
 
+def worst_crossing(path, kind):
+    clocks = {}
+    rows = []
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink":
+                clocks[fields[2].rsplit("/", 1)[0]] = fields[1]
+            elif fields[0] == "slack" and fields[1] == kind and fields[3] == "0":
+                rows.append((float(fields[4]), fields[6], fields[5]))
+    if not clocks:
+        sys.exit(f"{path}: no clock sinks")
+    crossing = []
+    for slack, start, end in rows:
+        launch = clocks.get(start.rsplit("/", 1)[0])
+        capture = clocks.get(end.rsplit("/", 1)[0])
+        if launch and capture and launch != capture:
+            crossing.append((slack, start, end, launch, capture))
+    directions = {}
+    for row in sorted(crossing):
+        directions.setdefault((row[3], row[4]), row)
+    if len(directions) != 2:
+        sys.exit(f"{path}: paths in {len(directions)} directions between the clocks, 2 expected")
+    return [directions[key] for key in sorted(directions)]
+
+
 def table(title, rows):
     lines = [title, "", ".. list-table::", "   :header-rows: 1", "",
              "   * - slack (ps)", "     - start", "     - end", "     - units"]
@@ -62,6 +88,10 @@ def main():
     timing = os.path.join(args.run, "timing", args.mode)
     print(table(f"Worst setup paths, {args.mode}, SS", worst(os.path.join(timing, "SS", "sta.tsv"), "max", args.count)))
     print(table(f"Worst hold paths, {args.mode}, FF", worst(os.path.join(timing, "FF", "sta.tsv"), "min", args.count)))
+    for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
+        for slack, start, end, launch, capture in worst_crossing(os.path.join(timing, corner, "sta.tsv"), kind):
+            print(f"Worst {check} path from {launch} to {capture} at {corner}: {slack * 1000:+.1f} ps, ``{start}`` "
+                  f"to ``{end}``.\n")
 
 
 if __name__ == "__main__":
