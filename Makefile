@@ -149,8 +149,10 @@ mutants:
 # fails; the last line counts them, and the command's own verdict stands above it.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate checks checks-faults signoff-run
 
+# The release run adds --release, and a run that renews runs/signoff.csv adds --record.
+SIGNOFF_RUN_FLAGS ?=
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff-full
 
 signoff:
 	@$(call count_steps,$(SIGNOFF_STEPS))

@@ -128,3 +128,23 @@ Minimum input and output delays are 0 ps, so the chip must give hold at the
 ports no less than that. The resets are held to one ``core_clk`` period from
 the pin to the first synchronizer stage, and have no hold requirement. In
 shift mode every scan port has 1 ns each way at 200 MHz.
+
+Seven-layer set-up
+------------------
+
+The chip's stack is ASAP7 without M8 and M9, and the block was built on a
+set-up made from the installed kit by ``platform/make_platform.py``. The chip
+team runs the same script to get the same files:
+
+.. code-block:: sh
+
+   python3 platform/make_platform.py build/platform
+   python3 platform/check_platform.py $FLOW_HOME/platforms/asap7 build/platform
+   python3 -m pytest tests/test_platform.py tests/test_gds_layers.py
+   python3 checks/gds_layers.py build/flow/final.gds
+
+It writes the technology LEF, the KLayout technology and layer properties,
+the extraction rules and the router's track, RC and layer settings without
+M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
+from the kit only by those removals, and the last line fails on any shape of
+the block's GDS on a removed layer. In the release run all of them pass.
