@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 TOP := frc

@@ -15,9 +15,11 @@ Outline and metal
   2.16 um on every side. The outline is frozen.
 - The block uses M1 to M7 and draws nothing on M8, M9, their vias or Pad. The
   chip's stack ends at M7, so no metal is left to the chip above the block.
-- The LEF abstract obstructs M1 to M7 over the whole die, apart from the pins,
-  so the chip's router cannot use any track over the block. Chip routing goes
-  around it.
+- The LEF abstract obstructs each of M1 to M7 with one rectangle over the
+  whole die, which covers the pin shapes too, so the chip's router cannot use
+  any track over the block. Chip routing goes around it, and each pin is
+  reached at the die edge on its own layer. No chip router has been run on the
+  abstract yet.
 - Pins sit on the die edge. Leave a keep-out of 2 um around the die for the
   chip's wires and fill, and reach each pin on its own layer from outside.
 - Macros, taps and fill are inside the block, which is complete for DRC at
@@ -148,3 +150,175 @@ the extraction rules and the router's track, RC and layer settings without
 M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
 the block's GDS on a removed layer. In the release run all of them pass.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final routed layout into ``views/`` under the
+flow's output folder (``build/flow/views`` by default), running the layout flow first where it is
+out of date. Nothing it writes is committed. ``make views-check`` reads every view back as the chip
+team would, and ``make views-faults`` shows that check failing on edited copies. The figures in this
+section come from both targets on the routed layout of commit 96bd955, the layout of sign-off r07.
+
+=========================================  ================================================  ==========================================
+file                                       contents                                          rests on
+=========================================  ================================================  ==========================================
+``frc.gds``                                merged layout on M1 to M7                         the flow's ``final.gds``, copied
+``frc.lef``                                abstract: die 299.376 x 200.88 um, 909 signal     routed database, ``write_abstract_lef
+                                           pins with layer and shape, VDD and VSS on M7,     -bloat_occupied_layers`` in the router
+                                           M1 to M7 obstructed over the whole die
+``frc.v``                                  routed netlist without taps, fill and decaps      routed database
+``frc_physical.v``                         routed netlist with every physical cell and the   routed database
+                                           supply connections
+``frc.spef``                               parasitics of the routed layout                   OpenROAD's extraction of ``final.def``
+                                                                                             with the kit's rules
+``frc_func.sdc``, ``frc_shift.sdc``        each mode's constraints as the block reads them   the mode's SDC read with the built tree,
+                                                                                             then written out
+``frc_func_SS.lib``, ``frc_func_FF.lib``,  timing models, one cell ``frc`` each              routed database, SPEF and the mode's SDC
+``frc_shift_SS.lib``                                                                         without driving cells, one corner a session
+``lib/``                                   run-time copies of the kit's sequential           the kit's SS and FF libraries
+                                           libraries
+=========================================  ================================================  ==========================================
+
+Notes on the views:
+
+- SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
+  serves both corners. Extraction takes the cut resistances from the platform's RC script, as
+  sign-off does, and the file equals sign-off r07's own extraction but for its date line.
+- Each model is written in a session that has only its own corner loaded, from the mode's SDC with
+  the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
+  into every arc of the model.
+- The copies in ``lib/`` drop the ``when`` condition of the clock gates' clock arcs. OpenSTA passes
+  no clock edge through a gate whose enable or test enable is held at 1, which would leave the
+  registers behind it untimed in shift. Sign-off times them the same way. The check and any chip
+  run that reads ``frc.v`` need these copies.
+- The written SDC names, for each port budget, the register nearest the mean clock arrival as its
+  reference pin: ``u_bank[2].u_bank.u_direct_queue.g_entry[2].value[145]$_DFF_P_/CLK`` for
+  ``core_clk`` and ``u_csr.write_address[3]$_DFF_P_/CLK`` for ``cfg_clk``.
+- The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
+  derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
+  therefore an estimate. No figure of this section rests on one. Every port is registered next to
+  its pin, and no SRAM lies on the worst path of any port group at SS and FF in func, nor on the
+  worst setup and hold paths of sign-off r07.
+
+Timing on the model
+~~~~~~~~~~~~~~~~~~~
+
+The check builds a top that holds ``frc`` as its Liberty model and times it in OpenSTA with the
+port budgets of the limits: the clocks of each mode, 27 ps setup and 8 ps hold uncertainty,
+``BUFx4_ASAP7_75t_L`` on every data input and 5 fF on every output. The top's clocks are ideal.
+With an ideal clock OpenSTA puts the block's registers at the clock edge, so the model's clock tree
+delay comes off every check at an input, and the output arcs start at the register. The budgets
+count from the reference register's arrival, so the top moves each budget by that arrival:
+
+- an input's maximum delay grows by the reference's late arrival less the model's least tree delay,
+  and its minimum delay by the early arrival less the greatest tree delay,
+- an output's delays grow or shrink by the reference register's own window between its early and
+  late arrival, which stands for the launching register's.
+
+================  ===============  =========================  ===========================
+clock, corner     reference (ps)   model tree delay (ps)      top delays move by (ps)
+================  ===============  =========================  ===========================
+core_clk, SS      295.9 to 344.4   281.2 to 346.9             input +63.3 and -51.0,
+                                                              output 48.5
+core_clk, FF      180.2 to 208.8   168.3 to 210.3             input +40.5 and -30.1,
+                                                              output 28.5
+cfg_clk, SS       273.2 to 312.9   277.4 to 294.8             input +35.5 and -21.6,
+                                                              output 39.7
+cfg_clk, FF       158.8 to 180.6   162.5 to 172.2             input +18.1 and -13.4,
+                                                              output 21.8
+================  ===============  =========================  ===========================
+
+The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
+figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
+allow a port register on ASAP7, because the model cannot tell where the register behind an output
+sits in the tree. Each row is the worst port of the group.
+
+========  ======================  =====  =========  ==========  ===============  ==============
+corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
+========  ======================  =====  =========  ==========  ===============  ==============
+func SS   direct stream in        setup  +56.3      +49.0       -7.3             30
+func SS   direct stream in        hold   +45.3      +54.8       +9.5             30
+func SS   consolidated stream in  setup  +52.9      +45.3       -7.6             30
+func SS   consolidated stream in  hold   +44.4      +53.8       +9.4             30
+func SS   result stream out       setup  +129.0     +121.7      -7.3             30
+func SS   result stream out       hold   +75.8      +78.9       +3.1             30
+func SS   AXI4-Lite               setup  +647.7     +643.3      -4.4             30
+func SS   AXI4-Lite               hold   +36.5      +38.5       +2.0             30
+func SS   scan                    setup  +222.6     +213.4      -9.2             30
+func SS   scan                    hold   +31.1      +18.0       -13.1            30
+func FF   direct stream in        setup  +263.2     +259.5      -3.7             30
+func FF   direct stream in        hold   +16.0      +20.6       +4.6             30
+func FF   consolidated stream in  setup  +264.3     +260.5      -3.8             30
+func FF   consolidated stream in  hold   +16.1      +20.7       +4.6             30
+func FF   result stream out       setup  +306.6     +302.9      -3.7             30
+func FF   result stream out       hold   +34.9      +39.4       +4.6             30
+func FF   AXI4-Lite               setup  +761.2     +759.0      -2.2             30
+func FF   AXI4-Lite               hold   +17.4      +18.0       +0.6             30
+func FF   scan                    setup  +326.1     +320.1      -6.1             30
+func FF   scan                    hold   +21.8      +1.0        -20.8            30
+shift SS  direct stream in        setup  +3507.3    +3500.0     -7.3             30
+shift SS  direct stream in        hold   +45.3      +54.8       +9.5             30
+shift SS  consolidated stream in  setup  +3503.9    +3496.3     -7.6             30
+shift SS  consolidated stream in  hold   +44.4      +53.8       +9.4             30
+shift SS  result stream out       setup  +3580.0    +3572.7     -7.3             30
+shift SS  result stream out       hold   +75.8      +78.9       +3.1             30
+shift SS  AXI4-Lite               setup  +3729.7    +3725.3     -4.4             30
+shift SS  AXI4-Lite               hold   +36.5      +38.5       +2.0             30
+shift SS  scan                    setup  +3723.6    +3714.4     -9.2             30
+shift SS  scan                    hold   +31.1      +18.0       -13.1            30
+========  ======================  =====  =========  ==========  ===============  ==============
+
+Every group is within the tolerance. Single ports are compared too: a port that is timed in one
+run and not in the other fails the check, and 141 single-port checks lie beyond 30 ps without
+failing it. All of them are on the pessimistic side of the model:
+
+- the 37 ``csr_*`` outputs at SS in func and shift, 33 to 34 ps low in setup, and 30 to 31 ps low in
+  hold, where 32 of them pass 30 ps. At FF they are 17 ps low. The cause has not been traced.
+- ``scan_in[3]`` in hold, 46 ps low at SS and 35 ps low at FF, where the model gives +1.0 ps. Its
+  chain enters a ``cfg_clk`` register (``u_csr.read_data[9]``) from a ``core_clk`` budget.
+
+Sign-off slacks read back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frc.v``, ``frc.spef`` and the written SDC, loaded into OpenSTA with the kit's libraries and the
+run-time copies, give sign-off r07's slacks. The tolerance is 1 ps.
+
+=========  =====  ================  ==============
+corner     check  sign-off r07      read back
+=========  =====  ================  ==============
+func SS    setup  +46.56 ps         +46.56 ps
+shift SS   setup  +847.58 ps        +847.58 ps
+func FF    hold   +9.92 ps          +9.93 ps
+shift FF   hold   +9.92 ps          +9.93 ps
+=========  =====  ================  ==============
+
+Faults
+~~~~~~
+
+``make views-faults`` edits a copy of a view for each case and passes only if every check fails
+on its copy. All five were caught:
+
+===================================================  =======================================================
+edited copy                                          what the check reported
+===================================================  =======================================================
+LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF
+LEF pin ``result_tdata[3]`` on M2 in place of M4     shapes of the pin differ from the DEF
+LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+299.4 ps) and not on the model
+SDC with ``core_clk`` at 899 ps                      func SS setup +36.56 ps against sign-off's +46.56 ps
+===================================================  =======================================================
+
+Not covered
+~~~~~~~~~~~
+
+- The reset inputs carry a 909 ps bound on their wires in the block's SDC, which the models do not
+  hold: ``core_rst_n`` and ``cfg_rst_n`` have no arc in any model. The chip must keep that bound in
+  its own constraints.
+- Unread inputs (the reserved record bits and the address byte offsets) have no arcs in the models.
+  The check counts them as untimed in both runs, since the flat figure of such a port is taken
+  against a required time of zero.
+- No model was written for shift at FF. Hold in shift at FF is read back flat only.
+- The abstract was read back against the DEF, but no chip was routed over it.
+- The LEF's obstructions cover the pin shapes as well. Whether the chip's router reaches pins under
+  an obstruction was not tried.
