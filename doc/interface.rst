@@ -130,8 +130,8 @@ address  name                          access  reset        fields
 0x24     GAPS_OUT_OF_SEQUENCE          RO      0            gap out of sequence beats transferred
 0x28     DIRECT_OUT_OF_SEQUENCE        RO      0            direct records and heartbeats found out of sequence
 0x2C     CONSOLIDATED_OUT_OF_SEQUENCE  RO      0            consolidated records and heartbeats found out of sequence
-0x30     DIRECT_RESTARTS               RO      0            restarts of the direct reference time
-0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated reference time
+0x30     DIRECT_RESTARTS               RO      0            restarts of the direct feed
+0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated feed
 0x38     COUNTER_CLEAR                 WO      0            writing 1 to bit 0 clears every counter; reads as 0
 0x3C     INFO                          RO      0x46520006   [3:0] ``BANKS``, [31:16] 0x4652
 =======  ============================  ======  ===========  =======================================================
@@ -163,36 +163,66 @@ B or R response follows in a later ``cfg_clk`` cycle.
 - A counter clear and a counted event in the same cycle leave the counter at
   zero.
 - Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
-  its watermark. A disabled feed holds ``tready`` low. Its records that were
-  accepted before are still processed.
+  its watermark and its restart state (the pending out-of-sequence time), and
+  keeps its reference time for the floor (see Event time). A disabled feed
+  holds ``tready`` low. Its records that were accepted before are still
+  processed, and they keep their term in every bank's horizon.
 
 Event time
 ----------
 
 Each feed keeps a reference time R, the smaller of its last two in-sequence
 event times, and a watermark valid flag. Heartbeats and records are treated
-alike here, but only records go to the banks.
+alike here, but only records go to the banks. Event times are compared as
+plain 57-bit numbers, and ``R + 2^20`` does not wrap.
+
+A feed without a valid watermark takes its first time against a floor F:
+
+- the other feed's R, when the other feed has a valid watermark;
+- otherwise the larger of the two feeds' last reference times, counting only
+  a feed that has had a valid watermark since the core reset (a feed keeps its
+  R when its watermark is cleared);
+- no floor, when neither feed has had a valid watermark since the core reset.
+
+The floor is read from the state after the transfers of earlier cycles, so a
+transfer of the other feed in the same cycle does not count.
 
 For each record or heartbeat with event time T, in acceptance order:
 
-1. If the feed has no valid watermark, T is in sequence. R becomes T and the
-   watermark becomes valid.
-2. Else if R <= T <= R + 2^20, T is in sequence. R becomes the smaller of T
+1. If the feed has no valid watermark and either there is no floor or
+   T >= F, T is the feed's first time. R becomes T and the watermark becomes
+   valid. A record carrying a first time is not stored and leaves as a gap out
+   of sequence, but T is not counted as out of sequence.
+2. If the feed has no valid watermark and T < F, T is out of sequence and the
+   watermark stays invalid.
+3. Else if R <= T <= R + 2^20, T is in sequence. R becomes the smaller of T
    and the previous in-sequence event time.
-3. Else if the previous record or heartbeat of the feed was out of sequence
-   with event time O, and O <= T <= O + 2^20, the feed restarts. T is in
-   sequence, R becomes O, and the restart counter is incremented. Every bank
-   then reloads its effective horizon (below) before it ages again.
-4. Otherwise T is out of sequence. The out-of-sequence counter is incremented,
-   R is unchanged, and a record (not a heartbeat) leaves as a gap out of
-   sequence without touching the table.
+4. Else if the previous record or heartbeat of the feed was out of sequence
+   with event time O, and O <= T <= O + 2^20, the feed restarts. T is out of
+   sequence, the restart counter is incremented, and the watermark and the
+   restart state are cleared, so the feed's next time is a first time again.
+5. Otherwise T is out of sequence, and R is unchanged.
 
-A restart lets a feed recover after a break longer than 2^20 units (134 ms)
-or after a bad first timestamp, at the cost of one gap out of sequence.
+Every time out of sequence (cases 2, 4 and 5) increments the feed's
+out-of-sequence counter. A record that is out of sequence, or that carries a
+first time, leaves as a gap out of sequence without touching the table. A
+feed should therefore start with a heartbeat after a core reset, an enable or
+a restart.
 
-The watermark of a feed is its R, valid from its first record or heartbeat
-after a core reset or after it is enabled or disabled. An idle decoder must
-send a heartbeat at least every 2^19 units.
+A first record is kept out of the table because its time has not yet been
+checked against the banks' range (see Acceptance), and it could lie too far
+from the entries already stored. A restart lets a feed recover after a break
+longer than 2^20 units (134 ms) or after a bad timestamp. It costs two times
+out of sequence. While the restarted feed has no valid watermark, the other
+feed waits (see Acceptance).
+
+A feed whose other feed has no valid watermark takes its first time against
+the larger kept reference time. A feed running alone therefore cannot go back
+in time without a core reset.
+
+The watermark of a feed is its R. It is valid from its first time until the
+next core reset, enable, disable or restart. An idle decoder must send a
+heartbeat at least every 2^19 units.
 
 Acceptance
 ----------
@@ -205,18 +235,24 @@ Acceptance
 - alignment: the feed has a valid watermark, the other feed is enabled, and
   either the other feed has no valid watermark or the feed's watermark leads
   the other's by more than LEAD_LIMIT;
-- range: the feed has a valid watermark and it is more than 2^19 units past
-  the smallest valid effective horizon of any bank;
+- range: the feed has a valid watermark and some bank has not yet loaded its
+  effective horizon, or the feed's watermark is more than
+  ``2^20 - 1 - WINDOW`` units past the previous effective horizon of some bank
+  (see Aging);
 - room: some bank queue of this feed has fewer than three free entries.
+
+A feed's ``tready`` is also low in the three cycles after each transfer that
+it accepts while it has no valid watermark (after its earlier transfers). That
+lets the alignment and range conditions see the R that the transfer may set.
 
 The alignment and range conditions are taken from registered copies of the
 watermarks and of the banks' flags, so they act on state up to two cycles
 old. A feed can therefore be accepted up to three records past its alignment
-bound, and its watermark may lead the other's by at most LEAD_LIMIT + 3 x 2^20
-units. ``tready`` can also be low in other cycles. A feed without a valid
-watermark may always deliver, so both feeds start after reset. An accepted
-record never waits in the ingress, so acceptance order is the order of
-processing.
+or range bound, and its watermark may lead the other's by at most
+LEAD_LIMIT + 2^21 units. ``tready`` can also be low in other cycles. A feed
+without a valid watermark may always deliver, so both feeds start after reset.
+An accepted record never waits in the ingress, so acceptance order is the
+order of processing.
 
 Matching
 --------
@@ -237,39 +273,55 @@ other source with ``|t - t_entry| <= WINDOW``.
 
 A record out of sequence passes its bank and leaves as a gap out of sequence.
 
+The window test and the older-than test use entry times modulo 2^23. They give
+the order of the true event times because the rules above keep every entry of
+a bank, and every record that probes it, inside ``2^22 - 1`` units of each
+other. Take P as the lowest previous effective horizon of the banks. No entry
+below ``P - WINDOW`` remains in the table, and no entry or record lies above
+``P + 2^20 - 1 - WINDOW + 3 x 2^20``. This holds for records accepted from the
+fifth cycle after the B handshake of the last WINDOW write that raised WINDOW.
+Where an entry from a record accepted earlier and another entry or record lie
+more than ``2^22 - 1`` units apart, a full bucket may evict either entry, and
+the window test between them may fail or pass.
+
 Aging
 -----
 
-Each bank keeps a horizon H, the smallest event time that it can still be
-asked to process. For each enabled feed it takes the reference time R that
-the feed had before its oldest record still queued in that bank was accepted,
-or the feed's watermark when none is queued, and H is the minimum of these.
-H is frozen while an enabled feed has no valid watermark or no feed is
-enabled.
+Each bank keeps a horizon H, a lower bound of every event time that it can
+still be asked to process. Each feed that is enabled, or that still has
+records queued in the bank, gives one term: the reference time that the feed
+had before its oldest record still queued in that bank was accepted (the
+record's own time for a first time), or else the feed's watermark. A disabled
+feed gives only its queued term. H is the minimum of the terms. H is frozen
+while an enabled feed has no valid watermark or no feed is enabled.
 
-Each bank ages against an effective horizon E. After a core reset, and after a
-restart of either feed, E is invalid, and the bank issues no age operation
-until H is valid. The first age operation then loads E from H. After that E
-advances toward H by at most 2^20 units per complete sweep of the bank's 256
-rows, and it never moves back.
+Each bank ages against an effective horizon E. After a core reset E is invalid,
+and the bank issues no age operation until H is valid. The first age operation
+then loads E from H. After that E moves only at the first age operation after
+256 age operations have used its present value, to ``max(E, min(H, E + 2^20))``.
+The value it leaves is the bank's previous effective horizon, which the range
+rule uses, because every row has been aged against it. At the load the previous
+effective horizon is E itself. E never moves back. Restarts and enable changes
+leave it as it is.
 
 An age operation visits one row, retires each entry with ``E - t_entry >
 WINDOW`` (entry times, modulo 2^23, signed), and emits a gap expired for each,
-way 0 first. The 23-bit difference is only meaningful while no entry lies more
-than 2^22 units above E, which can happen when one feed's first records enter
-before the other feed starts far behind it. Each bank therefore keeps the
-largest event time that any record it inserted can have (its reference time
-plus 2^20), and retires nothing while that bound is more than 3 x 2^20 units
-above E. Aging resumes once E has caught up. A record that is still to come cannot match such an entry. An
-expired entry is always older than a live one, so the live contents of the
-table do not depend on when the ager runs. The only thing that does is whether
-an expired entry leaves as a gap expired or, when a probe finds its bucket
-full, as a gap evicted. Either reason is correct for an entry that was older
-than the horizon by more than the window.
+way 0 first. The rules of Event time and Acceptance keep every entry
+less than 2^22 units from E (see Matching), so the test is exact.
 
-Every row is visited at least once in 4,096 cycles, so an entry leaves as gap
-expired within 4,096 cycles of E passing its time by more than the window, and
-within the same bound of the result stream's back-pressure being released.
+A record that is still to come never matches an entry that the ager retired:
+its event time is at least H, and H is at least E, so it lies more than
+WINDOW above every retired entry. An expired entry is always older than a live
+one, so the live contents of the table do not depend on when the ager runs.
+The only thing that does is whether an expired entry leaves as a gap expired
+or, when a probe finds its bucket full, as a gap evicted. Either reason is
+correct for an entry that was older than E by more than the window.
+
+An age operation reserves both places of the bank's age buffer when it issues
+and frees those that it did not fill when it writes back. Every row is visited
+at least once in 4,096 cycles, so an entry leaves as gap expired within 4,096
+cycles of E passing its time by more than the window, and within the same
+bound of the result stream's back-pressure being released.
 
 Result order
 ------------

@@ -159,29 +159,63 @@ Event time is the timestamp in units of 128 ns. The ingress keeps it 57 bits
 wide (timestamp bits 63:7) for the sequence check, watermarks, alignment and
 horizons, so two feeds that start far apart never look aligned a wrap apart.
 Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
-difference inside a bank is taken modulo 2^23. The rules keep those
-differences inside 2^22 units:
+difference inside a bank is taken modulo 2^23. The window test, the
+older-than test and the age test are exact while the entries of a bank and the
+record that probes them lie within 2^22 - 1 units of each other. We derive
+that bound here from the rules of the interface note. Let s = 2^20.
 
-- a record is in sequence only within 2^20 units above its feed's reference
-  time, so one step moves the watermark by at most 2^20;
-- a feed waits while its watermark leads the other's by more than LEAD_LIMIT
-  (at most 2^20), or leads the smallest effective horizon by more than 2^19;
-  both act on registered state, so a feed can pass them by three steps;
-- the effective horizon moves toward the horizon by at most 2^20 per sweep of
-  4,096 cycles, and entries older than it by more than the window are retired.
+A feed's R moves up only through in-sequence times, each at most s above the
+R before it, and R is the smaller of the last two. Starting from a watermark W
+with the last time at most W + s, three more records can reach W + 3s, and R
+then stands at most W + 2s. The watermark, the banks' range flags and
+``tready`` are each registered, so a record accepted in one cycle reaches the
+``tready`` of the fourth cycle after it, and a feed can take at most those
+three records past a bound that it has crossed.
 
-So a new entry lies at most 2^19 + 3 x 2^20 (3.5 x 2^20) above the effective
-horizon, and the ager's difference E - t stays inside +-2^22. A live entry
-lies within WINDOW + 2^20 below the effective horizon, so the window test of a
-probe, which would need a difference near 2^23 to wrap, is never fooled. The
-older-than test between two entries can be: it wraps when they lie more than
-2^22 apart, which needs the feeds to run more than a sweep's step ahead of
-the ager while a bucket is full. An eviction can then pick the newer entry. We
-list that as a known weakness. A jump of any size in both feeds only slows
-acceptance while the sweeps catch up. A restart reloads the effective horizon, and the differences against
-entries from before the restart may then wrap. Those entries are older than
-the restart and can be retired early or, rarely, match a record with the same
-key a wrap later. We accept that for a feed that has lost its time.
+- A feed is held while its watermark exceeds P + m in some bank, with P that
+  bank's previous effective horizon and m = s - 1 - WINDOW. An entry is
+  therefore at most P + m + 3s.
+- A first time is never stored, and the feed takes nothing for the three
+  cycles after it, so the flags see the new R before the next record. A
+  restart clears the watermark, which makes the next time a first time. No
+  path stores a record above the range bound, however far a feed jumps.
+- E moves by at most s per sweep, and P is the value that every row was last
+  aged against. An entry below P - WINDOW has therefore been retired, and a
+  record stored since its row was aged is at least E.
+
+An entry of a bank thus lies in [P - WINDOW, P + m + 3s], a span of
+m + WINDOW + 3s = 4s - 1 = 2^22 - 1. The probe's record is stored under the
+same bound, so the window test is exact too, and so is the age test, since E
+is at most P + s.
+
+The margin m is 1,047,551 units at the reset window of 1,024 and 2^19 - 1 at a
+window of 2^19. A sweep takes at most 3,843 cycles, in which the sizing
+workload of the model's notes (0 to 2 units between events, two records a
+cycle) moves about 4,000 units, so the margin does not throttle it. A window
+near 2^20 leaves almost no margin, and the feeds then wait for every sweep.
+Raising WINDOW breaks the bound for entries stored under the old margin, which
+the interface note leaves free.
+
+No record meets a partner that the ager retired. Every H is at most the
+reference time of each valid feed, and a first time is at least the floor:
+the other feed's R when that is valid, else the larger kept R. E is at most
+H, and R moves down only at a first time, which is at least the other feed's
+R. So every later time is at least E, more than WINDOW above a retired entry.
+A queued record of a disabled feed keeps its term in H for the same reason.
+
+The cost falls on the feeds, not on the bank's loop. Each first time and each
+restart costs one record as a gap out of sequence unless a heartbeat carries
+it. A feed whose times go back while the other feed is off can only resume
+above its own kept R, or after a core reset. A feed that jumps far ahead loses two
+records to the restart and is then held by the alignment and range rules
+until the other feed and the sweeps have caught up.
+
+The protocol model checks these rules at its small scale (see the model's
+notes), but its runs with restarts and with enable changes do not finish in
+the five minutes allowed, so those two rules rest on the argument above and on
+partial runs. The model also shows that the range bound counted from the
+present E, even with the margin reduced by the window, still lets a stale
+entry and a new one lie 2^22 apart.
 
 Floorplan
 ---------

@@ -1,45 +1,61 @@
 BUILD ?= ../build/model
-# murphi.sh runs every verifier on two threads.
-RUN := ./murphi.sh $(BUILD)
+# The runs go one at a time, each verifier on four threads.
+RUN := MURPHI_THREADS=4 ./murphi.sh $(BUILD)
 PYTHON ?= python3
 
 PROTOCOL := frc_protocol.m
 PIPELINE := frc_pipeline.m
-PROPOSED := HOLD_UNLOADED=true FIRST_NEAR_OTHER=true EVICT_EXPIRED_FIRST=true QUEUED_OF_DISABLED=true
+# The specification's rules, with the range margin 2^20 - 1 - WINDOW scaled to the model's units.
+RULES := HOLD_UNLOADED=true FLOOR_FIRST=true RESTART_CLEARS=true SETTLE=true RANGE_PREVIOUS=true \
+	QUEUED_OF_DISABLED=true LAG=3 RANGE=0
+CUT := HEARTBEATS=false ADVANCE_ANY=false
 
 # RUNS
-# The protocol as the specification states it, then with the proposed rules: with restarts,
-# with enable changes, and the cut-down case that must pass.
-PROTOCOL_RUNS := protocol-spec protocol-restart protocol-enable protocol-proposed
+# The specification's rules without and with heartbeats, with restarts and with enable changes.
+# The old-* runs take one rule back to its former version and must find the error it let through.
+PROTOCOL_RUNS := protocol-rules protocol-heartbeats protocol-restart protocol-enable
+OLD_RUNS := old-startup old-range-current old-disabled-queue
 PIPELINE_RUNS := pipeline-plan pipeline-progress
 MUTANT_RUNS := mutant-bypass-w mutant-bypass-previous mutant-block-on-write mutant-horizon-queue \
 	mutant-age-to-merge
 
-.PHONY: all protocol pipeline mutants sizing test clean $(PROTOCOL_RUNS) $(PIPELINE_RUNS) $(MUTANT_RUNS)
+.PHONY: all protocol old pipeline mutants sizing test clean $(PROTOCOL_RUNS) $(OLD_RUNS) $(PIPELINE_RUNS) \
+	$(MUTANT_RUNS)
 
 all:
 	@failed=""; \
-	for run in $(PROTOCOL_RUNS) $(PIPELINE_RUNS) $(MUTANT_RUNS); do \
+	for run in $(PROTOCOL_RUNS) $(OLD_RUNS) $(PIPELINE_RUNS) $(MUTANT_RUNS); do \
 	    $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model runs failed:$$failed"; exit 1; fi
 
 protocol: $(PROTOCOL_RUNS)
+old: $(OLD_RUNS)
 pipeline: $(PIPELINE_RUNS)
 mutants: $(MUTANT_RUNS)
 
 # PROTOCOL
-protocol-spec:
-	@$(RUN) $@ $(PROTOCOL) pass
+protocol-rules:
+	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT)
+
+protocol-heartbeats:
+	@$(RUN) $@ $(PROTOCOL) pass $(RULES) ADVANCE_ANY=false LAG=2
 
 protocol-restart:
-	@$(RUN) $@ $(PROTOCOL) pass $(PROPOSED) JUMPS=true
+	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT) JUMPS=true LAG=1 SPAN=32 CHOICES=11
 
 protocol-enable:
-	@$(RUN) $@ $(PROTOCOL) pass $(PROPOSED) TOGGLES=true
+	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT) TOGGLES=true LAG=1 SPAN=32
 
-protocol-proposed:
-	@$(RUN) $@ $(PROTOCOL) pass $(PROPOSED) HEARTBEATS=false ADVANCE_ANY=false
+# OLD RULES
+old-startup:
+	@$(RUN) $@ $(PROTOCOL) "a full bucket evicted the newer entry"
+
+old-range-current:
+	@$(RUN) $@ $(PROTOCOL) "a full bucket evicted the newer entry" $(RULES) $(CUT) RANGE_PREVIOUS=false RANGE=1
+
+old-disabled-queue:
+	@$(RUN) $@ $(PROTOCOL) "retired as expired while its partner could still come" $(RULES) $(CUT) TOGGLES=true LAG=1 SPAN=32 QUEUED_OF_DISABLED=false
 
 # PIPELINE
 pipeline-plan:

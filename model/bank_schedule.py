@@ -168,16 +168,13 @@ class Simulation:
             if not (self.tready[feed] and self.streams[feed]):
                 continue
             record = self.streams[feed].popleft()
-            status = self.feed_time[feed].observe(record.event_time)
+            status = self.feed_time[feed].observe(record.event_time, self.feed_time[1 - feed].snapshot())
             reference = self.watermark[feed][1]
             bank_index, row = frc.bank_and_row(record.key, self.bank_count)
-            self.port[feed] = (self.banks[bank_index], row, record, status != frc.OUT_OF_SEQUENCE,
+            self.port[feed] = (self.banks[bank_index], row, record, status not in frc.NOT_STORED,
                                reference, self.arrival)
             self.arrival += 1
             self.accepted += 1
-            if status == frc.RESTART:
-                for bank in self.banks:
-                    bank.effective = None
 
         # The watermark moves one cycle after acceptance
         self.watermark = self.staged_watermark

@@ -231,28 +231,48 @@ def decode_beat(data):
 # EVENT TIME STATE
 
 IN_SEQUENCE = "in_sequence"
+FIRST = "first"
 RESTART = "restart"
 OUT_OF_SEQUENCE = "out_of_sequence"
+
+# Statuses whose record leaves as a gap out of sequence
+NOT_STORED = (FIRST, RESTART, OUT_OF_SEQUENCE)
 
 
 class FeedTime:
     def __init__(self):
+        self.seen = False          # a valid watermark since the core reset; reference is then kept
+        self.reference = 0
         self.clear()
 
     def clear(self):
         self.valid = False
-        self.reference = 0
-        self.last = 0
+        self.last = self.reference
         self.previous_out = False
         self.previous_out_time = 0
 
-    def observe(self, event_time):
+    def snapshot(self):
+        return (self.valid, self.seen, self.reference)
+
+    def floor(self, other):
+        """Floor for a first time; other is the other feed's snapshot from before this cycle."""
+        other_valid, other_seen, other_reference = other
+        if other_valid:
+            return other_reference
+        kept = [r for seen, r in ((self.seen, self.reference), (other_seen, other_reference)) if seen]
+        return max(kept) if kept else None
+
+    def observe(self, event_time, other=(False, False, 0)):
         if not self.valid:
+            floor = self.floor(other)
+            if floor is not None and event_time < floor:
+                return OUT_OF_SEQUENCE
             self.valid = True
+            self.seen = True
             self.reference = event_time
             self.last = event_time
             self.previous_out = False
-            return IN_SEQUENCE
+            return FIRST
         if self.reference <= event_time <= self.reference + STEP:
             self.reference = min(event_time, self.last)
             self.last = event_time
@@ -260,10 +280,7 @@ class FeedTime:
             return IN_SEQUENCE
         out_time = self.previous_out_time
         if self.previous_out and out_time <= event_time <= out_time + STEP:
-            # The record that restarts is in sequence and becomes the last in-sequence time.
-            self.reference = out_time
-            self.last = event_time
-            self.previous_out = False
+            self.clear()
             return RESTART
         self.previous_out = True
         self.previous_out_time = event_time
@@ -410,6 +427,8 @@ class Reconciler:
                                   "DIRECT_RESTARTS", "CONSOLIDATED_RESTARTS"), 0)
         window_writes = []
         steps = []
+        cycle = None
+        before_cycle = [feeds[f].snapshot() for f in FEEDS]
 
         for event in ordered:
             if isinstance(event, RegisterWrite):
@@ -428,6 +447,10 @@ class Reconciler:
                     counters = dict.fromkeys(counters, 0)
                 continue
 
+            # The floor sees the other feed as it was after the transfers of earlier cycles.
+            if event.cycle != cycle:
+                cycle = event.cycle
+                before_cycle = [feeds[f].snapshot() for f in FEEDS]
             feed = event.feed
             name = FEED_NAMES[feed].upper()
             state = feeds[feed]
@@ -444,10 +467,10 @@ class Reconciler:
             enabled = tuple(f for f in FEEDS if control >> f & 1)
             reference_before = state.reference
             valid_before = state.valid
-            status = state.observe(event.record.event_time)
-            if status == OUT_OF_SEQUENCE:
+            status = state.observe(event.record.event_time, before_cycle[1 - feed])
+            if status in (OUT_OF_SEQUENCE, RESTART):
                 counters[f"{name}_OUT_OF_SEQUENCE"] += 1
-            elif status == RESTART:
+            if status == RESTART:
                 counters[f"{name}_RESTARTS"] += 1
             if not event.record.is_heartbeat:
                 counters[f"{name}_RECORDS"] += 1
@@ -545,7 +568,7 @@ class Reconciler:
             source = event.feed
             incoming = Entry(source, record.kind, record.key, record.entry_time, record.tag, index)
 
-            if step["status"] == OUT_OF_SEQUENCE:
+            if step["status"] in NOT_STORED:
                 emit(bank, (GAP_OUT_OF_SEQUENCE,), gap_beat(GAP_OUT_OF_SEQUENCE, incoming), (index,), True)
                 continue
 

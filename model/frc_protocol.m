@@ -10,6 +10,7 @@ const
   STEP: 2;
   RANGE: 2;
   LEAD: 2;
+  LAG: 2;
   WINDOW: 1;
   BASE: 8;
   SPAN: 64;
@@ -31,21 +32,32 @@ const
   HEARTBEATS: true;
   PROGRESS: false;
 
--- PROPOSED RULES
+-- RULE SWITCHES
 -- HOLD_UNLOADED: the range check also holds a feed with a valid watermark while some bank's
 -- effective horizon is invalid. FIRST_NEAR_OTHER: a feed's first time after reset or enable
 -- is in sequence only within LEAD of the other feed's valid reference time.
 -- EVICT_EXPIRED_FIRST: when the age test retires exactly one entry of a full bucket, the
 -- bucket gives up that entry without comparing entry times. QUEUED_OF_DISABLED: the horizon
 -- keeps the term of a disabled feed's queued records and drops only its watermark term.
+-- FLOOR_FIRST: a first time below the floor (the other feed's valid reference time, else the
+-- larger kept reference time) is out of sequence; any other first time sets the watermark,
+-- and its record leaves as a gap. RESTART_CLEARS: a restart clears the watermark, its time is
+-- out of sequence, and the effective horizon is left alone. SETTLE: a feed that accepts while
+-- it has no valid watermark takes nothing more past a block until the block has cleared.
+-- RANGE_PREVIOUS: the range check uses the effective horizon before its latest advance.
   HOLD_UNLOADED: false;
   FIRST_NEAR_OTHER: false;
   EVICT_EXPIRED_FIRST: false;
   QUEUED_OF_DISABLED: false;
+  FLOOR_FIRST: false;
+  RESTART_CLEARS: false;
+  SETTLE: false;
+  RANGE_PREVIOUS: false;
 
 type
   time_t: 0..SPAN-1;
   offset_t: -SPAN..SPAN;
+  reach_t: -SPAN..2 * SPAN;
   key_t: 0..KEYS;
   feed_t: 0..1;
   way_t: 0..1;
@@ -74,7 +86,8 @@ type
     last: time_t;
     out: boolean;
     out_time: time_t;
-    past: 0..2;                       -- records accepted while the check showed a block
+    seen: boolean;                    -- had a valid watermark since reset; reference is kept
+    past: 0..LAG;                     -- records accepted while the check showed a block
   end;
 
   ghost_t: record
@@ -91,6 +104,7 @@ var
   table: array [way_t] of entry_t;
   effective_valid: boolean;
   effective: time_t;
+  previous: time_t;                   -- effective horizon before its latest advance
   horizon_valid: boolean;
   horizon: time_t;
   row_visited: boolean;
@@ -195,13 +209,14 @@ begin
   if feeds[other].enabled & (!feeds[other].valid | reference - feeds[other].reference > LEAD) then
     return true;
   endif;
-  if effective_valid & reference - effective > RANGE then return true; endif;
+  if RANGE_PREVIOUS & effective_valid & reference - previous > RANGE then return true; endif;
+  if !RANGE_PREVIOUS & effective_valid & reference - effective > RANGE then return true; endif;
   if HOLD_UNLOADED & !effective_valid then return true; endif;
   return false;
 end;
 
 -- tready is registered and the watermark moves a cycle after acceptance, so a feed can be
--- accepted up to two records past a block.
+-- accepted up to LAG records past a block.
 function may_accept(feed: feed_t): boolean;
 var count: count_t;
 begin
@@ -211,12 +226,28 @@ begin
     if s < queued & queue[s].feed = feed then count := count + 1; endif;
   endfor;
   if count >= DEPTH then return false; endif;
-  return !blocked(feed, feeds[feed].valid, feeds[feed].reference) | feeds[feed].past < 2;
+  return !blocked(feed, feeds[feed].valid, feeds[feed].reference) | feeds[feed].past < LAG;
+end;
+
+function has_floor(state: feed_state_t; other: feed_state_t): boolean;
+begin
+  return other.valid | state.seen | other.seen;
+end;
+
+-- A feed's kept reference is its last one; an invalid feed's reference is its kept one.
+function floor_time(state: feed_state_t; other: feed_state_t): time_t;
+begin
+  if other.valid then return other.reference; endif;
+  if state.seen & (!other.seen | state.reference >= other.reference) then return state.reference; endif;
+  return other.reference;
 end;
 
 function anchor(feed: feed_t): time_t;
 begin
   if feeds[feed].valid then return feeds[feed].reference; endif;
+  if FLOOR_FIRST & has_floor(feeds[feed], feeds[1 - feed]) then
+    return floor_time(feeds[feed], feeds[1 - feed]);
+  endif;
   if feeds[1 - feed].valid then return feeds[1 - feed].reference; endif;
   return BASE + STEP;
 end;
@@ -229,7 +260,7 @@ begin
 end;
 
 function choice_allowed(feed: feed_t; choice: 0..CHOICES-1): boolean;
-var t: offset_t;
+var t: reach_t;
 begin
   t := anchor(feed) + choice_offset(choice);
   if t < 0 | t >= SPAN then return false; endif;
@@ -237,18 +268,36 @@ begin
   if feeds[feed].valid then
     return choice_offset(choice) >= 0 & choice_offset(choice) <= STEP;
   endif;
+  if FLOOR_FIRST then
+    return choice_offset(choice) >= -STEP & choice_offset(choice) <= 2 * STEP;
+  endif;
   return choice_offset(choice) >= -STEP & choice_offset(choice) <= STEP;
 end;
 
 -- Sequence rules; returns false for a time out of sequence.
 function observe(var state: feed_state_t; other: feed_state_t; t: time_t; var restarted: boolean): boolean;
+var floor: time_t;
 begin
   restarted := false;
+  if !state.valid & FLOOR_FIRST then
+    if has_floor(state, other) then
+      floor := floor_time(state, other);
+      if t < floor then return false; endif;
+    endif;
+    state.valid := true;
+    state.seen := true;
+    state.reference := t;
+    state.last := t;
+    state.out := false;
+    state.out_time := 0;
+    return false;
+  endif;
   if !state.valid & FIRST_NEAR_OTHER & other.valid & magnitude(t - other.reference) > LEAD then
     return false;
   endif;
   if !state.valid then
     state.valid := true;
+    state.seen := true;
     state.reference := t;
     state.last := t;
     state.out := false;
@@ -261,6 +310,14 @@ begin
     state.out := false;
     state.out_time := 0;
     return true;
+  endif;
+  if state.out & state.out_time <= t & t <= state.out_time + STEP & RESTART_CLEARS then
+    state.valid := false;
+    state.last := state.reference;
+    state.out := false;
+    state.out_time := 0;
+    restarted := true;
+    return false;
   endif;
   if state.out & state.out_time <= t & t <= state.out_time + STEP then
     state.reference := state.out_time;
@@ -323,13 +380,14 @@ var m: time_t;
 begin
   m := SPAN - 1;
   for f: feed_t do
-    if feeds[f].valid then
+    if feeds[f].valid | feeds[f].seen then
       if feeds[f].reference < m then m := feeds[f].reference; endif;
       if feeds[f].last < m then m := feeds[f].last; endif;
     endif;
     if feeds[f].out & feeds[f].out_time < m then m := feeds[f].out_time; endif;
   endfor;
   if effective_valid & effective < m then m := effective; endif;
+  if effective_valid & previous < m then m := previous; endif;
   if horizon_valid & horizon < m then m := horizon; endif;
   for s: slot_t do
     if s < queued then
@@ -349,13 +407,16 @@ end;
 procedure shift_times(amount: time_t);
 begin
   for f: feed_t do
-    if feeds[f].valid then
+    if feeds[f].valid | feeds[f].seen then
       feeds[f].reference := feeds[f].reference - amount;
       feeds[f].last := feeds[f].last - amount;
     endif;
     if feeds[f].out then feeds[f].out_time := feeds[f].out_time - amount; endif;
   endfor;
-  if effective_valid then effective := effective - amount; endif;
+  if effective_valid then
+    effective := effective - amount;
+    previous := previous - amount;
+  endif;
   if horizon_valid then horizon := horizon - amount; endif;
   for s: slot_t do
     if s < queued then
@@ -398,6 +459,15 @@ begin
   for f: feed_t do
     if !blocked(f, feeds[f].valid, feeds[f].reference) then feeds[f].past := 0; endif;
   endfor;
+  -- A kept reference below the other feed's reference never sets a floor again: while this feed
+  -- is invalid, the other feed's reference only rises, or falls to a first time that is at least
+  -- the larger kept reference.
+  for f: feed_t do
+    if !feeds[f].valid & feeds[f].seen & feeds[1 - f].seen & feeds[f].reference < feeds[1 - f].reference then
+      feeds[f].reference := feeds[1 - f].reference;
+      feeds[f].last := feeds[1 - f].reference;
+    endif;
+  endfor;
   track_horizon();
   forget_ghosts();
   if live_minimum() > BASE & live_minimum() < SPAN - 1 then
@@ -408,8 +478,11 @@ end;
 procedure clear_feed_time(var state: feed_state_t);
 begin
   state.valid := false;
-  state.reference := 0;
-  state.last := 0;
+  if !(FLOOR_FIRST & state.seen) then
+    state.seen := false;
+    state.reference := 0;
+  endif;
+  state.last := state.reference;
   state.out := false;
   state.out_time := 0;
   state.past := 0;
@@ -421,6 +494,7 @@ startstate "reset"
 begin
   for f: feed_t do
     feeds[f].enabled := true;
+    feeds[f].seen := false;
     clear_feed_time(feeds[f]);
   endfor;
   for s: slot_t do
@@ -434,6 +508,7 @@ begin
   for w: way_t do clear_entry(table[w]); endfor;
   effective_valid := false;
   effective := 0;
+  previous := 0;
   horizon_valid := false;
   horizon := 0;
   row_visited := false;
@@ -457,16 +532,20 @@ ruleset feed: feed_t; key: key_t; choice: 0..CHOICES-1 do
   var before: time_t;
   var in_sequence: boolean;
   var restarted: boolean;
+  var settling: boolean;
   begin
     t := anchor(feed) + choice_offset(choice);
     if feeds[feed].valid then before := feeds[feed].reference; else before := t; endif;
+    settling := !feeds[feed].valid;
     if blocked(feed, feeds[feed].valid, feeds[feed].reference) then
       feeds[feed].past := feeds[feed].past + 1;
     endif;
     in_sequence := observe(feeds[feed], feeds[1 - feed], t, restarted);
-    if restarted then
+    if SETTLE & settling then feeds[feed].past := LAG; endif;
+    if restarted & !RESTART_CLEARS then
       effective_valid := false;
       effective := 0;
+      previous := 0;
     endif;
     if key != 0 then
       outstanding := outstanding + 1;
@@ -589,6 +668,7 @@ begin
   if !effective_valid then
     effective_valid := true;
     effective := current_horizon();
+    previous := effective;
   endif;
   for w: way_t do
     if table[w].state != EMPTY then
@@ -611,6 +691,7 @@ rule "age another row"
 begin
   effective_valid := true;
   effective := current_horizon();
+  previous := effective;
   settle();
 end;
 
@@ -620,6 +701,7 @@ ruleset advance: 0..STEP do
     & (ADVANCE_ANY | advance = STEP | effective + advance = horizon)
   ==>
   begin
+    previous := effective;
     effective := effective + advance;
     row_visited := false;
     settle();

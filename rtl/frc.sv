@@ -96,9 +96,10 @@ module frc #(
   logic [22:0] direct_time;
   logic [21:0] direct_tag;
   logic        direct_in_sequence;
-  logic [56:0] direct_reference;         // R before the record, T for a first record, O for a restarting one
+  logic [56:0] direct_reference;         // R before the record, T for a first record
   logic [56:0] direct_watermark;
   logic        direct_watermark_valid;
+  logic        direct_seen;
   logic        direct_restart;
   logic        direct_count_record;
   logic        direct_count_out_of_sequence;
@@ -113,17 +114,14 @@ module frc #(
   logic [22:0] consolidated_time;
   logic [21:0] consolidated_tag;
   logic        consolidated_in_sequence;
-  logic [56:0] consolidated_reference;   // R before the record, T for a first record, O for a restarting one
+  logic [56:0] consolidated_reference;   // R before the record, T for a first record
   logic [56:0] consolidated_watermark;
   logic        consolidated_watermark_valid;
+  logic        consolidated_seen;
   logic        consolidated_restart;
   logic        consolidated_count_record;
   logic        consolidated_count_out_of_sequence;
   logic        consolidated_count_restart;
-
-  logic        restart;
-
-  assign restart = direct_restart | consolidated_restart;
 
   // INGRESS
   frc_ingress #(
@@ -140,6 +138,7 @@ module frc #(
     .ready                (ready),
     .other_watermark      (consolidated_watermark),
     .other_watermark_valid(consolidated_watermark_valid),
+    .other_seen           (consolidated_seen),
     .other_restart        (consolidated_restart),
     .other_enable         (consolidated_enable),
     .room                 (&bank_direct_room),
@@ -155,6 +154,7 @@ module frc #(
     .record_reference     (direct_reference),
     .watermark            (direct_watermark),
     .watermark_valid      (direct_watermark_valid),
+    .seen                 (direct_seen),
     .restart              (direct_restart),
     .count_record         (direct_count_record),
     .count_out_of_sequence(direct_count_out_of_sequence),
@@ -175,6 +175,7 @@ module frc #(
     .ready                (ready),
     .other_watermark      (direct_watermark),
     .other_watermark_valid(direct_watermark_valid),
+    .other_seen           (direct_seen),
     .other_restart        (direct_restart),
     .other_enable         (direct_enable),
     .room                 (&bank_consolidated_room),
@@ -190,6 +191,7 @@ module frc #(
     .record_reference     (consolidated_reference),
     .watermark            (consolidated_watermark),
     .watermark_valid      (consolidated_watermark_valid),
+    .seen                 (consolidated_seen),
     .restart              (consolidated_restart),
     .count_record         (consolidated_count_record),
     .count_out_of_sequence(consolidated_count_out_of_sequence),
@@ -235,7 +237,6 @@ module frc #(
       .consolidated_watermark      (consolidated_watermark),
       .consolidated_watermark_valid(consolidated_watermark_valid),
       .consolidated_enable         (consolidated_enable),
-      .restart                     (restart),
       .window                      (window),
       .direct_room                 (bank_direct_room[b]),
       .consolidated_room           (bank_consolidated_room[b]),

@@ -16,7 +16,7 @@ module frc_bank #(
   input  logic [22:0]  direct_time,
   input  logic [21:0]  direct_tag,
   input  logic         direct_in_sequence,
-  input  logic [56:0]  direct_reference,         // R before the record, T for a first record, O for a restarting one
+  input  logic [56:0]  direct_reference,         // R before the record, T for a first record
 
   input  logic         consolidated_valid,
   input  logic [2:0]   consolidated_bank,
@@ -26,7 +26,7 @@ module frc_bank #(
   input  logic [22:0]  consolidated_time,
   input  logic [21:0]  consolidated_tag,
   input  logic         consolidated_in_sequence,
-  input  logic [56:0]  consolidated_reference,   // R before the record, T for a first record, O for a restarting one
+  input  logic [56:0]  consolidated_reference,   // R before the record, T for a first record
 
   input  logic [56:0]  direct_watermark,
   input  logic         direct_watermark_valid,
@@ -34,7 +34,6 @@ module frc_bank #(
   input  logic [56:0]  consolidated_watermark,
   input  logic         consolidated_watermark_valid,
   input  logic         consolidated_enable,
-  input  logic         restart,
   input  logic [19:0]  window,
 
   output logic         direct_room,
@@ -320,31 +319,17 @@ module frc_bank #(
     end
   end
 
-  // RESTART
-  // The pulse comes across the die from either ingress, so it is registered before any use.
-  logic restart_seen;
-
-  always_ff @(posedge clk) begin
-    restart_seen <= !rst & restart;
-  end
-
   // HORIZON
   logic        age_allowed;
   logic [22:0] age_horizon;
-  logic        age_hold;
-  logic [56:0] head_reference;
   logic        head_in_sequence;
 
-  assign head_reference = order_head ? consolidated_head_reference : direct_head_reference;
   assign head_in_sequence = order_head ? consolidated_head_in_sequence : direct_head_in_sequence;
 
-  frc_bank_horizon #(
-    .COUNT_BITS(ORDER_COUNT_BITS)
-  ) u_horizon (
+  frc_bank_horizon u_horizon (
     .clk                         (clk),
     .rst                         (rst),
     .scan_en                     (scan_en),
-    .restart                     (restart_seen),
     .direct_enable               (direct_enable),
     .direct_watermark_valid      (direct_watermark_valid),
     .direct_watermark            (direct_watermark),
@@ -355,14 +340,10 @@ module frc_bank #(
     .consolidated_watermark      (consolidated_watermark),
     .consolidated_queued         (consolidated_queued),
     .consolidated_head_reference (consolidated_head_reference),
-    .queued_count                (order_count),
-    .record_issue                (issue_record),
-    .record_insert               (issue_record & head_in_sequence),
-    .record_reference            (head_reference),
+    .window                      (window_value),
     .age_issue                   (issue_age),
     .age_allowed                 (age_allowed),
     .age_horizon                 (age_horizon),
-    .age_hold                    (age_hold),
     .direct_range_block          (direct_range_block),
     .consolidated_range_block    (consolidated_range_block)
   );
@@ -455,9 +436,9 @@ module frc_bank #(
     m_low <= order_time_head ? consolidated_low[22:0] : direct_low[22:0];
     m_high <= order_time_head ? consolidated_high[22:0] : direct_high[22:0];
     m_wrap <= order_time_head ? (consolidated_low[23] | consolidated_high[23]) : (direct_low[23] | direct_high[23]);
-    m_age_low <= age_hold ? '1 : age_low;
-    m_age_high <= age_hold ? '0 : age_high;
-    m_age_wrap <= age_wrap & !age_hold;
+    m_age_low <= age_low;
+    m_age_high <= age_high;
+    m_age_wrap <= age_wrap;
   end
 
   // SRAM
@@ -803,15 +784,29 @@ module frc_bank #(
   );
 
   // CHECKS
-  a_bank_index: assert property (@(posedge clk) disable iff (rst !== 1'b0) (BANK_INDEX >= 0) && (BANK_INDEX < BANKS));
-  a_no_issue_on_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_record | issue_age) && w_write));
-  a_no_issue_while_clearing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((issue_record | issue_age) && clearing));
-  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(clearing && (w_write || issue_read)));
-  a_order_matches_queues: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(record_waiting && !(order_head ? consolidated_queued : direct_queued)));
-  a_one_change_per_record: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_record && ((w_set | w_clear) != 2'b01) && ((w_set | w_clear) != 2'b10)));
-  a_bypass_one_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && c_use_one && !(w_record | w_age)));
-  a_bypass_two_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && c_use_two && !p_write));
-  a_distinct_origins: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((c_record | c_age) && (origin[0] == origin[1]) && ((origin[0] == FROM_ONE) || (origin[0] == FROM_TWO))));
+`ifndef SYNTHESIS
+  // Simulation may start from any state, so the checks wait until the synchronized reset has been seen.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_bank_index: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (BANK_INDEX >= 0) && (BANK_INDEX < BANKS));
+  a_no_issue_on_write: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((issue_record | issue_age) && w_write));
+  a_no_issue_while_clearing: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((issue_record | issue_age) && clearing));
+  a_one_access: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(clearing && (w_write || issue_read)));
+  a_order_matches_queues: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(record_waiting && !(order_head ? consolidated_queued : direct_queued)));
+  a_one_change_per_record: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(w_record && ((w_set | w_clear) != 2'b01) && ((w_set | w_clear) != 2'b10)));
+  a_bypass_one_valid: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((c_record | c_age) && c_use_one && !(w_record | w_age)));
+  a_bypass_two_valid: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((c_record | c_age) && c_use_two && !p_write));
+  a_distinct_origins: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !((c_record | c_age) && (origin[0] == origin[1]) && ((origin[0] == FROM_ONE) || (origin[0] == FROM_TWO))));
 
   // Revisit bound: a due age op that has room and a horizon is held only by a W write, and W holds
   // the op issued three cycles before, so the hold lasts three cycles at most.
@@ -819,7 +814,8 @@ module frc_bank #(
 
   assign age_starved = ready & age_due & age_room & age_allowed & !issue_age;
 
-  a_age_slot_held_by_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_starved && !w_write));
-  a_write_has_op: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_write && !(w_record | w_age)));
+  a_age_slot_held_by_write: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(age_starved && !w_write));
+  a_write_has_op: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(w_write && !(w_record | w_age)));
+`endif
 
 endmodule

@@ -1,84 +1,46 @@
 // Horizon H and effective horizon E of a bank, and the range limits that E sets on the feeds.
-module frc_bank_horizon #(
-  parameter int COUNT_BITS = 4
-) (
+module frc_bank_horizon (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        restart,
 
   input  logic        direct_enable,
   input  logic        direct_watermark_valid,
   input  logic [56:0] direct_watermark,
   input  logic        direct_queued,
-  input  logic [56:0] direct_head_reference,         // R before the record, T for a first record, O for a restarting one
+  input  logic [56:0] direct_head_reference,         // R before the record, T for a first record
 
   input  logic        consolidated_enable,
   input  logic        consolidated_watermark_valid,
   input  logic [56:0] consolidated_watermark,
   input  logic        consolidated_queued,
-  input  logic [56:0] consolidated_head_reference,   // R before the record, T for a first record, O for a restarting one
+  input  logic [56:0] consolidated_head_reference,   // R before the record, T for a first record
 
-  input  logic [COUNT_BITS-1:0] queued_count,
-  input  logic        record_issue,
-  input  logic        record_insert,
-  input  logic [56:0] record_reference,
-
+  input  logic [19:0] window,
 
   input  logic        age_issue,
   output logic        age_allowed,
   output logic [22:0] age_horizon,
-  output logic        age_hold,
 
   output logic        direct_range_block,
   output logic        consolidated_range_block
 );
 
   localparam logic [56:0] STEP = 57'h100000;
-  localparam logic [56:0] RANGE = 57'h80000;
+  localparam logic [20:0] MARGIN_BASE = 21'h0fffff;   // 2^20 - 1
 
   // HORIZON
-  // H is built in two register stages. Every input only rises between restarts, so a late H is a low H
-  // and ages less, never wrongly. A restart breaks that: records queued before it can hold references
-  // above the new R, and the records behind them do not. So after a restart H stays invalid until those
-  // records have issued and both stages hold values from after them. The pulse arrives here one cycle
-  // late, so the restarting record is counted with them, which only waits one issue longer.
+  // H is built in two register stages, so it is late. A late H is still a lower bound: a feed's R moves
+  // back only at a first time, which is never below the other feed's R, and H is frozen while an enabled
+  // feed has no valid watermark. A disabled feed keeps the term of its queued records.
   logic [56:0] direct_candidate;
   logic [56:0] consolidated_candidate;
   logic        frozen;
-  logic [COUNT_BITS-1:0] earlier_records;
-  logic        settling;
-  logic        settling_delayed;
 
   always_ff @(posedge clk) begin
-    direct_candidate <= !direct_enable ? '1 : (direct_queued ? direct_head_reference : direct_watermark);
-    consolidated_candidate <= !consolidated_enable ? '1 : (consolidated_queued ? consolidated_head_reference : consolidated_watermark);
+    direct_candidate <= direct_queued ? direct_head_reference : (direct_enable ? direct_watermark : '1);
+    consolidated_candidate <= consolidated_queued ? consolidated_head_reference : (consolidated_enable ? consolidated_watermark : '1);
     frozen <= !(direct_enable | consolidated_enable) | (direct_enable & !direct_watermark_valid) | (consolidated_enable & !consolidated_watermark_valid);
-  end
-
-  logic earlier_clk;
-
-  frc_clock_gate u_gate_earlier (
-    .clk        (clk),
-    .enable     (restart | record_issue | rst),
-    .test_enable(scan_en),
-    .gated_clk  (earlier_clk)
-  );
-
-  always_ff @(posedge earlier_clk) begin
-    if (rst) begin
-      earlier_records <= '0;
-    end else if (restart) begin
-      earlier_records <= queued_count - COUNT_BITS'(record_issue);
-    end else if (earlier_records != '0) begin
-      earlier_records <= earlier_records - 1'b1;
-    end
-  end
-
-  assign settling = restart | (earlier_records != '0);
-
-  always_ff @(posedge clk) begin
-    settling_delayed <= !rst & settling;
   end
 
   logic [56:0] horizon;
@@ -97,16 +59,18 @@ module frc_bank_horizon #(
   end
 
   always_ff @(posedge clk) begin
-    horizon_valid <= !(rst | settling | settling_delayed) & (horizon_valid | !frozen);
+    horizon_valid <= !rst & (horizon_valid | !frozen);
   end
 
   // EFFECTIVE HORIZON
-  // E is loaded from H by the first age op that finds it invalid, and moves by at most STEP toward H
-  // at the first age op after 256 age ops have used its current value.
+  // E is loaded from H by the first age op after reset, and moves by at most STEP toward H at the first age
+  // op after 256 age ops have used its current value. The value it leaves is kept as the previous E, which
+  // every row has been aged against.
   logic [56:0] effective;
   logic        effective_valid;
   logic [56:0] effective_step;
   logic [56:0] effective_plus;
+  logic [56:0] previous;
   logic [8:0]  sweep_count;
   logic        sweep_done;
   logic        load;
@@ -127,7 +91,6 @@ module frc_bank_horizon #(
 
   logic        effective_clk;
   logic [56:0] effective_next;
-  logic [56:0] range_limit;
 
   assign effective_next = effective_valid ? effective_step : horizon;
 
@@ -138,14 +101,13 @@ module frc_bank_horizon #(
     .gated_clk  (effective_clk)
   );
 
-  // E + 2^19 is kept beside E, so each range flag is one comparator from the watermark to its register.
   always_ff @(posedge effective_clk) begin
     effective <= effective_next;
-    range_limit <= effective_next + RANGE;
+    previous <= effective_valid ? effective : horizon;
   end
 
   always_ff @(posedge clk) begin
-    effective_valid <= !(rst | restart) & (effective_valid | age_issue);
+    effective_valid <= !rst & (effective_valid | age_issue);
   end
 
   logic sweep_clk;
@@ -168,46 +130,47 @@ module frc_bank_horizon #(
   end
 
   // AGE OPERATION
-  // No age op issues in the cycle of a restart, since E and H still hold their values from before it.
-  logic [56:0] age_effective;
-
-  assign age_allowed = !restart & (effective_valid | horizon_valid);
-  assign age_effective = !effective_valid ? horizon : (sweep_done ? effective_step : effective);
-  assign age_horizon = age_effective[22:0];
-
-  // INSERTED RECORDS
-  // Every record that can enter the table raises the peak of references. Its event time is at most its
-  // reference plus STEP, so an age op retires nothing while the peak lies more than 2 x STEP above the E
-  // it uses: an entry that far ahead would wrap in the 23-bit difference and look expired.
-  logic [56:0] reference_peak;
-  logic        peak_clk;
-
-  frc_clock_gate u_gate_peak (
-    .clk        (clk),
-    .enable     (record_insert | rst),
-    .test_enable(scan_en),
-    .gated_clk  (peak_clk)
-  );
-
-  always_ff @(posedge peak_clk) begin
-    if (rst) begin
-      reference_peak <= '0;
-    end else if (record_reference > reference_peak) begin
-      reference_peak <= record_reference;
-    end
-  end
-
-  assign age_hold = {1'b0, reference_peak} > ({1'b0, age_effective} + 58'(2 * STEP));
+  assign age_allowed = effective_valid | horizon_valid;
+  assign age_horizon = !effective_valid ? horizon[22:0] : (sweep_done ? effective_step[22:0] : effective[22:0]);
 
   // RANGE
+  // A feed may lead the previous E by 2^20 - 1 - WINDOW. Three more records behind the registered flags
+  // add at most 3 x 2^20, so every entry stays within 2^22 - 1 of the oldest one the ager can still hold.
+  // The limit is registered a cycle after E or the window moves, and limit_valid waits for it.
+  logic [20:0] margin;
+  logic [56:0] range_limit;
+  logic        limit_valid;
+
+  assign margin = MARGIN_BASE - {1'b0, window};
+
   always_ff @(posedge clk) begin
-    direct_range_block <= !rst & effective_valid & direct_watermark_valid & (direct_watermark > range_limit);
-    consolidated_range_block <= !rst & effective_valid & consolidated_watermark_valid & (consolidated_watermark > range_limit);
+    range_limit <= previous + 57'(margin);
+    limit_valid <= !rst & effective_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    direct_range_block <= !rst & direct_watermark_valid & (!limit_valid | (direct_watermark > range_limit));
+    consolidated_range_block <= !rst & consolidated_watermark_valid & (!limit_valid | (consolidated_watermark > range_limit));
   end
 
   // CHECKS
-  a_age_has_horizon: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_issue && !age_allowed));
-  a_earlier_records: assert property (@(posedge clk) disable iff (rst !== 1'b0) earlier_records <= queued_count);
-  a_effective_forward: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(advance && (effective_step < effective)));
+`ifndef SYNTHESIS
+  // Simulation may start from any state, so the checks wait until the synchronized reset has been seen.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_age_has_horizon: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(age_issue && !age_allowed));
+  a_effective_forward: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(advance && (effective_step < effective)));
+  a_previous_behind: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(effective_valid && (previous > effective)));
+`endif
 
 endmodule

@@ -108,8 +108,23 @@ module frc_bank_queue #(
   assign room = (count <= ROOM_LIMIT);
 
   // CHECKS
-  a_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0) DEPTH >= 3);
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && (count == FULL)));
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && (count == '0)));
+`ifndef SYNTHESIS
+  // Simulation may start from any state, so the checks wait until the synchronized reset has been seen.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_depth: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) DEPTH >= 3);
+  a_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(write && (count == FULL)));
+  a_no_underflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(pop && (count == '0)));
+`endif
 
 endmodule

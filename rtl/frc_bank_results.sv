@@ -186,12 +186,27 @@ module frc_bank_results #(
   end
 
   // CHECKS
-  a_record_reservation: assert property (@(posedge clk) disable iff (rst !== 1'b0) (record_used <= FULL) && (record_count <= record_used));
-  a_record_reserve_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(record_reserve && !record_room));
-  a_record_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(record_push && (record_count == FULL)));
-  a_age_reservation: assert property (@(posedge clk) disable iff (rst !== 1'b0) (age_used <= 2'd2) && (age_count <= age_used));
-  a_age_reserve_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_reserve && !age_room));
-  a_age_push_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_push && (age_count != 2'd0)));
-  a_age_push_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(age_push_second && !age_push_first));
+`ifndef SYNTHESIS
+  // Simulation may start from any state, so the checks wait until the synchronized reset has been seen.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_record_reservation: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (record_used <= FULL) && (record_count <= record_used));
+  a_record_reserve_room: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(record_reserve && !record_room));
+  a_record_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(record_push && (record_count == FULL)));
+  a_age_reservation: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (age_used <= 2'd2) && (age_count <= age_used));
+  a_age_reserve_room: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(age_reserve && !age_room));
+  a_age_push_empty: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(age_push && (age_count != 2'd0)));
+  a_age_push_order: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(age_push_second && !age_push_first));
+`endif
 
 endmodule

@@ -15,8 +15,9 @@ module frc_ingress #(
   input  logic         enable,
   input  logic [20:0]  lead_limit,
   input  logic         ready,
-  input  logic [56:0]  other_watermark,
+  input  logic [56:0]  other_watermark,         // the other feed's R, kept while its watermark is invalid
   input  logic         other_watermark_valid,
+  input  logic         other_seen,
   input  logic         other_restart,
   input  logic         other_enable,
   input  logic         room,
@@ -36,6 +37,7 @@ module frc_ingress #(
   // Watermark
   output logic [56:0]  watermark,
   output logic         watermark_valid,
+  output logic         seen,                    // a valid watermark since the core reset
   output logic         restart,
 
   // Counter pulses
@@ -94,7 +96,11 @@ module frc_ingress #(
   logic        near_reference;
   logic        near_stray;
   logic        before_last;
+  logic        below_other;
+  logic        below_own;
+  logic        below_floor;
   logic        first;
+  logic        take_first;
   logic        recover;
   logic        out_of_sequence;
 
@@ -107,9 +113,20 @@ module frc_ingress #(
                     | ((port_high_before == {1'b0, stray_time[56:20]}) & (port_event_time[19:0] <= stray_time[19:0]));
   assign before_last = port_event_time < last_time;
 
+  // FLOOR
+  // The floor is the other feed's R while that is valid, else the larger R kept by a feed seen since
+  // reset. Both come straight from the registers, so a transfer of the other feed in the same cycle
+  // does not count.
+  assign below_other = port_event_time < other_watermark;
+  assign below_own = port_event_time < reference_time;
+  assign below_floor = other_watermark_valid ? below_other : ((seen & below_own) | (other_seen & below_other));
+
+  // A first time sets the watermark, but its record is never stored: R has not been checked against
+  // the banks' range yet, so the record could land too far from the entries already stored.
   assign first = !watermark_valid;
+  assign take_first = first & !below_floor;
   assign recover = watermark_valid & !near_reference & stray & near_stray;
-  assign out_of_sequence = watermark_valid & !near_reference & !(stray & near_stray);
+  assign out_of_sequence = first ? below_floor : !near_reference;
 
   // HASH
   logic [10:0] index;
@@ -122,7 +139,7 @@ module frc_ingress #(
   );
 
   // BROADCAST
-  // A first or restarting record reports the reference it sets, the lower bound of every later event time.
+  // A first record reports its own time as the reference, the lower bound of every later event time.
   assign record_valid = port_valid & (port_kind != 2'd0);
   assign record_bank = index[10:8];
   assign record_row = index[7:0];
@@ -130,20 +147,24 @@ module frc_ingress #(
   assign record_key = port_key;
   assign record_time = port_event_time[22:0];
   assign record_tag = port_tag;
-  assign record_in_sequence = !out_of_sequence;
-  assign record_reference = first ? port_event_time : (recover ? stray_time : reference_time);
+  assign record_in_sequence = !first & near_reference;
+  assign record_reference = first ? port_event_time : reference_time;
   assign restart = port_valid & recover;
 
   // WATERMARK
+  // A restart clears the watermark, so the feed's next time is taken against the floor.
   logic enable_seen;
   logic clear;
+  logic valid_next;
 
   assign clear = rst | (enable != enable_seen);
+  assign valid_next = !clear & !(port_valid & recover) & (watermark_valid | (port_valid & take_first));
 
   always_ff @(posedge clk) begin
     enable_seen <= enable;
-    watermark_valid <= !clear & (watermark_valid | port_valid);
-    stray <= !clear & (port_valid ? out_of_sequence : stray);
+    watermark_valid <= valid_next;
+    seen <= !rst & (seen | watermark_valid | (port_valid & take_first));
+    stray <= !clear & (port_valid ? (out_of_sequence & !first & !recover) : stray);
   end
 
   logic reference_clk;
@@ -163,8 +184,6 @@ module frc_ingress #(
     end else begin
       if (first) begin
         reference_time <= port_event_time;
-      end else if (recover) begin
-        reference_time <= stray_time;
       end else begin
         reference_time <= before_last ? port_event_time : last_time;
       end
@@ -190,9 +209,10 @@ module frc_ingress #(
   assign watermark = reference_time;
 
   // ACCEPTANCE
-  // The other feed's watermark is registered here first, so the long wire ends in a flop. The copy never
-  // leads the watermark, since R moves back only on a restart. In the cycle after a restart, or while the
-  // copy predates a valid watermark, the feed is held instead. The lag can only add low cycles of tready.
+  // The other feed's watermark is registered here first, so the long wire ends in a flop. R moves back
+  // only at a first time, after at least one cycle without a valid watermark, and the feed is held while
+  // the copy predates a valid watermark or in the cycle after a restart. So the copy never leads the
+  // watermark, and the lag can only add low cycles of tready.
   logic [56:0] other_watermark_seen;
   logic        other_watermark_valid_seen;
   logic        other_restart_seen;
@@ -211,8 +231,27 @@ module frc_ingress #(
   assign align_block = watermark_valid & other_enable
                      & (!other_watermark_valid | !other_watermark_valid_seen | other_restart_seen | leads);
 
+  // SETTLING
+  // A transfer taken without a valid watermark holds tready low for three cycles, until the alignment and
+  // range flags have seen the R that it may set. Without it, records behind a first time could be
+  // stored before their R was checked.
+  logic       settle_start;
+  logic [1:0] settle_count;
+
+  assign settle_start = accept & !valid_next;
+
   always_ff @(posedge clk) begin
-    s_tready <= !rst & ready & enable & !align_block & !(watermark_valid & range_block) & room;
+    if (rst) begin
+      settle_count <= '0;
+    end else if (settle_start) begin
+      settle_count <= 2'd2;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_tready <= !rst & ready & enable & !settle_start & (settle_count == '0) & !align_block & !(watermark_valid & range_block) & room;
   end
 
   // COUNTER PULSES

@@ -99,18 +99,35 @@ def test_record_and_beat_round_trip():
 
 def test_sequence_and_restart():
     feed = frc.FeedTime()
-    assert feed.observe(1000) == frc.IN_SEQUENCE and feed.reference == 1000
+    assert feed.observe(1000) == frc.FIRST and feed.reference == 1000
     assert feed.observe(1010) == frc.IN_SEQUENCE and feed.reference == 1000
     assert feed.observe(1020) == frc.IN_SEQUENCE and feed.reference == 1010
     assert feed.observe(1005) == frc.OUT_OF_SEQUENCE and feed.reference == 1010
     assert feed.observe(5_000_000) == frc.OUT_OF_SEQUENCE
-    assert feed.observe(5_000_010) == frc.RESTART and feed.reference == 5_000_000
-    assert feed.observe(5_000_020) == frc.IN_SEQUENCE and feed.reference == 5_000_010
+    assert feed.observe(5_000_010) == frc.RESTART and not feed.valid and feed.reference == 1010
+    # Alone, the feed takes its first time against its own kept reference time.
+    assert feed.observe(1009) == frc.OUT_OF_SEQUENCE and not feed.valid
+    assert feed.observe(5_000_020) == frc.FIRST and feed.reference == 5_000_020
     edge = frc.FeedTime()
     edge.observe(0)
     assert edge.observe(frc.STEP) == frc.IN_SEQUENCE
     assert edge.observe(frc.STEP + frc.STEP + 1) == frc.OUT_OF_SEQUENCE
     assert edge.observe(frc.STEP + frc.STEP + 1 + frc.STEP) == frc.RESTART
+
+
+def test_floor():
+    # The other feed's valid reference time is the floor, whichever is larger.
+    feed = frc.FeedTime()
+    feed.observe(5000)
+    feed.clear()
+    assert feed.observe(2999, (True, True, 3000)) == frc.OUT_OF_SEQUENCE
+    assert feed.observe(3000, (True, True, 3000)) == frc.FIRST and feed.reference == 3000
+    # With the other feed invalid, the larger kept reference time counts.
+    feed.clear()
+    assert feed.observe(3999, (False, True, 4000)) == frc.OUT_OF_SEQUENCE
+    assert feed.observe(4000, (False, True, 4000)) == frc.FIRST
+    # Before any feed has had a valid watermark there is no floor.
+    assert frc.FeedTime().observe(7, (False, False, 0)) == frc.FIRST
 
 
 def test_entry_time_difference_wraps():
@@ -177,11 +194,34 @@ def test_case_restart():
     outcome = run_case("restart.case")
     assert beats(outcome) == [
         (4, 0, (frc.GAP_OUT_OF_SEQUENCE,), frc.Beat(frc.GAP_OUT_OF_SEQUENCE, 1, KEY, direct=side(1, 4001000))),
-        (4, 1, (frc.MATCH,),
-         frc.Beat(frc.MATCH, 1, KEY, direct=side(2, 4001005), consolidated=side(3, 4001006))),
+        (4, 1, (frc.GAP_OUT_OF_SEQUENCE,), frc.Beat(frc.GAP_OUT_OF_SEQUENCE, 1, KEY, direct=side(2, 4001005))),
+        (4, 2, (frc.MATCH,),
+         frc.Beat(frc.MATCH, 1, KEY, direct=side(3, 4001006), consolidated=side(4, 4001007))),
     ]
+    assert outcome.counters["DIRECT_OUT_OF_SEQUENCE"] == (2, 2)
     assert outcome.counters["DIRECT_RESTARTS"] == (1, 1)
     assert outcome.counters["CONSOLIDATED_RESTARTS"] == (0, 0)
+
+
+def test_first_record_is_not_stored():
+    # A record that carries a feed's first time leaves as gap out of sequence and is not counted.
+    events = [frc.Accepted(10, frc.DIRECT, frc.Record(1, KEY, 1000 * UNIT, 1)),
+              frc.Accepted(11, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT)),
+              frc.Accepted(20, frc.CONSOLIDATED, frc.Record(1, KEY, 1000 * UNIT, 2))]
+    outcome = frc.Reconciler().run(events)
+    assert [(r.reasons, r.beat.direct) for r in outcome.results] == [((frc.GAP_OUT_OF_SEQUENCE,), side(1, 1000))]
+    assert outcome.counters["DIRECT_OUT_OF_SEQUENCE"] == (0, 0)
+    assert [left.entry.tag for left in outcome.leftovers] == [2]
+
+
+def test_floor_ignores_the_same_cycle():
+    # Both first times in one cycle see no floor; a cycle later the other feed's time counts.
+    same = [frc.Accepted(10, frc.DIRECT, frc.Record(0, timestamp=5000 * UNIT)),
+            frc.Accepted(10, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT))]
+    later = [frc.Accepted(10, frc.DIRECT, frc.Record(0, timestamp=5000 * UNIT)),
+             frc.Accepted(11, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT))]
+    assert frc.Reconciler().run(same).counters["CONSOLIDATED_OUT_OF_SEQUENCE"] == (0, 0)
+    assert frc.Reconciler().run(later).counters["CONSOLIDATED_OUT_OF_SEQUENCE"] == (1, 1)
 
 
 def test_stale_entry_may_leave_either_way():
