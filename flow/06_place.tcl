@@ -10,8 +10,29 @@ routing_layers
 # left to the tree builder.
 buffer_ports -inputs -outputs
 
+# CHANNEL DENSITY
+# Where the channel between the rows passes over memories it is the only
+# stretch with M2 and M4 for the broadcast and the results going east, so
+# global placement caps the cells there. The caps are taken off again
+# because the taps under them would fail the placement check.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set caps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMax] == [$core yMax]} {
+    set channel [list [expr {double([$box xMin]) / $dbu}] [expr {double([$core yMin] + [$box getDY]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    lappend caps [create_blockage -region $channel -max_density $channel_density]
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 estimate_parasitics -placement
 report_wns > $flow_out/06_place_timing.rpt

@@ -32,35 +32,27 @@ proc even_sizes {total groups} {
   return $sizes
 }
 
-# Orders items in horizontal bands, alternating direction, from the bottom
-# up or from the top down.
-proc serpentine {items {downward 0}} {
+# Orders items in vertical bands, alternating direction, from the south-west
+# corner. An even number of bands ends the chain on the south side too, where
+# its ports are. Links then run mostly north-south, on M3, M5 and M7, and
+# leave M2, M4 and M6 to the east-west traffic, which alone can cross the
+# memories on M6.
+proc serpentine {items} {
   if {[llength $items] < 2} {
     return $items
   }
-  set bands [expr {max(1, int(ceil(sqrt([llength $items]) / 2)))}]
+  set bands [expr {max(2, 2 * int(round(sqrt([llength $items]) / 4)))}]
   set per_band [expr {int(ceil(double([llength $items]) / $bands))}]
-  set items [lsort -real -index 1 $items]
-  if {$downward} {
-    set items [lreverse $items]
-  }
+  set items [lsort -real -index 0 $items]
   set ordered {}
   for {set band 0} {$band * $per_band < [llength $items]} {incr band} {
-    set row [lsort -real -index 0 [lrange $items [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+    set column [lsort -real -index 1 [lrange $items [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
     if {$band % 2} {
-      set row [lreverse $row]
+      set column [lreverse $column]
     }
-    lappend ordered {*}$row
+    lappend ordered {*}$column
   }
   return $ordered
-}
-
-# A chain runs up its west half and down its east half, so that both ends
-# lie near the south edge, where its ports are.
-proc u_turn {items} {
-  set items [lsort -real -index 0 $items]
-  set half [expr {[llength $items] / 2}]
-  return [concat [serpentine [lrange $items 0 $half-1]] [serpentine [lrange $items $half end] 1]]
 }
 
 proc centre {inst} {
@@ -212,7 +204,7 @@ foreach pair [lsort -real -index 0 $group_x] chain $chain_order {
   set ordered {}
   foreach rank [lsort -integer -unique [lmap item $group {lindex $item 2 0}]] {
     set part [lsearch -all -inline -index {2 0} -integer $group $rank]
-    lappend ordered {*}[lmap item [u_turn $part] {lindex $item 2 1}]
+    lappend ordered {*}[lmap item [serpentine $part] {lindex $item 2 1}]
   }
   # A chain must not end on a synchronizer's first stage.
   if {[dict exists $sync_first [[lindex $ordered end] getName]]} {

@@ -8,6 +8,7 @@ set top_module  frc
 set flow_out    [from_env FLOW_OUT build/flow]
 set netlist     [from_env NETLIST build/synth/frc.v]
 set sdc_func    [from_env SDC_FUNC constraints/frc_func.sdc]
+set threads     [from_env TOOL_THREADS 8]
 
 # PLATFORM
 # The seven-layer set-up (technology LEF, tracks, RC values, router
@@ -61,10 +62,11 @@ set outline_frozen      {295.056 196.560}
 # STAGE 2: MACROS AND TAPS
 set bank_pattern        {bank\D*?(\d+)}
 set way_pattern         {way\D*?(\d)}
-set macro_strip         29.0
+set macro_strip         50.0
 set min_side_strip      20.0
 set way_orient          {MY R0}
-set macro_halo          {1.0 1.0}
+set macro_halo          {2.0 1.0}
+set channel_density     20
 set tap_master          TAPCELL_ASAP7_75t_L
 set tap_distance        25
 
@@ -97,8 +99,8 @@ set scan_twins {
 # STAGE 6: GLOBAL PLACEMENT
 set min_routing_layer   M2
 set max_routing_layer   M7
-set place_density       0.60
-set place_threads       8
+set place_density       0.55
+set place_threads       $threads
 
 # STAGE 7: SCAN STITCH
 set scan_chains         16
@@ -116,13 +118,13 @@ set scan_buffer_fanout  24
 set sync_pattern        {sync}
 
 # STAGE 8: REPAIR
-set repair_threads      8
+set repair_threads      $threads
 set setup_margin        0
 
 # STAGE 9: CLOCK TREES
 # Trunks (clock nets that reach no register or macro pin) go on M5 to M7
 # with double width and spacing; leaves route with the signals.
-set cts_threads         8
+set cts_threads         $threads
 set trunk_layers        M5-M7
 set trunk_ndr           {width *2 spacing *2}
 set macro_clock_pin     clk
@@ -137,10 +139,10 @@ set clock_delay_master  BUFx4_ASAP7_75t_L
 set clock_delay_max     24
 
 # STAGE 10: GLOBAL ROUTE
-set groute_threads      8
+set groute_threads      $threads
 
 # STAGE 11: DETAILED ROUTE
-set droute_threads      8
+set droute_threads      $threads
 set droute_time_limit   5400
 
 # STAGE 12: ROUTED REPAIR AND FILL
