@@ -785,15 +785,19 @@ module frc_bank #(
 
   // CHECKS
 `ifndef SYNTHESIS
-  // Simulation may start from any state, so the checks wait until the synchronized reset has been seen.
+  // Simulation may start from any state, so the checks wait until the synchronized reset has been
+  // seen at two edges in a row. One edge can come from the drawn state of the synchronizer alone.
   logic checks_on;
+  logic reset_before;
 
   initial begin
     checks_on = 1'b0;
+    reset_before = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (rst === 1'b1) begin
+    reset_before <= (rst === 1'b1);
+    if ((rst === 1'b1) && reset_before) begin
       checks_on <= 1'b1;
     end
   end
