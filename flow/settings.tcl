@@ -65,7 +65,9 @@ set way_pattern         {way\D*?(\d)}
 set macro_strip         50.0
 set min_side_strip      20.0
 set way_orient          {MY R0}
-set macro_halo          {2.0 1.0}
+# 4 um beside each memory leaves the M2 and M4 tracks in front of its pin
+# edge to the pin wires, which otherwise climb to M6 over the memory's edge.
+set macro_halo          {4.0 1.0}
 set channel_density     20
 set tap_master          TAPCELL_ASAP7_75t_L
 set tap_distance        25

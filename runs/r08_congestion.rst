@@ -184,3 +184,141 @@ Open points
   bench of the working tree, which follows the changed RTL, fails on this
   netlist. The figure above comes from the second try.
 - The whole sign-off was not run on ``build/flowC``, nor ``make eq-final``.
+
+On the final netlist
+--------------------
+
+The RTL of b2ee28d is frozen, and its netlist (83,071 cells) was laid out
+again without a new synthesis, from a copy in ``build/C2-synth/frc.v``. With
+the flow of 09fea4d it ended global route with 111 tracks over the adjusted
+capacity (``build/flowL1``). The one change kept is a keep-out of 4 um
+instead of 2 um across the width of every memory (``macro_halo``). The
+layout went from the netlist to GDS in 4 min 32 s on 4 threads (``make gds
+FLOW_OUT=build/flowC2e FLOW_NETLIST=build/C2-synth/frc.v TOOL_THREADS=4``).
+
+Cause
+~~~~~
+
+Of the 111 tracks, 104 were on M6, 5 on M4 and 2 on M2. By place they
+split as follows:
+
+- 78 in the four gcell columns just inside a memory's pin edge, one track
+  over a capacity of 6 or 7 on each gcell edge, most of them at the two
+  outer pin edges of the south pair in the middle of the die (bank 4 way 1
+  at x = 174.7 um and bank 5 way 0 at x = 208.1 um) and the rest at the pin
+  edges of bank 0 way 1, bank 1 way 0 and bank 4 way 0
+- 10 at the west edge of bank 3 way 0, which faces the west strip
+- 19 in the die margin under the south pair and 3 in the north margin
+- 1 over bank 5 way 0
+
+Over a memory only M6 runs east-west. The 269 M4 pins of a memory are
+reached through the gcells in front of its pin edge, and with 2 um of
+keep-out those gcells also carried the pins and wires of the cells placed up
+to the keep-out. Wires that found no M2 or M4 track there went up to M6 over
+the memory's edge. A keep-out of 3 um and then 4 um brought the count down
+to 34 and 24 tracks, which supports that reading. The router's report names
+no layer per gcell, so it was not checked track by track.
+
+The tracks in the south margin (y = 0 to 2.3 um) were wires between cells
+in the bottom rows on either side of the pair, mostly read data of bank 4
+and registers of merge input 3 (for example ``rd_out`` of bank 4 way 0 to
+``c_read`` registers at x = 210 to 240 um). With the wider keep-out, one
+gcell of the margin is left over.
+
+Two other tries did not help and were dropped. A density cap of 20% on the
+2.16 um of rows along the south and north core edges during global
+placement gave 205 tracks (``build/flowC2a``), and 100 rounds of global
+route instead of 50 gave the same 111 tracks (``build/flowC2b``).
+
+Results
+~~~~~~~
+
+Global route at the end of ``10_groute``, in tracks over the adjusted
+capacity (0.25 on M2 to M7, unchanged):
+
+=====  ===========  ==========  ==========
+layer  2 um         3 um        4 um
+=====  ===========  ==========  ==========
+M2     2            1           2
+M4     5            3           2
+M6     104          30          20
+total  111          34          24
+=====  ===========  ==========  ==========
+
+The 2 um column is ``build/flowL1``, 3 um is ``build/flowC2d`` and 4 um is
+``build/flowC2e``.
+
+==================================  ==============  ==============
+figure                              flowL1          flowC2e
+==================================  ==============  ==============
+setup slack at global route, SS     +22.40 ps       +30.27 ps
+hold slack at global route, FF      +6.82 ps        +5.55 ps
+setup slack after routed repair     +23.83 ps       +40.01 ps
+hold slack after routed repair      +10.03 ps       +10.19 ps
+router markers, wiring faults       0, 0            0, 0
+global-route wire length            1,575,309 um    1,525,970 um
+tightest area at global route       104%            99%
+standard cells (no taps, fill)      104,218         103,767
+hold buffers (named hold*)          9,378           9,142
+M6 and M7 strap share               not checked     14.4%, 9.1%
+static IR drop, VDD and VSS          not run         2.05%, 1.59%
+==================================  ==============  ==============
+
+The slacks are the flow's own reports, not sign-off. The power grid report
+(``04_power.rpt``) is the same in both runs. On ``build/flowC2e`` these
+passed: the route gate (``make route-gate``), ``make flow-check`` (10 of 10,
+and 13 of 13 fault cases) and ``make checks`` with
+``CHECKS_LAYOUT=build/flowC2e`` (scan 4 of 4, with shift in both clock
+relations, reset 1 of 1, layout 5 of 5, clocks 8 of 8). Their fault cases
+(``make checks-faults``) all failed as they must (scan 4, reset 3, layout 6,
+clocks 6). The IR drop comes from the sign-off tool's ``ir`` part alone
+(``--only ir``, ``build/C2-sign``), run from an export of HEAD with the new
+keep-out so that the workload bench matches the netlist's RTL, against the
+limit of 3%.
+
+Scan order by clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reorder groups a stretch's flops by clock leaf in the order in which the
+chain first meets the leaves. We tried ordering the groups from the latest
+leaf to the earliest, with the arrival at the leaf's register pins taken
+from the timer after the tree is built. On ``build/flowC2g`` the chains
+kept their lengths and passed the scan check (``make check-scan``, 4 of 4),
+but the links jump between leaves across the die:
+
+=============================  ==========  ==========  ==========  ==========
+figure                         flowL1      flowC2c     flowC2e     flowC2g
+=============================  ==========  ==========  ==========  ==========
+keep-out                       2 um        2 um        4 um        4 um
+group order                    first met   latest      first met   latest
+hold ends at CTS hold repair   1,538       842         1,259       745
+buffers of CTS hold repair     5,233       3,123       4,722       3,065
+hold buffers at global route   8,106       6,041       7,610       5,927
+global-route overflow          111         953         24          88
+wire length at global route    1,575 mm    1,687 mm    1,526 mm    1,614 mm
+setup slack at global route    +22.40 ps   +9.25 ps    +30.27 ps   +9.64 ps
+hold buffers, final            9,378       7,154       9,142       7,329
+standard cells, final          104,218     101,896     103,767     101,780
+setup slack, routed repair     +23.83 ps   +12.64 ps   +40.01 ps   +18.69 ps
+=============================  ==========  ==========  ==========  ==========
+
+The order saves a third of the hold buffers put in at CTS and a fifth of
+those in the final layout, but costs 6% to 7% of wire length, more overflow
+and much of the setup slack, so it is not in the flow. Sorting only within runs of four neighbouring groups kept the wire length
+(+1%) and saved just 106 buffers at CTS (``build/flowC2f``, against
+``build/flowC2d`` with the same 3 um keep-out).
+
+Open points
+~~~~~~~~~~~
+
+- Global route still ends 24 tracks over the adjusted capacity, so the goal
+  of none is not met. Twenty of them lie at the pin edges of the north pair
+  in the middle of the die (bank 1 way 1 and bank 2 way 0, y = 109 to
+  136 um, by the channel), three over bank 4 way 1 and one in the south
+  margin.
+- The banks still reach across their memories, which is what fills the
+  south margin and M6 over the pairs.
+- IR drop was not measured on ``build/flowL1``, so the change in drop is
+  not known. VDD at 2.05% is above r08's 1.74% on the older netlist.
+- The whole sign-off and ``make eq-final`` were not run on
+  ``build/flowC2e``.
