@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with its failing case, and the plan was
 fixed before the RTL. R1 to R13 come from the first round, R14 to R18 from a
 second reading of the plan, R19 from writing the specification, and R20 from
-the first synthesis.
+the first synthesis. R21 to R25 come from a review of the settled event-time
+rules against the requirements, the plan and the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,28 @@ the first synthesis.
      - At 8 banks the first synthesis gave about 108,900 cells and about 128,700 placed instances, against the planned 80,000 and near the largest design one sign-off run fits.
      - ``BANKS`` = 6 (81,474 synthesized cells, 12 macros); the floorplan takes three banks a row. The requirements accept 6 banks at banks/8 records per clock.
      - bench ``workload`` (FIGURE records_per_1000_cycles); runs/ cell counts
+   * - R21
+     - serious
+     - WINDOW 2^19, direct trade A at 9,961,472 stored, both feeds at 10,485,760 for two sweeps, then WINDOW 0. Before the ager revisits A's row both feeds reach 14,680,063 in sequence (direct trade X, consolidated trade Y, one bucket). X and A lie 4,718,591 apart, the modular compare takes X as older, and Y evicts X. The note claimed the 2^22 - 1 bound for every write but a raise.
+     - Specification: after a lowering, an entry may lie up to the old WINDOW below P until the first age operation on its row after the B handshake retires it, and the eviction and window test against it are free. The plan derives the case. The reference model notes every bucket that holds entries more than 2^22 - 1 apart. No RTL change.
+     - model test ``test_case_window_lowered`` (case ``window_lowered``)
+   * - R22
+     - serious
+     - WINDOW 1,024, direct trade at 1,000, both feeds at 3,000, then WINDOW 4,096 and a consolidated trade at 3,100. Whether it matches depends on whether the ager reached the row before the write. The note said a retired entry never meets a later record and did not declare the outcome free.
+     - Specification: after a raise, an entry that E passed by more than the old window may be retired or live, and a later record may match it or find it gone as a gap expired. The reference model takes an entry as stale under the smallest window in force since it was stored. No RTL change.
+     - model test ``test_case_window_raised`` (case ``window_raised``)
+   * - R23
+     - minor
+     - The rules did not say whether a first time is an in-sequence time. Direct first time 1,000, then 1,500 and 1,200 is a match under one reading and a gap out of sequence under the other. After a restart the other reading leaves R at the time before the restart, below E.
+     - Specification: a first time replaces both of the last two in-sequence times, so R becomes T and the next time is compared with T. This is what the ingress does (its first time loads both the reference and the last time) and what both models do.
+     - model test ``test_first_time_stands_for_both_last_times``
+   * - R24
+     - serious
+     - WINDOW 0xFFFFF leaves a range margin of 0, and the feeds wait for every sweep, far below BANKS/8 records per clock. Event times sparser than about 2^20 units a sweep cap the rate the same way. The note stated the rate without conditions.
+     - Specification: the rate is stated for WINDOW at most 2^18 and event time advancing at most 2^17 units in any 4,096 cycles on each feed, where the plan shows that the range rule holds a feed only at a lead above 2^18. No RTL change.
+     - not covered by a run: the plan's derivation only. The rate was measured only at the reset window with dense events (sizing table in the model's notes), where those conditions hold.
+   * - R25
+     - minor
+     - Consolidated heartbeat 1,000 and then a direct first time at 10,000,000 give a lead of 9,999,000, past the stated bound of LEAD_LIMIT + 2^21. Lowering LEAD_LIMIT from 2^20 to 0 with a lead of 3,000,000 does the same.
+     - Specification: the bound holds for leads gained through in-sequence times. A first time and a lowered LEAD_LIMIT can leave a larger lead, and the leading feed is then held while the other is enabled. The reference model's lead check allows the lead left by a LEAD_LIMIT write.
+     - model test ``test_lead_after_a_first_time_or_a_lowered_limit``

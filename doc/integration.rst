@@ -33,16 +33,16 @@ the two resets and ``scan_en``. The pin placer sets the order inside each span
 to shorten the wiring, so bits do not follow their index. The exact positions
 are in the LEF abstract.
 
-=============================================  ======  ===================  ==========
-ports                                          edge    span (um)            layers
-=============================================  ======  ===================  ==========
-``direct_*``                                   west    y 101 to 196         M4, M6
-``consolidated_*``                             west    y 5 to 100           M4, M6
-``result_*``                                   east    y 5 to 196           M4, M6
-``csr_*``                                      south   x 5 to 55            M5
-``core_clk``, ``cfg_clk``, resets, ``scan_en``   south   x 136 to 142         M5
-``scan_in[15:0]``, ``scan_out[15:0]``          south   x 73 to 226          M5
-=============================================  ======  ===================  ==========
+==================================================  ======  ===================  ==========
+ports                                               edge    span (um)            layers
+==================================================  ======  ===================  ==========
+``direct_*``                                        west    y 101 to 196         M4, M6
+``consolidated_*``                                  west    y 5 to 100           M4, M6
+``result_*``                                        east    y 5 to 196           M4, M6
+``csr_*``                                           south   x 5 to 55            M5
+``core_clk``, ``cfg_clk``, the resets, ``scan_en``  south   x 136 to 142         M5
+``scan_in[15:0]``, ``scan_out[15:0]``               south   x 73 to 226          M5
+==================================================  ======  ===================  ==========
 
 Clocks
 ------
@@ -118,13 +118,13 @@ registers, with 27 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10%
 on the SRAM's delays. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each
 output loaded with 5 fF.
 
-=================================  ===========  ============  ==============
-interface                          clock        input delay   output delay
-=================================  ===========  ============  ==============
-stream ports and ``result_tready``  ``core_clk`` 360 ps max    410 ps max
-``csr_*``                          ``cfg_clk``  900 ps max    900 ps max
-``scan_in``, ``scan_out``          ``core_clk`` 360 ps max    410 ps max
-=================================  ===========  ============  ==============
+====================================  ============  ============  ==============
+interface                             clock         input delay   output delay
+====================================  ============  ============  ==============
+stream ports and ``result_tready``    ``core_clk``  360 ps max    410 ps max
+``csr_*``                             ``cfg_clk``   900 ps max    900 ps max
+``scan_in``, ``scan_out``             ``core_clk``  360 ps max    410 ps max
+====================================  ============  ============  ==============
 
 Minimum input and output delays are 0 ps, so the chip must give hold at the
 ports no less than that. The resets are held to one ``core_clk`` period from

@@ -14,38 +14,38 @@ Ports
 All stream ports are in ``core_clk``. The register interface is AXI4-Lite in
 ``cfg_clk`` with 32-bit data and no ``prot`` signals.
 
-================================  =====  =========  ==========================================
-port                              dir    width      use
-================================  =====  =========  ==========================================
-``core_clk``                      in     1          core clock, 909 ps
-``cfg_clk``                       in     1          register clock, ``core_clk`` divided by 2
-``core_rst_n``                    in     1          core reset, active low
-``cfg_rst_n``                     in     1          register interface reset, active low
-``direct_tvalid``                 in     1          direct feed
-``direct_tready``                 out    1
-``direct_tdata``                  in     256        input record
-``consolidated_tvalid``           in     1          consolidated feed
-``consolidated_tready``           out    1
-``consolidated_tdata``            in     256        input record
-``result_tvalid``                 out    1          result stream
-``result_tready``                 in     1
-``result_tdata``                  out    256        result beat
-``csr_awvalid``, ``csr_awready``  in/out 1          write address
-``csr_awaddr``                    in     8          byte address
-``csr_wvalid``, ``csr_wready``    in/out 1          write data
-``csr_wdata``                     in     32
-``csr_wstrb``                     in     4          byte strobes
-``csr_bvalid``, ``csr_bready``    out/in 1          write response
-``csr_bresp``                     out    2          always OKAY (0)
-``csr_arvalid``, ``csr_arready``  in/out 1          read address
-``csr_araddr``                    in     8          byte address
-``csr_rvalid``, ``csr_rready``    out/in 1          read data
-``csr_rdata``                     out    32
-``csr_rresp``                     out    2          always OKAY (0)
-``scan_en``                       in     1          scan shift enable, low in functional mode
-``scan_in``                       in     16         scan chain inputs
-``scan_out``                      out    16         scan chain outputs
-================================  =====  =========  ==========================================
+================================  ======  =========  ==========================================
+port                              dir     width      use
+================================  ======  =========  ==========================================
+``core_clk``                      in      1          core clock, 909 ps
+``cfg_clk``                       in      1          register clock, ``core_clk`` divided by 2
+``core_rst_n``                    in      1          core reset, active low
+``cfg_rst_n``                     in      1          register interface reset, active low
+``direct_tvalid``                 in      1          direct feed
+``direct_tready``                 out     1
+``direct_tdata``                  in      256        input record
+``consolidated_tvalid``           in      1          consolidated feed
+``consolidated_tready``           out     1
+``consolidated_tdata``            in      256        input record
+``result_tvalid``                 out     1          result stream
+``result_tready``                 in      1
+``result_tdata``                  out     256        result beat
+``csr_awvalid``, ``csr_awready``  in/out  1          write address
+``csr_awaddr``                    in      8          byte address
+``csr_wvalid``, ``csr_wready``    in/out  1          write data
+``csr_wdata``                     in      32
+``csr_wstrb``                     in      4          byte strobes
+``csr_bvalid``, ``csr_bready``    out/in  1          write response
+``csr_bresp``                     out     2          always OKAY (0)
+``csr_arvalid``, ``csr_arready``  in/out  1          read address
+``csr_araddr``                    in      8          byte address
+``csr_rvalid``, ``csr_rready``    out/in  1          read data
+``csr_rdata``                     out     32
+``csr_rresp``                     out     2          always OKAY (0)
+``scan_en``                       in      1          scan shift enable, low in functional mode
+``scan_in``                       in      16         scan chain inputs
+``scan_out``                      out     16         scan chain outputs
+================================  ======  =========  ==========================================
 
 ``cfg_clk`` rises with every second rising edge of ``core_clk``. Both clocks
 run whenever either reset is released. In functional mode ``scan_en`` is low
@@ -90,19 +90,19 @@ trade and a quote with one key share a bucket.
 Result beat
 -----------
 
-================  =================  =====================================================
-bits              field              meaning
-================  =================  =====================================================
-1:0               result             0 match, 1 gap expired, 2 gap evicted, 3 gap out of sequence
-3:2               type               1 trade, 2 bid, 3 ask
-4                 direct present     the beat carries a direct record
-5                 consolidated pres. the beat carries a consolidated record
-87:8              key                as in the input record
+================  ====================  =====================================================
+bits              field                 meaning
+================  ====================  =====================================================
+1:0               result                0 match, 1 gap expired, 2 gap evicted, 3 gap out of sequence
+3:2               type                  1 trade, 2 bid, 3 ask
+4                 direct present        the beat carries a direct record
+5                 consolidated present  the beat carries a consolidated record
+87:8              key                   as in the input record
 117:96            direct tag
-150:128           direct time        entry time of the direct record
+150:128           direct time           entry time of the direct record
 181:160           consolidated tag
-214:192           consolidated time  entry time of the consolidated record
-================  =================  =====================================================
+214:192           consolidated time     entry time of the consolidated record
+================  ====================  =====================================================
 
 A match carries both sides. A gap carries the one record that it reports, and
 the fields of the absent side are zero. Every reserved bit is driven low.
@@ -172,8 +172,9 @@ Event time
 ----------
 
 Each feed keeps a reference time R, the smaller of its last two in-sequence
-event times, and a watermark valid flag. Heartbeats and records are treated
-alike here, but only records go to the banks. Event times are compared as
+event times, and a watermark valid flag. A first time counts as both of them.
+Heartbeats and records are treated alike here, but only records go to the
+banks. Event times are compared as
 plain 57-bit numbers, and ``R + 2^20`` does not wrap.
 
 A feed without a valid watermark takes its first time against a floor F:
@@ -190,9 +191,10 @@ transfer of the other feed in the same cycle does not count.
 For each record or heartbeat with event time T, in acceptance order:
 
 1. If the feed has no valid watermark and either there is no floor or
-   T >= F, T is the feed's first time. R becomes T and the watermark becomes
-   valid. A record carrying a first time is not stored and leaves as a gap out
-   of sequence, but T is not counted as out of sequence.
+   T >= F, T is the feed's first time. T replaces both of the last two
+   in-sequence times, so R becomes T and the next time is compared with T. The
+   watermark becomes valid. A record carrying a first time is not stored and
+   leaves as a gap out of sequence, but T is not counted as out of sequence.
 2. If the feed has no valid watermark and T < F, T is out of sequence and the
    watermark stays invalid.
 3. Else if R <= T <= R + 2^20, T is in sequence. R becomes the smaller of T
@@ -248,9 +250,13 @@ lets the alignment and range conditions see the R that the transfer may set.
 The alignment and range conditions are taken from registered copies of the
 watermarks and of the banks' flags, so they act on state up to two cycles
 old. A feed can therefore be accepted up to three records past its alignment
-or range bound, and its watermark may lead the other's by at most
-LEAD_LIMIT + 2^21 units. ``tready`` can also be low in other cycles. A feed
-without a valid watermark may always deliver, so both feeds start after reset.
+or range bound, and in-sequence times alone take its watermark at most
+LEAD_LIMIT + 2^21 units past the other's. Two cases are not bounded. A first
+time may lie any distance above its floor, and a write that lowers LEAD_LIMIT
+leaves the present lead in place. In both the leading feed is held, while the
+other feed is enabled, until its lead is back within LEAD_LIMIT. ``tready``
+can also be low in other cycles. A feed without a valid watermark may always
+deliver, so both feeds start after reset.
 An accepted record never waits in the ingress, so acceptance order is the
 order of processing.
 
@@ -278,11 +284,21 @@ the order of the true event times because the rules above keep every entry of
 a bank, and every record that probes it, inside ``2^22 - 1`` units of each
 other. Take P as the lowest previous effective horizon of the banks. No entry
 below ``P - WINDOW`` remains in the table, and no entry or record lies above
-``P + 2^20 - 1 - WINDOW + 3 x 2^20``. This holds for records accepted from the
-fifth cycle after the B handshake of the last WINDOW write that raised WINDOW.
-Where an entry from a record accepted earlier and another entry or record lie
-more than ``2^22 - 1`` units apart, a full bucket may evict either entry, and
-the window test between them may fail or pass.
+``P + 2^20 - 1 - WINDOW + 3 x 2^20``.
+
+A WINDOW write moves both bounds, and entries stored before it can lie outside
+the new ones for a while:
+
+- After a write that raises WINDOW, the upper bound holds for records accepted
+  from the fifth cycle after its B handshake. Entries from records accepted
+  earlier may lie up to the old bound.
+- After a write that lowers WINDOW, an entry may lie up to the old WINDOW below
+  P until the ager visits its row. The first age operation on that row after
+  the B handshake retires it.
+
+Where two such entries, or such an entry and a record, lie more than
+``2^22 - 1`` units apart, a full bucket may evict either entry, and the window
+test between them may fail or pass.
 
 Aging
 -----
@@ -311,11 +327,19 @@ less than 2^22 units from E (see Matching), so the test is exact.
 
 A record that is still to come never matches an entry that the ager retired:
 its event time is at least H, and H is at least E, so it lies more than
-WINDOW above every retired entry. An expired entry is always older than a live
-one, so the live contents of the table do not depend on when the ager runs.
+WINDOW above every retired entry. At a fixed WINDOW an expired entry is always
+older than a live one, so the live contents of the table do not depend on when
+the ager runs.
 The only thing that does is whether an expired entry leaves as a gap expired
 or, when a probe finds its bucket full, as a gap evicted. Either reason is
 correct for an entry that was older than E by more than the window.
+
+A write that raises WINDOW makes one more outcome free. An entry that E had
+passed by more than the old window before the write took effect may have been
+retired already, or may still be live under the new window. A later record
+within the new window of it may therefore match it, or find it gone, in which
+case the entry has left as a gap expired. Both are correct. Lowering WINDOW
+adds no such case, because every later record lies at or above E.
 
 An age operation reserves both places of the bank's age buffer when it issues
 and frees those that it did not fill when it writes back. Every row is visited
@@ -331,6 +355,23 @@ that gap expired beats may leave ahead of record results. The order across
 banks is free. A match is emitted once, and every accepted record leaves in
 exactly one beat, or stays pending in the table.
 
+Throughput
+----------
+
+The block sustains ``BANKS``/8 records per ``core_clk`` cycle across both
+feeds (0.75 at ``BANKS`` = 6) under a uniform key mix, with aging and with
+``result_tready`` high, while all of the following hold:
+
+- WINDOW is at most 2^18;
+- the event time of each feed advances by at most 2^17 units (16.8 ms) in
+  any 4,096 cycles, which is 32 units (4.1 us) a cycle on average.
+
+Under these conditions the range rule holds a feed only until every bank has
+loaded its effective horizon after a core reset, or while the feed's watermark
+leads the other's by more than 2^18 units. Outside them the rate is not
+specified. The range rule may then hold a feed until a sweep ends, and near a
+WINDOW of 2^20 the feeds wait for every sweep.
+
 Latency
 -------
 
@@ -345,12 +386,12 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` may fall at any time. Each passes a
 two-stage synchronizer in its own clock and then acts synchronously.
 
-============  ===================  =============================================================
-reset         minimum low time     effect
-============  ===================  =============================================================
+============  =====================  =============================================================
+reset         minimum low time       effect
+============  =====================  =============================================================
 core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows, about 260 cycles)
 cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting B or R response; registers, counters and traffic are not touched
-============  ===================  =============================================================
+============  =====================  =============================================================
 
 - While the core reset is active and until the table clear has finished,
   ``direct_tready``, ``consolidated_tready`` and ``result_tvalid`` are low.

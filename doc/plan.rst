@@ -15,15 +15,15 @@ structure, the budgets behind it, the floorplan and the clocking.
 Names
 -----
 
-=====================  =====================================================
-item                   name
-=====================  =====================================================
-top and sign-off level ``frc``, one flat level
-clocks                 ``core_clk`` (909 ps), ``cfg_clk`` (1818 ps, generated from ``core_clk`` at its own port)
-resets                 ``core_rst_n``, ``cfg_rst_n``
-modes                  ``func``, ``shift``
-sizing parameter       ``BANKS`` (planned 8, legal 6 to 8, built with 6)
-=====================  =====================================================
+========================  ==========================================================================================
+item                      name
+========================  ==========================================================================================
+top and sign-off level    ``frc``, one flat level
+clocks                    ``core_clk`` (909 ps), ``cfg_clk`` (1818 ps, generated from ``core_clk`` at its own port)
+resets                    ``core_rst_n``, ``cfg_rst_n``
+modes                     ``func``, ``shift``
+sizing parameter          ``BANKS`` (planned 8, legal 6 to 8, built with 6)
+========================  ==========================================================================================
 
 We keep one level. The hazards of this design (the broadcast to eight banks,
 the convergence at the merge and the bank loop) all lie between units that a
@@ -61,15 +61,15 @@ AXI4-Stream. The registers sit behind AXI4-Lite in ``cfg_clk``.
 Units
 -----
 
-=================  ==================  ==============================================================
-unit               module              contents
-=================  ==================  ==============================================================
-ingress (2)        ``frc_ingress``     port register, sequence and restart rule, watermark, alignment, hash, broadcast
-bank (``BANKS``)   ``frc_bank``        queue per feed with arrival order, issue arbiter, ager, table clear, two SRAM ways, compare and update, bypass, result queue, age buffer
-merge              ``frc_merge``       transport registers, age results first then round robin, output register and skid buffer
-registers          ``frc_csr``         AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``
-wrappers           ``frc_sram``, ``frc_clock_gate``, ``frc_sync``   ``fakeram_256x128``, the ICG cell, the two-stage synchronizer
-=================  ==================  ==============================================================
+================  ==============================================  ========================================================================================================================================
+unit              module                                          contents
+================  ==============================================  ========================================================================================================================================
+ingress (2)       ``frc_ingress``                                 port register, sequence and restart rule, watermark, alignment, hash, broadcast
+bank (``BANKS``)  ``frc_bank``                                    queue per feed with arrival order, issue arbiter, ager, table clear, two SRAM ways, compare and update, bypass, result queue, age buffer
+merge             ``frc_merge``                                   transport registers, age results first then round robin, output register and skid buffer
+registers         ``frc_csr``                                     AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``
+wrappers          ``frc_sram``, ``frc_clock_gate``, ``frc_sync``  ``fakeram_256x128``, the ICG cell, the two-stage synchronizer
+================  ==============================================  ========================================================================================================================================
 
 Pipeline and latency
 --------------------
@@ -165,7 +165,9 @@ record that probes them lie within 2^22 - 1 units of each other. We derive
 that bound here from the rules of the interface note. Let s = 2^20.
 
 A feed's R moves up only through in-sequence times, each at most s above the
-R before it, and R is the smaller of the last two. Starting from a watermark W
+R before it, and R is the smaller of the last two. A first time stands for both
+of them, so the time after it is compared with the first time itself, and so is
+the first time after a restart or an enable change. Starting from a watermark W
 with the last time at most W + s, three more records can reach W + 3s, and R
 then stands at most W + 2s. The watermark, the banks' range flags and
 ``tready`` are each registered, so a record accepted in one cycle reaches the
@@ -193,8 +195,47 @@ window of 2^19. A sweep takes at most 3,843 cycles, in which the sizing
 workload of the model's notes (0 to 2 units between events, two records a
 cycle) moves about 4,000 units, so the margin does not throttle it. A window
 near 2^20 leaves almost no margin, and the feeds then wait for every sweep.
-Raising WINDOW breaks the bound for entries stored under the old margin, which
-the interface note leaves free.
+
+A WINDOW write moves both ends of the span at once, so the entries already
+stored can break it for a while:
+
+- A raise lowers the margin but not the entries stored under the old one, which
+  can lie up to the old upper bound until they leave.
+- A lowering raises the margin at once, while an entry up to the old WINDOW
+  below P stays until the ager visits its row. That visit retires it, because E
+  is at least P. Until then a new record can be stored up to
+  ``P + 4s - 1 - WINDOW``, more than 2^22 - 1 above the old entry.
+
+Both cases are left free in the interface note, since their outcome depends on
+when the ager reaches the row. Keeping the margin of the largest WINDOW in
+force since the start of the last full sweep would close the second case, at
+the cost of a register and a compare in every bank. We did not take it. The
+old entry is already expired under the new window, so all that it could change
+is which of the two entries a full bucket gives up, and the window test against
+an expired entry, for at most one sweep after the write.
+
+A raise also makes the retired-partner argument below depend on the ager. An
+entry that E passed by more than the old window may have been retired before
+the write took effect, or may still be live under the new one, and a later
+record within the new window may then match it or not. The interface note
+leaves that outcome free too. A lowering has no such case, because every later
+record lies at or above E.
+
+The range rule also caps the sustained rate. E moves at most once per sweep
+(4,096 cycles at most), and a feed is held while its R is more than m past P,
+the value E had one sweep earlier. Take a workload whose event time advances by
+at most 2^17 units in any 4,096 cycles on each feed, with WINDOW at most 2^18,
+so that ``m >= 2^20 - 1 - 2^18``. Every advance is below s, so E reaches H at
+every sweep, and P trails H by at most two sweeps of advance, 2^18. H lies
+below the lagging feed's R only by the records still queued, a few cycles of
+advance, less than 2^17. A feed that leads the other by at most 2^18 is
+therefore at most ``P + 2^19 + 2^17`` (655,360 units past P), below m, and the
+range rule holds it only at a larger lead, where a LEAD_LIMIT of 2^18 would hold
+it as well. The interface note states the sustained rate under these conditions.
+The cap is 32 units (4.1 us) of event time a cycle, about 4,500 times real
+time, so a 6.5-hour session replays in about 5.2 s. The rate itself was
+measured only at the reset window with events 0 to 2 units apart (the sizing
+table in the model's notes), where the range rule never holds.
 
 No record meets a partner that the ager retired. Every H is at most the
 reference time of each valid feed, and a first time is at least the floor:
@@ -211,11 +252,14 @@ records to the restart and is then held by the alignment and range rules
 until the other feed and the sweeps have caught up.
 
 The protocol model checks these rules at its small scale (see the model's
-notes), but its runs with restarts and with enable changes do not finish in
-the five minutes allowed, so those two rules rest on the argument above and on
-partial runs. The model also shows that the range bound counted from the
-present E, even with the margin reduced by the window, still lets a stale
-entry and a new one lie 2^22 apart.
+notes). Its restart runs allow one restart of one feed per run, and its enable
+run one disable of either feed and the enable after it, each with a lag of one
+record past a block. A second restart, restarts of both feeds together, a
+second disable and a lag of three records in those scenarios rest on the
+argument above. The model also shows that the range bound
+counted from the present E, even with the margin reduced by the window, still
+lets a stale entry and a new one lie 2^22 apart. WINDOW writes are not in the
+model.
 
 Floorplan
 ---------
@@ -233,8 +277,14 @@ At the freeze the netlist gave a core of 295.056 x 196.56 um and a die of
 - The macros stand upright in two rows, flush with the north and south core
   edges. Banks 0 to 3 fill the north row and banks 4 to 7 the south row, so
   banks b and b+4 share a column. In each bank way 0 is mirrored and way 1 is
-  not, so their pins face a logic strip of about 29 um between them that holds
-  the bank pipeline. Neighbouring banks stand back to back.
+  not, so their pins face a logic strip of 50 um between them that holds
+  the bank pipeline. Neighbouring banks stand back to back. A strip of 29 um
+  was too narrow: the placer pushed two banks' logic across their own
+  memories, and their wires then overflowed M6, the only east-west layer over
+  a memory (runs/ r08).
+- During global placement the channel over each memory is held to 20% cell
+  density, since there it is the only stretch with M2 and M4 for the
+  broadcast and the results.
 - The channel between the rows is 204 - 2 x 84 = 36 um. It carries the feed
   broadcast and the bank queues, which sit at its edge next to their bank.
 - Each macro row sends its four banks' results (176 wires a bank, about 700 a
@@ -258,8 +308,8 @@ Clocks, resets and scan
   The minimum lengths are in the interface note.
 - Shift mode runs both clocks at 200 MHz with ``scan_en`` high. All flip-flops
   are scan flops in 16 chains whose lengths differ by at most one, stitched by
-  location after global placement, with lockup latches where a chain crosses
-  between clocks. No chain ends on a synchronizer's first stage, whose second
+  location in north-south bands after global placement, with lockup latches
+  where a chain crosses between clocks. No chain ends on a synchronizer's first stage, whose second
   stage follows it directly. After the clock tree each chain's flops are
   regrouped by clock leaf between its lockup latches, so that most links see
   no skew and need no hold buffer.

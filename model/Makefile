@@ -11,9 +11,11 @@ RULES := HOLD_UNLOADED=true FLOOR_FIRST=true RESTART_CLEARS=true SETTLE=true RAN
 CUT := HEARTBEATS=false ADVANCE_ANY=false
 
 # RUNS
-# The specification's rules without and with heartbeats, with restarts and with enable changes.
-# The old-* runs take one rule back to its former version and must find the error it let through.
-PROTOCOL_RUNS := protocol-rules protocol-heartbeats protocol-restart protocol-enable
+# The specification's rules without and with heartbeats, with one restart of each feed and with
+# enable changes. The old-* runs take one rule back to its former version and must find the error
+# it let through.
+PROTOCOL_RUNS := protocol-rules protocol-heartbeats protocol-restart-direct protocol-restart-consolidated \
+	protocol-enable
 OLD_RUNS := old-startup old-range-current old-disabled-queue
 PIPELINE_RUNS := pipeline-plan pipeline-progress
 MUTANT_RUNS := mutant-bypass-w mutant-bypass-previous mutant-block-on-write mutant-horizon-queue \
@@ -41,11 +43,18 @@ protocol-rules:
 protocol-heartbeats:
 	@$(RUN) $@ $(PROTOCOL) pass $(RULES) ADVANCE_ANY=false LAG=2
 
-protocol-restart:
-	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT) JUMPS=true LAG=1 SPAN=32 CHOICES=11
+# Two times out of sequence in a run, enough for one restart, on one feed only. Both feeds in
+# one run do not finish in 300 s.
+RESTART := $(RULES) $(CUT) JUMPS=true JUMP_LIMIT=2 LAG=1 SPAN=32 CHOICES=11
+
+protocol-restart-direct:
+	@$(RUN) $@ $(PROTOCOL) pass $(RESTART) JUMP_FEED=0
+
+protocol-restart-consolidated:
+	@$(RUN) $@ $(PROTOCOL) pass $(RESTART) JUMP_FEED=1
 
 protocol-enable:
-	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT) TOGGLES=true LAG=1 SPAN=32
+	@$(RUN) $@ $(PROTOCOL) pass $(RULES) $(CUT) TOGGLES=true DISABLE_LIMIT=1 LAG=1 SPAN=32
 
 # OLD RULES
 old-startup:

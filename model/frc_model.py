@@ -14,6 +14,7 @@ EVENT_TIME_BITS = 57
 ENTRY_TIME_BITS = 23
 ENTRY_TIME_MASK = (1 << ENTRY_TIME_BITS) - 1
 STEP = 1 << 20
+SPAN_LIMIT = (1 << 22) - 1
 RANGE = 1 << 20
 
 DIRECT = 0
@@ -297,6 +298,7 @@ class Entry:
     time: int                  # entry time
     tag: int
     serial: int                # position in the acceptance order
+    event_time: int = 0
 
     def side(self):
         return (self.tag, self.time)
@@ -426,6 +428,8 @@ class Reconciler:
                                   "DIRECT_OUT_OF_SEQUENCE", "CONSOLIDATED_OUT_OF_SEQUENCE",
                                   "DIRECT_RESTARTS", "CONSOLIDATED_RESTARTS"), 0)
         window_writes = []
+        window_low = window
+        lead_allowance = [None, None]
         steps = []
         cycle = None
         before_cycle = [feeds[f].snapshot() for f in FEEDS]
@@ -440,9 +444,16 @@ class Reconciler:
                     control = new
                 elif event.address == REGISTERS["WINDOW"]:
                     window = event.value & 0xFFFFF
+                    window_low = min(window_low, window)
                     window_writes.append(event.cycle)
                 elif event.address == REGISTERS["LEAD_LIMIT"]:
                     lead_limit = min(event.value & 0x1FFFFF, 1 << 20)
+                    # A lowered limit leaves the present lead in place; the feed is held until it is back within.
+                    for feed in FEEDS:
+                        if feeds[feed].valid and feeds[1 - feed].valid:
+                            lead = feeds[feed].reference - feeds[1 - feed].reference
+                            if lead > lead_limit:
+                                lead_allowance[feed] = max(lead, lead_allowance[feed] or 0)
                 elif event.address == REGISTERS["COUNTER_CLEAR"] and event.value & 1:
                     counters = dict.fromkeys(counters, 0)
                 continue
@@ -460,7 +471,12 @@ class Reconciler:
             other_enabled = control >> (1 - feed) & 1
             if state.valid and other_enabled and other.valid:
                 lead = state.reference - other.reference
-                if lead > lead_limit + 2 * STEP:
+                bound = lead_limit + 2 * STEP
+                if lead <= lead_limit:
+                    lead_allowance[feed] = None
+                elif lead_allowance[feed] is not None:
+                    bound = max(bound, lead_allowance[feed] + 2 * STEP)
+                if lead > bound:
                     outcome.notes.append(f"line {event.line}: {FEED_NAMES[feed]} leads by {lead} units, "
                                          "past the alignment bound")
 
@@ -474,10 +490,11 @@ class Reconciler:
                 counters[f"{name}_RESTARTS"] += 1
             if not event.record.is_heartbeat:
                 counters[f"{name}_RECORDS"] += 1
-            steps.append(dict(event=event, status=status, window=window, enabled=enabled,
+            steps.append(dict(event=event, status=status, window=window, window_low=window_low, enabled=enabled,
                               reference_before=reference_before if valid_before else None,
                               references=(feeds[0].reference if feeds[0].valid else None,
                                           feeds[1].reference if feeds[1].valid else None)))
+            window_low = window
 
         for step in steps:
             event = step["event"]
@@ -490,6 +507,7 @@ class Reconciler:
         self.final_references = tuple(feeds[f].reference if feeds[f].valid else None for f in FEEDS)
         self.final_enabled = tuple(f for f in FEEDS if control >> f & 1)
         self.final_window = window
+        self.final_window_low = window_low
         outcome.counters.update({k: (v, v) for k, v in counters.items()})
         return steps
 
@@ -543,6 +561,12 @@ class Reconciler:
 
     # Probe, match, insert and evict, bank by bank in acceptance order
     def _table_pass(self, steps, bounds, outcome):
+        def smallest_window(entry, until):
+            lows = [steps[j]["window_low"] for j in range(entry.serial + 1, min(until, len(steps) - 1) + 1)]
+            if until >= len(steps):
+                lows.append(self.final_window_low)
+            return min([steps[entry.serial]["window"]] + lows)
+
         tables = {}
         positions = [0] * self.banks
         certain = dict.fromkeys(RESULT_NAMES, 0)
@@ -566,7 +590,8 @@ class Reconciler:
                 continue
             bank, row = bank_and_row(record.key, self.banks)
             source = event.feed
-            incoming = Entry(source, record.kind, record.key, record.entry_time, record.tag, index)
+            incoming = Entry(source, record.kind, record.key, record.entry_time, record.tag, index,
+                             record.event_time)
 
             if step["status"] in NOT_STORED:
                 emit(bank, (GAP_OUT_OF_SEQUENCE,), gap_beat(GAP_OUT_OF_SEQUENCE, incoming), (index,), True)
@@ -576,8 +601,18 @@ class Reconciler:
             bound = bounds[index]
             ways = tables.setdefault((bank, row), [None] * WAYS)
 
+            # The ager may have retired an entry under any window in force since it was stored.
             def stale(entry):
-                return bound is not None and expired(entry, bound, window)
+                return bound is not None and expired(entry, bound, smallest_window(entry, index))
+
+            apart = [entry for entry in ways if entry is not None
+                     and abs(entry.event_time - incoming.event_time) > SPAN_LIMIT]
+            if apart:
+                outcome.notes.append(f"line {event.line}: the bucket holds an entry more than 2^22 - 1 units "
+                                     "from the record, so the eviction and the window test between them are free")
+            elif all(ways) and abs(ways[0].event_time - ways[1].event_time) > SPAN_LIMIT:
+                outcome.notes.append(f"line {event.line}: the bucket's entries lie more than 2^22 - 1 units "
+                                     "apart, so the eviction is free")
 
             action, way = probe(ways, incoming, window)
             if action == "match":
@@ -613,7 +648,7 @@ class Reconciler:
                 if entry is None:
                     continue
                 window = self.final_window
-                may = bound is not None and expired(entry, bound, window)
+                may = bound is not None and expired(entry, bound, smallest_window(entry, len(steps)))
                 must = horizon is not None and expired(entry, horizon, window)
                 outcome.leftovers.append(Leftover(bank, row, way, entry, may or must, must))
                 if must:

@@ -19,11 +19,19 @@ const
   SLOTS: 2;
   GHOSTS: 1;
   CHOICES: 14;
+  JUMP_FEED: 2;
+  JUMP_LIMIT: 4;
+  TOGGLE_FEED: 2;
+  DISABLE_LIMIT: 4;
 
 -- SCENARIOS
 -- JUMPS lets a record or heartbeat take any of the out-of-sequence times below, so feeds can
 -- restart. TOGGLES lets the register interface disable and enable a feed. ADVANCE_ANY lets
 -- a sweep move the effective horizon by any amount up to STEP; else it moves as far as it may.
+-- JUMP_FEED (0, 1, or 2 for both) is the feed that may take such times, at most JUMP_LIMIT
+-- times a run. TOGGLE_FEED is the feed whose enable may change, and DISABLE_LIMIT bounds its
+-- disables. A disabled feed may always be enabled again, so a run never ends in a state with
+-- no rule to fire.
 -- HEARTBEATS lets a feed send heartbeats as well as records. PROGRESS checks that each feed
 -- can always be accepted again (a slow pass over every state).
   JUMPS: false;
@@ -110,6 +118,8 @@ var
   row_visited: boolean;
   ghosts: array [0..GHOSTS-1] of ghost_t;
   outstanding: 0..SLOTS + 2;          -- records accepted and not yet in a result
+  jumps: 0..JUMP_LIMIT;
+  disables: 0..DISABLE_LIMIT;
 
 -- TIME ARITHMETIC
 
@@ -259,12 +269,9 @@ begin
   return MODULUS - STEP + (choice - 4 * STEP - 1);
 end;
 
-function choice_allowed(feed: feed_t; choice: 0..CHOICES-1): boolean;
-var t: reach_t;
+-- Times that a feed in order would send
+function ordinary(feed: feed_t; choice: 0..CHOICES-1): boolean;
 begin
-  t := anchor(feed) + choice_offset(choice);
-  if t < 0 | t >= SPAN then return false; endif;
-  if JUMPS then return true; endif;
   if feeds[feed].valid then
     return choice_offset(choice) >= 0 & choice_offset(choice) <= STEP;
   endif;
@@ -272,6 +279,15 @@ begin
     return choice_offset(choice) >= -STEP & choice_offset(choice) <= 2 * STEP;
   endif;
   return choice_offset(choice) >= -STEP & choice_offset(choice) <= STEP;
+end;
+
+function choice_allowed(feed: feed_t; choice: 0..CHOICES-1): boolean;
+var t: reach_t;
+begin
+  t := anchor(feed) + choice_offset(choice);
+  if t < 0 | t >= SPAN then return false; endif;
+  if ordinary(feed, choice) then return true; endif;
+  return JUMPS & jumps < JUMP_LIMIT & (JUMP_FEED = 2 | feed = JUMP_FEED);
 end;
 
 -- Sequence rules; returns false for a time out of sequence.
@@ -519,6 +535,8 @@ begin
     ghosts[g].time := 0;
   endfor;
   outstanding := 0;
+  jumps := 0;
+  disables := 0;
 end;
 
 -- FEEDS
@@ -535,6 +553,7 @@ ruleset feed: feed_t; key: key_t; choice: 0..CHOICES-1 do
   var settling: boolean;
   begin
     t := anchor(feed) + choice_offset(choice);
+    if !ordinary(feed, choice) then jumps := jumps + 1; endif;
     if feeds[feed].valid then before := feeds[feed].reference; else before := t; endif;
     settling := !feeds[feed].valid;
     if blocked(feed, feeds[feed].valid, feeds[feed].reference) then
@@ -562,9 +581,10 @@ end;
 
 ruleset feed: feed_t do
   rule "toggle enable"
-    TOGGLES
+    TOGGLES & (TOGGLE_FEED = 2 | feed = TOGGLE_FEED) & (!feeds[feed].enabled | disables < DISABLE_LIMIT)
   ==>
   begin
+    if feeds[feed].enabled then disables := disables + 1; endif;
     feeds[feed].enabled := !feeds[feed].enabled;
     clear_feed_time(feeds[feed]);
     settle();

@@ -130,6 +130,50 @@ def test_floor():
     assert frc.FeedTime().observe(7, (False, False, 0)) == frc.FIRST
 
 
+def test_first_time_stands_for_both_last_times():
+    # After a core reset, a first time then 1,500 leaves R at the first time, so 1,200 is in sequence.
+    feed = frc.FeedTime()
+    assert feed.observe(1000) == frc.FIRST
+    assert feed.observe(1500) == frc.IN_SEQUENCE and feed.reference == 1000
+    assert feed.observe(1200) == frc.IN_SEQUENCE and feed.reference == 1200
+    # After a restart, the next in-sequence time is compared with the new first time, not the old R.
+    other = (True, True, 1000)
+    feed = frc.FeedTime()
+    feed.observe(1000, other)
+    assert feed.observe(5_000_000, other) == frc.OUT_OF_SEQUENCE
+    assert feed.observe(5_000_010, other) == frc.RESTART
+    assert feed.observe(5_000_020, other) == frc.FIRST
+    assert feed.observe(5_000_030, other) == frc.IN_SEQUENCE and feed.reference == 5_000_020
+    assert feed.observe(2000, other) == frc.OUT_OF_SEQUENCE and feed.reference == 5_000_020
+
+
+def lead_notes(outcome):
+    return [note for note in outcome.notes if "alignment bound" in note]
+
+
+def test_lead_after_a_first_time_or_a_lowered_limit():
+    # A first time may lead by any amount; the feed is then held until the other has caught up.
+    first = [frc.Accepted(10, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT)),
+             frc.Accepted(11, frc.DIRECT, frc.Record(0, timestamp=10_000_000 * UNIT)),
+             frc.Accepted(20, frc.CONSOLIDATED, frc.Record(0, timestamp=1_000_000 * UNIT)),
+             frc.Accepted(30, frc.CONSOLIDATED, frc.Record(0, timestamp=2_000_000 * UNIT))]
+    assert lead_notes(frc.Reconciler().run(first)) == []
+    # Seven in-sequence steps take the lead to 3,120,000, within LEAD_LIMIT + 2^21. Lowering LEAD_LIMIT
+    # to 0 leaves that lead in place, and the records accepted past it are legal.
+    def direct_step(cycle, step):
+        return frc.Accepted(cycle, frc.DIRECT, frc.Record(0, timestamp=(1000 + step * 520_000) * UNIT))
+
+    lowered = [frc.Accepted(10, frc.DIRECT, frc.Record(0, timestamp=1000 * UNIT)),
+               frc.Accepted(11, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT))]
+    lowered += [direct_step(20 + step, step) for step in range(1, 8)]
+    lowered.append(frc.RegisterWrite(30, frc.REGISTERS["LEAD_LIMIT"], 0))
+    lowered.append(direct_step(31, 8))
+    assert lead_notes(frc.Reconciler().run(lowered)) == []
+    # A lead that grows 2^21 past the one left in place is still reported.
+    lowered += [direct_step(40 + step, step) for step in range(9, 14)]
+    assert lead_notes(frc.Reconciler().run(lowered))
+
+
 def test_entry_time_difference_wraps():
     assert frc.time_difference(5, (1 << 23) - 3) == 8
     assert frc.time_difference((1 << 23) - 3, 5) == -8
@@ -239,6 +283,27 @@ def test_stale_entry_may_leave_either_way():
     outcome = frc.Reconciler().run(events)
     assert [(r.position, r.reasons) for r in outcome.results] == [(None, (frc.GAP_EVICTED, frc.GAP_EXPIRED))]
     assert [(left.entry.tag, left.must_expire) for left in outcome.leftovers] == [(3, False), (2, True)]
+
+
+def test_case_window_lowered():
+    # Entries more than 2^22 - 1 apart after a lowering: the model follows the modular comparison
+    # and says that the eviction is free.
+    outcome = run_case("window_lowered.case")
+    free = [note for note in outcome.notes if "2^22 - 1" in note]
+    assert free and all("free" in note for note in free)
+    assert [left.must_expire for left in outcome.leftovers if left.entry.tag == 1] == [True]
+
+
+def test_case_window_raised():
+    # The partner was stale under the window in force before the raise, so the match is not certain.
+    outcome = run_case("window_raised.case")
+    assert [r.reasons for r in outcome.results] == [(frc.MATCH,)]
+    assert any("may already have left as gap expired" in note for note in outcome.notes)
+    # At the window it had all along there is no doubt.
+    events, banks = frc.parse_case((CASES / "window_raised.case").read_text().splitlines())
+    steady = [event for event in events if not isinstance(event, frc.RegisterWrite)]
+    steady.insert(0, frc.RegisterWrite(0, frc.REGISTERS["WINDOW"], 4096))
+    assert not any("gap expired" in note for note in frc.Reconciler(banks).run(steady).notes)
 
 
 def test_every_case_file_runs():
