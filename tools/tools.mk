@@ -20,6 +20,10 @@ SIM := poppy
 SIM_VERSION = $(shell $(SIM) --version)
 SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
 
+# The design starts from a drawn state and keeps its assertions, which a check must not drop.
+# $(1) is the seed.
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
+
 # EQUIVALENCE
 # The reference is the RTL as word-level cells, written by the synthesis tool. The checker refuses
 # paths through a symbolic link and inputs in its working folder, so it runs in the real folder
