@@ -148,7 +148,8 @@ mutants:
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
 # fault sets, and then the sign-off command on the result. Each step runs even when an earlier one
 # fails; the last line counts them, and the command's own verdict stands above it.
-SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate checks checks-faults signoff-run
+SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate checks checks-faults \
+	bench-random-start views-check views-faults signoff-run
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=
@@ -170,6 +171,26 @@ power-sources:
 # MODEL
 model:
 	$(MAKE) -C model
+
+# FORMAL
+# The bank's surviving mutant against the bank, and a mutant that must fail (formal/).
+.PHONY: formal bench-random-start
+formal:
+	$(MAKE) -C formal
+
+# RANDOM START
+# The testbench from a random start state of the design, with its assertions on.
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_TEST ?= reset_min
+BENCH_FILES = sim/fakeram_256x128.sv sim/icg_cells.sv $(RTL) \
+	$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-random-start:
+	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
+	    $(SIM_RUN) $(BENCH_FILES) --top frc_tb $(call SIM_RANDOM_START,$$seed) +test=$(RANDOM_START_TEST) \
+	        +period_ns=0.909 > $(BUILD)/random_start.$$seed.log 2>&1 && echo "seed $$seed passed" || \
+	        { echo "seed $$seed failed"; grep -m3 "ERROR" $(BUILD)/random_start.$$seed.log; failed=1; }; \
+	done; [ $$failed -eq 0 ]
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails; the last line counts them.

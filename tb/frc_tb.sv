@@ -138,6 +138,8 @@ module frc_tb;
   bit      feed_pause[2];
   int      past_bound[2];
   int      past_range[2];
+  longint  first_hold_until[2] = '{-1, -1};   // tready stays low after a transfer without a watermark
+  bit      lead_open[2];                       // a first time put the feed far ahead: its lead is not bounded
   longint  accept_edge_of[int];
   longint  accepted_total[2];
 
@@ -280,6 +282,9 @@ module frc_tb;
       past_range[source] = 0;
     end
 
+    if (!model.mark_valid[source])
+      first_hold_until[source] = edge_count + 3;
+
     model.now = edge_count;
     model.accept(r, edge_count);
     if (trace)
@@ -287,9 +292,18 @@ module frc_tb;
                source == DIRECT ? "direct" : "consolidated", r.kind, event_time_of(r.timestamp),
                entry_time_of(r.timestamp), r.tag, r.id);
 
-    // lead bound after the record, away from restarts and register changes
+    // lead bound after the record, away from restarts and register changes. A first time has no
+    // ceiling, so a lead that it makes is free until the other feed comes within LEAD_LIMIT.
     t = event_time_of(r.timestamp);
-    if (model.mark_valid[source] && model.mark_valid[other] && model.enabled(other) &&
+    for (int s = 0; s < 2; s++) begin
+      if (model.special_edge[source] == edge_count && model.mark_valid[s] && model.mark_valid[1 - s] &&
+          model.reference[s] - model.reference[1 - s] > model.lead_maximum(edge_count - 16) + 2 * SPAN)
+        lead_open[s] = 1;
+      if (!model.mark_valid[s] || !model.mark_valid[1 - s] ||
+          model.reference[s] - model.reference[1 - s] <= model.lead_maximum(edge_count - 16))
+        lead_open[s] = 0;
+    end
+    if (!lead_open[source] && model.mark_valid[source] && model.mark_valid[other] && model.enabled(other) &&
         edge_count - model.special_edge[source] > 3 && edge_count - model.special_edge[other] > 3 &&
         !model.config_changed_since(0, edge_count - 8) &&
         model.reference[source] - model.reference[other] >
@@ -313,12 +327,14 @@ module frc_tb;
     return model.reference[source] - model.reference[other] > model.lead_maximum(edge_count - 16);
   endfunction
 
-  // beyond the range bound by the state before this edge's records: every valid E lies at or below
-  // the highest horizon bound of the epoch, so a watermark more than 2^19 above it is out of range
+  // beyond the range bound by the state before this edge's records: every previous effective
+  // horizon lies at or below the highest horizon bound of the epoch, so a watermark more than
+  // 2^20 - 1 - WINDOW above it is out of range (the smallest recent WINDOW gives the widest margin)
   function automatic bit beyond_range(int source);
     if (!range_known || !model.mark_valid[source] || model.horizon_bound() < 0)
       return 0;
-    return model.reference[source] - model.horizon_bound() > SPAN / 2;
+    return model.reference[source] - model.horizon_bound() >
+           SPAN - 1 - model.window_minimum(edge_count - 64);
   endfunction
 
   // the horizon has stood valid without back-pressure through this edge
@@ -480,6 +496,10 @@ module frc_tb;
           if (!control_at(edge_count - 2)[s] && core_low == 0 && edge_count - core_drop_edge > 4)
             fail($sformatf("%s_tready high while the feed is disabled",
                            s == DIRECT ? "direct" : "consolidated"));
+          if (edge_count <= first_hold_until[s])
+            fail($sformatf("%s_tready high %0d cycles after a transfer without a valid watermark",
+                           s == DIRECT ? "direct" : "consolidated",
+                           edge_count - first_hold_until[s] + 3));
         end
         if (sampled_tvalid[s] && sampled_tready[s] === 1'b1 && offered[s])
           accept_feed(s, s == DIRECT ? direct_beyond : consolidated_beyond,
@@ -515,6 +535,8 @@ module frc_tb;
       first_active_edge = -1;
       past_bound = '{0, 0};
       past_range = '{0, 0};
+      first_hold_until = '{-1, -1};
+      lead_open = '{0, 0};
       result_held = 0;
     end
 
@@ -897,6 +919,7 @@ module frc_tb;
       start = edge_count;
       while (queued(DIRECT) > 0 || queued(CONSOLIDATED) > 0 ||
              offered[DIRECT] || offered[CONSOLIDATED]) begin
+        restart_idle_feed();
         @(negedge core_clk);
         if (edge_count - start > limit) begin
           fail($sformatf("feeds stalled: %0d direct and %0d consolidated records not accepted in %0d cycles",
@@ -910,6 +933,16 @@ module frc_tb;
         end
       end
     endtask
+
+    // A feed left without a valid watermark holds the other feed back. When it has nothing to
+    // send, its decoder's next heartbeat is sent at the floor, as an idle decoder would.
+    function automatic void restart_idle_feed();
+      longint floor_value;
+      for (int s = 0; s < 2; s++)
+        if (model.enabled(s) && !model.mark_valid[s] && queued(s) == 0 && !offered[s] &&
+            queued(1 - s) > 0 && model.floor_of(s, -2, floor_value))
+          heartbeat(s, floor_value);
+    endfunction
 
     task automatic wait_accepted(int id, int limit = 20000);
       longint start;
@@ -1174,8 +1207,11 @@ module frc_tb;
       wait_sent(limit);
       while ((model.enabled(DIRECT) && model.reference[DIRECT] < target) ||
              (model.enabled(CONSOLIDATED) && model.reference[CONSOLIDATED] < target)) begin
+        // a feed far ahead of the other is held by alignment, so only the other one steps
         for (int s = 0; s < 2; s++)
-          if (model.enabled(s) && model.reference[s] < target) begin
+          if (model.enabled(s) && model.reference[s] < target &&
+              !(model.enabled(1 - s) && model.mark_valid[1 - s] &&
+                model.reference[s] - model.reference[1 - s] > SPAN / 2)) begin
             longint step;
             step = model.reference[s] + SPAN / 2;
             if (step > target)
@@ -1808,8 +1844,11 @@ module frc_tb;
       wait_quiet();
       buckets.delete();
 
-      // One bank alone holds a valid E: since a restart the others wait with age results behind the
-      // stalled port. Its range bound must still hold a feed that leads the other by over 2^19 units.
+      // One bank alone can age: the others wait with age results behind the stalled port, so their
+      // previous effective horizons stand still. With WINDOW at 2^19 the range rule must hold a feed
+      // that climbs 2^19 units past them, before the alignment rule would at 2^20.
+      csr_write(REG_WINDOW, 32'h80000);
+      window = model.window();
       for (int free_bank = 0; free_bank < banks; free_bank++) begin
         drain();
         t = now_time;
@@ -1822,9 +1861,6 @@ module frc_tb;
         advance(t + window + 1000);
         cycles(5000);
         base = model.reference[DIRECT];
-        heartbeat(DIRECT, base - 100);
-        heartbeat(DIRECT, base - 99);
-        wait_sent();
         cycles(4096 + 64);
         range_known = 1;
         taken = accepted_total[CONSOLIDATED];
@@ -1833,8 +1869,10 @@ module frc_tb;
           heartbeat(CONSOLIDATED, base + step * (SPAN / 64));
         end
         cycles(2000);
-        $display("NOTE bank %0d alone with a valid E: the consolidated feed took %0d of 96 heartbeats",
+        $display("NOTE bank %0d alone aging: the consolidated feed took %0d of 96 heartbeats",
                  free_bank, accepted_total[CONSOLIDATED] - taken);
+        if (accepted_total[CONSOLIDATED] - taken >= 96)
+          fail("consolidated feed not held by the range rule while the other banks could not age");
         top = base + 48 * (SPAN / 64);
         heartbeat(DIRECT, top);
         heartbeat(DIRECT, top);
@@ -1997,24 +2035,30 @@ module frc_tb;
       traffic(200);
       wait_quiet();
 
-      // restart after a break of three spans, on both feeds, with a pair across it
+      // restart after a break of three spans, on both feeds, with a pair across it: the restarting
+      // time is out of sequence too, and the heartbeat after it is the feed's first time
       results_before = model.results;
       jump = now_time + 3 * SPAN;
       key = fresh_key();
       void'(send(DIRECT, TRADE, random_key(), jump));
+      heartbeat(DIRECT, jump);
+      heartbeat(DIRECT, jump);
       void'(send(DIRECT, BID, key, jump + 1));
       void'(send(CONSOLIDATED, ASK, random_key(), jump));
+      heartbeat(CONSOLIDATED, jump);
+      heartbeat(CONSOLIDATED, jump);
       void'(send(CONSOLIDATED, BID, key, jump + 1));
       now_time = jump + 2;
       wait_quiet();
       if (model.restarts_total[DIRECT] != 1 || model.restarts_total[CONSOLIDATED] != 1 ||
-          model.results[MATCH] != results_before[MATCH] + 1)
+          model.results[MATCH] != results_before[MATCH] + 1 ||
+          model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 2)
         fail("restart after a break not seen on both feeds");
       traffic(200);
       wait_quiet();
 
-      // a restart takes the out-of-sequence time, so a record between the two is in sequence;
-      // the table is emptied first so that no entry is pending across two jumps
+      // a restart keeps neither time: the next time is a first time, and a record carrying a time
+      // between the out-of-sequence time and it is in sequence only after that first time
       drain();
       results_before = model.results;
       jump = now_time + 3 * SPAN;
@@ -2022,19 +2066,23 @@ module frc_tb;
       for (int s = 0; s < 2; s++) begin
         void'(send(s, TRADE, random_key(), jump));
         void'(send(s, BID, random_key(), jump + SPAN / 2));
+        heartbeat(s, jump + 100);
         void'(send(s, ASK, key, jump + 100));
       end
       now_time = jump + SPAN / 2 + 1;
       wait_quiet();
-      if (model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 2 ||
+      if (model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 4 ||
           model.results[MATCH] != results_before[MATCH] + 1)
-        fail("record between the out-of-sequence time and the restart not in sequence");
+        fail("first time after a restart not taken as the new reference");
       traffic(200);
       wait_quiet();
 
-      // restart after a bad first timestamp: the feed is enabled again and starts far behind
+      // a bad first timestamp after an enable, far behind the other feed: it is out of sequence
+      // against the floor, and the feed's next time at or above the floor is its first time
       csr_write(REG_CONTROL, 32'h1);
       csr_write(REG_CONTROL, 32'h3);
+      results_before = model.results;
+      out_of_sequence_before = model.out_of_sequence_total[CONSOLIDATED];
       key = fresh_key();
       void'(send(CONSOLIDATED, TRADE, random_key(), now_time - 3 * SPAN));
       void'(send(CONSOLIDATED, ASK, random_key(), now_time));
@@ -2043,8 +2091,11 @@ module frc_tb;
       void'(send(DIRECT, ASK, key, now_time + 1));
       now_time += 2;
       wait_quiet();
-      if (model.restarts_total[CONSOLIDATED] != 3)
-        fail("restart after a bad first timestamp not seen");
+      if (model.restarts_total[CONSOLIDATED] != 2 ||
+          model.out_of_sequence_total[CONSOLIDATED] != out_of_sequence_before + 1 ||
+          model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 2 ||
+          model.results[MATCH] != results_before[MATCH] + 1)
+        fail("first timestamp below the floor after an enable not handled");
       traffic(200);
       wait_quiet();
 
@@ -2053,10 +2104,11 @@ module frc_tb;
       drain();
       wrap = ((now_time + 2 * SPAN) | 64'h7F_FFFF) + 1;
       jump = wrap - 40;
-      void'(send(DIRECT, TRADE, random_key(), jump));
-      void'(send(DIRECT, TRADE, random_key(), jump));
-      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
-      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      for (int s = 0; s < 2; s++) begin
+        void'(send(s, TRADE, random_key(), jump));
+        void'(send(s, TRADE, random_key(), jump));
+        heartbeat(s, jump);
+      end
       now_time = jump;
       wait_quiet();
       results_before = model.results;
@@ -2090,10 +2142,11 @@ module frc_tb;
         single.push_back(send(DIRECT, random_kind(), random_key(), now_time));
       wait_sent();
       jump = now_time + 8 * SPAN + 5 * SPAN / 2;
-      void'(send(DIRECT, TRADE, random_key(), jump));
-      void'(send(DIRECT, TRADE, random_key(), jump));
-      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
-      void'(send(CONSOLIDATED, TRADE, random_key(), jump));
+      for (int s = 0; s < 2; s++) begin
+        void'(send(s, TRADE, random_key(), jump));
+        void'(send(s, TRADE, random_key(), jump));
+        heartbeat(s, jump);
+      end
       now_time = jump;
       wait_quiet();
       foreach (single[i])
@@ -2124,8 +2177,11 @@ module frc_tb;
       now_time = hold + 1;
       wait_quiet();
 
-      // a restart back in time: records after it age against the horizon that it sets
+      // a restart back in time: the feed's times stay out of sequence below the other feed's
+      // reference, which is its floor, and the other feed waits until the feed has a first time
       drain();
+      results_before = model.results;
+      restarts_before = model.restarts_total[DIRECT];
       back = model.reference[DIRECT] - 2 * SPAN;
       heartbeat(DIRECT, back);
       heartbeat(DIRECT, back + 1);
@@ -2134,15 +2190,15 @@ module frc_tb;
           late.push_back(send(DIRECT, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)),
                               back + 16 + k));
       wait_sent();
-      cycles(3000);
-      if (model.restarts_total[DIRECT] == 0)
-        fail("bench: no restart back in time");
-      foreach (late[i])
-        if (!model.holds(late[i].id))
-          fail("a record written after a restart back in time left as a gap against the old horizon");
-      advance(model.reference[CONSOLIDATED]);
-      foreach (late[i])
-        wait_gone(late[i].id, 3 * 4096 + 2000);
+      heartbeat(CONSOLIDATED, model.reference[CONSOLIDATED]);
+      cycles(200);
+      if (queued(CONSOLIDATED) + offered[CONSOLIDATED] == 0)
+        fail("consolidated feed not held while the direct feed has no valid watermark");
+      heartbeat(DIRECT, model.reference[CONSOLIDATED]);
+      wait_quiet();
+      if (model.restarts_total[DIRECT] != restarts_before + 1 ||
+          model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + late.size())
+        fail("records after a restart back in time not out of sequence below the floor");
       traffic(300);
       wait_quiet();
 
@@ -2164,19 +2220,134 @@ module frc_tb;
         heartbeat(s, jump - 1);
         heartbeat(s, jump + SPAN);
         heartbeat(s, jump + 2 * SPAN);
-        heartbeat(s, jump + 4 * SPAN);
-        heartbeat(s, jump + 4 * SPAN);
+        heartbeat(s, jump + 2 * SPAN);
+        heartbeat(s, jump + 5 * SPAN);
+        heartbeat(s, jump + 5 * SPAN);
+        heartbeat(s, jump + 5 * SPAN);
+        heartbeat(s, jump + 5 * SPAN);
       end
-      now_time = jump + 4 * SPAN + 1;
-      wait_quiet();
+      now_time = jump + 5 * SPAN + 1;
+      wait_quiet(40, 100000);
       if (model.restarts_total[DIRECT] + model.restarts_total[CONSOLIDATED] != restarts_before + 4 ||
           model.out_of_sequence_total[DIRECT] + model.out_of_sequence_total[CONSOLIDATED] !=
-          out_of_sequence_before + 10)
-        fail("bench: the window edges did not give two restarts and five out-of-sequence times per feed");
+          out_of_sequence_before + 14)
+        fail("bench: the window edges did not give two restarts and seven out-of-sequence times per feed");
       check_counters();
       traffic(300);
       wait_quiet();
+      test_cases();
+      prime();
+      traffic(200);
+      wait_quiet();
       finish_run();
+    endtask
+
+    // PROTOCOL CASES
+    // The counterexamples of the protocol model, each after a core reset, in an order that the
+    // ports can take. Counts are those of the reference model on that order.
+    localparam logic [79:0] CASE_KEY = 80'h640000271000abcd;
+
+    function automatic longint case_base();
+      return ((later(now_time, later(model.reference[DIRECT], model.reference[CONSOLIDATED])) >> 23) + 4) << 23;
+    endfunction
+
+    task automatic case_start(longint base);
+      core_reset(8);
+      wait_ready();
+      csr_write(REG_WINDOW, 32'h80000);
+      cycles(80);
+      now_time = base;
+    endtask
+
+    task automatic case_send(int source, int kind, longint t);
+      record_t r;
+      r = send(source, kind, CASE_KEY, t);
+      wait_accepted(r.id);
+    endtask
+
+    // expired_slack allows entries that may have left as gap expired by now
+    task automatic case_counters(string name, longint expected[COUNTERS], int expired_slack = 0);
+      logic [31:0] value;
+      wait_quiet();
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_read(REG_DIRECT_RECORDS + 8'(4 * i), value);
+        if (value < expected[i] || value > expected[i] + (i == 3 ? expired_slack : 0))
+          fail($sformatf("case %s: counter at %02h read %0d, expected %0d%s", name,
+                         REG_DIRECT_RECORDS + 4 * i, value, expected[i],
+                         i == 3 && expired_slack > 0 ? $sformatf(" to %0d", expected[i] + expired_slack) : ""));
+      end
+    endtask
+
+    task automatic test_cases();
+      longint base;
+      longint u;
+      longint expected[COUNTERS];
+      u = longint'(1) << 19;
+
+      // startup alias: direct times below the consolidated first time are out of sequence
+      base = case_base();
+      case_start(base);
+      case_send(CONSOLIDATED, HEARTBEAT, base + 8 * u);
+      case_send(DIRECT, TRADE, base + 6 * u);
+      case_send(DIRECT, TRADE, base + 6 * u);
+      case_send(DIRECT, HEARTBEAT, base + 8 * u);
+      case_send(DIRECT, HEARTBEAT, base + 8 * u);
+      case_send(DIRECT, TRADE, base + 8 * u);
+      expected = '{3, 0, 0, 0, 0, 2, 2, 0, 0, 0};
+      case_counters("startup_alias", expected);
+      drain();
+
+      // restart jump: the restarting trade leaves as a gap out of sequence and nothing is stored
+      base = case_base();
+      case_start(base);
+      case_send(DIRECT, HEARTBEAT, base + 7 * u);
+      case_send(CONSOLIDATED, HEARTBEAT, base + 7 * u);
+      case_send(DIRECT, HEARTBEAT, base + 21 * u);
+      case_send(DIRECT, TRADE, base + 21 * u);
+      expected = '{1, 0, 0, 0, 0, 1, 2, 0, 1, 0};
+      case_counters("restart_jump", expected);
+      if (model.outstanding() != 0)
+        fail("case restart_jump: a record is still pending");
+      heartbeat(DIRECT, base + 21 * u);
+      drain();
+
+      // disabled feed with a queued trade: its term stays in the horizon, so the pair matches at
+      // whatever phase the disable meets the bank. The direct feed starts at 7, not 8, because the
+      // range rule holds a watermark more than 2^19 - 1 units above the consolidated one here.
+      for (int k = 0; k < 3; k++) begin
+        base = case_base();
+        case_start(base);
+        case_send(DIRECT, HEARTBEAT, base + 7 * u);
+        case_send(CONSOLIDATED, HEARTBEAT, base + 7 * u);
+        case_send(DIRECT, TRADE, base + 8 * u);
+        void'(send(CONSOLIDATED, TRADE, CASE_KEY, base + 7 * u));
+        wait_sent();
+        cycles($urandom_range(0, 12));
+        csr_write(REG_CONTROL, 32'h1);
+        case_send(DIRECT, HEARTBEAT, base + 9 * u);
+        case_send(DIRECT, HEARTBEAT, base + 9 * u);
+        expected = '{1, 1, 1, 0, 0, 0, 0, 0, 0, 0};
+        case_counters("disable_queued", expected);
+        drain();
+      end
+
+      // enable below the horizon: the consolidated feed's first time after its enable is out of
+      // sequence below the larger kept reference time, and the direct trade stays or expires
+      base = case_base();
+      case_start(base);
+      case_send(DIRECT, HEARTBEAT, base + 8 * u);
+      case_send(CONSOLIDATED, HEARTBEAT, base + 10 * u);
+      case_send(DIRECT, TRADE, base + 8 * u);
+      csr_write(REG_CONTROL, 32'h2);
+      case_send(CONSOLIDATED, HEARTBEAT, base + 10 * u);
+      cycles(9000);
+      csr_write(REG_CONTROL, 32'h0);
+      csr_write(REG_CONTROL, 32'h2);
+      case_send(CONSOLIDATED, TRADE, base + 8 * u);
+      expected = '{1, 1, 0, 0, 0, 1, 0, 1, 0, 0};
+      case_counters("enable_below_horizon", expected, 1);
+      now_time = base + 10 * u + 1;
+      drain();
     endtask
 
     // RUN 9: ORDER
@@ -2230,12 +2401,14 @@ module frc_tb;
       offer_percent = '{100, 100};
       drain();
 
-      // first timestamps five spans apart: the lagging feed is waited for
+      // first timestamps five spans apart: the lagging feed's times below the leading feed's
+      // reference are out of sequence, and its first time is the first at or above it
       core_reset(8);
       wait_ready();
       results_before = model.results;
       base = now_time + 10 * SPAN;
       saved_direct.delete();
+      heartbeat(DIRECT, base + 5 * SPAN);
       for (int i = 0; i < 8; i++)
         saved_direct.push_back(send(DIRECT, random_kind(), random_key(), base + 5 * SPAN + i));
       cycles(20);
@@ -2251,6 +2424,9 @@ module frc_tb;
       if (model.results[MATCH] != results_before[MATCH] + 8)
         fail($sformatf("records five spans ahead: %0d of 8 matched their partners",
                        model.results[MATCH] - results_before[MATCH]));
+      if (model.counter[7] != 19)
+        fail($sformatf("lagging feed below the floor: %0d times out of sequence, expected 19",
+                       model.counter[7]));
 
       // a full bank queue together with full buckets
       traffic(500, 30, 4, 8'h02, 8, 0, 16);

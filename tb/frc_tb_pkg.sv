@@ -248,13 +248,20 @@ package frc_tb_pkg;
     bit     last_out[2];
     longint out_time[2];
     longint special_edge[2];
+    bit     had_mark[2];              // a valid watermark since the core reset, so R is kept for the floor
+
+    // each feed's state before its transfer of the current edge, for the other feed's floor
+    longint prior_edge[2];
+    bit     prior_valid[2];
+    bit     prior_had[2];
+    longint prior_reference[2];
 
     // table and results still to come
     entry_t  table_entry[];
     expect_t pending[$];              // record results in the order the banks make them
     expect_t expire_only[$];          // evictions already failed as out of order, still due as gap expired
 
-    // horizon bound of each epoch (an epoch ends at a restart or a core reset)
+    // horizon bound of each epoch (an epoch ends at a core reset)
     longint epoch_bound[$];
     bit     epoch_valid[$];
 
@@ -285,6 +292,7 @@ package frc_tb_pkg;
       epoch_bound.push_back(0);
       epoch_valid.push_back(0);
       latency_edge = -1;
+      prior_edge = '{-1, -1};
     endfunction
 
     function void fail(string message);
@@ -427,8 +435,10 @@ package frc_tb_pkg;
         counter[i] = 0;
       for (int s = 0; s < 2; s++) begin
         mark_valid[s] = 0;
+        had_mark[s] = 0;
         last_out[s] = 0;
         special_edge[s] = edge_number;
+        prior_edge[s] = -1;
       end
       new_epoch();
     endfunction
@@ -478,27 +488,78 @@ package frc_tb_pkg;
     endfunction
 
     // EVENT TIME
-    // returns 1 when the record or heartbeat is in sequence
-    function bit classify(int source, longint t, longint edge_number);
+    localparam int OUT_OF_SEQUENCE = 0;
+    localparam int IN_SEQUENCE = 1;
+    localparam int FIRST_TIME = 2;
+
+    // The floor of a feed without a valid watermark comes from the state after earlier edges, so
+    // the other feed's transfer in this edge is read from its prior state.
+    function bit floor_of(int source, longint edge_number, output longint value);
+      int other;
+      bit other_valid;
+      bit other_had;
+      longint other_reference;
+      other = 1 - source;
+      other_valid = prior_edge[other] == edge_number ? prior_valid[other] : mark_valid[other];
+      other_had = prior_edge[other] == edge_number ? prior_had[other] : had_mark[other];
+      other_reference = prior_edge[other] == edge_number ? prior_reference[other] : reference[other];
+      if (other_valid) begin
+        value = other_reference;
+        return 1;
+      end
+      if (had_mark[source] && other_had)
+        value = reference[source] > other_reference ? reference[source] : other_reference;
+      else if (had_mark[source])
+        value = reference[source];
+      else if (other_had)
+        value = other_reference;
+      else
+        return 0;
+      return 1;
+    endfunction
+
+    function void count_out_of_sequence(int source, longint t, longint edge_number);
+      if (verbose)
+        $display("TRACE edge %0d out of sequence on %s at %0h, reference %0h", edge_number,
+                 source == DIRECT ? "direct" : "consolidated", t, reference[source]);
+      out_of_sequence_total[source]++;
+      counter[source == DIRECT ? 6 : 7]++;
+    endfunction
+
+    // returns OUT_OF_SEQUENCE, IN_SEQUENCE or FIRST_TIME
+    function int classify(int source, longint t, longint edge_number);
+      longint floor_value;
+      prior_edge[source] = edge_number;
+      prior_valid[source] = mark_valid[source];
+      prior_had[source] = had_mark[source];
+      prior_reference[source] = reference[source];
+
       if (!mark_valid[source]) begin
+        if (floor_of(source, edge_number, floor_value) && t < floor_value) begin
+          count_out_of_sequence(source, t, edge_number);
+          return OUT_OF_SEQUENCE;
+        end
         mark_valid[source] = 1;
+        had_mark[source] = 1;
         reference[source] = t;
         last_time[source] = t;
         last_out[source] = 0;
         special_edge[source] = edge_number;
         update_bound();
-        return 1;
+        return FIRST_TIME;
       end
+
       if (t >= reference[source] && t <= reference[source] + SPAN) begin
         reference[source] = (t < last_time[source]) ? t : last_time[source];
         last_time[source] = t;
         last_out[source] = 0;
         update_bound();
-        return 1;
+        return IN_SEQUENCE;
       end
+
+      // a restart costs this time too, and the next one is a first time
       if (last_out[source] && t >= out_time[source] && t <= out_time[source] + SPAN) begin
-        reference[source] = out_time[source];
-        last_time[source] = t;
+        mark_valid[source] = 0;
         last_out[source] = 0;
         special_edge[source] = edge_number;
         restarts_total[source]++;
@@ -506,17 +567,14 @@ package frc_tb_pkg;
           $display("TRACE edge %0d restart of %s at %0h", edge_number,
                    source == DIRECT ? "direct" : "consolidated", t);
         counter[source == DIRECT ? 8 : 9]++;
-        new_epoch();
-        return 1;
+        count_out_of_sequence(source, t, edge_number);
+        return OUT_OF_SEQUENCE;
       end
-      if (verbose)
-        $display("TRACE edge %0d out of sequence on %s at %0h, reference %0h", edge_number,
-                 source == DIRECT ? "direct" : "consolidated", t, reference[source]);
+
       last_out[source] = 1;
       out_time[source] = t;
-      out_of_sequence_total[source]++;
-      counter[source == DIRECT ? 6 : 7]++;
-      return 0;
+      count_out_of_sequence(source, t, edge_number);
+      return OUT_OF_SEQUENCE;
     endfunction
 
     // PROCESSING
@@ -573,13 +631,13 @@ package frc_tb_pkg;
 
     function void accept(record_t r, longint edge_number);
       longint t;
-      bit in_sequence;
+      int verdict;
       int bucket;
       int bank;
       entry_t e;
       expect_t x;
       t = event_time_of(r.timestamp);
-      in_sequence = classify(r.source, t, edge_number);
+      verdict = classify(r.source, t, edge_number);
       if (r.kind == HEARTBEAT) begin
         accepted_heartbeats[r.source]++;
         return;
@@ -589,7 +647,7 @@ package frc_tb_pkg;
       bucket = bucket_of(r.key, banks);
       bank = bucket >> 8;
       e = entry_of(r, edge_number);
-      if (!in_sequence) begin
+      if (verdict != IN_SEQUENCE) begin
         x = '{default: '0};
         x.beat = gap_beat(GAP_OUT_OF_SEQUENCE, e);
         x.ids[0] = r.id;
