@@ -14,14 +14,26 @@ files made it. A record of each such run is beside it.
 - r06_signoff_pass.rst: the run at RTL freeze that ends in SIGNOFF PASS.
 - r07_scan_reorder.rst: the scan reorder by clock leaf, which cut the hold
   buffers to a third; also SIGNOFF PASS.
+- r08_congestion.rst: where the global-route overflow came from (bank
+  strips too narrow, so the banks' wires crossed the memories on M6) and the
+  flow changes that took it from 7,622 to 24 tracks, with the pictures
+  before and after.
 
 ``signoff.csv`` is written by ``signoff run --record`` on the run of r07.
 
 RTL freeze
 ----------
 
-The RTL is frozen at 0d49e58. Its netlist at 58% starting utilization and
-1.5:1 gave a core of 295.056 x 196.56 um and a die of 299.376 x 200.88 um
-(60,139 um2), which the floorplan keeps from fd42cd5 on. An RTL change after
-the freeze needs a reason from a report, a review or a failing test.
+The RTL was first frozen at 0d49e58. Its netlist at 58% starting utilization
+and 1.5:1 gave a core of 295.056 x 196.56 um and a die of 299.376 x 200.88 um
+(60,139 um2), which the floorplan keeps from fd42cd5 on and the limits hold
+as a goal on the die area.
 
+The freeze was declared again at 966c187. The reason is the three Murphi
+protocol runs that failed on event-time rules the specification had left
+open (the start-up alias, the sweep alias and the restart jump) and the
+model's runs with enable changes. The rules were settled in the interface
+note and implemented in b2ee28d, reviewed in e6b4a4f, and 966c187 changed
+only the simulation-only arming of the bank assertions. The outline stays as
+frozen. An RTL change after the freeze needs a reason from a report, a
+review or a failing test.

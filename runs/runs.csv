@@ -6,3 +6,5 @@ r04_place_6banks,00fef17,6,placement and repair,0 (+40.5 worst; -120.6 before re
 r05_first_full_pass,bcb4095,6,routing and whole sign-off,+33.1 (sign-off SS),0,+6.5 (sign-off FF),5509 (above adjusted capacity; none above raw),0,85600,130230,20050,signoff FAIL: clock pin slew 91.3 ps at TT on 36 pins; stale pending row; no record row
 r06_signoff_pass,fd42cd5,6,routing and whole sign-off,+34.7 (sign-off SS),0,+6.1 (sign-off FF),5509 (above adjusted capacity; none above raw),0,85600,128748,19954,SIGNOFF PASS; outline frozen
 r07_scan_reorder,96bd955,6,routing and whole sign-off,+46.6 (sign-off SS),0,+9.9 (sign-off FF),7622 (above adjusted capacity; none above raw),0,85600,112951,18667,SIGNOFF PASS; scan reorder by clock leaf
+r08_congestion,09fea4d,6,routing to GDS (flow's own reports),+47.3 (routed repair; +39.5 at global route),0,+10.1 (routed repair),29 (above adjusted capacity; none above raw),0,85600,112225,,r07 netlist with 50 um bank strips and channel cap; was 7622 tracks
+r08_final_netlist,d1ac89d,6,routing to GDS (flow's own reports),+40.0 (routed repair; +30.3 at global route),0,+10.2 (routed repair),24 (above adjusted capacity; none above raw),0,83071,111773,,netlist of the settled event-time rules with 4 um memory keep-out; was 111 tracks at 2 um
