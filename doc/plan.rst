@@ -35,14 +35,40 @@ Size and bank count
 The first full synthesis at 8 banks gave about 108,900 cells, of which each
 bank takes about 11,650 (4,400 flip-flops: queues, result queue, age buffer
 and the three row registers). Placed with taps and repair buffers that came
-to about 128,700 instances, far above the planned 80,000 and near the size
-that one sign-off run fits on our machine. We build with ``BANKS`` = 6, which
-comes nearest: 81,474 synthesized cells and 12 macros. The requirements
-accept 6 to 8 banks with a sustained rate of banks/8 records per clock. The
-workload still reaches well over one record per clock at 6 banks, because a
-bank can issue up to one operation every two cycles and the result port, not
-the banks, limits a workload of matched pairs. The figures and their runs are
-in runs/.
+to about 128,700 instances, near the size that one sign-off run fits on our
+machine. We build with ``BANKS`` = 6. The requirements accept 6 to 8 banks
+with a sustained rate of banks/8 records per clock. The workload still
+reaches well over one record per clock at 6 banks, because a bank can issue
+up to one operation every two cycles and the result port, not the banks,
+limits a workload of matched pairs.
+
+The planned 80,000 placed instances did not hold. At RTL freeze the netlist
+has 83,071 cells and the routed layout 103,767 standard cells, or 111,773
+placed instances with 7,994 taps and the 12 macros (runs/ r08, final
+netlist). The cells go as follows:
+
+==============================  ========  ==========================================================
+kind                            cells     where
+==============================  ========  ==========================================================
+flip-flops                      30,534    4,448 in each bank, 2,506 in the merge, 880 in the two
+                                          ingress units, 456 in the registers, 4 in the synchronizers
+clock gates and lockup latch    190       one gate per enable
+logic                           51,260    flat, from synthesis
+hold buffers                    9,142     4,722 after the clock tree, 7,610 by global route
+clock tree buffers              2,796     both trees and the ``cfg_clk`` balance chain
+scan enable and chain buffers   1,371     ``scan_en`` tree and the chain ports
+port buffers                    596       one for each signal port
+timing repair                   7,878     rebuffering and resizing after placement and routing
+==============================  ========  ==========================================================
+
+The queues, result queue, age buffer and row registers of the banks make
+the flip-flops over a quarter of the cells. Nothing was padded or cut to
+reach a count. The hold buffers were the one place where a report showed
+waste: after the clock tree, 2,076 of the 2,086 scan links that carry one
+join flops on different clock leaves. Ordering each chain by clock arrival saved a
+fifth of them but cost 6% of wire length and half the setup slack, so the
+flow keeps the order by location (runs/ r08). The table comes from
+``runs/cell_count.py`` on the routed DEF.
 
 Data flow
 ---------
