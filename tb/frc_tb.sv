@@ -2242,6 +2242,56 @@ module frc_tb;
       finish_run();
     endtask
 
+    // BUSY BANK
+    // An entry of bank 0 is passed by both feeds by more than the window while records for bank 0
+    // wait in every cycle, so the ager has only the slots it takes from records. The entry must
+    // still leave as gap expired within the bound on the effective horizon's move and the revisit.
+    task automatic busy_bank_expiry();
+      record_t x;
+      int row;
+      longint t;
+      longint start;
+      longint passed_edge;
+      longint accepted_before;
+      drain();
+      t = now_time;
+      row = $urandom_range(255);
+      x = send(DIRECT, TRADE, key_in_bucket(row), t);
+      wait_sent();
+      start = edge_count;
+      accepted_before = accepted_total[DIRECT] + accepted_total[CONSOLIDATED];
+      passed_edge = -1;
+      while (model.holds(x.id) && (passed_edge < 0 || edge_count - passed_edge < 3 * 4096 + 2000)) begin
+        for (int s = 0; s < 2; s++)
+          while (queued(s) < 8) begin
+            int other_row;
+            do
+              other_row = $urandom_range(255);
+            while (other_row == row);
+            void'(send(s, random_kind(), key_in_bucket(other_row), now_time));
+            if (now_time < t + model.window() + 64)
+              now_time++;
+          end
+        @(negedge core_clk);
+        if (passed_edge < 0 && model.mark_valid[DIRECT] && model.mark_valid[CONSOLIDATED] &&
+            model.reference[DIRECT] > t + model.window() &&
+            model.reference[CONSOLIDATED] > t + model.window())
+          passed_edge = edge_count;
+        if (edge_count - start > 200000) begin
+          fail("bench: the busy bank case did not pass the entry's time");
+          break;
+        end
+      end
+      if (model.holds(x.id))
+        fail($sformatf("entry %0d still pending %0d cycles after both feeds passed it, with its bank never idle",
+                       x.id, edge_count - passed_edge));
+      $display("NOTE busy bank 0 took %0d records in %0d cycles", accepted_total[DIRECT] +
+               accepted_total[CONSOLIDATED] - accepted_before, edge_count - start);
+      direct_queue.delete();
+      consolidated_queue.delete();
+      wait_quiet();
+    endtask
+
     // PROTOCOL CASES
     // The counterexamples of the protocol model, each after a core reset, in an order that the
     // ports can take. Counts are those of the reference model on that order.
@@ -2763,6 +2813,7 @@ module frc_tb;
       end
       traffic(300);
       wait_quiet();
+      busy_bank_expiry();
       finish_run();
     endtask
 

@@ -1,0 +1,10 @@
+// Port shell of the SRAM macro, so that its read data is a free input of the proof.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+endmodule
