@@ -2,6 +2,7 @@
 # Included by the top Makefile ahead of its own variables, so paths here are spelt out. The tools come
 # from tools/tools.mk as $(PNR_RUN), $(PNR_VERSION) and $(OPENROAD_RUN).
 
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
 FLOW_NETLIST ?= build/synth/frc.v
 FLOW_SDC ?= constraints/frc_func.sdc
