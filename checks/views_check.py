@@ -29,12 +29,16 @@ CLOCK_PORTS = {"core_clk", "cfg_clk"}
 # are listed without failing the check.
 MODEL_TOLERANCE_PS = 30.0
 
-# The read-back uses the sign-off run's parasitics, libraries and constraints, and its recorded
-# figures are rounded to 0.1 ps.
-SIGNOFF_TOLERANCE_PS = 1.0
+# The read-back uses the sign-off run's parasitics, libraries and constraints. The written SDC takes
+# as its budget reference the register nearest the mean clock arrival in the session that writes it,
+# and sign-off picks its own. In r09 the two lay 1.0 ps apart on the worst input path, so a port path
+# may differ by that much.
+SIGNOFF_TOLERANCE_PS = 2.0
 
-# Sign-off r07 (commit 96bd955), used where its reports are not at hand.
-SIGNOFF_R07 = {("func", "SS", "max"): 46.6, ("func", "FF", "min"): 9.9, ("shift", "FF", "min"): 9.9}
+# Recorded figures of the last sign-off run, used where its reports are not at hand. The hold figure
+# is the worst over every mode at FF.
+SIGNOFF_RECORD = pathlib.Path("runs/signoff.csv")
+RECORDED = {"setup_slack_ns": ("func", "SS", "max"), "hold_slack_ns": ("any", "FF", "min")}
 
 FLAT_RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 MODEL_RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS")]
@@ -514,7 +518,14 @@ def signoff_figures(reference):
                 if words[0] == "worst":
                     figures[(mode, corner, words[1])] = (float(words[2]) * 1000, str(table))
     if not figures:
-        figures = {key: (value, "sign-off r07 as recorded") for key, value in SIGNOFF_R07.items()}
+        if not SIGNOFF_RECORD.exists():
+            sys.exit(f"{SIGNOFF_RECORD}: missing, and no sign-off reports to compare with")
+        for line in SIGNOFF_RECORD.read_text().splitlines()[1:]:
+            words = line.split(",")
+            if len(words) == 3 and words[1] in RECORDED:
+                figures[RECORDED[words[1]]] = (float(words[2]) * 1000, f"{SIGNOFF_RECORD} as recorded")
+        if len(figures) != len(RECORDED):
+            sys.exit(f"{SIGNOFF_RECORD}: setup or hold slack missing")
     return figures
 
 
@@ -567,11 +578,17 @@ def timing_check(args, out, flat_runs, model_runs, views):
 def signoff_check(flat, figures):
     rows, faults = [], []
     for (mode, corner, side), (figure, source) in sorted(figures.items()):
-        if (mode, corner) not in flat:
+        if mode == "any":
+            values = [run["worst"].get(side) for (_, run_corner), run in flat.items() if run_corner == corner]
+            if not values:
+                continue
+            measured = None if None in values else min(values)
+        elif (mode, corner) not in flat:
             continue
-        if side == "max" and corner != "SS" or side == "min" and corner != "FF":
+        elif side == "max" and corner != "SS" or side == "min" and corner != "FF":
             continue
-        measured = flat[(mode, corner)]["worst"].get(side)
+        else:
+            measured = flat[(mode, corner)]["worst"].get(side)
         if measured is None:
             faults.append(f"{mode} {corner} {side}: no worst slack read")
             continue

@@ -67,9 +67,9 @@ views: $(VIEWS_ALL)
 
 # READ-BACK
 # The check runs its own timer sessions, up to $(TOOL_THREADS) at once with one thread each. Sign-off
-# slacks come from VIEWS_SIGNOFF where that run's reports are kept, and otherwise from r07's record.
+# slacks come from VIEWS_SIGNOFF where that run's reports are kept, and otherwise from runs/signoff.csv.
 VIEWS_CHECK_OUT ?= $(VIEWS_OUT)/check
-VIEWS_SIGNOFF ?= build/signoff-r4/timing
+VIEWS_SIGNOFF ?= build/signoff-full/timing
 VIEWS_STA = sta -no_init -no_splash -exit -threads 1
 VIEWS_CHECK = $(FLOW_PYTHON) checks/views_check.py --views $(VIEWS_OUT) --def $(FLOW_OUT)/final.def \
 	--limits signoff/frc.limits.toml --config signoff/frc.toml --kit $(VIEWS_KIT) --sta "$(VIEWS_STA)" \
