@@ -38,10 +38,10 @@ ports                                               edge    span (um)           
 ==================================================  ======  ===================  ==========
 ``direct_*``                                        west    y 101 to 196         M4, M6
 ``consolidated_*``                                  west    y 5 to 100           M4, M6
-``result_*``                                        east    y 5 to 196           M4, M6
-``csr_*``                                           south   x 5 to 55            M5
-``core_clk``, ``cfg_clk``, the resets, ``scan_en``  south   x 136 to 142         M5
-``scan_in[15:0]``, ``scan_out[15:0]``               south   x 73 to 226          M5
+``result_*``                                        east    y 5 to 110           M4, M6
+``csr_*``                                           south   x 5 to 23            M5
+``core_clk``, ``cfg_clk``, the resets, ``scan_en``  south   x 126 to 174         M5
+``scan_in[15:0]``, ``scan_out[15:0]``               south   x 42 to 227          M5
 ==================================================  ======  ===================  ==========
 
 Clocks
@@ -54,13 +54,14 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  about 311 ps from the pin (``core_clk``) and 305 ps (``cfg_clk``), so a skew
-  between the pins appears one for one at the crossing registers. In the
-  sign-off run r07 the worst hold slacks between the clocks at FF were 24 ps
-  from ``cfg_clk`` to ``core_clk`` and 30 ps the other way, and the worst setup
-  slacks at SS 137 ps and 296 ps. A ``cfg_clk`` that arrives early spends the
-  first, a late one the second. The chip must keep the arrival of ``cfg_clk``
-  within 20 ps of ``core_clk`` at the pins, either way, at every corner.
+  322 ps from the pin (``core_clk``) and 325 ps (``cfg_clk``) at TT in the
+  layout's own check, so a skew between the pins appears one for one at the
+  crossing registers. In the release sign-off run the worst hold slacks
+  between the clocks at FF were 14 ps from ``cfg_clk`` to ``core_clk`` and
+  33 ps the other way, and the worst setup slacks at SS 196 ps and 372 ps. A
+  ``cfg_clk`` that arrives early spends the first, a late one the second. The
+  chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at
+  the pins, either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
 
 Resets
@@ -90,21 +91,21 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 1.64% with ideal sources at those points (r07), so the chip's grid down
-  to the feed points may use the rest.
-- Power at the sustained workload is 102.7 mW at TT (r07), about 147 mA from
-  0.7 V. It includes 2 mW for each SRAM at full rate (24 mW for the 12), which
+  drops 2.05% with ideal sources at those points in the release run, so the
+  chip's grid down to the feed points may use the rest.
+- Power at the sustained workload is 104.9 mW at TT in the release run, about
+  150 mA from 0.7 V. It includes 2 mW for each SRAM at full rate (24 mW for the 12), which
   is an assumption in place of a memory power model, and leaves out glitch
   power.
 
 Scan
 ----
 
-- Full scan in 16 chains of 1,909 or 1,910 flip-flops (r07), from
+- Full scan in 16 chains of 1,908 or 1,909 flip-flops, from
   ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
   both clocks, which must then carry the same clock at 200 MHz at most.
 - A chain that crosses between the two clock trees does so through a lockup
-  latch (3 in all). The scan flops have only an inverted output, so each chain
+  latch (1 in all). The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
   predicts every ``scan_out`` bit from the traced chains.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
@@ -158,7 +159,7 @@ Views
 flow's output folder (``build/flow/views`` by default), running the layout flow first where it is
 out of date. Nothing it writes is committed. ``make views-check`` reads every view back as the chip
 team would, and ``make views-faults`` shows that check failing on edited copies. The figures in this
-section come from both targets on the routed layout of commit 96bd955, the layout of sign-off r07.
+section come from both targets on the routed layout of release 1.0, the layout of sign-off r09.
 
 =========================================  ================================================  ==========================================
 file                                       contents                                          rests on
@@ -184,7 +185,7 @@ Notes on the views:
 
 - SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
   serves both corners. Extraction takes the cut resistances from the platform's RC script, as
-  sign-off does, and the file equals sign-off r07's own extraction but for its date line.
+  sign-off does, and the file equals sign-off r09's own extraction.
 - Each model is written in a session that has only its own corner loaded, from the mode's SDC with
   the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
   into every arc of the model.
@@ -199,7 +200,7 @@ Notes on the views:
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
   therefore an estimate. No figure of this section rests on one. Every port is registered next to
   its pin, and no SRAM lies on the worst path of any port group at SS and FF in func, nor on the
-  worst setup and hold paths of sign-off r07.
+  worst setup and hold paths of sign-off r09.
 
 Timing on the model
 ~~~~~~~~~~~~~~~~~~~
@@ -237,60 +238,57 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +56.3      +49.0       -7.3             30
-func SS   direct stream in        hold   +45.3      +54.8       +9.5             30
-func SS   consolidated stream in  setup  +52.9      +45.3       -7.6             30
-func SS   consolidated stream in  hold   +44.4      +53.8       +9.4             30
-func SS   result stream out       setup  +129.0     +121.7      -7.3             30
-func SS   result stream out       hold   +75.8      +78.9       +3.1             30
-func SS   AXI4-Lite               setup  +647.7     +643.3      -4.4             30
-func SS   AXI4-Lite               hold   +36.5      +38.5       +2.0             30
-func SS   scan                    setup  +222.6     +213.4      -9.2             30
-func SS   scan                    hold   +31.1      +18.0       -13.1            30
-func FF   direct stream in        setup  +263.2     +259.5      -3.7             30
-func FF   direct stream in        hold   +16.0      +20.6       +4.6             30
-func FF   consolidated stream in  setup  +264.3     +260.5      -3.8             30
-func FF   consolidated stream in  hold   +16.1      +20.7       +4.6             30
-func FF   result stream out       setup  +306.6     +302.9      -3.7             30
-func FF   result stream out       hold   +34.9      +39.4       +4.6             30
-func FF   AXI4-Lite               setup  +761.2     +759.0      -2.2             30
-func FF   AXI4-Lite               hold   +17.4      +18.0       +0.6             30
-func FF   scan                    setup  +326.1     +320.1      -6.1             30
-func FF   scan                    hold   +21.8      +1.0        -20.8            30
-shift SS  direct stream in        setup  +3507.3    +3500.0     -7.3             30
-shift SS  direct stream in        hold   +45.3      +54.8       +9.5             30
-shift SS  consolidated stream in  setup  +3503.9    +3496.3     -7.6             30
-shift SS  consolidated stream in  hold   +44.4      +53.8       +9.4             30
-shift SS  result stream out       setup  +3580.0    +3572.7     -7.3             30
-shift SS  result stream out       hold   +75.8      +78.9       +3.1             30
-shift SS  AXI4-Lite               setup  +3729.7    +3725.3     -4.4             30
-shift SS  AXI4-Lite               hold   +36.5      +38.5       +2.0             30
-shift SS  scan                    setup  +3723.6    +3714.4     -9.2             30
-shift SS  scan                    hold   +31.1      +18.0       -13.1            30
+func SS   direct stream in        setup  +37.0      +28.7       -8.3             30
+func SS   direct stream in        hold   +48.7      +58.7       +9.9             30
+func SS   consolidated stream in  setup  +47.1      +38.5       -8.6             30
+func SS   consolidated stream in  hold   +42.8      +52.6       +9.8             30
+func SS   result stream out       setup  +110.5     +102.1      -8.3             30
+func SS   result stream out       hold   +92.4      +65.9       -26.4            30
+func SS   AXI4-Lite               setup  +635.3     +630.3      -5.0             30
+func SS   AXI4-Lite               hold   +35.5      +32.7       -2.7             30
+func SS   scan                    setup  +237.7     +216.5      -21.2            30
+func SS   scan                    hold   +44.7      +58.6       +13.9            30
+func FF   direct stream in        setup  +249.4     +245.1      -4.2             30
+func FF   direct stream in        hold   +22.2      +27.2       +5.1             30
+func FF   consolidated stream in  setup  +256.2     +251.8      -4.4             30
+func FF   consolidated stream in  hold   +21.5      +26.4       +4.9             30
+func FF   result stream out       setup  +296.9     +292.7      -4.1             30
+func FF   result stream out       hold   +43.7      +35.7       -7.9             30
+func FF   AXI4-Lite               setup  +754.3     +751.7      -2.5             30
+func FF   AXI4-Lite               hold   +17.0      +15.7       -1.3             30
+func FF   scan                    setup  +329.5     +319.1      -10.5            30
+func FF   scan                    hold   +26.3      +26.0       -0.3             30
+shift SS  direct stream in        setup  +3488.0    +3479.7     -8.3             30
+shift SS  direct stream in        hold   +48.7      +58.7       +9.9             30
+shift SS  consolidated stream in  setup  +3498.1    +3489.5     -8.6             30
+shift SS  consolidated stream in  hold   +42.8      +52.6       +9.8             30
+shift SS  result stream out       setup  +3561.5    +3553.1     -8.3             30
+shift SS  result stream out       hold   +92.4      +65.9       -26.4            30
+shift SS  AXI4-Lite               setup  +3717.3    +3712.3     -5.0             30
+shift SS  AXI4-Lite               hold   +35.5      +32.7       -2.7             30
+shift SS  scan                    setup  +3718.1    +3709.6     -8.5             30
+shift SS  scan                    hold   +44.7      +58.6       +13.9            30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
 Every group is within the tolerance. Single ports are compared too: a port that is timed in one
-run and not in the other fails the check, and 141 single-port checks lie beyond 30 ps without
-failing it. All of them are on the pessimistic side of the model:
-
-- the 37 ``csr_*`` outputs at SS in func and shift, 33 to 34 ps low in setup, and 30 to 31 ps low in
-  hold, where 32 of them pass 30 ps. At FF they are 17 ps low. The cause has not been traced.
-- ``scan_in[3]`` in hold, 46 ps low at SS and 35 ps low at FF, where the model gives +1.0 ps. Its
-  chain enters a ``cfg_clk`` register (``u_csr.read_data[9]``) from a ``core_clk`` budget.
+run and not in the other fails the check, and 148 single-port checks lie beyond 30 ps without
+failing it, all of them on the pessimistic side of the model: the 37 ``csr_*`` outputs at SS in
+func and shift, about 39 ps low in setup and 37 ps low in hold. The cause has not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and the written SDC, loaded into OpenSTA with the kit's libraries and the
-run-time copies, give sign-off r07's slacks. The tolerance is 1 ps.
+run-time copies, give the recorded slacks of sign-off r09 (``runs/signoff.csv``, setup at SS and the
+worst hold at FF over both modes). The tolerance is 2 ps. The written SDC takes as the budget
+reference the register nearest the mean clock arrival in its own session, and sign-off picks its
+own, which lay 1.0 ps apart on the worst input path.
 
 =========  =====  ================  ==============
-corner     check  sign-off r07      read back
+corner     check  sign-off r09      read back
 =========  =====  ================  ==============
-func SS    setup  +46.56 ps         +46.56 ps
-shift SS   setup  +847.58 ps        +847.58 ps
-func FF    hold   +9.92 ps          +9.93 ps
-shift FF   hold   +9.92 ps          +9.93 ps
+func SS    setup  +38.00 ps         +37.00 ps
+FF         hold   +9.94 ps          +9.94 ps
 =========  =====  ================  ==============
 
 Faults
@@ -305,8 +303,8 @@ edited copy                                          what the check reported
 LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF
 LEF pin ``result_tdata[3]`` on M2 in place of M4     shapes of the pin differ from the DEF
 LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+299.4 ps) and not on the model
-SDC with ``core_clk`` at 899 ps                      func SS setup +36.56 ps against sign-off's +46.56 ps
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+292.6 ps) and not on the model
+SDC with ``core_clk`` at 899 ps                      func SS setup +27.00 ps against the recorded +38.00 ps
 ===================================================  =======================================================
 
 Not covered

@@ -18,8 +18,14 @@ files made it. A record of each such run is beside it.
   strips too narrow, so the banks' wires crossed the memories on M6) and the
   flow changes that took it from 7,622 to 24 tracks, with the pictures
   before and after.
+- r09_signoff_rules.rst: the whole sign-off from a clean checkout with the
+  settled event-time rules and the congestion fix, SIGNOFF PASS, with its
+  worst paths.
+- r10_release.rst: the release run of 1.0 (``signoff run --release``).
 
-``signoff.csv`` is written by ``signoff run --record`` on the run of r07.
+``signoff.csv`` is written by ``signoff run --record`` on the run of r09.
+``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
+layout's cells by kind for these records.
 
 RTL freeze
 ----------
