@@ -9,3 +9,4 @@ r07_scan_reorder,96bd955,6,routing and whole sign-off,+46.6 (sign-off SS),0,+9.9
 r08_congestion,09fea4d,6,routing to GDS (flow's own reports),+47.3 (routed repair; +39.5 at global route),0,+10.1 (routed repair),29 (above adjusted capacity; none above raw),0,85600,112225,,r07 netlist with 50 um bank strips and channel cap; was 7622 tracks
 r08_final_netlist,d1ac89d,6,routing to GDS (flow's own reports),+40.0 (routed repair; +30.3 at global route),0,+10.2 (routed repair),24 (above adjusted capacity; none above raw),0,83071,111773,,netlist of the settled event-time rules with 4 um memory keep-out; was 111 tracks at 2 um
 r09_signoff_rules,c41d74f,6,routing and whole sign-off,+38.0 (sign-off SS),0,+9.9 (sign-off FF),24 (above adjusted capacity; none above raw),0,83059,111773,18657,SIGNOFF PASS; event-time rules settled; RTL frozen again at 966c187
+r10_release,4b89a6b,6,routing and whole sign-off with --release,+38.0 (sign-off SS),0,+9.9 (sign-off FF),24 (above adjusted capacity; none above raw),0,83059,111773,18657,SIGNOFF PASS with --release; release 1.0
