@@ -8,8 +8,8 @@ checkout with an empty build folder, on 4 threads for each tool, and took
 compared the run with ``runs/signoff.csv`` of r09 and passed on all 17
 figures. The figures equal r09's to the last digit: synthesis and layout
 repeat exactly at a fixed thread count, and the commits between c41d74f and
-4b89a6b changed the build only in the views' read-back and the flow's
-default kit path.
+4b89a6b added a testbench case and the formal proof, and changed the views'
+read-back and the flow's default kit path, none of which moves a figure.
 
 Steps of ``make signoff``::
 
