@@ -11,8 +11,11 @@ PNR := laypnr
 PNR_VERSION = $(shell $(PNR) --version)
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
-# PICTURES
-# The router draws no picture, so OpenROAD reads the DEF for that.
+# PICTURES, VIEWS' PARASITICS AND SDC
+# OpenROAD reads the DEF for these. The router draws no picture, and the views' SPEF is OpenROAD's
+# extraction. In the router's session the sign-off SDC helper resolves the port budgets' reference
+# register from report_arrival, counting the memories' clock pins, and picked another register than
+# sign-off, so the views' SDC is written in OpenROAD.
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
 # SIMULATION
