@@ -30,10 +30,10 @@ CLOCK_PORTS = {"core_clk", "cfg_clk"}
 MODEL_TOLERANCE_PS = 30.0
 
 # The read-back uses the sign-off run's parasitics, libraries and constraints. The written SDC takes
-# as its budget reference the register nearest the mean clock arrival in the session that writes it,
-# and sign-off picks its own. In r09 the two lay 1.0 ps apart on the worst input path, so a port path
-# may differ by that much.
-SIGNOFF_TOLERANCE_PS = 2.0
+# as its budget reference the register nearest the mean clock arrival, resolved by OpenROAD's timer
+# as in sign-off, so both pick the same register. Another register would move a port path's slack by
+# the difference of the two clock paths, which was 1.0 ps on the worst input path in r09.
+SIGNOFF_TOLERANCE_PS = 1.0
 
 # Recorded figures of the last sign-off run, used where its reports are not at hand. The hold figure
 # is the worst over every mode at FF.

@@ -173,8 +173,8 @@ file                                       contents                             
                                            supply connections
 ``frc.spef``                               parasitics of the routed layout                   OpenROAD's extraction of ``final.def``
                                                                                              with the kit's rules
-``frc_func.sdc``, ``frc_shift.sdc``        each mode's constraints as the block reads them   the mode's SDC read with the built tree,
-                                                                                             then written out
+``frc_func.sdc``, ``frc_shift.sdc``        each mode's constraints as the block reads them   the mode's SDC read with the built tree
+                                                                                             in OpenROAD, then written out
 ``frc_func_SS.lib``, ``frc_func_FF.lib``,  timing models, one cell ``frc`` each              routed database, SPEF and the mode's SDC
 ``frc_shift_SS.lib``                                                                         without driving cells, one corner a session
 ``lib/``                                   run-time copies of the kit's sequential           the kit's SS and FF libraries
@@ -194,8 +194,11 @@ Notes on the views:
   registers behind it untimed in shift. Sign-off times them the same way. The check and any chip
   run that reads ``frc.v`` need these copies.
 - The written SDC names, for each port budget, the register nearest the mean clock arrival as its
-  reference pin: ``u_bank[2].u_bank.u_direct_queue.g_entry[2].value[145]$_DFF_P_/CLK`` for
-  ``core_clk`` and ``u_csr.write_address[3]$_DFF_P_/CLK`` for ``cfg_clk``.
+  reference pin: ``u_bank[5].u_bank.p_data[135]$_DFF_P_/CLK`` for ``core_clk`` and
+  ``u_csr.read_data[9]$_SDFF_PP0_/CLK`` for ``cfg_clk``, the same registers as in sign-off's own
+  constraints. The SDC is written in OpenROAD because the router's timer, with the same SPEF,
+  placed the registers up to 0.17 ps apart from OpenSTA and counted the SRAMs' clock pins into the
+  mean, and so picked other registers.
 - The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
   therefore an estimate. No figure of this section rests on one. Every port is registered next to
@@ -220,14 +223,14 @@ count from the reference register's arrival, so the top moves each budget by tha
 ================  ===============  =========================  ===========================
 clock, corner     reference (ps)   model tree delay (ps)      top delays move by (ps)
 ================  ===============  =========================  ===========================
-core_clk, SS      295.9 to 344.4   281.2 to 346.9             input +63.3 and -51.0,
-                                                              output 48.5
-core_clk, FF      180.2 to 208.8   168.3 to 210.3             input +40.5 and -30.1,
+core_clk, SS      305.8 to 354.1   293.2 to 346.9             input +60.9 and -41.1,
+                                                              output 48.3
+core_clk, FF      191.9 to 220.4   176.6 to 215.7             input +43.8 and -23.8,
                                                               output 28.5
-cfg_clk, SS       273.2 to 312.9   277.4 to 294.8             input +35.5 and -21.6,
-                                                              output 39.7
-cfg_clk, FF       158.8 to 180.6   162.5 to 172.2             input +18.1 and -13.4,
-                                                              output 21.8
+cfg_clk, SS       302.6 to 347.2   309.7 to 325.5             input +37.4 and -22.9,
+                                                              output 44.6
+cfg_clk, FF       181.8 to 206.9   186.3 to 195.6             input +20.6 and -13.8,
+                                                              output 25.1
 ================  ===============  =========================  ===========================
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
@@ -238,36 +241,36 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +37.0      +28.7       -8.3             30
-func SS   direct stream in        hold   +48.7      +58.7       +9.9             30
-func SS   consolidated stream in  setup  +47.1      +38.5       -8.6             30
-func SS   consolidated stream in  hold   +42.8      +52.6       +9.8             30
-func SS   result stream out       setup  +110.5     +102.1      -8.3             30
-func SS   result stream out       hold   +92.4      +65.9       -26.4            30
-func SS   AXI4-Lite               setup  +635.3     +630.3      -5.0             30
-func SS   AXI4-Lite               hold   +35.5      +32.7       -2.7             30
-func SS   scan                    setup  +237.7     +216.5      -21.2            30
-func SS   scan                    hold   +44.7      +58.6       +13.9            30
-func FF   direct stream in        setup  +249.4     +245.1      -4.2             30
-func FF   direct stream in        hold   +22.2      +27.2       +5.1             30
-func FF   consolidated stream in  setup  +256.2     +251.8      -4.4             30
-func FF   consolidated stream in  hold   +21.5      +26.4       +4.9             30
-func FF   result stream out       setup  +296.9     +292.7      -4.1             30
-func FF   result stream out       hold   +43.7      +35.7       -7.9             30
-func FF   AXI4-Lite               setup  +754.3     +751.7      -2.5             30
-func FF   AXI4-Lite               hold   +17.0      +15.7       -1.3             30
-func FF   scan                    setup  +329.5     +319.1      -10.5            30
-func FF   scan                    hold   +26.3      +26.0       -0.3             30
-shift SS  direct stream in        setup  +3488.0    +3479.7     -8.3             30
-shift SS  direct stream in        hold   +48.7      +58.7       +9.9             30
-shift SS  consolidated stream in  setup  +3498.1    +3489.5     -8.6             30
-shift SS  consolidated stream in  hold   +42.8      +52.6       +9.8             30
-shift SS  result stream out       setup  +3561.5    +3553.1     -8.3             30
-shift SS  result stream out       hold   +92.4      +65.9       -26.4            30
-shift SS  AXI4-Lite               setup  +3717.3    +3712.3     -5.0             30
-shift SS  AXI4-Lite               hold   +35.5      +32.7       -2.7             30
-shift SS  scan                    setup  +3718.1    +3709.6     -8.5             30
-shift SS  scan                    hold   +44.7      +58.6       +13.9            30
+func SS   direct stream in        setup  +38.0      +29.7       -8.3             30
+func SS   direct stream in        hold   +49.8      +59.8       +9.9             30
+func SS   consolidated stream in  setup  +48.0      +39.5       -8.6             30
+func SS   consolidated stream in  hold   +44.0      +53.7       +9.8             30
+func SS   result stream out       setup  +111.5     +103.1      -8.3             30
+func SS   result stream out       hold   +91.3      +68.1       -23.2            30
+func SS   AXI4-Lite               setup  +634.9     +629.9      -5.0             30
+func SS   AXI4-Lite               hold   +35.6      +32.4       -3.2             30
+func SS   scan                    setup  +236.7     +218.7      -18.1            30
+func SS   scan                    hold   +45.9      +59.8       +13.9            30
+func FF   direct stream in        setup  +247.5     +243.2      -4.2             30
+func FF   direct stream in        hold   +24.7      +29.8       +5.1             30
+func FF   consolidated stream in  setup  +254.3     +249.9      -4.4             30
+func FF   consolidated stream in  hold   +24.0      +29.0       +4.9             30
+func FF   result stream out       setup  +295.0     +290.8      -4.1             30
+func FF   result stream out       hold   +41.1      +36.4       -4.7             30
+func FF   AXI4-Lite               setup  +754.5     +752.0      -2.5             30
+func FF   AXI4-Lite               hold   +16.8      +15.7       -1.1             30
+func FF   scan                    setup  +331.4     +319.7      -11.7            30
+func FF   scan                    hold   +28.9      +28.6       -0.3             30
+shift SS  direct stream in        setup  +3489.0    +3480.7     -8.3             30
+shift SS  direct stream in        hold   +49.8      +59.8       +9.9             30
+shift SS  consolidated stream in  setup  +3499.0    +3490.5     -8.6             30
+shift SS  consolidated stream in  hold   +44.0      +53.7       +9.8             30
+shift SS  result stream out       setup  +3562.5    +3554.1     -8.3             30
+shift SS  result stream out       hold   +91.3      +68.1       -23.2            30
+shift SS  AXI4-Lite               setup  +3716.9    +3711.9     -5.0             30
+shift SS  AXI4-Lite               hold   +35.6      +32.4       -3.2             30
+shift SS  scan                    setup  +3719.1    +3710.6     -8.5             30
+shift SS  scan                    hold   +45.9      +59.8       +13.9            30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
 Every group is within the tolerance. Single ports are compared too: a port that is timed in one
@@ -279,17 +282,19 @@ Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and the written SDC, loaded into OpenSTA with the kit's libraries and the
-run-time copies, give the recorded slacks of sign-off r09 (``runs/signoff.csv``, setup at SS and the
-worst hold at FF over both modes). The tolerance is 2 ps. The written SDC takes as the budget
-reference the register nearest the mean clock arrival in its own session, and sign-off picks its
-own, which lay 1.0 ps apart on the worst input path.
+run-time copies, give the slacks of the release sign-off run (its reports under
+``build/signoff-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
+While the SDC was written in the router's session, its budgets counted from other reference
+registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps).
 
-=========  =====  ================  ==============
-corner     check  sign-off r09      read back
-=========  =====  ================  ==============
-func SS    setup  +38.00 ps         +37.00 ps
-FF         hold   +9.94 ps          +9.94 ps
-=========  =====  ================  ==============
+==========  =====  ================  ==============
+corner      check  sign-off r10      read back
+==========  =====  ================  ==============
+func SS     setup  +38.00 ps         +38.00 ps
+func FF     hold   +9.94 ps          +9.94 ps
+shift SS    setup  +830.73 ps        +830.73 ps
+shift FF    hold   +9.94 ps          +9.94 ps
+==========  =====  ================  ==============
 
 Faults
 ~~~~~~
@@ -304,7 +309,7 @@ LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ fr
 LEF pin ``result_tdata[3]`` on M2 in place of M4     shapes of the pin differ from the DEF
 LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
 model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+292.6 ps) and not on the model
-SDC with ``core_clk`` at 899 ps                      func SS setup +27.00 ps against the recorded +38.00 ps
+SDC with ``core_clk`` at 899 ps                      func SS setup +28.00 ps against sign-off's +38.00 ps
 ===================================================  =======================================================
 
 Not covered

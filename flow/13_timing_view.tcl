@@ -7,7 +7,18 @@ set corner    $::env(VIEW_CORNER)
 set sdc       $::env(VIEW_SDC)
 set output    $::env(VIEW_FILE)
 
-read_db $flow_out/12_finish.odb
+# LAYOUT
+# The SDC is written in OpenROAD, which can't read the router's database, so it reads the final DEF
+# as the extraction does. The models keep the router's database.
+if {[file extension $output] eq ".sdc"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $flow_out/final.def
+} else {
+  read_db $flow_out/12_finish.odb
+}
 
 # LIBRARIES
 # One corner a session, as with both loaded the fast model would get the slow clock-to-output.
@@ -31,7 +42,7 @@ set_propagated_clock [all_clocks]
 read_spef $views_out/frc.spef
 
 if {[file extension $output] eq ".sdc"} {
-  write_sdc -digits 6 $output
+  write_sdc -no_timestamp -digits 6 $output
 } else {
   write_timing_model -library_name frc_${mode}_${corner} -cell_name frc $output
 }
