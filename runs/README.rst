@@ -22,10 +22,13 @@ files made it. A record of each such run is beside it.
   settled event-time rules and the congestion fix, SIGNOFF PASS, with its
   worst paths.
 - r10_release.rst: the release run of 1.0 (``signoff run --release``).
+- r10_power.rst: the release run's power by kind of cell, by clock gating
+  and by register group.
 
 ``signoff.csv`` is written by ``signoff run --record`` on the run of r09.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
-layout's cells by kind for these records.
+layout's cells by kind for these records. ``power_table.py`` splits a
+sign-off power table by the same kinds and by register group.
 
 RTL freeze
 ----------
