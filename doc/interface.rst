@@ -106,6 +106,8 @@ bits              field                 meaning
 
 A match carries both sides. A gap carries the one record that it reports, and
 the fields of the absent side are zero. Every reserved bit is driven low.
+While ``result_tvalid`` is low, ``result_tdata`` holds the last beat (zero
+after reset) and carries no meaning.
 
 Registers
 ---------

@@ -343,12 +343,31 @@ Clocks, resets and scan
   ``frc_clock_gate``. The synchronized reset of its domain is ORed into every
   gate enable, so a gated register still takes its reset. The test enable of
   each gate is ``scan_en``.
+- A bank's pipeline data registers are gated by the op that uses them, since
+  at the workload each bank issues on a minority of cycles. The row and the
+  read, bypass and compare data of M, C and W load for every op that reads,
+  the record fields (type, source, key, time, tag and the probe interval) for
+  records and skips, the age interval for age ops, and the P copy only when W
+  writes. Every reader of these registers is qualified by the valid of its
+  stage, so a held value is never used.
+- The window copy loads when the window register differs from it, the range
+  limit the cycle after E or the window moves, and the E step only from the
+  255th age op of a sweep on, since it is read only once the sweep is done.
+  The merge's output register loads only with a beat behind it.
+- Each memory way's clock passes a gate enabled by the way's chip enable,
+  because the memory's model draws its clock energy on every edge, enabled
+  or not. At the workload a way is enabled on about half of the cycles.
+- The horizon candidates and H itself follow the feeds' watermarks, which
+  move on most cycles at the workload, so they stay ungated (H holds only
+  while frozen).
 
 The ``cfg_clk`` tree is far shallower than that of ``core_clk``, so the
 layout puts a chain of buffers at its port until the two mean register
-arrivals meet. Each memory's clock pin hangs on the nearest ungated register
-leaf of ``core_clk``, whose driver is the strongest tree buffer. Trunks route
-on M5 to M7.
+arrivals meet. Each memory's clock gate is taken off the tree before it is
+built, since the tree builder would put it near the root. Afterwards the gate
+is made an ICGx4, which drives the 25 fF clock pin, placed beside the pin, and
+fed from the ungated tree net whose arrival plus the gate's measured delay
+comes nearest the mean register arrival. Trunks route on M5 to M7.
 
 The clock trees are held to these limits at the slow corner, over the flops
 of each clock (macros and clock gates are left out):

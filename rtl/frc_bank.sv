@@ -110,9 +110,23 @@ module frc_bank #(
   logic [19:0] window_value;
   logic [20:0] window_plus_one;
 
-  always_ff @(posedge clk) begin
+  logic        window_clk;
+  logic        window_moved;
+
+  frc_clock_gate u_gate_window (
+    .clk        (clk),
+    .enable     ((window != window_value) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window_value <= window;
     window_plus_one <= {1'b0, window} + 21'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    window_moved <= (window != window_value) | rst;
   end
 
   // QUEUES
@@ -341,6 +355,7 @@ module frc_bank #(
     .consolidated_queued         (consolidated_queued),
     .consolidated_head_reference (consolidated_head_reference),
     .window                      (window_value),
+    .window_moved                (window_moved),
     .age_issue                   (issue_age),
     .age_allowed                 (age_allowed),
     .age_horizon                 (age_horizon),
@@ -426,8 +441,39 @@ module frc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage's data registers take a new value only for an op that uses it: the row for every op
+  // that reads, the record fields for records and skips, the age interval for age ops. Every reader
+  // of these registers is qualified by the valid of the stage that holds them.
+  logic        m_op_clk;
+  logic        m_record_clk;
+  logic        m_age_clk;
+
+  frc_clock_gate u_gate_m_op (
+    .clk        (clk),
+    .enable     (issue_record | issue_age | rst),
+    .test_enable(scan_en),
+    .gated_clk  (m_op_clk)
+  );
+
+  frc_clock_gate u_gate_m_record (
+    .clk        (clk),
+    .enable     (issue_record | rst),
+    .test_enable(scan_en),
+    .gated_clk  (m_record_clk)
+  );
+
+  frc_clock_gate u_gate_m_age (
+    .clk        (clk),
+    .enable     (issue_age | rst),
+    .test_enable(scan_en),
+    .gated_clk  (m_age_clk)
+  );
+
+  always_ff @(posedge m_op_clk) begin
     m_row <= issue_row;
+  end
+
+  always_ff @(posedge m_record_clk) begin
     m_type <= head_type;
     m_source <= order_head;
     m_key <= head_key;
@@ -436,6 +482,9 @@ module frc_bank #(
     m_low <= order_time_head ? consolidated_low[22:0] : direct_low[22:0];
     m_high <= order_time_head ? consolidated_high[22:0] : direct_high[22:0];
     m_wrap <= order_time_head ? (consolidated_low[23] | consolidated_high[23]) : (direct_low[23] | direct_high[23]);
+  end
+
+  always_ff @(posedge m_age_clk) begin
     m_age_low <= age_low;
     m_age_high <= age_high;
     m_age_wrap <= age_wrap;
@@ -460,8 +509,21 @@ module frc_bank #(
     assign sram_write_data[w] = w_set[w] ? w_entry : '0;
   end
 
+  // The memory draws its clock power on every edge, enabled or not, so each way's clock is gated by its
+  // enable.
+  logic [1:0]                  sram_clk;
+
+  for (genvar w = 0; w < 2; w++) begin : g_sram_gate
+    frc_clock_gate u_gate_sram (
+      .clk        (clk),
+      .enable     (sram_enable[w]),
+      .test_enable(scan_en),
+      .gated_clk  (sram_clk[w])
+    );
+  end
+
   frc_sram u_way0 (
-    .clk       (clk),
+    .clk       (sram_clk[0]),
     .enable    (sram_enable[0]),
     .write     (sram_write[0]),
     .address   (sram_address),
@@ -470,7 +532,7 @@ module frc_bank #(
   );
 
   frc_sram u_way1 (
-    .clk       (clk),
+    .clk       (sram_clk[1]),
     .enable    (sram_enable[1]),
     .write     (sram_write[1]),
     .address   (sram_address),
@@ -559,13 +621,25 @@ module frc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                        c_op_clk;
+  logic                        c_record_clk;
+
+  frc_clock_gate u_gate_c_op (
+    .clk        (clk),
+    .enable     (m_record | m_age | rst),
+    .test_enable(scan_en),
+    .gated_clk  (c_op_clk)
+  );
+
+  frc_clock_gate u_gate_c_record (
+    .clk        (clk),
+    .enable     (m_record | m_skip | rst),
+    .test_enable(scan_en),
+    .gated_clk  (c_record_clk)
+  );
+
+  always_ff @(posedge c_op_clk) begin
     c_row <= m_row;
-    c_type <= m_type;
-    c_source <= m_source;
-    c_key <= m_key;
-    c_time <= m_time;
-    c_tag <= m_tag;
     c_read <= read_data;
     c_present <= m_present;
     c_read_hit <= m_read_hit;
@@ -574,6 +648,14 @@ module frc_bank #(
     c_older <= m_older;
     c_use_one <= m_use_one;
     c_use_two <= m_use_two;
+  end
+
+  always_ff @(posedge c_record_clk) begin
+    c_type <= m_type;
+    c_source <= m_source;
+    c_key <= m_key;
+    c_time <= m_time;
+    c_tag <= m_tag;
   end
 
   // COMPARE (C)
@@ -708,15 +790,35 @@ module frc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                        w_op_clk;
+  logic                        w_record_clk;
+
+  frc_clock_gate u_gate_w_op (
+    .clk        (clk),
+    .enable     (c_record | c_age | rst),
+    .test_enable(scan_en),
+    .gated_clk  (w_op_clk)
+  );
+
+  frc_clock_gate u_gate_w_record (
+    .clk        (clk),
+    .enable     (c_record | c_skip | rst),
+    .test_enable(scan_en),
+    .gated_clk  (w_record_clk)
+  );
+
+  always_ff @(posedge w_op_clk) begin
     w_row <= c_row;
+    w_origin <= next_origin;
+    w_old <= current;
+  end
+
+  always_ff @(posedge w_record_clk) begin
     w_type <= c_type;
     w_source <= c_source;
     w_key <= c_key;
     w_time <= c_time;
     w_tag <= c_tag;
-    w_origin <= next_origin;
-    w_old <= current;
   end
 
   assign w_entry = {w_type, w_source, w_key, w_time, w_tag};
@@ -738,9 +840,18 @@ module frc_bank #(
     end
   end
 
+  logic p_clk;
+
+  frc_clock_gate u_gate_previous (
+    .clk        (clk),
+    .enable     (w_write | rst),
+    .test_enable(scan_en),
+    .gated_clk  (p_clk)
+  );
+
   // Seen from two ops later, the record of the op right after the writer is in their read data.
   for (genvar w = 0; w < 2; w++) begin : g_previous
-    always_ff @(posedge clk) begin
+    always_ff @(posedge p_clk) begin
       p_data[w] <= w_new[w];
       p_origin[w] <= (w_origin[w] == FROM_ONE) ? FROM_TWO : ((w_origin[w] == FROM_TWO) ? FROM_READ : w_origin[w]);
     end

@@ -17,6 +17,7 @@ module frc_bank_horizon (
   input  logic [56:0] consolidated_head_reference,   // R before the record, T for a first record
 
   input  logic [19:0] window,
+  input  logic        window_moved,       // window changed at the last edge
 
   input  logic        age_issue,
   output logic        age_allowed,
@@ -81,7 +82,17 @@ module frc_bank_horizon (
   assign advance = age_issue & effective_valid & sweep_done;
   assign effective_plus = effective + STEP;
 
-  always_ff @(posedge clk) begin
+  // The step is read only while the sweep is done, so it follows H from the last count before that on.
+  logic step_clk;
+
+  frc_clock_gate u_gate_step (
+    .clk        (clk),
+    .enable     (sweep_done | (sweep_count[7:0] == 8'hff) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (horizon > effective) begin
       effective_step <= (horizon > effective_plus) ? effective_plus : horizon;
     end else begin
@@ -141,10 +152,27 @@ module frc_bank_horizon (
   logic [56:0] range_limit;
   logic        limit_valid;
 
+  logic        previous_moved;
+  logic        limit_clk;
+
   assign margin = MARGIN_BASE - {1'b0, window};
 
   always_ff @(posedge clk) begin
+    previous_moved <= load | advance | rst;
+  end
+
+  frc_clock_gate u_gate_limit (
+    .clk        (clk),
+    .enable     (previous_moved | window_moved | rst),
+    .test_enable(scan_en),
+    .gated_clk  (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
     range_limit <= previous + 57'(margin);
+  end
+
+  always_ff @(posedge clk) begin
     limit_valid <= !rst & effective_valid;
   end
 

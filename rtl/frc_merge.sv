@@ -189,9 +189,11 @@ module frc_merge #(
     end
   end
 
+  // A beat that leaves with nothing behind it stays in out_data, as tdata means nothing while tvalid
+  // is low.
   frc_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (out_load | rst),
+    .enable     ((out_load & (out_push | out_spare_valid)) | rst),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
