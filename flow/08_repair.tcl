@@ -8,6 +8,7 @@ routing_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power $recover_percent
 
 # LEGALIZE
 detailed_placement

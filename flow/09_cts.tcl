@@ -11,15 +11,29 @@ set block [ord::get_db_block]
 lassign [dict values $trunk_ndr] trunk_width trunk_spacing
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 
-# MACRO CLOCK PINS OFF
-# The tree builder would give the memories leaf buffers of their own. They
-# are taken off before it runs and hung on register leaves afterwards.
+# MEMORY CLOCK GATES OFF
+# Each memory's clock comes from a clock gate of its own. The tree builder
+# would put these gates near the root, a memory 150 ps ahead of the
+# registers, so their clock pins are taken off before it runs and hung on the
+# tree afterwards.
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm $macro_clock_pin] disconnect
-    lappend macros $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate NULL
+  foreach iterm [[[$inst findITerm $macro_clock_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: its clock pin is not driven by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend macros $inst
+  lappend macro_gates $gate
 }
 
 # CLOCK TREES
@@ -52,19 +66,23 @@ foreach net [$block getNets] {
 }
 puts "trunk nets with the double rule: $trunks"
 
-# MACRO CLOCK PINS ON REGISTER LEAVES
-# Each memory takes the nearest leaf net that clocks registers.
+# MEMORY CLOCK GATES ON THE TREE
+# Most registers sit behind clock gates, so an ungated leaf is often far from
+# a memory, and a memory hung on one came out up to 60 ps late. Each memory's
+# gate is made strong enough for the clock pin, moved beside it, and fed from
+# the ungated tree net whose arrival plus the gate's delay comes nearest the
+# mean register arrival.
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# A leaf whose way up to the clock port passes no clock gate.
+# A tree cell whose way up to the clock port passes no clock gate.
 proc ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       return 0
     }
-    set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
       return 0
     }
@@ -83,51 +101,110 @@ proc ungated {inst} {
   }
   return 0
 }
-set leaves {}
+# Mid-point of the early and late rising arrival of core_clk at a pin, in ps.
+proc rise_arrival {pin} {
+  set head "(core_clk ^) r "
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+read_sdc_after_tree
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+set sources {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver NULL
-  set registers 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-      incr registers
+      set driver $iterm
     }
   }
-  if {$driver ne "NULL" && $registers && [regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]
-      && [ungated $driver]} {
-    lappend leaves [list {*}[centre_of [$driver getBBox]] $net $registers]
+  if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]
+      || ![ungated [$driver getInst]]} {
+    continue
   }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [centre_of [$iterm getBBox]]
+  }
+  # cfg_clk's tree carries no core_clk arrival.
+  if {[catch {rise_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]} arrival]} {
+    continue
+  }
+  lappend sources [list $net $arrival $points]
 }
-set macro_report {}
-foreach inst $macros {
-  set iterm [$inst findITerm $macro_clock_pin]
-  lassign [centre_of [$iterm getBBox]] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net registers
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $registers]
-    }
-  }
-  lassign $best distance net registers
-  $iterm connect $net
 
-  # The memory's clock pin is a large load at the end of a long wire, and
-  # routed leaves with one came out over the clock slew limit, so their
-  # drivers are raised to the strongest tree buffer.
-  foreach driver_pin [$net getITerms] {
-    if {[$driver_pin isOutputSignal]} {
-      [$driver_pin getInst] swapMaster [[ord::get_db] findMaster $macro_leaf_master]
+# The nearest-arrival net for a memory whose gate adds the given delay.
+proc best_source {inst delay} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  lassign [centre_of [[$inst findITerm $::macro_clock_pin] getBBox]] x y
+  set best {}
+  foreach source $::sources {
+    lassign $source net arrival points
+    set distance {}
+    foreach point $points {
+      set gap [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance eq "" || $gap < $distance} {
+        set distance $gap
+      }
+    }
+    if {$distance > $::macro_driver_reach * $units} {
+      continue
+    }
+    set wire [expr {$::macro_wire_delay * $distance / $units}]
+    set miss [expr {abs($arrival + $delay + $wire - $::register_mean) + $wire}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $arrival [expr {double($distance) / $units}]]
     }
   }
-  lappend macro_report [format "%-40s %-30s registers %4d  driver at %6.1f um" [$inst getName] [$net getName] \
-    $registers [expr {double($distance) / [$block getDefUnits]}]]
+  if {$best eq ""} {
+    error "no ungated clock net within $::macro_driver_reach um of [$inst getName]"
+  }
+  return [lrange $best 1 end]
+}
+
+# The gate stands just outside the memory's pin edge; legalization moves it to a row.
+foreach inst $macros gate $macro_gates {
+  lassign [centre_of [[$inst findITerm $macro_clock_pin] getBBox]] x y
+  set box [$inst getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+  $gate setLocation [expr {$edge + $side * int(6.0 * [$block getDefUnits])}] $y
+  $gate setPlacementStatus PLACED
+  lassign [best_source $inst $macro_driver_delay] net
+  [$gate findITerm CLK] connect $net
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# The gate's delay into the large pin depends on its place, so the source is
+# picked again with the delay measured at the first choice.
+set macro_report {}
+foreach inst $macros gate $macro_gates {
+  set gate_name [$gate getName]
+  set delay [expr {[rise_arrival [get_pins [$inst getName]/$macro_clock_pin]] - [rise_arrival [get_pins $gate_name/CLK]]}]
+  lassign [best_source $inst $delay] net arrival distance
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  $gate setDoNotTouch 1
+  lappend macro_report [format "%-40s %-30s at %6.1f ps, %5.1f um away, gate %5.1f ps" [$inst getName] \
+    [$net getName] $arrival $distance $delay]
+}
+global_connect
+estimate_parasitics -placement
+foreach inst $macros {
+  lappend macro_report [format "%-40s clock arrival %6.1f ps (register mean %.1f)" [$inst getName] \
+    [rise_arrival [get_pins [$inst getName]/$macro_clock_pin]] $register_mean]
 }
 
 # CLOCK BALANCE
@@ -179,7 +256,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $flow_out/09_cts_hold_before.rpt
 report_check_types -violators -min_delay -max_delay > $flow_out/09_cts_hold_counts.rpt
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -13,7 +13,12 @@ global_route -congestion_report_file $flow_out/10_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only ends that miss the margin are mended here. Padding the ends that meet it
+# on global-route estimates put in some 2,600 buffers that the routed repair,
+# on extracted wires, mostly did not need.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -congestion_report_file $flow_out/10_groute_congestion.rpt -verbose

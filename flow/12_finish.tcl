@@ -10,7 +10,7 @@ read_sdc_after_tree
 # The last setup, hold and limit misses are mended on extracted parasitics,
 # with the changed nets routed again.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-step routed_repair $eco_rounds $setup_margin $eco_hold_margin $droute_time_limit
+step routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $droute_time_limit
 
 # FILL
 filler_placement $filler_masters

@@ -2,10 +2,15 @@
 # After the tree, neighbours in a chain that hang on different leaves see the
 # skew between them on a link with no logic, and most of them need a hold
 # buffer. Within each stretch of one clock between lockup latches, the flops
-# are regrouped so that those of one leaf follow each other, groups in the
-# order in which the chain first met them. Chains keep their members, so their
-# lengths do not change, and a synchronizer's second stage stays behind its
-# first.
+# are regrouped so that those of one leaf follow each other. Chains keep their
+# members, so their lengths do not change, and a synchronizer's second stage
+# stays behind its first.
+#
+# The groups follow the clock tree depth first, each branch's children in the
+# order in which the chain first met them. A link between two groups then
+# mostly joins sibling leaves, whose clock paths part only at their common
+# driver, so the early and late derates act on one buffer and its wire instead
+# of on most of the tree.
 
 proc chain_driver {net} {
   foreach iterm [$net getITerms] {
@@ -59,6 +64,36 @@ proc move_pin {iterm net} {
   $iterm disconnect
   $iterm connect $net
   $inst setDoNotTouch $kept
+}
+
+# Drivers from the clock port down to the one that drives the net.
+proc tree_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [lreverse $path]
+    }
+    set driver [chain_driver $net]
+    if {$driver eq "NULL"} {
+      return [lreverse $path]
+    }
+    lappend path $driver
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return [lreverse $path]
+    }
+  }
+  error "clock path of [[lindex $path 0] getName] is over 64 cells deep"
+}
+
+proc compare_keys {a b} {
+  foreach x $a y $b {
+    if {$x eq ""} { return -1 }
+    if {$y eq ""} { return 1 }
+    if {$x != $y} { return [expr {$x < $y ? -1 : 1}] }
+  }
+  return 0
 }
 
 proc chain_output {inst} {
@@ -117,13 +152,34 @@ proc reorder_scan_chains {chains sync_pattern chain_file} {
         set previous_sync $sync
       }
       set groups {}
+      set paths {}
       foreach item $items {
-        set leaf [[[[lindex $item 0 0] findITerm CLK] getNet] getName]
+        set net [[[lindex $item 0 0] findITerm CLK] getNet]
+        set leaf [$net getName]
+        if {![dict exists $paths $leaf]} {
+          dict set paths $leaf [tree_path $net]
+        }
         dict lappend groups $leaf $item
       }
+
+      # Depth-first order of the tree, children by first meeting
+      set first_met {}
+      set index 0
+      dict for {leaf path} $paths {
+        foreach node $path {
+          if {![dict exists $first_met $node]} {
+            dict set first_met $node $index
+          }
+        }
+        incr index
+      }
+      set keyed {}
+      dict for {leaf path} $paths {
+        lappend keyed [list [lmap node $path {dict get $first_met $node}] $leaf]
+      }
       set reordered {}
-      dict for {leaf members} $groups {
-        foreach item $members {
+      foreach pair [lsort -command compare_keys -index 0 $keyed] {
+        foreach item [dict get $groups [lindex $pair 1]] {
           lappend reordered {*}$item
         }
       }

@@ -122,6 +122,8 @@ set sync_pattern        {sync}
 # STAGE 8: REPAIR
 set repair_threads      $threads
 set setup_margin        0
+# Spare slack after the first repair goes back to smaller and slower cells.
+set recover_percent     100
 
 # STAGE 9: CLOCK TREES
 # Trunks (clock nets that reach no register or macro pin) go on M5 to M7
@@ -130,13 +132,22 @@ set cts_threads         $threads
 set trunk_layers        M5-M7
 set trunk_ndr           {width *2 spacing *2}
 set macro_clock_pin     clk
-set macro_leaf_master   BUFx12f_ASAP7_75t_L
+# A memory's clock gate drives its 25 fF clock pin, and adds about this much
+# (ps, SS) to the arrival of the net that feeds it, and the wire to it this
+# much a micron. It is fed from a net with a pin within the reach (um).
+set macro_gate_master   ICGx4_ASAP7_75t_L
+set macro_driver_delay  40
+set macro_wire_delay    0.3
+set macro_driver_reach  80
 set clock_max_skew      40
 set clock_max_slew      50
 set hold_margin         3
 # Scan links between neighbouring flops meet hold only narrowly, so hold
 # repair may add buffers at up to this share of the instances.
 set hold_buffer_percent 40
+# The kit's delay cells, which the dont_use list bars everywhere else, are
+# free for the hold repairs alone: one gives the delay of a chain of buffers.
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_delay_master  BUFx4_ASAP7_75t_L
 set clock_delay_max     24
 
@@ -149,8 +160,12 @@ set droute_time_limit   5400
 
 # STAGE 12: ROUTED REPAIR AND FILL
 set eco_rounds          3
-# Sign-off read hold about 6 ps worse than the router at its worst end.
-set eco_hold_margin     8
+# Sign-off must show +20 ps of setup at SS, and the few ends below that on
+# extracted wires are mended here rather than by margin in every stage.
+set eco_setup_margin    25
+# Sign-off reads hold within 1 ps of the router's extracted figure, and the
+# repair ends 2 to 3 ps past its margin, so 6 leaves the goal of +5 ps room.
+set eco_hold_margin     6
 set filler_masters      {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
