@@ -55,7 +55,7 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth eq eq-final route-gate signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
+.PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
 	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
 
 all: synth
@@ -148,7 +148,7 @@ mutants:
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
 # fault sets, and then the sign-off command on the result. Each step runs even when an earlier one
 # fails; the last line counts them, and the command's own verdict stands above it.
-SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate checks checks-faults \
+SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
 	bench-random-start views-check views-faults signoff-run
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
@@ -161,6 +161,12 @@ signoff:
 
 route-gate:
 	$(PYTHON) checks/route_gate.py --flow $(FLOW_OUT) --pending signoff/pending
+
+# HOLD BUFFERS
+# Release 1.1 holds the routed layout to half of release 1.0's 9,142 hold buffers.
+HOLD_BUFFER_MAX ?= 4571
+hold-count:
+	$(PYTHON) runs/hold_classes.py $(FLOW_OUT)/final.def --max $(HOLD_BUFFER_MAX)
 
 # POWER FEEDS
 # Rewrites the [power] feed points in the sign-off configuration from the floorplan's die area.

@@ -510,6 +510,7 @@ def main():
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files; default the kit's under FLOW_HOME")
     parser.add_argument("--json", help="also write the counts here")
     parser.add_argument("--allow-none", action="store_true", help="accept a layout without hold buffers")
+    parser.add_argument("--max", type=int, help="fail when the layout has more hold buffers than this")
     args = parser.parse_args()
 
     try:
@@ -559,6 +560,12 @@ def main():
                        "scan_links": dict(totals), "hold_masters": dict(masters),
                        "standard_cells": len(standard), "standard_cell_area_um2": round(area, 1),
                        "hold_buffer_area_um2": round(hold_area, 1)}, file, indent=1)
+
+    if args.max is not None:
+        verdict = "within" if len(holds) <= args.max else "over"
+        print(f"hold buffers {len(holds)}, {verdict} the budget of {args.max}")
+        if len(holds) > args.max:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

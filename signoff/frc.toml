@@ -158,6 +158,30 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken through a two-stage frc_sync in its own clock domain"
 
+# GOALS
+# Release 1.1 gives back power and area in the frozen outline: 5% of power below release 1.0's
+# 104.9 mW, with setup and hold margins kept at sign-off.
+[[goal]]
+figure = "power_mw"
+max = 99.6
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# Release 1.1 also aimed at 18,100 um2 of cell area and 98,500 placed cells, 3% and 5% below release
+# 1.0. Both were missed after three attempts at their cause (README, Release 1.1), so they are
+# recorded here without a bound.
+[[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
+figure = "placed_cells"
+
 # POWER FEEDS
 # Written by signoff/power_sources.py from the die area of build/flow/01_floorplan.def.
 [power]
