@@ -146,10 +146,10 @@ mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
-# fault sets, and then the sign-off command on the result. Each step runs even when an earlier one
-# fails; the last line counts them, and the command's own verdict stands above it.
+# fault sets, then the sign-off command on the result, and last the views' read-back, which compares
+# with that run's reports. Each step runs even when an earlier one fails; the last line counts them.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
-	bench-random-start views-check views-faults signoff-run
+	bench-random-start signoff-run views-check views-faults
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=

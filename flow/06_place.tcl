@@ -10,6 +10,20 @@ routing_layers
 # left to the tree builder.
 buffer_ports -inputs -outputs
 
+# PORT NETS
+# The repairs rebuild cones of logic, and on the gated netlist they took two
+# input buffers into the cones they fed, which left the ports on gates. The
+# nets between the signal ports and their buffers are kept as they are; scan
+# ports are stitched later and clocks are left to the tree builder.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [regexp {^(core_clk|cfg_clk|scan_in|scan_out|scan_en)} [$bterm getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+}
+
 # CHANNEL DENSITY
 # Where the channel between the rows passes over memories it is the only
 # stretch with M2 and M4 for the broadcast and the results going east, so

@@ -257,7 +257,8 @@ repair_timing -setup -setup_margin $setup_margin
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $flow_out/09_cts_hold_before.rpt
 report_check_types -violators -min_delay -max_delay > $flow_out/09_cts_hold_counts.rpt
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# As at global route, ends that already meet the margin get no padding.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 check_placement

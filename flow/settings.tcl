@@ -164,8 +164,8 @@ set eco_rounds          3
 # extracted wires are mended here rather than by margin in every stage.
 set eco_setup_margin    25
 # Sign-off reads hold within 1 ps of the router's extracted figure, and the
-# repair ends 2 to 3 ps past its margin, so 6 leaves the goal of +5 ps room.
-set eco_hold_margin     6
+# repair ends 2 to 3 ps past its margin, so 5 meets the goal of +5 ps.
+set eco_hold_margin     5
 set filler_masters      {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
