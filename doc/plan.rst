@@ -42,33 +42,35 @@ reaches well over one record per clock at 6 banks, because a bank can issue
 up to one operation every two cycles and the result port, not the banks,
 limits a workload of matched pairs.
 
-The planned 80,000 placed instances did not hold. At RTL freeze the netlist
-has 83,071 cells and the routed layout 103,767 standard cells, or 111,773
-placed instances with 7,994 taps and the 12 macros (runs/ r08, final
-netlist). The cells go as follows:
+The planned 80,000 placed instances did not hold. The netlist of release
+1.1 has 83,142 cells and its routed layout 99,781 standard cells, or 107,787
+placed instances with 7,994 taps and the 12 macros (runs/ r15). Release 1.0
+had 103,767 standard cells. The cells go as follows:
 
-==============================  ========  ==========================================================
-kind                            cells     where
-==============================  ========  ==========================================================
-flip-flops                      30,534    4,448 in each bank, 2,506 in the merge, 880 in the two
-                                          ingress units, 456 in the registers, 4 in the synchronizers
-clock gates and lockup latch    190       one gate per enable
-logic                           51,260    flat, from synthesis
-hold buffers                    9,142     4,722 after the clock tree, 7,610 by global route
-clock tree buffers              2,796     both trees and the ``cfg_clk`` balance chain
-scan enable and chain buffers   1,371     ``scan_en`` tree and the chain ports
-port buffers                    596       one for each signal port
-timing repair                   7,878     rebuffering and resizing after placement and routing
-==============================  ========  ==========================================================
+==============================  ========  ========  ==========================================================
+kind                            1.1       1.0       where
+==============================  ========  ========  ==========================================================
+flip-flops                      30,546    30,534    4,450 in each bank, 2,506 in the merge, 880 in the two
+                                                    ingress units, 456 in the registers, 4 in the synchronizers
+clock gates and lockup latch    268       190       one gate per enable, and one per memory way
+logic                           51,034    51,260    flat, from synthesis
+hold buffers                    4,171     9,142     928 by the clock tree, 1,208 by global route, 794 of
+                                                    them the kit's HB delay cells
+clock tree buffers              3,356     2,796     both trees and the ``cfg_clk`` balance chain
+scan enable and chain buffers   1,374     1,371     ``scan_en`` tree and the chain ports
+port buffers                    596       596       one for each signal port
+timing repair                   8,436     7,878     rebuffering and resizing after placement and routing
+==============================  ========  ========  ==========================================================
 
 The queues, result queue, age buffer and row registers of the banks make
-the flip-flops over a quarter of the cells. Nothing was padded or cut to
-reach a count. The hold buffers were the one place where a report showed
-waste: after the clock tree, 2,076 of the 2,086 scan links that carry one
-join flops on different clock leaves. Ordering each chain by clock arrival saved a
-fifth of them but cost 6% of wire length and half the setup slack, so the
-flow keeps the order by location (runs/ r08). The table comes from
-``runs/cell_count.py`` on the routed DEF.
+the flip-flops close to a third of the cells and 61% of the cell area.
+Nothing was padded or cut to reach a count. The hold buffers were the place where a report showed
+waste. In release 1.0 the scan order put neighbouring leaf groups on leaves
+that part near the clock root, and the repairs padded ends that already met
+their margins (runs/ r11). Release 1.1 orders each stretch depth-first
+through the tree, pads only missed ends before routing, and frees the HB
+delay cells for those repairs. The gated trees add 560 clock buffers. The
+table comes from ``runs/cell_count.py`` on the routed DEF.
 
 Data flow
 ---------
@@ -337,8 +339,9 @@ Clocks, resets and scan
   location in north-south bands after global placement, with lockup latches
   where a chain crosses between clocks. No chain ends on a synchronizer's first stage, whose second
   stage follows it directly. After the clock tree each chain's flops are
-  regrouped by clock leaf between its lockup latches, so that most links see
-  no skew and need no hold buffer.
+  regrouped by clock leaf between its lockup latches, the groups in
+  depth-first order of the tree, so that most links see no skew and the
+  others join sibling leaves.
 - Every register that holds under an enable is clocked through
   ``frc_clock_gate``. The synchronized reset of its domain is ORed into every
   gate enable, so a gated register still takes its reset. The test enable of

@@ -163,7 +163,7 @@ set eco_rounds          3
 # Sign-off must show +20 ps of setup at SS, and the few ends below that on
 # extracted wires are mended here rather than by margin in every stage.
 set eco_setup_margin    25
-# Sign-off reads hold within 1 ps of the router's extracted figure, and the
+# Sign-off read hold 1.5 ps below the router's extracted figure, and the
 # repair ends 2 to 3 ps past its margin, so 5 meets the goal of +5 ps.
 set eco_hold_margin     5
 set filler_masters      {}

@@ -24,6 +24,12 @@ files made it. A record of each such run is beside it.
 - r10_release.rst: the release run of 1.0 (``signoff run --release``).
 - r10_power.rst: the release run's power by kind of cell, by clock gating
   and by register group.
+- r11_hold.rst: where release 1.0's hold buffers came from, and the tries
+  that cut them on its netlist.
+- r12_congestion.rst: the cause of release 1.0's global-route overflow and
+  four attempts to clear it, none kept.
+- r13_gating.rst: the clock gating of release 1.1 and the flow runs that
+  followed it, with the power, hold and cell tables before and after.
 
 ``signoff.csv`` is written by ``signoff run --record`` on the run of r09.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
@@ -44,5 +50,13 @@ open (the start-up alias, the sweep alias and the restart jump) and the
 model's runs with enable changes. The rules were settled in the interface
 note and implemented in b2ee28d, reviewed in e6b4a4f, and 966c187 changed
 only the simulation-only arming of the bank assertions. The outline stays as
-frozen. An RTL change after the freeze needs a reason from a report, a
-review or a failing test.
+frozen.
+
+The freeze was declared again at e7f55d4 for release 1.1. The reason is
+sign-off's power report of release 1.0 (r10_power.rst): 10,516 flip-flops
+clocked on every edge drew 18.0 mW of the 21.3 mW of all flip-flops, the
+bank's row, key, tag and time registers, the horizon's step and range limit
+and the merge's output among them, while each bank issues on a minority of
+cycles. The memories' 35.6 mW of internal power was all clock energy,
+which their model draws on every edge, enabled or not. The outline stays as frozen. An RTL change
+after the freeze needs a reason from a report, a review or a failing test.

@@ -10,3 +10,8 @@ r08_congestion,09fea4d,6,routing to GDS (flow's own reports),+47.3 (routed repai
 r08_final_netlist,d1ac89d,6,routing to GDS (flow's own reports),+40.0 (routed repair; +30.3 at global route),0,+10.2 (routed repair),24 (above adjusted capacity; none above raw),0,83071,111773,,netlist of the settled event-time rules with 4 um memory keep-out; was 111 tracks at 2 um
 r09_signoff_rules,c41d74f,6,routing and whole sign-off,+38.0 (sign-off SS),0,+9.9 (sign-off FF),24 (above adjusted capacity; none above raw),0,83059,111773,18657,SIGNOFF PASS; event-time rules settled; RTL frozen again at 966c187
 r10_release,4b89a6b,6,routing and whole sign-off with --release,+38.0 (sign-off SS),0,+9.9 (sign-off FF),24 (above adjusted capacity; none above raw),0,83059,111773,18657,SIGNOFF PASS with --release; release 1.0
+r11_hold_H,4b49a43,6,routing to GDS (flow's own reports; sign-off timing +40.2 SS and +8.2 FF),+42.2 (routed repair),0,+8.5 (routed repair),24 (above adjusted capacity),0,83059,108414,18367,release netlist; tree-order scan reorder and unpadded hold repair; hold buffers 6049 (was 9142)
+r12_congestion_A2,4b49a43,6,routing to GDS (flow's own reports),+31.6 (routed repair; +25.3 at global route),0,+9.6 (routed repair),106 (above adjusted capacity),0,83059,110887,,release netlist at density 0.65; best of three overflow attempts; not kept
+r13_gating_G1,e7f55d4,6,routing to GDS (flow's own reports),+29.9 (routed repair),0,+10.2 (routed repair),,0,82905,116459,19049,first gated netlist on the release flow; hold buffers 12505; memories on far ungated leaves
+r13_gating_G7,e75e79f,6,routing to GDS (flow's own reports),+29.0 (routed repair),0,+9.1 (routed repair),30 (above adjusted capacity),0,83142,107688,18336,memory gates on the tree and HB cells for hold repair; hold buffers 4367
+r14_record_port_buffers,4266aca,6,routing and whole sign-off with --record,+33.9 (sign-off SS),0,+8.5 (sign-off FF),30 (above adjusted capacity),0,83142,107688,18336,SIGNOFF FAIL on port_buffers (two input buffers taken into a rebuilt cone); power 69.1 mW

@@ -1,16 +1,16 @@
 name,figure,value
 frc,bench_match_latency_cycles,9
 frc,bench_records_per_1000_cycles,1638
-frc,cell_area_um2,18656.8
+frc,cell_area_um2,18373.3
 frc,core_area_um2,57996.2
 frc,die_area_um2,60138.7
 frc,excepted_endpoints,8
 frc,exceptions,6
-frc,hold_slack_ns,0.009939
+frc,hold_slack_ns,0.005664
 frc,max_delays_ns,0.909
 frc,period_ns,0.909
-frc,power_mw,104.93
-frc,setup_slack_ns,0.037997
-frc,synth_cells,83059
-frc,timed_endpoints,126240
-frc,wire_length_um,1.26547e+06
+frc,power_mw,69.1033
+frc,setup_slack_ns,0.039085
+frc,synth_cells,83142
+frc,timed_endpoints,126444
+frc,wire_length_um,1.31477e+06
