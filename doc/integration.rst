@@ -54,11 +54,12 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  322 ps from the pin (``core_clk``) and 325 ps (``cfg_clk``) at TT in the
+  336 ps from the pin (``core_clk``) and 330 ps (``cfg_clk``) at SS in the
   layout's own check, so a skew between the pins appears one for one at the
-  crossing registers. In the release sign-off run the worst hold slacks
-  between the clocks at FF were 14 ps from ``cfg_clk`` to ``core_clk`` and
-  33 ps the other way, and the worst setup slacks at SS 196 ps and 372 ps. A
+  crossing registers. In the sign-off run of release 1.1 (r15) the worst hold
+  slacks between the clocks at FF were 12.9 ps from ``cfg_clk`` to
+  ``core_clk`` and 20.3 ps the other way, and the worst setup slacks at SS
+  238 ps and 261 ps. A
   ``cfg_clk`` that arrives early spends the first, a late one the second. The
   chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at
   the pins, either way, at every corner.
@@ -91,17 +92,19 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 2.05% with ideal sources at those points in the release run, so the
-  chip's grid down to the feed points may use the rest.
-- Power at the sustained workload is 104.9 mW at TT in the release run, about
-  150 mA from 0.7 V. It includes 2 mW for each SRAM at full rate (24 mW for the 12), which
-  is an assumption in place of a memory power model, and leaves out glitch
-  power.
+  drops 1.22% with ideal sources at those points in the sign-off run of
+  release 1.1 (r15), so the chip's grid down to the feed points may use the
+  rest.
+- Power at the sustained workload is 69.1 mW at TT in that run, about 99 mA
+  from 0.7 V (104.9 mW in release 1.0). It includes 2 mW for each SRAM at full
+  rate (24 mW for the 12), which is an assumption in place of a memory power
+  model, and the memories' clock energy on the edges that their clock gates
+  pass. It leaves out glitch power.
 
 Scan
 ----
 
-- Full scan in 16 chains of 1,908 or 1,909 flip-flops, from
+- Full scan in 16 chains of 1,909 or 1,910 flip-flops, from
   ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
   both clocks, which must then carry the same clock at 200 MHz at most.
 - A chain that crosses between the two clock trees does so through a lockup
@@ -159,7 +162,8 @@ Views
 flow's output folder (``build/flow/views`` by default), running the layout flow first where it is
 out of date. Nothing it writes is committed. ``make views-check`` reads every view back as the chip
 team would, and ``make views-faults`` shows that check failing on edited copies. The figures in this
-section come from both targets on the routed layout of release 1.0, the layout of sign-off r09.
+section come from both targets in the recorded run of release 1.1 (r15, commit 040df5f), whose
+layout the release run r16 repeats.
 
 =========================================  ================================================  ==========================================
 file                                       contents                                          rests on
@@ -185,7 +189,8 @@ Notes on the views:
 
 - SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
   serves both corners. Extraction takes the cut resistances from the platform's RC script, as
-  sign-off does, and the file equals sign-off r09's own extraction.
+  sign-off does, and in release 1.0 the file equalled sign-off r09's own extraction apart from its
+  date line. That comparison was not repeated for release 1.1.
 - Each model is written in a session that has only its own corner loaded, from the mode's SDC with
   the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
   into every arc of the model.
@@ -194,16 +199,17 @@ Notes on the views:
   registers behind it untimed in shift. Sign-off times them the same way. The check and any chip
   run that reads ``frc.v`` need these copies.
 - The written SDC names, for each port budget, the register nearest the mean clock arrival as its
-  reference pin: ``u_bank[5].u_bank.p_data[135]$_DFF_P_/CLK`` for ``core_clk`` and
-  ``u_csr.read_data[9]$_SDFF_PP0_/CLK`` for ``cfg_clk``, the same registers as in sign-off's own
-  constraints. The SDC is written in OpenROAD because the router's timer, with the same SPEF,
+  reference pin: ``u_bank[4].u_bank.c_read[152]$_DFF_P_/CLK`` for ``core_clk`` and
+  ``u_csr.write_commit$_SDFF_PP0_/CLK`` for ``cfg_clk`` in release 1.1. The read-back below equals
+  sign-off's slacks, which it would not with another register. The SDC is written in OpenROAD because the router's timer, with the same SPEF,
   placed the registers up to 0.17 ps apart from OpenSTA and counted the SRAMs' clock pins into the
   mean, and so picked other registers.
 - The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
   therefore an estimate. No figure of this section rests on one. Every port is registered next to
   its pin, and no SRAM lies on the worst path of any port group at SS and FF in func, nor on the
-  worst setup and hold paths of sign-off r09.
+  worst setup and hold paths of sign-off r15. The worst setup paths inside the block start at an
+  SRAM's read data (+39.2 ps in r15), which is such an estimate.
 
 Timing on the model
 ~~~~~~~~~~~~~~~~~~~
@@ -220,18 +226,18 @@ count from the reference register's arrival, so the top moves each budget by tha
 - an output's delays grow or shrink by the reference register's own window between its early and
   late arrival, which stands for the launching register's.
 
-================  ===============  =========================  ===========================
-clock, corner     reference (ps)   model tree delay (ps)      top delays move by (ps)
-================  ===============  =========================  ===========================
-core_clk, SS      305.8 to 354.1   293.2 to 346.9             input +60.9 and -41.1,
-                                                              output 48.3
-core_clk, FF      191.9 to 220.4   176.6 to 215.7             input +43.8 and -23.8,
-                                                              output 28.5
-cfg_clk, SS       302.6 to 347.2   309.7 to 325.5             input +37.4 and -22.9,
-                                                              output 44.6
-cfg_clk, FF       181.8 to 206.9   186.3 to 195.6             input +20.6 and -13.8,
-                                                              output 25.1
-================  ===============  =========================  ===========================
+================  =================================
+clock, corner     top delays move by (ps)
+================  =================================
+core_clk, SS      input +57.1 and -76.8, output 49.4
+core_clk, FF      input +31.6 and -44.6, output 26.7
+cfg_clk, SS       input +35.4 and -20.4, output 40.8
+cfg_clk, FF       input +21.7 and -11.6, output 23.9
+================  =================================
+
+The moves come from the top's SDC that the check writes (``top_func_SS.sdc`` and
+``top_func_FF.sdc`` under ``views/check``). The gated trees spread the model's tree delay wider
+than in release 1.0, so the minimum input delays move further.
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
 figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
@@ -241,59 +247,60 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +38.0      +29.7       -8.3             30
-func SS   direct stream in        hold   +49.8      +59.8       +9.9             30
-func SS   consolidated stream in  setup  +48.0      +39.5       -8.6             30
-func SS   consolidated stream in  hold   +44.0      +53.7       +9.8             30
-func SS   result stream out       setup  +111.5     +103.1      -8.3             30
-func SS   result stream out       hold   +91.3      +68.1       -23.2            30
-func SS   AXI4-Lite               setup  +634.9     +629.9      -5.0             30
-func SS   AXI4-Lite               hold   +35.6      +32.4       -3.2             30
-func SS   scan                    setup  +236.7     +218.7      -18.1            30
-func SS   scan                    hold   +45.9      +59.8       +13.9            30
-func FF   direct stream in        setup  +247.5     +243.2      -4.2             30
-func FF   direct stream in        hold   +24.7      +29.8       +5.1             30
-func FF   consolidated stream in  setup  +254.3     +249.9      -4.4             30
-func FF   consolidated stream in  hold   +24.0      +29.0       +4.9             30
-func FF   result stream out       setup  +295.0     +290.8      -4.1             30
-func FF   result stream out       hold   +41.1      +36.4       -4.7             30
-func FF   AXI4-Lite               setup  +754.5     +752.0      -2.5             30
-func FF   AXI4-Lite               hold   +16.8      +15.7       -1.1             30
-func FF   scan                    setup  +331.4     +319.7      -11.7            30
-func FF   scan                    hold   +28.9      +28.6       -0.3             30
-shift SS  direct stream in        setup  +3489.0    +3480.7     -8.3             30
-shift SS  direct stream in        hold   +49.8      +59.8       +9.9             30
-shift SS  consolidated stream in  setup  +3499.0    +3490.5     -8.6             30
-shift SS  consolidated stream in  hold   +44.0      +53.7       +9.8             30
-shift SS  result stream out       setup  +3562.5    +3554.1     -8.3             30
-shift SS  result stream out       hold   +91.3      +68.1       -23.2            30
-shift SS  AXI4-Lite               setup  +3716.9    +3711.9     -5.0             30
-shift SS  AXI4-Lite               hold   +35.6      +32.4       -3.2             30
-shift SS  scan                    setup  +3719.1    +3710.6     -8.5             30
-shift SS  scan                    hold   +45.9      +59.8       +13.9            30
+func SS   direct stream in        setup  +39.1      +30.4       -8.7             30
+func SS   direct stream in        hold   +28.5      +43.2       +14.7            30
+func SS   consolidated stream in  setup  +59.5      +49.9       -9.5             30
+func SS   consolidated stream in  hold   +30.9      +44.1       +13.1            30
+func SS   result stream out       setup  +112.7     +102.9      -9.8             30
+func SS   result stream out       hold   +34.6      +48.2       +13.7            30
+func SS   AXI4-Lite               setup  +615.7     +610.6      -5.1             30
+func SS   AXI4-Lite               hold   +29.8      +35.7       +6.0             30
+func SS   scan                    setup  +201.4     +218.7      +17.4            30
+func SS   scan                    hold   +30.8      +13.9       -16.8            30
+func FF   direct stream in        setup  +259.9     +255.5      -4.3             30
+func FF   direct stream in        hold   +7.9       +14.1       +6.1             30
+func FF   consolidated stream in  setup  +271.4     +265.1      -6.4             30
+func FF   consolidated stream in  hold   +8.7       +13.8       +5.1             30
+func FF   result stream out       setup  +296.2     +290.0      -6.2             30
+func FF   result stream out       hold   +17.8      +25.5       +7.7             30
+func FF   AXI4-Lite               setup  +743.8     +741.2      -2.6             30
+func FF   AXI4-Lite               hold   +10.6      +13.7       +3.1             30
+func FF   scan                    setup  +290.2     +304.1      +14.0            30
+func FF   scan                    hold   +15.5      +2.4        -13.0            30
+shift SS  direct stream in        setup  +3490.1    +3481.4     -8.7             30
+shift SS  direct stream in        hold   +28.5      +43.2       +14.7            30
+shift SS  consolidated stream in  setup  +3510.5    +3500.9     -9.5             30
+shift SS  consolidated stream in  hold   +30.9      +44.1       +13.1            30
+shift SS  result stream out       setup  +3563.7    +3553.9     -9.8             30
+shift SS  result stream out       hold   +34.6      +48.2       +13.7            30
+shift SS  AXI4-Lite               setup  +3697.7    +3692.6     -5.1             30
+shift SS  AXI4-Lite               hold   +29.8      +35.7       +6.0             30
+shift SS  scan                    setup  +3702.4    +3719.7     +17.4            30
+shift SS  scan                    hold   +30.8      +13.9       -16.8            30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
 Every group is within the tolerance. Single ports are compared too: a port that is timed in one
-run and not in the other fails the check, and 148 single-port checks lie beyond 30 ps without
+run and not in the other fails the check, and 150 single-port checks lie beyond 30 ps without
 failing it, all of them on the pessimistic side of the model: the 37 ``csr_*`` outputs at SS in
-func and shift, about 39 ps low in setup and 37 ps low in hold. The cause has not been traced.
+func and shift, about 34 ps low in setup and 31 ps low in hold, and the hold of ``scan_in[3]`` at
+SS in both modes, 52 ps low. The cause has not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and the written SDC, loaded into OpenSTA with the kit's libraries and the
-run-time copies, give the slacks of the release sign-off run (its reports under
+run-time copies, give the slacks of the sign-off run (its reports under
 ``build/signoff-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
-While the SDC was written in the router's session, its budgets counted from other reference
-registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps).
+While the SDC was written in the router's session, in release 1.0, its budgets counted from other
+reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps).
 
 ==========  =====  ================  ==============
-corner      check  sign-off r10      read back
+corner      check  sign-off r15      read back
 ==========  =====  ================  ==============
-func SS     setup  +38.00 ps         +38.00 ps
-func FF     hold   +9.94 ps          +9.94 ps
-shift SS    setup  +830.73 ps        +830.73 ps
-shift FF    hold   +9.94 ps          +9.94 ps
+func SS     setup  +39.09 ps         +39.09 ps
+func FF     hold   +5.66 ps          +5.66 ps
+shift SS    setup  +809.51 ps        +809.51 ps
+shift FF    hold   +5.66 ps          +5.66 ps
 ==========  =====  ================  ==============
 
 Faults
@@ -306,10 +313,10 @@ on its copy. All five were caught:
 edited copy                                          what the check reported
 ===================================================  =======================================================
 LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF
-LEF pin ``result_tdata[3]`` on M2 in place of M4     shapes of the pin differ from the DEF
+LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF
 LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+292.6 ps) and not on the model
-SDC with ``core_clk`` at 899 ps                      func SS setup +28.00 ps against sign-off's +38.00 ps
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+305.8 ps) and not on the model
+SDC with ``core_clk`` at 899 ps                      func SS setup +29.09 ps against sign-off's +39.09 ps
 ===================================================  =======================================================
 
 Not covered

@@ -30,8 +30,12 @@ files made it. A record of each such run is beside it.
   four attempts to clear it, none kept.
 - r13_gating.rst: the clock gating of release 1.1 and the flow runs that
   followed it, with the power, hold and cell tables before and after.
+- r14_record_port_buffers.rst: the first recorded run of release 1.1,
+  which failed on two input ports left without a buffer.
+- r15_record.rst: the recorded run of release 1.1, SIGNOFF PASS, with its
+  power, hold and cell tables against r10 and its worst paths.
 
-``signoff.csv`` is written by ``signoff run --record`` on the run of r09.
+``signoff.csv`` is written by ``signoff run --record`` on the run of r15.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
 layout's cells by kind for these records. ``power_table.py`` splits a
 sign-off power table by the same kinds and by register group.

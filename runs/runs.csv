@@ -15,3 +15,4 @@ r12_congestion_A2,4b49a43,6,routing to GDS (flow's own reports),+31.6 (routed re
 r13_gating_G1,e7f55d4,6,routing to GDS (flow's own reports),+29.9 (routed repair),0,+10.2 (routed repair),,0,82905,116459,19049,first gated netlist on the release flow; hold buffers 12505; memories on far ungated leaves
 r13_gating_G7,e75e79f,6,routing to GDS (flow's own reports),+29.0 (routed repair),0,+9.1 (routed repair),30 (above adjusted capacity),0,83142,107688,18336,memory gates on the tree and HB cells for hold repair; hold buffers 4367
 r14_record_port_buffers,4266aca,6,routing and whole sign-off with --record,+33.9 (sign-off SS),0,+8.5 (sign-off FF),30 (above adjusted capacity),0,83142,107688,18336,SIGNOFF FAIL on port_buffers (two input buffers taken into a rebuilt cone); power 69.1 mW
+r15_record,040df5f,6,routing and whole sign-off with --record,+39.1 (sign-off SS),0,+5.7 (sign-off FF),30 (above adjusted capacity),0,83142,107787,18373,SIGNOFF PASS; release 1.1 flow; power 69.1 mW; hold buffers 4171; runs/signoff.csv

@@ -11,77 +11,111 @@ on a seven-layer stack (M1 to M7).
 
 ![layout overview](doc/frc_overview.png)
 
-The routed layout of release 1.0: the twelve SRAM macros by bank (B) and way
+The routed layout of release 1.1: the twelve SRAM macros by bank (B) and way
 (W) in two rows, the placed standard cells in grey, the VDD and VSS feed
 columns on M7 in orange, and the pins by edge with their counts
 (`make overview`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4b89a6b. `make signoff SIGNOFF_RUN_FLAGS=--release`
-from a clean checkout of that commit rebuilt everything, passed the own
-checks and ended the whole sign-off in both modes (`func` and `shift`) with
-**SIGNOFF PASS** (run r10, `runs/r10_release.rst`). `signoff/pending` is
-empty. The figures below are r10's. They equal those of the recorded run r09 at
-c41d74f to the last digit, and r10's record check passed on all 17 figures
-of `runs/signoff.csv`. CI passed 13 of 13 in 19 minutes in a fresh clone of
-the release commit.
+Release 1.1 is commit 8170a26. It gates the clocks that sign-off's power
+report of release 1.0 showed running without need, and mends the layout
+around them: the memories' clock gates are placed on the tree by their
+measured delay, the scan chains follow the tree, and hold repair uses the
+kit's delay cells and pads no end that already meets its margin (runs/ r13).
+`make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that
+commit ended in **SIGNOFF PASS** with every own check passing (run r16,
+`runs/r16_release.rst`), and the recorded run r15 at 040df5f passed too
+(`runs/r15_record.rst`). `signoff/pending` is empty. The figures below are
+r16's, which equal r15's.
 
-| target | specification | measured | state |
+| target of release 1.1 | goal | measured (r16) | state |
 |---|---|---|---|
-| core_clk at SS with OCV | 909 ps | +38.0 ps worst setup slack (func); +830.7 ps in shift | met |
-| hold, every mode and corner | 0 | +9.9 ps worst (FF, both modes) | met |
+| power at the workload (`power_mw`) | at most 99.6 mW | 69.1 mW (r10 104.9) | met |
+| standard-cell area (`cell_area_um2`) | at most 18,100 um2 | 18,373 um2 (r10 18,657); best 18,305 in a flow run that broke the hold budget | missed |
+| placed standard cells | at most 98,500 | 99,781 (r10 103,767); best 97,952 in a flow run with 290 tracks of overflow | missed |
+| hold buffers (`make hold-count`) | at most 4,571 | 4,171 (r10 9,142) | met |
+| global-route overflow | none over the adjusted capacity | 30 tracks (r10 24) | missed |
+| setup at SS | at least +20 ps | +39.1 ps func, +809.5 ps shift | met |
+| hold at FF | at least +5 ps | +5.7 ps, both modes | met |
+| mutants | at or above r10 (29 of 30, 19 of 20) | 27 of 30, 18 of 20 | missed, above the limits' 26 and 14 |
+| coverage | at or above r10 (100%, 99.6%) | 100% and 99.6% | met |
+| match latency and rate | at most 10, at least 1,000 | 9 and 1,638 | met |
+| views' read-back | within 1 ps of sign-off | equal in all four checks | met |
+
+Every target of release 1.0 in the table below is still met in the frozen
+outline. What limits the missed ones:
+
+- Cell area and cell count: the flip-flops are 61% of the cell area
+  (11,164 um2) and the logic 29% (5,417 um2), both set by synthesis. The
+  changes of release 1.1 took 284 um2 and 3,986 cells off release 1.0, most
+  of it in hold buffers, with 560 more clock tree buffers for the gated trees. Three attempts at the repairs' own cells
+  (placement without its buffering, only its last pass, recovery after
+  global route) gave no smaller layout that met the other targets (runs/ r13).
+- Overflow: the banks spill past their memories into the neighbouring strip,
+  and M6, the only east-west layer over a memory, is near capacity at every
+  memory edge. Four attempts (fences, density, net weights, M6 straps cut
+  over the memories) moved the overflow but did not clear it (runs/ r12).
+  Detailed routing closes without a marker.
+- Mutants: the new clock gates add three mutants that make a gate pass more
+  edges, which change no port, and the draw also holds `c_older[6]` stuck at
+  1, a case the locked bench does not reach (tb/README.rst, Limits).
+
+| target of release 1.0 | specification | measured (r16) | state |
+|---|---|---|---|
+| core_clk at SS with OCV | 909 ps | +39.1 ps worst setup slack (func); +809.5 ps in shift | met |
+| hold, every mode and corner | 0 | +5.7 ps worst (FF, both modes) | met |
 | sustained rate | 1000 records per 1000 cycles | 1,638 (bench workload) | met, with conditions (below) |
 | match latency | at most 10 clocks | 9 (bench latency) | met |
 | die area | at most 60,139 um2 (frozen outline) | 60,139 um2, core 295.056 x 196.56 um | met |
-| starting utilization | 58%, 1.5:1 | 57.73%, 1.5011:1 (own check) | met |
-| final utilization | reported | 61.6% (cells, taps and macros over the core) | reported |
+| starting utilization | 58%, 1.5:1 | 57.83%, 1.5011:1 (own check) | met |
+| final utilization | reported | 61.1% (cells, taps and macros over the core) | reported |
 | bank count | 6 to 8 | 6 | chosen from the first synthesis (r01 to r03) |
-| placed instances | about 80,000 | 103,767 standard cells, 111,773 with taps and macros | above plan (doc/plan.rst, Size) |
+| placed instances | about 80,000 | 99,781 standard cells, 107,787 with taps and macros | above plan (doc/plan.rst, Size) |
 | SLVT share | at most 28% | 5.4% of standard cells (own check) | met |
 | M6 and M7 strap share | at most 30% | 14.4% and 9.1% (own check) | met |
-| scan | 16 chains, lengths within one | 16 chains of 1,908 or 1,909, 1 lockup latch; shift simulation passes | met |
-| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | core_clk skew 30.2 ps, insertion at most 337.6 ps; cfg_clk skew 2.9 ps; means 322.4 and 325.4 ps; port registers within 7.9 ps (own check); clock-pin slew 50.2 ps at TT (sign-off, limit 60) | met |
-| static IR drop | at most 3% | 2.05% | met |
-| power at the workload | reported | 104.9 mW | reported |
-| global-route overflow | none | 24 tracks over the adjusted capacity, none over raw | open |
+| scan | 16 chains, lengths within one | 16 chains of 1,909 or 1,910, 1 lockup latch; shift simulation passes | met |
+| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | sign-off clock skew 67.6 ps, port-register skew 29.6 ps, clock-pin slew 26.8 ps at TT (limit 60); own check core_clk skew 43.7 ps, insertion at most 366.5 ps, means 335.6 and 330.2 ps | met |
+| static IR drop | at most 3% | 1.22% | met |
+| power at the workload | reported | 69.1 mW | reported |
 | router DRC, KLayout DRC, LVS | none | 0 router violations, 0 DRC markers outside the stock rules, LVS clean (metal traced to every pin) | met |
 | no shape on M8, M9, V7 to V9, Pad | none | none in final.gds | met |
-| equivalence of the routed netlist | proved | equivalent, full proof (`make eq-final`) | met |
+| equivalence of the routed netlist | proved | equivalent (`make eq-final`) | met |
 | coverage | 90% of lines and branches | 100% and 99.6% | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | met; one fewer control mutant than r07 (below) |
-| protocol and pipeline models | every run passes | every run of `make model` passes, restart and enable runs cut down | met, cut down (model/README.rst) |
-
-Closed in this release: the event-time rules that the model broke are
-settled in the interface note and the RTL (the RTL freeze was declared again
-at 966c187 for that reason), and a fresh review of them gave five findings,
-each fixed with a test (doc/design_review.rst, R21 to R25). The bank
-assertions run from a random start state (`make bench-random-start`). The
-survivor on `w_clear_bypass` is proved equivalent at the bank's ports by
-induction (`make formal`). Global-route overflow fell from 7,622 to 24 tracks
-(runs/ r08). The hand-off views build and read back (`make views`,
-`make views-check`, doc/integration.rst).
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | met |
+| protocol and pipeline models | every run passes | every run of `make model` passes, restart and enable runs cut down; not run again on 1.1, whose RTL change leaves the protocol as it was | met at 1.0, cut down (model/README.rst) |
 
 Open, with figure and cause:
 
-- Global route ends 24 tracks over the adjusted capacity, against a goal of
-  none. They lie at the pin edges of the memories next to the channel, where
-  only M6 runs east-west over a memory. Three fixes at their cause were made
-  on the final netlist (runs/ r08); detailed routing closes without a marker.
+- Cell area (18,373 um2), placed cells (99,781) and global-route overflow
+  (30 tracks) miss the goals of release 1.1, and the mutant figures fall
+  short of release 1.0's, as above.
 - The sustained rate of banks/8 records per clock is stated only for WINDOW
   up to 2^18 and event times that advance at most 2^17 units in 4,096 cycles
   a feed (interface note, Throughput; review finding R24). The requirements
   give no such condition, and no rate was measured outside the reset window.
-- One control mutant survives: the ager taking its forced slot more often.
-  The interface note bounds neither the ager's share of slots nor a bank's
-  rate, so no port test can fail it (tb/README.rst, Limits).
+- Control mutants that survive: the gates' test pin and reset term (above),
+  and the read enable raised for skip ops. Release 1.0's survivor on the
+  ager's `age_due` is not in this draw, and the reason it survives stands
+  (tb/README.rst, Limits).
 - The protocol model's restart and enable runs cover one restart of one
   feed and one disable at a time; the cases they leave out are listed in
   model/README.rst. The sweep-alias case cannot be forced at the ports and is
   covered only by the model.
-- Hold repair adds 9,142 buffers, and the placed cells stay above the plan's
-  80,000 (doc/plan.rst, Size).
+- Hold at FF has 0.7 ps above its goal of +5 ps. The flow read 1.5 ps more
+  than sign-off.
+- The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
 - The LEF abstract has not been tried in a chip router.
+
+## Release 1.0
+
+Release 1.0 is commit 4b89a6b and stays buildable from it (`git checkout
+4b89a6b`, then `make signoff`). `make signoff SIGNOFF_RUN_FLAGS=--release`
+from a clean checkout of that commit ended in SIGNOFF PASS (run r10,
+`runs/r10_release.rst`), with setup +38.0 ps at SS, hold +9.9 ps at FF,
+104.9 mW at the workload, 103,767 standard cells and 18,657 um2, 9,142 hold
+buffers, 24 tracks of global-route overflow, and mutants 29 of 30 and 19 of
+20. CI passed 13 of 13 in 19 minutes in a fresh clone of that commit.
 
 What the sign-off run states it left out or estimated:
 
@@ -91,7 +125,12 @@ What the sign-off run states it left out or estimated:
   were traced to every cell pin, and no device was extracted.
 - The SRAM macro has no layout and only typical timing views: it is a black
   box of its LEF pins, paths through it are estimates with a 10% derate, and
-  its power is the 2 mW per macro that the limits give.
+  its power is the clock energy of its Liberty on each edge that reaches it
+  and the 2 mW per macro that the limits give.
+- Sign-off's own comparison of the routed netlist with the RTL proves the
+  outputs, clocks, resets and macro inputs, but the next states of about
+  9,500 of 30,559 registers rest on 64 random runs of 20,000 cycles, as in
+  release 1.0. `make eq-final` proves the whole netlist equal.
 - Power comes from a run without cell delays, so glitch power is left out;
   the IR drop is static, with ideal supplies at the 70 M7 feed points.
 - One set of RC rules serves the slow and the fast corner.
@@ -105,8 +144,10 @@ as a goal. The freeze was declared again at 966c187, because three protocol
 runs of the model failed on event-time rules that the specification had
 left open. The rules were settled in b2ee28d and reviewed in e6b4a4f, and
 966c187 changed only the simulation-only arming of the bank assertions. The
-outline stays as frozen. An RTL change after the freeze needs a reason from a
-report, a review or a failing test.
+freeze was declared again at e7f55d4 for release 1.1, with sign-off's power
+report of release 1.0 as the reason (runs/r10_power.rst, runs/README.rst).
+The outline stays as frozen. An RTL change after the freeze needs a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -149,10 +190,11 @@ and calls it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the
 own checks with their fault sets (`make checks`, `make checks-faults`), the
-random-start bench (`make bench-random-start`), the views' read-back and its
-faults (`make views-check`, `make views-faults`), and then the whole
-`signoff run` into `build/signoff-full`. `SIGNOFF_RUN_FLAGS` passes
-`--record` or `--release` to that run.
+hold-buffer budget (`make hold-count`), the random-start bench
+(`make bench-random-start`), then the whole `signoff run` into
+`build/signoff-full`, and last the views' read-back against that run's
+reports and its faults (`make views-check`, `make views-faults`).
+`SIGNOFF_RUN_FLAGS` passes `--record` or `--release` to the sign-off run.
 
 `make views` builds the hand-off views into `build/flow/views`: the merged
 GDS, the LEF abstract, Liberty models of `func` at SS and FF and of `shift` at
