@@ -110,7 +110,8 @@ Open, with figure and cause:
 ## Release 1.0
 
 Release 1.0 is commit 4b89a6b and stays buildable from it (`git checkout
-4b89a6b`, then `make signoff`). `make signoff SIGNOFF_RUN_FLAGS=--release`
+4b89a6b`, then `make signoff`; its locked testbench and limits are those of
+today's lock, and it was not rebuilt after r10). `make signoff SIGNOFF_RUN_FLAGS=--release`
 from a clean checkout of that commit ended in SIGNOFF PASS (run r10,
 `runs/r10_release.rst`), with setup +38.0 ps at SS, hold +9.9 ps at FF,
 104.9 mW at the workload, 103,767 standard cells and 18,657 um2, 9,142 hold
