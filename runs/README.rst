@@ -34,6 +34,7 @@ files made it. A record of each such run is beside it.
   which failed on two input ports left without a buffer.
 - r15_record.rst: the recorded run of release 1.1, SIGNOFF PASS, with its
   power, hold and cell tables against r10 and its worst paths.
+- r16_release.rst: the release run of 1.1 (``signoff run --release``).
 
 ``signoff.csv`` is written by ``signoff run --record`` on the run of r15.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a

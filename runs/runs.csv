@@ -16,3 +16,4 @@ r13_gating_G1,e7f55d4,6,routing to GDS (flow's own reports),+29.9 (routed repair
 r13_gating_G7,e75e79f,6,routing to GDS (flow's own reports),+29.0 (routed repair),0,+9.1 (routed repair),30 (above adjusted capacity),0,83142,107688,18336,memory gates on the tree and HB cells for hold repair; hold buffers 4367
 r14_record_port_buffers,4266aca,6,routing and whole sign-off with --record,+33.9 (sign-off SS),0,+8.5 (sign-off FF),30 (above adjusted capacity),0,83142,107688,18336,SIGNOFF FAIL on port_buffers (two input buffers taken into a rebuilt cone); power 69.1 mW
 r15_record,040df5f,6,routing and whole sign-off with --record,+39.1 (sign-off SS),0,+5.7 (sign-off FF),30 (above adjusted capacity),0,83142,107787,18373,SIGNOFF PASS; release 1.1 flow; power 69.1 mW; hold buffers 4171; runs/signoff.csv
+r16_release,8170a26,6,routing and whole sign-off with --release,+39.1 (sign-off SS),0,+5.7 (sign-off FF),30 (above adjusted capacity),0,83142,107787,18373,SIGNOFF PASS with --release and record 17/17; release 1.1; power 69.1 mW

@@ -107,21 +107,10 @@ Open, with figure and cause:
 - The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
 - The LEF abstract has not been tried in a chip router.
 
-## Release 1.0
-
-Release 1.0 is commit 4b89a6b and stays buildable from it (`git checkout
-4b89a6b`, then `make signoff`; its locked testbench and limits are those of
-today's lock, and it was not rebuilt after r10). `make signoff SIGNOFF_RUN_FLAGS=--release`
-from a clean checkout of that commit ended in SIGNOFF PASS (run r10,
-`runs/r10_release.rst`), with setup +38.0 ps at SS, hold +9.9 ps at FF,
-104.9 mW at the workload, 103,767 standard cells and 18,657 um2, 9,142 hold
-buffers, 24 tracks of global-route overflow, and mutants 29 of 30 and 19 of
-20. CI passed 13 of 13 in 19 minutes in a fresh clone of that commit.
-
 What the sign-off run states it left out or estimated:
 
 - The kit has no sign-off DRC deck: the flow's KLayout deck ran on 126 of
-  the die's 630 windows, and 93,038 markers in 13 rules that stock blocks
+  the die's 630 windows, and 93,178 markers in 13 rules that stock blocks
   also break were not judged. The kit has no LVS deck either: the GDS's metal and vias
   were traced to every cell pin, and no device was extracted.
 - The SRAM macro has no layout and only typical timing views: it is a black
@@ -135,6 +124,17 @@ What the sign-off run states it left out or estimated:
 - Power comes from a run without cell delays, so glitch power is left out;
   the IR drop is static, with ideal supplies at the 70 M7 feed points.
 - One set of RC rules serves the slow and the fast corner.
+
+## Release 1.0
+
+Release 1.0 is commit 4b89a6b and stays buildable from it (`git checkout
+4b89a6b`, then `make signoff`; its locked testbench and limits are those of
+today's lock, and it was not rebuilt after r10). `make signoff SIGNOFF_RUN_FLAGS=--release`
+from a clean checkout of that commit ended in SIGNOFF PASS (run r10,
+`runs/r10_release.rst`), with setup +38.0 ps at SS, hold +9.9 ps at FF,
+104.9 mW at the workload, 103,767 standard cells and 18,657 um2, 9,142 hold
+buffers, 24 tracks of global-route overflow, and mutants 29 of 30 and 19 of
+20. CI passed 13 of 13 in 19 minutes in a fresh clone of that commit.
 
 ## RTL freeze
 
