@@ -62,6 +62,9 @@ sign-off's slacks exactly in all four checks, and its five faults were each
 caught. ``make hold-count`` read 4,171 hold buffers against its budget of
 4,571.
 
+CI (``.ci/run``) passed 13 of 13 in 14 minutes in a fresh clone of 2ff0d9e,
+which differs from 8170a26 only in documents, with an empty HOME.
+
 Not run here: ``make model`` and ``make formal``, which lie outside the
 sign-off. ``make formal`` passed on the RTL of e7f55d4, and ``make model``
 last passed at release 1.0.

@@ -27,7 +27,9 @@ kit's delay cells and pads no end that already meets its margin (runs/ r13).
 commit ended in **SIGNOFF PASS** with every own check passing (run r16,
 `runs/r16_release.rst`), and the recorded run r15 at 040df5f passed too
 (`runs/r15_record.rst`). `signoff/pending` is empty. The figures below are
-r16's, which equal r15's.
+r16's, which equal r15's. CI (`.ci/run`) passed 13 of 13 in 14 minutes in a
+fresh clone of 2ff0d9e, which differs from the release commit only in
+documents, with an empty HOME.
 
 | target of release 1.1 | goal | measured (r16) | state |
 |---|---|---|---|
