@@ -46,7 +46,7 @@ $(VIEWS_OUT)/sdc/frc_%_no_driver.sdc: constraints/frc_%.sdc
 
 # Each mode's constraints as the block reads them, with the reference register of each port budget
 # resolved at the slow corner. They are written in OpenROAD, whose timer sign-off uses. In the router's
-# session the helper falls back to arrivals from report_arrival, counts the memories' clock pins as
+# session the SDC helper falls back to arrivals from report_arrival, counts the memories' clock pins as
 # sinks and times the tree with the router's own delay calculation, and picked another register.
 $(VIEWS_OUT)/frc_%.sdc: constraints/frc_%.sdc $(FLOW_SDC_HELPER) $(VIEWS_OUT)/frc.spef flow/13_timing_view.tcl \
 	    $(FLOW_OUT)/final.def $(VIEWS_SEQ_LIBS)
