@@ -230,3 +230,6 @@ clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(EQ_FINAL_DIR) $(BUILD)/signoff-* $(BUILD)/platform
 
 FORCE:
+
+# RELEASE 1.2
+include eco/eco.mk
