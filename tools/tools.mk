@@ -48,3 +48,7 @@ SIM_GATE_RUN = $(SIM_RUN) -nospecify --top $(1) -f $(2)
 # LAYOUT HOOKS
 # Steps that the router does with commands of its own (flow/common.tcl, step).
 PNR_HOOKS := tools/flow_hooks.tcl
+
+# ECO HOOKS
+# Steps of the ECO scripts under eco/ that the router does with commands of its own.
+PNR_ECO_HOOKS := tools/eco_hooks.tcl
