@@ -10,6 +10,12 @@ second reading of the plan, R19 from writing the specification, and R20 from
 the first synthesis. R21 to R25 come from a review of the settled event-time
 rules against the requirements, the plan and the interface note.
 
+R26 to R30 take the cases of release 1.2's register change (a clear for each
+counter in COUNTER_CLEAR, REVISION in INFO) and work each one through the RTL
+patch and the interface note. None of them is a fault. Their tests are cases
+of the registers run in release 1.2's bench patch, and no result of that run
+is given here.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 40 30 25
@@ -144,3 +150,28 @@ rules against the requirements, the plan and the interface note.
      - Consolidated heartbeat 1,000 and then a direct first time at 10,000,000 give a lead of 9,999,000, past the stated bound of LEAD_LIMIT + 2^21. Lowering LEAD_LIMIT from 2^20 to 0 with a lead of 3,000,000 does the same.
      - Specification: the bound holds for leads gained through in-sequence times. A first time and a lowered LEAD_LIMIT can leave a larger lead, and the leading feed is then held while the other is enabled. The reference model's lead check allows the lead left by a LEAD_LIMIT write.
      - model test ``test_lead_after_a_first_time_or_a_lowered_limit``
+   * - R26
+     - none
+     - COUNTER_CLEAR written with 0x00000009 and every strobe set, which selects every counter by bit 0 and MATCHES by bit 3.
+     - Not a fault. Bit 0 clears all ten counters at the edge at which the write takes effect, and bit 3 adds nothing, so the outcome is that of a write of 0x1. In the patch ``clear_all`` enters the select of every counter.
+     - registers run, release 1.2 bench patch
+   * - R27
+     - none
+     - COUNTER_CLEAR written with 0xFFFFFFFF and ``csr_wstrb`` = 4'b0010. Byte 0, which holds bit 0 and bits 1 to 7, is not strobed.
+     - Not a fault. Only bits 8 to 10 act, so CONSOLIDATED_OUT_OF_SEQUENCE, DIRECT_RESTARTS and CONSOLIDATED_RESTARTS are cleared, and the other seven counters keep counting. In the patch ``clear_all`` takes ``write_strobe[0]``, and the bit of each counter takes its own byte of ``strobe_mask``.
+     - registers run, release 1.2 bench patch
+   * - R28
+     - none
+     - COUNTER_CLEAR written with 0x00000008 (MATCHES) while a match beat is transferred and a direct record is accepted in the cycle that ends at the edge at which the write takes effect.
+     - Not a fault. MATCHES reads 0 after that edge, so that match is not counted, and DIRECT_RECORDS, which is not selected, counts the record. This is release 1.1's rule for a clear and an event, applied counter by counter. In the patch each counter's gate opens for its event or its own clear, and the clear takes precedence in the register.
+     - registers run, release 1.2 bench patch
+   * - R29
+     - none
+     - Core reset alone. A COUNTER_CLEAR write of 0x000007FE, offered through the reset, is taken in the first ``cfg_clk`` cycle after the reset ends.
+     - Not a fault. The write is taken once the readies rise, answered OKAY and applied. ``commit_hold`` ignores commits only up to the third ``core_clk`` edge after the reset ends, and a write taken after the readies rise takes effect at the fourth at the earliest, so it is not lost. Every counter is zero from the reset, and nothing is counted before the table clear has finished, so all ten stay at zero until the first transfer after it.
+     - registers run, release 1.2 bench patch
+   * - R30
+     - none
+     - Cfg reset alone while traffic runs. A COUNTER_CLEAR write of 0x00000006 (DIRECT_RECORDS and CONSOLIDATED_RECORDS) in the first ``cfg_clk`` cycle after the reset ends.
+     - Not a fault. The cfg reset touches no counter, so all ten hold the events counted during it. The readies rise at the first ``cfg_clk`` edge after the reset, and the write is taken at the next and applied as any other. The two record counters are cleared, and the other eight keep counting.
+     - registers run, release 1.2 bench patch

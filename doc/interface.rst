@@ -6,7 +6,8 @@ feed and from the consolidated tape, pairs the two copies of each event, and
 reports every record that finds no partner as a gap. This note gives what is
 seen at the ports and registers of the top module ``frc``, fully enough to
 verify the block from. The plan (Hoarfrost-FRC plan) gives the structure behind
-it.
+it. The note describes release 1.2. Release 1.1 differs from it only in
+COUNTER_CLEAR and INFO (see Registers).
 
 Ports
 -----
@@ -115,11 +116,11 @@ Registers
 Addresses are byte addresses of 32-bit registers. ``csr_awaddr[1:0]`` and
 ``csr_araddr[1:0]`` are ignored. Write strobes are honoured byte by byte.
 Unlisted addresses read as zero and ignore writes. Every response is OKAY.
-Counters count modulo 2^32.
+Counters count modulo 2^32. The table gives the registers of release 1.2.
 
-=======  ============================  ======  ===========  =======================================================
+=======  ============================  ======  ===========  ======================================================================
 address  name                          access  reset        fields
-=======  ============================  ======  ===========  =======================================================
+=======  ============================  ======  ===========  ======================================================================
 0x00     CONTROL                       RW      0x00000003   [0] direct enable, [1] consolidated enable
 0x04     WINDOW                        RW      0x00000400   [19:0] match window in 128 ns units
 0x08     LEAD_LIMIT                    RW      0x00100000   [20:0] lead limit in 128 ns units, at most 2^20
@@ -134,13 +135,43 @@ address  name                          access  reset        fields
 0x2C     CONSOLIDATED_OUT_OF_SEQUENCE  RO      0            consolidated records and heartbeats found out of sequence
 0x30     DIRECT_RESTARTS               RO      0            restarts of the direct feed
 0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated feed
-0x38     COUNTER_CLEAR                 WO      0            writing 1 to bit 0 clears every counter; reads as 0
-0x3C     INFO                          RO      0x46520006   [3:0] ``BANKS``, [31:16] 0x4652
-=======  ============================  ======  ===========  =======================================================
+0x38     COUNTER_CLEAR                 WO      0            [0] clears every counter, [10:1] each clear one counter, reads as 0
+0x3C     INFO                          RO      0x46520106   [3:0] ``BANKS``, [11:8] REVISION, [31:16] 0x4652
+=======  ============================  ======  ===========  ======================================================================
 
-INFO is shown for ``BANKS`` = 6, the value the block is built with. A LEAD_LIMIT write above 2^20
-is stored as 2^20. STATUS bit 0 is set once the table clear that follows a
-core reset has finished.
+INFO is shown for ``BANKS`` = 6, the value the block is built with, and
+REVISION is 1. A LEAD_LIMIT write above 2^20 is stored as 2^20. STATUS bit 0
+is set once the table clear that follows a core reset has finished.
+
+A write to COUNTER_CLEAR clears the counters that its bits select. A bit acts
+only when it is 1 and the strobe of its own byte is set. Bit 0 selects every
+counter, and bit n from 1 to 10 selects the counter at 0x10 + 4(n - 1), as
+below. Bits 31:11 are ignored. The selected counters are cleared at the edge
+at which the write takes effect (see Register access), and the others keep
+counting. A write of 0xFFFFFFFF with ``csr_wstrb`` = 4'b0010, for example,
+clears CONSOLIDATED_OUT_OF_SEQUENCE, DIRECT_RESTARTS and CONSOLIDATED_RESTARTS
+only, because bit 0 lies in byte 0.
+
+=====  ==============  ============================
+bit    ``csr_wstrb``   clears
+=====  ==============  ============================
+0      [0]             every counter
+1      [0]             DIRECT_RECORDS
+2      [0]             CONSOLIDATED_RECORDS
+3      [0]             MATCHES
+4      [0]             GAPS_EXPIRED
+5      [0]             GAPS_EVICTED
+6      [0]             GAPS_OUT_OF_SEQUENCE
+7      [0]             DIRECT_OUT_OF_SEQUENCE
+8      [1]             CONSOLIDATED_OUT_OF_SEQUENCE
+9      [1]             DIRECT_RESTARTS
+10     [1]             CONSOLIDATED_RESTARTS
+31:11  any             nothing
+=====  ==============  ============================
+
+Release 1.1 clears every counter when bit 0 of COUNTER_CLEAR is written as 1
+under its strobe and ignores bits 31:1. Its INFO reads 0x46520006, with
+REVISION 0. Software tells the two releases apart by INFO bits 11:8.
 
 Register access
 ---------------
@@ -162,8 +193,9 @@ B or R response follows in a later ``cfg_clk`` cycle.
   address handshake and its R handshake. A read and a write of one register
   accepted in the same cycle give either the old or the new value: the order
   is free.
-- A counter clear and a counted event in the same cycle leave the counter at
-  zero.
+- A counter clear takes effect at one ``core_clk`` edge, as any write does.
+  A counted event in the cycle that ends at that edge leaves a selected
+  counter at zero, and is counted by a counter that the clear does not select.
 - Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
   its watermark and its restart state (the pending out-of-sequence time), and
   keeps its reference time for the floor (see Event time). A disabled feed
@@ -403,6 +435,13 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   the register interface's own reset is active.
 - A write accepted before a core reset and applied during it is lost. A read
   answered during a core reset returns the reset value or the earlier value.
+- A COUNTER_CLEAR write in the first cycle after a core reset ends is accepted
+  and takes effect as any other write. Nothing is counted before the table
+  clear has finished, so every counter is still zero then and the clear leaves
+  it at zero.
+- A cfg reset alone leaves the counters counting. A clear in the first cycle
+  after it clears the selected counters when it takes effect, and the others
+  keep the events that they counted during the reset.
 - Both resets together act as each alone.
 - At power-up both resets must be low together for their minimum times. The
   core reset may end before the register interface's.

@@ -95,7 +95,7 @@ unit              module                                          contents
 ingress (2)       ``frc_ingress``                                 port register, sequence and restart rule, watermark, alignment, hash, broadcast
 bank (``BANKS``)  ``frc_bank``                                    queue per feed with arrival order, issue arbiter, ager, table clear, two SRAM ways, compare and update, bypass, result queue, age buffer
 merge             ``frc_merge``                                   transport registers, age results first then round robin, output register and skid buffer
-registers         ``frc_csr``                                     AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``
+registers         ``frc_csr``                                     AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``, a clear for each counter from release 1.2
 wrappers          ``frc_sram``, ``frc_clock_gate``, ``frc_sync``  ``fakeram_256x128``, the ICG cell, the two-stage synchronizer
 ================  ==============================================  ========================================================================================================================================
 
@@ -433,3 +433,42 @@ Verification
   budgets, drop, top layer, macro power and the two figures. Utilization, SLVT
   share, strap share, skew, insertion delay, chain balance and the technology
   differences are measured by our own scripts.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two registers. Surveillance software reads the gap
+counters once a session and must clear them without losing the record counts,
+which its daily reconciliation sums. COUNTER_CLEAR bits 1 to 10 therefore each
+clear one counter, in address order, and bit 0 still clears all ten. INFO reads
+REVISION 1 in bits 11:8, where release 1.1 reads 0, so that software can tell
+the two releases apart. The rules are in the interface note (Registers).
+
+In ``frc_csr`` the change is a select for each counter in front of its clear
+and its clock gate enable, and a constant in the read mux. It adds no register.
+
+We build release 1.2 as an ECO on release 1.1's routed database, not as a new
+run of the flow, so the placement and the clock trees that release 1.1 signed
+off are kept and only the nets that the ECO touches are routed again. The
+frozen RTL, constraints and flow scripts stay as they are, and ``make`` still
+rebuilds release 1.1. The RTL change is kept as a patch and applied to a copy
+of the sources. That copy is synthesized with the frozen synthesis script, and
+its netlist is the reference for equivalence. ``make eco`` adds the new cells
+in free sites near their loads.
+
+The ECO is held to these targets:
+
+=================================  ==========================================
+item                               target
+=================================  ==========================================
+standard cells added               at most 100, fill not counted
+cells of release 1.1 moved         none
+cells of release 1.1 removed       none, apart from fill under the new cells
+nets routed again                  at most 1,000
+targets of releases 1.0 and 1.1    each one that was met stays met
+=================================  ==========================================
+
+Targets that release 1.1 missed, such as its cell area and placed cell count,
+are not targets of the ECO, which can only add to those two. The cases of the
+change run in the registers run of the patched bench, and the design review
+lists them (R26 to R30).

@@ -1,14 +1,6 @@
 --- a/rtl/frc_csr.sv
 +++ b/rtl/frc_csr.sv
-@@ -1,4 +1,7 @@
- // Register file and event counters behind an AXI4-Lite slave.
-+//
-+// Release 1.2: COUNTER_CLEAR bits 1 to 10 each clear one counter, and INFO reads REVISION 1 in
-+// bits 11:8.
- module frc_csr #(
-   parameter int BANKS = 8
- ) (
-@@ -60,6 +63,7 @@
+@@ -60,6 +60,7 @@
    localparam logic [5:0] COUNTER_CLEAR = 6'h0e;
    localparam logic [5:0] INFO = 6'h0f;
    localparam logic [31:0] LEAD_LIMIT_MAX = 32'h0010_0000;
@@ -16,7 +8,7 @@
  
    // RESETS SEEN BY THE SLAVE
    // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
-@@ -225,13 +229,19 @@
+@@ -225,13 +226,19 @@
    logic [1:0]  control_word;
    logic [19:0] window_word;
    logic [31:0] lead_limit_word;
@@ -38,7 +30,7 @@
  
    // SETTINGS (core_clk)
    logic control_clk;
-@@ -310,14 +320,14 @@
+@@ -310,14 +317,14 @@
  
      frc_clock_gate u_gate (
        .clk        (core_clk),
@@ -55,7 +47,7 @@
          count <= '0;
        end else begin
          count <= count + 32'd1;
-@@ -335,7 +345,7 @@
+@@ -335,7 +342,7 @@
        WINDOW: register_value = {12'd0, window};
        LEAD_LIMIT: register_value = {11'd0, lead_limit};
        STATUS: register_value = {29'd0, consolidated_watermark_valid, direct_watermark_valid, ready};
