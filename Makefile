@@ -56,7 +56,8 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
-	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check
+	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
+	ci-eco-bench ci-eco-mutants ci-eco
 
 all: synth
 
@@ -147,9 +148,14 @@ mutants:
 
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
 # fault sets, then the sign-off command on the result, and last the views' read-back, which compares
-# with that run's reports. Each step runs even when an earlier one fails; the last line counts them.
+# with the ECO's sign-off reports. Each step runs even when an earlier one fails; the last line counts
+# them.
+# Release 1.1's layout comes first, then release 1.2's ECO on it, its sign-off and the views that it hands
+# off.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
-	bench-random-start signoff-run views-check views-faults
+	bench-random-start signoff-run \
+	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-checks eco-checks-faults \
+	eco-bench-random-start eco-signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=
@@ -203,7 +209,7 @@ bench-random-start:
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
 CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	route-gate gds-check eq-final checks
+	route-gate gds-check eq-final checks ci-eco-bench ci-eco-mutants ci-eco eco-route-gate eco-eq-final
 
 ci-bench: bench
 ci-mutants: mutants
@@ -218,6 +224,12 @@ ci-flow: synth
 ci-early-placed: early-placed
 ci-flow-check:
 	$(MAKE) $(CI_CHECK_TARGETS)
+
+# Release 1.2: the patched copy's bench and mutants, and the ECO on the layout that CI has just routed.
+ci-eco-bench: eco-bench
+ci-eco-mutants: eco-mutants
+ci-eco:
+	$(MAKE) eco-synth $(ECO_OUT)/final.gds
 
 ci:
 	@$(call count_steps,$(CI_STEPS))

@@ -506,7 +506,13 @@ def compare(flat, model, mode, corner, unread):
 
 
 # SIGN-OFF FIGURES
-def signoff_figures(reference):
+# runs/signoff.csv keeps each configuration's rows under its name, the file's own unless it sets one.
+def config_name(path):
+    with open(path, "rb") as handle:
+        return tomllib.load(handle).get("name", pathlib.Path(path).stem)
+
+
+def signoff_figures(reference, name):
     figures = {}
     if reference and reference.is_dir():
         for mode, corner in FLAT_RUNS:
@@ -522,7 +528,7 @@ def signoff_figures(reference):
             sys.exit(f"{SIGNOFF_RECORD}: missing, and no sign-off reports to compare with")
         for line in SIGNOFF_RECORD.read_text().splitlines()[1:]:
             words = line.split(",")
-            if len(words) == 3 and words[1] in RECORDED:
+            if len(words) == 3 and words[0] == name and words[1] in RECORDED:
                 figures[RECORDED[words[1]]] = (float(words[2]) * 1000, f"{SIGNOFF_RECORD} as recorded")
         if len(figures) != len(RECORDED):
             sys.exit(f"{SIGNOFF_RECORD}: setup or hold slack missing")
@@ -625,7 +631,7 @@ def main_check(args, out):
     results.append(("models", faults, f"{len(rows)} group rows within {MODEL_TOLERANCE_PS:g} ps, "
                                       f"{len(outliers)} single-port checks beyond it (port_outliers.txt)"))
 
-    signoff_rows, faults = signoff_check(flat, signoff_figures(pathlib.Path(args.signoff) if args.signoff else None))
+    signoff_rows, faults = signoff_check(flat, signoff_figures(pathlib.Path(args.signoff) if args.signoff else None, config_name(args.config)))
     results.append(("netlist, SPEF and SDC", faults, f"{len(signoff_rows)} sign-off slacks within "
                                                      f"{SIGNOFF_TOLERANCE_PS:g} ps"))
     write_tables(out, rows, signoff_rows)
@@ -698,7 +704,7 @@ def main_faults(args, out):
          r"\g<1>899.000000")
     try:
         flat, _, _, _ = timing_check(args, out, [("func", "SS")], {}, sdc_views)
-        _, faults = signoff_check(flat, signoff_figures(pathlib.Path(args.signoff) if args.signoff else None))
+        _, faults = signoff_check(flat, signoff_figures(pathlib.Path(args.signoff) if args.signoff else None, config_name(args.config)))
     except (RuntimeError, ValueError) as error:
         faults = [f"could not run: {error}"]
     caught.append(("SDC with core_clk at 899 ps", faults))

@@ -47,6 +47,7 @@ $(ECO_OUT)/final.def: $(ECO_OUT)/eco.sha256 $(FLOW_OUT)/final.def
 	@mkdir -p $(ECO_OUT)
 	$(FLOW_ENV) ECO_OUT=$(ECO_OUT) ECO_HOOKS=$(PNR_ECO_HOOKS) $(PNR_RUN) $(ECO_SCRIPT) > $(ECO_OUT)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
+	ln -f $(ECO_OUT)/final.odb $(ECO_OUT)/12_finish.odb
 
 $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	$(FLOW_PYTHON) flow/gds_merge.py --def $(ECO_OUT)/final.def --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt \
@@ -54,4 +55,50 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py $(FLOW_PLATFORM)/KL
 	    || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
 	mv -f $(ECO_OUT)/final.next.gds $@
 
-eco: $(ECO_OUT)/final.gds
+# The view scripts read the layout's last stage as 12_finish.odb, which is the ECO's database here.
+$(ECO_OUT)/12_finish.odb: $(ECO_OUT)/final.def
+
+# Parasitics of the ECO's layout, from the views' extraction.
+$(ECO_OUT)/final.spef: $(VIEWS_OUT)/frc.spef
+	cp $< $@
+
+eco: $(ECO_OUT)/final.gds $(ECO_OUT)/final.spef
+
+# EQUIVALENCE OF THE ECO'S NETLIST
+# The frozen rule, with the ECO's netlist against the patched RTL and its synthesis stages.
+eco-eq-final: $(ECO_OUT)/final.def
+	$(MAKE) --no-print-directory eq-final EQ_FINAL_DIR=build/eco/eq-final FINAL_NETLIST=$(ECO_OUT)/final.v \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)"
+
+# CHECKS OF THE ECO'S LAYOUT
+# The frozen layout's own checks, run on the ECO's layout. Its scan chains and floorplan are release
+# 1.1's, which the ECO keeps.
+ECO_CHECKS = CHECKS_LAYOUT=$(ECO_OUT) CHECKS_DIR=build/eco/checks CHECKS_CHAINS=$(FLOW_OUT)/09_scan_chains.txt \
+	CHECKS_FLOORPLAN_DEF=$(FLOW_OUT)/01_floorplan.def CHECKS_SPEF=
+
+.PHONY: eco-gds-check eco-route-gate eco-checks eco-checks-faults eco-signoff-run lef-pins eco-picture
+eco-gds-check: $(ECO_OUT)/final.gds
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
+
+eco-route-gate: $(ECO_OUT)/final.def
+	$(PYTHON) checks/route_gate.py --flow $(ECO_OUT) --stage eco --name frc_eco1 --pending signoff/pending
+
+eco-checks eco-checks-faults: $(ECO_OUT)/final.def
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECKS)
+
+# SIGN-OFF OF THE ECO
+eco-signoff-run:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff-eco-full
+
+# The abstract of release 1.2 must have release 1.1's pins, each edited copy must fail the comparison.
+lef-pins: $(VIEWS_OUT)/frc.lef
+	$(MAKE) --no-print-directory build/flow/views/frc.lef VIEWS_FROM=build/flow VIEWS_OUT=build/flow/views
+	$(PYTHON) checks/lef_pins.py build/flow/views/frc.lef $(VIEWS_OUT)/frc.lef --faults
+
+# The ECO's cells in the layout, for the run record. Highlights need the GUI, which runs offscreen.
+$(ECO_OUT)/eco_cells.png: $(ECO_OUT)/final.def eco/picture.tcl
+	$(if $(OPENROAD_RUN),,$(error OPENROAD_RUN is not set: tools/tools.mk defines it))
+	QT_QPA_PLATFORM=offscreen ECO_OUT=$(ECO_OUT) PICTURE_PNG=$@ $(FLOW_ENV) $(OPENROAD_RUN) -gui eco/picture.tcl \
+	    > $(ECO_OUT)/picture.log 2>&1 || { tail -20 $(ECO_OUT)/picture.log; exit 1; }
+
+eco-picture: $(ECO_OUT)/eco_cells.png

@@ -687,6 +687,18 @@ set names {}
 foreach cell $eco_cells {
   lappend names "[$cell getName] [[$cell getMaster] getName]"
 }
+set reused {}
+foreach inst [concat [list $clear_buffer] [dict values $inverter_of] [list $commit_buffer]] {
+  if {$inst ne "NULL"} {
+    lappend reused "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+set idle {}
+foreach inst $unused_cells {
+  if {$inst ne $commit_buffer} {
+    lappend idle "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
 write_report_to $eco_out/eco.rpt [join [list \
   "clear_net       [$clear_root getName]" \
   "cells_added     [llength $eco_cells]" \
@@ -697,6 +709,8 @@ write_report_to $eco_out/eco.rpt [join [list \
   "wiring_faults   $opens" \
   "antennas        $antennas" \
   "" "cells" {*}$names \
+  "" "reused" {*}$reused \
+  "" "idle" {*}$idle \
   "" "nets" {*}[lsort [dict keys $touched_nets]]] "\n"]
 
 write_db $eco_out/final.odb

@@ -1,9 +1,12 @@
 # HAND-OFF VIEWS
 # Built from the final routed layout into $(VIEWS_OUT). Paths are spelt out, as in flow/flow.mk.
+# Release 1.2's views come from the ECO's layout; VIEWS_FROM=build/flow gives release 1.1's, which its
+# own sign-off configuration then checks (VIEWS_CONFIG, VIEWS_SIGNOFF).
 
-VIEWS_OUT ?= $(FLOW_OUT)/views
+VIEWS_FROM ?= build/eco/layout
+VIEWS_OUT ?= $(VIEWS_FROM)/views
 VIEWS_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-VIEWS_ENV = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) VIEWS_LIB=$(VIEWS_OUT)/lib
+VIEWS_ENV = $(FLOW_ENV) FLOW_OUT=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) VIEWS_LIB=$(VIEWS_OUT)/lib
 VIEWS_SCRIPTS := flow/settings.tcl flow/common.tcl
 VIEWS_MODELS := $(VIEWS_OUT)/frc_func_SS.lib $(VIEWS_OUT)/frc_func_FF.lib $(VIEWS_OUT)/frc_shift_SS.lib
 VIEWS_SDCS := $(VIEWS_OUT)/frc_func.sdc $(VIEWS_OUT)/frc_shift.sdc
@@ -22,18 +25,18 @@ $(VIEWS_OUT)/lib/%.lib: $(VIEWS_KIT)/lib/NLDM/%.lib
 	mv -f $@.next $@
 
 # GDS
-$(VIEWS_OUT)/frc.gds: $(FLOW_OUT)/final.gds
+$(VIEWS_OUT)/frc.gds: $(VIEWS_FROM)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ABSTRACT AND NETLISTS
-$(VIEWS_LAYOUT) &: $(FLOW_OUT)/12_finish.odb flow/13_views.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_LAYOUT) &: $(VIEWS_FROM)/12_finish.odb flow/13_views.tcl $(VIEWS_SCRIPTS)
 	@mkdir -p $(VIEWS_OUT)
 	$(VIEWS_ENV) $(PNR_RUN) flow/13_views.tcl > $(VIEWS_OUT)/views.log 2>&1 || { tail -20 $(VIEWS_OUT)/views.log; exit 1; }
 
 # PARASITICS
 # OpenROAD's own extraction reads the final DEF, as it can't read the router's database.
-$(VIEWS_OUT)/frc.spef: $(FLOW_OUT)/final.def flow/13_spef.tcl flow/settings.tcl $(FLOW_PLATFORM)/setRC.tcl
+$(VIEWS_OUT)/frc.spef: $(VIEWS_FROM)/final.def flow/13_spef.tcl flow/settings.tcl $(FLOW_PLATFORM)/setRC.tcl
 	@mkdir -p $(@D)
 	$(VIEWS_ENV) $(OPENROAD_RUN) flow/13_spef.tcl > $(VIEWS_OUT)/spef.log 2>&1 || { tail -20 $(VIEWS_OUT)/spef.log; exit 1; }
 
@@ -49,7 +52,7 @@ $(VIEWS_OUT)/sdc/frc_%_no_driver.sdc: constraints/frc_%.sdc
 # session the SDC helper falls back to arrivals from report_arrival, counts the memories' clock pins as
 # sinks and times the tree with the router's own delay calculation, and picked another register.
 $(VIEWS_OUT)/frc_%.sdc: constraints/frc_%.sdc $(FLOW_SDC_HELPER) $(VIEWS_OUT)/frc.spef flow/13_timing_view.tcl \
-	    $(FLOW_OUT)/final.def $(VIEWS_SEQ_LIBS)
+	    $(VIEWS_FROM)/final.def $(VIEWS_SEQ_LIBS)
 	VIEW_MODE=$* VIEW_CORNER=SS VIEW_SDC=$< VIEW_FILE=$@ $(VIEWS_ENV) $(OPENROAD_RUN) flow/13_timing_view.tcl \
 	    > $(VIEWS_OUT)/frc_$*_sdc.log 2>&1 || { tail -20 $(VIEWS_OUT)/frc_$*_sdc.log; exit 1; }
 
@@ -71,10 +74,11 @@ views: $(VIEWS_ALL)
 # The check runs its own timer sessions, up to $(TOOL_THREADS) at once with one thread each. Sign-off
 # slacks come from VIEWS_SIGNOFF where that run's reports are kept, and otherwise from runs/signoff.csv.
 VIEWS_CHECK_OUT ?= $(VIEWS_OUT)/check
-VIEWS_SIGNOFF ?= build/signoff-full/timing
+VIEWS_CONFIG ?= signoff/frc_eco1.toml
+VIEWS_SIGNOFF ?= build/signoff-eco-full/timing
 VIEWS_STA = sta -no_init -no_splash -exit -threads 1
-VIEWS_CHECK = $(FLOW_PYTHON) checks/views_check.py --views $(VIEWS_OUT) --def $(FLOW_OUT)/final.def \
-	--limits signoff/frc.limits.toml --config signoff/frc.toml --kit $(VIEWS_KIT) --sta "$(VIEWS_STA)" \
+VIEWS_CHECK = $(FLOW_PYTHON) checks/views_check.py --views $(VIEWS_OUT) --def $(VIEWS_FROM)/final.def \
+	--limits signoff/frc.limits.toml --config $(VIEWS_CONFIG) --kit $(VIEWS_KIT) --sta "$(VIEWS_STA)" \
 	--signoff $(VIEWS_SIGNOFF) --jobs $(TOOL_THREADS)
 
 views-check: $(VIEWS_ALL) checks/views_check.py checks/views_sta.tcl

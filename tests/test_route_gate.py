@@ -44,3 +44,18 @@ def test_missing_report_fails(tmp_path):
 
 def test_unparsed_figure_fails(tmp_path):
     assert route_gate.main(layout(tmp_path, report="router_markers  \nwiring_faults   0\nantennas        0\n")) == 1
+
+
+def test_eco_stage_reads_its_own_reports(tmp_path):
+    args = layout(tmp_path)
+    flow = tmp_path / "flow"
+    (flow / "eco.rpt").write_text(CLEAN.replace("markers  0", "markers  2"))
+    (flow / "eco_timing.rpt").write_text(TIMING)
+    assert route_gate.main(args) == 0
+    assert route_gate.main(args + ["--stage", "eco", "--name", "frc_eco1"]) == 1
+
+
+def test_another_configuration_row_does_not_excuse(tmp_path):
+    args = layout(tmp_path, timing=TIMING.replace("max 12.5", "max -4.0"),
+                  pending="frc:slack:setup/func/slow  missed by 4 ps\n")
+    assert route_gate.main(args + ["--name", "frc_eco1"]) == 1
