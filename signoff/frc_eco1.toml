@@ -172,11 +172,16 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each taken through a two-stage frc_sync in its own clock domain"
 
 # GOALS
-# The ECO's targets (release 1.2): at most 100 cells added, fill aside; no start cell moved; at most
-# 1,000 nets routed again; and release 1.1's setup, hold and power goals kept.
+# The ECO's targets (release 1.2): at most 100 cells added and none removed or moved, fill aside (the
+# frozen check counts no fill); at most 1,000 nets routed again; and release 1.1's setup, hold and
+# power goals kept.
 [[goal]]
 figure = "cells_added"
 max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
