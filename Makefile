@@ -214,7 +214,7 @@ CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-e
 ci-bench: bench
 ci-mutants: mutants
 ci-model: model
-ci-platform: platform
+ci-platform: platform eco-src
 	$(PYTHON) -m pytest tests/
 ci-synth: synth
 ci-eq: eq
