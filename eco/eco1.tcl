@@ -410,12 +410,12 @@ foreach inst $free_cells {
 for {set i 0} {$i < $counters} {incr i} {
   set bit [expr {$i + 1}]
   set strobe [expr {$bit / 8}]
-  set select [new_net "eco_clear_select\[$i\]"]
-  set clear [new_net "eco_counter_clear\[$i\]"]
-  set clear_n [new_net "eco_counter_clear_n\[$i\]"]
-  new_cell NOR2x1_ASAP7_75t_L "eco_clear_select_nor\[$i\]" [list \
+  set select [new_net "eco_clear_select_$i"]
+  set clear [new_net "eco_counter_clear_$i"]
+  set clear_n [new_net "eco_counter_clear_n_$i"]
+  new_cell NOR2x1_ASAP7_75t_L "eco_clear_select_nor_$i" [list \
     A [register_qn "u_csr.write_data\[$bit\]"] B [register_qn "u_csr.write_strobe\[$strobe\]"] Y $select]
-  new_cell AO21x2_ASAP7_75t_L "eco_counter_clear_ao\[$i\]" [list \
+  new_cell AO21x2_ASAP7_75t_L "eco_counter_clear_ao_$i" [list \
     A1 $commit_clear A2 $select B $clear_buffered Y $clear]
   if {[dict exists $inverter_of $i]} {
     set inverter [dict get $inverter_of $i]
@@ -427,7 +427,7 @@ for {set i 0} {$i < $counters} {incr i} {
       }
     }
   } else {
-    new_cell INVx4_ASAP7_75t_L "eco_counter_clear_inv\[$i\]" [list A $clear Y $clear_n]
+    new_cell INVx4_ASAP7_75t_L "eco_counter_clear_inv_$i" [list A $clear Y $clear_n]
   }
   foreach parity {0 1} net [list $clear $clear_n] {
     if {[dict exists $leaf_pins "$i,$parity"]} {
