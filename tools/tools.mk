@@ -21,7 +21,8 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
 # SIMULATION
 SIM := poppy
 SIM_VERSION = $(shell $(SIM) --version)
-SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS)
+SIM_THREADS ?= $(TOOL_THREADS)
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 
 # The design starts from a drawn state and keeps its assertions, which a check must not drop.
 # $(1) is the seed.
