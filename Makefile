@@ -155,7 +155,7 @@ mutants:
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
 	bench-random-start signoff-run \
 	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-checks eco-checks-faults \
-	eco-bench-random-start eco-signoff-run views-check views-faults lef-pins
+	eco-bench-random-start eco-bench-random-start-fault eco-signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=
@@ -229,7 +229,7 @@ ci-flow-check:
 ci-eco-bench: eco-bench
 ci-eco-mutants: eco-mutants
 ci-eco:
-	$(MAKE) eco-synth $(ECO_OUT)/final.gds
+	$(MAKE) eco-synth $(ECO_OUT)/final.def
 
 ci:
 	@$(call count_steps,$(CI_STEPS))

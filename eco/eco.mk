@@ -102,3 +102,35 @@ $(ECO_OUT)/eco_cells.png: $(ECO_OUT)/final.def eco/picture.tcl
 	    > $(ECO_OUT)/picture.log 2>&1 || { tail -20 $(ECO_OUT)/picture.log; exit 1; }
 
 eco-picture: $(ECO_OUT)/eco_cells.png
+
+# RANDOM START ON THE ROUTED NETLIST
+# The patched bench's reset runs on the ECO's routed netlist, each from several random start
+# states of its flops, with the kit's cell models and scan_en held low. Four runs go side by side
+# with one simulator thread each, because a run gains almost nothing from more threads.
+ECO_START_NETLIST ?= $(ECO_OUT)/final.v
+ECO_START_BENCH ?= $(addprefix $(ECO_DIR)/src/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+ECO_START_TESTS ?= reset_min reset_core reset_cfg
+ECO_START_SEEDS ?= 1 2 3 4 5 6 7 8
+ECO_START_JOBS ?= 4
+ECO_START_DIR ?= $(ECO_DIR)/random-start
+
+# The fault cuts the core reset of WINDOW bit 0, which the bench reads back after reset.
+ECO_START_FAULT_FLOP ?= u_csr.window[0]
+ECO_START_FAULT_TESTS ?= reset_min
+
+ECO_START_RUN = $(CHECKS_ENV) $(CHECKS_PYTHON) checks/random_start_check.py --netlist $(ECO_START_NETLIST) \
+	--bench $(ECO_START_BENCH) --seeds $(ECO_START_SEEDS) --jobs $(ECO_START_JOBS) \
+	--simulator '$(call SIM_GATE_RUN,random_start_tb,{files})' --random-start '$(call SIM_RANDOM_START,{seed})'
+
+.PHONY: eco-bench-random-start eco-bench-random-start-fault
+# Only the simulator's thread count is set here: the tool thread count is in the synthesis stamp,
+# and a target-specific value would reach the prerequisites and start synthesis again.
+eco-bench-random-start eco-bench-random-start-fault: SIM_THREADS := 1
+
+eco-bench-random-start: $(ECO_DIR)/design.json $(ECO_OUT)/final.def
+	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
+	$(ECO_START_RUN) --tests $(ECO_START_TESTS) --work $(ECO_START_DIR)
+
+eco-bench-random-start-fault: $(ECO_DIR)/design.json $(ECO_OUT)/final.def
+	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
+	$(ECO_START_RUN) --tests $(ECO_START_FAULT_TESTS) --work $(ECO_START_DIR)-fault --cut-reset '$(ECO_START_FAULT_FLOP)'

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+"""Runs the testbench's reset runs on the routed netlist, each from several random start states."""
+
+import argparse
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
+
+from cell_models import write_models
+from checks_faults import set_pin
+from netlist import Netlist
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(HERE)
+MODEL_PATHS = [os.path.join(REPO, "sim", "icg_cells.sv"), os.path.join(REPO, "sim", "fakeram_256x128.sv")]
+CLOCK_TO_Q_NS = 0.02
+PERIOD_NS = 0.909
+TOP = "random_start_tb"
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+FILL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+RESET_PORTS = ("core_rst_n", "cfg_rst_n")
+# A fair draw over some 30,000 flops lies within a few tenths of a percent of one half.
+ONES_RANGE = (0.4, 0.6)
+
+
+class Fail(Exception):
+    pass
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+# NETLIST
+def read_netlist(path):
+    if not os.path.exists(path):
+        raise Fail(f"no netlist {path}")
+    netlist = Netlist(path, "frc")
+    ports = netlist.ports
+    scan_in = [port for port, direction in ports.items() if port.startswith("scan_in[") and direction == "input"]
+    scan_out = [port for port, direction in ports.items() if port.startswith("scan_out[") and direction == "output"]
+    masters = Counter(master for master, _pins in netlist.instances.values())
+    problems = []
+    if ports.get("scan_en") != "input":
+        problems.append("no scan_en input")
+    if not scan_in or len(scan_in) != len(scan_out):
+        problems.append(f"{len(scan_in)} scan_in and {len(scan_out)} scan_out bits")
+    fill = sorted(master for master in masters if FILL.match(master))
+    if fill:
+        problems.append(f"{sum(masters[master] for master in fill)} tap and fill cells such as {fill[0]}")
+    flops = sorted(name for name, (master, _pins) in netlist.instances.items() if SEQUENTIAL.match(master))
+    if not flops:
+        problems.append("no flops")
+    detail = (f"{len(netlist.instances)} cells, {len(flops)} flops and latches, scan_en and {len(scan_in)} scan "
+              f"chain ports, no tap or fill cells")
+    return netlist, flops, problems, detail
+
+
+def output_pin(netlist, name):
+    pins = netlist.instances[name][1]
+    for pin in ("QN", "Q"):
+        if pin in pins:
+            return pin
+    raise Fail(f"{name} has no Q or QN connection")
+
+
+def write_start_state(netlist, flops, path):
+    """The include of random_start_tb: the flop count and a task that reads every flop's output."""
+    reads = [f"bench.dut.{verilog_name(name)}.{output_pin(netlist, name)}" for name in flops]
+    with open(path, "w") as handle:
+        handle.write(f"localparam int START_FLOPS = {len(flops)};\n\n")
+        handle.write("task automatic read_start_state(output logic [START_FLOPS-1:0] state);\n")
+        handle.write("  state = {\n    " + ",\n    ".join(reads) + "\n  };\n")
+        handle.write("endtask\n")
+
+
+# RESET CUT
+def connections(netlist):
+    drivers, loads = {}, {}
+    for name, (_master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if len(nets) != 1:
+                continue
+            net = netlist.net(nets[0])
+            if pin in OUTPUTS:
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    return drivers, loads
+
+
+def released_nets(netlist, loads, port):
+    """Nets behind the port's two synchronizer flops, each with its value while the port is high."""
+    values = {}
+    frontier = [(netlist.net(port), 1, 0)]
+    seen = set()
+    while frontier:
+        net, value, stage = frontier.pop()
+        if (net, stage) in seen:
+            continue
+        seen.add((net, stage))
+        if stage == 2:
+            values[net] = value
+        for name, pin in loads.get(net, []):
+            master, pins = netlist.instances[name]
+            if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
+                frontier.append((netlist.net(pins["Y"][0]), value ^ bool(INVERTER.match(master)), stage))
+            elif pin == "D" and SEQUENTIAL.match(master) and stage < 2:
+                output = output_pin(netlist, name)
+                frontier.append((netlist.net(pins[output][0]), value ^ (output == "QN"), stage + 1))
+    if not values:
+        raise Fail(f"no synchronizer found behind {port}")
+    return values
+
+
+def cut_reset(path, prefix):
+    """A copy of the netlist in which the reset input of the gate in front of one flop is tied released."""
+    netlist = Netlist(path, "frc")
+    flops = sorted(name for name, (master, _pins) in netlist.instances.items()
+                   if SEQUENTIAL.match(master) and name.startswith(prefix))
+    if not flops:
+        raise Fail(f"no flop named {prefix}...")
+    flop = flops[0]
+    drivers, loads = connections(netlist)
+    released = {}
+    for port in RESET_PORTS:
+        released.update(released_nets(netlist, loads, port))
+    net = netlist.net(netlist.instances[flop][1]["D"][0])
+    for _ in range(16):
+        gate = drivers.get(net, (None, None))[0]
+        if gate is None:
+            raise Fail(f"nothing drives the D input of {flop}")
+        master, pins = netlist.instances[gate]
+        if not BUFFER.match(master):
+            break
+        net = netlist.net(pins["A"][0])
+    inputs = [(pin, netlist.net(nets[0])) for pin, nets in pins.items() if pin not in OUTPUTS and len(nets) == 1]
+    reset_inputs = [(pin, net) for pin, net in inputs if net in released]
+    if len(reset_inputs) != 1:
+        raise Fail(f"{gate} ({master}) in front of {flop} has {len(reset_inputs)} reset inputs")
+    pin, net = reset_inputs[0]
+    with open(path) as handle:
+        text = set_pin(handle.read(), gate, pin, f"1'b{released[net]}")
+    return text, flop, f"pin {pin} of {gate} ({master}) in front of {flop} tied to 1'b{released[net]}"
+
+
+# RUNS
+def run_bench(job, args, files_path):
+    test, seed = job
+    folder = os.path.join(args.work, f"{test}_{seed}")
+    os.makedirs(folder, exist_ok=True)
+    command = shlex.split(args.simulator.replace("{files}", files_path)) + \
+        shlex.split(args.random_start.replace("{seed}", str(seed))) + [f"+test={test}", f"+period_ns={PERIOD_NS}"]
+    log_path = os.path.join(folder, "sim.log")
+    started = time.time()
+    timed_out = False
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder, start_new_session=True)
+        while True:
+            pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+            if pid:
+                break
+            if time.time() - started > args.timeout:
+                os.killpg(process.pid, signal.SIGKILL)
+                _pid, status, usage = os.wait4(process.pid, 0)
+                timed_out = True
+                break
+            time.sleep(0.5)
+    process.returncode = os.waitstatus_to_exitcode(status)
+    with open(log_path) as handle:
+        log = handle.read()
+    return dict(test=test, seed=seed, log=log, log_path=log_path, code=process.returncode, timed_out=timed_out,
+                seconds=time.time() - started, memory_gb=usage.ru_maxrss / 2**20)
+
+
+def verdict(run, flops):
+    """How a run ended (passed, failed in the bench, or broken), its start state and one line on it."""
+    log = run["log"]
+    state = re.search(r"^RANDOM START state (\d+) flops, (\d+) ones, (\d+) unknown, signature (\S+)$", log, re.M)
+    scan = re.search(r"^RANDOM START scan_en not low at (\d+) core_clk edges$", log, re.M)
+    summary = re.search(rf"^SUMMARY test {run['test']} seed \d+ edges (\d+)$", log, re.M)
+    errors = re.findall(r"^(?:ERROR|FATAL)\b.*$", log, re.M)
+    bench_passed = len(re.findall(r"^BENCH PASS$", log, re.M)) == 1 and not re.search(r"^BENCH FAIL", log, re.M)
+    cost = f"{run['seconds']:.0f} s, {run['memory_gb']:.1f} GB"
+    if run["timed_out"]:
+        return "broken", state, f"time-out after {run['seconds']:.0f} s, log {run['log_path']}"
+    if state is None or scan is None or summary is None:
+        missing = [name for name, found in (("start state", state), ("scan_en", scan), ("summary", summary))
+                   if found is None]
+        return "broken", state, f"exit {run['code']} without the {' and '.join(missing)} lines, log {run['log_path']}"
+    ones, unknown = int(state.group(2)), int(state.group(3))
+    start = f"start {ones} of {flops} flops at 1, signature {state.group(4)}"
+    if int(state.group(1)) != flops or unknown:
+        return "broken", state, f"the start state has {state.group(1)} flops, {unknown} unknown, log {run['log_path']}"
+    if int(scan.group(1)):
+        return "broken", state, f"scan_en not low at {scan.group(1)} edges"
+    if run["code"] != 0 or errors or not bench_passed:
+        first = errors[0] if errors else "no BENCH PASS"
+        counted = re.search(r"^SUMMARY errors (\d+)$", log, re.M)
+        return "failed", state, (f"exit {run['code']}, {counted.group(1) if counted else 'no'} bench errors, "
+                                 f"{len(errors)} error lines ({first}); {start}; {cost}")
+    return "passed", state, f"BENCH PASS at edge {summary.group(1)}; {start}; {cost}"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="routed netlist")
+    parser.add_argument("--bench", nargs="+", required=True, help="testbench files in compile order")
+    parser.add_argument("--simulator", required=True,
+                        help=f"simulator command line for the top {TOP}, with {{files}} for the file list")
+    parser.add_argument("--random-start", required=True, help="simulator options for a random start, with {seed}")
+    parser.add_argument("--tests", nargs="+", default=["reset_min"])
+    parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
+    parser.add_argument("--jobs", type=int, default=4, help="simulations side by side")
+    parser.add_argument("--work", required=True, help="folder for models, file list and logs")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                       "platforms", "asap7"))
+    parser.add_argument("--cut-reset", metavar="FLOP",
+                        help="run a copy with the reset of the first flop so named cut; the runs must fail")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
+    args = parser.parse_args(argv)
+    passed = failed = 0
+
+    def item(name, ok, detail):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        passed += ok
+        failed += not ok
+
+    try:
+        started = time.time()
+        os.makedirs(args.work, exist_ok=True)
+        netlist, flops, problems, detail = read_netlist(args.netlist)
+        item("netlist", not problems, "; ".join(problems) if problems else detail)
+        if problems:
+            raise Fail("not a routed netlist without tap and fill cells")
+        netlist_path = os.path.abspath(args.netlist)
+        if args.cut_reset:
+            text, cut_flop, cut = cut_reset(args.netlist, args.cut_reset)
+            netlist_path = os.path.abspath(os.path.join(args.work, "reset_cut.v"))
+            with open(netlist_path, "w") as handle:
+                handle.write(text)
+            print(f"INFO {cut}")
+        missing = [path for path in args.bench if not os.path.exists(path)]
+        if missing:
+            raise Fail(f"no testbench file {missing[0]}")
+
+        # MODELS AND FILE LIST
+        models_path = os.path.abspath(os.path.join(args.work, "cell_models.v"))
+        write_models({master for master, _pins in netlist.instances.values()}, args.kit, MODEL_PATHS, models_path,
+                     CLOCK_TO_Q_NS)
+        write_start_state(netlist, flops, os.path.join(args.work, "start_state.svh"))
+        files_path = os.path.abspath(os.path.join(args.work, "files.f"))
+        with open(files_path, "w") as handle:
+            handle.write("\n".join([f"+incdir+{os.path.abspath(args.work)}", models_path, *MODEL_PATHS, netlist_path,
+                                    *map(os.path.abspath, args.bench), os.path.join(HERE, f"{TOP}.sv")]) + "\n")
+
+        # RUNS
+        jobs = [(test, seed) for test in args.tests for seed in args.seeds]
+        signatures = {}
+        caught, broken = [], []
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            for run in pool.map(lambda job: run_bench(job, args, files_path), jobs):
+                ending, state, line = verdict(run, len(flops))
+                name = f"{run['test']}_{run['seed']}"
+                if args.cut_reset:
+                    print(f"INFO {name} {ending}: {line}", flush=True)
+                    caught += [name] if ending == "failed" else []
+                    broken += [name] if ending == "broken" else []
+                else:
+                    item(name, ending == "passed", line)
+                if state:
+                    signatures.setdefault(run["test"], {})[run["seed"]] = (state.group(4), int(state.group(2)))
+
+        # START STATES
+        # Each seed must give its own drawn state, or the runs would only repeat one start.
+        low, high = ONES_RANGE
+        faults = []
+        for test, by_seed in sorted(signatures.items()):
+            if len(by_seed) != len(args.seeds):
+                faults.append(f"{test}: {len(by_seed)} of {len(args.seeds)} start states reported")
+            if len({signature for signature, _ones in by_seed.values()}) != len(by_seed):
+                faults.append(f"{test}: two seeds give the same start state")
+            skewed = [seed for seed, (_signature, ones) in by_seed.items() if not low <= ones / len(flops) <= high]
+            if skewed:
+                faults.append(f"{test}: seeds {skewed} set fewer than {low:.0%} or more than {high:.0%} of the flops")
+        if len(signatures) != len(args.tests):
+            faults.append(f"start states reported for {len(signatures)} of {len(args.tests)} tests")
+        item("start_states", not faults, "; ".join(faults) if faults else
+             f"{len(args.seeds)} seeds give {len(args.seeds)} start states in each of {len(args.tests)} tests")
+
+        if args.cut_reset:
+            # A run that breaks off proves nothing about the fault, so it fails the fault set.
+            item("fault_reset_cut", bool(caught) and not broken,
+                 f"{len(caught)} of {len(jobs)} runs fail in the bench ({', '.join(caught)})" if caught and not broken
+                 else f"runs {', '.join(broken)} broke off" if broken
+                 else f"every run passes with the reset of {cut_flop} cut")
+        print(f"run time {time.time() - started:.0f} s")
+    except Fail as error:
+        item("run", False, str(error))
+    except Exception as error:  # a check that cannot run fails
+        item("run", False, f"{type(error).__name__}: {error}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -161,6 +161,7 @@ from a report, a review or a failing test.
 | `sim/` | simulation models of the kit's SRAM and clock gate |
 | `tb/` | the self-checking testbench, twelve runs |
 | `formal/` | the induction proof that the bank's surviving mutant is equivalent at its ports |
+| `eco/` | release 1.2: the register change as patches, the ECO on release 1.1's routed database and its make rules |
 | `model/` | Python reference model, queue sizing and two Murphi models (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages from floorplan to GDS, and the GDS merge |
@@ -187,24 +188,38 @@ netlist, the layout flow through detailed routing to GDS, the early sign-off
 on the placed layout, the floorplan and scan target checks, the route gate
 (router markers or negative slack that `signoff/pending` does not list), the
 GDS layer check, the equivalence check of the routed netlist and the own
-checks of the routed layout. Each step runs even when an earlier one fails,
-and the last line reads `N passed, N failed`. `.ci/run` installs what CI needs
-and calls it.
+checks of the routed layout. For release 1.2 it then runs the patched
+copy's bench and mutants (`signoff/frc_eco1.toml`), the tests of the
+patched model, the synthesis of the patched copy, the ECO on the layout
+that CI has just routed, its route gate and the equivalence check of its
+netlist against the patched RTL. Each step runs even when an earlier one
+fails, and the last line reads `N passed, N failed`. `.ci/run` installs what
+CI needs and calls it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the
 own checks with their fault sets (`make checks`, `make checks-faults`), the
 hold-buffer budget (`make hold-count`), the random-start bench
-(`make bench-random-start`), then the whole `signoff run` into
-`build/signoff-full`, and last the views' read-back against that run's
-reports and its faults (`make views-check`, `make views-faults`).
-`SIGNOFF_RUN_FLAGS` passes `--record` or `--release` to the sign-off run.
+(`make bench-random-start`) and the whole `signoff run` of release 1.1 into
+`build/signoff-full`. It then builds release 1.2: the patched copy
+(`make eco-src`), its synthesis (`make eco-synth`), the ECO (`make eco`),
+the GDS layer check, the equivalence check, the route gate and the own
+checks with their faults on the ECO's layout, the random-start reset bench
+on the ECO's netlist (`make eco-bench-random-start`) and the whole
+`signoff run signoff/frc_eco1.toml` into `build/signoff-eco-full`. Last come
+the views' read-back against the ECO's sign-off reports and its faults
+(`make views-check`, `make views-faults`) and the abstract's pins against
+release 1.1's (`make lef-pins`). `SIGNOFF_RUN_FLAGS` passes `--record` or
+`--release` to both sign-off runs. eco/README.rst describes the ECO.
 
-`make views` builds the hand-off views into `build/flow/views`: the merged
-GDS, the LEF abstract, Liberty models of `func` at SS and FF and of `shift` at
-SS, the routed netlist with and without physical cells, the SPEF and each
-mode's SDC. doc/integration.rst describes them for the chip team.
+`make views` builds release 1.2's hand-off views from the ECO's layout into
+`build/eco/layout/views`: the merged GDS, the LEF abstract, Liberty models of
+`func` at SS and FF and of `shift` at SS, the routed netlist with and without
+physical cells, the SPEF and each mode's SDC (`make views
+VIEWS_FROM=build/flow` gives release 1.1's). doc/integration.rst describes
+them for the chip team.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make overview` (the picture above), `make routed-picture`, `make eq`,
+`make overview` (the picture above), `make routed-picture`, `make eco-bench`,
+`make eco-mutants`, `make eco-picture`, `make eq`,
 `make eq-final`, `make checks`, `make formal`, and `make model` (the last two
 outside CI, about 7 and 15 minutes).
