@@ -154,7 +154,7 @@ mutants:
 # off.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
 	bench-random-start signoff-run \
-	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-checks eco-checks-faults \
+	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-hold-count eco-checks eco-checks-faults \
 	eco-bench-random-start eco-bench-random-start-fault eco-signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.

@@ -76,12 +76,15 @@ eco-eq-final: $(ECO_OUT)/final.def
 ECO_CHECKS = CHECKS_LAYOUT=$(ECO_OUT) CHECKS_DIR=build/eco/checks CHECKS_CHAINS=$(FLOW_OUT)/09_scan_chains.txt \
 	CHECKS_FLOORPLAN_DEF=$(FLOW_OUT)/01_floorplan.def CHECKS_SPEF=
 
-.PHONY: eco-gds-check eco-route-gate eco-checks eco-checks-faults eco-signoff-run lef-pins eco-picture
+.PHONY: eco-gds-check eco-route-gate eco-hold-count eco-checks eco-checks-faults eco-signoff-run lef-pins eco-picture
 eco-gds-check: $(ECO_OUT)/final.gds
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
 
 eco-route-gate: $(ECO_OUT)/final.def
 	$(PYTHON) checks/route_gate.py --flow $(ECO_OUT) --stage eco --name frc_eco1 --pending signoff/pending
+
+eco-hold-count: $(ECO_OUT)/final.def
+	$(PYTHON) runs/hold_classes.py $(ECO_OUT)/final.def --max $(HOLD_BUFFER_MAX)
 
 eco-checks eco-checks-faults: $(ECO_OUT)/final.def
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECKS)
