@@ -35,8 +35,12 @@ files made it. A record of each such run is beside it.
 - r15_record.rst: the recorded run of release 1.1, SIGNOFF PASS, with its
   power, hold and cell tables against r10 and its worst paths.
 - r16_release.rst: the release run of 1.1 (``signoff run --release``).
+- r17_eco.rst: the ECO of release 1.2 on release 1.1's routed database and
+  its recorded sign-off, SIGNOFF PASS, with the cells it added and reused,
+  its picture and its figures against r16.
 
-``signoff.csv`` is written by ``signoff run --record`` on the run of r15.
+``signoff.csv`` is written by ``signoff run --record``: the ``frc`` rows on
+the run of r15, the ``frc_eco1`` rows on the run of r17.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
 layout's cells by kind for these records. ``power_table.py`` splits a
 sign-off power table by the same kinds and by register group.
@@ -65,3 +69,8 @@ and the merge's output among them, while each bank issues on a minority of
 cycles. The memories' 35.6 mW of internal power was all clock energy,
 which their model draws on every edge, enabled or not. The outline stays as frozen. An RTL change
 after the freeze needs a reason from a report, a review or a failing test.
+
+Release 1.2 changes no frozen RTL file. Its register change is a patch in
+``eco/``, applied to a copy, and its layout is an ECO on release 1.1's routed
+database (r17). The reason is the customer's late register-map change for
+release 1.2 (plan, Release 1.2).

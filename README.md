@@ -11,10 +11,66 @@ on a seven-layer stack (M1 to M7).
 
 ![layout overview](doc/frc_overview.png)
 
-The routed layout of release 1.1: the twelve SRAM macros by bank (B) and way
-(W) in two rows, the placed standard cells in grey, the VDD and VSS feed
+The routed layout of release 1.1, which release 1.2 keeps: the twelve SRAM
+macros by bank (B) and way (W) in two rows, the placed standard cells in grey, the VDD and VSS feed
 columns on M7 in orange, and the pins by edge with their counts
 (`make overview`).
+
+## Release 1.2
+
+Release 1.2 adds a clear for each counter to COUNTER_CLEAR (bits 1 to 10,
+each under its byte strobe) and a REVISION field to INFO, which reads
+0x46520106 (interface note, Registers). It is built as an ECO on release
+1.1's routed database, not as a new implementation: `make` rebuilds release
+1.1's layout from the frozen RTL, constraints and flow scripts, and
+`make eco` then changes it by a script that works by query (eco/README.rst).
+The RTL, bench and model changes are patches in `eco/` that `make eco-src`
+applies to a copy. The ECO added 27 cells and reused 10 cells of the old
+counter clear tree, moved and removed none, took 35 fill cells out from
+under the new cells, and routed 73 nets again (run r17,
+`runs/r17_eco.rst`). Its sign-off configuration is `signoff/frc_eco1.toml`,
+with the locked limits, the patched design and bench, and a `[frozen]`
+table against release 1.1's routed layout.
+
+The recorded run r17 at 2bb2903 (`signoff run signoff/frc_eco1.toml
+--record`) ended in **SIGNOFF PASS**. The figures below are r17's.
+The release commit and its whole `make signoff --release` run are named
+in the release run's record once it has run.
+
+| target of the ECO | goal | measured (r17) | state |
+|---|---|---|---|
+| standard cells added, fill aside | at most 100 | 27 | met |
+| start cells moved or removed, fill aside | none | none (35 fill cells under new cells removed) | met |
+| nets routed again | at most 1,000 | 73 | met |
+| `equiv` against the patched copy's synthesis, `rtl` against the patched RTL | pass | pass | met |
+| routed netlist against the patched RTL (`make eco-eq-final`) | equivalent | equivalent | met |
+| setup at SS | at least +20 ps | +38.8 ps func, +809.5 ps shift | met |
+| hold at FF | at least +5 ps | +5.7 ps, both modes | met |
+| power at the workload | at most 99.6 mW | 69.1 mW | met |
+| IR drop, slews, skews | the limits | 1.22%, clock-pin slew 26.8 ps, clock skew 67.6 ps, port skew 29.6 ps | met |
+| router and DRC markers, LVS, M8 and M9 | none, clean, no shape | 0 and 0, clean, no shape | met |
+| scan chains and shift simulation | pass | pass (`make eco-checks`) | met |
+| random-start reset runs on the ECO's netlist | pass | 24 runs from 8 start states pass | met |
+| hold buffers | at most 4,571 | 4,171 | met |
+| mutants on the patched RTL | at least 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | met |
+| coverage | 100% and 99.6% | 100% and 99.6% | met |
+| abstract's pins | equal to release 1.1's | see the release run | open |
+
+The locked bench fails on the patched RTL only where the change shows: the
+INFO reads and the counter reads after the write of 0xFFFFFFFE
+(tb/README.rst, Release 1.2 bench). The five mutants that survive are
+those of release 1.1, all in the bank. The targets that release 1.1 missed
+are not targets of the ECO, which can only add to them: cell area 18,376
+um2, 99,808 placed cells and 30 tracks of global-route overflow (the ECO
+routes in detail only).
+
+Open for release 1.2:
+
+- The ECO removed no cell, so two small inverters of the old clear tree
+  stay in place without loads (`rebuffer9111`, `_086428_`).
+- The clear against a train of events in the bench rests on this RTL's
+  counter latencies, which the interface note does not give
+  (tb/README.rst, Release 1.2 bench).
 
 ## Release 1.1
 
