@@ -54,7 +54,8 @@ in the release run's record once it has run.
 | hold buffers | at most 4,571 | 4,171 | met |
 | mutants on the patched RTL | at least 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | met |
 | coverage | 100% and 99.6% | 100% and 99.6% | met |
-| abstract's pins | equal to release 1.1's | see the release run | open |
+| views' read-back | within 1 ps of the ECO's sign-off | equal in all four checks (r17's build) | met |
+| abstract's pins | equal to release 1.1's | 911 pins, none differs (`make lef-pins`, r17's build) | met |
 
 The locked bench fails on the patched RTL only where the change shows: the
 INFO reads and the counter reads after the write of 0xFFFFFFFE
