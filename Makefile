@@ -185,7 +185,7 @@ model:
 	$(MAKE) -C model
 
 # FORMAL
-# The bank's surviving mutant against the bank, and a mutant that must fail (formal/).
+# The bank's surviving mutants against the bank, and mutants that must fail (formal/).
 .PHONY: formal bench-random-start
 formal:
 	$(MAKE) -C formal

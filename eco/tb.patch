@@ -186,7 +186,40 @@
        end
        csr_read(REG_STATUS, value);
        if (value !== {29'b0, model.mark_valid[CONSOLIDATED], model.mark_valid[DIRECT], 1'b1})
-@@ -2486,6 +2488,130 @@
+@@ -2235,6 +2237,32 @@
+       check_counters();
+       traffic(300);
+       wait_quiet();
++
++      // An older entry in way 1 is evicted before a younger one in way 0, in every bank. The three
++      // records reach one row in consecutive cycles, so both ways hold forwarded records. Each
++      // triple is offered at another of the 15 phases of the ager's slot, because an age
++      // operation issued between its records hides the comparison, and starts after the last.
++      core_reset(8);
++      wait_ready();
++      prime();
++      wait_sent();
++      t = now_time;
++      for (int bank = 0; bank < banks; bank++)
++        for (int phase = 0; phase < 15; phase++) begin
++          bucket = fresh_bucket_in_bank(bank);
++          t += 100;
++          a = make_record(DIRECT, TRADE, key_in_bucket(bucket), t + 20);
++          b = make_record(DIRECT, TRADE, key_in_bucket(bucket), t + 10);
++          c = make_record(DIRECT, TRADE, key_in_bucket(bucket), t + 30);
++          cycles(phase);
++          enqueue(DIRECT, a);
++          enqueue(DIRECT, b);
++          enqueue(DIRECT, c);
++          wait_quiet();
++          if (!model.holds(a.id) || model.holds(b.id) || !model.holds(c.id))
++            fail($sformatf("eviction of the older entry in way 1 not seen in bank %0d", bank));
++        end
++
+       test_cases();
+       prime();
+       traffic(200);
+@@ -2486,6 +2514,130 @@
        finish_run();
      endtask
  
@@ -317,7 +350,7 @@
      // RUN 10: REGISTERS
      task automatic test_registers();
        logic [31:0] value;
-@@ -2493,8 +2619,9 @@
+@@ -2493,8 +2645,9 @@
        int id;
        int other;
        longint first;
@@ -328,7 +361,7 @@
        start_run();
  
        // reset values, INFO and the unmapped space
-@@ -2505,10 +2632,10 @@
+@@ -2505,10 +2658,10 @@
        for (int i = 0; i < COUNTERS; i++)
          expect_register(REG_DIRECT_RECORDS + 8'(4 * i), 32'h0);
        expect_register(REG_COUNTER_CLEAR, 32'h0);
@@ -341,7 +374,7 @@
  
        // write and read back, whole and byte by byte
        for (int i = 0; i < 24; i++) begin
-@@ -2560,7 +2687,7 @@
+@@ -2560,7 +2713,7 @@
        expect_register(REG_WINDOW, 32'h0000_0555);
        expect_register(REG_LEAD_LIMIT, 32'h0010_0000);
        expect_register(REG_STATUS, 32'h1);
@@ -350,7 +383,7 @@
        for (int i = 0; i < COUNTERS; i++)
          expect_register(REG_DIRECT_RECORDS + 8'(4 * i), 32'h0);
  
-@@ -2594,10 +2721,18 @@
+@@ -2594,10 +2747,18 @@
        // COUNTER_CLEAR
        csr_write(REG_COUNTER_CLEAR, 32'h0);
        csr_write(REG_COUNTER_CLEAR, 32'h1, 4'b1110);
@@ -370,7 +403,7 @@
        csr_write(REG_COUNTER_CLEAR, 32'h1);
        check_counters();
        for (int i = 0; i < COUNTERS; i++)
-@@ -2606,6 +2741,10 @@
+@@ -2606,6 +2767,10 @@
        traffic(100);
        wait_quiet();
        check_counters();
@@ -381,7 +414,7 @@
  
        // a feed disabled with records queued in a bank, WINDOW written in traffic, the feed enabled again
        traffic(600, 0, 2, 8'h01, 0, 0, 4);
-@@ -2624,9 +2763,17 @@
+@@ -2624,9 +2789,17 @@
        traffic(300);
        wait_quiet();
  
@@ -400,7 +433,7 @@
        first = accepted_total[DIRECT];
        for (int i = 0; i < 16; i++)
          pairs.push_back(send(DIRECT, random_kind(), random_key(), now_time + i));
-@@ -2643,6 +2790,141 @@
+@@ -2643,6 +2816,141 @@
        finish_run();
      endtask
  
@@ -542,7 +575,7 @@
      // RUN 11: DESIGN REVIEW CASES
      task automatic test_review();
        int window;
-@@ -2814,6 +3096,7 @@
+@@ -2814,6 +3122,7 @@
        traffic(300);
        wait_quiet();
        busy_bank_expiry();

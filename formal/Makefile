@@ -1,22 +1,32 @@
 PYTHON ?= python3
 OUT := $(CURDIR)/../build/formal
+PROOF_TIMEOUT ?= 2700
 
-.PHONY: all equivalent different
+# Surviving mutants of the sign-off's draw, each proved equivalent at the bank's ports
+EQUIVALENT := clear_bypass c_op_test_enable window_reset_inverted read_every_cycle
+
+# Mutants that change the ports
+DIFFERENT := set_bypass age_row_test_enable write_both_ways
+
+.PHONY: all equivalent different $(EQUIVALENT) $(DIFFERENT)
 
 all: equivalent different
 
-# The surviving mutant must be proved equivalent at the bank's ports. One solver runs at a time,
-# and a run that is cut off or undecided fails.
-equivalent:
-	$(PYTHON) bank_pair.py --mutant clear_bypass --out $(OUT)/clear_bypass
-	cd $(OUT)/clear_bypass && rm -rf bank && timeout 7200 sby -j 1 -f bank.sby > sby.log 2>&1; tail -4 $(OUT)/clear_bypass/sby.log
-	grep -q "DONE (PASS, rc=0)" $(OUT)/clear_bypass/sby.log
+equivalent: $(EQUIVALENT)
+
+different: $(DIFFERENT)
+
+# One solver runs at a time, and a run that is cut off or undecided fails.
+$(EQUIVALENT):
+	$(PYTHON) bank_pair.py --mutant $@ --out $(OUT)/$@
+	cd $(OUT)/$@ && rm -rf bank && timeout $(PROOF_TIMEOUT) sby -j 1 -f bank.sby > sby.log 2>&1; tail -4 $(OUT)/$@/sby.log
+	grep -q "DONE (PASS, rc=0)" $(OUT)/$@/sby.log
 
 # A mutant that changes the ports must give a counterexample on a port or SRAM pin, which shows
 # that the pair can fail. The copies start in traffic, because from a reset the table clear alone
 # takes 256 cycles.
-different:
-	$(PYTHON) bank_pair.py --mutant set_bypass --out $(OUT)/set_bypass --mode bmc --depth 8 --ports-only --any-start
-	cd $(OUT)/set_bypass && rm -rf bank && timeout 7200 sby -j 1 -f bank.sby > sby.log 2>&1; tail -4 $(OUT)/set_bypass/sby.log
-	grep -q "DONE (FAIL, rc=2)" $(OUT)/set_bypass/sby.log
-	grep -q "returned FAIL" $(OUT)/set_bypass/sby.log
+$(DIFFERENT):
+	$(PYTHON) bank_pair.py --mutant $@ --out $(OUT)/$@ --mode bmc --depth 12 --ports-only --any-start
+	cd $(OUT)/$@ && rm -rf bank && timeout $(PROOF_TIMEOUT) sby -j 1 -f bank.sby > sby.log 2>&1; tail -4 $(OUT)/$@/sby.log
+	grep -q "DONE (FAIL, rc=2)" $(OUT)/$@/sby.log
+	grep -q "returned FAIL" $(OUT)/$@/sby.log

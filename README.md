@@ -154,7 +154,8 @@ Open, with figure and cause:
   a feed (interface note, Throughput; review finding R24). The requirements
   give no such condition, and no rate was measured outside the reset window.
 - Control mutants that survive: the gates' test pin and reset term (above),
-  and the read enable raised for skip ops. Release 1.0's survivor on the
+  and the read enable raised in every idle cycle, all three proved
+  equivalent at the bank's ports by `make formal`. Release 1.0's survivor on the
   ager's `age_due` is not in this draw, and the reason it survives stands
   (tb/README.rst, Limits).
 - The protocol model's restart and enable runs cover one restart of one
@@ -217,7 +218,7 @@ from a report, a review or a failing test.
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the kit's SRAM and clock gate |
 | `tb/` | the self-checking testbench, twelve runs |
-| `formal/` | the induction proof that the bank's surviving mutant is equivalent at its ports |
+| `formal/` | the induction proofs that the bank's surviving mutants are equivalent at its ports, and the runs that must fail |
 | `eco/` | release 1.2: the register change as patches, the ECO on release 1.1's routed database and its make rules |
 | `model/` | Python reference model, queue sizing and two Murphi models (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
