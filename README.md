@@ -52,15 +52,18 @@ in the release run's record once it has run.
 | scan chains and shift simulation | pass | pass (`make eco-checks`) | met |
 | random-start reset runs on the ECO's netlist | pass | 24 runs from 8 start states pass | met |
 | hold buffers | at most 4,571 | 4,171 | met |
-| mutants on the patched RTL | at least 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 | met |
+| mutants on the patched RTL | at least 27 of 30 and 18 of 20, every survivor tested or proved | 28 of 30 and 18 of 20 with the finished bench patch (27 of 30 in r17); the four survivors proved equivalent at the bank's ports (`make formal`) | met |
 | coverage | 100% and 99.6% | 100% and 99.6% | met |
 | views' read-back | within 1 ps of the ECO's sign-off | equal in all four checks (r17's build) | met |
 | abstract's pins | equal to release 1.1's | 911 pins, none differs (`make lef-pins`, r17's build) | met |
 
 The locked bench fails on the patched RTL only where the change shows: the
 INFO reads and the counter reads after the write of 0xFFFFFFFE
-(tb/README.rst, Release 1.2 bench). The five mutants that survive are
-those of release 1.1, all in the bank. The targets that release 1.1 missed
+(tb/README.rst, Release 1.2 bench). The bench patch also holds the case
+that catches release 1.1's survivor `c_older[6]` stuck at 1, which the
+ports can reach (formal/README.rst). The four mutants that still survive
+are gate and read-enable mutants in the bank that change no port, and
+`make formal` proves each equivalent at the bank's ports. The targets that release 1.1 missed
 are not targets of the ECO, which can only add to them: cell area 18,376
 um2, 99,808 placed cells and 30 tracks of global-route overflow (the ECO
 routes in detail only).
