@@ -38,6 +38,8 @@ files made it. A record of each such run is beside it.
 - r17_eco.rst: the ECO of release 1.2 on release 1.1's routed database and
   its recorded sign-off, SIGNOFF PASS, with the cells it added and reused,
   its picture and its figures against r16.
+- r18_release.rst: the release run of 1.2 (``make signoff`` with
+  ``--release``), which signs off release 1.1 and the ECO.
 
 ``signoff.csv`` is written by ``signoff run --record``: the ``frc`` rows on
 the run of r15, the ``frc_eco1`` rows on the run of r17.

@@ -32,12 +32,19 @@ under the new cells, and routed 73 nets again (run r17,
 with the locked limits, the patched design and bench, and a `[frozen]`
 table against release 1.1's routed layout.
 
-The recorded run r17 at 2bb2903 (`signoff run signoff/frc_eco1.toml
---record`) ended in **SIGNOFF PASS**. The figures below are r17's.
-The release commit and its whole `make signoff --release` run are named
-in the release run's record once it has run.
+Release 1.2 is commit f298ef0. `make signoff SIGNOFF_RUN_FLAGS=--release`
+from a clean checkout of that commit rebuilt release 1.1, signed it off,
+put the ECO on it and signed that off: both configurations ended in
+**SIGNOFF PASS** with their record checks passing, and all 28 steps passed
+in 111 minutes (run r18, `runs/r18_release.rst`). The recorded run r17 at
+2bb2903 (`signoff run signoff/frc_eco1.toml --record`, `runs/r17_eco.rst`)
+also passed and wrote the `frc_eco1` rows of `runs/signoff.csv`.
+`signoff/pending` is empty. The figures below are r18's, which equal r17's
+but for the mutants. CI (`.ci/run`) passed 18 of 18 in 25 minutes in a
+fresh clone of f298ef0 with an empty HOME, the ECO stage with its route
+gate and equivalence check included.
 
-| target of the ECO | goal | measured (r17) | state |
+| target of the ECO | goal | measured (r18) | state |
 |---|---|---|---|
 | standard cells added, fill aside | at most 100 | 27 | met |
 | start cells moved or removed, fill aside | none | none (35 fill cells under new cells removed) | met |
@@ -52,10 +59,10 @@ in the release run's record once it has run.
 | scan chains and shift simulation | pass | pass (`make eco-checks`) | met |
 | random-start reset runs on the ECO's netlist | pass | 24 runs from 8 start states pass | met |
 | hold buffers | at most 4,571 | 4,171 | met |
-| mutants on the patched RTL | at least 27 of 30 and 18 of 20, every survivor tested or proved | 28 of 30 and 18 of 20 with the finished bench patch (27 of 30 in r17); the four survivors proved equivalent at the bank's ports (`make formal`) | met |
+| mutants on the patched RTL | at least 27 of 30 and 18 of 20, every survivor tested or proved | 28 of 30 and 18 of 20 (27 of 30 in r17, before the `c_older[6]` case); the four survivors proved equivalent at the bank's ports (`make formal`) | met |
 | coverage | 100% and 99.6% | 100% and 99.6% | met |
-| views' read-back | within 1 ps of the ECO's sign-off | equal in all four checks (r17's build) | met |
-| abstract's pins | equal to release 1.1's | 911 pins, none differs (`make lef-pins`, r17's build) | met |
+| views' read-back | within 1 ps of the ECO's sign-off | equal in all four checks | met |
+| abstract's pins | equal to release 1.1's | 911 pins, none differs (`make lef-pins`) | met |
 
 The locked bench fails on the patched RTL only where the change shows: the
 INFO reads and the counter reads after the write of 0xFFFFFFFE
@@ -75,6 +82,17 @@ Open for release 1.2:
 - The clear against a train of events in the bench rests on this RTL's
   counter latencies, which the interface note does not give
   (tb/README.rst, Release 1.2 bench).
+- The random-start reset runs on the ECO's netlist are two-state and
+  without cell delays, and cover eight start states (checks/README.rst).
+- `make formal` has no confirmed must-fail run for the window gate's set-up
+  (formal/README.rst). Its proofs cover `scan_en` low only.
+- The ECO's worst new paths have +204.8 ps of setup and +32.8 ps of hold in
+  the router's timing. The cfg_clk to core_clk setup slack from
+  `write_strobe[0]` fell from +238.1 to +184.3 ps, because that flop now
+  drives seven of the selects (r17).
+- `make model` was not run on the patched model; its Python tests were
+  (`tests/test_model_release12.py`).
+- Everything listed as open for release 1.1 below stands.
 
 ## Release 1.1
 
