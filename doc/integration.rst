@@ -13,7 +13,8 @@ and routed 73 nets again (README, Release 1.2; Release 1.2 ECO). The
 outline, pins, placement and clock trees are release 1.1's, and sign-off's
 frozen check found no change to any of them. Figures come from the recorded
 run of release 1.2 (r17, commit 2bb2903) unless another run is named. The
-release run of release 1.2 has not been made yet.
+release run of release 1.2 (r18, commit f298ef0) gave the same sign-off
+figures, the read-back and the pins included.
 
 Outline and metal
 -----------------
@@ -180,7 +181,8 @@ M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
 the block's GDS on a removed layer (release 1.1's GDS is
 ``build/flow/final.gds``). All of them passed in release 1.1's release run
-(r16), and the layer check passed on release 1.2's GDS in the build of r17.
+(r16), and the layer check passed on release 1.2's GDS in the build of r17
+and in its release run (r18).
 
 Views
 -----
