@@ -301,4 +301,4 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make overview` (the picture above), `make routed-picture`, `make eco-bench`,
 `make eco-mutants`, `make eco-picture`, `make eq`,
 `make eq-final`, `make checks`, `make formal`, and `make model` (the last two
-outside CI, about 7 and 15 minutes).
+outside CI; `make formal` took 54 minutes on a shared machine and `make model` about 15).
