@@ -37,6 +37,7 @@ package frc_tb_pkg;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
   localparam logic [31:0] WINDOW_RESET = 32'h0000_0400;
   localparam logic [31:0] LEAD_LIMIT_RESET = 32'h0010_0000;
+  localparam logic [3:0]  REVISION = 4'd1;
 
   // config registers kept with a history: CONTROL, WINDOW, LEAD_LIMIT
   // No unpacked array of queues is used here or in the bench: Verilator 5.046 loses queue
@@ -45,6 +46,11 @@ package frc_tb_pkg;
 
   // counters in address order from DIRECT_RECORDS
   localparam int COUNTERS = 10;
+
+  // The ports do not show how long an accepted record or a transferred beat takes to reach its
+  // counter. A counter cleared in traffic may therefore still count events up to this many edges
+  // before its clear, and may lose one in the clear's own edge.
+  localparam int CLEAR_MARGIN = 16;
 
   // TYPES
   typedef struct {
@@ -218,6 +224,10 @@ package frc_tb_pkg;
     endcase
   endfunction
 
+  function automatic logic [31:0] info_value(int banks);
+    return {16'h4652, 4'd0, REVISION, 4'd0, 4'(banks)};
+  endfunction
+
   function automatic logic [31:0] config_reset(int index);
     case (index)
       0: return CONTROL_RESET;
@@ -240,6 +250,12 @@ package frc_tb_pkg;
     bit alternative_open[CONFIG_REGISTERS];
     logic [31:0] alternative[CONFIG_REGISTERS];
     longint counter[COUNTERS];
+    longint events[COUNTERS];         // counted events, never cleared
+    longint counter_recent[COUNTERS][CLEAR_MARGIN + 1];   // edges of each counter's latest events
+    int     counter_next[COUNTERS];
+    longint clear_edge[COUNTERS];
+    int     counter_above[COUNTERS];   // events cleared here that the design may count after its clear
+    int     counter_below[COUNTERS];   // events counted here that the design may have cleared
 
     // event time of each feed
     bit     mark_valid[2];
@@ -293,6 +309,11 @@ package frc_tb_pkg;
       epoch_valid.push_back(0);
       latency_edge = -1;
       prior_edge = '{-1, -1};
+      for (int i = 0; i < COUNTERS; i++) begin
+        clear_edge[i] = -1000;
+        for (int k = 0; k <= CLEAR_MARGIN; k++)
+          counter_recent[i][k] = -1000;
+      end
     endfunction
 
     function void fail(string message);
@@ -361,10 +382,52 @@ package frc_tb_pkg;
             end
         set_config(index, merged, edge_number);
         update_bound();
-      end else if ({address[7:2], 2'b00} == REG_COUNTER_CLEAR && strobe[0] && data[0]) begin
+      end else if ({address[7:2], 2'b00} == REG_COUNTER_CLEAR) begin
         for (int i = 0; i < COUNTERS; i++)
-          counter[i] = 0;
+          if ((strobe[0] && data[0]) || (strobe[(i + 1) / 8] && data[i + 1]))
+            clear_counter(i, edge_number);
       end
+    endfunction
+
+    // COUNTERS
+    function void count(int index);
+      counter[index]++;
+      events[index]++;
+      counter_recent[index][counter_next[index]] = now;
+      counter_next[index] = (counter_next[index] + 1) % (CLEAR_MARGIN + 1);
+      if (now == clear_edge[index])
+        counter_below[index]++;
+    endfunction
+
+    function void clear_counter(int index, longint edge_number);
+      counter[index] = 0;
+      clear_edge[index] = edge_number;
+      counter_below[index] = 0;
+      counter_above[index] = 0;
+      for (int k = 0; k <= CLEAR_MARGIN; k++)
+        if (edge_number - counter_recent[index][k] <= CLEAR_MARGIN &&
+            counter_recent[index][k] < edge_number)
+          counter_above[index]++;
+    endfunction
+
+    function bit counter_ok(int index, logic [31:0] value);
+      return longint'(value) >= counter[index] - counter_below[index] &&
+             longint'(value) <= counter[index] + counter_above[index];
+    endfunction
+
+    function string counter_range(int index);
+      if (counter_below[index] == 0 && counter_above[index] == 0)
+        return $sformatf("%0d", counter[index]);
+      return $sformatf("%0d to %0d", counter[index] - counter_below[index],
+                       counter[index] + counter_above[index]);
+    endfunction
+
+    // a read of a quiet design settles a counter cleared in traffic
+    function void counter_settle(int index, logic [31:0] value);
+      counter[index] = longint'(value);
+      counter_below[index] = 0;
+      counter_above[index] = 0;
+      clear_edge[index] = -1000;
     endfunction
 
     // value seen by a read with address handshake at edge first and data at edge last
@@ -432,7 +495,7 @@ package frc_tb_pkg;
         set_config(i, config_reset(i), edge_number - 1);
       end
       for (int i = 0; i < COUNTERS; i++)
-        counter[i] = 0;
+        counter_settle(i, 0);
       for (int s = 0; s < 2; s++) begin
         mark_valid[s] = 0;
         had_mark[s] = 0;
@@ -523,7 +586,7 @@ package frc_tb_pkg;
         $display("TRACE edge %0d out of sequence on %s at %0h, reference %0h", edge_number,
                  source == DIRECT ? "direct" : "consolidated", t, reference[source]);
       out_of_sequence_total[source]++;
-      counter[source == DIRECT ? 6 : 7]++;
+      count(source == DIRECT ? 6 : 7);
     endfunction
 
     // returns OUT_OF_SEQUENCE, IN_SEQUENCE or FIRST_TIME
@@ -566,7 +629,7 @@ package frc_tb_pkg;
         if (verbose)
           $display("TRACE edge %0d restart of %s at %0h", edge_number,
                    source == DIRECT ? "direct" : "consolidated", t);
-        counter[source == DIRECT ? 8 : 9]++;
+        count(source == DIRECT ? 8 : 9);
         count_out_of_sequence(source, t, edge_number);
         return OUT_OF_SEQUENCE;
       end
@@ -643,7 +706,7 @@ package frc_tb_pkg;
         return;
       end
       accepted_records[r.source]++;
-      counter[r.source == DIRECT ? 0 : 1]++;
+      count(r.source == DIRECT ? 0 : 1);
       bucket = bucket_of(r.key, banks);
       bank = bucket >> 8;
       e = entry_of(r, edge_number);
@@ -762,7 +825,7 @@ package frc_tb_pkg;
       latency_edge = -1;
       bucket = bucket_of(b.key, banks);
       bank = bucket >> 8;
-      counter[2 + b.result]++;
+      count(2 + b.result);
 
       if (b.result == GAP_EXPIRED) begin
         entry_t probe_entry;
