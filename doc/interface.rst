@@ -6,8 +6,9 @@ feed and from the consolidated tape, pairs the two copies of each event, and
 reports every record that finds no partner as a gap. This note gives what is
 seen at the ports and registers of the top module ``frc``, fully enough to
 verify the block from. The plan (Hoarfrost-FRC plan) gives the structure behind
-it. The note describes release 1.2. Release 1.1 differs from it only in
-COUNTER_CLEAR and INFO (see Registers).
+it. The note describes release 1.3, which behaves as release 1.2 at every
+port and register. Release 1.1 differs from both only in COUNTER_CLEAR and INFO
+(see Registers).
 
 Ports
 -----
@@ -116,7 +117,7 @@ Registers
 Addresses are byte addresses of 32-bit registers. ``csr_awaddr[1:0]`` and
 ``csr_araddr[1:0]`` are ignored. Write strobes are honoured byte by byte.
 Unlisted addresses read as zero and ignore writes. Every response is OKAY.
-Counters count modulo 2^32. The table gives the registers of release 1.2.
+Counters count modulo 2^32. The table gives the registers of release 1.3.
 
 =======  ============================  ======  ===========  ======================================================================
 address  name                          access  reset        fields
@@ -139,9 +140,11 @@ address  name                          access  reset        fields
 0x3C     INFO                          RO      0x46520106   [3:0] ``BANKS``, [11:8] REVISION, [31:16] 0x4652
 =======  ============================  ======  ===========  ======================================================================
 
-INFO is shown for ``BANKS`` = 6, the value the block is built with, and
-REVISION is 1. A LEAD_LIMIT write above 2^20 is stored as 2^20. STATUS bit 0
-is set once the table clear that follows a core reset has finished.
+INFO is shown for ``BANKS`` = 6, the value the block is built with. REVISION
+numbers the register map. It became 1 in release 1.2, which added the clear of
+each counter, and stays 1 in release 1.3, whose map is the same. A LEAD_LIMIT
+write above 2^20 is stored as 2^20. STATUS bit 0 is set once the table clear
+that follows a core reset has finished.
 
 A write to COUNTER_CLEAR clears the counters that its bits select. A bit acts
 only when it is 1 and the strobe of its own byte is set. Bit 0 selects every
@@ -169,9 +172,12 @@ bit    ``csr_wstrb``   clears
 31:11  any             nothing
 =====  ==============  ============================
 
-Release 1.1 clears every counter when bit 0 of COUNTER_CLEAR is written as 1
-under its strobe and ignores bits 31:1. Its INFO reads 0x46520006, with
-REVISION 0. Software tells the two releases apart by INFO bits 11:8.
+Release 1.1 differs in these two registers only. It clears every counter when
+bit 0 of COUNTER_CLEAR is written as 1 under its strobe and ignores bits 31:1,
+so a write of bits 1 to 10 alone clears nothing there. Its INFO reads
+0x46520006, with REVISION 0. Software tells release 1.1 from later releases by
+INFO bits 11:8. Its clear takes effect at the same edge as in release 1.3, so
+the counter timing below holds for release 1.1 as well.
 
 Register access
 ---------------
@@ -196,11 +202,57 @@ B or R response follows in a later ``cfg_clk`` cycle.
 - A counter clear takes effect at one ``core_clk`` edge, as any write does.
   A counted event in the cycle that ends at that edge leaves a selected
   counter at zero, and is counted by a counter that the clear does not select.
+  The counter timing below says which events those are.
 - Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
   its watermark and its restart state (the pending out-of-sequence time), and
   keeps its reference time for the floor (see Event time). A disabled feed
   holds ``tready`` low. Its records that were accepted before are still
   processed, and they keep their term in every bank's horizon.
+
+A counter changes a fixed number of ``core_clk`` cycles after the transfer
+that it counts, and a counter read takes its value at the ``cfg_clk`` edge
+after its address handshake. A change at that same edge is not seen. The
+table gives both latencies in ``core_clk`` cycles, to the edge at which the
+counter changes and to the earliest edge at which a read can take the new
+value. Where two figures are given, the larger one applies to a record
+accepted at a ``cfg_clk`` edge and to a beat transferred between two
+``cfg_clk`` edges.
+
+===================  ===================================  ========================================  =======  ==========
+event                counters                             counted from                              counter  read value
+===================  ===================================  ========================================  =======  ==========
+record or heartbeat  DIRECT_RECORDS,                      the ``core_clk`` edge that accepts the    2        3 or 4
+                     CONSOLIDATED_RECORDS, and the        record or heartbeat
+                     out-of-sequence and restart
+                     counters
+result beat          MATCHES, GAPS_EXPIRED,               the ``core_clk`` edge that transfers the  1        2 or 3
+                     GAPS_EVICTED, GAPS_OUT_OF_SEQUENCE   beat
+COUNTER_CLEAR write  the counters that the write selects  the ``cfg_clk`` edge at which the write   1        2
+                                                          is complete
+===================  ===================================  ========================================  =======  ==========
+
+A read therefore returns an accepted record or heartbeat when its address
+handshake comes after the accepting edge, and a transferred beat when its
+address handshake is at the transfer edge or later. A read returns the cleared
+value when its address handshake is at the edge at which the clear is complete
+or later, and the old value when it comes one ``cfg_clk`` cycle before.
+
+An event is lost to a clear of its counter when it reaches the counter at the
+clear's own edge. Take W as the ``cfg_clk`` edge at which the write is
+complete, and number ``core_clk`` edges from it. The lost event is then a
+record or heartbeat accepted at edge W - 1, or a beat transferred at edge W.
+Earlier events are cleared and later ones are counted. The testbench's check
+of a clear against a train of one counter's events (Testbench, Release 1.2
+bench) holds under this rule as long as every trial leaves the counter with
+some but not all of its train's events. That is the case when the first
+counted record or heartbeat of the train is accepted at W - 1 or earlier and
+the last at W or later. In a train of beats the first must be transferred at W
+or earlier and the last at W + 1 or later.
+
+We derived these figures from the RTL of release 1.3 and measured them at the
+ports in a directed simulation of commit e2679c5, kept outside the
+repository, with each event and each read address handshake swept over both
+phases of ``cfg_clk``.
 
 Event time
 ----------
