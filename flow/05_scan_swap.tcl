@@ -17,7 +17,7 @@ set counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {![regexp {^(DFF\w*?)_ASAP7_75t_(\w+)$} $name -> base vt]} {
+  if {![regexp {^(DFF\w*?)_ASAP7_75t_(\w+)$} $name -> base vt] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {![dict exists $scan_twins $base]} {

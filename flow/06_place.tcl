@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $place_threads
-open_stage 05_scan_swap 1
+open_stage 05_spare_cells 1
 
 routing_layers
 

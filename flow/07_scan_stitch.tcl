@@ -130,7 +130,8 @@ set sync_first {}
 set sync_second {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^SDF([HL])x} $master -> level]} {
+  # Spare flops stay off the chains until a metal fix puts one in.
+  if {![regexp {^SDF([HL])x} $master -> level] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [trace_back [$inst findITerm CLK]] root inversions

@@ -37,8 +37,20 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# A dont_touch flop stops the tree builder, so the spare flops, whose clock
+# pins are tied, are free while it runs.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 estimate_parasitics -placement
 step clock_trees $clock_max_skew $clock_max_slew
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Trunk nets drive only tree cells and clock gates; nets at register and
 # macro pins keep the default rule.

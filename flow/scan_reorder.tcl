@@ -217,7 +217,8 @@ proc reorder_scan_chains {chains sync_pattern chain_file} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+          || [string match spare_* [$inst getName]]} {
         continue
       }
       set out [[$inst findITerm Y] getNet]

@@ -98,6 +98,24 @@ set scan_twins {
   DFFLQNx1 {SDFLx1 0}  DFFLQNx2 {SDFLx2 0}  DFFLQNx3 {SDFLx3 0}  DFFLQx4 {SDFLx4 1}
 }
 
+# STAGE 5B: SPARE CELLS
+# One island serves a fix of a few gates and a flop; release 1.2's change,
+# the largest so far, takes about three islands' NOR2 and AO21 (doc/plan.rst,
+# Spare cells). The grid aims at 32 um so that the island's own width and the
+# search for free sites stay inside the 40 um reach.
+set spare_recipe {
+  INVx2 2  BUFx4 1  NAND2x1 2  NOR2x1 4  AND4x1 1  AND5x1 1  OR4x1 1
+  AO21x1 4  OA21x2 1  AO22x1 1  XOR2x1 1  SDFHx1 1
+}
+set spare_tie_master    TIELOx1_ASAP7_75t_L
+set spare_tie_fanout    16
+set spare_island_rows   3
+set spare_grid_reach    32.0
+set spare_reach         40.0
+set spare_area_share    0.03
+set spare_edge_keepout  5.0
+set spare_min_region    5.0
+
 # STAGE 6: GLOBAL PLACEMENT
 set min_routing_layer   M2
 set max_routing_layer   M7
