@@ -49,7 +49,8 @@ $(eval $(call flow_stage,02_macros,01_floorplan))
 $(eval $(call flow_stage,03_pins,02_macros))
 $(eval $(call flow_stage,04_power,03_pins))
 $(eval $(call flow_stage,05_scan_swap,04_power))
-$(eval $(call flow_stage,06_place,05_scan_swap))
+$(eval $(call flow_stage,05_spare_cells,05_scan_swap))
+$(eval $(call flow_stage,06_place,05_spare_cells))
 $(eval $(call flow_stage,07_scan_stitch,06_place))
 $(eval $(call flow_stage,08_repair,07_scan_stitch))
 $(eval $(call flow_stage,09_cts,08_repair))
@@ -80,6 +81,9 @@ $(FLOW_OUT)/frc_placed.png: $(FLOW_OUT)/place.def flow/picture.tcl
 # patches must stay in them.
 FLOW_KIT = $(FLOW_HOME)/platforms/asap7
 FLOW_CELL_GDS = $(FLOW_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The last stage writes the netlist beside its database.
+$(FLOW_OUT)/final.v: $(FLOW_OUT)/12_finish.odb ;
 
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/12_finish.odb
 	cp $(FLOW_OUT)/12_finish.def $@
