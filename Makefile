@@ -57,7 +57,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
 	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	ci-eco-bench ci-eco-mutants ci-eco
+	final-random-start final-random-start-fault lef-pins
 
 all: synth
 
@@ -148,14 +148,10 @@ mutants:
 
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
 # fault sets, then the sign-off command on the result, and last the views' read-back, which compares
-# with the ECO's sign-off reports. Each step runs even when an earlier one fails; the last line counts
+# with that sign-off's reports. Each step runs even when an earlier one fails; the last line counts
 # them.
-# Release 1.1's layout comes first, then release 1.2's ECO on it, its sign-off and the views that it hands
-# off.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
-	bench-random-start signoff-run \
-	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-hold-count eco-checks eco-checks-faults \
-	eco-bench-random-start eco-bench-random-start-fault eco-signoff-run views-check views-faults lef-pins
+	bench-random-start final-random-start final-random-start-fault signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=
@@ -209,12 +205,12 @@ bench-random-start:
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
 CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	route-gate gds-check eq-final checks ci-eco-bench ci-eco-mutants ci-eco eco-route-gate eco-eq-final
+	route-gate gds-check eq-final checks
 
 ci-bench: bench
 ci-mutants: mutants
 ci-model: model
-ci-platform: platform eco-src
+ci-platform: platform
 	$(PYTHON) -m pytest tests/
 ci-synth: synth
 ci-eq: eq
@@ -224,12 +220,6 @@ ci-flow: synth
 ci-early-placed: early-placed
 ci-flow-check:
 	$(MAKE) $(CI_CHECK_TARGETS)
-
-# Release 1.2: the patched copy's bench and mutants, and the ECO on the layout that CI has just routed.
-ci-eco-bench: eco-bench
-ci-eco-mutants: eco-mutants
-ci-eco:
-	$(MAKE) eco-synth $(ECO_OUT)/final.def
 
 ci:
 	@$(call count_steps,$(CI_STEPS))
@@ -243,5 +233,40 @@ clean::
 
 FORCE:
 
-# RELEASE 1.2
-include eco/eco.mk
+# RANDOM START ON THE ROUTED NETLIST
+# The bench's reset runs on the routed netlist, each from several random start states of its flops,
+# with the kit's cell models and scan_en held low. Four runs go side by side with one simulator thread
+# each, because a run gains almost nothing from more threads.
+FINAL_START_NETLIST ?= $(FLOW_OUT)/final.v
+FINAL_START_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FINAL_START_TESTS ?= reset_min reset_core reset_cfg
+FINAL_START_SEEDS ?= 1 2 3 4 5 6 7 8
+FINAL_START_JOBS ?= 4
+FINAL_START_DIR ?= $(BUILD)/random-start
+
+# The fault cuts the core reset of WINDOW bit 0, which the bench reads back after reset.
+FINAL_START_FAULT_FLOP ?= u_csr.window[0]
+FINAL_START_FAULT_TESTS ?= reset_min
+
+FINAL_START_RUN = $(CHECKS_ENV) $(CHECKS_PYTHON) checks/random_start_check.py --netlist $(FINAL_START_NETLIST) \
+	--bench $(FINAL_START_BENCH) --seeds $(FINAL_START_SEEDS) --jobs $(FINAL_START_JOBS) \
+	--simulator '$(call SIM_GATE_RUN,random_start_tb,{files})' --random-start '$(call SIM_RANDOM_START,{seed})'
+
+# Only the simulator's thread count is set here: the tool thread count is in the synthesis stamp,
+# and a target-specific value would reach the prerequisites and start synthesis again.
+final-random-start final-random-start-fault: SIM_THREADS := 1
+
+final-random-start: $(FINAL_START_NETLIST)
+	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
+	$(FINAL_START_RUN) --tests $(FINAL_START_TESTS) --work $(FINAL_START_DIR)
+
+final-random-start-fault: $(FINAL_START_NETLIST)
+	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
+	$(FINAL_START_RUN) --tests $(FINAL_START_FAULT_TESTS) --work $(FINAL_START_DIR)-fault --cut-reset '$(FINAL_START_FAULT_FLOP)'
+
+# ABSTRACT PINS
+# The abstract's pins must equal release 1.2's, kept as a table, and each edited copy must fail the
+# comparison.
+PIN_TABLE := flow/pins_release12.txt
+lef-pins: $(VIEWS_OUT)/frc.lef
+	$(PYTHON) checks/lef_pins.py $(PIN_TABLE) $(VIEWS_OUT)/frc.lef --faults

@@ -1,4 +1,7 @@
-"""Holds a LEF abstract's pins equal to a reference abstract's: names, direction, use and shapes."""
+"""Holds a LEF abstract's pins equal to a reference's: names, direction, use and shapes.
+
+The reference is another abstract or a pin table that --write-table made from one.
+"""
 
 import argparse
 import pathlib
@@ -9,8 +12,40 @@ import tempfile
 PIN = re.compile(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", re.M | re.S)
 
 
+TABLE_HEAD = "# pin direction use layer x1 y1 x2 y2"
+
+
+def read_table(path, text):
+    pins = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 8:
+            raise ValueError(f"{path}:{number}: expected 8 fields, found {len(words)}")
+        name, direction, use, layer = words[:4]
+        entry = pins.setdefault(name, [direction, use, []])
+        if entry[:2] != [direction, use]:
+            raise ValueError(f"{path}:{number}: {name} has two directions or uses")
+        entry[2].append((layer, tuple(round(float(value), 4) for value in words[4:])))
+    if not pins:
+        raise ValueError(f"{path}: no pin found")
+    return {name: (direction, use, sorted(shapes)) for name, (direction, use, shapes) in pins.items()}
+
+
+def write_table(pins, path, source):
+    lines = [f"# Pins of {source}, written by checks/lef_pins.py --write-table.", TABLE_HEAD]
+    for name in sorted(pins):
+        direction, use, shapes = pins[name]
+        for layer, box in shapes:
+            lines.append(f"{name} {direction} {use} {layer} " + " ".join(f"{value:.4f}" for value in box))
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
 def read_pins(path):
     text = pathlib.Path(path).read_text()
+    if TABLE_HEAD in text.splitlines()[:3]:
+        return read_table(path, text)
     pins = {}
     for match in PIN.finditer(text):
         name, body = match.groups()
@@ -24,7 +59,7 @@ def read_pins(path):
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 shapes.append((layer, tuple(round(float(value), 4) for value in words[1:5])))
-        pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, sorted(shapes))
+        pins[name] = (direction.group(1) if direction else "NONE", use.group(1) if use else "NONE", sorted(shapes))
     if not pins:
         raise ValueError(f"{path}: no PIN found")
     return pins
@@ -60,9 +95,15 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("candidate")
     parser.add_argument("--faults", action="store_true", help="also show that edited copies fail")
+    parser.add_argument("--write-table", metavar="SOURCE",
+                        help="write the reference's pins to the candidate path as a table, naming SOURCE")
     args = parser.parse_args()
 
     reference = read_pins(args.reference)
+    if args.write_table:
+        write_table(reference, args.candidate, args.write_table)
+        print(f"wrote {len(reference)} pins to {args.candidate}")
+        return
     faults = compare(reference, read_pins(args.candidate))
     for fault in faults[:20]:
         print(f"FAIL {fault}")

@@ -1,20 +1,12 @@
-import importlib.util
 import pathlib
 import sys
 
 import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-PATCHED = ROOT / "build" / "eco" / "src" / "model" / "frc_model.py"
+sys.path.insert(0, str(ROOT / "model"))
 
-# The release 1.2 model is the patched copy that `make eco-src` writes. It is loaded under a name of
-# its own, beside the frozen model that test_model.py imports.
-if not PATCHED.is_file():
-    raise FileNotFoundError(f"{PATCHED} is missing: run make eco-src first")
-sys.path.insert(0, str(PATCHED.parent))
-spec = importlib.util.spec_from_file_location("frc_model_release12", PATCHED)
-frc = importlib.util.module_from_spec(spec)
-spec.loader.exec_module(frc)
+import frc_model as frc  # noqa: E402
 
 KEY = 0x640000271000ABCD
 UNIT = 128
