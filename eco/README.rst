@@ -8,7 +8,7 @@ of its own with the same limits and a ``[frozen]`` table. The frozen sources sta
 
 Release 1.3 is the base for a metal-only ECO. Its layout holds spare-cell islands (Hoarfrost-FRC
 plan, Spare cells): every instance named ``spare_*`` is FIXED, its inputs are on tie nets named
-``spare_<region>_<island>_tie_<n>``, and its outputs are open. A metal-only change cuts spare
+``spare_<region>_<island>_tied_<n>``, and its outputs are open. A metal-only change cuts spare
 inputs from their ties, connects them and the spare outputs to the logic, and routes the changed
 nets. Every base layer, placement included, must then be unchanged, which the ECO's ``[frozen]``
 table holds (ports, pins, outline, clock tree and placement, with no cell added or removed).

@@ -226,7 +226,7 @@ foreach region $regions {
       set prefix spare_${name}_$island
       set tie_nets {}
       for {set index 0} {$index < $ties} {incr index} {
-        lappend tie_nets [odb::dbNet_create $block ${prefix}_tie_$index]
+        lappend tie_nets [odb::dbNet_create $block ${prefix}_tied_$index]
       }
       set pin_count 0
       set instances {}
