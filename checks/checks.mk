@@ -72,8 +72,8 @@ check-clocks-faults: check-clocks-table
 
 # TARGETS
 # Each step runs even when an earlier one fails, and the last line counts them.
-CHECKS_STEPS := check-scan check-reset-x check-layout check-clocks
-CHECKS_FAULT_STEPS := check-scan-faults check-reset-x-faults check-layout-faults check-clocks-faults
+CHECKS_STEPS := check-scan check-reset-x check-layout check-clocks check-spares
+CHECKS_FAULT_STEPS := check-scan-faults check-reset-x-faults check-layout-faults check-clocks-faults check-spares-faults
 
 checks checks-faults:
 	@passed=0; failed=0; missed=""; \
@@ -88,3 +88,16 @@ checks checks-faults:
 
 .PHONY: check-scan check-reset-x check-layout check-clocks-table check-clocks check-scan-faults \
 	check-reset-x-faults check-layout-faults check-clocks-faults checks checks-faults
+
+# SPARE CELLS
+# CHECKS_SPARE_SETTINGS points the check at a copy of the settings.
+CHECKS_SPARE_SETTINGS ?= flow/settings.tcl
+
+check-spares:
+	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/spare_check.py --def $(CHECKS_FINAL_DEF) --settings $(CHECKS_SPARE_SETTINGS)
+
+check-spares-faults:
+	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/spare_faults.py --def $(CHECKS_FINAL_DEF) \
+	    --settings $(CHECKS_SPARE_SETTINGS) --work $(CHECKS_DIR)
+
+.PHONY: check-spares check-spares-faults
