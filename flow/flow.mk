@@ -100,6 +100,17 @@ $(FLOW_OUT)/frc_routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 $(FLOW_ENV) $(OPENROAD_RUN) flow/picture.tcl \
 	    > $(FLOW_OUT)/picture_routed.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_routed.log; exit 1; }
 
+# Spare-cell islands over the placement. Highlights need the GUI, which runs offscreen. The second
+# picture is the register block's corner of the west strip.
+$(FLOW_OUT)/frc_spares.png $(FLOW_OUT)/frc_spares_west.png &: $(FLOW_OUT)/final.def flow/spare_picture.tcl
+	$(if $(OPENROAD_RUN),,$(error OPENROAD_RUN is not set: tools/tools.mk defines it))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FLOW_OUT)/frc_spares.png PICTURE_AREA="0 0 300 201" $(FLOW_ENV) \
+	    $(OPENROAD_RUN) -gui flow/spare_picture.tcl > $(FLOW_OUT)/spare_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/spare_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FLOW_OUT)/frc_spares_west.png PICTURE_WIDTH=400 \
+	    PICTURE_AREA="0 0 40 110" $(FLOW_ENV) $(OPENROAD_RUN) -gui flow/spare_picture.tcl \
+	    > $(FLOW_OUT)/spare_picture_west.log 2>&1 || { tail -20 $(FLOW_OUT)/spare_picture_west.log; exit 1; }
+
 # Overview for the README: macros by bank and way, placement, M7 feed columns and pins by edge.
 $(FLOW_OUT)/frc_overview.png: $(FLOW_OUT)/final.def flow/overview.py
 	$(FLOW_PYTHON) flow/overview.py --def $< --out $@ \
@@ -133,8 +144,10 @@ finish: $(FLOW_OUT)/12_finish.odb
 gds: $(FLOW_OUT)/final.gds
 routed-picture: $(FLOW_OUT)/frc_routed.png
 overview: $(FLOW_OUT)/frc_overview.png
+spare-picture: $(FLOW_OUT)/frc_spares.png
 
-.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check cts groute route finish gds routed-picture overview gds-check
+.PHONY: flow-floorplan flow-pins flow-power place flow-congestion flow-picture flow-check cts groute route finish gds routed-picture overview gds-check \
+	spare-picture
 FORCE:
 
 clean::
