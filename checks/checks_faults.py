@@ -11,6 +11,10 @@ import sys
 from clock_check import PLAN, read_limits
 from floorplan_faults import broken_chain as def_broken_chain
 from floorplan_faults import fewer_cells
+from floorplan_faults import functional_flop_as_spare as def_functional_flop_as_spare
+from floorplan_faults import renamed_spare as def_renamed_spare
+from netlist import Netlist
+from spares import PREFIX, has_prefix, unspared
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -56,6 +60,72 @@ def set_pin(text, name, pin, net):
     return text[:start] + statement + text[end:]
 
 
+def drop_pin(text, name, pin):
+    """The instance with the pin left open, as the router writes an unconnected output."""
+    start, end = instance_span(text, name)
+    statement = text[start:end]
+    for pattern in (rf"\.{pin}\([^()]*\),\s*", rf",\s*\.{pin}\([^()]*\)", rf"\.{pin}\([^()]*\)"):
+        statement, count = re.subn(pattern, "", statement, count=1)
+        if count:
+            return text[:start] + statement + text[end:]
+    raise RuntimeError(f"{name} has no pin {pin}")
+
+
+def add_cells(text, wires, cells):
+    """Declares the wires after the module's last declaration and appends the cells to the module."""
+    last = None
+    for last in re.finditer(r"^ wire [^;]*;\n", text, re.M):
+        pass
+    if last is None:
+        raise RuntimeError("no wire declaration in the netlist")
+    text = text[:last.end()] + "".join(f" wire {wire};\n" for wire in wires) + text[last.end():]
+    end = text.index("endmodule", last.end())
+    return text[:end] + "".join(f" {cell};\n" for cell in cells) + text[end:]
+
+
+def netlist_chain_link(path):
+    """A functional scan flop whose QN feeds the next flop's SI directly, its name holding the spare prefix
+    where one does, and that next flop."""
+    netlist = Netlist(path, "frc")
+
+    def net_of(pins, pin):
+        nets = pins.get(pin, [])
+        return netlist.net(nets[0]) if len(nets) == 1 else None
+
+    scan = {name: pins for name, (master, pins) in netlist.instances.items()
+            if master.startswith("SDF") and not has_prefix(name)}
+    outputs = {net_of(pins, "QN") for pins in scan.values()} - {None}
+    scan_loads = {}
+    for name, pins in scan.items():
+        scan_loads.setdefault(net_of(pins, "SI"), []).append(name)
+    found = [(PREFIX not in name, name, scan_loads[net_of(pins, "QN")][0]) for name, pins in scan.items()
+             if netlist.instances[name][0].startswith("SDFHx1_") and net_of(pins, "SI") in outputs
+             and len(scan_loads.get(net_of(pins, "QN"), [])) == 1]
+    if not found:
+        raise RuntimeError("no scan flop between two others of its chain")
+    return min(found)[1:]
+
+
+def netlist_functional_flop_as_spare(path, text):
+    """A functional flop is taken out of its chain with SI and SE on a tie, as a spare flop is."""
+    flop, following = netlist_chain_link(path)
+    text = set_pin(text, following, "SI", pin_text(text, flop, "SI"))
+    text = set_pin(set_pin(text, flop, "SI", "fault_tie_net"), flop, "SE", "fault_tie_net")
+    return add_cells(text, ["fault_tie_net"], ["TIELOx1_ASAP7_75t_L fault_tie (.L(fault_tie_net))"]), flop
+
+
+def netlist_renamed_spare(text):
+    """A spare flop under a name without the spare prefix, or one added so where the netlist has none."""
+    match = re.search(r"^ (SDF\S+) (spare_\S+) \(", text, re.M)
+    if match:
+        name = unspared(match.group(2))
+        return text[:match.start(2)] + name + text[match.end(2):], f"{match.group(2)} renamed {name}"
+    pins = ", ".join(f".{pin}(west_0_tie_0_net)" for pin in ("CLK", "D", "SE", "SI"))
+    text = add_cells(text, ["west_0_tie_0_net"], ["TIELOx1_ASAP7_75t_L west_0_tie_0 (.L(west_0_tie_0_net))",
+                                                  f"SDFHx1_ASAP7_75t_L west_0_SDFHx1_0 ({pins})"])
+    return text, "no spare flop in the netlist, west_0_SDFHx1_0 added with its inputs on a tie"
+
+
 def chain_members(chain_file):
     with open(chain_file) as handle:
         return {int(words[1]): [word.replace("\\", "") for word in words[2:]]
@@ -99,6 +169,10 @@ def scan_faults(args, folder):
     # One flop of chain 9 loses scan_en, so it loads D while the chain shifts.
     no_enable = set_pin(netlist, middle[9], "SE", "1'b0")
 
+    # Spare flops are left out of the chains by name alone, so a functional flop treated as one must fail.
+    as_spare, spare_like = netlist_functional_flop_as_spare(args.netlist, netlist)
+    renamed, renamed_note = netlist_renamed_spare(netlist)
+
     with open(args.chains) as handle:
         lines = handle.read().splitlines(keepends=True)
     short = "".join(re.sub(r" \S+\n$", "\n", line, count=1) if line.startswith("chain 7 ") else line
@@ -106,7 +180,8 @@ def scan_faults(args, folder):
 
     files = {}
     for label, text, suffix in (("broken_chain", broken, ".v"), ("scan_enable_dropped", no_enable, ".v"),
-                                ("chain_file_short", short, ".txt")):
+                                ("chain_file_short", short, ".txt"), ("functional_flop_as_spare", as_spare, ".v"),
+                                ("spare_renamed", renamed, ".v")):
         files[label] = os.path.join(folder, label + suffix)
         with open(files[label], "w") as handle:
             handle.write(text)
@@ -123,6 +198,11 @@ def scan_faults(args, folder):
         ("scan_enable_dropped", "scan_shift_in_phase",
          check("scan_enable_dropped", files["scan_enable_dropped"], args.chains)),
         ("chain_file_short", "scan_chain_file", check("chain_file_short", args.netlist, files["chain_file_short"])),
+        (f"functional_flop_as_spare ({spare_like} out of its chain, SI and SE tied)", "scan_trace",
+         check("functional_flop_as_spare", files["functional_flop_as_spare"], args.chains), None,
+         rf"scan flops in no chain, such as {re.escape(spare_like)}(;|$)"),
+        (f"spare_renamed ({renamed_note})", "scan_trace", check("spare_renamed", files["spare_renamed"], args.chains),
+         None, r"scan flops in no chain, such as (?!spare_)"),
         ("missing_netlist", "run", check("missing_netlist", os.path.join(folder, "missing.v"), args.chains)),
     ]
 
@@ -193,7 +273,11 @@ def layout_faults(args, folder):
              ("more_slvt", "slvt_share", "final", more_slvt),
              ("wide_m6_straps", "strap_share_M6", "final", wide_straps("M6", 3.0)),
              ("wide_m7_straps", "strap_share_M7", "final", wide_straps("M7", 8.0)),
-             ("broken_chain", "scan_balance", "final", def_broken_chain)]
+             ("broken_chain", "scan_balance", "final", def_broken_chain),
+             ("functional_flop_as_spare", "scan_balance", "final", def_functional_flop_as_spare),
+             ("spare_renamed", "scan_balance", "final", def_renamed_spare)]
+    reasons = {"functional_flop_as_spare": r"scan flops in no chain, such as (?!spare_)",
+               "spare_renamed": r"scan flops in no chain, such as (?!spare_)"}
 
     def check(final_path, floorplan_path):
         return run("layout_check.py", ["--final", final_path, "--floorplan", floorplan_path,
@@ -203,9 +287,13 @@ def layout_faults(args, folder):
     results = []
     for label, item, target, edit in edits:
         path = os.path.join(folder, label + ".def")
+        edited = edit(floorplan if target == "floorplan" else final)
+        edited, note = edited if isinstance(edited, tuple) else (edited, "")
         with open(path, "w") as handle:
-            handle.write(edit(floorplan if target == "floorplan" else final))
-        results.append((label, item, check(path, args.floorplan) if target == "final" else check(args.final, path)))
+            handle.write(edited)
+        results.append((f"{label} ({note})" if note else label, item,
+                        check(path, args.floorplan) if target == "final" else check(args.final, path), None,
+                        reasons.get(label)))
         os.remove(path)
     results.append(("missing_final_def", "run", check(os.path.join(folder, "missing.def"), args.floorplan)))
     return good, results
@@ -250,6 +338,23 @@ def clock_faults(args, folder):
     balanced_path = os.path.join(folder, "balanced.txt")
     with open(balanced_path, "w") as handle:
         handle.write("\n".join(balanced) + "\n")
+    # The router writes a tied clock pin's row as 'none flop - INF -INF pin'. The functional flop taken holds
+    # the spare prefix inside its name where one does, so that the skip is seen to be anchored.
+    functional = min((PREFIX not in words[5], words[5]) for words in core_flops if not has_prefix(words[5]))[1]
+    unclocked = [f"none flop - INF -INF {functional}" if line.split()[5:6] == [functional] else line
+                 for line in lines]
+    spare = next((words for words in rows(lines) if has_prefix(words[5])), None)
+    if spare:
+        renamed = [" ".join(words[:5] + [unspared(words[5])]) if words == spare else line
+                   for line, words in ((line, line.split()) for line in lines)]
+        renamed_note = f"{spare[5]} renamed {unspared(spare[5])}"
+    else:
+        ended = next(index for index, line in enumerate(lines) if line.startswith("# end "))
+        count = int(lines[ended].split()[2])
+        renamed = lines[:ended] + ["none flop - INF -INF west_0_SDFHx1_0/CLK", f"# end {count + 1} pins"] + \
+            lines[ended + 1:]
+        renamed_note = "no spare flop in the table, a row for west_0_SDFHx1_0 added"
+
     edits = [
         ("late_register", args.table, moved(lines, lambda words: words[5] == latest[5],
                                             limits["skew"] - spread + 20), "core_clk_skew"),
@@ -259,17 +364,20 @@ def clock_faults(args, folder):
          "clock_balance"),
         ("cut_short", args.table, [line for line in lines if not line.startswith("# end")], "run"),
         ("unreadable_line", args.table, lines[:5] + ["core_clk flop - 12.0"] + lines[5:], "run"),
+        (f"functional_flop_unclocked ({functional})", args.table, unclocked, "clocked",
+         rf"such as {re.escape(functional)}$"),
+        (f"spare_renamed ({renamed_note})", args.table, renamed, "clocked", r"such as (?!spare_)\S+$"),
     ]
 
     good = run("clock_check.py", [args.table])
     results = []
-    for label, good_path, text_lines, item in edits:
-        path = os.path.join(folder, label + ".txt")
+    for label, good_path, text_lines, item, *reason in edits:
+        path = os.path.join(folder, label.partition(" ")[0] + ".txt")
         with open(path, "w") as handle:
             handle.write("\n".join(text_lines) + "\n")
         bad = run("clock_check.py", [path])
         if good_path == args.table:
-            results.append((label, item, bad))
+            results.append((label, item, bad, None, *reason))
         else:
             results.append((f"{label} (from the balanced copy)", item, bad, run("clock_check.py", [good_path])))
     results.append(("missing_table", "run", run("clock_check.py", [os.path.join(folder, "missing.txt")])))
@@ -306,14 +414,17 @@ def main(argv=None):
     # A fault counts when its item passes on the good input and fails on the bad one.
     try:
         (good_code, good_output), results = CHECKS[args.check](args, folder)
-        for result in results:
-            label, target, (code, output) = result[:3]
+        # Where a reason is given, the item must fail for it and not for a side effect of the edit.
+        for label, target, (code, output), *extra in results:
+            reference_run, reason = (extra + [None, None])[:2]
             name, _, note = label.partition(" ")
-            reference = verdicts(result[3][1] if len(result) == 4 else good_output)
+            reference = verdicts(reference_run[1] if reference_run else good_output)
             clean = reference.get(target) == "PASS" if target != "run" else "run" not in reference
             caught = code == 1 and verdicts(output).get(target) == "FAIL"
-            item(f"fault_{args.check}_{name}", clean and caught,
-                 f"{line_of(output, target)} {note}".strip() if clean and caught else
+            cause = reason is None or re.search(reason, line_of(output, target)) is not None
+            item(f"fault_{args.check}_{name}", clean and caught and cause,
+                 f"{line_of(output, target)} {note}".strip() if clean and caught and cause else
+                 f"fails for another reason: {line_of(output, target)} {note}".strip() if clean and caught else
                  f"good input {'passes' if clean else 'fails'} {target}, bad input exit {code} with "
                  f"{target} {verdicts(output).get(target, 'not reported')} {note}".strip())
         last = good_output.strip().splitlines()[-1] if good_output.strip() else "no output"

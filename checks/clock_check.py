@@ -7,6 +7,8 @@ import re
 import sys
 from statistics import mean
 
+from spares import is_spare
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 PLAN = os.path.join(os.path.dirname(HERE), "doc", "plan.rst")
 CLOCKS = ("core_clk", "cfg_clk")
@@ -44,7 +46,9 @@ def read_limits(path):
 
 
 def read_table(path):
+    """The table's rows, and apart from them the clock pins of spare flops, whose clock is tied."""
     rows = []
+    spares = []
     ended = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -57,13 +61,16 @@ def read_table(path):
             if len(words) != 6 or words[1] not in KINDS or words[2] not in SIDES:
                 raise ValueError(f"{path}:{number}: unreadable line")
             clock, kind, side, early, late, pin = words
+            if is_spare(pin):
+                spares.append(pin)
+                continue
             if early == "-" or late == "-":
                 raise ValueError(f"{path}:{number}: no arrival at {pin}")
             rows.append(dict(clock=clock, kind=kind, side=side, early=float(early), late=float(late), pin=pin,
                              arrival=(float(early) + float(late)) / 2))
-    if ended is None or ended != len(rows):
-        raise ValueError(f"{path}: the table is cut short ({len(rows)} rows, end line {ended})")
-    return rows
+    if ended is None or ended != len(rows) + len(spares):
+        raise ValueError(f"{path}: the table is cut short ({len(rows) + len(spares)} rows, end line {ended})")
+    return rows, spares
 
 
 def main(argv=None):
@@ -81,9 +88,10 @@ def main(argv=None):
 
     try:
         limits = read_limits(args.plan)
-        rows = read_table(args.table)
+        rows, spares = read_table(args.table)
         unclocked = [row["pin"] for row in rows if row["clock"] not in CLOCKS]
-        item("clocked", not unclocked, f"{len(rows)} register and macro clock pins, each on one clock"
+        item("clocked", not unclocked, f"{len(rows)} register and macro clock pins, each on one clock, "
+             f"{len(spares)} spare flops left out"
              if not unclocked else f"{len(unclocked)} pins on no or several clocks, such as {unclocked[0]}")
 
         # PER CLOCK

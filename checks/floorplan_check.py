@@ -9,6 +9,7 @@ import sys
 from collections import Counter
 
 from defread import Def, Lef
+from spares import is_spare
 from strap_share import strap_share
 
 # TARGETS
@@ -231,8 +232,10 @@ def check_chains(report, settings, design, lef):
             pin_net[component, pin] = net
     drivers, loads = drivers_and_loads(design, lef)
     master_of = {name: component["master"] for name, component in design.components.items()}
-    scan_flops = {name for name, master in master_of.items() if SCAN_FLOP.match(master)}
-    plain = sorted(name for name, master in master_of.items() if PLAIN_FLOP.match(master))
+    scan_flops = {name for name, master in master_of.items() if SCAN_FLOP.match(master) and not is_spare(name)}
+    plain = sorted(name for name, master in master_of.items() if PLAIN_FLOP.match(master) and not is_spare(name))
+    spares = [name for name, master in master_of.items()
+              if is_spare(name) and (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master))]
     chains = int(settings["scan_chains"])
     sync = re.compile(settings["sync_pattern"], re.I)
     out_port = settings["scan_out_port"]
@@ -326,11 +329,11 @@ def check_chains(report, settings, design, lef):
     if unlatched:
         faults.append(f"{unlatched} crossings between clocks without a lockup latch")
     twice = [name for name, count in seen.items() if count > 1]
-    outside = len(scan_flops - set(seen))
+    outside = sorted(scan_flops - set(seen))
     if twice:
         faults.append(f"{len(twice)} flops in two chains")
     if outside:
-        faults.append(f"{outside} scan flops in no chain")
+        faults.append(f"{len(outside)} scan flops in no chain, such as {outside[0]}")
     if plain:
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if chains != CHAINS:
@@ -340,11 +343,12 @@ def check_chains(report, settings, design, lef):
         faults.append(f"lengths {min(lengths or [0])} to {max(lengths or [0])}")
     report.item("chains", not faults,
                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches, "
-                f"{len(seen)} of {len(scan_flops)} scan flops" if not faults else "; ".join(faults[:5]))
+                f"{len(seen)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out" if not faults
+                else "; ".join(faults[:5]))
 
 
 def check_scan_enable(report, settings, design, lef):
-    """Every scan flop and clock gate takes SE from scan_en through a tree of buffers."""
+    """Every scan flop and clock gate but the spares takes SE from scan_en through a tree of buffers."""
     pin_net = {}
     for net, pins in design.nets.items():
         for component, pin in pins:
@@ -356,7 +360,8 @@ def check_scan_enable(report, settings, design, lef):
     faults = []
     widest = 0
     sinks = [(name, "SE") for name, master in master_of.items()
-             if SCAN_FLOP.match(master) or master.startswith("ICG")]
+             if (SCAN_FLOP.match(master) or master.startswith("ICG")) and not is_spare(name)]
+    spares = sum(bool(SCAN_FLOP.match(master)) and is_spare(name) for name, master in master_of.items())
     for component, pin in sinks:
         net = pin_net.get((component, pin))
         for _ in range(16):
@@ -379,7 +384,8 @@ def check_scan_enable(report, settings, design, lef):
     if widest > fanout_limit:
         faults.append(f"a net of the tree drives {widest} pins, more than {fanout_limit}")
     report.item("scan_enable", not faults and bool(sinks),
-                f"{len(sinks)} SE pins reach {port} through buffers, at most {widest} on a net"
+                f"{len(sinks)} SE pins reach {port} through buffers, at most {widest} on a net, "
+                f"{spares} spare flops left out"
                 if not faults else f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
 
 

@@ -2,13 +2,19 @@
 """Edits copies of a placed layout so that each floorplan check must fail, and runs the checks on them."""
 
 import argparse
+import functools
 import os
 import re
 import subprocess
 import sys
 import tempfile
 
+from defread import unescape
+from spares import PREFIX, has_prefix, unspared
+
 HERE = os.path.dirname(os.path.abspath(__file__))
+NET_PINS = re.compile(r"^ *- (\S+)((?:\s+\( \S+ \S+ \))*)", re.M)
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
 
 def component_line(text, pattern):
@@ -91,6 +97,121 @@ def tied_enable(text):
                   count=1, flags=re.M)
 
 
+# SPARE TREATMENT
+# Names stay as the DEF spells them, escapes included, so that the text can be edited with them.
+
+def section_span(text, section):
+    head = re.search(rf"^{section} (\d+) ;$", text, re.M)
+    if not head:
+        raise RuntimeError(f"no {section} section")
+    return head, text.index(f"\nEND {section}", head.end()) + 1
+
+
+def add_statements(text, section, statements):
+    """Appends statements to a section and counts them in its head."""
+    head, end = section_span(text, section)
+    body = "".join(f"    {statement}\n" for statement in statements)
+    return (text[:head.start()] + f"{section} {int(head.group(1)) + len(statements)} ;" + text[head.end():end]
+            + body + text[end:])
+
+
+def components(text):
+    """{name: (master, x, y)} of the placed components."""
+    head, end = section_span(text, "COMPONENTS")
+    found = re.finditer(r"^ *- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                        text[head.end():end], re.M)
+    return {match.group(1): (match.group(2), int(match.group(3)), int(match.group(4))) for match in found}
+
+
+def net_pins(text):
+    head, end = section_span(text, "NETS")
+    return {match.group(1): re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            for match in NET_PINS.finditer(text, head.end(), end)}
+
+
+def move_pins(text, moves):
+    """Takes each (component, pin) off its net, and puts it on the named net unless that is None."""
+    head, end = section_span(text, "NETS")
+    body = text[head.end():end]
+    for component, pin, net in moves:
+        body, count = re.subn(rf" \( {re.escape(component)} {pin} \)", "", body)
+        if count != 1:
+            raise RuntimeError(f"{component} {pin} is on {count} nets")
+        if net is None:
+            continue
+        connection = f" ( {component} {pin} )"
+        body, count = re.subn(rf"^( *- {re.escape(net)})(?= |$)", lambda match: match.group(1) + connection, body,
+                              count=1, flags=re.M)
+        if not count:
+            raise RuntimeError(f"no net {net}")
+    return text[:head.end()] + body + text[end:]
+
+
+def chain_link(text):
+    """A functional scan flop between two others of its chain, its name holding the spare prefix where one does.
+
+    Returns the flop, the next flop, the net into the flop's SI and the flop's place."""
+    placed = components(text)
+    nets = net_pins(text)
+    pin_net = {(component, pin): net for net, pins in nets.items() for component, pin in pins}
+
+    def scan_flop(name):
+        return name in placed and SCAN_FLOP.match(placed[name][0]) and not has_prefix(name)
+
+    found = []
+    for name, (master, x, y) in placed.items():
+        if not master.startswith("SDFHx1_") or has_prefix(name):
+            continue
+        output, scan_input = pin_net.get((name, "QN")), pin_net.get((name, "SI"))
+        if output is None or scan_input is None:
+            continue
+        following = [component for component, pin in nets[output] if pin == "SI" and scan_flop(component)]
+        feeding = [component for component, pin in nets[scan_input] if pin == "QN" and scan_flop(component)]
+        if len(following) == 1 and len(feeding) == 1:
+            found.append((PREFIX not in name, name, following[0], scan_input, x, y))
+    if not found:
+        raise RuntimeError("no scan flop between two others of its chain")
+    _, name, following, scan_input, x, y = min(found)
+    return name, following, scan_input, (x, y)
+
+
+@functools.lru_cache(maxsize=1)
+def functional_flop_as_spare(text):
+    """A functional flop is taken out of its chain with SI and SE on a tie, as a spare flop is."""
+    flop, following, scan_input, (x, y) = chain_link(text)
+    text = move_pins(text, [(following, "SI", scan_input), (flop, "SI", None), (flop, "SE", None)])
+    text = add_statements(text, "COMPONENTS", [f"- fault_tie TIELOx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;"])
+    text = add_statements(text, "NETS",
+                          [f"- fault_tie_net ( fault_tie L ) ( {flop} SI ) ( {flop} SE ) + USE SIGNAL ;"])
+    return text, f"{unescape(flop)} out of its chain, SI and SE on fault_tie"
+
+
+def functional_flop_without_scan(text):
+    """A functional scan flop becomes its plain twin and leaves its chain."""
+    flop, following, scan_input, _ = chain_link(text)
+    text = move_pins(text, [(following, "SI", scan_input), (flop, "SI", None), (flop, "SE", None)])
+    text, count = re.subn(rf"^( *- {re.escape(flop)} )SDFHx1_", r"\1DFFHQNx1_", text, count=1, flags=re.M)
+    if not count:
+        raise RuntimeError(f"no component {flop}")
+    return text, f"{unescape(flop)} made a DFFHQNx1 out of its chain"
+
+
+@functools.lru_cache(maxsize=1)
+def renamed_spare(text):
+    """A spare flop under a name without the spare prefix, or one added so where the layout has none."""
+    spare = next((name for name, (master, _, _) in components(text).items()
+                  if has_prefix(name) and SCAN_FLOP.match(master)), None)
+    if spare:
+        text = re.sub(rf"(?<=[-(] ){re.escape(spare)}(?= )", unspared(spare), text)
+        return text, f"{spare} renamed {unspared(spare)}"
+    x, y = next((x, y) for master, x, y in components(text).values() if SCAN_FLOP.match(master))
+    text = add_statements(text, "COMPONENTS", [f"- west_0_SDFHx1_0 SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;",
+                                               f"- west_0_tie_0 TIELOx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;"])
+    pins = " ".join(f"( west_0_SDFHx1_0 {pin} )" for pin in ("CLK", "D", "SE", "SI"))
+    text = add_statements(text, "NETS", [f"- west_0_tie_0 ( west_0_tie_0 L ) {pins} + USE SIGNAL ;"])
+    return text, "no spare flop in the layout, west_0_SDFHx1_0 added with its inputs on a tie"
+
+
 def track_on_m8(text):
     return re.sub(r"^(TRACKS X .*LAYER M7 ;)$", r"\1\nTRACKS X 116 DO 100 STEP 80 LAYER M8 ;", text, count=1,
                   flags=re.M)
@@ -113,7 +234,12 @@ MUTANTS = [
     ("keepouts", "placed", short_row),
     ("pins", "placed", pin_on_east),
     ("chains", "placed", broken_chain),
+    ("chains", "placed", functional_flop_as_spare, r"scan flops in no chain, such as (?!spare_)"),
+    ("chains", "placed", functional_flop_without_scan, r"flops without scan, such as (?!spare_)"),
+    ("chains", "placed", renamed_spare, r"scan flops in no chain, such as (?!spare_)"),
     ("scan_enable", "placed", tied_enable),
+    ("scan_enable", "placed", functional_flop_as_spare, r"SE comes from fault_tie "),
+    ("scan_enable", "placed", renamed_spare, r"such as (?!spare_)\S+/SE comes from "),
     ("layers", "placed", track_on_m8),
     ("strap_share_M6", "placed", wide_straps("M6")),
     ("strap_share_M7", "placed", wide_straps("M7")),
@@ -139,21 +265,23 @@ def main(argv=None):
         floorplan_text = handle.read()
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for check, target, edit in MUTANTS:
+        for check, target, edit, *reason in MUTANTS:
             placed, floorplan = args.placed, args.floorplan
             try:
-                if target == "placed":
-                    placed = os.path.join(folder, f"{check}_{edit.__name__}.def")
-                    with open(placed, "w") as handle:
-                        handle.write(edit(placed_text))
-                else:
-                    floorplan = os.path.join(folder, f"{check}_{edit.__name__}.def")
-                    with open(floorplan, "w") as handle:
-                        handle.write(edit(floorplan_text))
+                path = os.path.join(folder, f"{check}_{edit.__name__}.def")
+                edited = edit(placed_text if target == "placed" else floorplan_text)
+                edited, note = edited if isinstance(edited, tuple) else (edited, "")
+                with open(path, "w") as handle:
+                    handle.write(edited)
+                placed, floorplan = (path, floorplan) if target == "placed" else (placed, path)
                 code, output = run_check(placed, floorplan, args.settings)
-                caught = code == 1 and re.search(rf"^FAIL {check}:", output, re.M) is not None
-                detail = next((line for line in output.splitlines() if line.startswith(f"FAIL {check}:")),
-                              output.strip().splitlines()[-1] if output.strip() else "no output")
+                failed_line = re.search(rf"^FAIL {check}:.*$", output, re.M)
+                # Where a reason is given, the item must fail for it and not for a side effect of the edit.
+                caught = code == 1 and failed_line is not None and \
+                    (not reason or re.search(reason[0], failed_line.group(0)) is not None)
+                detail = failed_line.group(0) if failed_line else \
+                    output.strip().splitlines()[-1] if output.strip() else "no output"
+                detail += f" ({note})" if note else ""
             except Exception as error:
                 caught, detail = False, f"{type(error).__name__}: {error}"
             print(f"{'PASS' if caught else 'FAIL'} mutant_{check}_{edit.__name__}: {detail}")

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 from defread import Def, Lef
-from scan_check import Design, Fail, trace_chains
+from scan_check import Design, Fail, spare_flops, trace_chains
 from strap_share import strap_share
 
 # TARGETS
@@ -120,7 +120,8 @@ def main(argv=None):
                  f"limit {100 * STRAP_SHARE:.0f}%")
 
         # SCAN CHAINS
-        chains, faults = trace_chains(Design.from_def(final, lef), settings)
+        design = Design.from_def(final, lef)
+        chains, faults = trace_chains(design, settings)
         lengths = [sum(element["kind"] == "flop" for element in chain["elements"]) for chain in chains]
         latches = sum(element["kind"] == "latch" for chain in chains for element in chain["elements"])
         if len(chains) != CHAINS or int(settings["scan_chains"]) != CHAINS:
@@ -129,7 +130,8 @@ def main(argv=None):
             faults.append(f"lengths {min(lengths)} to {max(lengths)}")
         item("scan_balance", not faults and bool(lengths),
              f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches, "
-             f"traced in {os.path.basename(args.final)}" if not faults and lengths else "; ".join(faults[:4]))
+             f"{len(spare_flops(design))} spare flops left out, traced in {os.path.basename(args.final)}"
+             if not faults and lengths else "; ".join(faults[:4]))
     except Exception as error:  # a check that cannot run fails
         item("run", False, f"{type(error).__name__}: {error}")
     print(f"{passed} passed, {failed} failed")

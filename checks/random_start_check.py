@@ -13,8 +13,9 @@ from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 
 from cell_models import write_models
-from checks_faults import set_pin
+from checks_faults import drop_pin, netlist_renamed_spare, set_pin
 from netlist import Netlist
+from spares import PREFIX, has_prefix, is_spare
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(HERE)
@@ -57,18 +58,22 @@ def read_netlist(path):
     fill = sorted(master for master in masters if FILL.match(master))
     if fill:
         problems.append(f"{sum(masters[master] for master in fill)} tap and fill cells such as {fill[0]}")
-    flops = sorted(name for name, (master, _pins) in netlist.instances.items() if SEQUENTIAL.match(master))
+    # Spare flops have no output in the written netlist and are left out by name.
+    flops = sorted(name for name, (master, _pins) in netlist.instances.items()
+                   if SEQUENTIAL.match(master) and not is_spare(name))
+    spares = sum(bool(SEQUENTIAL.match(master)) and is_spare(name)
+                 for name, (master, _pins) in netlist.instances.items())
     if not flops:
         problems.append("no flops")
-    detail = (f"{len(netlist.instances)} cells, {len(flops)} flops and latches, scan_en and {len(scan_in)} scan "
-              f"chain ports, no tap or fill cells")
+    detail = (f"{len(netlist.instances)} cells, {len(flops)} flops and latches, {spares} spare flops left out, "
+              f"scan_en and {len(scan_in)} scan chain ports, no tap or fill cells")
     return netlist, flops, problems, detail
 
 
 def output_pin(netlist, name):
     pins = netlist.instances[name][1]
     for pin in ("QN", "Q"):
-        if pin in pins:
+        if pins.get(pin):
             return pin
     raise Fail(f"{name} has no Q or QN connection")
 
@@ -151,6 +156,43 @@ def cut_reset(path, prefix):
     with open(path) as handle:
         text = set_pin(handle.read(), gate, pin, f"1'b{released[net]}")
     return text, flop, f"pin {pin} of {gate} ({master}) in front of {flop} tied to 1'b{released[net]}"
+
+
+# SPARE TREATMENT
+def spare_faults(args, netlist):
+    """Copies in which a functional flop's output is left open, as a spare's is, and in which a spare flop is
+    renamed. The check must refuse both before any simulation."""
+    with open(args.netlist) as handle:
+        text = handle.read()
+    flop = min((PREFIX not in name, name) for name, (master, pins) in netlist.instances.items()
+               if SEQUENTIAL.match(master) and not has_prefix(name) and (pins.get("QN") or pins.get("Q")))[1]
+    open_output = text
+    for pin in ("QN", "Q"):
+        if pin in netlist.instances[flop][1]:
+            open_output = drop_pin(open_output, flop, pin)
+    renamed, note = netlist_renamed_spare(text)
+    results = []
+    for label, edited, detail, reason in (
+            ("open_output", open_output, f"{flop} with its output left open", re.escape(flop)),
+            ("spare_renamed", renamed, note, r"(?!spare_)\S+")):
+        folder = os.path.join(args.work, f"fault_{label}")
+        os.makedirs(folder, exist_ok=True)
+        path = os.path.join(folder, "netlist.v")
+        with open(path, "w") as handle:
+            handle.write(edited)
+        command = [sys.executable, os.path.abspath(__file__), "--netlist", path, "--bench", *args.bench,
+                   "--simulator", args.simulator, "--random-start", args.random_start, "--tests", args.tests[0],
+                   "--seeds", str(args.seeds[0]), "--jobs", "1", "--work", folder, "--kit", args.kit,
+                   "--timeout", str(args.timeout)]
+        result = subprocess.run(command, capture_output=True, text=True, check=False)
+        refused = re.search(rf"^FAIL run: {reason} has no Q or QN connection$", result.stdout, re.M)
+        if refused and result.returncode == 1:
+            results.append((f"fault_{label}", True, f"{refused.group(0)} ({detail})"))
+        else:
+            last = result.stdout.strip().splitlines()[-1:] or ["no output"]
+            results.append((f"fault_{label}", False, f"not refused, exit {result.returncode}, {last[0]} ({detail})"))
+        os.remove(path)
+    return results
 
 
 # RUNS
@@ -243,6 +285,9 @@ def main(argv=None):
         item("netlist", not problems, "; ".join(problems) if problems else detail)
         if problems:
             raise Fail("not a routed netlist without tap and fill cells")
+        if args.cut_reset:
+            for result in spare_faults(args, netlist):
+                item(*result)
         netlist_path = os.path.abspath(args.netlist)
         if args.cut_reset:
             text, cut_flop, cut = cut_reset(args.netlist, args.cut_reset)

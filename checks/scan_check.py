@@ -15,6 +15,7 @@ from cell_models import write_models
 from defread import Lef
 from floorplan_check import read_settings
 from netlist import Netlist
+from spares import is_spare
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(HERE)
@@ -124,8 +125,15 @@ class Design:
         return None, inversions
 
 
+def spare_flops(design):
+    return sorted(name for name, master in design.master.items()
+                  if is_spare(name) and (FLOP_RISE.match(master) or FLOP_FALL.match(master)))
+
+
 def trace_chains(design, settings):
-    """Per chain: the elements from scan_in to scan_out and the inversions after the last."""
+    """Per chain: the elements from scan_in to scan_out and the inversions after the last.
+
+    Spare flops belong to no chain and are left out by name."""
     chains = int(settings["scan_chains"])
     in_port, out_port = settings["scan_in_port"], settings["scan_out_port"]
     chain_list, faults = [], []
@@ -172,7 +180,8 @@ def trace_chains(design, settings):
         chain_list.append(dict(chain=chain, elements=elements, after=inversions))
     seen = Counter(element["name"] for chain in chain_list for element in chain["elements"]
                    if element["kind"] == "flop")
-    flops = {name for name, master in design.master.items() if FLOP_RISE.match(master) or FLOP_FALL.match(master)}
+    flops = {name for name, master in design.master.items()
+             if (FLOP_RISE.match(master) or FLOP_FALL.match(master)) and not is_spare(name)}
     twice = [name for name, count in seen.items() if count > 1]
     if twice:
         faults.append(f"{len(twice)} flops in two chains, such as {twice[0]}")
@@ -357,8 +366,8 @@ def main(argv=None):
         design = Design.from_netlist(Netlist(args.netlist, "frc"), lef)
         chains, faults = trace_chains(design, settings)
         item("scan_trace", not faults,
-             f"{len(chains)} chains traced from {settings['scan_in_port']} to {settings['scan_out_port']}"
-             if not faults else "; ".join(faults[:4]))
+             f"{len(chains)} chains traced from {settings['scan_in_port']} to {settings['scan_out_port']}, "
+             f"{len(spare_flops(design))} spare flops left out" if not faults else "; ".join(faults[:4]))
         if faults:
             raise Fail("the chains cannot be simulated")
 
