@@ -36,6 +36,7 @@ def read_def(path, sizes):
 
     cells = []
     macros = []
+    islands = {}
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
@@ -46,8 +47,11 @@ def read_def(path, sizes):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = (int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)
+        island = re.match(r"(spare_[a-z]+\d*_\d+)_", name)
         if master.startswith("fakeram"):
             macros.append((name, box))
+        elif island:
+            islands.setdefault(island.group(1), []).append(box)
         elif not re.match(r"(TAPCELL|FILLER|DECAP)", master):
             cells.append(box)
 
@@ -62,7 +66,7 @@ def read_def(path, sizes):
         for layer, x0, y0, x1, y1 in re.findall(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
             box = ((px + int(x0)) / dbu, (py + int(y0)) / dbu, (px + int(x1)) / dbu, (py + int(y1)) / dbu)
             pins.append((name.group(1).replace("\\", ""), layer, box))
-    return die, cells, macros, pins
+    return die, cells, macros, pins, islands
 
 
 def main():
@@ -73,12 +77,12 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
-    die, cells, macros, pins = read_def(args.def_file, lef_sizes(args.lef))
+    die, cells, macros, pins, islands = read_def(args.def_file, lef_sizes(args.lef))
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("overview")
     layers = {name: layout.layer(number, 0) for number, name in enumerate(
-        ["die", "cells", "macros", "feed", "labels", "pins"] + [group[0] for group in PIN_GROUPS])}
+        ["die", "cells", "macros", "feed", "labels", "pins", "spares"] + [group[0] for group in PIN_GROUPS])}
 
     def box(layer, values):
         top.shapes(layers[layer]).insert(db.DBox(*values))
@@ -92,6 +96,12 @@ def main():
     box("die", (0, 0, die[2], die[3]))
     for cell in cells:
         box("cells", cell)
+
+    # SPARE ISLANDS
+    # An island is a few microns wide, so it is drawn 2 um larger on every side to stay visible.
+    for boxes in islands.values():
+        box("spares", (min(b[0] for b in boxes) - 2, min(b[1] for b in boxes) - 2,
+                       max(b[2] for b in boxes) + 2, max(b[3] for b in boxes) + 2))
 
     # MACROS
     for name, values in macros:
@@ -154,6 +164,7 @@ def main():
         "feed": (0xd98c1a, 0xd98c1a, 0, True),
         "labels": (0xffffff, 0xffffff, 0, False),
         "pins": (0x555555, 0x555555, 0, True),
+        "spares": (0x1a7f37, 0x1a7f37, 0, True),
     }
     for label, _, color in PIN_GROUPS:
         styles[label] = (color, color, 0, True)
