@@ -16,6 +16,14 @@ patch and the interface note. None of them is a fault. Their tests are cases
 of the registers run in release 1.2's bench patch, and no result of that run
 is given here.
 
+S1 to S13 take release 1.3's spare cells. S1 to S5 come from a review of the
+release's work order against the requirements, the plan, release 1.2 and the
+sign-off notes, and were fixed in the order before the work began. S6 to S13
+were found while the islands went into the flow and the checks, each by a
+failing run or by reading the script that would have broken them. Each row
+names the run or check that covers it. Run r19 is release 1.3's first whole
+layout and sign-off with the islands.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 40 30 25
@@ -175,3 +183,68 @@ is given here.
      - Cfg reset alone while traffic runs. A COUNTER_CLEAR write of 0x00000006 (DIRECT_RECORDS and CONSOLIDATED_RECORDS) in the first ``cfg_clk`` cycle after the reset ends.
      - Not a fault. The cfg reset touches no counter, so all ten hold the events counted during it. The readies rise at the first ``cfg_clk`` edge after the reset, and the write is taken at the next and applied as any other. The two record counters are cleared, and the other eight keep counting.
      - registers run, release 1.2 bench patch
+   * - S1
+     - serious
+     - A spare flop with its clock tied and its outputs open fails the own checks that pick flops by cell name: the chain and scan-enable checks of the flow check (flops without scan), the clock arrival check (clock none) and the random-start check (no Q or QN connection in the written netlist).
+     - The checks skip ``spare_*`` by the anchored name, and each has a fault in which a functional flop treated the same way, with ``spare_`` inside its name, still fails.
+     - ``make flow-check``, ``make checks``, ``make checks-faults``, ``make final-random-start`` and its fault run
+   * - S2
+     - serious
+     - Islands put in before the scan swap are destroyed and made again without a place by the swap, and the stitch takes a spare scan flop into a chain with a tie cell as its clock domain, so the shift simulation fails or the stage stops on a dont_touch edit.
+     - The islands go in after the scan swap and before global placement, and the swap, the stitch and the chain reorder skip ``spare_*``.
+     - scan check and shift simulation through all 16 chains (``make checks``), r19
+   * - S3
+     - medium
+     - Reach measured straight across a memory: a west-strip cell 29 um from an island in a bank strip passes a 40 um check, but the fix's wire must climb over the memory to M5 to M7, where M6 is near capacity, or detour 84 um.
+     - Every standard-cell region gets islands of its own, and reach is counted within a region, never across a memory or its halo.
+     - spare check, reach by region (``make check-spares``), r19
+   * - S4
+     - medium
+     - The locked bench expects INFO to read 0x46520106, so a new REVISION for the new revision fails every INFO check, and the lock cannot be mended by the project.
+     - INFO stays 0x46520106: REVISION numbers the register map, which release 1.3 does not change.
+     - locked bench on the folded RTL (sign-off ``bench``), r19
+   * - S5
+     - low
+     - With release 1.2's make rules removed, ``make lef-pins`` and the views' default source go too, and the rebuild notes of releases 1.0 and 1.1 become wrong, because the lock now holds release 1.2's bench.
+     - ``lef-pins`` and the views' default move to the main flow, with a committed pin table of release 1.2's abstract, and the README states the lock difference for every earlier release.
+     - ``make lef-pins`` in the release run, README
+   * - S6
+     - serious
+     - Timing repair, hold repair and area recovery resize a spare, and design repair buffers a tie net, which it does for tie cells with many pins (it added 36 buffers behind the netlist's own ties).
+     - Every spare gate, tie and tie net is dont_touch, and a tie holds at most 16 pins.
+     - spare check, islands (each island holds exactly the recipe) and ties (each tie net reaches spare inputs only), r19
+   * - S7
+     - serious
+     - Global placement, legalization or fill moves an island or fills over it.
+     - Islands are FIXED from their stage on, so the placers and fill go around them.
+     - spare check, islands (every spare FIXED at its place in its region), sign-off ``placement`` and ``drc``, r19
+   * - S8
+     - serious
+     - The chain reorder sweeps away every buffer and inverter whose output drives nothing, and a spare BUFx4 or INVx2 is exactly that.
+     - The sweep passes dont_touch cells and ``spare_*`` by name.
+     - spare check, islands, r19
+   * - S9
+     - serious
+     - A dont_touch spare flop stops the tree builder.
+     - The spare flops are taken off dont_touch while the tree is built and put back on right after. Their clock pins are tied, so the tree builder never takes them as sinks.
+     - clock tree stage of r19, sign-off ``clocks``, spare check
+   * - S10
+     - serious
+     - A tie net named as its tie cell gives a wire and an instance of one name in the written netlist, which sign-off's netlist reader refuses, so ``structure``, ``crossings`` and ``equiv`` cannot run (the first sign-off attempt of r19).
+     - Tie nets are named ``spare_<region>_<island>_tied_<n>``.
+     - sign-off ``structure``, ``crossings`` and ``equiv``, r19
+   * - S11
+     - medium
+     - A check reads a tied spare input as undriven, or an open spare output as a fault, and a check that tests for either by connection would also pass a functional flop cut off by mistake.
+     - The spare check accepts a spare input only on a net driven by a spare tie and reaching spare inputs only, and every other check skips spares by name, never by their connections.
+     - spare check and its faults (input left open, output loaded), S1's faults
+   * - S12
+     - medium
+     - The stage after the spares opens the scan swap's database, as it did before the stage existed, and the islands vanish without an error.
+     - Global placement opens the spare stage's database, and the spare check fails a layout with an island missing.
+     - spare check and its fault (island taken out), r19
+   * - S13
+     - low
+     - A functional register whose name holds ``spare_`` (the merge's ``spare_data`` registers) is skipped by a check whose pattern is not anchored at the start of the name.
+     - Every skip matches ``spare_`` at the start of the instance name, and the faults pick such a functional register to show that it is still checked.
+     - S1's faults

@@ -434,8 +434,8 @@ Verification
   share, strap share, skew, insertion delay, chain balance and the technology
   differences are measured by our own scripts.
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
 Release 1.2 changes two registers. Surveillance software reads the gap
 counters once a session and must clear them without losing the record counts,
@@ -447,28 +447,121 @@ the two releases apart. The rules are in the interface note (Registers).
 In ``frc_csr`` the change is a select for each counter in front of its clear
 and its clock gate enable, and a constant in the read mux. It adds no register.
 
-We build release 1.2 as an ECO on release 1.1's routed database, not as a new
-run of the flow, so the placement and the clock trees that release 1.1 signed
-off are kept and only the nets that the ECO touches are routed again. The
-frozen RTL, constraints and flow scripts stay as they are, and ``make`` still
-rebuilds release 1.1. The RTL change is kept as a patch and applied to a copy
-of the sources. That copy is synthesized with the frozen synthesis script, and
-its netlist is the reference for equivalence. ``make eco`` adds the new cells
-in free sites near their loads.
+Release 1.2 was built as an ECO on release 1.1's routed database: 27 new
+cells in free sites near their loads, 73 nets routed again, with the RTL
+change kept as a patch on a copy of the sources (commit f298ef0, runs/ r17).
+Those 27 cells changed every mask.
 
-The ECO is held to these targets:
+Release 1.3 is a new base-layer revision. It carries release 1.2's change in
+the RTL, the testbench and the model, and adds islands of spare cells, so that
+from this release on a logic fix can be made in metal alone. INFO still reads
+0x46520106, because REVISION numbers the register map and release 1.3 does
+not change it. Everything else stays as release 1.1 laid it out: the outline,
+the memory places, the power grid, the pins and the clock structure. The
+abstract's pins are held equal to release 1.2's.
 
-=================================  ==========================================
-item                               target
-=================================  ==========================================
-standard cells added               at most 100, fill not counted
-cells of release 1.1 moved         none
-cells of release 1.1 removed       none, apart from fill under the new cells
-nets routed again                  at most 1,000
-targets of releases 1.0 and 1.1    each one that was met stays met
-=================================  ==========================================
+Spare cells
+-----------
 
-Targets that release 1.1 missed, such as its cell area and placed cell count,
-are not targets of the ECO, which can only add to those two. The cases of the
-change run in the registers run of the patched bench, and the design review
-lists them (R26 to R30).
+We size the islands from the fixes that this block is likely to need:
+
+- A changed condition in the control of a bank, an ingress unit, the merge or
+  the register block. Such a fix adds a term to an enable or a select (an AO21
+  or OA21 in front of the old gate, or a NAND2 or NOR2), inverts a term, widens
+  a decode (AND4, AND5, OR4), or selects between two values (an AO22 with an
+  inverter on the select). An XOR2 serves a changed compare or parity. Some
+  fixes need a flop, such as a delayed enable or a sticky status bit.
+- Release 1.2's change, the largest so far: AND4 1, NOR2 12 (ten selects and
+  two address decodes), AO21 10, INV 2, AND5 1 and OR2 1. Per counter it is
+  one NOR2 and one AO21, so a change that reaches every counter takes about
+  three islands' NOR2 and AO21.
+
+One island holds the cells below, all LVT, at the smallest size that the flow
+uses itself, plus four TIELOx1 that hold every input, at most 16 pins a tie.
+The drive of an INVx2 or BUFx4 is enough to rebuffer a changed net of a few
+loads, and stronger drive comes from a spare inverter pair.
+
+===========  =====  ==================================================
+cell         count  use
+===========  =====  ==================================================
+INVx2        2      an inverted term or select, a delay pair for hold
+BUFx4        1      a rebuffered or split net
+NAND2x1      2      a new term, a gated enable
+NOR2x1       4      a select of a bit and its strobe, an inverted AND
+AND4x1       1      a decode of four terms
+AND5x1       1      a decode of five terms
+OR4x1        1      an OR of up to four terms (an OR2 with two tied)
+AO21x1       4      a term ORed into an enable or a clear
+OA21x2       1      a term ANDed into an enable
+AO22x1       1      a two-way multiplexer, with an INVx2 on the select
+XOR2x1       1      a changed compare or parity bit
+SDFHx1       1      a flop, with scan pins for a chain
+===========  =====  ==================================================
+
+An island is 24 cells in three rows of 3.40 x 0.81 um, with one free site
+beside each cell for the fix's pin access, and takes 2.36 um2. It is placed
+after the scan swap and before global placement, at the free spot nearest its
+target, clear of taps and of the core's edges where the port buffers stand,
+and it is FIXED from then on.
+
+An island serves only the standard cells of its own region, because a fix's
+wire across a memory would have to climb over it to M5 to M7, where M6 is
+near capacity, or detour around it. The regions are the west strip, the east
+strip, the channel between the rows and the strip between the two ways of
+each bank, bounded by the memories and their halos. The reach target is 40
+um, Manhattan between cell centres within a region. A region of width W and
+height H gets a grid of c x r islands, each at the centre of its share, and
+the farthest point of a share lies W/2c + H/2r from its island. The flow
+takes the fewest islands for which that is at most 32 um, which leaves 8 um
+for the island's own width and for the search for free sites.
+
+==========================  ===============  =======  =======
+region                      W x H (um)       grid     islands
+==========================  ===============  =======  =======
+west strip, east strip      18.4 x 196.6     1 x 5    5 each
+bank strip (six)            42.0 x 85.0      1 x 4    4 each
+channel                     258.3 x 26.6     7 x 1    7
+total                                                 41
+==========================  ===============  =======  =======
+
+The 41 islands hold 984 cells and 96.8 um2, 0.53% of the standard-cell area,
+against a limit of 3%. The spare check measured a worst reach of 33.0 um in
+release 1.3's layout (runs/ r19).
+
+The flow keeps its hands off the spares:
+
+- Every spare gate, tie and tie net is dont_touch, so timing repair, hold
+  repair and area recovery neither size nor buffer them, and the scan
+  reorder's sweep of unloaded buffers passes them by. Fill goes around them,
+  since they are placed cells.
+- The scan swap, the stitch and the chain reorder skip ``spare_*`` by name,
+  so the spare flops stay off the chains and the chains keep 16 lengths
+  within one.
+- A dont_touch flop stops the tree builder, so the spare flops are taken off
+  dont_touch while the tree is built and put back on right after. Their clock
+  pins are on tie nets, so the tree builder never sees them as sinks.
+- The own checks that pick flops or clock pins by cell name skip
+  ``spare_*`` by name, each with a fault in which a functional flop treated
+  the same way still fails.
+
+The spare flop is SDFHx1, the scan twin of the flow's DFFHQNx1, so that a
+metal fix can put it on a chain. A fix gives it a clock from the leaf net of
+the nearest functional flop of the ``core_clk`` tree, which in release 1.3's
+layout is at most 2.5 um from every spare flop. We estimate that the added pin
+and a few microns of wire load the leaf with about 1 fF and move its arrival
+by well under 1 ps, inside the skew limits. Hold between the new flop and its
+neighbours then rests on the skew of one leaf, and where it misses, a spare
+INVx2 pair adds delay. For scan, its SE goes to the nearest ``scan_en`` tree
+buffer and its SI and QN are cut into a chain between two neighbours, which
+makes that chain one flop longer. These figures are estimates: the ECO's own
+sign-off judges the chain lengths, the skew and hold.
+
+Release 1.2's change could have been built in metal alone from release 1.3's
+spares. The 320 counter flops lie in the bank 3 strip (243) and the west strip
+(77), and five islands lie within 60 um of one of them in the same region:
+AND4 5, NOR2 20, AO21 20, INV 10, AND5 5 and OR4 5 (for the OR2), each at
+least the change's count. The three islands in the bank 3 strip alone would
+have been enough. The 77 counter flops in the west strip reach only two
+islands there, with 8 NOR2 and 8 AO21, so a change confined to those counters
+would fall short by 4 NOR2 and 2 AO21 and would have to use the bank 3 strip
+islands.

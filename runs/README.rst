@@ -40,6 +40,10 @@ files made it. A record of each such run is beside it.
   its picture and its figures against r16.
 - r18_release.rst: the release run of 1.2 (``make signoff`` with
   ``--release``), which signs off release 1.1 and the ECO.
+- r19_spares.rst: release 1.3's first layout with spare-cell islands and its
+  sign-off, which failed only on the record of release 1.1's wire length;
+  the islands, the spare check, the overflow after the folded RTL and one
+  attempt at its cause.
 
 ``signoff.csv`` is written by ``signoff run --record``: the ``frc`` rows on
 the run of r15, the ``frc_eco1`` rows on the run of r17.
@@ -75,4 +79,9 @@ after the freeze needs a reason from a report, a review or a failing test.
 Release 1.2 changes no frozen RTL file. Its register change is a patch in
 ``eco/``, applied to a copy, and its layout is an ECO on release 1.1's routed
 database (r17). The reason is the customer's late register-map change for
-release 1.2 (plan, Release 1.2).
+release 1.2 (plan, Releases 1.2 and 1.3).
+
+The freeze was declared again at e2679c5 for release 1.3. The reason is
+release 1.2's signed-off register change (r17, r18), which that commit
+applies to ``rtl/``, ``tb/`` and ``model/`` from release 1.2's patches, with
+nothing else. The outline stays as frozen.
