@@ -41,6 +41,11 @@ MUTANTS = {
         "replace": ("    .enable     ((window != window_value) | rst),",
                     "    .enable     ((window != window_value) | !rst),"),
     },
+    "window_reset_only": {
+        "bank": 5, "setup": "window_gate",
+        "replace": ("    .enable     ((window != window_value) | rst),",
+                    "    .enable     (rst),"),
+    },
     "read_every_cycle": {
         "bank": 0, "setup": "read_enable",
         "replace": ("assign issue_read = issue_age | (issue_record & head_in_sequence);",
@@ -361,17 +366,21 @@ def write_pair(module, registers, mutant, ports_only, any_start, target):
     target.write_text("\n".join(lines) + "\n")
 
 
-def write_job(out, mode, depth):
+def write_job(out, mode, depth, skip, solver):
     files = [str(ROOT / name) for name in BANK_FILES]
     files += [str(out / "frc_bank_mutant.sv"), str(out / "frc_bank_pair.sv"), str(ROOT / "formal/sram_cut.sv")]
     job = [
         "[options]",
         f"mode {mode}",
         f"depth {depth}",
+    ]
+    if skip:
+        job.append(f"skip {skip}")
+    job += [
         "multiclock on",
         "",
         "[engines]",
-        "smtbmc z3",
+        f"smtbmc {solver}",
         "",
         "[script]",
         "read_slang " + " ".join(files) + " --top frc_bank_pair",
@@ -394,7 +403,11 @@ def main():
     parser.add_argument("--depth", type=int, default=2)
     parser.add_argument("--ports-only", action="store_true", help="claim the ports alone, without the invariants")
     parser.add_argument("--any-start", action="store_true", help="let the first clock edge find the copies in traffic")
+    parser.add_argument("--skip", type=int, default=0, help="leave the claims of the first SKIP steps unchecked (bmc)")
+    parser.add_argument("--solver", choices=["z3", "yices"], default="z3")
     args = parser.parse_args()
+    if args.skip and args.mode != "bmc":
+        parser.error("--skip needs --mode bmc")
 
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -402,7 +415,7 @@ def main():
     module = bank_netlist(out, args.mutant, ROOT / "formal/sram_cut.sv")
     registers = register_names(module, MUTANTS[args.mutant]["setup"])
     write_pair(module, registers, args.mutant, args.ports_only, args.any_start, out / "frc_bank_pair.sv")
-    write_job(out, args.mode, args.depth)
+    write_job(out, args.mode, args.depth, args.skip, args.solver)
     print(f"bank_pair: {args.mutant}, {len(registers)} registers held equal, job {out / 'bank.sby'}")
 
 
