@@ -45,7 +45,10 @@ limits a workload of matched pairs.
 The planned 80,000 placed instances did not hold. The netlist of release
 1.1 has 83,142 cells and its routed layout 99,781 standard cells, or 107,787
 placed instances with 7,994 taps and the 12 macros (runs/ r15). Release 1.0
-had 103,767 standard cells. The cells go as follows:
+had 103,767 standard cells. Release 1.3's netlist, with release 1.2's change,
+has 83,361 cells and its routed layout 102,269 standard cells, 984 of them
+spares, or 110,275 placed instances (runs/ r19). The cells of release 1.1 go
+as follows:
 
 ==============================  ========  ========  ==========================================================
 kind                            1.1       1.0       where

@@ -45,8 +45,9 @@ files made it. A record of each such run is beside it.
   the islands, the spare check, the overflow after the folded RTL and one
   attempt at its cause.
 
-``signoff.csv`` is written by ``signoff run --record``: the ``frc`` rows on
-the run of r15, the ``frc_eco1`` rows on the run of r17.
+``signoff.csv`` is written by ``signoff run --record``, now by the run of
+r20 (release 1.3). The rows of r15 (release 1.1) and of r17 (release 1.2's
+``frc_eco1``) are in the file as of commit f298ef0.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
 layout's cells by kind for these records. ``power_table.py`` splits a
 sign-off power table by the same kinds and by register group.
