@@ -44,6 +44,8 @@ files made it. A record of each such run is beside it.
   sign-off, which failed only on the record of release 1.1's wire length;
   the islands, the spare check, the overflow after the folded RTL and one
   attempt at its cause.
+- r20_record.rst: the recorded run of release 1.3 (``--record``), SIGNOFF
+  PASS, with the own checks on its build, its cells and its worst paths.
 
 ``signoff.csv`` is written by ``signoff run --record``, now by the run of
 r20 (release 1.3). The rows of r15 (release 1.1) and of r17 (release 1.2's

@@ -20,3 +20,4 @@ r16_release,8170a26,6,routing and whole sign-off with --release,+39.1 (sign-off 
 r17_eco,2bb2903,6,ECO on the routed release 1.1 database and whole sign-off of frc_eco1 with --record,+38.8 (sign-off SS),0,+5.7 (sign-off FF),30 (above adjusted capacity; release 1.1 global route),0,83361,107814,18376,SIGNOFF PASS frc_eco1; 27 cells added; 73 nets rerouted; power 69.1 mW; runs/signoff.csv
 r18_release,f298ef0,6,make signoff --release (release 1.1 and the ECO),+38.8 (sign-off SS; release 1.1 part +39.1),0,+5.7 (sign-off FF),30 (above adjusted capacity; release 1.1 global route),0,83361,107814,18376,SIGNOFF PASS frc and frc_eco1 with --release and record 17/17 each; 28 of 28 steps in 111 min; release 1.2
 r19_spares,34fffbf,6,routing and whole sign-off (release 1.3 with spare islands),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity; 442 without islands),0,83361,110275,18520,SIGNOFF FAIL on record alone (wire length 1.373 m against release 1.1's 1.315 m); 41 islands; 984 spare cells; reach 33.0 um; spares 0.53%; power 69.3 mW; hold buffers 4533
+r20_record,f3c7491,6,whole sign-off with --record (release 1.3),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity),0,83361,110275,18520,SIGNOFF PASS; figures equal r19; runs/signoff.csv; power 69.3 mW; hold buffers 4533; spares 984 cells 0.53%
