@@ -90,9 +90,55 @@ for {set index 0} {$index < [llength $bank_spans]} {incr index} {
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance $keepout
 
+# FROZEN PINS
+# From release 1.3 on the pins stay where release 1.2's abstract has them,
+# whatever order the pin placer would give a new netlist, so a chip placed
+# with an earlier release needs no change. Each signal pin takes its shapes
+# from the table.
+set frozen 0
+if {$pin_table ne ""} {
+  set shapes {}
+  set file [open $pin_table]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 8} {
+      error "$pin_table: cannot read '$line'"
+    }
+    lassign $line name direction use layer x0 y0 x1 y1
+    if {$use eq "SIGNAL"} {
+      dict lappend shapes $name [list $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  set tech [[ord::get_db] getTech]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} {
+      error "pin $name is not in $pin_table"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    $bpin setPlacementStatus PLACED
+    incr frozen
+  }
+  if {$frozen != [dict size $shapes]} {
+    error "$frozen pins placed, [dict size $shapes] signal pins in $pin_table"
+  }
+}
+
 write_report 03_pins.rpt [join [list \
   "west_span    [span {*}$west_span]" \
   "clock_span   [span {*}$clock_span]" \
-  "bank_spans   [lmap gap $bank_spans {span {*}$gap}]"] "\n"]
+  "bank_spans   [lmap gap $bank_spans {span {*}$gap}]" \
+  "frozen_pins  $frozen"] "\n"]
 
 save_stage 03_pins

@@ -18,7 +18,7 @@ FLOW_PYTHON = $(or $(PYTHON),python3)
 # STAGE INPUTS
 # Each stage also reads its own script, the settings and the stage before it.
 FLOW_INPUTS_01_floorplan = $(FLOW_NETLIST) $(FLOW_PLATFORM_FILES)
-FLOW_INPUTS_03_pins = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_03_pins = $(FLOW_SDC) $(FLOW_SDC_HELPER) flow/pins_release12.txt
 FLOW_INPUTS_06_place = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_08_repair = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_09_cts = $(FLOW_SDC) $(FLOW_SDC_HELPER) flow/scan_reorder.tcl

@@ -76,6 +76,8 @@ set tap_distance        25
 set pin_layers_hor      {M4 M6}
 set pin_layers_ver      {M5}
 set pin_corner_keepout  3.0
+# Release 1.2's pins, which every later release keeps (make lef-pins).
+set pin_table           flow/pins_release12.txt
 
 # STAGE 4: POWER GRID
 set rail_width          0.018
