@@ -29,10 +29,11 @@ CLOCK_PORTS = {"core_clk", "cfg_clk"}
 # are listed without failing the check.
 MODEL_TOLERANCE_PS = 30.0
 
-# The read-back uses the sign-off run's parasitics, libraries and constraints. The written SDC takes
-# as its budget reference the register nearest the mean clock arrival, resolved by OpenROAD's timer
-# as in sign-off, so both pick the same register. Another register would move a port path's slack by
-# the difference of the two clock paths, which was 1.0 ps on the worst input path in r09.
+# The read-back uses the sign-off run's parasitics, libraries and constraints. Each corner's written
+# SDC takes as its budget reference the register nearest that corner's mean clock arrival, resolved
+# by OpenROAD's timer as in sign-off, so both pick the same register. Another register would move a
+# port path's slack by the difference of the two clock paths: 1.0 ps on the worst input path in r09,
+# and 4.6 ps on the worst hold path at FF in r20, with the reference picked at SS.
 SIGNOFF_TOLERANCE_PS = 1.0
 
 # Recorded figures of the last sign-off run, used where its reports are not at hand. The hold figure
@@ -539,12 +540,12 @@ def signoff_figures(reference, name):
 def timing_check(args, out, flat_runs, model_runs, views):
     kit = pathlib.Path(args.kit)
     faults = []
-    written = {mode: sdc_delays(views / f"{TOP}_{mode}.sdc") for mode in {mode for mode, _ in flat_runs}}
-    references = {mode: sorted({ref for _, _, _, ref in delays.values() if ref}) for mode, delays in written.items()}
+    written = {run: sdc_delays(views / f"{TOP}_{run[0]}_{run[1]}.sdc") for run in flat_runs}
+    references = {run: sorted({ref for _, _, _, ref in delays.values() if ref}) for run, delays in written.items()}
 
     def flat_session(mode, corner):
         return run_session(args.sta, out, f"flat_{mode}_{corner}", libraries(kit, views, corner), views / f"{TOP}.v",
-                           TOP, views / f"{TOP}_{mode}.sdc", views / f"{TOP}.spef", references[mode])
+                           TOP, views / f"{TOP}_{mode}_{corner}.sdc", views / f"{TOP}.spef", references[(mode, corner)])
 
     flat = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -559,7 +560,7 @@ def timing_check(args, out, flat_runs, model_runs, views):
         ports = {port: values[0] for port, values in flat[(mode, corner)]["ports"].items()}
         sdc = out / f"top_{mode}_{corner}.sdc"
         trees = clock_tree_delays(model_runs[(mode, corner)])
-        sdc_faults, unread = write_top_sdc(sdc, mode, args.limits, args.config, written[mode], ports,
+        sdc_faults, unread = write_top_sdc(sdc, mode, args.limits, args.config, written[(mode, corner)], ports,
                                            flat[(mode, corner)]["arrivals"], trees)
         libs = [lib for lib in libraries(kit, views, corner) if "_INVBUF_" in lib.name]
         libs.append(model_runs[(mode, corner)])
@@ -698,9 +699,9 @@ def main_faults(args, out):
         shutil.rmtree(sdc_views)
     sdc_views.mkdir()
     for item in views.iterdir():
-        if item.name != f"{TOP}_func.sdc" and not item.name.endswith(".log"):
+        if item.name != f"{TOP}_func_SS.sdc" and not item.name.endswith(".log"):
             (sdc_views / item.name).symlink_to(item.resolve())
-    edit(views / f"{TOP}_func.sdc", sdc_views / f"{TOP}_func.sdc", r"(create_clock -name core_clk -period )909\.0+",
+    edit(views / f"{TOP}_func_SS.sdc", sdc_views / f"{TOP}_func_SS.sdc", r"(create_clock -name core_clk -period )909\.0+",
          r"\g<1>899.000000")
     try:
         flat, _, _, _ = timing_check(args, out, [("func", "SS")], {}, sdc_views)

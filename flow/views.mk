@@ -7,7 +7,7 @@ VIEWS_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 VIEWS_ENV = $(FLOW_ENV) FLOW_OUT=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) VIEWS_LIB=$(VIEWS_OUT)/lib
 VIEWS_SCRIPTS := flow/settings.tcl flow/common.tcl
 VIEWS_MODELS := $(VIEWS_OUT)/frc_func_SS.lib $(VIEWS_OUT)/frc_func_FF.lib $(VIEWS_OUT)/frc_shift_SS.lib
-VIEWS_SDCS := $(VIEWS_OUT)/frc_func.sdc $(VIEWS_OUT)/frc_shift.sdc
+VIEWS_SDCS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_OUT)/frc_$(mode)_$(corner).sdc))
 VIEWS_LAYOUT := $(VIEWS_OUT)/frc.lef $(VIEWS_OUT)/frc.v $(VIEWS_OUT)/frc_physical.v
 VIEWS_ALL := $(VIEWS_OUT)/frc.gds $(VIEWS_LAYOUT) $(VIEWS_OUT)/frc.spef $(VIEWS_SDCS) $(VIEWS_MODELS)
 
@@ -45,14 +45,19 @@ $(VIEWS_OUT)/sdc/frc_%_no_driver.sdc: constraints/frc_%.sdc
 	@mkdir -p $(@D)
 	sed -e '/^ *set_driving_cell/d' $< > $@
 
-# Each mode's constraints as the block reads them, with the reference register of each port budget
-# resolved at the slow corner. They are written in OpenROAD, whose timer sign-off uses. In the router's
-# session the SDC helper falls back to arrivals from report_arrival, counts the memories' clock pins as
-# sinks and times the tree with the router's own delay calculation, and picked another register.
-$(VIEWS_OUT)/frc_%.sdc: constraints/frc_%.sdc $(FLOW_SDC_HELPER) $(VIEWS_OUT)/frc.spef flow/13_timing_view.tcl \
+# Each mode's constraints as the block reads them at each corner, with the reference register of each
+# port budget resolved at that corner, as sign-off does with one corner loaded. A reference picked at SS
+# sat 4.6 ps off the mean at FF and moved the worst hold slack, a port path, by that much. They are
+# written in OpenROAD, whose timer sign-off uses. In the router's session the SDC helper falls back to
+# arrivals from report_arrival, counts the memories' clock pins as sinks and times the tree with the
+# router's own delay calculation, and picked another register.
+define views_sdc
+$(VIEWS_OUT)/frc_$(1)_$(2).sdc: constraints/frc_$(1).sdc $(FLOW_SDC_HELPER) $(VIEWS_OUT)/frc.spef flow/13_timing_view.tcl \
 	    $(VIEWS_FROM)/final.def $(VIEWS_SEQ_LIBS)
-	VIEW_MODE=$* VIEW_CORNER=SS VIEW_SDC=$< VIEW_FILE=$@ $(VIEWS_ENV) $(OPENROAD_RUN) flow/13_timing_view.tcl \
-	    > $(VIEWS_OUT)/frc_$*_sdc.log 2>&1 || { tail -20 $(VIEWS_OUT)/frc_$*_sdc.log; exit 1; }
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_FILE=$$@ $$(VIEWS_ENV) $$(OPENROAD_RUN) flow/13_timing_view.tcl \
+	    > $(VIEWS_OUT)/frc_$(1)_$(2)_sdc.log 2>&1 || { tail -20 $(VIEWS_OUT)/frc_$(1)_$(2)_sdc.log; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call views_sdc,$(mode),$(corner)))))
 
 # TIMING MODELS
 # One session for each mode and corner.
