@@ -68,6 +68,12 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
+# Edits of a routed database (12_finish) may use the router's own commands
+# for placing and routing what changed (ECO_HOOKS).
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
+
 proc step {name args} {
   if {[info procs ::hook_$name] ne ""} {
     return [::hook_$name {*}$args]
@@ -93,6 +99,23 @@ proc default_routed_repair {rounds setup_margin hold_margin time_limit} {
 
 proc default_route_markers {report} {
   error "no rule check of the routed database: give the flow a route_markers hook"
+}
+
+proc default_eco_begin {} {
+  global_route -start_incremental
+}
+
+proc default_eco_route {nets time_limit} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_placement
+  detailed_route -droute_time_limit $time_limit -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer
 }
 
 proc default_extract_for_timing {spef} {

@@ -10,8 +10,9 @@ FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
 FLOW_PLATFORM ?= build/platform
 FLOW_PLATFORM_FILES = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/openRoad/make_tracks.tcl \
 	$(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/fastroute.tcl
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_ECO_HOOKS)
 FLOW_ENV = FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_HOOKS=$(PNR_HOOKS) \
+	ECO_HOOKS=$(PNR_ECO_HOOKS) \
 	FLOW_HOME=$(FLOW_HOME)
 FLOW_PYTHON = $(or $(PYTHON),python3)
 

@@ -186,6 +186,12 @@ set eco_setup_margin    25
 # Sign-off read hold 1.5 ps below the router's extracted figure, and the
 # repair ends 2 to 3 ps past its margin, so 5 meets the goal of +5 ps.
 set eco_hold_margin     5
+# The memories have typical timing views only, and after the routed repair
+# sign-off's extraction read hold into one memory data pin 7.4 ps below the
+# router's (runs/ r21). Memory inputs under this hold margin on the router's
+# extraction get a delay cell.
+set memory_hold_margin  12
+set memory_hold_cell    HB1xp67_ASAP7_75t_L
 set filler_masters      {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

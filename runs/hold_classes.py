@@ -2,7 +2,8 @@
 """Counts the hold buffers of a layout by the kind of path they delay.
 
 Hold buffers are the cells that repair_timing -hold and the routed repair
-name hold<N>; the other repairs name theirs rebuffer<N>, load_slew<N>,
+name hold<N>, and the flow's delay cells in front of memory inputs,
+memory_hold_<N>; the other repairs name theirs rebuffer<N>, load_slew<N>,
 remap<N>, input<N> and output<N>, so the name alone tells them apart.
 """
 
@@ -337,7 +338,7 @@ class Graph:
 
 
 REPEATER = re.compile(r"^(BUF|HB|INV)")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|memory_hold_\d+)$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 
 
