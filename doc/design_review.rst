@@ -16,11 +16,13 @@ patch and the interface note. None of them is a fault. Their tests are cases
 of the registers run in release 1.2's bench patch, and no result of that run
 is given here.
 
-S1 to S13 take release 1.3's spare cells. S1 to S5 come from a review of the
+S1 to S13 take release 1.3's spare cells, S14 and S15 its hand-off, and S16
+its hold margin. S1 to S5 come from a review of the
 release's work order against the requirements, the plan, release 1.2 and the
 sign-off notes, and were fixed in the order before the work began. S6 to S13
-were found while the islands went into the flow and the checks, each by a
-failing run or by reading the script that would have broken them. Each row
+were found while the islands went into the flow and the checks, S14 and S15
+by the checks of the recorded run r20, and S16 by the sign-off of r21, each by a failing run or by
+reading the script that would have broken them. Each row
 names the run or check that covers it. Run r19 is release 1.3's first whole
 layout and sign-off with the islands.
 
@@ -248,3 +250,18 @@ layout and sign-off with the islands.
      - A functional register whose name holds ``spare_`` (the merge's ``spare_data`` registers) is skipped by a check whose pattern is not anchored at the start of the name.
      - Every skip matches ``spare_`` at the start of the instance name, and the faults pick such a functional register to show that it is still checked.
      - S1's faults
+   * - S14
+     - serious
+     - A new netlist in the frozen outline gets a new pin order: the pin placer orders the pins inside each span by the netlist, and 757 of the 911 pins of release 1.3's first abstract differed from release 1.2's, so a chip placed with release 1.2 would need new wiring (r20).
+     - The pin stage places every signal pin from the table of release 1.2's abstract, after the pin placer has kept its spans.
+     - ``make lef-pins`` (911 pins, none differs), r21 and the release run
+   * - S15
+     - medium
+     - The views' SDC picked the port budgets' reference register at SS. At FF that register sat 4.6 ps off the mean, and the worst hold slack, a port path in release 1.3, read back +0.67 ps against sign-off's +5.24 ps. A chip timed with that file would see a false hold miss at the port.
+     - One SDC for each mode and corner, each with the reference picked at its own corner, as sign-off does with one corner loaded.
+     - ``make views-check`` (four sign-off slacks within 1 ps) and ``make views-faults``
+   * - S16
+     - serious
+     - A memory input whose hold the router reads above its repair margin can lie below the goal at sign-off: with the pins frozen, ``wd_in[96]`` of bank 0's way 1 read +9.7 ps in the router and +2.3 ps at sign-off, under the goal of +5 ps (r21). The memory has a typical timing view only, and its clock comes through its own gate.
+     - The routed stage puts a delay cell in front of every memory input under 12 ps on the router's extraction, and places and routes it with every other cell locked.
+     - ``12_finish_memory_hold.rpt``, sign-off ``goals`` (hold at least +5 ps), ``make hold-count``

@@ -15,7 +15,7 @@ KINDS = [
 ]
 
 BUFFERS = [
-    ("hold buffer", r"^hold\d"),
+    ("hold buffer", r"^(hold\d|memory_hold_\d)"),
     ("clock tree buffer", r"^(clkbuf|cfg_clk_delay)"),
     ("scan enable and chain buffer", r"^scan_(en|in|out)_buf"),
     ("port buffer", r"^(input|output)\d"),

@@ -21,3 +21,4 @@ r17_eco,2bb2903,6,ECO on the routed release 1.1 database and whole sign-off of f
 r18_release,f298ef0,6,make signoff --release (release 1.1 and the ECO),+38.8 (sign-off SS; release 1.1 part +39.1),0,+5.7 (sign-off FF),30 (above adjusted capacity; release 1.1 global route),0,83361,107814,18376,SIGNOFF PASS frc and frc_eco1 with --release and record 17/17 each; 28 of 28 steps in 111 min; release 1.2
 r19_spares,34fffbf,6,routing and whole sign-off (release 1.3 with spare islands),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity; 442 without islands),0,83361,110275,18520,SIGNOFF FAIL on record alone (wire length 1.373 m against release 1.1's 1.315 m); 41 islands; 984 spare cells; reach 33.0 um; spares 0.53%; power 69.3 mW; hold buffers 4533
 r20_record,f3c7491,6,whole sign-off with --record (release 1.3),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity),0,83361,110275,18520,SIGNOFF PASS; figures equal r19; runs/signoff.csv; power 69.3 mW; hold buffers 4533; spares 984 cells 0.53%
+r21_pins_hold,d9710e7,6,routing and whole sign-off with --record (pins frozen to release 1.2),+29.9 (sign-off SS),0,+2.3 (sign-off FF),2139 (above adjusted capacity),0,83361,109833,18497,SIGNOFF FAIL on goals: hold 2.3 ps into u_bank[0] way 1 wd_in[96]; csv not kept; fixed by a delay cell before memory inputs under 12 ps (789057e); --only slack then +7.7 ps
