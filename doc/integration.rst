@@ -7,14 +7,13 @@ give what the chip team needs to place, supply, clock and time it. The
 behaviour at the ports is in the Hoarfrost-FRC interface note and the
 structure in the Hoarfrost-FRC plan.
 
-Release 1.2 is release 1.1's routed layout with one register change put in as
-an ECO, which added 27 cells in free sites, removed only the fill under them
-and routed 73 nets again (README, Release 1.2; Release 1.2 ECO). The
-outline, pins, placement and clock trees are release 1.1's, and sign-off's
-frozen check found no change to any of them. Figures come from the recorded
-run of release 1.2 (r17, commit 2bb2903) unless another run is named. The
-release run of release 1.2 (r18, commit f298ef0) gave the same sign-off
-figures, the read-back and the pins included.
+Release 1.3 is a new layout of the block from RTL that carries release 1.2's
+register change, with 41 islands of spare cells for a later metal-only fix.
+For the chip team nothing changes at the pins or in the registers: the
+outline, the pins, the power grid, the memory places and the clock structure
+are release 1.1's, the abstract's pins equal release 1.2's, and the register
+map is release 1.2's. Figures come from the release run of release 1.3 (r22)
+unless another run is named.
 
 Outline and metal
 -----------------
@@ -52,12 +51,33 @@ ports                                               edge    span (um)           
 ``scan_in[15:0]``, ``scan_out[15:0]``               south   x 42 to 227          M5
 ==================================================  ======  ===================  ==========
 
-Release 1.2's abstract has release 1.1's pins exactly. ``make lef-pins``
-(``checks/lef_pins.py``) compares the 911 pins of the two abstracts (909
-signal pins, VDD and VSS) by name, direction, use and shape, and in the build
-of the recorded run of release 1.2 (r17) none differs. The two abstracts of
-that build are the same file byte for byte. A chip placed with release 1.1
-therefore needs no change at the pins.
+Release 1.3's abstract has release 1.2's pins exactly, and release 1.2's had
+release 1.1's. The layout's pin stage places every signal pin from a table
+made from release 1.2's abstract (``flow/pins_release12.txt``), because the
+pin placer orders the pins anew for a new netlist. ``make lef-pins``
+(``checks/lef_pins.py``) compares the 911 pins of the abstract (909 signal
+pins, VDD and VSS) by name, direction, use and shape with that table, and in
+the build of r22 none differs. A chip
+placed with release 1.1 or 1.2 therefore needs no change at the pins.
+
+Spare cells
+-----------
+
+The block holds 41 islands of spare cells for a metal-only fix, five in each
+of the west and east strips, four in each bank's strip and seven in the
+channel between the memory rows (plan, Spare cells). Each island holds 20 LVT
+cells (two INVx2, a BUFx4, two NAND2x1, four NOR2x1, an AND4x1, an AND5x1, an
+OR4x1, four AO21x1, an OA21x2, an AO22x1, an XOR2x1 and an SDFHx1) and four
+TIELOx1 that hold every input low. Instances are named
+``spare_<region>_<island>_<kind>_<n>``, such as ``spare_bank4_2_NOR2x1_3``,
+and their tie nets ``spare_<region>_<island>_tied_<n>``. Their outputs are
+open, and the written netlists leave those pins out. They are FIXED and
+powered from the rails like any cell. The spare flops are on no clock tree
+and in no scan chain, so they change neither the chains nor the clock figures
+below. The spares take 96.8 um2 and add 984 cells to the netlist. A chip
+flow must keep them: they are dont_touch in the block's database, and a
+chip-level tool that removes cells without loads must be told to keep
+``spare_*``.
 
 Clocks
 ------
@@ -69,17 +89,12 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  336 ps from the pin (``core_clk``) and 330 ps (``cfg_clk``) at SS in the
-  layout's own check of release 1.1 (r16), so a skew between the pins
-  appears one for one at the crossing registers. The ECO did not change the
-  trees. In r17 the worst hold slacks between the clocks at FF are 12.9 ps
-  from ``cfg_clk`` to ``core_clk`` and 20.3 ps the other way, and the worst
-  setup slacks at SS 184 ps and 261 ps. A ``cfg_clk`` that arrives early
-  spends the first, a late one the second. Of these only the setup slack
-  from ``cfg_clk`` to ``core_clk`` differs from release 1.1, where it was
-  238 ps, because ``write_strobe[0]`` now drives seven more gates (the ECO's
-  clear selects). The chip must keep the arrival of ``cfg_clk`` within 10 ps
-  of ``core_clk`` at the pins, either way, at every corner.
+  345.0 ps from the pin (``core_clk``) and 352.1 ps (``cfg_clk``) at SS in
+  the layout's own check of release 1.3 (r22), so a skew between the pins
+  appears one for one at the crossing registers. The trees are built anew in
+  release 1.3, so these arrivals differ from release 1.1's (336 and 330 ps).
+  The chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk``
+  at the pins, either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
 
 Resets
@@ -109,10 +124,10 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 1.22% with ideal sources at those points in r17, as in release 1.1,
-  so the chip's grid down to the feed points may use the rest.
-- Power at the sustained workload is 69.1 mW at TT in r17 (about 99 mA
-  from 0.7 V), unchanged from release 1.1. It includes 2 mW for each SRAM at
+  drops 1.35% with ideal sources at those points in r22 (1.22% in release
+  1.1), so the chip's grid down to the feed points may use the rest.
+- Power at the sustained workload is 69.7 mW at TT in r22 (about 100 mA
+  from 0.7 V; 69.1 mW in release 1.1). It includes 2 mW for each SRAM at
   full rate (24 mW for the 12), which is an assumption in place of a memory power
   model, and the memories' clock energy on the edges that their clock gates
   pass. It leaves out glitch power.
@@ -126,19 +141,20 @@ Scan
 - A chain that crosses between the two clock trees does so through a lockup
   latch (1 in all). The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
-  predicts every ``scan_out`` bit from the traced chains. The ECO kept the
-  chains, and these checks passed on release 1.2's layout in the build of
-  r17.
+  predicts every ``scan_out`` bit from the traced chains, and it passed on
+  release 1.3's layout in the build of r22. The chains are stitched anew in
+  release 1.3, so the order of flops in a chain differs from release 1.1's.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
   so the block must not run functionally with ``scan_en`` high.
 
 Release identification
 ----------------------
 
-Software tells the two releases apart by the REVISION field of INFO (bits
-11:8), which reads 1 in release 1.2 and 0 in release 1.1. INFO therefore
-reads 0x46520106 in release 1.2 and 0x46520006 in release 1.1 (interface
-note, Registers).
+Software tells the register maps apart by the REVISION field of INFO (bits
+11:8), which reads 1 in releases 1.2 and 1.3 and 0 in release 1.1. INFO
+therefore reads 0x46520106 in releases 1.2 and 1.3 and 0x46520006 in release
+1.1 (interface note, Registers). Releases 1.2 and 1.3 behave the same at
+every port and register, so software cannot tell them apart, and need not.
 
 Timing budgets
 --------------
@@ -173,31 +189,27 @@ team runs the same script to get the same files:
    python3 platform/make_platform.py build/platform
    python3 platform/check_platform.py $FLOW_HOME/platforms/asap7 build/platform
    python3 -m pytest tests/test_platform.py tests/test_gds_layers.py
-   python3 checks/gds_layers.py build/eco/layout/final.gds
+   python3 checks/gds_layers.py build/flow/final.gds
 
 It writes the technology LEF, the KLayout technology and layer properties,
 the extraction rules and the router's track, RC and layer settings without
 M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
-the block's GDS on a removed layer (release 1.1's GDS is
-``build/flow/final.gds``). All of them passed in release 1.1's release run
-(r16), and the layer check passed on release 1.2's GDS in the build of r17
-and in its release run (r18).
+the block's GDS on a removed layer. All of them passed in release 1.1's release
+run (r16), and the layer check passed on release 1.3's GDS in the build of
+r22.
 
 Views
 -----
 
-``make views`` builds release 1.2's hand-off views from the ECO's routed layout into
-``build/eco/layout/views``, running the layout flow and the ECO first where they are out of date.
-``make views VIEWS_FROM=build/flow`` builds release 1.1's from the frozen flow's layout into
-``build/flow/views``. Nothing either writes is committed. ``make views-check`` reads every view back
-as the chip team would and compares it with the ECO's sign-off, and ``make views-faults`` shows that
-check failing on edited copies. Release 1.1's views are checked against release 1.1's sign-off with
-``VIEWS_FROM=build/flow VIEWS_CONFIG=signoff/frc.toml VIEWS_SIGNOFF=build/signoff-full/timing``.
+``make views`` builds the hand-off views from the routed layout into ``build/flow/views``, running
+the layout flow first where it is out of date. Nothing it writes is committed. ``make views-check``
+reads every view back as the chip team would and compares it with the sign-off reports in
+``build/signoff-full``, and ``make views-faults`` shows that check failing on edited copies.
 
-The figures in this section come from both targets in the build of the recorded run of release 1.2
-(r17), on the views of its layout and against its sign-off reports. Where a figure differs from
-release 1.1's (r15, commit 040df5f), the text says so.
+The figures in this section come from both targets in the build of the release run of release 1.3
+(r22), on the views of its layout and against its sign-off reports. Where a figure is compared with
+release 1.2's, it is r17's.
 
 =========================================  ================================================  ==========================================
 file                                       contents                                          rests on
@@ -211,8 +223,9 @@ file                                       contents                             
                                            supply connections
 ``frc.spef``                               parasitics of the routed layout                   OpenROAD's extraction of ``final.def``
                                                                                              with the kit's rules
-``frc_func.sdc``, ``frc_shift.sdc``        each mode's constraints as the block reads them   the mode's SDC read with the built tree
-                                                                                             in OpenROAD, then written out
+``frc_func_SS.sdc``, ``frc_func_FF.sdc``,  each mode's constraints at each corner as the     the mode's SDC read with the built tree
+``frc_shift_SS.sdc``, ``frc_shift_FF.sdc``  block reads them                                  in OpenROAD at that corner, then written
+                                                                                             out
 ``frc_func_SS.lib``, ``frc_func_FF.lib``,  timing models, one cell ``frc`` each              routed database, SPEF and the mode's SDC
 ``frc_shift_SS.lib``                                                                         without driving cells, one corner a session
 ``lib/``                                   run-time copies of the kit's sequential           the kit's SS and FF libraries
@@ -224,7 +237,7 @@ Notes on the views:
 - SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
   serves both corners. Extraction takes the cut resistances from the platform's RC script, as
   sign-off does, and in release 1.0 the file equalled sign-off r09's own extraction apart from its
-  date line. That comparison was not repeated for release 1.1 or 1.2.
+  date line. That comparison was not repeated for releases 1.1 to 1.3.
 - Each model is written in a session that has only its own corner loaded, from the mode's SDC with
   the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
   into every arc of the model.
@@ -232,24 +245,22 @@ Notes on the views:
   no clock edge through a gate whose enable or test enable is held at 1, which would leave the
   registers behind it untimed in shift. Sign-off times them the same way. The check and any chip
   run that reads ``frc.v`` need these copies.
-- The written SDC names, for each port budget, the register nearest the mean clock arrival at SS as
-  its reference pin. In release 1.2 these are ``u_bank[3].u_bank.w_old[164]$_DFFE_PP_/CLK`` for
-  ``core_clk`` and ``u_csr.write_commit$_SDFF_PP0_/CLK`` for ``cfg_clk``. Release 1.1 used
-  ``u_bank[4].u_bank.c_read[152]$_DFF_P_/CLK`` for ``core_clk``. The ECO touched neither register
-  nor the tree, but another register now lies nearest the mean. The read-back below equals
-  sign-off's slacks, which it would not with another register. The SDC is written in OpenROAD
-  because the router's timer, with the same SPEF, placed the registers up to 0.17 ps apart from
-  OpenSTA and counted the SRAMs' clock pins into the mean, and so picked other registers.
-- The reference is chosen at SS, so at FF it can sit several picoseconds off the mean, and the port
-  figures at FF move with it. Release 1.2's ``core_clk`` reference arrives about 7 ps (early) and
-  10 ps (late) after release 1.1's at FF, and the stream and scan figures at FF below differ from
-  release 1.1's by about that much.
+- Each written SDC names, for each port budget, the register nearest that corner's mean clock
+  arrival as its reference pin, as sign-off picks it with one corner loaded. Use the SS file at SS
+  and the FF file at FF. Release 1.2 handed off one SDC a mode, with the reference picked at SS. In
+  the first layout of release 1.3 (r20) that register sat 4.6 ps off the mean at FF, and the worst
+  hold slack, a port path there (``scan_in[15]`` into a scan flop's SI in func), read back +0.67 ps
+  against sign-off's +5.24 ps. The SDC is written in OpenROAD because the router's timer, with the same SPEF, placed
+  the registers up to 0.17 ps apart from OpenSTA and counted the SRAMs' clock pins into the mean,
+  and so picked other registers.
 - The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
   therefore an estimate. No figure of this section rests on one. Every port is registered next to
   its pin, and no SRAM lies on the worst path of any port group at SS and FF in func, nor on the
-  worst setup and hold paths of r17. The worst setup paths inside the block start at an SRAM's read
-  data (+39.2 ps in r17, as in release 1.1), which is such an estimate.
+  worst hold paths of r22. The worst setup path inside the block starts at an SRAM's read data
+  (+29.9 ps in r22, +39.2 ps in release 1.2), which is such an estimate. Hold into the memories'
+  inputs rests on the same views: the flow pads every memory input under 12 ps on its own
+  extraction, because sign-off read one such pin 7.4 ps lower (r21).
 
 Timing on the model
 ~~~~~~~~~~~~~~~~~~~
@@ -267,17 +278,17 @@ count from the reference register's arrival, so the top moves each budget by tha
   late arrival, which stands for the launching register's.
 
 =============  ==================================  ==================================
-clock, corner  release 1.2 (ps)                    release 1.1 (ps)
+clock, corner  release 1.3 (ps)                    release 1.2 (ps)
 =============  ==================================  ==================================
-core_clk, SS   input +57.5 and -77.2, output 50.0  input +57.1 and -76.8, output 49.4
-core_clk, FF   input +41.1 and -37.2, output 28.9  input +31.6 and -44.6, output 26.7
-cfg_clk, SS    input +35.3 and -20.5, output 40.8  input +35.4 and -20.4, output 40.8
-cfg_clk, FF    input +21.7 and -11.6, output 23.9  input +21.7 and -11.6, output 23.9
+core_clk, SS   input +57.8 and -55.2, output 51.2  input +57.5 and -77.2, output 50.0
+core_clk, FF   input +36.3 and -39.7, output 29.3  input +41.1 and -37.2, output 28.9
+cfg_clk, SS    input +38.7 and -24.0, output 47.0  input +35.3 and -20.5, output 40.8
+cfg_clk, FF    input +21.9 and -14.1, output 26.6  input +21.7 and -11.6, output 23.9
 =============  ==================================  ==================================
 
 The moves come from the top's SDC that the check writes (``top_func_SS.sdc`` and
-``top_func_FF.sdc`` under ``views/check``). Only the ``core_clk`` moves at FF changed by more than
-1 ps, with the new reference register (see the notes above).
+``top_func_FF.sdc`` under ``views/check``). They follow the new clock trees of release 1.3 and, at
+FF, the reference register that each corner's SDC now picks (see the notes above).
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
 figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
@@ -287,67 +298,62 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +38.8      +30.1       -8.7             30
-func SS   direct stream in        hold   +28.1      +42.8       +14.7            30
-func SS   consolidated stream in  setup  +59.1      +49.6       -9.5             30
-func SS   consolidated stream in  hold   +30.6      +43.8       +13.1            30
-func SS   result stream out       setup  +112.3     +102.5      -9.8             30
-func SS   result stream out       hold   +34.2      +47.9       +13.7            30
-func SS   AXI4-Lite               setup  +615.6     +610.5      -5.1             30
-func SS   AXI4-Lite               hold   +29.7      +35.6       +6.0             30
-func SS   scan                    setup  +201.7     +218.1      +16.4            30
-func SS   scan                    hold   +30.4      +13.7       -16.7            30
-func FF   direct stream in        setup  +250.3     +246.0      -4.3             30
-func FF   direct stream in        hold   +15.3      +21.4       +6.1             30
-func FF   consolidated stream in  setup  +261.9     +255.5      -6.4             30
-func FF   consolidated stream in  hold   +16.1      +21.2       +5.1             30
-func FF   result stream out       setup  +286.6     +280.5      -6.2             30
-func FF   result stream out       hold   +25.2      +32.9       +7.7             30
-func FF   AXI4-Lite               setup  +743.8     +741.1      -2.6             30
-func FF   AXI4-Lite               hold   +10.6      +13.7       +3.1             30
-func FF   scan                    setup  +299.7     +301.9      +2.2             30
-func FF   scan                    hold   +22.9      +9.8        -13.0            30
-shift SS  direct stream in        setup  +3489.8    +3481.1     -8.7             30
-shift SS  direct stream in        hold   +28.1      +42.8       +14.7            30
-shift SS  consolidated stream in  setup  +3510.1    +3500.6     -9.5             30
-shift SS  consolidated stream in  hold   +30.6      +43.8       +13.1            30
-shift SS  result stream out       setup  +3563.3    +3553.5     -9.8             30
-shift SS  result stream out       hold   +34.2      +47.9       +13.7            30
-shift SS  AXI4-Lite               setup  +3697.6    +3692.5     -5.1             30
-shift SS  AXI4-Lite               hold   +29.7      +35.6       +6.0             30
-shift SS  scan                    setup  +3702.7    +3719.1     +16.4            30
-shift SS  scan                    hold   +30.4      +13.7       -16.7            30
+func SS   direct stream in        setup  +32.1      +26.7       -5.5             30
+func SS   direct stream in        hold   +39.3      +44.5       +5.2             30
+func SS   consolidated stream in  setup  +44.7      +39.1       -5.7             30
+func SS   consolidated stream in  hold   +31.5      +43.1       +11.6            30
+func SS   result stream out       setup  +116.8     +110.3      -6.5             30
+func SS   result stream out       hold   +41.7      +50.5       +8.8             30
+func SS   AXI4-Lite               setup  +623.0     +617.6      -5.4             30
+func SS   AXI4-Lite               hold   +28.1      +34.4       +6.2             30
+func SS   scan                    setup  +207.6     +196.7      -11.0            30
+func SS   scan                    hold   +38.8      +47.7       +8.8             30
+func FF   direct stream in        setup  +253.9     +251.3      -2.6             30
+func FF   direct stream in        hold   +16.4      +20.0       +3.5             30
+func FF   consolidated stream in  setup  +263.9     +261.3      -2.6             30
+func FF   consolidated stream in  hold   +15.6      +18.5       +2.9             30
+func FF   result stream out       setup  +309.8     +305.3      -4.4             30
+func FF   result stream out       hold   +17.5      +22.3       +4.8             30
+func FF   AXI4-Lite               setup  +748.8     +746.1      -2.7             30
+func FF   AXI4-Lite               hold   +10.3      +13.3       +2.9             30
+func FF   scan                    setup  +313.6     +315.6      +2.0             30
+func FF   scan                    hold   +18.7      +20.3       +1.6             30
+shift SS  direct stream in        setup  +3483.1    +3477.7     -5.5             30
+shift SS  direct stream in        hold   +39.3      +44.5       +5.2             30
+shift SS  consolidated stream in  setup  +3495.7    +3490.1     -5.7             30
+shift SS  consolidated stream in  hold   +31.5      +43.1       +11.6            30
+shift SS  result stream out       setup  +3567.8    +3561.3     -6.5             30
+shift SS  result stream out       hold   +41.7      +50.5       +8.8             30
+shift SS  AXI4-Lite               setup  +3705.0    +3699.6     -5.4             30
+shift SS  AXI4-Lite               hold   +28.1      +34.4       +6.2             30
+shift SS  scan                    setup  +3708.6    +3697.7     -11.0            30
+shift SS  scan                    hold   +38.8      +47.7       +8.8             30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
 Every group is within the tolerance. Single ports are compared too. A port that is timed in one
-run and not in the other fails the check, and 198 single-port checks lie beyond 30 ps without
-failing it (150 in release 1.1). All of them are on the pessimistic side of the model:
-
-- the 37 ``csr_*`` outputs at SS in func and shift, about 34 ps low in setup and 31 ps low in hold,
-  as in release 1.1,
-- the hold of ``scan_in[3]`` at SS in both modes, 52 ps low, as in release 1.1,
-- the hold of 23 ``result_tdata`` bits and ``scan_out[11]`` at SS in both modes, 30.0 to 30.9 ps
-  low. These 24 outputs were 29.0 to 29.9 ps low in release 1.1 and each moved by about 1 ps.
-
-The cause has not been traced.
+run and not in the other fails the check, and 148 single-port checks lie beyond 30 ps without
+failing it (198 in release 1.2). All of them are the 37 ``csr_*`` outputs at SS in func and shift,
+about 40 ps low in setup and 38 ps low in hold on the model, on its pessimistic side, as in
+releases 1.1 and 1.2. The outliers of release 1.2 at ``scan_in[3]`` and at 24 result and scan
+outputs are gone with the new trees. The cause has not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``frc.v``, ``frc.spef`` and the written SDC, loaded into OpenSTA with the kit's libraries and the
-run-time copies, give the slacks of the sign-off run (r17's reports under
-``build/signoff-eco-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
-Only the func setup slack differs from release 1.1 (+39.09 ps in r15).
+``frc.v``, ``frc.spef`` and each corner's written SDC, loaded into OpenSTA with the kit's libraries
+and the run-time copies, give the slacks of the sign-off run (r22's reports under
+``build/signoff-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
 While the SDC was written in the router's session, in release 1.0, its budgets counted from other
-reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps).
+reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps),
+and with one SDC a mode the FF hold of r20 read back 4.6 ps low.
 
 ==========  =====  ================  ==============
-corner      check  sign-off r17      read back
+corner      check  sign-off r22     read back
 ==========  =====  ================  ==============
-func SS     setup  +38.75 ps         +38.75 ps
-func FF     hold   +5.66 ps          +5.66 ps
-shift SS    setup  +809.51 ps        +809.51 ps
-shift FF    hold   +5.66 ps          +5.66 ps
+func FF     hold   +7.75 ps          +7.75 ps
+func SS     setup  +29.88 ps         +29.88 ps
+shift FF    hold   +7.75 ps          +7.75 ps
+shift SS    setup  +801.72 ps        +801.72 ps
 ==========  =====  ================  ==============
 
 Faults
@@ -362,8 +368,8 @@ edited copy                                          what the check reported
 LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF
 LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF
 LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+305.5 ps) and not on the model
-SDC with ``core_clk`` at 899 ps                      func SS setup +28.75 ps against sign-off's +38.75 ps
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model
+SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps
 ===================================================  =======================================================
 
 Not covered

@@ -46,8 +46,8 @@ The planned 80,000 placed instances did not hold. The netlist of release
 1.1 has 83,142 cells and its routed layout 99,781 standard cells, or 107,787
 placed instances with 7,994 taps and the 12 macros (runs/ r15). Release 1.0
 had 103,767 standard cells. Release 1.3's netlist, with release 1.2's change,
-has 83,361 cells and its routed layout 102,269 standard cells, 984 of them
-spares, or 110,275 placed instances (runs/ r19). The cells of release 1.1 go
+has 83,361 cells and its routed layout 101,828 standard cells, 984 of them
+spares, or 109,834 placed instances (runs/ r22). The cells of release 1.1 go
 as follows:
 
 ==============================  ========  ========  ==========================================================
@@ -460,8 +460,10 @@ the RTL, the testbench and the model, and adds islands of spare cells, so that
 from this release on a logic fix can be made in metal alone. INFO still reads
 0x46520106, because REVISION numbers the register map and release 1.3 does
 not change it. Everything else stays as release 1.1 laid it out: the outline,
-the memory places, the power grid, the pins and the clock structure. The
-abstract's pins are held equal to release 1.2's.
+the memory places, the power grid, the pins and the clock structure. The pin
+placer would order the pins anew for a new netlist, so the pin stage places
+every signal pin from a table of release 1.2's abstract
+(``flow/pins_release12.txt``), and ``make lef-pins`` holds the abstract to it.
 
 Spare cells
 -----------
@@ -529,7 +531,7 @@ total                                                 41
 
 The 41 islands hold 984 cells and 96.8 um2, 0.53% of the standard-cell area,
 against a limit of 3%. The spare check measured a worst reach of 33.0 um in
-release 1.3's layout (runs/ r19).
+release 1.3's layout (runs/ r22).
 
 The flow keeps its hands off the spares:
 
@@ -550,7 +552,7 @@ The flow keeps its hands off the spares:
 The spare flop is SDFHx1, the scan twin of the flow's DFFHQNx1, so that a
 metal fix can put it on a chain. A fix gives it a clock from the leaf net of
 the nearest functional flop of the ``core_clk`` tree, which in release 1.3's
-layout is at most 2.5 um from every spare flop. We estimate that the added pin
+layout is at most 2.0 um from every spare flop. We estimate that the added pin
 and a few microns of wire load the leaf with about 1 fF and move its arrival
 by well under 1 ps, inside the skew limits. Hold between the new flop and its
 neighbours then rests on the skew of one leaf, and where it misses, a spare
@@ -560,11 +562,10 @@ makes that chain one flop longer. These figures are estimates: the ECO's own
 sign-off judges the chain lengths, the skew and hold.
 
 Release 1.2's change could have been built in metal alone from release 1.3's
-spares. The 320 counter flops lie in the bank 3 strip (243) and the west strip
-(77), and five islands lie within 60 um of one of them in the same region:
-AND4 5, NOR2 20, AO21 20, INV 10, AND5 5 and OR4 5 (for the OR2), each at
-least the change's count. The three islands in the bank 3 strip alone would
-have been enough. The 77 counter flops in the west strip reach only two
-islands there, with 8 NOR2 and 8 AO21, so a change confined to those counters
-would fall short by 4 NOR2 and 2 AO21 and would have to use the bank 3 strip
-islands.
+spares, with no NOR2 to spare. In release 1.3's layout (runs/ r22) all 320
+counter flops lie in the west strip, and three islands there lie within 60 um
+of one of them: AND4 3, NOR2 12, AO21 12, INV 6, AND5 3 and OR4 3 (for the
+OR2), each at least the change's count. The answer rests on the placement. In
+the first layout of release 1.3 (runs/ r19), before the pins were frozen, 243
+of the counter flops sat in the bank 3 strip, and five islands in two regions
+qualified.

@@ -44,8 +44,14 @@ files made it. A record of each such run is beside it.
   sign-off, which failed only on the record of release 1.1's wire length;
   the islands, the spare check, the overflow after the folded RTL and one
   attempt at its cause.
-- r20_record.rst: the recorded run of release 1.3 (``--record``), SIGNOFF
-  PASS, with the own checks on its build, its cells and its worst paths.
+- r20_record.rst: the recorded run of release 1.3's first layout
+  (``--record``), SIGNOFF PASS, whose build then failed the abstract's pins
+  and the views' FF read-back.
+- r21_pins_hold.rst: the layout with the pins frozen to release 1.2's, whose
+  sign-off failed the hold goal at one memory input, and the routed stage's
+  delay cell that mends it.
+- r22_release.rst: the release run of 1.3 (``make signoff`` with
+  ``--release``), SIGNOFF PASS, 18 of 18 steps.
 
 ``signoff.csv`` is written by ``signoff run --record``, now by the run of
 r20 (release 1.3). The rows of r15 (release 1.1) and of r17 (release 1.2's

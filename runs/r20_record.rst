@@ -3,9 +3,23 @@ r20: release 1.3, recorded
 
 ``signoff run signoff/frc.toml --record`` at f3c7491, on the layout that ``make gds`` had built from
 the spare-cell flow (the same ``final.def`` byte for byte as r19's), ended in SIGNOFF PASS with 28
-passed, and wrote the 15 ``frc`` figures of ``runs/signoff.csv``. It took 31 minutes. The own checks
-and their faults, the random-start runs on the routed netlist, ``make eq-final``, the views'
-read-back and the abstract's pins ran on the same build.
+passed, and wrote the 15 ``frc`` figures of ``runs/signoff.csv`` (commit 3bbde3f). It took 31
+minutes. The own checks and their faults, the random-start runs on the routed netlist,
+``make eq-final``, the views' read-back and the abstract's pins ran on the same build.
+
+Two checks on its build failed after the sign-off run, so its layout is not release 1.3's:
+
+- ``make lef-pins``: 757 of the abstract's 911 pins differed from release 1.2's. The pin placer
+  orders the pins inside each span by the netlist, and the folded netlist gave another order. The
+  pin stage now places every signal pin from the table of release 1.2's pins (d9710e7), and the
+  recorded run was made again (r21).
+- ``make views-check``: the hold slack at FF read back +0.67 ps against sign-off's +5.24 ps in
+  both modes. The worst hold path is now a port path (``scan_in[15]`` into a scan flop's SI in
+  func), and the written SDC's budget reference, picked at SS, sat 4.6 ps off the mean arrival at
+  FF, where sign-off picks its own. The views now hold one SDC for each mode and corner
+  (f92c3b1), and on this build they read back +5.25 ps against +5.24 ps.
+
+The own checks, the random-start runs and ``make eq-final`` passed, as listed below.
 
 Excerpt of the run's summary::
 

@@ -22,3 +22,4 @@ r18_release,f298ef0,6,make signoff --release (release 1.1 and the ECO),+38.8 (si
 r19_spares,34fffbf,6,routing and whole sign-off (release 1.3 with spare islands),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity; 442 without islands),0,83361,110275,18520,SIGNOFF FAIL on record alone (wire length 1.373 m against release 1.1's 1.315 m); 41 islands; 984 spare cells; reach 33.0 um; spares 0.53%; power 69.3 mW; hold buffers 4533
 r20_record,f3c7491,6,whole sign-off with --record (release 1.3),+33.8 (sign-off SS),0,+5.2 (sign-off FF),1227 (above adjusted capacity),0,83361,110275,18520,SIGNOFF PASS; figures equal r19; runs/signoff.csv; power 69.3 mW; hold buffers 4533; spares 984 cells 0.53%
 r21_pins_hold,d9710e7,6,routing and whole sign-off with --record (pins frozen to release 1.2),+29.9 (sign-off SS),0,+2.3 (sign-off FF),2139 (above adjusted capacity),0,83361,109833,18497,SIGNOFF FAIL on goals: hold 2.3 ps into u_bank[0] way 1 wd_in[96]; csv not kept; fixed by a delay cell before memory inputs under 12 ps (789057e); --only slack then +7.7 ps
+r22_release,789057e,6,make signoff --release (release 1.3),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (above adjusted capacity),0,83361,109834,18497,SIGNOFF PASS with --release and record 17/17; 18 of 18 steps in 67 min; release 1.3; spares 984 cells 0.53% reach 33.0 um; pins equal to release 1.2; power 69.7 mW; hold buffers 4562
