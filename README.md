@@ -67,7 +67,7 @@ Every target of release 1.0 that was met stays met:
 | match latency | at most 10 clocks | 9 (bench latency) | met |
 | die area | at most 60,139 um2 (frozen outline) | 60,139 um2, core 295.056 x 196.56 um | met |
 | starting utilization | 58%, 1.5:1 | 57.83%, 1.5011:1 (own check) | met |
-| final utilization | reported | 61.0% (cells, taps and macros over the core) | reported |
+| final utilization | reported | 61.4% (cells, taps and macros over the core) | reported |
 | bank count | 6 to 8 | 6 | chosen from the first synthesis (r01 to r03) |
 | placed instances | about 80,000 | 101,828 standard cells with 984 spares, 109,834 with taps and macros | above plan (doc/plan.rst, Size) |
 | SLVT share | at most 28% | 4.5% of standard cells (own check) | met |
