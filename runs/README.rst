@@ -53,8 +53,9 @@ files made it. A record of each such run is beside it.
 - r22_release.rst: the release run of 1.3 (``make signoff`` with
   ``--release``), SIGNOFF PASS, 18 of 18 steps.
 
-``signoff.csv`` is written by ``signoff run --record``, now by the run of
-r20 (release 1.3). The rows of r15 (release 1.1) and of r17 (release 1.2's
+``signoff.csv`` is written by ``signoff run --record``, now by a recorded
+run on r22's build (release 1.3, commit 789057e), after r22 had compared
+itself with r20's figures. The rows of r15 (release 1.1) and of r17 (release 1.2's
 ``frc_eco1``) are in the file as of commit f298ef0.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
 layout's cells by kind for these records. ``power_table.py`` splits a

@@ -8,6 +8,10 @@ run with ``--release`` ended in SIGNOFF PASS with no open item, and its record c
 2% (of the period for a slack). CI passed 13 of 13 in 15 minutes in a fresh clone of the same commit with an
 empty HOME.
 
+After the release run, ``signoff run signoff/frc.toml --record`` on the same build (25 minutes)
+ended in SIGNOFF PASS with 28 passed and renewed ``runs/signoff.csv`` with r22's figures, so the
+record now holds the released layout rather than r20's.
+
 Steps of ``make signoff``::
 
     platform synth eq gds gds-check eq-final flow-check route-gate hold-count

@@ -33,8 +33,9 @@ compared the run with the figures that the recorded run r20 wrote to
 `runs/signoff.csv` and passed. r20 recorded the first layout of release 1.3,
 before the pins were frozen to release 1.2's and a delay cell went in front
 of one memory input (runs/r20_record.rst, runs/r21_pins_hold.rst), and every
-figure of r22 lies within the record's band of it. `signoff/pending` is
-empty. The figures below are r22's. CI (`.ci/run`) passed 13 of 13 in 15
+figure of r22 lies within the record's band of it. A `--record` run on
+r22's build then renewed `runs/signoff.csv` with the released layout's
+figures (SIGNOFF PASS). `signoff/pending` is empty. The figures below are r22's. CI (`.ci/run`) passed 13 of 13 in 15
 minutes in a fresh clone of 789057e with an empty HOME, the spare check
 included.
 
