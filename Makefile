@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
+include eco/eco.mk
 
 TOP := frc
 BUILD := build
