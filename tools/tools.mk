@@ -53,3 +53,6 @@ PNR_HOOKS := tools/flow_hooks.tcl
 # ECO HOOKS
 # Steps of the ECO scripts under eco/ that the router does with commands of its own.
 PNR_ECO_HOOKS := tools/eco_hooks.tcl
+
+# The metal-only ECO's routing of its changed nets on a layer range of their own.
+PNR_ECO_METAL_HOOKS := tools/eco_metal_hooks.tcl
