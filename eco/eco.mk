@@ -40,12 +40,12 @@ ECO_OUT := build/eco/layout
 ECO_SCRIPT := eco/eco2.tcl
 
 $(ECO_OUT)/eco.sha256: FORCE $(FLOW_OUT)/12_finish.sha256
-	$(call content_stamp,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(PNR_ECO_HOOKS) $(FLOW_SDC) $(FLOW_SDC_HELPER) $(FLOW_OUT)/12_finish.sha256,$(PNR_VERSION))
+	$(call content_stamp,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(PNR_ECO_HOOKS) $(PNR_ECO_METAL_HOOKS) $(FLOW_OUT)/09_scan_chains.txt $(FLOW_SDC) $(FLOW_SDC_HELPER) $(FLOW_OUT)/12_finish.sha256,$(PNR_VERSION))
 
 $(ECO_OUT)/final.def: $(ECO_OUT)/eco.sha256 $(FLOW_OUT)/final.def
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: tools/tools.mk defines it))
 	@mkdir -p $(ECO_OUT)
-	$(FLOW_ENV) ECO_OUT=$(ECO_OUT) ECO_HOOKS=$(PNR_ECO_HOOKS) $(PNR_RUN) $(ECO_SCRIPT) > $(ECO_OUT)/eco.log 2>&1 \
+	$(FLOW_ENV) ECO_OUT=$(ECO_OUT) ECO_HOOKS=$(PNR_ECO_HOOKS) ECO_METAL_HOOKS=$(PNR_ECO_METAL_HOOKS) $(PNR_RUN) $(ECO_SCRIPT) > $(ECO_OUT)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/eco.log; exit 1; }
 	ln -f $(ECO_OUT)/final.odb $(ECO_OUT)/12_finish.odb
 

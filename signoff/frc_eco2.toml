@@ -22,8 +22,8 @@ gds = "$layout/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "V5", "V6"]
-except = ["@FREEZE_FLOP@"]
-reason = "@FREEZE_FLOP@ is the spare scan flop that holds CONTROL bit 2 (FREEZE); it joins the clock tree as a sink of the control register's clock gate"
+except = ["spare_west_0_SDFHx1_0"]
+reason = "spare_west_0_SDFHx1_0 is the spare scan flop that holds CONTROL bit 2 (FREEZE); it joins the clock tree as a sink of the control register's clock gate"
 
 # MODES
 [[mode]]
