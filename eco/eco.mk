@@ -94,12 +94,12 @@ eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RUN_FLAGS) --out build/signoff-eco-full
 
 # The ECO's cells in the layout, for the run record. Highlights need the GUI, which runs offscreen.
-$(ECO_OUT)/eco_cells.png: $(ECO_OUT)/final.def eco/picture.tcl
+$(ECO_OUT)/eco_spares.png: $(ECO_OUT)/final.def eco/picture.tcl
 	$(if $(OPENROAD_RUN),,$(error OPENROAD_RUN is not set: tools/tools.mk defines it))
 	QT_QPA_PLATFORM=offscreen ECO_OUT=$(ECO_OUT) PICTURE_PNG=$@ $(FLOW_ENV) $(OPENROAD_RUN) -gui eco/picture.tcl \
 	    > $(ECO_OUT)/picture.log 2>&1 || { tail -20 $(ECO_OUT)/picture.log; exit 1; }
 
-eco-picture: $(ECO_OUT)/eco_cells.png
+eco-picture: $(ECO_OUT)/eco_spares.png
 
 # RANDOM START ON THE ROUTED NETLIST
 # The patched bench's reset runs on the ECO's routed netlist, each from several random start
