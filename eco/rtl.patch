@@ -9,11 +9,12 @@
  
    // RESETS SEEN BY THE SLAVE
    // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
-@@ -223,14 +223,14 @@
+@@ -223,14 +223,15 @@
  
    // WRITE DATA
    logic [31:0] strobe_mask;
 -  logic [1:0]  control_word;
++  logic        freeze;  // CONTROL bit 2: counters ignore events
 +  logic [2:0]  control_word;
    logic [19:0] window_word;
    logic [31:0] lead_limit_word;
@@ -26,14 +27,6 @@
    assign window_word = (write_data[19:0] & strobe_mask[19:0]) | (window & ~strobe_mask[19:0]);
    assign lead_limit_word = (write_data & strobe_mask) | ({11'd0, lead_limit} & ~strobe_mask);
    // Bit 0 clears every counter and bit i+1 counter i alone, each under its byte strobe.
-@@ -241,6 +241,7 @@
-   end
- 
-   // SETTINGS (core_clk)
-+  logic freeze;  // CONTROL bit 2: counters ignore events
-   logic control_clk;
-   logic window_clk;
-   logic lead_limit_clk;
 @@ -256,9 +257,11 @@
      if (core_rst) begin
        direct_enable <= 1'b1;
