@@ -114,15 +114,20 @@ eq: $(EQ_DIR)/$(TOP).pass
 EQ_FINAL_DIR := $(BUILD)/eq-final
 FINAL_NETLIST ?= $(FLOW_OUT)/final.v
 
+# EQ_FINAL_RENAME names instances that hold an RTL register under another name (a spare flop that an
+# ECO put to use), which take that register's name from the synthesized netlist in the proof's copy.
+EQ_FINAL_RENAME ?=
+
 $(EQ_FINAL_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(FINAL_NETLIST) $(RTL) $(EQUIV_JOB) $(SS_LIBS) checks/drop_port.py,$(EQUIV_VERSION) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_WALL_S))
+	$(call content_stamp,$(FINAL_NETLIST) $(RTL) $(EQUIV_JOB) $(SS_LIBS) checks/drop_port.py $(EQ_FINAL_RENAME),$(EQUIV_VERSION) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_WALL_S))
 
 $(EQ_FINAL_DIR)/$(TOP).pass: $(EQ_FINAL_DIR)/inputs.sha256 $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_FINAL_DIR)/in $(EQ_FINAL_DIR)/job.yaml $(EQ_FINAL_DIR)/eq.log $(EQ_FINAL_DIR)/report.json $@
 	mkdir -p $(EQ_FINAL_DIR)/in
 	$(EQUIV_REF) $(call EQUIV_REF_ARGS,$(TOP),$(SS_LIBS),$(EQ_FINAL_DIR)/in/ref.v) \
 	    $(call EQUIV_REF_REMOVE,scan_out) $(RTL) > $(EQ_FINAL_DIR)/ref.log 2>&1
-	$(PYTHON) checks/drop_port.py --top $(TOP) --port scan_out $(FINAL_NETLIST) $(EQ_FINAL_DIR)/in/$(TOP).v
+	$(PYTHON) checks/drop_port.py --top $(TOP) --port scan_out \
+	    $(if $(EQ_FINAL_RENAME),--rename $(EQ_FINAL_RENAME) --reference $(SYNTH_NETLIST)) $(FINAL_NETLIST) $(EQ_FINAL_DIR)/in/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
 	    -e "s|@CLOCKS@|$(EQ_CLOCKS)|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
@@ -208,7 +213,7 @@ bench-random-start:
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
 CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	route-gate gds-check eq-final checks eco-bench eco-mutants ci-eco eco-route-gate
+	route-gate gds-check eq-final checks eco-bench eco-mutants eco-model-tests ci-eco eco-route-gate
 
 ci-bench: bench
 ci-mutants: mutants

@@ -6,7 +6,7 @@ ECO_CONFIG := signoff/frc_eco2.toml
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
 ECO_SRC_FILES := $(RTL) $(shell find tb model sim -type f -not -name '*.pyc' -not -path '*__pycache__*' 2>/dev/null) design.json
 
-.PHONY: eco-src eco-bench eco-mutants
+.PHONY: eco-src eco-bench eco-mutants eco-model-tests
 
 # PATCHED COPY
 $(ECO_DIR)/src.sha256: FORCE
@@ -23,6 +23,10 @@ eco-bench: $(ECO_DIR)/design.json
 
 eco-mutants: $(ECO_DIR)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out build/signoff-eco-mutants
+
+# The model patch brings its own tests of FREEZE, which run on the patched model.
+eco-model-tests: $(ECO_DIR)/design.json
+	$(PYTHON) -m pytest -q $(ECO_DIR)/src/tests
 
 # SYNTHESIS OF THE PATCHED COPY
 # The frozen synthesis rule, run on the copy: it gives sign-off's reference for the change.
@@ -65,10 +69,12 @@ $(ECO_OUT)/final.spef: $(VIEWS_OUT)/frc.spef
 eco: $(ECO_OUT)/final.gds $(ECO_OUT)/final.spef
 
 # EQUIVALENCE OF THE ECO'S NETLIST
-# The frozen rule, with the ECO's netlist against the patched RTL and its synthesis stages.
+# The frozen rule, with the ECO's netlist against the patched RTL and its synthesis stages. The spare
+# flop that holds FREEZE takes the register's name in the proof's copy: under its spare name the proof
+# found no pairing of the registers and ended undecided after 12 minutes, and with the name it passed.
 eco-eq-final: $(ECO_OUT)/final.def
 	$(MAKE) --no-print-directory eq-final EQ_FINAL_DIR=build/eco/eq-final FINAL_NETLIST=$(ECO_OUT)/final.v \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)"
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)" EQ_FINAL_RENAME=$(ECO_OUT)/registers.txt
 
 # CHECKS OF THE ECO'S LAYOUT
 # The frozen layout's own checks, run on the ECO's layout. Its scan chains and floorplan are release
