@@ -276,8 +276,10 @@ proc new_net {name} {
   return $net
 }
 
-# A dont_touch cell, such as a port buffer, is freed for its edit and held again before routing.
+# A dont_touch cell, such as a port buffer, is freed for its edit and held again before routing. A
+# dont_touch net, such as a spare tie, is held again once it is routed.
 set held_cells [dict create]
+set held_nets [dict create]
 
 proc move_pin {inst pin net} {
   if {[$inst isDoNotTouch]} {
@@ -290,9 +292,15 @@ proc move_pin {inst pin net} {
   }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    if {[$old isDoNotTouch]} {
+      dict set ::held_nets [$old getName] $old
+    }
     $old setDoNotTouch 0
     touch $old
     $iterm disconnect
+  }
+  if {[$net isDoNotTouch]} {
+    dict set ::held_nets [$net getName] $net
   }
   $net setDoNotTouch 0
   $iterm connect $net
@@ -338,6 +346,24 @@ proc take_spare {kinds point use} {
   return $inst
 }
 set spare_uses {}
+
+# CLOCK OF CONTROL
+# Arrival, slew and load of the control register's clock before the ECO, for the same figures after it.
+proc clock_figures {stage gate} {
+  set net [pin_net $gate GCLK]
+  set lines [list [format "%-7s %-40s %9s %9s %7s" $stage "clock pin" "late ps" "early ps" "slew ps"]]
+  foreach iterm [loads_of $net] {
+    set pin [get_pins "[plain [[$iterm getInst] getName]]/[pin_name $iterm]"]
+    lappend lines [format "%-7s %-40s %9.1f %9.1f %7.1f" $stage [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max]]
+  }
+  set capacitance [get_property [get_nets [plain [$net getName]]] capacitance]
+  lappend lines [format "%-7s %s: %d loads, %.2f fF" $stage [plain [$net getName]] [llength [loads_of $net]] $capacitance]
+  return $lines
+}
+file mkdir $eco_out
+step extract_for_timing $eco_out/eco_start.spef
+set clock_before [clock_figures before [inst u_csr.u_control_gate.u_cell]]
 
 # START STATE
 # Nothing is placed or moved: every cell keeps its place and status.
@@ -512,6 +538,9 @@ if {![llength $moved]} {
   error "no flop among the last ten of chain $control_chain has scan nets below M6"
 }
 lassign $moved back moved_flop moved_in moved_out next_pin
+if {[pin_net $moved_flop CLK] ne [pin_net $head CLK]} {
+  error "[plain [$moved_flop getName]] and chain $target_chain's head are on different clock nets"
+}
 move_pin [$next_pin getInst] [pin_name $next_pin] $moved_in
 move_pin $moved_flop SI $head_in
 move_pin $head SI $moved_out
@@ -523,6 +552,11 @@ set new_control_chain [linsert $control_flops_chain [expr {$control_at + 1}] [pl
 set new_control_chain [lsearch -all -inline -not -exact $new_control_chain $moved_name]
 dict set chains $control_chain $new_control_chain
 dict set chains $target_chain [linsert [dict get $chains $target_chain] 0 $moved_name]
+set lengths [lmap {index flops} $chains {llength $flops}]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "chain lengths $lengths differ by more than one"
+}
+set next_flop [plain [[$next_pin getInst] getName]]
 
 # COUNTER GATES
 # Each counter's clock gate is enabled by a NAND2 of its clear and its event, both active low. Where
@@ -762,6 +796,10 @@ set held $nets
 puts "ECO: [llength $nets] nets to route below M6, [llength $used_spares] spares used"
 set route_result [step metal_route $nets $held $eco_layers $droute_time_limit]
 
+dict for {name net} $held_nets {
+  $net setDoNotTouch 1
+}
+
 # START STATE KEPT
 set moved {}
 foreach inst [$block getInsts] {
@@ -806,13 +844,21 @@ report_checks -path_delay min -corner fast -through $eco_pins >> $timing
 report_checks -path_delay min -corner fast -to [get_pins -of_objects [get_cells [plain [$freeze getName]]] -filter "direction == input"] >> $timing
 report_checks -path_delay min -corner fast -to [get_pins [plain [$head getName]]/SI] >> $timing
 report_checks -path_delay min -corner fast -to [get_pins $moved_name/SI] >> $timing
-
-# The spare flop's clock: its arrival against CONTROL's other bits.
-set clock_report $eco_out/eco_clock.rpt
-report_clock_latency -clock core_clk > $clock_report
-foreach flop [concat $control_flops [list $freeze]] {
-  report_checks -path_delay max -corner slow -to [get_pins [plain [$flop getName]]/D] -format full_clock_expanded >> $clock_report
+if {[get_pins -quiet $next_flop/SI] ne ""} {
+  report_checks -path_delay min -corner fast -to [get_pins $next_flop/SI] >> $timing
 }
+
+# The spare flop's clock: its arrival against CONTROL's other bits, before and after.
+set clock_report $eco_out/eco_clock.rpt
+write_report_to $clock_report [join [concat $clock_before [clock_figures after $control_gate]] "\n"]
+foreach flop [concat $control_flops [list $freeze]] {
+  report_checks -path_delay min -corner fast -to [get_pins [plain [$flop getName]]/D] -format full_clock_expanded >> $clock_report
+}
+
+set file [open $eco_out/registers.txt w]
+puts $file "# spare flops that hold an RTL register: instance, register"
+puts $file "[plain [$freeze getName]] u_csr.freeze"
+close $file
 
 set file [open $eco_out/spares_used.txt w]
 puts $file "# spares that the ECO connected, one instance a line"
