@@ -158,7 +158,7 @@ mutants:
 # Each step runs even when an earlier one fails; the last line counts them.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
 	bench-random-start final-random-start final-random-start-fault signoff-run \
-	eco-src eco-synth eco eco-gds-check eco-eq-final eco-route-gate eco-hold-count eco-checks eco-checks-faults \
+	eco-src eco-synth eco eco-gds-check eco-eq-final eco-flow-check eco-route-gate eco-hold-count eco-checks eco-checks-faults \
 	eco-bench-random-start eco-bench-random-start-fault eco-signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
@@ -213,7 +213,7 @@ bench-random-start:
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
 CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	route-gate gds-check eq-final checks eco-bench eco-mutants eco-model-tests ci-eco eco-route-gate
+	route-gate gds-check eq-final checks eco-bench eco-mutants eco-model-tests ci-eco eco-flow-check eco-route-gate
 
 ci-bench: bench
 ci-mutants: mutants

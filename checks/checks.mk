@@ -11,7 +11,14 @@ CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT)/final.def
 CHECKS_FINAL_DB ?= $(CHECKS_LAYOUT)/final.odb
 CHECKS_SPEF ?= $(wildcard $(CHECKS_LAYOUT)/final.spef)
 CHECKS_PYTHON = $(or $(PYTHON),python3)
-CHECKS_ENV = FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) PLATFORM_DIR=$(or $(FLOW_PLATFORM),build/platform)
+
+# USED SPARES
+# An ECO's list of the spares it used. Every check and fault set reads it as $SPARES_USED and takes a
+# listed spare as a functional cell. Empty for a layout without an ECO.
+CHECKS_SPARES_USED ?=
+
+CHECKS_ENV = FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) PLATFORM_DIR=$(or $(FLOW_PLATFORM),build/platform) \
+	SPARES_USED=$(CHECKS_SPARES_USED)
 CHECKS_SIM = $(call SIM_GATE_RUN,{top},{files})
 
 # NETLIST FROM A DATABASE
@@ -51,7 +58,7 @@ check-clocks-table:
 	    || { tail -5 $(CHECKS_DIR)/clock_arrival.log; exit 1; }
 
 check-clocks: check-clocks-table
-	$(CHECKS_PYTHON) checks/clock_check.py $(CHECKS_DIR)/clock_arrival.txt
+	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/clock_check.py $(CHECKS_DIR)/clock_arrival.txt
 
 # FAULTS
 # Each check is run on edited copies of its input and must fail there, and pass on the input itself.
@@ -68,7 +75,8 @@ check-layout-faults:
 	    --final $(CHECKS_FINAL_DEF) --floorplan $(CHECKS_FLOORPLAN_DEF)
 
 check-clocks-faults: check-clocks-table
-	$(CHECKS_PYTHON) checks/checks_faults.py clocks --work $(CHECKS_DIR) --table $(CHECKS_DIR)/clock_arrival.txt
+	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/checks_faults.py clocks --work $(CHECKS_DIR) \
+	    --table $(CHECKS_DIR)/clock_arrival.txt
 
 # TARGETS
 # Each step runs even when an earlier one fails, and the last line counts them.
@@ -93,11 +101,14 @@ checks checks-faults:
 # CHECKS_SPARE_SETTINGS points the check at a copy of the settings.
 CHECKS_SPARE_SETTINGS ?= flow/settings.tcl
 
+CHECKS_SPARES_USED_ARG = $(if $(CHECKS_SPARES_USED),--used $(CHECKS_SPARES_USED))
+
 check-spares:
-	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/spare_check.py --def $(CHECKS_FINAL_DEF) --settings $(CHECKS_SPARE_SETTINGS)
+	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/spare_check.py --def $(CHECKS_FINAL_DEF) --settings $(CHECKS_SPARE_SETTINGS) \
+	    $(CHECKS_SPARES_USED_ARG)
 
 check-spares-faults:
 	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/spare_faults.py --def $(CHECKS_FINAL_DEF) \
-	    --settings $(CHECKS_SPARE_SETTINGS) --work $(CHECKS_DIR)
+	    --settings $(CHECKS_SPARE_SETTINGS) --work $(CHECKS_DIR) $(CHECKS_SPARES_USED_ARG)
 
 .PHONY: check-spares check-spares-faults

@@ -12,16 +12,19 @@ from clock_check import PLAN, read_limits
 from floorplan_faults import broken_chain as def_broken_chain
 from floorplan_faults import fewer_cells
 from floorplan_faults import functional_flop_as_spare as def_functional_flop_as_spare
+from floorplan_faults import listed_flop_on_ties as def_listed_flop_on_ties
 from floorplan_faults import renamed_spare as def_renamed_spare
 from netlist import Netlist
-from spares import PREFIX, has_prefix, unspared
+from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def run(script, arguments):
+def run(script, arguments, used=None):
+    """Runs a check, with $SPARES_USED set to another list where used is given."""
+    environment = dict(os.environ, **({USED_VARIABLE: used} if used else {}))
     result = subprocess.run([sys.executable, os.path.join(HERE, script), *arguments],
-                            capture_output=True, text=True, check=False)
+                            capture_output=True, text=True, check=False, env=environment)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -115,8 +118,11 @@ def netlist_functional_flop_as_spare(path, text):
 
 
 def netlist_renamed_spare(text):
-    """A spare flop under a name without the spare prefix, or one added so where the netlist has none."""
-    match = re.search(r"^ (SDF\S+) (spare_\S+) \(", text, re.M)
+    """A spare flop under a name without the spare prefix, or one added so where the netlist has none.
+
+    A spare that the used-spares list names is functional and is not taken."""
+    match = next((match for match in re.finditer(r"^ (SDF\S+) (spare_\S+) \(", text, re.M)
+                  if match.group(2) not in used()), None)
     if match:
         name = unspared(match.group(2))
         return text[:match.start(2)] + name + text[match.end(2):], f"{match.group(2)} renamed {name}"
@@ -124,6 +130,31 @@ def netlist_renamed_spare(text):
     text = add_cells(text, ["west_0_tie_0_net"], ["TIELOx1_ASAP7_75t_L west_0_tie_0 (.L(west_0_tie_0_net))",
                                                   f"SDFHx1_ASAP7_75t_L west_0_SDFHx1_0 ({pins})"])
     return text, "no spare flop in the netlist, west_0_SDFHx1_0 added with its inputs on a tie"
+
+
+def listed_flop(flops):
+    """The first of the input's flops that the used-spares list names."""
+    found = sorted(used() & set(flops))
+    if not found:
+        raise RuntimeError(f"the used-spares list names no flop of the input ({len(used())} names)")
+    return found[0]
+
+
+def netlist_listed_flop_on_ties(path, text):
+    """The listed spare flop goes back on a tie: the chain steps over it, and its SI and SE are tied."""
+    netlist = Netlist(path, "frc")
+    flop = listed_flop(name for name, (master, _pins) in netlist.instances.items() if master.startswith("SDF"))
+    output = netlist.net(netlist.instances[flop][1]["QN"][0])
+    following = [(name, pin) for name, (master, pins) in netlist.instances.items()
+                 for pin, nets in pins.items() if len(nets) == 1 and netlist.net(nets[0]) == output
+                 and (pin == "SI" and master.startswith("SDF") or pin == "D" and master.startswith(("DHL", "DLL")))]
+    if not following:
+        raise RuntimeError(f"the QN of {flop} feeds no SI or latch directly")
+    scan_input = pin_text(text, flop, "SI")
+    for name, pin in following:
+        text = set_pin(text, name, pin, scan_input)
+    text = set_pin(set_pin(text, flop, "SI", "fault_tie_net"), flop, "SE", "fault_tie_net")
+    return add_cells(text, ["fault_tie_net"], ["TIELOx1_ASAP7_75t_L fault_tie (.L(fault_tie_net))"]), flop
 
 
 def chain_members(chain_file):
@@ -178,22 +209,35 @@ def scan_faults(args, folder):
     short = "".join(re.sub(r" \S+\n$", "\n", line, count=1) if line.startswith("chain 7 ") else line
                     for line in lines)
 
+    edits = [("broken_chain", broken, ".v"), ("scan_enable_dropped", no_enable, ".v"),
+             ("chain_file_short", short, ".txt"), ("functional_flop_as_spare", as_spare, ".v"),
+             ("spare_renamed", renamed, ".v")]
+
+    # The listed spare flop is functional, so each of these copies of the ECO's layout must fail.
+    if used():
+        on_ties, listed = netlist_listed_flop_on_ties(args.netlist, netlist)
+        enable_tied = set_pin(netlist, listed, "SE", "1'b0")
+        kept = [[word for word in line.split() if word.replace("\\", "") != listed] for line in lines]
+        if sum(map(len, kept)) == sum(len(line.split()) for line in lines):
+            raise RuntimeError(f"the chain file does not hold {listed}")
+        unlisted_file = "".join(" ".join(words) + "\n" for words in kept if words)
+        edits += [("listed_flop_on_ties", on_ties, ".v"), ("listed_enable_tied", enable_tied, ".v"),
+                  ("listed_out_of_chain_file", unlisted_file, ".txt")]
+
     files = {}
-    for label, text, suffix in (("broken_chain", broken, ".v"), ("scan_enable_dropped", no_enable, ".v"),
-                                ("chain_file_short", short, ".txt"), ("functional_flop_as_spare", as_spare, ".v"),
-                                ("spare_renamed", renamed, ".v")):
+    for label, text, suffix in edits:
         files[label] = os.path.join(folder, label + suffix)
         with open(files[label], "w") as handle:
             handle.write(text)
 
-    def check(label, netlist_path, chains_path):
+    def check(label, netlist_path, chains_path, listing=None):
         work = os.path.join(folder, "work_" + label)
         return run("scan_check.py", ["--netlist", netlist_path, "--chains", chains_path, "--work", work,
                                      "--simulator", args.simulator.replace("{top}", "scan_tb"),
-                                     "--settings", args.settings])
+                                     "--settings", args.settings], listing)
 
     good = check("good", args.netlist, args.chains)
-    return good, [
+    results = [
         ("broken_chain", "scan_trace", check("broken_chain", files["broken_chain"], args.chains)),
         ("scan_enable_dropped", "scan_shift_in_phase",
          check("scan_enable_dropped", files["scan_enable_dropped"], args.chains)),
@@ -205,6 +249,21 @@ def scan_faults(args, folder):
          None, r"scan flops in no chain, such as (?!spare_)"),
         ("missing_netlist", "run", check("missing_netlist", os.path.join(folder, "missing.v"), args.chains)),
     ]
+    if used():
+        results += [
+            (f"listed_flop_on_ties ({listed} out of its chain, SI and SE tied, still listed)", "scan_trace",
+             check("listed_flop_on_ties", files["listed_flop_on_ties"], args.chains), None,
+             rf"scan flops in no chain, such as {re.escape(listed)}(;|$)"),
+            (f"listed_enable_tied ({listed} with SE tied low)", "scan_shift_in_phase",
+             check("listed_enable_tied", files["listed_enable_tied"], args.chains)),
+            (f"listed_out_of_chain_file ({listed} left out of the chain file)", "scan_chain_file",
+             check("listed_out_of_chain_file", args.netlist, files["listed_out_of_chain_file"])),
+            ("list_missing", "run", check("list_missing", args.netlist, args.chains, os.path.join(folder, "missing.txt")),
+             None, r"No such file"),
+        ]
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
+    return good, results
 
 
 def reset_faults(args, folder):
@@ -278,10 +337,15 @@ def layout_faults(args, folder):
              ("spare_renamed", "scan_balance", "final", def_renamed_spare)]
     reasons = {"functional_flop_as_spare": r"scan flops in no chain, such as (?!spare_)",
                "spare_renamed": r"scan flops in no chain, such as (?!spare_)"}
+    if used():
+        edits.append(("listed_flop_on_ties", "scan_balance", "final", def_listed_flop_on_ties))
+        reasons["listed_flop_on_ties"] = r"scan flops in no chain, such as spare_"
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
 
-    def check(final_path, floorplan_path):
+    def check(final_path, floorplan_path, listing=None):
         return run("layout_check.py", ["--final", final_path, "--floorplan", floorplan_path,
-                                       "--settings", args.settings])
+                                       "--settings", args.settings], listing)
 
     good = check(args.final, args.floorplan)
     results = []
@@ -296,6 +360,9 @@ def layout_faults(args, folder):
                         reasons.get(label)))
         os.remove(path)
     results.append(("missing_final_def", "run", check(os.path.join(folder, "missing.def"), args.floorplan)))
+    if used():
+        results.append(("list_missing", "run", check(args.final, args.floorplan, os.path.join(folder, "missing.txt")),
+                        None, r"No such file"))
     return good, results
 
 
@@ -343,7 +410,8 @@ def clock_faults(args, folder):
     functional = min((PREFIX not in words[5], words[5]) for words in core_flops if not has_prefix(words[5]))[1]
     unclocked = [f"none flop - INF -INF {functional}" if line.split()[5:6] == [functional] else line
                  for line in lines]
-    spare = next((words for words in rows(lines) if has_prefix(words[5])), None)
+    spare = next((words for words in rows(lines)
+                  if has_prefix(words[5]) and words[5].rpartition("/")[0] not in used()), None)
     if spare:
         renamed = [" ".join(words[:5] + [unspared(words[5])]) if words == spare else line
                    for line, words in ((line, line.split()) for line in lines)]
@@ -369,6 +437,16 @@ def clock_faults(args, folder):
         (f"spare_renamed ({renamed_note})", args.table, renamed, "clocked", r"such as (?!spare_)\S+$"),
     ]
 
+    # The listed spare flop's clock pin written as on a tie, as it was before the ECO.
+    if used():
+        listed = listed_flop(words[5].rpartition("/")[0] for words in rows(lines) if words[1] == "flop")
+        cut = [f"none flop - INF -INF {listed}/CLK" if line.split()[5:6] == [f"{listed}/CLK"] else line
+               for line in lines]
+        edits.append((f"listed_flop_unclocked ({listed})", args.table, cut, "clocked",
+                      rf"such as {re.escape(listed)}/CLK$"))
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
+
     good = run("clock_check.py", [args.table])
     results = []
     for label, good_path, text_lines, item, *reason in edits:
@@ -381,6 +459,9 @@ def clock_faults(args, folder):
         else:
             results.append((f"{label} (from the balanced copy)", item, bad, run("clock_check.py", [good_path])))
     results.append(("missing_table", "run", run("clock_check.py", [os.path.join(folder, "missing.txt")])))
+    if used():
+        results.append(("list_missing", "run", run("clock_check.py", [args.table], os.path.join(folder, "missing.txt")),
+                        None, r"No such file"))
     return good, results
 
 

@@ -7,7 +7,7 @@ import re
 import sys
 from statistics import mean
 
-from spares import is_spare
+from spares import is_spare, used_note
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PLAN = os.path.join(os.path.dirname(HERE), "doc", "plan.rst")
@@ -45,8 +45,14 @@ def read_limits(path):
     )
 
 
+def instance_of(pin):
+    return pin.rpartition("/")[0] or pin
+
+
 def read_table(path):
-    """The table's rows, and apart from them the clock pins of spare flops, whose clock is tied."""
+    """The table's rows, and apart from them the clock pins of spare flops, whose clock is tied.
+
+    A spare that the used-spares list names is a functional register and stays among the rows."""
     rows = []
     spares = []
     ended = None
@@ -61,7 +67,7 @@ def read_table(path):
             if len(words) != 6 or words[1] not in KINDS or words[2] not in SIDES:
                 raise ValueError(f"{path}:{number}: unreadable line")
             clock, kind, side, early, late, pin = words
-            if is_spare(pin):
+            if is_spare(instance_of(pin)):
                 spares.append(pin)
                 continue
             if early == "-" or late == "-":
@@ -91,7 +97,7 @@ def main(argv=None):
         rows, spares = read_table(args.table)
         unclocked = [row["pin"] for row in rows if row["clock"] not in CLOCKS]
         item("clocked", not unclocked, f"{len(rows)} register and macro clock pins, each on one clock, "
-             f"{len(spares)} spare flops left out"
+             f"{len(spares)} spare flops left out{used_note(instance_of(row['pin']) for row in rows)}"
              if not unclocked else f"{len(unclocked)} pins on no or several clocks, such as {unclocked[0]}")
 
         # PER CLOCK

@@ -9,7 +9,7 @@ import sys
 from collections import Counter
 
 from defread import Def, Lef
-from spares import is_spare
+from spares import is_spare, used_note
 from strap_share import strap_share
 
 # TARGETS
@@ -343,8 +343,8 @@ def check_chains(report, settings, design, lef):
         faults.append(f"lengths {min(lengths or [0])} to {max(lengths or [0])}")
     report.item("chains", not faults,
                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches, "
-                f"{len(seen)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out" if not faults
-                else "; ".join(faults[:5]))
+                f"{len(seen)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out"
+                f"{used_note(master_of)}" if not faults else "; ".join(faults[:5]))
 
 
 def check_scan_enable(report, settings, design, lef):
@@ -385,7 +385,7 @@ def check_scan_enable(report, settings, design, lef):
         faults.append(f"a net of the tree drives {widest} pins, more than {fanout_limit}")
     report.item("scan_enable", not faults and bool(sinks),
                 f"{len(sinks)} SE pins reach {port} through buffers, at most {widest} on a net, "
-                f"{spares} spare flops left out"
+                f"{spares} spare flops left out{used_note(master_of)}"
                 if not faults else f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
 
 

@@ -10,11 +10,12 @@ import sys
 import tempfile
 
 from defread import unescape
-from spares import PREFIX, has_prefix, unspared
+from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 NET_PINS = re.compile(r"^ *- (\S+)((?:\s+\( \S+ \S+ \))*)", re.M)
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+LATCH = re.compile(r"^D[HL]Lx")
 
 
 def component_line(text, pattern):
@@ -198,9 +199,11 @@ def functional_flop_without_scan(text):
 
 @functools.lru_cache(maxsize=1)
 def renamed_spare(text):
-    """A spare flop under a name without the spare prefix, or one added so where the layout has none."""
+    """A spare flop under a name without the spare prefix, or one added so where the layout has none.
+
+    A spare that the used-spares list names is functional and is not taken."""
     spare = next((name for name, (master, _, _) in components(text).items()
-                  if has_prefix(name) and SCAN_FLOP.match(master)), None)
+                  if has_prefix(name) and SCAN_FLOP.match(master) and unescape(name) not in used()), None)
     if spare:
         text = re.sub(rf"(?<=[-(] ){re.escape(spare)}(?= )", unspared(spare), text)
         return text, f"{spare} renamed {unspared(spare)}"
@@ -210,6 +213,34 @@ def renamed_spare(text):
     pins = " ".join(f"( west_0_SDFHx1_0 {pin} )" for pin in ("CLK", "D", "SE", "SI"))
     text = add_statements(text, "NETS", [f"- west_0_tie_0 ( west_0_tie_0 L ) {pins} + USE SIGNAL ;"])
     return text, "no spare flop in the layout, west_0_SDFHx1_0 added with its inputs on a tie"
+
+
+@functools.lru_cache(maxsize=1)
+def listed_flop_on_ties(text):
+    """The listed spare flop goes back on a tie: the chain steps over it, and its SI and SE are tied."""
+    placed = components(text)
+    flops = sorted(name for name, (master, _, _) in placed.items()
+                   if SCAN_FLOP.match(master) and unescape(name) in used())
+    if not flops:
+        raise RuntimeError(f"the used-spares list names no scan flop of the layout ({len(used())} names)")
+    flop = flops[0]
+    nets = net_pins(text)
+    pin_net = {(component, pin): net for net, pins in nets.items() for component, pin in pins}
+    scan_input, output = pin_net.get((flop, "SI")), pin_net.get((flop, "QN"))
+    if scan_input is None or output is None:
+        raise RuntimeError(f"{flop} has no SI or no QN net")
+    following = [(component, pin) for component, pin in nets[output] if component in placed and
+                 (pin == "SI" and SCAN_FLOP.match(placed[component][0]) or
+                  pin == "D" and LATCH.match(placed[component][0]))]
+    if not following:
+        raise RuntimeError(f"the QN of {flop} feeds no SI or latch directly")
+    text = move_pins(text, [(component, pin, scan_input) for component, pin in following]
+                     + [(flop, "SI", None), (flop, "SE", None)])
+    _master, x, y = placed[flop]
+    text = add_statements(text, "COMPONENTS", [f"- fault_tie TIELOx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;"])
+    text = add_statements(text, "NETS",
+                          [f"- fault_tie_net ( fault_tie L ) ( {flop} SI ) ( {flop} SE ) + USE SIGNAL ;"])
+    return text, f"{unescape(flop)} out of its chain, SI and SE on fault_tie, still listed"
 
 
 def track_on_m8(text):
@@ -245,11 +276,19 @@ MUTANTS = [
     ("strap_share_M7", "placed", wide_straps("M7")),
 ]
 
+# The listed spare flop is functional, so the checks must fail when it is back on its ties. These are
+# made only where a used-spares list is given.
+LISTED_MUTANTS = [
+    ("chains", "placed", listed_flop_on_ties, r"scan flops in no chain, such as spare_"),
+    ("scan_enable", "placed", listed_flop_on_ties, r"such as spare_\S+/SE comes from fault_tie "),
+]
 
-def run_check(placed, floorplan, settings):
+
+def run_check(placed, floorplan, settings, listing=None):
+    environment = dict(os.environ, **({USED_VARIABLE: listing} if listing else {}))
     result = subprocess.run([sys.executable, os.path.join(HERE, "floorplan_check.py"), "--placed", placed,
                              "--floorplan", floorplan, "--settings", settings],
-                            capture_output=True, text=True, check=False)
+                            capture_output=True, text=True, check=False, env=environment)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -265,7 +304,10 @@ def main(argv=None):
         floorplan_text = handle.read()
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for check, target, edit, *reason in MUTANTS:
+        mutants = MUTANTS + (LISTED_MUTANTS if used() else [])
+        if not used():
+            print("INFO no used-spares list ($SPARES_USED unset), so its mutants are not made")
+        for check, target, edit, *reason in mutants:
             placed, floorplan = args.placed, args.floorplan
             try:
                 path = os.path.join(folder, f"{check}_{edit.__name__}.def")
@@ -303,6 +345,14 @@ def main(argv=None):
         print(f"{'PASS' if caught else 'FAIL'} mutant_missing_file: exit {code}")
         passed += caught
         failed += not caught
+        if used():
+            code, output = run_check(args.placed, args.floorplan, args.settings, os.path.join(folder, "missing.txt"))
+            failed_line = re.search(r"^FAIL run: .*No such file.*$", output, re.M)
+            caught = code == 1 and failed_line is not None
+            print(f"{'PASS' if caught else 'FAIL'} mutant_list_missing: "
+                  f"{failed_line.group(0) if failed_line else f'exit {code}'}")
+            passed += caught
+            failed += not caught
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

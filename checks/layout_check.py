@@ -9,6 +9,7 @@ import sys
 
 from defread import Def, Lef
 from scan_check import Design, Fail, spare_flops, trace_chains
+from spares import used_note
 from strap_share import strap_share
 
 # TARGETS
@@ -130,7 +131,8 @@ def main(argv=None):
             faults.append(f"lengths {min(lengths)} to {max(lengths)}")
         item("scan_balance", not faults and bool(lengths),
              f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches, "
-             f"{len(spare_flops(design))} spare flops left out, traced in {os.path.basename(args.final)}"
+             f"{len(spare_flops(design))} spare flops left out{used_note(design.master)}, "
+             f"traced in {os.path.basename(args.final)}"
              if not faults and lengths else "; ".join(faults[:4]))
     except Exception as error:  # a check that cannot run fails
         item("run", False, f"{type(error).__name__}: {error}")

@@ -15,7 +15,7 @@ from concurrent.futures import ThreadPoolExecutor
 from cell_models import write_models
 from checks_faults import drop_pin, netlist_renamed_spare, set_pin
 from netlist import Netlist
-from spares import PREFIX, has_prefix, is_spare
+from spares import PREFIX, USED_VARIABLE, has_prefix, is_spare, used, used_note
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(HERE)
@@ -65,8 +65,8 @@ def read_netlist(path):
                  for name, (master, _pins) in netlist.instances.items())
     if not flops:
         problems.append("no flops")
-    detail = (f"{len(netlist.instances)} cells, {len(flops)} flops and latches, {spares} spare flops left out, "
-              f"scan_en and {len(scan_in)} scan chain ports, no tap or fill cells")
+    detail = (f"{len(netlist.instances)} cells, {len(flops)} flops and latches, {spares} spare flops left out"
+              f"{used_note(netlist.instances)}, scan_en and {len(scan_in)} scan chain ports, no tap or fill cells")
     return netlist, flops, problems, detail
 
 
@@ -159,22 +159,39 @@ def cut_reset(path, prefix):
 
 
 # SPARE TREATMENT
+def open_output(text, netlist, flop):
+    for pin in ("QN", "Q"):
+        if pin in netlist.instances[flop][1]:
+            text = drop_pin(text, flop, pin)
+    return text
+
+
 def spare_faults(args, netlist):
     """Copies in which a functional flop's output is left open, as a spare's is, and in which a spare flop is
-    renamed. The check must refuse both before any simulation."""
+    renamed. The check must refuse both before any simulation.
+
+    Where a used-spares list is given, the listed spare flop with its output left open must be refused
+    as well, since the check reads it as a functional flop, and a missing list must fail the run."""
     with open(args.netlist) as handle:
         text = handle.read()
     flop = min((PREFIX not in name, name) for name, (master, pins) in netlist.instances.items()
                if SEQUENTIAL.match(master) and not has_prefix(name) and (pins.get("QN") or pins.get("Q")))[1]
-    open_output = text
-    for pin in ("QN", "Q"):
-        if pin in netlist.instances[flop][1]:
-            open_output = drop_pin(open_output, flop, pin)
     renamed, note = netlist_renamed_spare(text)
+    faults = [("open_output", open_output(text, netlist, flop), f"{flop} with its output left open",
+               rf"{re.escape(flop)} has no Q or QN connection", None),
+              ("spare_renamed", renamed, note, r"(?!spare_)\S+ has no Q or QN connection", None)]
+    if used():
+        listed = sorted(name for name in used()
+                        if SEQUENTIAL.match(netlist.instances.get(name, ("", {}))[0]))
+        if not listed:
+            raise Fail(f"the used-spares list names no flop of the netlist ({len(used())} names)")
+        faults += [("listed_open_output", open_output(text, netlist, listed[0]),
+                    f"{listed[0]} with its output left open, still listed",
+                    rf"{re.escape(listed[0])} has no Q or QN connection", None),
+                   ("list_missing", text, "the used-spares list missing", r".*No such file.*",
+                    os.path.join(args.work, "missing.txt"))]
     results = []
-    for label, edited, detail, reason in (
-            ("open_output", open_output, f"{flop} with its output left open", re.escape(flop)),
-            ("spare_renamed", renamed, note, r"(?!spare_)\S+")):
+    for label, edited, detail, reason, listing in faults:
         folder = os.path.join(args.work, f"fault_{label}")
         os.makedirs(folder, exist_ok=True)
         path = os.path.join(folder, "netlist.v")
@@ -184,8 +201,9 @@ def spare_faults(args, netlist):
                    "--simulator", args.simulator, "--random-start", args.random_start, "--tests", args.tests[0],
                    "--seeds", str(args.seeds[0]), "--jobs", "1", "--work", folder, "--kit", args.kit,
                    "--timeout", str(args.timeout)]
-        result = subprocess.run(command, capture_output=True, text=True, check=False)
-        refused = re.search(rf"^FAIL run: {reason} has no Q or QN connection$", result.stdout, re.M)
+        environment = dict(os.environ, **({USED_VARIABLE: listing} if listing else {}))
+        result = subprocess.run(command, capture_output=True, text=True, check=False, env=environment)
+        refused = re.search(rf"^FAIL run: {reason}$", result.stdout, re.M)
         if refused and result.returncode == 1:
             results.append((f"fault_{label}", True, f"{refused.group(0)} ({detail})"))
         else:

@@ -15,7 +15,7 @@ from cell_models import write_models
 from defread import Lef
 from floorplan_check import read_settings
 from netlist import Netlist
-from spares import is_spare
+from spares import is_spare, used_note
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(HERE)
@@ -133,7 +133,7 @@ def spare_flops(design):
 def trace_chains(design, settings):
     """Per chain: the elements from scan_in to scan_out and the inversions after the last.
 
-    Spare flops belong to no chain and are left out by name."""
+    Spare flops belong to no chain and are left out by name, unless the used-spares list names them."""
     chains = int(settings["scan_chains"])
     in_port, out_port = settings["scan_in_port"], settings["scan_out_port"]
     chain_list, faults = [], []
@@ -367,7 +367,8 @@ def main(argv=None):
         chains, faults = trace_chains(design, settings)
         item("scan_trace", not faults,
              f"{len(chains)} chains traced from {settings['scan_in_port']} to {settings['scan_out_port']}, "
-             f"{len(spare_flops(design))} spare flops left out" if not faults else "; ".join(faults[:4]))
+             f"{len(spare_flops(design))} spare flops left out{used_note(design.master)}" if not faults
+             else "; ".join(faults[:4]))
         if faults:
             raise Fail("the chains cannot be simulated")
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare-cell islands of a placed or final layout to their recipe, reach, area and ties."""
+"""Holds the spare-cell islands of a placed or final layout to their recipe, reach, area and ties, and the
+spares that an ECO lists as used to their new connections."""
 
 import argparse
 import os
@@ -10,6 +11,7 @@ from collections import Counter, defaultdict
 
 from defread import Def, Lef
 from floorplan_check import Report, box, read_settings
+from spares import read_used
 
 SPARE_SETTINGS = ["spare_recipe", "spare_reach", "spare_area_share", "tap_master", "filler_masters"]
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_(\w+?)_(\d+)$")
@@ -327,12 +329,13 @@ def tie_outputs(layout, parsed):
     return driven
 
 
-def check_ties(report, layout, parsed):
+def check_ties(report, layout, parsed, listed):
     driven = tie_outputs(layout, parsed)
     gates = sorted(name for name, entry in parsed.items() if entry[2] != "tie")
     spare_inputs = {(name, pin) for name in gates for pin in layout.pins(name, "INPUT")}
+    tied_inputs = {(name, pin) for name, pin in spare_inputs if name not in listed}
     faults = []
-    for name, pin in sorted(spare_inputs):
+    for name, pin in sorted(tied_inputs):
         net = layout.pin_net.get((name, pin))
         if net is None:
             faults.append(f"{name}/{pin} is open")
@@ -345,14 +348,16 @@ def check_ties(report, layout, parsed):
             faults.append(f"tie net {net} also reaches {component}/{pin}")
     unused = sum(1 for name, entry in parsed.items() if entry[2] == "tie" and name not in driven.values())
     notes = [f"{unused} ties unused"] if unused else []
-    report.item("ties", not faults and bool(spare_inputs),
-                f"{len(spare_inputs)} spare inputs on {len(driven)} tie nets, which reach spare inputs only"
+    if listed:
+        notes.append(f"{len(spare_inputs) - len(tied_inputs)} inputs of listed spares left to the used item")
+    report.item("ties", not faults and bool(tied_inputs),
+                f"{len(tied_inputs)} spare inputs on {len(driven)} tie nets, which reach spare inputs only"
                 + "".join(f", {note}" for note in notes) if not faults
                 else f"{len(faults)} faults, such as {'; '.join(faults[:4])}")
 
 
-def check_outputs(report, layout, parsed):
-    gates = sorted(name for name, entry in parsed.items() if entry[2] != "tie")
+def check_outputs(report, layout, parsed, listed):
+    gates = sorted(name for name, entry in parsed.items() if entry[2] != "tie" and name not in listed)
     faults = []
     outputs = 0
     for name in gates:
@@ -366,8 +371,50 @@ def check_outputs(report, layout, parsed):
             if others:
                 faults.append(f"{name}/{pin} drives {net} to {', '.join(others[:2])}")
     report.item("outputs", not faults and outputs > 0,
-                f"{outputs} spare outputs drive nothing" if not faults
-                else f"{len(faults)} loaded, such as {'; '.join(faults[:3])}")
+                f"{outputs} spare outputs drive nothing{', listed spares left to the used item' if listed else ''}"
+                if not faults else f"{len(faults)} loaded, such as {'; '.join(faults[:3])}")
+
+
+# USED SPARES
+# A listed spare must do work: its output reaches a functional input or a port, and at least one
+# input has left its tie. Tied inputs may stay, as on an OR4 used as an OR2.
+
+def check_used(report, layout, parsed, listed):
+    driven = tie_outputs(layout, parsed)
+    spares = set(layout.spares)
+    faults = []
+    kept = 0
+    for name in sorted(listed):
+        if name not in spares:
+            faults.append(f"{name} is not a spare instance of the layout")
+            continue
+        if name not in parsed or parsed[name][2] == "tie":
+            faults.append(f"{name} is not a spare gate")
+            continue
+        loads = []
+        for pin in layout.pins(name, "OUTPUT"):
+            net = layout.pin_net.get((name, pin))
+            for component, other in layout.net_pins.get(net, []) if net else []:
+                if component == "PIN":
+                    loads.append(f"port {other}")
+                elif component != name and (component in listed or component not in spares) and \
+                        layout.lef.macros[layout.master(component)]["pins"].get(other) == "INPUT":
+                    loads.append(f"{component}/{other}")
+        if not loads:
+            faults.append(f"{name} drives no functional pin")
+        inputs = [(pin, layout.pin_net.get((name, pin))) for pin in layout.pins(name, "INPUT")]
+        open_inputs = [pin for pin, net in inputs if net is None]
+        if open_inputs:
+            faults.append(f"{name}/{open_inputs[0]} is open")
+        if not any(net is not None and net not in driven for _pin, net in inputs):
+            faults.append(f"{name} has every input on its tie")
+        kept += sum(net in driven for _pin, net in inputs)
+    if not listed:
+        faults.append("the list names no spare")
+    report.item("used", not faults,
+                f"{len(listed)} listed spares each drive a functional pin and have an input off its tie, "
+                f"{kept} of their inputs still on a tie" if not faults
+                else f"{len(faults)} faults, such as {'; '.join(faults[:4])}")
 
 
 def near_counters(layout, parsed):
@@ -415,9 +462,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", metavar="FILE", help="the ECO's list of used spares, one instance name a line")
     args = parser.parse_args(argv)
     report = Report()
     try:
+        listed = read_used(args.used) if args.used else set()
         settings = read_settings(args.settings)
         settings.update(read_spare_settings(args.settings))
         lef = Lef(settings["cell_lefs"].split() + settings["macro_lefs"].split())
@@ -428,8 +477,10 @@ def main(argv=None):
         parsed = check_islands(report, layout, settings)
         check_reach(report, layout, settings, parsed)
         check_area(report, layout, settings)
-        check_ties(report, layout, parsed)
-        check_outputs(report, layout, parsed)
+        check_ties(report, layout, parsed, listed)
+        check_outputs(report, layout, parsed, listed)
+        if args.used:
+            check_used(report, layout, parsed, listed)
         near_counters(layout, parsed)
     except Exception as error:  # a check that cannot run fails
         report.item("run", False, f"{type(error).__name__}: {error}")

@@ -7,13 +7,20 @@ give what the chip team needs to place, supply, clock and time it. The
 behaviour at the ports is in the Hoarfrost-FRC interface note and the
 structure in the Hoarfrost-FRC plan.
 
-Release 1.3 is a new layout of the block from RTL that carries release 1.2's
-register change, with 41 islands of spare cells for a later metal-only fix.
-For the chip team nothing changes at the pins or in the registers: the
-outline, the pins, the power grid, the memory places and the clock structure
-are release 1.1's, the abstract's pins equal release 1.2's, and the register
-map is release 1.2's. Figures come from the release run of release 1.3 (r22)
-unless another run is named.
+Release 1.4 is release 1.3's layout changed in metal alone. It adds a freeze
+of the counters as CONTROL bit 2, and INFO reads REVISION 2 (see Registers).
+The change is wired from spare cells that release 1.3 already holds. No cell
+is added, removed, moved or resized, so every base layer is release 1.3's, and
+so are the pins, the outline, the power grid, the memory places and the clock
+tree. Only the wiring on M1 to M5 changes. Release 1.3's pins are release
+1.2's, and its outline, grid, memory places and clock structure release
+1.1's.
+
+Figures marked [to fill] come from the run of release 1.4's ECO and are
+entered once it has run. Unmarked figures come from the release run of release
+1.3 (r22) unless another run is named. They are given either as release 1.3's
+for comparison or for what the ECO does not change, such as the outline, the
+pins and the grid.
 
 Outline and metal
 -----------------
@@ -51,14 +58,17 @@ ports                                               edge    span (um)           
 ``scan_in[15:0]``, ``scan_out[15:0]``               south   x 42 to 227          M5
 ==================================================  ======  ===================  ==========
 
-Release 1.3's abstract has release 1.2's pins exactly, and release 1.2's had
-release 1.1's. The layout's pin stage places every signal pin from a table
+Release 1.4 keeps release 1.3's pins, and its sign-off holds the ports, the
+pins and their order to release 1.3's layout. Release 1.3's abstract has
+release 1.2's pins exactly, and release 1.2's had release 1.1's. The layout's
+pin stage places every signal pin from a table
 made from release 1.2's abstract (``flow/pins_release12.txt``), because the
 pin placer orders the pins anew for a new netlist. ``make lef-pins``
 (``checks/lef_pins.py``) compares the 911 pins of the abstract (909 signal
-pins, VDD and VSS) by name, direction, use and shape with that table, and in
-the build of r22 none differs. A chip
-placed with release 1.1 or 1.2 therefore needs no change at the pins.
+pins, VDD and VSS) by name, direction, use and shape with that table. None
+differs in the build of r22. On release 1.4's abstract the check reports
+[to fill]. A chip placed with release 1.1, 1.2 or 1.3 needs no change at the
+pins.
 
 Spare cells
 -----------
@@ -70,14 +80,22 @@ cells (two INVx2, a BUFx4, two NAND2x1, four NOR2x1, an AND4x1, an AND5x1, an
 OR4x1, four AO21x1, an OA21x2, an AO22x1, an XOR2x1 and an SDFHx1) and four
 TIELOx1 that hold every input low. Instances are named
 ``spare_<region>_<island>_<kind>_<n>``, such as ``spare_bank4_2_NOR2x1_3``,
-and their tie nets ``spare_<region>_<island>_tied_<n>``. Their outputs are
-open, and the written netlists leave those pins out. They are FIXED and
-powered from the rails like any cell. The spare flops are on no clock tree
-and in no scan chain, so they change neither the chains nor the clock figures
-below. The spares take 96.8 um2 and add 984 cells to the netlist. A chip
-flow must keep them: they are dont_touch in the block's database, and a
-chip-level tool that removes cells without loads must be told to keep
-``spare_*``.
+and their tie nets ``spare_<region>_<island>_tied_<n>``. The outputs of an
+unused spare are open, and the written netlists leave those pins out. They are
+FIXED and powered from the rails like any cell. The spares take 96.8 um2 and
+add 984 cells to the netlist.
+
+Release 1.4 puts 17 spares of the two islands nearest the register block
+(``spare_west_0`` and ``spare_west_1``) to use, by the plan's count
+([to fill] from the run). They keep their ``spare_`` names. One of them, an
+SDFHx1, holds FREEZE. It is clocked by the control register's clock gate and
+sits in scan chain 2. The other spare flops are on no clock tree and in no
+scan chain.
+
+A chip flow must keep every spare. They are dont_touch in the block's
+database, and a chip-level tool that removes cells without loads must be told
+to keep ``spare_*``. A chip tool that skips cells by that name, for scan or
+clocks, must not skip the spares that release 1.4 uses.
 
 Clocks
 ------
@@ -89,12 +107,13 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  345.0 ps from the pin (``core_clk``) and 352.1 ps (``cfg_clk``) at SS in
-  the layout's own check of release 1.3 (r22), so a skew between the pins
-  appears one for one at the crossing registers. The trees are built anew in
-  release 1.3, so these arrivals differ from release 1.1's (336 and 330 ps).
-  The chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk``
-  at the pins, either way, at every corner.
+  [to fill] from the pin (``core_clk``) and [to fill] (``cfg_clk``) at SS in
+  the layout's own check of release 1.4, against 345.0 and 352.1 ps in
+  release 1.3 (r22). A skew between the pins therefore appears one for one at
+  the crossing registers. Release 1.4 keeps release 1.3's trees and adds one
+  sink, the FREEZE flop, on the control register's clock gate. The chip must
+  keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at the pins,
+  either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
 
 Resets
@@ -124,13 +143,14 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 1.35% with ideal sources at those points in r22 (1.22% in release
-  1.1), so the chip's grid down to the feed points may use the rest.
-- Power at the sustained workload is 69.7 mW at TT in r22 (about 100 mA
-  from 0.7 V; 69.1 mW in release 1.1). It includes 2 mW for each SRAM at
-  full rate (24 mW for the 12), which is an assumption in place of a memory power
-  model, and the memories' clock energy on the edges that their clock gates
-  pass. It leaves out glitch power.
+  drops [to fill] with ideal sources at those points in release 1.4 (1.35% in
+  release 1.3, r22), so the chip's grid down to the feed points may use the
+  rest.
+- Power at the sustained workload is [to fill] at TT in release 1.4, against
+  69.7 mW (about 100 mA from 0.7 V) in release 1.3 (r22). It includes 2 mW
+  for each SRAM at full rate (24 mW for the 12), which is an assumption in
+  place of a memory power model, and the memories' clock energy on the edges
+  that their clock gates pass. It leaves out glitch power.
 
 Scan
 ----
@@ -138,23 +158,45 @@ Scan
 - Full scan in 16 chains of 1,909 or 1,910 flip-flops, from
   ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
   both clocks, which must then carry the same clock at 200 MHz at most.
+- Release 1.4 changes two chains in metal. The FREEZE flop is cut into chain 2
+  right after CONTROL bit 1's flop, and chain 2's last flop moves to the head
+  of chain 6. Chains 2, 3 and 6 then hold 1,910 flops and the others 1,909,
+  30,547 in all. Test patterns made for release 1.3 do not fit release 1.4 and
+  must be generated again.
 - A chain that crosses between the two clock trees does so through a lockup
   latch (1 in all). The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
-  predicts every ``scan_out`` bit from the traced chains, and it passed on
-  release 1.3's layout in the build of r22. The chains are stitched anew in
-  release 1.3, so the order of flops in a chain differs from release 1.1's.
+  predicts every ``scan_out`` bit from the traced chains. It passed on
+  release 1.3's layout in the build of r22, and on release 1.4's [to fill].
+  The chains were stitched anew in release 1.3, so the order of flops in a
+  chain differs from release 1.1's.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
   so the block must not run functionally with ``scan_en`` high.
+
+Registers
+---------
+
+Release 1.4 adds FREEZE as CONTROL bit 2, with a reset value of 0. While it is
+1 the ten counters count nothing, so software can read a set of counters that
+describes one moment. Events in that time are not counted. A COUNTER_CLEAR
+write and a core reset still clear the counters, the core reset clears
+FREEZE, and a cfg reset alone leaves it as it is. CONTROL's three bits share
+byte 0, so software sets FREEZE by a read-modify-write that keeps the enables.
+A write of 0x00000004 alone would also disable both feeds. The rules and the
+timing of a FREEZE write against the counted events are in the interface note
+(Registers and Register access). No other register changes apart from INFO.
 
 Release identification
 ----------------------
 
 Software tells the register maps apart by the REVISION field of INFO (bits
-11:8), which reads 1 in releases 1.2 and 1.3 and 0 in release 1.1. INFO
-therefore reads 0x46520106 in releases 1.2 and 1.3 and 0x46520006 in release
-1.1 (interface note, Registers). Releases 1.2 and 1.3 behave the same at
-every port and register, so software cannot tell them apart, and need not.
+11:8), which reads 2 in release 1.4, 1 in releases 1.2 and 1.3 and 0 in
+release 1.1. INFO therefore reads 0x46520206 in release 1.4, 0x46520106 in
+releases 1.2 and 1.3 and 0x46520006 in release 1.1 (interface note,
+Registers). Software should use FREEZE only where REVISION reads 2, because
+bit 2 of CONTROL reads 0 and ignores writes in earlier releases. Releases 1.2
+and 1.3 behave the same at every port and register, so software cannot tell
+them apart, and need not.
 
 Timing budgets
 --------------
@@ -196,8 +238,8 @@ the extraction rules and the router's track, RC and layer settings without
 M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
 the block's GDS on a removed layer. All of them passed in release 1.1's release
-run (r16), and the layer check passed on release 1.3's GDS in the build of
-r22.
+run (r16). The layer check passed on release 1.3's GDS in the build of r22,
+and on release 1.4's GDS [to fill].
 
 Views
 -----
@@ -207,30 +249,31 @@ the layout flow first where it is out of date. Nothing it writes is committed. `
 reads every view back as the chip team would and compares it with the sign-off reports in
 ``build/signoff-full``, and ``make views-faults`` shows that check failing on edited copies.
 
-The figures in this section come from both targets in the build of the release run of release 1.3
-(r22), on the views of its layout and against its sign-off reports. Where a figure is compared with
-release 1.2's, it is r17's.
+For release 1.4 the views are made in the same way from the ECO's routed layout. The figures in
+this section are release 1.4's, from both targets on the views of that layout and against its
+sign-off reports, and those marked [to fill] are entered from that run. Where a figure is compared
+with release 1.3's, it is r22's.
 
-=========================================  ================================================  ==========================================
-file                                       contents                                          rests on
-=========================================  ================================================  ==========================================
-``frc.gds``                                merged layout on M1 to M7                         the layout's ``final.gds``, copied
-``frc.lef``                                abstract: die 299.376 x 200.88 um, 909 signal     routed database, ``write_abstract_lef
-                                           pins with layer and shape, VDD and VSS on M7,     -bloat_occupied_layers`` in the router
-                                           M1 to M7 obstructed over the whole die
-``frc.v``                                  routed netlist without taps, fill and decaps      routed database
-``frc_physical.v``                         routed netlist with every physical cell and the   routed database
-                                           supply connections
-``frc.spef``                               parasitics of the routed layout                   OpenROAD's extraction of ``final.def``
-                                                                                             with the kit's rules
-``frc_func_SS.sdc``, ``frc_func_FF.sdc``,  each mode's constraints at each corner as the     the mode's SDC read with the built tree
+==========================================  ================================================  ==========================================
+file                                        contents                                          rests on
+==========================================  ================================================  ==========================================
+``frc.gds``                                 merged layout on M1 to M7                         the layout's ``final.gds``, copied
+``frc.lef``                                 abstract: die 299.376 x 200.88 um, 909 signal     routed database, ``write_abstract_lef
+                                            pins with layer and shape, VDD and VSS on M7,     -bloat_occupied_layers`` in the router
+                                            M1 to M7 obstructed over the whole die
+``frc.v``                                   routed netlist without taps, fill and decaps      routed database
+``frc_physical.v``                          routed netlist with every physical cell and the   routed database
+                                            supply connections
+``frc.spef``                                parasitics of the routed layout                   OpenROAD's extraction of ``final.def``
+                                                                                              with the kit's rules
+``frc_func_SS.sdc``, ``frc_func_FF.sdc``,   each mode's constraints at each corner as the     the mode's SDC read with the built tree
 ``frc_shift_SS.sdc``, ``frc_shift_FF.sdc``  block reads them                                  in OpenROAD at that corner, then written
-                                                                                             out
-``frc_func_SS.lib``, ``frc_func_FF.lib``,  timing models, one cell ``frc`` each              routed database, SPEF and the mode's SDC
-``frc_shift_SS.lib``                                                                         without driving cells, one corner a session
-``lib/``                                   run-time copies of the kit's sequential           the kit's SS and FF libraries
-                                           libraries
-=========================================  ================================================  ==========================================
+                                                                                              out
+``frc_func_SS.lib``, ``frc_func_FF.lib``,   timing models, one cell ``frc`` each              routed database, SPEF and the mode's SDC
+``frc_shift_SS.lib``                                                                          without driving cells, one corner a session
+``lib/``                                    run-time copies of the kit's sequential           the kit's SS and FF libraries
+                                            libraries
+==========================================  ================================================  ==========================================
 
 Notes on the views:
 
@@ -255,10 +298,11 @@ Notes on the views:
   and so picked other registers.
 - The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
-  therefore an estimate. No figure of this section rests on one. Every port is registered next to
-  its pin, and no SRAM lies on the worst path of any port group at SS and FF in func, nor on the
-  worst hold paths of r22. The worst setup path inside the block starts at an SRAM's read data
-  (+29.9 ps in r22, +39.2 ps in release 1.2), which is such an estimate. Hold into the memories'
+  therefore an estimate. No figure of this section rests on one in release 1.3. Every port is
+  registered next to its pin, and no SRAM lies on the worst path of any port group at SS and FF in
+  func, nor on the worst hold paths of r22 (release 1.4: [to fill]). The worst setup path inside
+  the block starts at an SRAM's read data ([to fill] in release 1.4, +29.9 ps in release 1.3),
+  which is such an estimate. Hold into the memories'
   inputs rests on the same views: the flow pads every memory input under 12 ps on its own
   extraction, because sign-off read one such pin 7.4 ps lower (r21).
 
@@ -278,17 +322,18 @@ count from the reference register's arrival, so the top moves each budget by tha
   late arrival, which stands for the launching register's.
 
 =============  ==================================  ==================================
-clock, corner  release 1.3 (ps)                    release 1.2 (ps)
+clock, corner  release 1.4 (ps)                    release 1.3 (ps)
 =============  ==================================  ==================================
-core_clk, SS   input +57.8 and -55.2, output 51.2  input +57.5 and -77.2, output 50.0
-core_clk, FF   input +36.3 and -39.7, output 29.3  input +41.1 and -37.2, output 28.9
-cfg_clk, SS    input +38.7 and -24.0, output 47.0  input +35.3 and -20.5, output 40.8
-cfg_clk, FF    input +21.9 and -14.1, output 26.6  input +21.7 and -11.6, output 23.9
+core_clk, SS   [to fill]                           input +57.8 and -55.2, output 51.2
+core_clk, FF   [to fill]                           input +36.3 and -39.7, output 29.3
+cfg_clk, SS    [to fill]                           input +38.7 and -24.0, output 47.0
+cfg_clk, FF    [to fill]                           input +21.9 and -14.1, output 26.6
 =============  ==================================  ==================================
 
 The moves come from the top's SDC that the check writes (``top_func_SS.sdc`` and
-``top_func_FF.sdc`` under ``views/check``). They follow the new clock trees of release 1.3 and, at
-FF, the reference register that each corner's SDC now picks (see the notes above).
+``top_func_FF.sdc`` under ``views/check``). Release 1.4 keeps release 1.3's clock trees, with one
+sink added on the control register's clock gate, so its moves are expected to stay close to
+release 1.3's.
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
 figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
@@ -298,79 +343,79 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +32.1      +26.7       -5.5             30
-func SS   direct stream in        hold   +39.3      +44.5       +5.2             30
-func SS   consolidated stream in  setup  +44.7      +39.1       -5.7             30
-func SS   consolidated stream in  hold   +31.5      +43.1       +11.6            30
-func SS   result stream out       setup  +116.8     +110.3      -6.5             30
-func SS   result stream out       hold   +41.7      +50.5       +8.8             30
-func SS   AXI4-Lite               setup  +623.0     +617.6      -5.4             30
-func SS   AXI4-Lite               hold   +28.1      +34.4       +6.2             30
-func SS   scan                    setup  +207.6     +196.7      -11.0            30
-func SS   scan                    hold   +38.8      +47.7       +8.8             30
-func FF   direct stream in        setup  +253.9     +251.3      -2.6             30
-func FF   direct stream in        hold   +16.4      +20.0       +3.5             30
-func FF   consolidated stream in  setup  +263.9     +261.3      -2.6             30
-func FF   consolidated stream in  hold   +15.6      +18.5       +2.9             30
-func FF   result stream out       setup  +309.8     +305.3      -4.4             30
-func FF   result stream out       hold   +17.5      +22.3       +4.8             30
-func FF   AXI4-Lite               setup  +748.8     +746.1      -2.7             30
-func FF   AXI4-Lite               hold   +10.3      +13.3       +2.9             30
-func FF   scan                    setup  +313.6     +315.6      +2.0             30
-func FF   scan                    hold   +18.7      +20.3       +1.6             30
-shift SS  direct stream in        setup  +3483.1    +3477.7     -5.5             30
-shift SS  direct stream in        hold   +39.3      +44.5       +5.2             30
-shift SS  consolidated stream in  setup  +3495.7    +3490.1     -5.7             30
-shift SS  consolidated stream in  hold   +31.5      +43.1       +11.6            30
-shift SS  result stream out       setup  +3567.8    +3561.3     -6.5             30
-shift SS  result stream out       hold   +41.7      +50.5       +8.8             30
-shift SS  AXI4-Lite               setup  +3705.0    +3699.6     -5.4             30
-shift SS  AXI4-Lite               hold   +28.1      +34.4       +6.2             30
-shift SS  scan                    setup  +3708.6    +3697.7     -11.0            30
-shift SS  scan                    hold   +38.8      +47.7       +8.8             30
+func SS   direct stream in        setup  [to fill]  [to fill]   [to fill]        30
+func SS   direct stream in        hold   [to fill]  [to fill]   [to fill]        30
+func SS   consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
+func SS   consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
+func SS   result stream out       setup  [to fill]  [to fill]   [to fill]        30
+func SS   result stream out       hold   [to fill]  [to fill]   [to fill]        30
+func SS   AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
+func SS   AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
+func SS   scan                    setup  [to fill]  [to fill]   [to fill]        30
+func SS   scan                    hold   [to fill]  [to fill]   [to fill]        30
+func FF   direct stream in        setup  [to fill]  [to fill]   [to fill]        30
+func FF   direct stream in        hold   [to fill]  [to fill]   [to fill]        30
+func FF   consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
+func FF   consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
+func FF   result stream out       setup  [to fill]  [to fill]   [to fill]        30
+func FF   result stream out       hold   [to fill]  [to fill]   [to fill]        30
+func FF   AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
+func FF   AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
+func FF   scan                    setup  [to fill]  [to fill]   [to fill]        30
+func FF   scan                    hold   [to fill]  [to fill]   [to fill]        30
+shift SS  direct stream in        setup  [to fill]  [to fill]   [to fill]        30
+shift SS  direct stream in        hold   [to fill]  [to fill]   [to fill]        30
+shift SS  consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
+shift SS  consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
+shift SS  result stream out       setup  [to fill]  [to fill]   [to fill]        30
+shift SS  result stream out       hold   [to fill]  [to fill]   [to fill]        30
+shift SS  AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
+shift SS  AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
+shift SS  scan                    setup  [to fill]  [to fill]   [to fill]        30
+shift SS  scan                    hold   [to fill]  [to fill]   [to fill]        30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
-Every group is within the tolerance. Single ports are compared too. A port that is timed in one
-run and not in the other fails the check, and 148 single-port checks lie beyond 30 ps without
-failing it (198 in release 1.2). All of them are the 37 ``csr_*`` outputs at SS in func and shift,
-about 40 ps low in setup and 38 ps low in hold on the model, on its pessimistic side, as in
-releases 1.1 and 1.2. The outliers of release 1.2 at ``scan_in[3]`` and at 24 result and scan
-outputs are gone with the new trees. The cause has not been traced.
+In release 1.3 every group was within the tolerance (r22). Release 1.4: [to fill]. Single ports
+are compared too. A port that is timed in one run and not in the other fails the check. In release
+1.4, [to fill] single-port checks lie beyond 30 ps without failing it. In release 1.3 there were
+148, all of them the 37 ``csr_*`` outputs at SS in func and shift, about 40 ps low in setup and
+38 ps low in hold on the model, on its pessimistic side, as in releases 1.1 and 1.2. The cause has
+not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and each corner's written SDC, loaded into OpenSTA with the kit's libraries
-and the run-time copies, give the slacks of the sign-off run (r22's reports under
-``build/signoff-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
+and the run-time copies, give the slacks of the sign-off run (the timing reports of release 1.4's
+sign-off, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
 While the SDC was written in the router's session, in release 1.0, its budgets counted from other
 reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps),
 and with one SDC a mode the FF hold of r20 read back 4.6 ps low.
 
-==========  =====  ================  ==============
-corner      check  sign-off r22     read back
-==========  =====  ================  ==============
-func FF     hold   +7.75 ps          +7.75 ps
-func SS     setup  +29.88 ps         +29.88 ps
-shift FF    hold   +7.75 ps          +7.75 ps
-shift SS    setup  +801.72 ps        +801.72 ps
-==========  =====  ================  ==============
+==========  =====  ==================  ==================  ==================
+corner      check  sign-off, 1.4       read back, 1.4      sign-off r22, 1.3
+==========  =====  ==================  ==================  ==================
+func FF     hold   [to fill]           [to fill]           +7.75 ps
+func SS     setup  [to fill]           [to fill]           +29.88 ps
+shift FF    hold   [to fill]           [to fill]           +7.75 ps
+shift SS    setup  [to fill]           [to fill]           +801.72 ps
+==========  =====  ==================  ==================  ==================
 
 Faults
 ~~~~~~
 
 ``make views-faults`` edits a copy of a view for each case and passes only if every check fails
-on its copy. All five were caught:
+on its copy. All five were caught in release 1.3 (r22), with the reports below.
 
-===================================================  =======================================================
-edited copy                                          what the check reported
-===================================================  =======================================================
-LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF
-LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF
-LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model
-SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps
-===================================================  =======================================================
+===================================================  =======================================================  ===========
+edited copy                                          what the check reported in r22                           release 1.4
+===================================================  =======================================================  ===========
+LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF                    [to fill]
+LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF                    [to fill]
+LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin              [to fill]
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model  [to fill]
+SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps     [to fill]
+===================================================  =======================================================  ===========
 
 Not covered
 ~~~~~~~~~~~

@@ -6,9 +6,9 @@ feed and from the consolidated tape, pairs the two copies of each event, and
 reports every record that finds no partner as a gap. This note gives what is
 seen at the ports and registers of the top module ``frc``, fully enough to
 verify the block from. The plan (Hoarfrost-FRC plan) gives the structure behind
-it. The note describes release 1.3, which behaves as release 1.2 at every
-port and register. Release 1.1 differs from both only in COUNTER_CLEAR and INFO
-(see Registers).
+it. The note describes release 1.4. Releases 1.2 and 1.3 behave alike and
+differ from release 1.4 only in CONTROL and INFO. Release 1.1 differs in
+COUNTER_CLEAR as well (see Registers).
 
 Ports
 -----
@@ -117,12 +117,12 @@ Registers
 Addresses are byte addresses of 32-bit registers. ``csr_awaddr[1:0]`` and
 ``csr_araddr[1:0]`` are ignored. Write strobes are honoured byte by byte.
 Unlisted addresses read as zero and ignore writes. Every response is OKAY.
-Counters count modulo 2^32. The table gives the registers of release 1.3.
+Counters count modulo 2^32. The table gives the registers of release 1.4.
 
 =======  ============================  ======  ===========  ======================================================================
 address  name                          access  reset        fields
 =======  ============================  ======  ===========  ======================================================================
-0x00     CONTROL                       RW      0x00000003   [0] direct enable, [1] consolidated enable
+0x00     CONTROL                       RW      0x00000003   [0] direct enable, [1] consolidated enable, [2] FREEZE
 0x04     WINDOW                        RW      0x00000400   [19:0] match window in 128 ns units
 0x08     LEAD_LIMIT                    RW      0x00100000   [20:0] lead limit in 128 ns units, at most 2^20
 0x0C     STATUS                        RO      0x00000000   [0] ready, [1] direct watermark valid, [2] consolidated watermark valid
@@ -137,14 +137,25 @@ address  name                          access  reset        fields
 0x30     DIRECT_RESTARTS               RO      0            restarts of the direct feed
 0x34     CONSOLIDATED_RESTARTS         RO      0            restarts of the consolidated feed
 0x38     COUNTER_CLEAR                 WO      0            [0] clears every counter, [10:1] each clear one counter, reads as 0
-0x3C     INFO                          RO      0x46520106   [3:0] ``BANKS``, [11:8] REVISION, [31:16] 0x4652
+0x3C     INFO                          RO      0x46520206   [3:0] ``BANKS``, [11:8] REVISION, [31:16] 0x4652
 =======  ============================  ======  ===========  ======================================================================
 
 INFO is shown for ``BANKS`` = 6, the value the block is built with. REVISION
 numbers the register map. It became 1 in release 1.2, which added the clear of
-each counter, and stays 1 in release 1.3, whose map is the same. A LEAD_LIMIT
-write above 2^20 is stored as 2^20. STATUS bit 0 is set once the table clear
-that follows a core reset has finished.
+each counter, stayed 1 in release 1.3, whose map is the same, and is 2 from
+release 1.4, which adds FREEZE. A LEAD_LIMIT write above 2^20 is stored as
+2^20. STATUS bit 0 is set once the table clear that follows a core reset has
+finished.
+
+CONTROL bits 2:0 lie in byte 0 and are written together under
+``csr_wstrb[0]``. While FREEZE (bit 2) is 1, no counter counts an event, and
+an event that arrives in that time is not counted later either. A
+COUNTER_CLEAR write and a core reset still clear the counters while they are
+frozen. A core reset clears FREEZE, and a cfg reset alone leaves it as it is.
+Software sets and clears FREEZE by a read-modify-write of CONTROL that carries
+the enables' values. A write of 0x00000004 under strobe 0, for example, sets
+FREEZE and also disables both feeds. A write that gives the enables their
+present values neither enables nor disables a feed (see Register access).
 
 A write to COUNTER_CLEAR clears the counters that its bits select. A bit acts
 only when it is 1 and the strobe of its own byte is set. Bit 0 selects every
@@ -172,12 +183,20 @@ bit    ``csr_wstrb``   clears
 31:11  any             nothing
 =====  ==============  ============================
 
-Release 1.1 differs in these two registers only. It clears every counter when
-bit 0 of COUNTER_CLEAR is written as 1 under its strobe and ignores bits 31:1,
-so a write of bits 1 to 10 alone clears nothing there. Its INFO reads
-0x46520006, with REVISION 0. Software tells release 1.1 from later releases by
-INFO bits 11:8. Its clear takes effect at the same edge as in release 1.3, so
-the counter timing below holds for release 1.1 as well.
+Releases 1.2 and 1.3 differ from release 1.4 in CONTROL and INFO only. Their
+CONTROL has no bit 2, which reads as 0 and ignores writes, so their counters
+always count. Their INFO reads 0x46520106, with REVISION 1. Release 1.1
+differs in COUNTER_CLEAR as well. It clears every counter when bit 0 of
+COUNTER_CLEAR is written as 1 under its strobe and ignores bits 31:1, so a
+write of bits 1 to 10 alone clears nothing there. Its INFO reads 0x46520006,
+with REVISION 0.
+
+Software tells the releases apart by INFO bits 11:8 and can rely on FREEZE
+only where REVISION reads 2. The read-modify-write above does no harm on the
+earlier releases, because it writes the enables back with their own values.
+The clear takes effect at the same edge in every release, so the counter
+timing below holds for releases 1.1 to 1.3 as well, apart from the FREEZE
+row.
 
 Register access
 ---------------
@@ -203,6 +222,10 @@ B or R response follows in a later ``cfg_clk`` cycle.
   A counted event in the cycle that ends at that edge leaves a selected
   counter at zero, and is counted by a counter that the clear does not select.
   The counter timing below says which events those are.
+- A FREEZE write, setting or clearing the bit, takes effect at one
+  ``core_clk`` edge in the same way. An event in the cycle that ends at that
+  edge is counted under the old value of FREEZE, so it is counted when the
+  write sets FREEZE and lost when the write clears it.
 - Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
   its watermark and its restart state (the pending out-of-sequence time), and
   keeps its reference time for the floor (see Event time). A disabled feed
@@ -214,8 +237,10 @@ that it counts, and a counter read takes its value at the ``cfg_clk`` edge
 after its address handshake. A change at that same edge is not seen. The
 table gives both latencies in ``core_clk`` cycles, to the edge at which the
 counter changes and to the earliest edge at which a read can take the new
-value. Where two figures are given, the larger one applies to a record
-accepted at a ``cfg_clk`` edge and to a beat transferred between two
+value. For a FREEZE write they are the edge at which counting stops or
+resumes and the earliest edge at which a read can take a frozen counter or
+CONTROL's new bit 2. Where two figures are given, the larger one applies to a
+record accepted at a ``cfg_clk`` edge and to a beat transferred between two
 ``cfg_clk`` edges.
 
 ===================  ===================================  ========================================  =======  ==========
@@ -228,6 +253,8 @@ record or heartbeat  DIRECT_RECORDS,                      the ``core_clk`` edge 
 result beat          MATCHES, GAPS_EXPIRED,               the ``core_clk`` edge that transfers the  1        2 or 3
                      GAPS_EVICTED, GAPS_OUT_OF_SEQUENCE   beat
 COUNTER_CLEAR write  the counters that the write selects  the ``cfg_clk`` edge at which the write   1        2
+                                                          is complete
+FREEZE write         every counter                        the ``cfg_clk`` edge at which the write   1        2
                                                           is complete
 ===================  ===================================  ========================================  =======  ==========
 
@@ -249,10 +276,21 @@ counted record or heartbeat of the train is accepted at W - 1 or earlier and
 the last at W or later. In a train of beats the first must be transferred at W
 or earlier and the last at W + 1 or later.
 
+A FREEZE write divides the events at the same edge W + 1. When the write sets
+FREEZE, the last events counted are a record or heartbeat accepted at edge
+W - 1 and a beat transferred at edge W, the events that a clear complete at W
+would lose. When the write clears FREEZE, the first events counted are a record or
+heartbeat accepted at edge W and a beat transferred at edge W + 1. A counter
+read returns the frozen value when its address handshake is at the edge W of
+the write that sets FREEZE or later, and at the edge W of the write that clears
+it or earlier. The counters read in that span all stand as they did at the
+first write's edge W + 1, apart from those that a clear has reset since.
+
 We derived these figures from the RTL of release 1.3 and measured them at the
 ports in a directed simulation of commit e2679c5, kept outside the
 repository, with each event and each read address handshake swept over both
-phases of ``cfg_clk``.
+phases of ``cfg_clk``. The FREEZE figures are derived from the RTL of release
+1.4 in the same way and have not yet been measured at the ports.
 
 Event time
 ----------
@@ -491,9 +529,10 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   and takes effect as any other write. Nothing is counted before the table
   clear has finished, so every counter is still zero then and the clear leaves
   it at zero.
-- A cfg reset alone leaves the counters counting. A clear in the first cycle
-  after it clears the selected counters when it takes effect, and the others
-  keep the events that they counted during the reset.
+- A cfg reset alone leaves FREEZE as it is, so the counters go on counting,
+  or stay frozen, through it. A clear in the first cycle after it clears the
+  selected counters when it takes effect, and the others keep the events that
+  they counted during the reset.
 - Both resets together act as each alone.
 - At power-up both resets must be low together for their minimum times. The
   core reset may end before the register interface's.

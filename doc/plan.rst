@@ -98,7 +98,7 @@ unit              module                                          contents
 ingress (2)       ``frc_ingress``                                 port register, sequence and restart rule, watermark, alignment, hash, broadcast
 bank (``BANKS``)  ``frc_bank``                                    queue per feed with arrival order, issue arbiter, ager, table clear, two SRAM ways, compare and update, bypass, result queue, age buffer
 merge             ``frc_merge``                                   transport registers, age results first then round robin, output register and skid buffer
-registers         ``frc_csr``                                     AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``, a clear for each counter from release 1.2
+registers         ``frc_csr``                                     AXI4-Lite slave in ``cfg_clk``, registers and counters in ``core_clk``, a clear for each counter (release 1.2) and a freeze (1.4)
 wrappers          ``frc_sram``, ``frc_clock_gate``, ``frc_sync``  ``fakeram_256x128``, the ICG cell, the two-stage synchronizer
 ================  ==============================================  ========================================================================================================================================
 
@@ -569,3 +569,179 @@ OR2), each at least the change's count. The answer rests on the placement. In
 the first layout of release 1.3 (runs/ r19), before the pins were frozen, 243
 of the counter flops sat in the bank 3 strip, and five islands in two regions
 qualified.
+
+Release 1.4
+-----------
+
+Software reads the ten counters one AXI4-Lite read at a time, at half the core
+clock, while they go on counting, so a set of counters read together never
+describes one moment. Release 1.4 adds a freeze. While CONTROL bit 2 (FREEZE)
+is 1, no counter counts an event, and events that arrive in that time are not
+counted later either. A COUNTER_CLEAR write and a core reset still clear the
+counters while they are frozen. The core reset clears FREEZE, and a cfg reset
+alone leaves it as it is. The register map changes, so REVISION becomes 2 and
+INFO reads 0x46520206. The rules are in the interface note (Registers and
+Register access).
+
+In ``frc_csr`` FREEZE is a third bit of the control register. It is written
+under byte strobe 0 together with the two enables, at the same ``core_clk``
+edge, and that is also the edge at which a COUNTER_CLEAR write acts (the commit
+edge). The clock gate enable of each counter becomes
+``(event & !freeze) | clear | core_rst``. The gate takes its enable before the
+edge that it passes, so at the commit edge it still sees the old FREEZE. An
+event that reaches its counter at the commit edge is therefore still counted
+when the write sets FREEZE, and is not counted when the write clears it. Later
+events follow the new value.
+
+In the terms of the interface note's counter timing, with W the ``cfg_clk``
+edge at which the write is complete, the commit edge is W + 1. When FREEZE is
+set, the last record or heartbeat counted is one accepted at W - 1 and the
+last beat one transferred at W, the same events that a clear complete at W
+would lose. When
+FREEZE is cleared, the first counted are a record or heartbeat accepted at W
+and a beat transferred at W + 1. A counter read whose address handshake is at
+W or later returns the frozen value. Every counter read issued after the
+write's B response, up to the edge at which the write that clears FREEZE is
+complete, therefore returns the counters as they stood at W + 1, unless a
+clear comes between.
+
+CONTROL's three bits share byte 0, so software sets FREEZE by a
+read-modify-write that carries the enables' values. A write of 0x00000004
+under strobe 0 sets FREEZE and disables both feeds, as any CONTROL write would.
+
+ECO on release 1.3
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is made as a metal-only ECO on release 1.3's routed database. No
+cell is added, removed, moved or resized, fill included, so every base layer
+stays release 1.3's and the fix is built from spare cells alone. M6, M7, V5 and
+V6 stay as well, so new wires run on M1 to M5. The RTL, testbench and model
+changes are patches in ``eco/`` that are applied to a copy, as release 1.2's
+were.
+
+In release 1.3's netlist the change comes down to four edits of the logic:
+
+- Counter gates. Each counter's clock gate takes its enable from a NAND2 of the
+  counter's clear (active low and buffered, shared with the clear of the
+  counter's 32 flops) and its event (active low, the QN of the event register
+  in an ingress unit or in the merge). We cut the event input of each NAND2 and
+  feed it ``event_n | freeze``. Eight counters take an AO21 with both A inputs
+  joined on freeze and B on the event. The two islands hold eight AO21 in all,
+  so the other two counters take an OR4 with two inputs left on the tie. The
+  clear term still carries the core reset, so the NAND2 then gives the new
+  enable.
+- FREEZE. The flop is a spare SDFHx1. Its QN gives !freeze, and a spare INVx2
+  gives freeze for the ten gates. Its D is
+  ``!core_rst & (strobe0 ? wdata[2] : freeze)``. A spare AO22 forms the
+  inverted next value from the strobe, its inverse, ``wdata[2]`` inverted and
+  the flop's QN, and a spare NOR2 adds the core reset. The flop is clocked from
+  the output net of the control register's clock gate, which clocks bits 1:0,
+  so it is written at the same edge as the enables and takes the core reset
+  through the same gate. A leaf of the ungated tree, which the Spare cells
+  section foresaw for a spare flop, would load it at every edge, and its D would then need the
+  commit and the CONTROL address decode as well.
+- Read bit 2. Read data bit 2 ends in an AND5 of active-low terms. CONTROL's
+  new term is the read mux's active-low CONTROL select (the net that already
+  selects bits 0 and 1) ORed with the flop's QN. A spare OA21 ANDs that term
+  with the net of one input of the AND5 and drives that input.
+- INFO. REVISION 2 moves INFO's term from read bit 8 to read bit 9. Bit 8's
+  INFO term enters an AND5 as an active-low input whose net also serves six
+  other bits, so that net stays as it is. We remove the term at its gate by
+  joining that AND5 input to another input of the same gate. A tie would put 0
+  on the AND5 and make bit 8 read 1 at every address. Bit 9 gets the term
+  through a spare AND4, with two inputs on the same active-low INFO select and
+  two on the net of one input of bit 9's last gate, which it then drives.
+
+Scan and scan enable
+~~~~~~~~~~~~~~~~~~~~
+
+The chains are 16 of 1,909 or 1,910 flops. Chain 2 (1,910) holds every flop of
+the register block. FREEZE is cut into chain 2 right after the CONTROL bit 1
+flop, whose QN then feeds FREEZE's SI, while FREEZE's QN takes over bit 1's
+old successor. That makes chain 2 one flop too long. Its last flop lies 3 um
+from the first flop of chain 6 (1,909), on the same clock leaf, so it moves to
+the head of chain 6 in metal. The chains stay 16, with lengths within one and
+three of them (chains 2, 3 and 6) at 1,910. The ECO writes its own chain file
+for the checks that trace the chains.
+
+The ``scan_en`` buffers near the register block already drive 24 pins, the
+flow's limit. FREEZE's SE therefore comes from a spare BUFx4 that takes over
+some loads of one full buffer. The BUFx4 takes one of that buffer's pins and
+drives those loads and FREEZE's SE, so no buffer goes past 24.
+
+Clock, hold and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+The one new clock sink is the FREEZE flop on the control gate's output, which
+drives the two CONTROL flops in release 1.3. Every other sink, buffer and
+clock wire stays release 1.3's. Spare cells estimated a spare flop's load on a
+leaf at about 1 fF, which moves the leaf's arrival by well under 1 ps. The ECO
+run replaces that estimate with figures measured on this net.
+
+===============================================  ===================
+figure                                           release 1.4 ECO run
+===============================================  ===================
+load added to the control gate's output          [to fill]
+arrival change at CONTROL bits 1:0, SS           [to fill]
+arrival of FREEZE against CONTROL bit 1, SS      [to fill]
+===============================================  ===================
+
+The new paths that can miss hold are the chain links into and out of FREEZE
+and into chain 6's new head, the paths from the write data and strobe
+registers into FREEZE's D, and those from FREEZE to the read data register and
+the ten counter gates. A miss is mended by a spare INVx2 pair or a BUFx4, never
+by a new hold buffer, since no cell may be added. After the planned cells the
+two islands keep three INVx2 and one BUFx4, which is enough for two mends. A
+third would take cells from another island of the west strip.
+
+With every base layer and M6, M7, V5 and V6 kept, the masks that change are M1
+to M5 and the vias V1 to V4 between them.
+
+Spares used
+~~~~~~~~~~~
+
+The spares come from the two islands of the west strip nearest the register
+block, release 1.3's ``spare_west_0`` at about (11, 22) um and
+``spare_west_1`` at about (11, 61) um, which hold 40 cells between them. The
+table gives the planned use. The counts of the ECO run, hold mends included,
+replace the planned ones.
+
+===========  ==============  =======  ====  =================================================
+cell         in two islands  planned  left  use
+===========  ==============  =======  ====  =================================================
+AO21x1       8               8        0     freeze ORed into the events of eight counters
+OR4x1        2               2        0     the same for two counters, two inputs on the tie
+SDFHx1       2               1        1     FREEZE
+INVx2        4               1        3     freeze for the ten gates, pairs for hold
+AO22x1       2               1        1     FREEZE's next value, inverted
+NOR2x1       8               1        7     the core reset into FREEZE's D
+OA21x2       2               1        1     CONTROL's term in read bit 2
+AND4x1       2               1        1     INFO's term in read bit 9
+BUFx4        2               1        1     FREEZE's SE, with loads of a full buffer
+NAND2x1      4               0        4
+AND5x1       2               0        2
+XOR2x1       2               0        2
+total        40              17       23
+===========  ==============  =======  ====  =================================================
+
+By our count from the edits above, about 50 nets change their pins before any
+hold mend, the tie nets of the two islands included.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has a sign-off configuration of its own (``signoff/frc_eco2.toml``)
+that includes the locked limits. Its frozen check starts from release 1.3's
+routed layout and keeps the ports, pins, pin order, outline, base layers and
+clock tree, and the layers M6, M7, V5 and V6. The FREEZE flop is its one
+exception, because it joins the clock tree. The goals are these:
+
+=====================================  ==============
+figure                                 goal
+=====================================  ==============
+cells added, removed, resized, moved   0 each
+nets routed again                      at most 300
+setup slack, func at SS                at least +20 ps
+hold slack at FF                       at least +5 ps
+power at the workload                  at most 99.6 mW
+=====================================  ==============

@@ -77,12 +77,15 @@ eco-eq-final: $(ECO_OUT)/final.def
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)" EQ_FINAL_RENAME=$(ECO_OUT)/registers.txt
 
 # CHECKS OF THE ECO'S LAYOUT
-# The frozen layout's own checks, run on the ECO's layout. Its scan chains and floorplan are release
-# 1.1's, which the ECO keeps.
-ECO_CHECKS = CHECKS_LAYOUT=$(ECO_OUT) CHECKS_DIR=build/eco/checks CHECKS_CHAINS=$(FLOW_OUT)/09_scan_chains.txt \
-	CHECKS_FLOORPLAN_DEF=$(FLOW_OUT)/01_floorplan.def CHECKS_SPEF=
+# The frozen layout's own checks, run on the ECO's layout with the chain file and the list of used
+# spares that the ECO writes. The first floorplan is release 1.3's, which a metal-only ECO keeps.
+ECO_SPARES_USED := $(ECO_OUT)/spares_used.txt
+ECO_CHAINS := $(ECO_OUT)/scan_chains.txt
+ECO_CHECKS = CHECKS_LAYOUT=$(ECO_OUT) CHECKS_DIR=build/eco/checks CHECKS_CHAINS=$(ECO_CHAINS) \
+	CHECKS_FLOORPLAN_DEF=$(FLOW_OUT)/01_floorplan.def CHECKS_SPEF= CHECKS_SPARES_USED=$(ECO_SPARES_USED)
 
-.PHONY: eco-gds-check eco-route-gate eco-hold-count eco-checks eco-checks-faults eco-signoff-run eco-picture
+.PHONY: eco-gds-check eco-route-gate eco-hold-count eco-checks eco-checks-faults eco-flow-check eco-signoff-run \
+	eco-picture
 eco-gds-check: $(ECO_OUT)/final.gds
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
 
@@ -94,6 +97,14 @@ eco-hold-count: $(ECO_OUT)/final.def
 
 eco-checks eco-checks-faults: $(ECO_OUT)/final.def
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECKS)
+
+# The floorplan check and its mutants as flow-check runs them, on the ECO's final layout in place of the
+# placed one, for its chains and scan enable.
+eco-flow-check: $(ECO_OUT)/final.def
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) SPARES_USED=$(ECO_SPARES_USED) $(FLOW_PYTHON) \
+	    checks/floorplan_check.py --placed $< --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) SPARES_USED=$(ECO_SPARES_USED) $(FLOW_PYTHON) \
+	    checks/floorplan_faults.py --placed $< --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
 
 # SIGN-OFF OF THE ECO
 eco-signoff-run:
@@ -127,9 +138,10 @@ ECO_START_RUN = $(CHECKS_ENV) $(CHECKS_PYTHON) checks/random_start_check.py --ne
 	--simulator '$(call SIM_GATE_RUN,random_start_tb,{files})' --random-start '$(call SIM_RANDOM_START,{seed})'
 
 .PHONY: eco-bench-random-start eco-bench-random-start-fault
-# Only the simulator's thread count is set here: the tool thread count is in the synthesis stamp,
-# and a target-specific value would reach the prerequisites and start synthesis again.
+# Only the simulator's thread count and the list are set here: the tool thread count is in the
+# synthesis stamp, and a target-specific value would reach the prerequisites and start synthesis again.
 eco-bench-random-start eco-bench-random-start-fault: SIM_THREADS := 1
+eco-bench-random-start eco-bench-random-start-fault: CHECKS_SPARES_USED := $(ECO_SPARES_USED)
 
 eco-bench-random-start: $(ECO_DIR)/design.json $(ECO_OUT)/final.def
 	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
