@@ -26,6 +26,30 @@ reading the script that would have broken them. Each row
 names the run or check that covers it. Run r19 is release 1.3's first whole
 layout and sign-off with the islands.
 
+T1 to T12 take release 1.4, which adds FREEZE as CONTROL bit 2 and raises
+REVISION to 2 in metal alone, from the spare cells of release 1.3's routed
+database. T1 to T5 come from a review of the release's work order and were
+fixed in the order before the work began. T6 to T12 come from a review of the
+plan's Release 1.4 section, the RTL patch and the ECO script, in which we
+worked cases through them and through the netlist, chain file and reports of
+the ECO's first run (21 spares, 57 nets). The script and the plan took the
+fixes of T8, T9, T11 and T12 before the recorded run r23. T6, T7 and T10
+needed no change of the design, and their rows say what covers them.
+
+These cases held and have no row. An event that reaches its counter at the
+commit edge of a FREEZE write is counted under the old FREEZE, in the RTL
+patch and in the netlist, as the interface note states. A clear and an event
+while frozen leave the counter at zero, and a cfg reset while frozen keeps
+FREEZE. A read of CONTROL taken in a cfg reset returns zero, INFO reads
+0x46520206, and read bits 2, 8 and 9 read as in release 1.3 at the other
+addresses. The three counters gated at the clock gate enable get the same
+enable as the seven gated at their event. We checked the logic by evaluating
+the changed cones of the ECO's netlist against release 1.3's with 4,096
+random register states: the 32 read data bits at all 64 word addresses, in
+and out of the cfg reset, the ten counter gate enables and FREEZE's D. Each
+was as the patched RTL asks. That evaluation was made for this review and is
+not kept, so it does not stand in for the equivalence run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 40 30 25
@@ -265,3 +289,63 @@ layout and sign-off with the islands.
      - A memory input whose hold the router reads above its repair margin can lie below the goal at sign-off: with the pins frozen, ``wd_in[96]`` of bank 0's way 1 read +9.7 ps in the router and +2.3 ps at sign-off, under the goal of +5 ps (r21). The memory has a typical timing view only, and its clock comes through its own gate.
      - The routed stage puts a delay cell in front of every memory input under 12 ps on the router's extraction, and places and routes it with every other cell locked.
      - ``12_finish_memory_hold.rpt``, sign-off ``goals`` (hold at least +5 ps), ``make hold-count``
+   * - T1
+     - serious
+     - The stitch makes 14 chains of 1,909 flops and two of 1,910 (30,546 flops). Chain 2 is one of the two and holds all 456 flops of the register block, and the spare flops near the register block lie beside chains 2 and 3. With the FREEZE flop cut into chain 2 it holds 1,911 flops against 1,909, and the chain balance fails. The ``scan_en`` buffers near the register block already drive 24 pins, the flow's limit.
+     - The ECO re-stitches in metal. A flop at the end of chain 2 moves to the head of a neighbouring chain of 1,909, and the ECO writes its own chain file. FREEZE's SE comes from a spare buffer that also takes over loads of a full ``scan_en`` buffer.
+     - scan check and chain balance on the ECO's layout with the ECO's chain file (``make eco-checks``), shift simulation through all 16 chains
+   * - T2
+     - serious
+     - The own checks skip ``spare_*`` by name. A FREEZE flop left on its ties and in no chain therefore passes the scan trace, the chain file, the balance and the clock checks, while a correctly stitched one fails the comparison with release 1.3's chain file.
+     - The ECO writes the list of spares that it connects (``spares_used.txt``). The own checks read it and treat a listed spare as a functional cell. A fault puts the FREEZE flop back on its ties and must fail.
+     - ``make eco-checks`` and ``make eco-checks-faults`` on the ECO's layout
+   * - T3
+     - minor
+     - Read bit 8's INFO term enters an AND5 as an active-low input whose net also serves six other read bits. A spare TIELO put on that input would make bit 8 read 1 at every address and in reset.
+     - A constant 1 comes from an inverter on a tie or from a joined input, and a term is taken off one bit at its own gate, not by cutting the shared net. The ECO joins the AND5's INFO input to another input of the same gate.
+     - patched bench, reads of every register (``make eco-bench``), equivalence of the ECO's netlist with the patched RTL (``make eco-eq-final``)
+   * - T4
+     - minor
+     - An OR4 used as an OR2 keeps two inputs on the tie, so a spare check that fails a listed spare with a tied input fails a correct layout.
+     - The spare check fails a listed spare whose output drives nothing, and an unlisted spare that is not on its ties with its output open.
+     - spare check and its faults on the ECO's layout (``make eco-checks``, ``make eco-checks-faults``)
+   * - T5
+     - minor
+     - CONTROL's three bits share byte 0, so a write of 0x00000004 under strobe 0 sets FREEZE and disables both feeds. A bench check that a FREEZE write leaves bits 1:0 as they were cannot hold.
+     - Software sets FREEZE by a read-modify-write that carries the enables, and the interface note says so. The bench checks both writes, with the enables carried and without.
+     - patched bench, FREEZE writes of the registers run (``make eco-bench``)
+   * - T6
+     - medium
+     - The new path with the least hold margin in the ECO's first run goes from ``write_strobe[0]`` (``cfg_clk``) through the spare AO22 and NOR2 into FREEZE's D, at +12.01 ps at FF on the router's extraction. A memory input in r21 read 7.4 ps lower at sign-off than in the router (S16), which would leave this path under the goal of +5 ps. The script has no step that mends hold, and read bit 9's fallback (T11) took ``spare_west_0_INVx2_0``, one of the cells that the plan kept for mends. What is left for mends is one INVx2 pair and one BUFx4, all in ``spare_west_1``, about 40 um from the FREEZE flop in ``spare_west_0``.
+     - No mend was made. FREEZE's D reads +12.0 ps on the router's extraction, and sign-off's worst hold of the ECO's layout is release 1.3's, +7.7 ps at a bank register, so FREEZE's D is above it at sign-off too. The plan's As built section names the cells left for a mend, two INVx2 and a BUFx4 in ``spare_west_1``.
+     - ECO sign-off, hold at FF in func and shift (``make eco-signoff-run``), min path into FREEZE's D in ``eco_timing.rpt`` of the next ECO run
+   * - T7
+     - minor
+     - The ECO takes every pin off two tie nets, ``spare_west_0_tied_3`` and ``spare_west_1_tied_3``, which held only AO21 inputs. Their TIELOs then drive nets with no load and no wire. In release 1.3 every tie net reached spare inputs, and we have seen no run of the spare check or of the sign-off structure check on a tie net without loads.
+     - The TIELOs stay, since no cell may be removed. The spare check holds tie nets to spare inputs and accepts a tie without loads; on the ECO's layout it passed with the two empty tie nets, and sign-off's structure and LVS checks passed too (r23). No fault of the spare check empties a tie net in an island without used spares, so a tie left without loads by mistake would pass it.
+     - spare check and its faults on the ECO's layout, ECO sign-off ``structure`` and ``lvs``
+   * - T8
+     - minor
+     - ``move_pin`` clears dont_touch on the old and the new net of each pin that it moves, and the script sets it again on cells only. In the ECO's database the eight tie nets of ``spare_west_0`` and ``spare_west_1`` therefore lose the dont_touch that the spare stage gave them (S6), and a later ECO that runs design repair on this database can buffer them.
+     - The script records the dont_touch nets before its edits and holds them again before routing, as it does for cells.
+     - The script holds every dont_touch net that it edits again once the nets are routed, as it does for cells (``eco/eco2.tcl``, the ECO run of r23).
+   * - T9
+     - low
+     - The plan moves chain 2's last flop. The script moved the second to last (``u_bank[5].u_bank.m_high[21]``, 4.2 um from chain 6's head), because the QN net of the last one (``m_time[6]``), which also feeds ``scan_out[2]``, has wires on M6 or M7. Its report gives the hold into FREEZE, into chain 6's old head and into the moved flop, but not into the SI of ``m_time[6]``, which now takes its neighbour ``m_high[20]`` directly. The script checks neither that the moved flop and the head that it precedes are on one clock tree nor the chain lengths after its edits. In this run both flops are on ``core_clk``, and chains 2, 3 and 6 hold 1,910 flops in the ECO's chain file.
+     - The script fails when the moved flop and the old head are on different clock nets or when the chain lengths differ by more than one after the edit, and it reports the min path into the SI that takes the moved flop's old input (``m_time[6]``, +24.3 ps on the router's extraction in r23). The plan's As built section names the flop that moves and why.
+     - ECO sign-off, hold at FF in shift, scan check and shift simulation with the ECO's chain file (T1)
+   * - T10
+     - low
+     - The script checks that no net it edits had a wire on M6, M7, V5 or V6, and then relies on the route step's layer range. The detailed router can reroute a neighbouring net while it repairs a marker, as it repaired one M2 spacing marker in the first run, and nothing in the script compares the upper masks after routing. A change would first show in the sign-off's frozen check at the end of a full run. We compared the shapes on M6, M7, V5 and V6 of every net in the NETS sections of release 1.3's and the first ECO run's ``final.def``, and none differs.
+     - No change of the script. Sign-off's frozen check holds every shape on the four layers against release 1.3's layout, and it passed in r23, with 58 nets routed again: the 57 changed nets and one neighbour, all below M6.
+     - ECO sign-off, ``[frozen]`` layers M6, M7, V5 and V6 (``make eco-signoff-run``)
+   * - T11
+     - minor
+     - The plan gates all ten counters at their event (eight AO21 and two OR4), drives read bit 9 through an AND4 and plans 17 spares. In the first run the event nets of MATCHES, GAPS_EXPIRED and GAPS_EVICTED (counters 2 to 4, from the merge) had wires on M6 or M7, so the script gated those three at the clock gate enable with a NOR2 and an AO21 each. Read bit 9's B net had such wires too, and the bit took an INVx2 and a NAND2 behind its OAI21. The run used 21 spares. The plan describes neither variant, its spare table is wrong, and its list of new hold paths leaves out the enables of counters 2 to 4 and read bit 9's path through the new cells.
+     - The plan's As built section describes both gate variants with their logic, where the AO21 gives ``((event | clear) & !freeze) | clear`` from the old enable, FREEZE's QN and a NOR2 on the active-low clear, and read bit 9's fallback, and its spare table is the run's ``eco.rpt``.
+     - ``eco.rpt`` of the ECO run, equivalence of the ECO's netlist with the patched RTL (``make eco-eq-final``)
+   * - T12
+     - low
+     - The plan's clock table asks for the load added to the control gate's output and for the change of arrival at CONTROL bits 1:0, but ``eco_clock.rpt`` holds the arrivals after routing only, so neither figure can be read from the run. The first run's report puts FREEZE's clock pin 0.39 ps after CONTROL bit 1's at SS.
+     - The script reports the arrival at the clock pins of the control flops and the load on the control gate's output net before its edits and after routing, with the same extraction. The plan's clock table holds r23's figures: 1.21 to 3.18 fF, and 10.5 ps later at SS.
+     - ``eco_clock.rpt`` of the next ECO run, from which the plan's clock table is filled

@@ -286,11 +286,14 @@ the write that sets FREEZE or later, and at the edge W of the write that clears
 it or earlier. The counters read in that span all stand as they did at the
 first write's edge W + 1, apart from those that a clear has reset since.
 
-We derived these figures from the RTL of release 1.3 and measured them at the
-ports in a directed simulation of commit e2679c5, kept outside the
-repository, with each event and each read address handshake swept over both
-phases of ``cfg_clk``. The FREEZE figures are derived from the RTL of release
-1.4 in the same way and have not yet been measured at the ports.
+We derived these figures from the RTL and measured them at the ports. Release
+1.3's were measured in a directed simulation of commit e2679c5, kept outside
+the repository, with each event and each read address handshake swept over
+both phases of ``cfg_clk``. Release 1.4's bench pins all of them, the FREEZE
+row included, in its ``latency`` run (tb/README.rst, Release 1.4 bench): 138
+event trains with a write that sets FREEZE, clears it or clears the counter
+inside, where only the figures above fit, and reads of every counter against
+single events and clears. That run found the figures above and no other.
 
 Event time
 ----------

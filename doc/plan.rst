@@ -681,10 +681,20 @@ run replaces that estimate with figures measured on this net.
 ===============================================  ===================
 figure                                           release 1.4 ECO run
 ===============================================  ===================
-load added to the control gate's output          [to fill]
-arrival change at CONTROL bits 1:0, SS           [to fill]
-arrival of FREEZE against CONTROL bit 1, SS      [to fill]
+load on the control gate's output                1.21 to 3.18 fF
+late arrival at CONTROL bits 1:0                 370.5 to 381.0 ps
+early arrival at CONTROL bits 1:0                191.3 to 195.6 ps
+slew at the three clock pins                     16.8 to 39.2 ps
+late arrival of FREEZE against CONTROL bit 1     0.5 ps later
 ===============================================  ===================
+
+The figures come from the ECO script's own extraction before its edits and
+after routing (``eco_clock.rpt``). The estimate was low: the spare flop lies
+10 um from the gate, and its wire more than doubles the load of the ICGx1, so
+the three flops are clocked about 10 ps later than before. That stays inside
+the skew and slew limits, and it gives the paths into the control register
+hold margin and takes setup margin from the paths out of it, which have
+hundreds of picoseconds to spare.
 
 The new paths that can miss hold are the chain links into and out of FREEZE
 and into chain 6's new head, the paths from the write data and strobe
@@ -726,6 +736,56 @@ total        40              17       23
 
 By our count from the edits above, about 50 nets change their pins before any
 hold mend, the tie nets of the two islands included.
+
+As built
+~~~~~~~~
+
+The ECO script takes its objects by query and keeps to one more rule than the
+plan above: no net that it changes may have had wires on M6, M7, V5 or V6,
+since a changed net is routed again below M6 and would lose them. Three
+departures from the plan follow from it.
+
+- The event nets of MATCHES, GAPS_EXPIRED and GAPS_EVICTED (counters 2 to 4)
+  come from the merge at the east edge and run on M6 and M7. Those three
+  counters are gated at the clock gate's enable instead: an AO21 gives
+  ``(old_enable & !freeze) | clear``, where a NOR2 with both inputs on the
+  active-low clear gives ``clear``. The old enable already holds the clear, so
+  the result is ``(event & !freeze) | clear``. The other seven are gated at
+  their event, five by an AO21 and two by an OR4.
+- The net of read bit 9's last gate input has wires on M6, so the INFO term
+  goes behind that gate: an INVx2 inverts its output and a NAND2 with the
+  active-low INFO select gives ``bit9 | info``.
+- The QN net of chain 2's last flop has wires on M6, so the flop before it
+  (``u_bank[5].u_bank.m_high[21]``) moves to the head of chain 6. It shares
+  the leaf of the chain's end and of chain 6's old head.
+
+The ECO used 21 spares and changed the pins of 57 nets, the tie nets of the
+two islands included. No new path needed a hold mend: sign-off's worst hold
+slack is a bank register's, as in release 1.3 (runs/r23_eco.rst).
+
+===========  =====  =====  ====  ======================================================
+cell         west0  west1  left  use
+===========  =====  =====  ====  ======================================================
+AO21x1       4      4      0     five counter events, three clock gate enables
+OR4x1        1      1      0     two counter events, two inputs on the tie
+NOR2x1       4      0      4     the core reset into FREEZE's D, three clears inverted
+INVx2        2      0      2     freeze for the counter gates, read bit 9 inverted
+SDFHx1       1      0      1     FREEZE
+AO22x1       1      0      1     FREEZE's next value, inverted
+OA21x2       1      0      1     CONTROL's term in read bit 2
+NAND2x1      1      0      3     INFO's term in read bit 9
+BUFx4        1      0      1     FREEZE's SE, with two loads of a full buffer
+AND4x1       0      0      2
+AND5x1       0      0      2
+XOR2x1       0      0      2
+total        16     5      19
+===========  =====  =====  ====  ======================================================
+
+What is left near the register block is in ``spare_west_1``, 40 um north of
+the control register: two INVx2 and a BUFx4 for hold mends, four NOR2, two
+NAND2, an SDFHx1 and one each of AND4, AND5, OA21, AO22 and XOR2.
+``spare_west_0`` keeps a NAND2, an AND4, an AND5 and an XOR2. Two tie nets
+(``spare_west_0_tied_3`` and ``spare_west_1_tied_3``) now hold no input.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
