@@ -290,7 +290,7 @@ We derived these figures from the RTL and measured them at the ports. Release
 1.3's were measured in a directed simulation of commit e2679c5, kept outside
 the repository, with each event and each read address handshake swept over
 both phases of ``cfg_clk``. Release 1.4's bench pins all of them, the FREEZE
-row included, in its ``latency`` run (tb/README.rst, Release 1.4 bench): 138
+row included, in its ``latency`` run (eco/tb.patch, Release 1.4 bench): 138
 event trains with a write that sets FREEZE, clears it or clears the counter
 inside, where only the figures above fit, and reads of every counter against
 single events and clears. That run found the figures above and no other.

@@ -19,7 +19,7 @@ file                contents
 ==================  ==========================================================================
 ``rtl.patch``       FREEZE in ``frc_csr``: the control register's third bit, the counters'
                     clock gate enables, read bit 2 and REVISION 2
-``tb.patch``        the bench for release 1.4 (tb/README.rst, Release 1.4 bench)
+``tb.patch``        the bench for release 1.4, with its section of tb/README.rst
 ``model.patch``     the reference model with FREEZE, and its tests
 ``make_src.py``     writes the patched copy of ``rtl/``, ``tb/``, ``model/`` and ``sim/`` into
                     ``build/eco/src`` and its ``design.json``
