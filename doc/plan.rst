@@ -556,7 +556,11 @@ layout is at most 2.0 um from every spare flop. We estimate that the added pin
 and a few microns of wire load the leaf with about 1 fF and move its arrival
 by well under 1 ps, inside the skew limits. Hold between the new flop and its
 neighbours then rests on the skew of one leaf, and where it misses, a spare
-INVx2 pair adds delay. For scan, its SE goes to the nearest ``scan_en`` tree
+INVx2 pair adds delay. Release 1.4's ECO measured more (Release 1.4, Clock, hold
+and masks): its spare flop, 10 um from the gate that clocks it, took the
+gate's load from 1.21 to 3.18 fF and moved the three flops on it 10.5 ps
+later at SS. Sign-off's clock skew of the block stayed at 46.4 ps, and no new
+path needed a hold mend. For scan, its SE goes to the nearest ``scan_en`` tree
 buffer and its SI and QN are cut into a chain between two neighbours, which
 makes that chain one flop longer. These figures are estimates: the ECO's own
 sign-off judges the chain lengths, the skew and hold.
