@@ -16,11 +16,11 @@ tree. Only the wiring on M1 to M5 changes. Release 1.3's pins are release
 1.2's, and its outline, grid, memory places and clock structure release
 1.1's.
 
-Figures marked [to fill] come from the run of release 1.4's ECO and are
-entered once it has run. Unmarked figures come from the release run of release
-1.3 (r22) unless another run is named. They are given either as release 1.3's
-for comparison or for what the ECO does not change, such as the outline, the
-pins and the grid.
+Release 1.4's figures come from the ECO's recorded sign-off run (r23) and
+from the views built from the ECO's layout in r23's build. The other figures
+come from the release run of release 1.3 (r22) unless another run is named.
+They are given either as release 1.3's for comparison or for what the ECO does
+not change, such as the outline, the pins and the grid.
 
 Outline and metal
 -----------------
@@ -66,9 +66,10 @@ made from release 1.2's abstract (``flow/pins_release12.txt``), because the
 pin placer orders the pins anew for a new netlist. ``make lef-pins``
 (``checks/lef_pins.py``) compares the 911 pins of the abstract (909 signal
 pins, VDD and VSS) by name, direction, use and shape with that table. None
-differs in the build of r22. On release 1.4's abstract the check reports
-[to fill]. A chip placed with release 1.1, 1.2 or 1.3 needs no change at the
-pins.
+differs in the build of r22. None differs on release 1.4's abstract either,
+from the ECO's layout of r23's build, and the check caught its three faults (a
+moved shape, a renamed pin and a flipped direction). A chip placed with
+release 1.1, 1.2 or 1.3 needs no change at the pins.
 
 Spare cells
 -----------
@@ -85,12 +86,13 @@ unused spare are open, and the written netlists leave those pins out. They are
 FIXED and powered from the rails like any cell. The spares take 96.8 um2 and
 add 984 cells to the netlist.
 
-Release 1.4 puts 17 spares of the two islands nearest the register block
-(``spare_west_0`` and ``spare_west_1``) to use, by the plan's count
-([to fill] from the run). They keep their ``spare_`` names. One of them, an
-SDFHx1, holds FREEZE. It is clocked by the control register's clock gate and
-sits in scan chain 2. The other spare flops are on no clock tree and in no
-scan chain.
+Release 1.4 puts 21 spares of the two islands nearest the register block
+(``spare_west_0`` and ``spare_west_1``) to use (r23), where the plan had
+counted 17. The four more come from nets with wires on M6 or M7, which the
+ECO must not change (plan, Release 1.4, As built). The spares keep their
+``spare_`` names. One of them, an SDFHx1, holds FREEZE. It is clocked by the
+control register's clock gate and sits in scan chain 2. The other spare flops
+are on no clock tree and in no scan chain.
 
 A chip flow must keep every spare. They are dont_touch in the block's
 database, and a chip-level tool that removes cells without loads must be told
@@ -107,13 +109,16 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  [to fill] from the pin (``core_clk``) and [to fill] (``cfg_clk``) at SS in
-  the layout's own check of release 1.4, against 345.0 and 352.1 ps in
-  release 1.3 (r22). A skew between the pins therefore appears one for one at
-  the crossing registers. Release 1.4 keeps release 1.3's trees and adds one
-  sink, the FREEZE flop, on the control register's clock gate. The chip must
-  keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at the pins,
-  either way, at every corner.
+  345.0 ps from the pin (``core_clk``) and 352.1 ps (``cfg_clk``) at SS in
+  the layout's own check of release 1.3 (r22). A skew between the pins
+  therefore appears one for one at the crossing registers. Release 1.4 keeps
+  release 1.3's trees and adds one sink, the FREEZE flop, on the control
+  register's clock gate. The own check on release 1.4's layout in r23's
+  build read the same means, 345.0 and 352.1 ps, and a skew of 44.6 ps.
+  Sign-off of release 1.4 (r23), which uses another timer, reads mean
+  arrivals of 348.4 ps (``core_clk``) and 353.9 ps (``cfg_clk``) at SS. The
+  chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at
+  the pins, either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
 
 Resets
@@ -143,11 +148,11 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops [to fill] with ideal sources at those points in release 1.4 (1.35% in
-  release 1.3, r22), so the chip's grid down to the feed points may use the
+  drops 1.35% with ideal sources at those points in release 1.4 (r23), as in
+  release 1.3 (r22), so the chip's grid down to the feed points may use the
   rest.
-- Power at the sustained workload is [to fill] at TT in release 1.4, against
-  69.7 mW (about 100 mA from 0.7 V) in release 1.3 (r22). It includes 2 mW
+- Power at the sustained workload is 69.7 mW at TT in release 1.4 (r23),
+  about 100 mA from 0.7 V, as in release 1.3 (r22). It includes 2 mW
   for each SRAM at full rate (24 mW for the 12), which is an assumption in
   place of a memory power model, and the memories' clock energy on the edges
   that their clock gates pass. It leaves out glitch power.
@@ -167,7 +172,8 @@ Scan
   latch (1 in all). The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
   predicts every ``scan_out`` bit from the traced chains. It passed on
-  release 1.3's layout in the build of r22, and on release 1.4's [to fill].
+  release 1.3's layout in the build of r22, and on release 1.4's in the build
+  of r23 with the ECO's chain file.
   The chains were stitched anew in release 1.3, so the order of flops in a
   chain differs from release 1.1's.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
@@ -239,20 +245,23 @@ M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
 the block's GDS on a removed layer. All of them passed in release 1.1's release
 run (r16). The layer check passed on release 1.3's GDS in the build of r22,
-and on release 1.4's GDS [to fill].
+and on release 1.4's (``build/eco/layout/final.gds`` of r23's build, the file
+that r23 signed off and that ``frc.gds`` copies).
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout into ``build/flow/views``, running
-the layout flow first where it is out of date. Nothing it writes is committed. ``make views-check``
-reads every view back as the chip team would and compares it with the sign-off reports in
-``build/signoff-full``, and ``make views-faults`` shows that check failing on edited copies.
+``make views`` builds the hand-off views from the routed layout, running the layout flow first
+where it is out of date. Nothing it writes is committed. ``make views-check`` reads every view back
+as the chip team would and compares it with the sign-off reports, and ``make views-faults`` shows
+that check failing on edited copies. Release 1.3's views came from the main flow's layout
+(``build/flow/views``) and were read back against r22's reports.
 
-For release 1.4 the views are made in the same way from the ECO's routed layout. The figures in
-this section are release 1.4's, from both targets on the views of that layout and against its
-sign-off reports, and those marked [to fill] are entered from that run. Where a figure is compared
-with release 1.3's, it is r22's.
+Release 1.4's views were built in the same way from the ECO's routed layout of r23's build, into
+``build/eco/layout/views``, and read back against r23's reports (``build/signoff-eco-record``). The
+ECO script of that build is the one in commit e88adb2. The figures in this section are release
+1.4's, from both targets on those views. Where a figure is compared with release 1.3's, it is
+r22's.
 
 ==========================================  ================================================  ==========================================
 file                                        contents                                          rests on
@@ -280,7 +289,7 @@ Notes on the views:
 - SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
   serves both corners. Extraction takes the cut resistances from the platform's RC script, as
   sign-off does, and in release 1.0 the file equalled sign-off r09's own extraction apart from its
-  date line. That comparison was not repeated for releases 1.1 to 1.3.
+  date line. That comparison was not repeated for releases 1.1 to 1.4.
 - Each model is written in a session that has only its own corner loaded, from the mode's SDC with
   the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
   into every arc of the model.
@@ -300,9 +309,9 @@ Notes on the views:
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
   therefore an estimate. No figure of this section rests on one in release 1.3. Every port is
   registered next to its pin, and no SRAM lies on the worst path of any port group at SS and FF in
-  func, nor on the worst hold paths of r22 (release 1.4: [to fill]). The worst setup path inside
-  the block starts at an SRAM's read data ([to fill] in release 1.4, +29.9 ps in release 1.3),
-  which is such an estimate. Hold into the memories'
+  func, nor on the worst hold paths of r22 and r23. The worst setup path inside the block starts
+  at an SRAM's read data (``u_bank[0].u_bank.u_way1.u_ram`` into ``c_read_hit[1]``, +29.9 ps in
+  both r23 and r22), which is such an estimate. Hold into the memories'
   inputs rests on the same views: the flow pads every memory input under 12 ps on its own
   extraction, because sign-off read one such pin 7.4 ps lower (r21).
 
@@ -324,16 +333,17 @@ count from the reference register's arrival, so the top moves each budget by tha
 =============  ==================================  ==================================
 clock, corner  release 1.4 (ps)                    release 1.3 (ps)
 =============  ==================================  ==================================
-core_clk, SS   [to fill]                           input +57.8 and -55.2, output 51.2
-core_clk, FF   [to fill]                           input +36.3 and -39.7, output 29.3
-cfg_clk, SS    [to fill]                           input +38.7 and -24.0, output 47.0
-cfg_clk, FF    [to fill]                           input +21.9 and -14.1, output 26.6
+core_clk, SS   input +56.6 and -54.0, output 48.8  input +57.8 and -55.2, output 51.2
+core_clk, FF   input +36.2 and -39.6, output 29.1  input +36.3 and -39.7, output 29.3
+cfg_clk, SS    input +38.7 and -24.0, output 47.0  input +38.7 and -24.0, output 47.0
+cfg_clk, FF    input +21.9 and -14.1, output 26.6  input +21.9 and -14.1, output 26.6
 =============  ==================================  ==================================
 
 The moves come from the top's SDC that the check writes (``top_func_SS.sdc`` and
 ``top_func_FF.sdc`` under ``views/check``). Release 1.4 keeps release 1.3's clock trees, with one
-sink added on the control register's clock gate, so its moves are expected to stay close to
-release 1.3's.
+sink added on the control register's clock gate. Its ``cfg_clk`` moves equal release 1.3's. Its
+``core_clk`` moves at SS are 1.2 ps smaller at the inputs and 2.4 ps smaller at the outputs, and
+those at FF differ by 0.2 ps at most.
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
 figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
@@ -343,79 +353,80 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  [to fill]  [to fill]   [to fill]        30
-func SS   direct stream in        hold   [to fill]  [to fill]   [to fill]        30
-func SS   consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
-func SS   consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
-func SS   result stream out       setup  [to fill]  [to fill]   [to fill]        30
-func SS   result stream out       hold   [to fill]  [to fill]   [to fill]        30
-func SS   AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
-func SS   AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
-func SS   scan                    setup  [to fill]  [to fill]   [to fill]        30
-func SS   scan                    hold   [to fill]  [to fill]   [to fill]        30
-func FF   direct stream in        setup  [to fill]  [to fill]   [to fill]        30
-func FF   direct stream in        hold   [to fill]  [to fill]   [to fill]        30
-func FF   consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
-func FF   consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
-func FF   result stream out       setup  [to fill]  [to fill]   [to fill]        30
-func FF   result stream out       hold   [to fill]  [to fill]   [to fill]        30
-func FF   AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
-func FF   AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
-func FF   scan                    setup  [to fill]  [to fill]   [to fill]        30
-func FF   scan                    hold   [to fill]  [to fill]   [to fill]        30
-shift SS  direct stream in        setup  [to fill]  [to fill]   [to fill]        30
-shift SS  direct stream in        hold   [to fill]  [to fill]   [to fill]        30
-shift SS  consolidated stream in  setup  [to fill]  [to fill]   [to fill]        30
-shift SS  consolidated stream in  hold   [to fill]  [to fill]   [to fill]        30
-shift SS  result stream out       setup  [to fill]  [to fill]   [to fill]        30
-shift SS  result stream out       hold   [to fill]  [to fill]   [to fill]        30
-shift SS  AXI4-Lite               setup  [to fill]  [to fill]   [to fill]        30
-shift SS  AXI4-Lite               hold   [to fill]  [to fill]   [to fill]        30
-shift SS  scan                    setup  [to fill]  [to fill]   [to fill]        30
-shift SS  scan                    hold   [to fill]  [to fill]   [to fill]        30
+func SS   direct stream in        setup  +33.3      +27.8       -5.5             30
+func SS   direct stream in        hold   +40.5      +45.7       +5.2             30
+func SS   consolidated stream in  setup  +45.9      +40.2       -5.7             30
+func SS   consolidated stream in  hold   +32.7      +44.2       +11.6            30
+func SS   result stream out       setup  +118.0     +111.5      -6.5             30
+func SS   result stream out       hold   +42.9      +51.7       +8.8             30
+func SS   AXI4-Lite               setup  +623.0     +617.6      -5.4             30
+func SS   AXI4-Lite               hold   +28.3      +34.5       +6.2             30
+func SS   scan                    setup  +206.5     +199.0      -7.4             30
+func SS   scan                    hold   +39.9      +48.9       +8.9             30
+func FF   direct stream in        setup  +254.0     +251.3      -2.6             30
+func FF   direct stream in        hold   +16.5      +20.1       +3.5             30
+func FF   consolidated stream in  setup  +264.0     +261.4      -2.6             30
+func FF   consolidated stream in  hold   +15.7      +18.6       +2.9             30
+func FF   result stream out       setup  +309.8     +305.4      -4.4             30
+func FF   result stream out       hold   +17.6      +22.4       +4.8             30
+func FF   AXI4-Lite               setup  +748.8     +746.1      -2.7             30
+func FF   AXI4-Lite               hold   +10.4      +13.2       +2.9             30
+func FF   scan                    setup  +313.5     +315.8      +2.2             30
+func FF   scan                    hold   +18.8      +20.3       +1.6             30
+shift SS  direct stream in        setup  +3484.3    +3478.8     -5.5             30
+shift SS  direct stream in        hold   +40.5      +45.7       +5.2             30
+shift SS  consolidated stream in  setup  +3496.9    +3491.2     -5.7             30
+shift SS  consolidated stream in  hold   +32.7      +44.2       +11.6            30
+shift SS  result stream out       setup  +3569.0    +3562.5     -6.5             30
+shift SS  result stream out       hold   +42.9      +51.7       +8.8             30
+shift SS  AXI4-Lite               setup  +3705.0    +3699.6     -5.4             30
+shift SS  AXI4-Lite               hold   +28.3      +34.5       +6.2             30
+shift SS  scan                    setup  +3707.5    +3700.0     -7.4             30
+shift SS  scan                    hold   +39.9      +48.9       +8.9             30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
-In release 1.3 every group was within the tolerance (r22). Release 1.4: [to fill]. Single ports
-are compared too. A port that is timed in one run and not in the other fails the check. In release
-1.4, [to fill] single-port checks lie beyond 30 ps without failing it. In release 1.3 there were
-148, all of them the 37 ``csr_*`` outputs at SS in func and shift, about 40 ps low in setup and
-38 ps low in hold on the model, on its pessimistic side, as in releases 1.1 and 1.2. The cause has
-not been traced.
+Every group is within the tolerance in release 1.4, as in release 1.3 (r22), and the largest
+difference is 11.6 ps in both. Single ports are compared too. A port that is timed in one run and
+not in the other fails the check. In release 1.4, 148 single-port checks lie beyond 30 ps without
+failing it, as in release 1.3. All of them are the 37 ``csr_*`` outputs at SS in func and shift,
+about 40 ps low in setup and 38 ps low in hold on the model, on its pessimistic side, as in
+releases 1.1 and 1.2. The cause has not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and each corner's written SDC, loaded into OpenSTA with the kit's libraries
-and the run-time copies, give the slacks of the sign-off run (the timing reports of release 1.4's
-sign-off, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
+and the run-time copies, give the slacks of the sign-off run (r23's timing reports, setup at SS
+and hold at FF in each mode). The tolerance is 1 ps.
 While the SDC was written in the router's session, in release 1.0, its budgets counted from other
 reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps),
 and with one SDC a mode the FF hold of r20 read back 4.6 ps low.
 
 ==========  =====  ==================  ==================  ==================
-corner      check  sign-off, 1.4       read back, 1.4      sign-off r22, 1.3
+corner      check  sign-off r23, 1.4   read back, 1.4      sign-off r22, 1.3
 ==========  =====  ==================  ==================  ==================
-func FF     hold   [to fill]           [to fill]           +7.75 ps
-func SS     setup  [to fill]           [to fill]           +29.88 ps
-shift FF    hold   [to fill]           [to fill]           +7.75 ps
-shift SS    setup  [to fill]           [to fill]           +801.72 ps
+func FF     hold   +7.75 ps            +7.75 ps            +7.75 ps
+func SS     setup  +29.88 ps           +29.88 ps           +29.88 ps
+shift FF    hold   +7.75 ps            +7.75 ps            +7.75 ps
+shift SS    setup  +801.72 ps          +801.72 ps          +801.72 ps
 ==========  =====  ==================  ==================  ==================
 
 Faults
 ~~~~~~
 
 ``make views-faults`` edits a copy of a view for each case and passes only if every check fails
-on its copy. All five were caught in release 1.3 (r22), with the reports below.
+on its copy. All five were caught in release 1.3 (r22) and in release 1.4, on the views of r23's
+build, with the reports below.
 
-===================================================  =======================================================  ===========
+===================================================  =======================================================  ====================================
 edited copy                                          what the check reported in r22                           release 1.4
-===================================================  =======================================================  ===========
-LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF                    [to fill]
-LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF                    [to fill]
-LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin              [to fill]
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model  [to fill]
-SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps     [to fill]
-===================================================  =======================================================  ===========
+===================================================  =======================================================  ====================================
+LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF                    caught, with the same report
+LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF                    caught, with the same report
+LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin              caught, 60,138 um2 of M6
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model  caught, timed flat at +318.0 ps
+SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps     caught, +19.88 ps against +29.88 ps
+===================================================  =======================================================  ====================================
 
 Not covered
 ~~~~~~~~~~~
