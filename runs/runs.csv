@@ -24,3 +24,4 @@ r20_record,f3c7491,6,whole sign-off with --record (release 1.3),+33.8 (sign-off 
 r21_pins_hold,d9710e7,6,routing and whole sign-off with --record (pins frozen to release 1.2),+29.9 (sign-off SS),0,+2.3 (sign-off FF),2139 (above adjusted capacity),0,83361,109833,18497,SIGNOFF FAIL on goals: hold 2.3 ps into u_bank[0] way 1 wd_in[96]; csv not kept; fixed by a delay cell before memory inputs under 12 ps (789057e); --only slack then +7.7 ps
 r22_release,789057e,6,make signoff --release (release 1.3),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (above adjusted capacity),0,83361,109834,18497,SIGNOFF PASS with --release and record 17/17; 18 of 18 steps in 67 min; release 1.3; spares 984 cells 0.53% reach 33.0 um; pins equal to release 1.2; power 69.7 mW; hold buffers 4562
 r23_eco,8b110ac,6,ECO on release 1.3 and whole sign-off of frc_eco2 with --record (release 1.4),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (release 1.3's),0,83100,109834,18497,SIGNOFF PASS frc_eco2 29 passed; 21 spares used; 0 cells added/removed/resized/moved; 58 nets rerouted; M6 M7 V5 V6 unchanged; power 69.7 mW; eq-final equivalent; own checks and faults pass on the ECO's layout
+r24_release,c0652a6,6,make signoff --release (release 1.4: release 1.3 and the ECO),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (release 1.3's),0,83100,109834,18497,SIGNOFF PASS frc and frc_eco2 with --release and record 17/17 each; 31 of 31 steps in 121 min; ECO 0 cells added/removed/resized/moved; 58 nets rerouted; M6 M7 V5 V6 unchanged; views equal to sign-off; pins equal

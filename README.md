@@ -11,10 +11,105 @@ on a seven-layer stack (M1 to M7).
 
 ![layout overview](doc/frc_overview.png)
 
-The routed layout of release 1.3: the twelve SRAM macros by bank (B) and way
-(W) in two rows, the placed standard cells in grey, the 41 spare-cell islands
-in green (drawn 2 um larger than they are), the VDD and VSS feed columns on M7
-in orange, and the pins by edge with their counts (`make overview`).
+The routed layout of release 1.3, whose base layers release 1.4 keeps: the
+twelve SRAM macros by bank (B) and way (W) in two rows, the placed standard
+cells in grey, the 41 spare-cell islands in green (drawn 2 um larger than they
+are), the VDD and VSS feed columns on M7 in orange, and the pins by edge with
+their counts (`make overview`).
+
+## Release 1.4
+
+Release 1.4 adds a counter freeze. While CONTROL bit 2 (FREEZE) is 1 no
+counter counts an event, so software can read the ten counters as one
+snapshot, and REVISION becomes 2 (INFO reads 0x46520206). The change is a
+metal-only ECO on release 1.3's routed database, built from 21 of its spare
+cells: no cell is added, removed, moved or resized, fill included, and M6,
+M7, V5 and V6 keep release 1.3's shapes, so only M1 to M5 and V1 to V4
+change. `make` still rebuilds release 1.3 underneath, and the ECO is
+`eco/eco2.tcl` with the RTL, bench and model changes as patches in `eco/`
+(eco/README.rst). The plan gives the change and how the ECO builds it
+(doc/plan.rst, Release 1.4), the interface note the register and its timing
+(doc/interface.rst, Registers), and the integration note what changed for
+the chip (doc/integration.rst).
+
+Release 1.4 is commit c0652a6. `make signoff SIGNOFF_RUN_FLAGS=--release`
+from a clean checkout of that commit rebuilt release 1.3, signed it off, put
+the ECO on it and signed that off: 31 of 31 steps passed in 121 minutes, and
+both `signoff/frc.toml` and `signoff/frc_eco2.toml` ended in **SIGNOFF PASS**
+(run r24, `runs/r24_release.rst`). Their record checks passed 17 of 17 each,
+`frc` against r22's figures and `frc_eco2` against those of r23, the ECO's
+recorded run (`runs/r23_eco.rst`). `signoff/pending` is empty. CI (`.ci/run`)
+passed 19 of 19 in 28 minutes in a fresh clone of c0652a6 with an empty HOME.
+The figures below are r24's, which equal r23's. Later commits change only
+documents and records.
+
+| target of release 1.4 | goal | measured (r24) | state |
+|---|---|---|---|
+| cells added, removed, resized, moved | 0 each | 0 each (sign-off `frozen`) | met |
+| nets routed again | at most 300 | 58: the 57 whose pins changed and one neighbour | met |
+| ports, pins, pin order, outline, base layers, clock tree | unchanged, FREEZE flop excepted | unchanged | met |
+| M6, M7, V5, V6 (wires, vias, fill) | unchanged | unchanged; no net that the ECO changed had a wire there | met |
+| setup at SS | at least +20 ps | +29.9 ps func, +801.7 ps shift | met |
+| hold at FF | at least +5 ps | +7.75 ps, both modes | met |
+| power at the workload | at most 99.6 mW | 69.7 mW | met |
+| hold buffers (`make eco-hold-count`) | release 1.3's count | 4,562 | met |
+| scan chains | 16, lengths within one, shift simulation through every chain | 16 chains; 2, 3 and 6 hold 1,910 flops and 13 hold 1,909; the shift simulation passes | met |
+| spare check with the list of used spares | used spares on a functional load with an input off its tie; the rest tied, open, FIXED | 21 used, 963 untouched; faults caught | met |
+| own checks that read the list | each passes and its fault fails | chain, scan-enable, scan trace, balance, chain file, clocks and random start pass, and their faults (FREEZE flop on its ties, SE tied, clock cut, left out of the chain file or list) fail | met |
+| equivalence of the ECO's netlist (`make eco-eq-final`) | proved | EQUIVALENT, with the FREEZE flop under its register's name in the proof's copy | met |
+| random-start reset runs on the ECO's routed netlist | pass, fault caught | 24 of 24 from 8 start states; the fault run fails all 8 | met |
+| mutants on the patched copy | at least 28 of 30 and 18 of 20 | 28 of 30 and 18 of 20, the same four survivors as release 1.3 | met |
+| coverage | 100% and 99.6% | 100% and 99.6% | met |
+| abstract's pins (`make lef-pins`) | equal to release 1.3's | 911 pins, none differs | met |
+| views' read-back (`make views-check`) | equal to the ECO's sign-off | equal in all four checks (+29.88 ps setup, +7.75 ps hold); every port group of the models within 30 ps of flat timing; five faults caught | met |
+
+Every target of release 1.0 stays met as in release 1.3 (below), with the
+figures unchanged: the worst setup and hold paths, the power, the IR drop
+(1.35%), the clock skew (46.4 ps) and port skew (17.6 ps) are release 1.3's,
+and the clock-pin slew rose from 24.2 to 24.5 ps at TT. 0 router and DRC
+markers, LVS clean, and no shape on M8, M9 or their vias. Rate 1,638 and
+latency 9 on the patched bench.
+
+How the ECO is built (runs/r23_eco.rst):
+
+- FREEZE is `spare_west_0_SDFHx1_0`, clocked from the output of CONTROL's
+  clock gate, which also clocks bits 1:0. It is cut into chain 2 after
+  CONTROL bit 1, and chain 2's second last flop moves to the head of chain 6
+  in metal. Its SE comes from a spare BUFx4 on a full `scan_en` buffer, which
+  hands it two of that buffer's loads.
+- Seven counters are gated at their event (five AO21 and two OR4). The event
+  nets of MATCHES, GAPS_EXPIRED and GAPS_EVICTED run on M6 and M7 from the
+  merge, so those three are gated at their clock gate's enable (a NOR2 and an
+  AO21 each) and their long nets are not touched.
+- Read bit 2 takes CONTROL's new term through an OA21, read bit 8 loses
+  INFO's term by a joined input of its AND5, and read bit 9 takes it through
+  an INVx2 and a NAND2.
+- The cells came from `spare_west_0` (16) and `spare_west_1` (5). Near the
+  register block there are left two INVx2 and a BUFx4 for hold mends in
+  `spare_west_1`, and 17 other gates and a flop in the two islands.
+- The FREEZE flop's wire doubled the load of CONTROL's clock gate (1.21 to
+  3.18 fF) and clocks the three flops 10.5 ps later at SS, where release
+  1.3's plan had estimated under 1 ps.
+
+Open for release 1.4:
+
+- FREEZE's D has the least hold margin of the new paths, +12.0 ps on the
+  router's extraction. Sign-off's worst hold is a bank register's (+7.75 ps),
+  so FREEZE's D lies above it, but its own sign-off figure was not read.
+- The proof of the ECO's netlist pairs the FREEZE flop by its register's
+  name, which the proof's copy gives it; under the spare's name the proof
+  ended undecided after 12 minutes.
+- The spare check has no fault that empties a tie net in an island without
+  used spares, so a tie left without loads by mistake would pass it (design
+  review T7). Two tie nets of the used islands now hold no input.
+- The FREEZE latency is pinned by the bench at the default clock periods
+  only, and a CONTROL write that straddles a core reset is not checked for
+  its effect on counting (the Release 1.4 bench section that eco/tb.patch adds to
+  tb/README.rst).
+- The four mutant survivors are release 1.3's, with proofs in
+  formal/README.rst that were not run again for release 1.4.
+- Everything that release 1.3 left open stands (below), cell area, placed
+  cells and overflow among it, since the base layers are release 1.3's.
 
 ## Release 1.3
 
@@ -160,6 +255,8 @@ No earlier release was rebuilt against today's lock.
 
 | release | commit | what it is | release run |
 |---|---|---|---|
+| 1.4 | c0652a6 | release 1.3's layout with FREEZE and REVISION 2 as a metal-only ECO on its spares | r24, SIGNOFF PASS for `frc` and `frc_eco2` |
+| 1.3 | 789057e | new base layers with 41 spare-cell islands and release 1.2's change in the RTL | r22, SIGNOFF PASS |
 | 1.2 | f298ef0 | release 1.1's layout with the register change as an ECO (27 cells) | r18, SIGNOFF PASS for `frc` and `frc_eco1` |
 | 1.1 | 8170a26 | clock gating, hold and scan order | r16, SIGNOFF PASS |
 | 1.0 | 4b89a6b | first release | r10, SIGNOFF PASS |
@@ -262,7 +359,7 @@ from a report, a review or a failing test.
 | `sim/` | simulation models of the kit's SRAM and clock gate |
 | `tb/` | the self-checking testbench, twelve runs |
 | `formal/` | the induction proofs that the bank's surviving mutants are equivalent at its ports, and the runs that must fail |
-| `eco/` | ECOs on a released routed database; release 1.3's spares serve the next one, and release 1.2's ECO is in its commit |
+| `eco/` | release 1.4's metal-only ECO on release 1.3's routed database, with its RTL, bench and model patches; release 1.2's ECO is in its commit |
 | `model/` | Python reference model, queue sizing and two Murphi models (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages from floorplan to GDS, and the GDS merge |
@@ -289,29 +386,38 @@ netlist, the layout flow through detailed routing to GDS, the early sign-off
 on the placed layout, the floorplan and scan target checks, the route gate
 (router markers or negative slack that `signoff/pending` does not list), the
 GDS layer check, the equivalence check of the routed netlist and the own
-checks of the routed layout, the spare-cell check among them. Each step runs
-even when an earlier one fails, and the last line reads `N passed, N failed`.
+checks of the routed layout, the spare-cell check among them. Then the
+release 1.4 ECO: the patched bench, its mutants and the patched model's tests
+(`make eco-bench`, `make eco-mutants`, `make eco-model-tests`), the ECO's
+layout without its GDS, the floorplan check and the route gate on it. Each
+step runs even when an earlier one fails, and the last line reads `N passed, N
+failed`.
 `.ci/run` installs what CI needs and calls it.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, runs the
+`make signoff` rebuilds release 1.3 from a clean checkout to GDS, runs the
 own checks with their fault sets (`make checks`, `make checks-faults`), the
 hold-buffer budget (`make hold-count`), the random-start bench on the RTL
 (`make bench-random-start`) and on the routed netlist with its fault run
 (`make final-random-start`, `make final-random-start-fault`), and the whole
-`signoff run` into `build/signoff-full`. Last come the views' read-back
-against that sign-off and its faults (`make views-check`, `make
-views-faults`) and the abstract's pins against release 1.2's, kept as a pin
-table in `flow/pins_release12.txt` (`make lef-pins`). `SIGNOFF_RUN_FLAGS`
-passes `--record` or `--release` to the sign-off run.
+`signoff run` of `signoff/frc.toml` into `build/signoff-full`. It then builds
+release 1.4's ECO on that layout and does the same there (`make eco-src`,
+`eco-synth`, `eco`, `eco-eq-final`, `eco-flow-check`, `eco-checks`,
+`eco-checks-faults`, `eco-hold-count`, the random-start runs of the patched
+bench and `eco-signoff-run` of `signoff/frc_eco2.toml` into
+`build/signoff-eco-full`). Last come the views' read-back against the ECO's
+sign-off and its faults (`make views-check`, `make views-faults`) and the
+abstract's pins against release 1.2's, which release 1.3 and 1.4 keep, from a
+pin table in `flow/pins_release12.txt` (`make lef-pins`).
+`SIGNOFF_RUN_FLAGS` passes `--record` or `--release` to both sign-off runs.
 
-`make views` builds the hand-off views from the routed layout into
-`build/flow/views`: the merged GDS, the LEF abstract, Liberty models of
+`make views` builds the hand-off views from the ECO's routed layout into
+`build/eco/layout/views`: the merged GDS, the LEF abstract, Liberty models of
 `func` at SS and FF and of `shift` at SS, the routed netlist with and without
 physical cells, the SPEF and each mode's SDC. doc/integration.rst describes
 them for the chip team.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make overview` (the picture above), `make routed-picture`,
-`make spare-picture`, `make check-spares`, `make eq`,
+`make spare-picture`, `make eco-picture`, `make check-spares`, `make eq`,
 `make eq-final`, `make checks`, `make formal`, and `make model` (the last two
 outside CI; `make formal` took 54 minutes on a shared machine and `make model` about 15).
