@@ -51,5 +51,7 @@ sign-off in all four checks (+29.88 and +801.72 ps setup, +7.75 ps hold in both 
 group of the models within 30 ps of flat timing, and their five faults caught. ``make lef-pins``
 found none of the 911 pins different from release 1.2's table, which release 1.3 also holds.
 
-After the release run, ``signoff run --record`` of both configurations on the same build renewed
-``runs/signoff.csv`` (see the run table for its outcome).
+After the release run, ``signoff run --record`` of both configurations on the same build ended in
+SIGNOFF PASS (``frc_eco2`` 29 passed in 25 minutes, ``frc`` 28 passed in 30 minutes) and renewed
+``runs/signoff.csv`` for both. The renewed figures equal those already in the file, so it did not
+change.
