@@ -2,7 +2,6 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
-include eco/eco.mk
 
 TOP := frc
 BUILD := build
@@ -57,7 +56,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
-	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check ci-eco \
+	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
 	final-random-start final-random-start-fault lef-pins
 
 all: synth
@@ -152,14 +151,12 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
-# The whole sign-off rebuilds release 1.3 from the sources to GDS, runs its own checks with their
-# fault sets and the sign-off command on it, then builds release 1.4's ECO on that layout and does the
-# same there, and last the views' read-back, which compares the ECO's views with the ECO's sign-off.
-# Each step runs even when an earlier one fails; the last line counts them.
+# The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
+# fault sets, then the sign-off command on the result, and last the views' read-back, which compares
+# with that sign-off's reports. Each step runs even when an earlier one fails; the last line counts
+# them.
 SIGNOFF_STEPS := platform synth eq gds gds-check eq-final flow-check route-gate hold-count checks checks-faults \
-	bench-random-start final-random-start final-random-start-fault signoff-run \
-	eco-src eco-synth eco eco-gds-check eco-eq-final eco-flow-check eco-route-gate eco-hold-count eco-checks eco-checks-faults \
-	eco-bench-random-start eco-bench-random-start-fault eco-signoff-run views-check views-faults lef-pins
+	bench-random-start final-random-start final-random-start-fault signoff-run views-check views-faults lef-pins
 
 # The release run adds --release, and a run that renews runs/signoff.csv adds --record.
 SIGNOFF_RUN_FLAGS ?=
@@ -213,7 +210,7 @@ bench-random-start:
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
 CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
-	route-gate gds-check eq-final checks eco-bench eco-mutants eco-model-tests ci-eco eco-flow-check eco-route-gate
+	route-gate gds-check eq-final checks
 
 ci-bench: bench
 ci-mutants: mutants
@@ -228,9 +225,6 @@ ci-flow: synth
 ci-early-placed: early-placed
 ci-flow-check:
 	$(MAKE) $(CI_CHECK_TARGETS)
-
-# The ECO's layout without its GDS.
-ci-eco: $(ECO_OUT)/final.def
 
 ci:
 	@$(call count_steps,$(CI_STEPS))

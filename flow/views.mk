@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Built from the release's routed layout, the ECO's since release 1.4, into $(VIEWS_OUT). Paths are spelt out, as in flow/flow.mk.
+# Built from the final routed layout into $(VIEWS_OUT). Paths are spelt out, as in flow/flow.mk.
 
-VIEWS_FROM ?= build/eco/layout
+VIEWS_FROM ?= build/flow
 VIEWS_OUT ?= $(VIEWS_FROM)/views
 VIEWS_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 VIEWS_ENV = $(FLOW_ENV) FLOW_OUT=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) VIEWS_LIB=$(VIEWS_OUT)/lib
@@ -77,8 +77,8 @@ views: $(VIEWS_ALL)
 # The check runs its own timer sessions, up to $(TOOL_THREADS) at once with one thread each. Sign-off
 # slacks come from VIEWS_SIGNOFF where that run's reports are kept, and otherwise from runs/signoff.csv.
 VIEWS_CHECK_OUT ?= $(VIEWS_OUT)/check
-VIEWS_CONFIG ?= signoff/frc_eco2.toml
-VIEWS_SIGNOFF ?= build/signoff-eco-full/timing
+VIEWS_CONFIG ?= signoff/frc.toml
+VIEWS_SIGNOFF ?= build/signoff-full/timing
 VIEWS_STA = sta -no_init -no_splash -exit -threads 1
 VIEWS_CHECK = $(FLOW_PYTHON) checks/views_check.py --views $(VIEWS_OUT) --def $(VIEWS_FROM)/final.def \
 	--limits signoff/frc.limits.toml --config $(VIEWS_CONFIG) --kit $(VIEWS_KIT) --sta "$(VIEWS_STA)" \

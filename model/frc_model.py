@@ -38,6 +38,8 @@ REGISTERS = {
     "COUNTER_CLEAR": 0x38,
 }
 RESET_CONTROL = 0x3
+CONTROL_BITS = 0x7
+FREEZE = 0x4
 RESET_WINDOW = 0x400
 RESET_LEAD_LIMIT = 0x100000
 
@@ -49,7 +51,7 @@ RESULT_COUNTERS = {"match": "MATCHES", "gap_expired": "GAPS_EXPIRED", "gap_evict
                    "gap_out_of_sequence": "GAPS_OUT_OF_SEQUENCE"}
 
 INFO_ID = 0x4652
-REVISION = 1
+REVISION = 2
 
 # A WINDOW write reaches bank operations at a time the acceptance order does not show.
 WINDOW_WRITE_GUARD = 64
@@ -58,6 +60,13 @@ WINDOW_WRITE_GUARD = 64
 # cycles of its events may still count them after the clear, and an event in the clear's own cycle
 # may be lost in it.
 CLEAR_GUARD = 16
+
+# A record or heartbeat reaches its counters RECORD_LATENCY cycles after its acceptance, and a
+# FREEZE write holds the counters from FREEZE_DELAY cycles after the cycle in which it takes
+# effect (Hoarfrost-FRC interface, Register access). A record accepted in the cycle before that of
+# the write is therefore already held.
+RECORD_LATENCY = 2
+FREEZE_DELAY = 1
 
 
 # GF(2) POLYNOMIALS
@@ -159,6 +168,45 @@ def info_value(banks):
 
 def strobe_mask(strobe):
     return sum(0xFF << 8 * byte for byte in range(4) if strobe >> byte & 1)
+
+
+def control_values(events):
+    """Cycle and new CONTROL value of every CONTROL write, in acceptance order."""
+    control = RESET_CONTROL
+    values = []
+    writes = sorted((e for e in events if isinstance(e, RegisterWrite) and e.address == REGISTERS["CONTROL"]),
+                    key=lambda e: e.cycle)
+    for write in writes:
+        mask = strobe_mask(write.strobe)
+        control = (write.value & mask | control & ~mask) & CONTROL_BITS
+        values.append((write.cycle, control))
+    return values
+
+
+class FreezeSpans:
+    """The counter cycles that FREEZE holds, from the CONTROL writes of a case."""
+
+    def __init__(self, events):
+        self.changes = [(cycle + FREEZE_DELAY, bool(value & FREEZE)) for cycle, value in control_values(events)]
+
+    def holds(self, cycle):
+        held = False
+        for start, frozen in self.changes:
+            if start > cycle:
+                break
+            held = frozen
+        return held
+
+    def holds_record(self, cycle):
+        return self.holds(cycle + RECORD_LATENCY)
+
+    # A beat reaches its counter at some cycle after the record that made it, which the case does
+    # not fix. These say whether every such cycle, or some, lets it count.
+    def counts_surely(self, cycle):
+        return not self.holds(cycle + 1) and all(not frozen for start, frozen in self.changes if start > cycle + 1)
+
+    def counts_possibly(self, cycle):
+        return not self.holds(cycle + 1) or any(not frozen for start, frozen in self.changes if start > cycle + 1)
 
 
 def cleared_counters(value, strobe=0xF):
@@ -443,6 +491,7 @@ class Reconciler:
 
     def run(self, events):
         outcome = Outcome()
+        self.freeze = FreezeSpans(events)
         steps = self._time_pass(events, outcome)
         bounds = self._horizon_bounds(steps)
         self._table_pass(steps, bounds, outcome)
@@ -467,6 +516,8 @@ class Reconciler:
         taken = dict.fromkeys(counters, 0)     # events in the clear's cycle that it may take
 
         def count(name, cycle):
+            if self.freeze.holds_record(cycle):
+                return
             counters[name] += 1
             event_cycles[name].append(cycle)
             if clear_cycle.get(name) == cycle:
@@ -482,7 +533,7 @@ class Reconciler:
             if isinstance(event, RegisterWrite):
                 mask = strobe_mask(event.strobe)
                 if event.address == REGISTERS["CONTROL"]:
-                    new = (event.value & mask | control & ~mask) & 0x3
+                    new = (event.value & mask | control & ~mask) & CONTROL_BITS
                     for feed in FEEDS:
                         if (new ^ control) >> feed & 1:
                             feeds[feed].clear()
@@ -626,9 +677,14 @@ class Reconciler:
         certain = dict.fromkeys(RESULT_NAMES, 0)
         possible = dict.fromkeys(RESULT_NAMES, 0)
 
-        # A beat made before its counter's last clear may be transferred before or after it.
+        # A beat made before its counter's last clear may be transferred before or after it, and
+        # FREEZE may hold its counter at some of the cycles at which it can be transferred.
         def counted_surely(reason, serial):
-            return serial >= self.last_clear.get(RESULT_COUNTERS[RESULT_NAMES[reason]], 0)
+            return (serial >= self.last_clear.get(RESULT_COUNTERS[RESULT_NAMES[reason]], 0)
+                    and self.freeze.counts_surely(steps[serial]["event"].cycle))
+
+        def counted_possibly(serial):
+            return self.freeze.counts_possibly(steps[serial]["event"].cycle)
 
         def emit(bank, reasons, beat, serials, ordered, made):
             position = None
@@ -638,8 +694,9 @@ class Reconciler:
             outcome.results.append(Result(bank, position, tuple(reasons), beat, serials))
             if len(reasons) == 1 and counted_surely(reasons[0], made):
                 certain[RESULT_NAMES[reasons[0]]] += 1
-            for reason in reasons:
-                possible[RESULT_NAMES[reason]] += 1
+            if counted_possibly(made):
+                for reason in reasons:
+                    possible[RESULT_NAMES[reason]] += 1
 
         for index, step in enumerate(steps):
             event = step["event"]
@@ -712,7 +769,7 @@ class Reconciler:
                 outcome.leftovers.append(Leftover(bank, row, way, entry, may or must, must))
                 if must and counted_surely(GAP_EXPIRED, entry.serial):
                     certain["gap_expired"] += 1
-                if may or must:
+                if (may or must) and counted_possibly(entry.serial):
                     possible["gap_expired"] += 1
 
         for name, register in RESULT_COUNTERS.items():

@@ -462,6 +462,7 @@ module frc_tb;
       model.csr_write(commit_address, commit_data, commit_strobe, edge_count, commit_uncertain);
       commit_pending = 0;
     end
+    model.settle_events(edge_count);
     if (edge_count == 1)
       void'($urandom(seed + 17));
 
@@ -785,6 +786,7 @@ module frc_tb;
     $display("SUMMARY dropped_by_reset %0d still_pending %0d expiry_checks %0d ambiguous_probes %0d",
              model.dropped, model.outstanding(), model.expired_checked, model.ambiguous_probes);
     $display("SUMMARY range_checked %0d", range_checked);
+    $display("SUMMARY held_by_freeze %0d", model.frozen_events.sum());
     accepted = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
     if (model.reported + model.dropped + model.outstanding() != accepted)
       fail($sformatf("records unaccounted: %0d accepted, %0d reported, %0d dropped, %0d pending",
@@ -1242,7 +1244,7 @@ module frc_tb;
       feed_pause = '{0, 0};
       offer_percent = '{100, 100};
       if (model.control()[1:0] != 2'b11)
-        csr_write(REG_CONTROL, 32'h3);
+        csr_write(REG_CONTROL, model.control() | 32'h3);
       target = later(now_time, later(model.reference[DIRECT], model.reference[CONSOLIDATED]));
       target = later(target, model.latest_pending_time());
       target += model.window() + 64;
@@ -1463,7 +1465,7 @@ module frc_tb;
       longint clean_b;
       longint busy_b;
       int samples_a;
-      watchdog_edges = 120000;
+      watchdog_edges = 400000;
       start_run();
       prime();
       wait_sent();
@@ -1499,6 +1501,7 @@ module frc_tb;
       $display("FIGURE match_latency_cycles %0d", probe_max);
       if (probe_max > 10)
         fail($sformatf("match latency %0d cycles is above 10", probe_max));
+      counter_latencies();
       finish_run();
     endtask
 
@@ -1591,6 +1594,23 @@ module frc_tb;
       wait_quiet();
       traffic(300);
       wait_quiet();
+
+      // a core reset in traffic while frozen clears FREEZE and the counters, and counting goes on
+      freeze_write(1);
+      traffic(800, 10, 3, 255, 0, 100);
+      cycles(200);
+      read_frozen(0);
+      core_reset(6);
+      feed_pause = '{1, 1};
+      wait_ready();
+      expect_register(REG_CONTROL, CONTROL_RESET);
+      check_counters();
+      feed_pause = '{0, 0};
+      traffic(300);
+      wait_quiet();
+      check_counters();
+      if (model.counter[0] == 0 || model.counter[1] == 0 || model.counter[2] == 0)
+        fail("bench: nothing counted after the core reset that cleared FREEZE");
       finish_run();
     endtask
 
@@ -1652,6 +1672,24 @@ module frc_tb;
       expect_register(REG_LEAD_LIMIT, 32'h6000);
       csr_write(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
       csr_write(REG_WINDOW, WINDOW_RESET);
+
+      // a cfg reset in traffic while frozen keeps FREEZE, and the counters stay where they are
+      freeze_write(1);
+      traffic(1500, 10, 3, 255, 0, 100);
+      cycles(100);
+      read_frozen(0);
+      accepted_before = accepted_total[DIRECT] + accepted_total[CONSOLIDATED];
+      cfg_reset(6);
+      if (accepted_total[DIRECT] + accepted_total[CONSOLIDATED] - accepted_before < 8)
+        fail("traffic stopped during the cfg reset while frozen");
+      expect_register(REG_CONTROL, 32'h7);
+      read_frozen(1);
+      wait_quiet();
+      read_frozen(1);
+      freeze_write(0);
+      traffic(300);
+      wait_quiet();
+      check_counters();
       finish_run();
     endtask
 
@@ -2638,6 +2676,171 @@ module frc_tb;
           fail("bench: model counters not cleared after the cfg resets");
     endtask
 
+    // FREEZE
+    logic [31:0] frozen_value[COUNTERS];
+
+    // FREEZE shares byte 0 with the enables, so software sets and clears it by a read-modify-write
+    task automatic freeze_write(bit frozen);
+      logic [31:0] value;
+      csr_read(REG_CONTROL, value);
+      csr_write(REG_CONTROL, frozen ? value | FREEZE : value & ~FREEZE);
+    endtask
+
+    // Every counter against the model while FREEZE holds them, and with steady set against the
+    // previous read as well. Traffic may go on meanwhile.
+    task automatic read_frozen(bit steady);
+      logic [31:0] value;
+      if (!model.control()[2])
+        fail("bench: counters read as frozen with FREEZE clear");
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_read(REG_DIRECT_RECORDS + 8'(4 * i), value);
+        if (steady && value !== frozen_value[i])
+          fail($sformatf("counter at %02h moved from %0d to %0d while frozen", REG_DIRECT_RECORDS + 4 * i,
+                         frozen_value[i], value));
+        else if (^value === 1'bx || !model.counter_ok(i, value))
+          fail($sformatf("counter at %02h read %0d while frozen, model %s", REG_DIRECT_RECORDS + 4 * i,
+                         value, model.counter_range(i)));
+        frozen_value[i] = value;
+      end
+    endtask
+
+    // Each strobe from both FREEZE values. Strobe 0 writes all three bits, and a write without it
+    // leaves CONTROL as it was whatever its data. Traffic after each write shows whether the
+    // counters count.
+    task automatic freeze_strobes();
+      logic [31:0] data;
+      logic [31:0] expected;
+      for (int strobe = 0; strobe < 16; strobe++)
+        for (int start = 0; start < 2; start++) begin
+          csr_write(REG_CONTROL, start ? 32'h7 : 32'h3);
+          data = $urandom;
+          if (strobe % 2 == 1)
+            data[1:0] = 2'b11;
+          data[2] = !start;
+          expected = strobe % 2 == 1 ? data & 32'h7 : (start ? 32'h7 : 32'h3);
+          csr_write(REG_CONTROL, data, 4'(strobe));
+          expect_register(REG_CONTROL, expected);
+          traffic(20);
+          wait_quiet();
+          check_counters();
+        end
+      csr_write(REG_CONTROL, CONTROL_RESET);
+    endtask
+
+    // The read-modify-write keeps both feeds enabled and their watermarks valid. A write of FREEZE
+    // alone under strobe 0 also writes both enables as 0, as any CONTROL write does.
+    task automatic freeze_enables();
+      logic [31:0] value;
+      longint accepted[2];
+      traffic(300);
+      cycles(60);
+      csr_read(REG_CONTROL, value);
+      if (value !== CONTROL_RESET)
+        fail($sformatf("CONTROL read %h before the read-modify-write, expected %h", value, CONTROL_RESET));
+      csr_write(REG_CONTROL, value | FREEZE);
+      accepted = accepted_total;
+      if (queued(DIRECT) == 0 || queued(CONSOLIDATED) == 0)
+        fail("bench: traffic over before FREEZE was set");
+      wait_quiet();
+      if (accepted_total[DIRECT] == accepted[DIRECT] || accepted_total[CONSOLIDATED] == accepted[CONSOLIDATED])
+        fail("a feed stopped after the read-modify-write that set FREEZE");
+      expect_register(REG_CONTROL, 32'h7);
+      check_counters();
+
+      csr_write(REG_CONTROL, FREEZE, 4'b0001);
+      expect_register(REG_CONTROL, FREEZE);
+      accepted = accepted_total;
+      void'(send(DIRECT, TRADE, fresh_key(), now_time));
+      void'(send(CONSOLIDATED, TRADE, fresh_key(), now_time));
+      cycles(400);
+      if (accepted_total[DIRECT] != accepted[DIRECT] || accepted_total[CONSOLIDATED] != accepted[CONSOLIDATED])
+        fail("a feed accepted a record after a write of FREEZE alone");
+      check_counters();
+      csr_write(REG_CONTROL, CONTROL_RESET);
+      wait_quiet();
+      check_counters();
+    endtask
+
+    // Events while frozen are lost for good: the counters hold through them and after FREEZE is
+    // cleared, and the first record after that counts one.
+    task automatic freeze_quiet();
+      logic [31:0] value;
+      longint counted[COUNTERS];
+      longint frozen[COUNTERS];
+      wait_quiet();
+      check_counters();
+      counted = model.events;
+      frozen = model.frozen_events;
+      freeze_write(1);
+      read_frozen(0);
+      load_counters();
+      read_frozen(1);
+      freeze_write(0);
+      cycles(200);
+      check_counters();
+      for (int i = 0; i < COUNTERS; i++)
+        if (model.events[i] != counted[i] || model.frozen_events[i] == frozen[i])
+          fail($sformatf("bench: counter at %02h had %0d events counted and %0d held while frozen",
+                         REG_DIRECT_RECORDS + 4 * i, model.events[i] - counted[i],
+                         model.frozen_events[i] - frozen[i]));
+      void'(send(DIRECT, TRADE, fresh_key(), now_time));
+      wait_sent();
+      cycles(8);
+      csr_read(REG_DIRECT_RECORDS, value);
+      if (value !== 32'(model.counter[0]) || model.counter[0] != longint'(frozen_value[0]) + 1)
+        fail($sformatf("DIRECT_RECORDS read %0d after the first record since FREEZE was cleared, expected %0d",
+                       value, longint'(frozen_value[0]) + 1));
+      load_counters();
+      check_counters();
+    endtask
+
+    // FREEZE set and cleared while both feeds deliver, with every counter moved while frozen and
+    // again after. The counters are read twice in traffic while frozen, and once more after a clear
+    // of some of them.
+    task automatic freeze_in_traffic();
+      longint counted[COUNTERS];
+      longint frozen[COUNTERS];
+      for (int trial = 0; trial < 3; trial++) begin
+        logic [31:0] clear;
+        logic [3:0] strobe;
+        frozen = model.frozen_events;
+        traffic(400, 20);
+        cycles($urandom_range(60, 240));
+        freeze_write(1);
+        if (queued(DIRECT) + queued(CONSOLIDATED) == 0)
+          fail("bench: traffic over before FREEZE was set");
+        load_counters();
+        traffic(600, 20);
+        cycles(40);
+        read_frozen(0);
+        read_frozen(1);
+
+        // a clear while frozen: bit 0, the even counters, the odd ones
+        clear = trial == 0 ? 32'h1 : trial == 1 ? 32'h0000_02AA : 32'h0000_0554;
+        strobe = trial == 0 ? 4'b0001 : 4'b0011;
+        csr_write(REG_COUNTER_CLEAR, clear | ($urandom & 32'hFFFF_F800), strobe);
+        read_frozen(0);
+        read_frozen(1);
+        if (queued(DIRECT) + queued(CONSOLIDATED) == 0)
+          fail("bench: traffic over before the frozen counters were read");
+        for (int i = 0; i < COUNTERS; i++)
+          if ((clear[0] || clear[i + 1]) && frozen_value[i] != 0)
+            fail($sformatf("counter at %02h read %0d after a clear while frozen", REG_DIRECT_RECORDS + 4 * i,
+                           frozen_value[i]));
+
+        traffic(400, 20);
+        freeze_write(0);
+        if (queued(DIRECT) + queued(CONSOLIDATED) == 0)
+          fail("bench: traffic over before FREEZE was cleared");
+        counted = model.events;
+        load_counters();
+        check_counters();
+        for (int i = 0; i < COUNTERS; i++)
+          if (model.frozen_events[i] == frozen[i] || model.events[i] == counted[i])
+            fail($sformatf("bench: counter at %02h had no event while frozen or none after", REG_DIRECT_RECORDS + 4 * i));
+      end
+    endtask
+
     // RUN 10: REGISTERS
     task automatic test_registers();
       logic [31:0] value;
@@ -2676,6 +2879,7 @@ module frc_tb;
         csr_write(address | 8'($urandom_range(3)), data, 4'($urandom_range(15)));
         csr_read(address | 8'($urandom_range(3)), value);
       end
+      csr_write(REG_CONTROL, CONTROL_RESET);
       csr_write(REG_WINDOW, 32'hFFFF_FFFF);
       expect_register(REG_WINDOW, 32'h000F_FFFF);
       csr_write(REG_WINDOW, 32'h0000_0000, 4'b0100);
@@ -2771,6 +2975,10 @@ module frc_tb;
       clear_with_bit_zero();
       clear_in_traffic();
       clear_after_cfg_reset();
+      freeze_strobes();
+      freeze_enables();
+      freeze_quiet();
+      freeze_in_traffic();
 
       // a feed disabled with records queued in a bank, WINDOW written in traffic, the feed enabled again
       traffic(600, 0, 2, 8'h01, 0, 0, 4);
@@ -2948,6 +3156,312 @@ module frc_tb;
         for (int offset = first; offset <= last; offset++)
           clear_against_train(index, offset);
       end
+      drain();
+    endtask
+
+    // COUNTER LATENCIES
+    // Reads of one counter follow each other every three cfg_clk cycles while its events are let
+    // through one at a time, seven edges apart (thirteen for a restart), so that they meet the
+    // reads at every phase. A read takes its value at the cfg_clk edge after its address handshake
+    // and misses a change at that edge. Every latency below LATENCY_TRIES is tried against every
+    // read: the interface note's must fit them all, and over the sweep of all counters no other may.
+    localparam int LATENCY_TRIES = 8;
+    bit latency_fits[3][LATENCY_TRIES];     // records and heartbeats, beats, clears
+    bit freeze_fits[2][2][LATENCY_TRIES];   // FREEZE cleared or set, against records and heartbeats or beats
+    bit freeze_seen[2][2][3];               // events one edge before, at and after the FREEZE edge
+
+    function automatic int event_class(int index);
+      return index >= 2 && index <= 5 ? 1 : 0;
+    endfunction
+
+    function automatic int event_latency(int index);
+      return event_class(index) == 1 ? BEAT_LATENCY : RECORD_LATENCY;
+    endfunction
+
+    function automatic void watch(int index);
+      model.watch_index = index;
+      model.watch_edges.delete();
+      model.watch_counted.delete();
+    endfunction
+
+    // the value that a read with its address handshake at the edge takes, for counted events that
+    // change the counter latency edges after their logged edges
+    function automatic longint value_seen(longint base, longint address_edge, int latency);
+      longint value;
+      value = base;
+      foreach (model.watch_edges[k])
+        if (model.watch_counted[k] && model.watch_edges[k] + latency <= address_edge + 1)
+          value++;
+      return value;
+    endfunction
+
+    function automatic string fitting(bit fits[LATENCY_TRIES]);
+      string text;
+      text = "";
+      for (int latency = 0; latency < LATENCY_TRIES; latency++)
+        if (fits[latency])
+          text = {text, text == "" ? "" : " ", $sformatf("%0d", latency)};
+      return text == "" ? "none" : text;
+    endfunction
+
+    // one record or heartbeat from the paused feed (three heartbeats for a restart), or one beat
+    // from the stalled result port
+    task automatic release_event(int index);
+      int source;
+      int target;
+      if (event_class(index) == 1) begin
+        ready_low_until = edge_count + 1;
+        @(negedge core_clk);
+        ready_low_until = edge_count + 1000000;
+        return;
+      end
+      source = index % 2;
+      target = queued(source) - (index >= 8 ? 3 : 1);
+      feed_pause[source] = 0;
+      while (queued(source) > target)
+        @(negedge core_clk);
+      feed_pause[source] = 1;
+    endtask
+
+    task automatic latency_sweep(int index);
+      int length;
+      int spacing;
+      int reads[$];
+      longint base;
+      longint start;
+      logic [7:0] address;
+      address = REG_DIRECT_RECORDS + 8'(4 * index);
+      length = index == 3 ? 2 * banks : index >= 8 ? 4 : 10;
+      spacing = index >= 8 ? 13 : 7;
+      watch(index);
+      base = model.counter[index];
+      prepare_events(index, length);
+      for (int k = 0; k < (length * spacing + 60) / 6; k++)
+        reads.push_back(start_read(address));
+      cycles(12);
+      start = edge_count;
+      for (int k = 0; k < length; k++) begin
+        while (edge_count < start + k * spacing)
+          @(negedge core_clk);
+        release_event(index);
+      end
+      foreach (reads[j]) begin
+        logic [31:0] value;
+        wait_read(reads[j], value);
+      end
+      unwatch();
+      feed_pause = '{0, 0};
+      ready_low_until = 0;
+      if (model.watch_edges.size() != length)
+        fail($sformatf("bench: %0d events of counter at %02h let through, expected %0d", model.watch_edges.size(),
+                       address, length));
+      for (int latency = 0; latency < LATENCY_TRIES; latency++) begin
+        bit fits;
+        fits = 1;
+        foreach (reads[j]) begin
+          csr_status_t status;
+          longint expected;
+          status = read_status[reads[j]];
+          expected = value_seen(base, status.address_edge, latency);
+          if (status.data !== 32'(expected)) begin
+            if (fits && latency == event_latency(index))
+              fail($sformatf("counter at %02h read %0d with its address handshake at edge %0d, expected %0d",
+                             address, status.data, status.address_edge, expected));
+            fits = 0;
+          end
+        end
+        latency_fits[event_class(index)][latency] &= fits;
+      end
+      finish_events();
+      check_counters();
+    endtask
+
+    // A clear of the counter against a stream of reads, at one of the three phases of the write
+    // against the reads.
+    task automatic clear_latency(int index, int phase);
+      int reads[$];
+      int id;
+      longint base;
+      longint complete;
+      logic [7:0] address;
+      address = REG_DIRECT_RECORDS + 8'(4 * index);
+      base = model.counter[index];
+      if (base == 0)
+        fail($sformatf("bench: counter at %02h is zero before its clear", address));
+      for (int k = 0; k < 8; k++)
+        reads.push_back(start_read(address));
+      cycles(12 + 2 * phase);
+      id = start_write(REG_COUNTER_CLEAR, 32'h1 << (index + 1));
+      wait_write(id);
+      foreach (reads[j]) begin
+        logic [31:0] value;
+        wait_read(reads[j], value);
+      end
+      complete = write_status[id].address_edge;
+      for (int latency = 0; latency < LATENCY_TRIES; latency++) begin
+        bit fits;
+        fits = 1;
+        foreach (reads[j]) begin
+          csr_status_t status;
+          longint expected;
+          status = read_status[reads[j]];
+          expected = complete + latency <= status.address_edge + 1 ? 0 : base;
+          if (status.data !== 32'(expected)) begin
+            if (fits && latency == CLEAR_LATENCY)
+              fail($sformatf("counter at %02h read %0d with its address handshake at edge %0d and the clear complete at %0d, expected %0d",
+                             address, status.data, status.address_edge, complete, expected));
+            fits = 0;
+          end
+        end
+        latency_fits[2][latency] &= fits;
+      end
+      check_counters();
+    endtask
+
+    // WRITES AGAINST EVENTS
+    // A train of one counter's events with a write inside it that sets FREEZE, clears it, or
+    // clears the counter. The counter keeps exactly the events that reach it before the edge
+    // FREEZE_LATENCY after the CONTROL write is complete (FREEZE set), or from that edge on
+    // (FREEZE cleared), or after the edge CLEAR_LATENCY after the COUNTER_CLEAR write. The train
+    // starts offset edges before the write, as in the clear against events.
+    localparam int FREEZE_CLEARED = 0;
+    localparam int FREEZE_SET = 1;
+    localparam int CLEARED = 2;
+
+    function automatic bit kept(int mode, longint reach_edge, longint complete, int latency);
+      case (mode)
+        FREEZE_CLEARED: return reach_edge >= complete + latency;
+        FREEZE_SET: return reach_edge < complete + latency;
+        default: return reach_edge > complete + latency;
+      endcase
+    endfunction
+
+    // every event that the watch has seen is settled
+    task automatic unwatch();
+      while (model.waiting_index.size() > 0)
+        @(negedge core_clk);
+      model.watch_index = -1;
+    endtask
+
+    task automatic write_against_train(int index, int offset, int mode);
+      int id;
+      int kind;
+      longint base;
+      longint complete;
+      logic [7:0] address;
+      logic [31:0] value;
+      address = REG_DIRECT_RECORDS + 8'(4 * index);
+      kind = event_class(index);
+      if (mode == FREEZE_CLEARED)
+        csr_write(REG_CONTROL, 32'h7);
+      watch(index);
+      base = model.counter[index];
+      prepare_events(index, index == 3 ? 2 * banks : index >= 8 ? 4 : 10);
+      @(negedge core_clk);
+      while (cfg_clk !== 1'b1)
+        @(negedge core_clk);
+      cycles(offset % 2);
+      start_events(index);
+      cycles(offset);
+      id = mode == CLEARED ? start_write(REG_COUNTER_CLEAR, 32'h1 << (index + 1)) :
+           start_write(REG_CONTROL, mode == FREEZE_SET ? 32'h7 : 32'h3);
+      wait_write(id);
+      finish_events();
+      unwatch();
+      complete = write_status[id].address_edge;
+      csr_read(address, value);
+      if (value !== 32'(model.counter[index]))
+        fail($sformatf("counter at %02h read %0d after a write complete at edge %0d in a train of its events, expected %0d",
+                       address, value, complete, model.counter[index]));
+      for (int latency = 0; latency < LATENCY_TRIES; latency++) begin
+        longint counted;
+        counted = mode == CLEARED ? 0 : base;
+        foreach (model.watch_edges[k])
+          if (kept(mode, model.watch_edges[k] + event_latency(index), complete, latency))
+            counted++;
+        if (mode == CLEARED)
+          latency_fits[2][latency] &= value === 32'(counted);
+        else
+          freeze_fits[mode][kind][latency] &= value === 32'(counted);
+      end
+      foreach (model.watch_edges[k]) begin
+        longint distance;
+        distance = model.watch_edges[k] + event_latency(index) - complete - FREEZE_LATENCY;
+        if (mode != CLEARED && distance >= -1 && distance <= 1)
+          freeze_seen[mode][kind][distance + 1] = 1;
+      end
+      if (trace)
+        $display("TRACE write %0d against train: counter %0d offset %0d complete at edge %0d, %0d of %0d events kept",
+                 mode, index, offset, complete, value - (mode == CLEARED ? 0 : base), model.watch_edges.size());
+      if (mode == FREEZE_SET)
+        csr_write(REG_CONTROL, CONTROL_RESET);
+      check_counters();
+    endtask
+
+    function automatic int open_count(bit fits[LATENCY_TRIES]);
+      int count;
+      count = 0;
+      foreach (fits[latency])
+        count += fits[latency];
+      return count;
+    endfunction
+
+    task automatic counter_latencies();
+      string names[3];
+      names = '{"records and heartbeats", "beats", "COUNTER_CLEAR writes"};
+      for (int latency = 0; latency < LATENCY_TRIES; latency++) begin
+        for (int c = 0; c < 3; c++)
+          latency_fits[c][latency] = 1;
+        for (int mode = 0; mode < 2; mode++)
+          for (int c = 0; c < 2; c++) begin
+            freeze_fits[mode][c][latency] = 1;
+            if (latency < 3)
+              freeze_seen[mode][c][latency] = 0;
+          end
+      end
+      drain();
+      check_counters();
+
+      // reads against single events and clears, with FREEZE at 0
+      for (int index = 0; index < COUNTERS; index++) begin
+        latency_sweep(index);
+        clear_latency(index, index % 3);
+      end
+
+      // trains against FREEZE set, FREEZE cleared and a clear of the counter
+      for (int index = 0; index < COUNTERS; index++) begin
+        int first;
+        int last;
+        first = index >= 8 ? 3 : 0;
+        last = index == 3 ? 1 : index >= 8 ? 8 : index >= 6 ? 5 : 3;
+        for (int offset = first; offset <= last; offset++)
+          for (int mode = 0; mode < 3; mode++)
+            write_against_train(index, offset, mode);
+      end
+
+      for (int c = 0; c < 3; c++) begin
+        $display("NOTE counter latency of %s, edges that fit: %s", names[c], fitting(latency_fits[c]));
+        if (open_count(latency_fits[c]) > 1)
+          fail($sformatf("bench: the reads and trains leave more than one latency of %s open", names[c]));
+      end
+      for (int mode = 0; mode < 2; mode++)
+        for (int c = 0; c < 2; c++) begin
+          string action;
+          action = "cleared";
+          if (mode == FREEZE_SET)
+            action = "set";
+          $display("NOTE FREEZE %s against %s, edges from the write that fit: %s", action, names[c],
+                   fitting(freeze_fits[mode][c]));
+          if (open_count(freeze_fits[mode][c]) > 1)
+            fail($sformatf("bench: the trains leave more than one FREEZE edge open against %s", names[c]));
+          if (!freeze_fits[mode][c][FREEZE_LATENCY])
+            fail($sformatf("FREEZE %s does not act on %s %0d edges after the write", action, names[c],
+                           FREEZE_LATENCY));
+          for (int k = 0; k < 3; k++)
+            if (!freeze_seen[mode][c][k])
+              fail($sformatf("bench: no train put one of its %s %0d edges from the edge at which FREEZE %s acts",
+                             names[c], k - 1, action));
+        end
       drain();
     endtask
 
@@ -3174,18 +3688,20 @@ module frc_tb;
           source = $urandom_range(1);
           wait_sent();
           feed_pause[source] = 1;
-          csr_write(REG_CONTROL, 32'(1 << (1 - source)));
+          csr_write(REG_CONTROL, 32'(1 << (1 - source)) | (model.control() & FREEZE));
           for (int i = 0; i < 40; i++)
             void'(send(1 - source, random_kind(), random_key(), now_time + i / 4));
           now_time += 10;
           wait_sent();
-          csr_write(REG_CONTROL, 32'h3);
+          csr_write(REG_CONTROL, 32'h3 | (model.control() & FREEZE));
           feed_pause[source] = 0;
           traffic($urandom_range(50, 300));
           wait_sent();
         end else if (choice == 14) begin
           traffic($urandom_range(200, 600));
           cycles($urandom_range(20, 300));
+          if (model.control()[2])
+            read_frozen(0);
           core_reset($urandom_range(4, 12));
           wait_ready();
           prime();
@@ -3195,10 +3711,14 @@ module frc_tb;
           logic [31:0] value;
           traffic($urandom_range(200, 600));
           cycles($urandom_range(20, 100));
+          if (model.control()[2])
+            read_frozen(0);
           id = start_read(8'(4 * $urandom_range(15)), $urandom_range(0, 40));
           cycles($urandom_range(0, 12));
           cfg_reset($urandom_range(4, 8));
           wait_read(id, value);
+          if (model.control()[2])
+            read_frozen(1);
           wait_sent();
         end else if (choice == 16) begin
           wait_quiet();
@@ -3222,6 +3742,8 @@ module frc_tb;
           drain();
           check_counters();
           csr_write(REG_COUNTER_CLEAR, 32'h1);
+          if ($urandom_range(1))
+            freeze_write(!model.control()[2]);
         end
       end
       finish_run();

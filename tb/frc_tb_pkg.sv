@@ -37,7 +37,8 @@ package frc_tb_pkg;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
   localparam logic [31:0] WINDOW_RESET = 32'h0000_0400;
   localparam logic [31:0] LEAD_LIMIT_RESET = 32'h0010_0000;
-  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [3:0]  REVISION = 4'd2;
+  localparam logic [31:0] FREEZE = 32'h0000_0004;   // CONTROL bit 2
 
   // config registers kept with a history: CONTROL, WINDOW, LEAD_LIMIT
   // No unpacked array of queues is used here or in the bench: Verilator 5.046 loses queue
@@ -51,6 +52,16 @@ package frc_tb_pkg;
   // counter. A counter cleared in traffic may therefore still count events up to this many edges
   // before its clear, and may lose one in the clear's own edge.
   localparam int CLEAR_MARGIN = 16;
+
+  // COUNTER TIMING
+  // Edges from an accepted record or heartbeat, a transferred beat and a COUNTER_CLEAR write to the
+  // counter's change (Hoarfrost-FRC interface, Register access). FREEZE holds a counter from the
+  // edge FREEZE_LATENCY after the cfg_clk edge at which the CONTROL write is complete, and lets it
+  // count again from the same edge after a write that clears FREEZE.
+  localparam int RECORD_LATENCY = 2;
+  localparam int BEAT_LATENCY = 1;
+  localparam int CLEAR_LATENCY = 1;
+  localparam int FREEZE_LATENCY = 2;
 
   // TYPES
   typedef struct {
@@ -218,7 +229,7 @@ package frc_tb_pkg;
 
   function automatic logic [31:0] config_mask(int index);
     case (index)
-      0: return 32'h0000_0003;
+      0: return 32'h0000_0007;
       1: return 32'h000F_FFFF;
       default: return 32'h001F_FFFF;
     endcase
@@ -256,6 +267,12 @@ package frc_tb_pkg;
     longint clear_edge[COUNTERS];
     int     counter_above[COUNTERS];   // events cleared here that the design may count after its clear
     int     counter_below[COUNTERS];   // events counted here that the design may have cleared
+    longint frozen_events[COUNTERS];  // events that FREEZE kept from their counter
+    int     waiting_index[$];         // events still to meet the FREEZE value of their counter edge
+    longint waiting_edge[$];
+    int     watch_index = -1;         // counter whose events are logged for a latency sweep
+    longint watch_edges[$];
+    bit     watch_counted[$];
 
     // event time of each feed
     bit     mark_valid[2];
@@ -336,6 +353,14 @@ package frc_tb_pkg;
       return config_value[0][source];
     endfunction
 
+    // FREEZE as applied at the edge, from the register history
+    function bit frozen_at(longint edge_number);
+      for (int k = history.size() - 1; k >= 0; k--)
+        if (history[k].index == 0 && history[k].from_edge <= edge_number)
+          return history[k].value[2];
+      return 0;
+    endfunction
+
     // REGISTER WRITES
     function int last_span(int index);
       for (int k = history.size() - 1; k >= 0; k--)
@@ -390,12 +415,45 @@ package frc_tb_pkg;
     endfunction
 
     // COUNTERS
+    // The model applies a register write one edge after the write is complete, so the FREEZE value
+    // that meets an event is known FREEZE_LATENCY - 1 edges before the event reaches its counter.
+    // Records and heartbeats wait here for that edge, and beats meet it at once.
     function void count(int index);
+      waiting_index.push_back(index);
+      waiting_edge.push_back(now);
+      settle_events(now);
+    endfunction
+
+    function longint counter_edge(int index, longint edge_number);
+      return edge_number + (index >= 2 && index <= 5 ? BEAT_LATENCY : RECORD_LATENCY);
+    endfunction
+
+    function void settle_events(longint edge_number);
+      while (waiting_index.size() > 0 &&
+             counter_edge(waiting_index[0], waiting_edge[0]) - FREEZE_LATENCY + 1 <= edge_number) begin
+        int index;
+        longint event_edge;
+        bit counted;
+        index = waiting_index.pop_front();
+        event_edge = waiting_edge.pop_front();
+        counted = !frozen_at(counter_edge(index, event_edge) - FREEZE_LATENCY + 1);
+        if (index == watch_index) begin
+          watch_edges.push_back(event_edge);
+          watch_counted.push_back(counted);
+        end
+        if (counted)
+          tally(index, event_edge);
+        else
+          frozen_events[index]++;
+      end
+    endfunction
+
+    function void tally(int index, longint edge_number);
       counter[index]++;
       events[index]++;
-      counter_recent[index][counter_next[index]] = now;
+      counter_recent[index][counter_next[index]] = edge_number;
       counter_next[index] = (counter_next[index] + 1) % (CLEAR_MARGIN + 1);
-      if (now == clear_edge[index])
+      if (edge_number == clear_edge[index])
         counter_below[index]++;
     endfunction
 
@@ -494,6 +552,8 @@ package frc_tb_pkg;
         alternative_open[i] = 0;
         set_config(i, config_reset(i), edge_number - 1);
       end
+      waiting_index.delete();
+      waiting_edge.delete();
       for (int i = 0; i < COUNTERS; i++)
         counter_settle(i, 0);
       for (int s = 0; s < 2; s++) begin

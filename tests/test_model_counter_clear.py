@@ -12,9 +12,10 @@ KEY = 0x640000271000ABCD
 UNIT = 128
 
 
-def test_info_reads_revision_one():
-    assert frc.info_value(6) == 0x46520106
-    assert frc.info_value(8) == 0x46520108
+# REVISION numbers the register map, which release 1.4's FREEZE bit took to 2.
+def test_info_reads_revision_of_the_register_map():
+    assert frc.info_value(6) == 0x46520206
+    assert frc.info_value(8) == 0x46520208
 
 
 @pytest.mark.parametrize("value, strobe, cleared", [

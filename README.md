@@ -347,6 +347,10 @@ report of release 1.0 as the reason (runs/r10_power.rst, runs/README.rst).
 The freeze was declared again at e2679c5 for release 1.3, with release
 1.2's signed-off register change as the reason: that commit applies release
 1.2's patches to `rtl/`, `tb/` and `model/` and changes nothing else.
+The freeze was declared again for release 1.5, with release 1.4's
+signed-off counter freeze as the reason: the commit that folds release
+1.4's change applies its patches to `rtl/`, `tb/` and `model/`, and takes
+the ECO's script and rules out.
 The outline stays as frozen. An RTL change after the freeze needs a reason
 from a report, a review or a failing test.
 
@@ -359,7 +363,6 @@ from a report, a review or a failing test.
 | `sim/` | simulation models of the kit's SRAM and clock gate |
 | `tb/` | the self-checking testbench, twelve runs |
 | `formal/` | the induction proofs that the bank's surviving mutants are equivalent at its ports, and the runs that must fail |
-| `eco/` | release 1.4's metal-only ECO on release 1.3's routed database, with its RTL, bench and model patches; release 1.2's ECO is in its commit |
 | `model/` | Python reference model, queue sizing and two Murphi models (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages from floorplan to GDS, and the GDS merge |
@@ -386,38 +389,32 @@ netlist, the layout flow through detailed routing to GDS, the early sign-off
 on the placed layout, the floorplan and scan target checks, the route gate
 (router markers or negative slack that `signoff/pending` does not list), the
 GDS layer check, the equivalence check of the routed netlist and the own
-checks of the routed layout, the spare-cell check among them. Then the
-release 1.4 ECO: the patched bench, its mutants and the patched model's tests
-(`make eco-bench`, `make eco-mutants`, `make eco-model-tests`), the ECO's
-layout without its GDS, the floorplan check and the route gate on it. Each
-step runs even when an earlier one fails, and the last line reads `N passed, N
+checks of the routed layout, the spare-cell check among them. The model's
+tests, FREEZE's among them, run with the technology set-up's. Each step runs
+even when an earlier one fails, and the last line reads `N passed, N
 failed`.
 `.ci/run` installs what CI needs and calls it.
 
-`make signoff` rebuilds release 1.3 from a clean checkout to GDS, runs the
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
 own checks with their fault sets (`make checks`, `make checks-faults`), the
 hold-buffer budget (`make hold-count`), the random-start bench on the RTL
 (`make bench-random-start`) and on the routed netlist with its fault run
 (`make final-random-start`, `make final-random-start-fault`), and the whole
-`signoff run` of `signoff/frc.toml` into `build/signoff-full`. It then builds
-release 1.4's ECO on that layout and does the same there (`make eco-src`,
-`eco-synth`, `eco`, `eco-eq-final`, `eco-flow-check`, `eco-checks`,
-`eco-checks-faults`, `eco-hold-count`, the random-start runs of the patched
-bench and `eco-signoff-run` of `signoff/frc_eco2.toml` into
-`build/signoff-eco-full`). Last come the views' read-back against the ECO's
-sign-off and its faults (`make views-check`, `make views-faults`) and the
-abstract's pins against release 1.2's, which release 1.3 and 1.4 keep, from a
-pin table in `flow/pins_release12.txt` (`make lef-pins`).
-`SIGNOFF_RUN_FLAGS` passes `--record` or `--release` to both sign-off runs.
+`signoff run` of `signoff/frc.toml` into `build/signoff-full`. Last come
+the views' read-back against that sign-off and its faults (`make
+views-check`, `make views-faults`) and the abstract's pins against release
+1.2's, which every later release keeps, from a pin table in
+`flow/pins_release12.txt` (`make lef-pins`). `SIGNOFF_RUN_FLAGS` passes
+`--record` or `--release` to the sign-off run.
 
-`make views` builds the hand-off views from the ECO's routed layout into
-`build/eco/layout/views`: the merged GDS, the LEF abstract, Liberty models of
+`make views` builds the hand-off views from the routed layout into
+`build/flow/views`: the merged GDS, the LEF abstract, Liberty models of
 `func` at SS and FF and of `shift` at SS, the routed netlist with and without
 physical cells, the SPEF and each mode's SDC. doc/integration.rst describes
 them for the chip team.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make overview` (the picture above), `make routed-picture`,
-`make spare-picture`, `make eco-picture`, `make check-spares`, `make eq`,
+`make spare-picture`, `make check-spares`, `make eq`,
 `make eq-final`, `make checks`, `make formal`, and `make model` (the last two
 outside CI; `make formal` took 54 minutes on a shared machine and `make model` about 15).
