@@ -51,8 +51,5 @@ SIM_GATE_RUN = $(SIM_RUN) -nospecify --top $(1) -f $(2)
 PNR_HOOKS := tools/flow_hooks.tcl
 
 # ECO HOOKS
-# Steps of the ECO scripts under eco/ that the router does with commands of its own.
+# Steps of the routed stage's edits, and of an ECO script, that the router does with commands of its own.
 PNR_ECO_HOOKS := tools/eco_hooks.tcl
-
-# The metal-only ECO's routing of its changed nets on a layer range of their own.
-PNR_ECO_METAL_HOOKS := tools/eco_metal_hooks.tcl
