@@ -123,13 +123,21 @@ gds-check: $(FLOW_OUT)/final.gds
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) checks/gds_layers.py $<
 
 # CHECKS
-# The floorplan and scan targets are held on the placed layout, and every check is then seen to fail on
-# an edited copy of it.
+# The floorplan and scan targets and the banks' split into their strips are held on the placed layout,
+# and every check is then seen to fail on an edited copy of it.
+# The bound is release 1.1's worst bank as bank_split.py counts it on that release's place.def: bank 4
+# with 2,695 of its 4,450 registers outside its own area.
+BANK_SPLIT_BOUND ?= 0.605618
+
 flow-check: $(FLOW_OUT)/place.def $(FLOW_OUT)/05_scan_swap.odb
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/floorplan_check.py \
 	    --placed $(FLOW_OUT)/place.def --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/floorplan_faults.py \
 	    --placed $(FLOW_OUT)/place.def --floorplan $(FLOW_OUT)/05_scan_swap.def --settings flow/settings.tcl
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/bank_split.py \
+	    --def $(FLOW_OUT)/place.def --settings flow/settings.tcl --bound $(BANK_SPLIT_BOUND) --pending signoff/pending
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_PLATFORM) $(FLOW_PYTHON) checks/bank_split_faults.py \
+	    --def $(FLOW_OUT)/place.def --settings flow/settings.tcl --bound $(BANK_SPLIT_BOUND) --pending signoff/pending
 
 # TARGETS
 flow-floorplan: $(FLOW_OUT)/02_macros.odb
