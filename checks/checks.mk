@@ -14,7 +14,8 @@ CHECKS_PYTHON = $(or $(PYTHON),python3)
 
 # USED SPARES
 # An ECO's list of the spares it used. Every check and fault set reads it as $SPARES_USED and takes a
-# listed spare as a functional cell. Empty for a layout without an ECO.
+# listed spare as a functional cell. Empty for a layout without an ECO, where the fault sets make a used
+# spare and a list of their own in a copy of their input.
 CHECKS_SPARES_USED ?=
 
 CHECKS_ENV = FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) PLATFORM_DIR=$(or $(FLOW_PLATFORM),build/platform) \
@@ -76,7 +77,7 @@ check-layout-faults:
 
 check-clocks-faults: check-clocks-table
 	$(CHECKS_ENV) $(CHECKS_PYTHON) checks/checks_faults.py clocks --work $(CHECKS_DIR) \
-	    --table $(CHECKS_DIR)/clock_arrival.txt
+	    --table $(CHECKS_DIR)/clock_arrival.txt --chains $(CHECKS_CHAINS)
 
 # TARGETS
 # Each step runs even when an earlier one fails, and the last line counts them.

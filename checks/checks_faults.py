@@ -2,6 +2,7 @@
 """Edits copies of each check's input so that the check must fail, and runs it on both."""
 
 import argparse
+import functools
 import os
 import re
 import shutil
@@ -13,9 +14,12 @@ from floorplan_faults import broken_chain as def_broken_chain
 from floorplan_faults import fewer_cells
 from floorplan_faults import functional_flop_as_spare as def_functional_flop_as_spare
 from floorplan_faults import listed_flop_on_ties as def_listed_flop_on_ties
+from floorplan_faults import made_used_spare as def_made_used_spare
 from floorplan_faults import renamed_spare as def_renamed_spare
+from floorplan_faults import tied_spare_flop as def_tied_spare_flop
+from floorplan_faults import unescape
 from netlist import Netlist
-from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used
+from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used, write_used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -88,8 +92,8 @@ def add_cells(text, wires, cells):
 
 def netlist_chain_link(path):
     """A functional scan flop whose QN feeds the next flop's SI directly, its name holding the spare prefix
-    where one does, and that next flop."""
-    netlist = Netlist(path, "frc")
+    where one does, and that next flop. The netlist is read from path unless it is given read."""
+    netlist = path if isinstance(path, Netlist) else Netlist(path, "frc")
 
     def net_of(pins, pin):
         nets = pins.get(pin, [])
@@ -132,18 +136,20 @@ def netlist_renamed_spare(text):
     return text, "no spare flop in the netlist, west_0_SDFHx1_0 added with its inputs on a tie"
 
 
-def listed_flop(flops):
-    """The first of the input's flops that the used-spares list names."""
-    found = sorted(used() & set(flops))
+def listed_flop(flops, listed=None):
+    """The first of the input's flops that the used-spares list names, $SPARES_USED unless another is given."""
+    listed = used() if listed is None else listed
+    found = sorted(set(listed) & set(flops))
     if not found:
-        raise RuntimeError(f"the used-spares list names no flop of the input ({len(used())} names)")
+        raise RuntimeError(f"the used-spares list names no flop of the input ({len(listed)} names)")
     return found[0]
 
 
-def netlist_listed_flop_on_ties(path, text):
+def netlist_listed_flop_on_ties(path, text, listed=None):
     """The listed spare flop goes back on a tie: the chain steps over it, and its SI and SE are tied."""
     netlist = Netlist(path, "frc")
-    flop = listed_flop(name for name, (master, _pins) in netlist.instances.items() if master.startswith("SDF"))
+    flop = listed_flop((name for name, (master, _pins) in netlist.instances.items() if master.startswith("SDF")),
+                       listed)
     output = netlist.net(netlist.instances[flop][1]["QN"][0])
     following = [(name, pin) for name, (master, pins) in netlist.instances.items()
                  for pin, nets in pins.items() if len(nets) == 1 and netlist.net(nets[0]) == output
@@ -155,6 +161,75 @@ def netlist_listed_flop_on_ties(path, text):
         text = set_pin(text, name, pin, scan_input)
     text = set_pin(set_pin(text, flop, "SI", "fault_tie_net"), flop, "SE", "fault_tie_net")
     return add_cells(text, ["fault_tie_net"], ["TIELOx1_ASAP7_75t_L fault_tie (.L(fault_tie_net))"]), flop
+
+
+# MADE USED SPARE
+# Without an ECO's list, a functional flop is renamed with the spare prefix and listed, so that the
+# listed faults have a used spare to work on.
+
+def rename_instance(text, old, new):
+    """The instance renamed in its own statement, escaped as the netlist spells it. Nets keep their names."""
+    start, end = instance_span(text, old)
+    match = re.match(rf" \S+ (\\{re.escape(old)} |{re.escape(old)} )", text[start:end])
+    if match.group(1).startswith("\\"):
+        spelt = f"\\{new} "
+    elif re.fullmatch(r"[A-Za-z_]\w*", new):
+        spelt = f"{new} "
+    else:
+        raise RuntimeError(f"{new} needs an escape that {old} does not have")
+    return text[:start + match.start(1)] + spelt + text[start + match.end(1):]
+
+
+def prefixed_in_chains(text, name):
+    """The chain file with the flop's word given the spare prefix, the file's escapes kept."""
+    lines, count = [], 0
+    for line in text.splitlines():
+        words = line.split()
+        renamed = [PREFIX + word if index > 1 and unescape(word) == name else word for index, word in enumerate(words)]
+        count += renamed != words
+        lines.append(" ".join(renamed))
+    if count != 1:
+        raise RuntimeError(f"{name} is in {count} chain lines")
+    return "\n".join(lines) + "\n"
+
+
+def netlist_clock_source(netlist, flop):
+    """What drives the flop's CLK net: a port, a clock gate or a buffer, never a tie."""
+    nets = netlist.instances[flop][1].get("CLK", [])
+    if len(nets) != 1:
+        raise RuntimeError(f"{flop} has no CLK connection")
+    net = netlist.net(nets[0])
+    if netlist.ports.get(net) == "input":
+        return f"port {net}"
+    for name, (master, pins) in netlist.instances.items():
+        if not master.startswith("TIE") and any(len(pins.get(pin, [])) == 1 and netlist.net(pins[pin][0]) == net
+                                                for pin in ("Y", "GCLK")):
+            return name
+    raise RuntimeError(f"{flop} is not clocked (CLK on {net})")
+
+
+def netlist_made_used_spare(netlist, text, chains_text=None):
+    """Copies of the netlist, and of the chain file where one is given, in which a functional flop, stitched
+    between two others of its chain and clocked, takes the spare prefix.
+
+    Returns both copies, the new name and a note."""
+    flop, _following = netlist_chain_link(netlist)
+    source = netlist_clock_source(netlist, flop)
+    name = PREFIX + flop
+    chains = prefixed_in_chains(chains_text, flop) if chains_text is not None else None
+    return rename_instance(text, flop, name), chains, name, f"{flop} renamed {name}, clocked from {source}"
+
+
+def netlist_tied_spare(netlist):
+    """The first spare scan flop in name order whose SI and SE are on a net that a tie cell drives."""
+    tied = {netlist.net(nets[0]) for master, pins in netlist.instances.values() if master.startswith("TIE")
+            for pin, nets in pins.items() if pin in ("H", "L") and len(nets) == 1}
+    found = sorted(name for name, (master, pins) in netlist.instances.items()
+                   if has_prefix(name) and master.startswith("SDF")
+                   and all(len(pins.get(pin, [])) == 1 and netlist.net(pins[pin][0]) in tied for pin in ("SI", "SE")))
+    if not found:
+        raise RuntimeError("no spare scan flop with SI and SE on a tie")
+    return found[0]
 
 
 def chain_members(chain_file):
@@ -213,16 +288,37 @@ def scan_faults(args, folder):
              ("chain_file_short", short, ".txt"), ("functional_flop_as_spare", as_spare, ".v"),
              ("spare_renamed", renamed, ".v")]
 
-    # The listed spare flop is functional, so each of these copies of the ECO's layout must fail.
+    # USED SPARE
+    # The listed spare flop is functional, so each copy that puts it back on its tie must fail. With an
+    # ECO's list the edits start from the input, and without one from copies of the netlist and chain
+    # file in which a functional flop is renamed as a used spare, with a list of its own.
     if used():
-        on_ties, listed = netlist_listed_flop_on_ties(args.netlist, netlist)
-        enable_tied = set_pin(netlist, listed, "SE", "1'b0")
-        kept = [[word for word in line.split() if word.replace("\\", "") != listed] for line in lines]
-        if sum(map(len, kept)) == sum(len(line.split()) for line in lines):
-            raise RuntimeError(f"the chain file does not hold {listed}")
-        unlisted_file = "".join(" ".join(words) + "\n" for words in kept if words)
-        edits += [("listed_flop_on_ties", on_ties, ".v"), ("listed_enable_tied", enable_tied, ".v"),
-                  ("listed_out_of_chain_file", unlisted_file, ".txt")]
+        base_path, base_text, base_chains, base_lines, listing, listed_names = \
+            args.netlist, netlist, args.chains, lines, None, None
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so a functional flop is made a used spare in a copy, "
+              "with a list of its own")
+        read = Netlist(args.netlist, "frc")
+        base_text, made_chains, made_name, made_note = netlist_made_used_spare(read, netlist, "".join(lines))
+        tied_spare = netlist_tied_spare(read)
+        base_lines = made_chains.splitlines(keepends=True)
+        listed_names = {made_name}
+        listing = write_used(os.path.join(folder, "made_used.txt"), listed_names, made_note)
+        tied_listing = write_used(os.path.join(folder, "tied_spare.txt"), [tied_spare],
+                                  f"{tied_spare} still on its tie")
+        edits.append(("made_used_spare_chains", made_chains, ".txt"))
+        base_path = os.path.join(folder, "made_used_spare.v")
+        base_chains = os.path.join(folder, "made_used_spare_chains.txt")
+        with open(base_path, "w") as handle:
+            handle.write(base_text)
+    on_ties, listed = netlist_listed_flop_on_ties(base_path, base_text, listed_names)
+    enable_tied = set_pin(base_text, listed, "SE", "1'b0")
+    kept = [[word for word in line.split() if word.replace("\\", "") != listed] for line in base_lines]
+    if sum(map(len, kept)) == sum(len(line.split()) for line in base_lines):
+        raise RuntimeError(f"the chain file does not hold {listed}")
+    unlisted_file = "".join(" ".join(words) + "\n" for words in kept if words)
+    edits += [("listed_flop_on_ties", on_ties, ".v"), ("listed_enable_tied", enable_tied, ".v"),
+              ("listed_out_of_chain_file", unlisted_file, ".txt")]
 
     files = {}
     for label, text, suffix in edits:
@@ -249,20 +345,26 @@ def scan_faults(args, folder):
          None, r"scan flops in no chain, such as (?!spare_)"),
         ("missing_netlist", "run", check("missing_netlist", os.path.join(folder, "missing.v"), args.chains)),
     ]
-    if used():
-        results += [
-            (f"listed_flop_on_ties ({listed} out of its chain, SI and SE tied, still listed)", "scan_trace",
-             check("listed_flop_on_ties", files["listed_flop_on_ties"], args.chains), None,
-             rf"scan flops in no chain, such as {re.escape(listed)}(;|$)"),
-            (f"listed_enable_tied ({listed} with SE tied low)", "scan_shift_in_phase",
-             check("listed_enable_tied", files["listed_enable_tied"], args.chains)),
-            (f"listed_out_of_chain_file ({listed} left out of the chain file)", "scan_chain_file",
-             check("listed_out_of_chain_file", args.netlist, files["listed_out_of_chain_file"])),
-            ("list_missing", "run", check("list_missing", args.netlist, args.chains, os.path.join(folder, "missing.txt")),
-             None, r"No such file"),
-        ]
-    else:
-        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
+    made = None
+    if not used():
+        made = check("made_used_spare", base_path, base_chains, listing)
+        results.append((f"made_used_spare_passes ({made_note})", None, made, None,
+                        r"^PASS scan_trace: .*, 1 of 1 listed spares taken as functional cells$"))
+    results += [
+        (f"listed_flop_on_ties ({listed} out of its chain, SI and SE tied, still listed)", "scan_trace",
+         check("listed_flop_on_ties", files["listed_flop_on_ties"], base_chains, listing), made,
+         rf"scan flops in no chain, such as {re.escape(listed)}(;|$)"),
+        (f"listed_enable_tied ({listed} with SE tied low)", "scan_shift_in_phase",
+         check("listed_enable_tied", files["listed_enable_tied"], base_chains, listing), made),
+        (f"listed_out_of_chain_file ({listed} left out of the chain file)", "scan_chain_file",
+         check("listed_out_of_chain_file", base_path, files["listed_out_of_chain_file"], listing), made),
+        ("list_missing", "run", check("list_missing", args.netlist, args.chains, os.path.join(folder, "missing.txt")),
+         None, r"No such file"),
+    ]
+    if not used():
+        results.append((f"tied_spare_listed ({tied_spare} listed while on its tie)", "scan_trace",
+                        check("tied_spare_listed", args.netlist, args.chains, tied_listing), None,
+                        rf"scan flops in no chain, such as {re.escape(tied_spare)}(;|$)"))
     return good, results
 
 
@@ -336,33 +438,60 @@ def layout_faults(args, folder):
              ("functional_flop_as_spare", "scan_balance", "final", def_functional_flop_as_spare),
              ("spare_renamed", "scan_balance", "final", def_renamed_spare)]
     reasons = {"functional_flop_as_spare": r"scan flops in no chain, such as (?!spare_)",
-               "spare_renamed": r"scan flops in no chain, such as (?!spare_)"}
-    if used():
-        edits.append(("listed_flop_on_ties", "scan_balance", "final", def_listed_flop_on_ties))
-        reasons["listed_flop_on_ties"] = r"scan flops in no chain, such as spare_"
-    else:
-        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
+               "spare_renamed": r"scan flops in no chain, such as (?!spare_)",
+               "listed_flop_on_ties": r"scan flops in no chain, such as spare_"}
 
     def check(final_path, floorplan_path, listing=None):
         return run("layout_check.py", ["--final", final_path, "--floorplan", floorplan_path,
                                        "--settings", args.settings], listing)
 
+    # USED SPARE
+    # With an ECO's list its flop goes back on a tie in the input. Without one, a functional flop is
+    # renamed as a used spare in a copy, which must pass with a list of its own, and the fault starts there.
+    made = listing = None
+    texts = {"final": final, "floorplan": floorplan}
+    if used():
+        edits.append(("listed_flop_on_ties", "scan_balance", "final", def_listed_flop_on_ties))
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so a functional flop is made a used spare in a copy, "
+              "with a list of its own")
+        texts["made"], made_name, made_note = def_made_used_spare(final)
+        listed = frozenset({unescape(made_name)})
+        listing = write_used(os.path.join(folder, "made_used.txt"), listed, made_note)
+        made_path = os.path.join(folder, "made_used_spare.def")
+        with open(made_path, "w") as handle:
+            handle.write(texts["made"])
+        made = check(made_path, args.floorplan, listing)
+        os.remove(made_path)
+        edits.append(("listed_flop_on_ties", "scan_balance", "made",
+                      functools.partial(def_listed_flop_on_ties, listed=listed)))
+        tied_spare = unescape(def_tied_spare_flop(final))
+        tied_listing = write_used(os.path.join(folder, "tied_spare.txt"), [tied_spare],
+                                  f"{tied_spare} still on its tie")
+
     good = check(args.final, args.floorplan)
     results = []
+    if made:
+        results.append((f"made_used_spare_passes ({made_note})", None, made, None,
+                        r"^PASS scan_balance: .*, 1 of 1 listed spares taken as functional cells"))
     for label, item, target, edit in edits:
         path = os.path.join(folder, label + ".def")
-        edited = edit(floorplan if target == "floorplan" else final)
+        edited = edit(texts[target])
         edited, note = edited if isinstance(edited, tuple) else (edited, "")
         with open(path, "w") as handle:
             handle.write(edited)
         results.append((f"{label} ({note})" if note else label, item,
-                        check(path, args.floorplan) if target == "final" else check(args.final, path), None,
-                        reasons.get(label)))
+                        check(args.final, path) if target == "floorplan" else
+                        check(path, args.floorplan, listing if target == "made" else None),
+                        made if target == "made" else None, reasons.get(label)))
         os.remove(path)
     results.append(("missing_final_def", "run", check(os.path.join(folder, "missing.def"), args.floorplan)))
-    if used():
-        results.append(("list_missing", "run", check(args.final, args.floorplan, os.path.join(folder, "missing.txt")),
-                        None, r"No such file"))
+    results.append(("list_missing", "run", check(args.final, args.floorplan, os.path.join(folder, "missing.txt")),
+                    None, r"No such file"))
+    if not used():
+        results.append((f"tied_spare_listed ({tied_spare} listed while on its tie)", "scan_balance",
+                        check(args.final, args.floorplan, tied_listing), None,
+                        rf"scan flops in no chain, such as {re.escape(tied_spare)}(;|$)"))
     return good, results
 
 
@@ -437,31 +566,64 @@ def clock_faults(args, folder):
         (f"spare_renamed ({renamed_note})", args.table, renamed, "clocked", r"such as (?!spare_)\S+$"),
     ]
 
-    # The listed spare flop's clock pin written as on a tie, as it was before the ECO.
+    # USED SPARE
+    # The listed spare flop's clock pin written as on a tie, as it was before the ECO. Without an ECO's
+    # list, the row of a functional flop that the chain file holds and that is clocked takes the spare
+    # prefix in a copy, which must pass with a list of its own, and the fault starts from that copy.
+    listing = made = None
     if used():
         listed = listed_flop(words[5].rpartition("/")[0] for words in rows(lines) if words[1] == "flop")
-        cut = [f"none flop - INF -INF {listed}/CLK" if line.split()[5:6] == [f"{listed}/CLK"] else line
-               for line in lines]
-        edits.append((f"listed_flop_unclocked ({listed})", args.table, cut, "clocked",
-                      rf"such as {re.escape(listed)}/CLK$"))
+        base, base_path = lines, args.table
     else:
-        print("INFO no used-spares list ($SPARES_USED unset), so its faults are not made")
+        print("INFO no used-spares list ($SPARES_USED unset), so a functional flop is made a used spare in a copy, "
+              "with a list of its own")
+        if not args.chains:
+            raise RuntimeError("no chain file (--chains), so no stitched flop can be made a used spare")
+        stitched = {name for members in chain_members(args.chains).values() for name in members}
+        flop = min(((PREFIX not in words[5], words[5]) for words in core_flops
+                    if words[5].rpartition("/")[0] in stitched and not has_prefix(words[5])), default=(None, None))[1]
+        if flop is None:
+            raise RuntimeError("no core_clk flop of the table is in the chain file")
+        listed = PREFIX + flop.rpartition("/")[0]
+        made_note = f"{flop.rpartition('/')[0]} renamed {listed}, on core_clk and in the chain file"
+        base = [" ".join(line.split()[:5] + [PREFIX + flop]) if line.split()[5:6] == [flop] else line
+                for line in lines]
+        base_path = os.path.join(folder, "made_used_spare.txt")
+        with open(base_path, "w") as handle:
+            handle.write("\n".join(base) + "\n")
+        listing = write_used(os.path.join(folder, "made_used.txt"), [listed], made_note)
+        made = run("clock_check.py", [base_path], listing)
+        tied = next((words[5] for words in rows(lines) if has_prefix(words[5]) and words[1] == "flop"
+                     and words[0] == "none" and words[3:5] == ["INF", "-INF"]), None)
+        if tied is None:
+            raise RuntimeError("no spare flop row with its clock pin on a tie")
+        tied_listing = write_used(os.path.join(folder, "tied_spare.txt"), [tied.rpartition("/")[0]],
+                                  f"{tied} still on its tie")
+    cut = [f"none flop - INF -INF {listed}/CLK" if line.split()[5:6] == [f"{listed}/CLK"] else line for line in base]
+    edits.append((f"listed_flop_unclocked ({listed})", base_path, cut, "clocked", rf"such as {re.escape(listed)}/CLK$"))
 
     good = run("clock_check.py", [args.table])
     results = []
+    if made:
+        results.append((f"made_used_spare_passes ({made_note})", None, made, None,
+                        r"^PASS clocked: .*, 1 of 1 listed spares taken as functional cells$"))
     for label, good_path, text_lines, item, *reason in edits:
         path = os.path.join(folder, label.partition(" ")[0] + ".txt")
         with open(path, "w") as handle:
             handle.write("\n".join(text_lines) + "\n")
-        bad = run("clock_check.py", [path])
         if good_path == args.table:
-            results.append((label, item, bad, None, *reason))
+            results.append((label, item, run("clock_check.py", [path]), None, *reason))
+        elif good_path == base_path:
+            results.append((label, item, run("clock_check.py", [path], listing), made, *reason))
         else:
-            results.append((f"{label} (from the balanced copy)", item, bad, run("clock_check.py", [good_path])))
+            results.append((f"{label} (from the balanced copy)", item, run("clock_check.py", [path]),
+                            run("clock_check.py", [good_path])))
     results.append(("missing_table", "run", run("clock_check.py", [os.path.join(folder, "missing.txt")])))
-    if used():
-        results.append(("list_missing", "run", run("clock_check.py", [args.table], os.path.join(folder, "missing.txt")),
-                        None, r"No such file"))
+    results.append(("list_missing", "run", run("clock_check.py", [args.table], os.path.join(folder, "missing.txt")),
+                    None, r"No such file"))
+    if not used():
+        results.append((f"tied_spare_listed ({tied} listed while on its tie)", "clocked",
+                        run("clock_check.py", [args.table], tied_listing), None, rf"such as {re.escape(tied)}$"))
     return good, results
 
 
@@ -499,6 +661,16 @@ def main(argv=None):
         for label, target, (code, output), *extra in results:
             reference_run, reason = (extra + [None, None])[:2]
             name, _, note = label.partition(" ")
+            # A copy without a target must pass as a whole, and show the reason in its output.
+            if target is None:
+                shown = re.search(reason, output, re.M) is not None
+                failing = sorted(item_name for item_name, verdict in verdicts(output).items() if verdict == "FAIL")
+                last = output.strip().splitlines()[-1] if output.strip() else "no output"
+                item(f"fault_{args.check}_{name}", code == 0 and not failing and shown,
+                     f"{last} (exit {code}) {note}" if code == 0 and not failing and shown else
+                     f"exit {code}, failing {', '.join(failing) or 'nothing'}"
+                     f"{'' if shown else ', the list not taken'} {note}")
+                continue
             reference = verdicts(reference_run[1] if reference_run else good_output)
             clean = reference.get(target) == "PASS" if target != "run" else "run" not in reference
             caught = code == 1 and verdicts(output).get(target) == "FAIL"

@@ -10,12 +10,13 @@ import sys
 import tempfile
 
 from defread import unescape
-from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used
+from spares import PREFIX, USED_VARIABLE, has_prefix, unspared, used, write_used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 NET_PINS = re.compile(r"^ *- (\S+)((?:\s+\( \S+ \S+ \))*)", re.M)
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^D[HL]Lx")
+TIE = re.compile(r"^TIE(LO|HI)x")
 
 
 def component_line(text, pattern):
@@ -215,14 +216,17 @@ def renamed_spare(text):
     return text, "no spare flop in the layout, west_0_SDFHx1_0 added with its inputs on a tie"
 
 
-@functools.lru_cache(maxsize=1)
-def listed_flop_on_ties(text):
-    """The listed spare flop goes back on a tie: the chain steps over it, and its SI and SE are tied."""
+@functools.lru_cache(maxsize=2)
+def listed_flop_on_ties(text, listed=None):
+    """The listed spare flop goes back on a tie: the chain steps over it, and its SI and SE are tied.
+
+    The list is $SPARES_USED unless another is given."""
+    listed = used() if listed is None else listed
     placed = components(text)
     flops = sorted(name for name, (master, _, _) in placed.items()
-                   if SCAN_FLOP.match(master) and unescape(name) in used())
+                   if SCAN_FLOP.match(master) and unescape(name) in listed)
     if not flops:
-        raise RuntimeError(f"the used-spares list names no scan flop of the layout ({len(used())} names)")
+        raise RuntimeError(f"the used-spares list names no scan flop of the layout ({len(listed)} names)")
     flop = flops[0]
     nets = net_pins(text)
     pin_net = {(component, pin): net for net, pins in nets.items() for component, pin in pins}
@@ -241,6 +245,61 @@ def listed_flop_on_ties(text):
     text = add_statements(text, "NETS",
                           [f"- fault_tie_net ( fault_tie L ) ( {flop} SI ) ( {flop} SE ) + USE SIGNAL ;"])
     return text, f"{unescape(flop)} out of its chain, SI and SE on fault_tie, still listed"
+
+
+# MADE USED SPARE
+# Without an ECO's list, a functional flop is renamed with the spare prefix and listed, so that the
+# listed faults have a used spare to work on.
+
+def rename_component(text, old, new):
+    """The component renamed in COMPONENTS and on every net pin, with the DEF's escapes kept."""
+    head, end = section_span(text, "COMPONENTS")
+    body, count = re.subn(rf"^( *- ){re.escape(old)}(?= )", lambda match: match.group(1) + new,
+                          text[head.end():end], flags=re.M)
+    if count != 1:
+        raise RuntimeError(f"{count} components named {old}")
+    text = text[:head.end()] + body + text[end:]
+    text, pins = re.subn(rf"(?<=\( ){re.escape(old)}(?= )", lambda _match: new, text)
+    if not pins:
+        raise RuntimeError(f"{old} is on no net")
+    return text
+
+
+def clock_source(text, flop):
+    """What drives the flop's CLK net: a port, a clock gate or a buffer, never a tie."""
+    placed = components(text)
+    net, pins = next(((net, pins) for net, pins in net_pins(text).items() if (flop, "CLK") in pins), (None, []))
+    sources = [f"port {pin}" if component == "PIN" else component for component, pin in pins
+               if component == "PIN" or pin in ("Y", "GCLK") and component in placed
+               and not TIE.match(placed[component][0])]
+    if not sources:
+        raise RuntimeError(f"{unescape(flop)} is not clocked (CLK on {net or 'no net'})")
+    return sources[0]
+
+
+@functools.lru_cache(maxsize=1)
+def made_used_spare(text):
+    """A copy in which a functional flop, stitched between two others of its chain and clocked, takes the spare
+    prefix. Returns the copy, the new name as the DEF spells it and a note."""
+    flop, _following, _scan_input, _place = chain_link(text)
+    source = clock_source(text, flop)
+    name = PREFIX + flop
+    return rename_component(text, flop, name), name, f"{unescape(flop)} renamed {unescape(name)}, clocked from " \
+        f"{unescape(source)}"
+
+
+def tied_spare_flop(text):
+    """The first spare scan flop in name order whose SI and SE are on a net that a tie cell drives."""
+    placed = components(text)
+    tied = set()
+    for _net, pins in net_pins(text).items():
+        if any(component in placed and TIE.match(placed[component][0]) for component, _pin in pins):
+            tied.update(pins)
+    found = sorted(name for name, (master, _, _) in placed.items()
+                   if has_prefix(name) and SCAN_FLOP.match(master) and {(name, "SI"), (name, "SE")} <= tied)
+    if not found:
+        raise RuntimeError("no spare scan flop with SI and SE on a tie")
+    return found[0]
 
 
 def track_on_m8(text):
@@ -276,8 +335,8 @@ MUTANTS = [
     ("strap_share_M7", "placed", wide_straps("M7")),
 ]
 
-# The listed spare flop is functional, so the checks must fail when it is back on its ties. These are
-# made only where a used-spares list is given.
+# The listed spare flop is functional, so the checks must fail when it is back on its ties. With an
+# ECO's list they edit its flop, and without one the flop that the fault set renamed and listed.
 LISTED_MUTANTS = [
     ("chains", "placed", listed_flop_on_ties, r"scan flops in no chain, such as spare_"),
     ("scan_enable", "placed", listed_flop_on_ties, r"such as spare_\S+/SE comes from fault_tie "),
@@ -292,6 +351,10 @@ def run_check(placed, floorplan, settings, listing=None):
     return result.returncode, result.stdout + result.stderr
 
 
+def last_line(output):
+    return output.strip().splitlines()[-1] if output.strip() else "no output"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True)
@@ -303,56 +366,102 @@ def main(argv=None):
     with open(args.floorplan) as handle:
         floorplan_text = handle.read()
     passed = failed = 0
+
+    def item(name, ok, detail):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        passed += ok
+        failed += not ok
+
     with tempfile.TemporaryDirectory() as folder:
-        mutants = MUTANTS + (LISTED_MUTANTS if used() else [])
-        if not used():
-            print("INFO no used-spares list ($SPARES_USED unset), so its mutants are not made")
-        for check, target, edit, *reason in mutants:
+        def mutant(check, target, edit, reason=None, base=placed_text, listing=None, label=None):
+            label = label or f"{check}_{edit.__name__}"
             placed, floorplan = args.placed, args.floorplan
             try:
-                path = os.path.join(folder, f"{check}_{edit.__name__}.def")
-                edited = edit(placed_text if target == "placed" else floorplan_text)
+                path = os.path.join(folder, f"{label}.def")
+                edited = edit(base if target == "placed" else floorplan_text)
                 edited, note = edited if isinstance(edited, tuple) else (edited, "")
                 with open(path, "w") as handle:
                     handle.write(edited)
                 placed, floorplan = (path, floorplan) if target == "placed" else (placed, path)
-                code, output = run_check(placed, floorplan, args.settings)
+                code, output = run_check(placed, floorplan, args.settings, listing)
                 failed_line = re.search(rf"^FAIL {check}:.*$", output, re.M)
                 # Where a reason is given, the item must fail for it and not for a side effect of the edit.
                 caught = code == 1 and failed_line is not None and \
-                    (not reason or re.search(reason[0], failed_line.group(0)) is not None)
-                detail = failed_line.group(0) if failed_line else \
-                    output.strip().splitlines()[-1] if output.strip() else "no output"
+                    (not reason or re.search(reason, failed_line.group(0)) is not None)
+                detail = failed_line.group(0) if failed_line else last_line(output)
                 detail += f" ({note})" if note else ""
+                os.remove(path)
             except Exception as error:
                 caught, detail = False, f"{type(error).__name__}: {error}"
-            print(f"{'PASS' if caught else 'FAIL'} mutant_{check}_{edit.__name__}: {detail}")
-            passed += caught
-            failed += not caught
+            item(f"mutant_{label}", caught, detail)
+
+        for check, target, edit, *reason in MUTANTS:
+            mutant(check, target, edit, *reason)
+
+        if used():
+            for check, target, edit, reason in LISTED_MUTANTS:
+                mutant(check, target, edit, reason)
+        else:
+            print("INFO no used-spares list ($SPARES_USED unset), so a functional flop is made a used spare "
+                  "in a copy, with a list of its own")
+            made = None
+            try:
+                made_text, made_name, note = made_used_spare(placed_text)
+                listed = frozenset({unescape(made_name)})
+                made_list = write_used(os.path.join(folder, "made_used.txt"), listed, note)
+                made_path = os.path.join(folder, "made_used_spare.def")
+                with open(made_path, "w") as handle:
+                    handle.write(made_text)
+                code, output = run_check(made_path, args.floorplan, args.settings, made_list)
+                os.remove(made_path)
+                taken = re.search(r"^PASS chains: .*, 1 of 1 listed spares taken as functional cells$", output, re.M)
+                item("mutant_made_used_spare_passes", code == 0 and taken is not None,
+                     f"{last_line(output)} with its list ({note})" if code == 0 and taken else
+                     f"the copy with its list exits {code}: "
+                     f"{re.search(r'^FAIL .*$', output, re.M).group(0) if 'FAIL ' in output else last_line(output)}")
+                made = made_text, listed, made_list
+            except Exception as error:
+                item("mutant_made_used_spare_passes", False, f"{type(error).__name__}: {error}")
+            for check, target, edit, reason in LISTED_MUTANTS:
+                label = f"{check}_{edit.__name__}"
+                if made is None:
+                    item(f"mutant_{label}", False, "not made, since the used spare could not be made")
+                    continue
+                made_text, listed, made_list = made
+                mutant(check, target, functools.partial(edit, listed=listed), reason, made_text, made_list, label)
+
+            # A real spare flop, still on its tie, named in a list must fail both items.
+            try:
+                spare = unescape(tied_spare_flop(placed_text))
+                tied_list = write_used(os.path.join(folder, "tied_spare.txt"), [spare], f"{spare} still on its tie")
+                code, output = run_check(args.placed, args.floorplan, args.settings, tied_list)
+                for check, reason in (("chains", rf"scan flops in no chain, such as {re.escape(spare)}(;|$)"),
+                                      ("scan_enable", rf"such as {re.escape(spare)}/SE comes from ")):
+                    failed_line = re.search(rf"^FAIL {check}:.*$", output, re.M)
+                    caught = code == 1 and failed_line is not None and re.search(reason, failed_line.group(0))
+                    item(f"mutant_{check}_tied_spare_listed", bool(caught),
+                         f"{failed_line.group(0) if failed_line else last_line(output)} ({spare} listed)")
+            except Exception as error:
+                item("mutant_tied_spare_listed", False, f"{type(error).__name__}: {error}")
+
         # The strap measure on its own, from the edited M7 layout.
         wide = os.path.join(folder, "strap_share_M7_wide_m7_straps.def")
+        with open(wide, "w") as handle:
+            handle.write(wide_straps("M7")(placed_text))
         lef = [line.split("\t", 1)[1] for line in subprocess.run(
             ["tclsh"], input=f"source {{{args.settings}}}\nputs \"tech_lef\\t$tech_lef\"\n",
             capture_output=True, text=True, check=True).stdout.splitlines() if line.startswith("tech_lef")][0]
         result = subprocess.run([sys.executable, os.path.join(HERE, "strap_share.py"), wide, "--lef", lef,
                                  "--layer", "M7"], capture_output=True, text=True, check=False)
         caught = result.returncode == 1 and "FAIL strap_share_M7" in result.stdout
-        print(f"{'PASS' if caught else 'FAIL'} mutant_strap_share_script: {result.stdout.strip()}")
-        passed += caught
-        failed += not caught
+        item("mutant_strap_share_script", caught, result.stdout.strip())
         code, output = run_check(os.path.join(folder, "missing.def"), args.floorplan, args.settings)
-        caught = code == 1 and "FAIL run:" in output
-        print(f"{'PASS' if caught else 'FAIL'} mutant_missing_file: exit {code}")
-        passed += caught
-        failed += not caught
-        if used():
-            code, output = run_check(args.placed, args.floorplan, args.settings, os.path.join(folder, "missing.txt"))
-            failed_line = re.search(r"^FAIL run: .*No such file.*$", output, re.M)
-            caught = code == 1 and failed_line is not None
-            print(f"{'PASS' if caught else 'FAIL'} mutant_list_missing: "
-                  f"{failed_line.group(0) if failed_line else f'exit {code}'}")
-            passed += caught
-            failed += not caught
+        item("mutant_missing_file", code == 1 and "FAIL run:" in output, f"exit {code}")
+        code, output = run_check(args.placed, args.floorplan, args.settings, os.path.join(folder, "missing.txt"))
+        failed_line = re.search(r"^FAIL run: .*No such file.*$", output, re.M)
+        item("mutant_list_missing", code == 1 and failed_line is not None,
+             failed_line.group(0) if failed_line else f"exit {code}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -13,9 +13,9 @@ from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 
 from cell_models import write_models
-from checks_faults import drop_pin, netlist_renamed_spare, set_pin
+from checks_faults import drop_pin, netlist_made_used_spare, netlist_renamed_spare, netlist_tied_spare, set_pin
 from netlist import Netlist
-from spares import PREFIX, USED_VARIABLE, has_prefix, is_spare, used, used_note
+from spares import PREFIX, USED_VARIABLE, has_prefix, is_spare, used, used_note, write_used
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(HERE)
@@ -171,7 +171,9 @@ def spare_faults(args, netlist):
     renamed. The check must refuse both before any simulation.
 
     Where a used-spares list is given, the listed spare flop with its output left open must be refused
-    as well, since the check reads it as a functional flop, and a missing list must fail the run."""
+    as well, since the check reads it as a functional flop. Without one, a functional flop renamed as a
+    used spare, with a list of its own, must pass one run, and with its output left open must be refused,
+    as must a list that names a spare still on its tie. A missing list must fail the run."""
     with open(args.netlist) as handle:
         text = handle.read()
     flop = min((PREFIX not in name, name) for name, (master, pins) in netlist.instances.items()
@@ -185,11 +187,27 @@ def spare_faults(args, netlist):
                         if SEQUENTIAL.match(netlist.instances.get(name, ("", {}))[0]))
         if not listed:
             raise Fail(f"the used-spares list names no flop of the netlist ({len(used())} names)")
-        faults += [("listed_open_output", open_output(text, netlist, listed[0]),
-                    f"{listed[0]} with its output left open, still listed",
-                    rf"{re.escape(listed[0])} has no Q or QN connection", None),
-                   ("list_missing", text, "the used-spares list missing", r".*No such file.*",
-                    os.path.join(args.work, "missing.txt"))]
+        faults.append(("listed_open_output", open_output(text, netlist, listed[0]),
+                       f"{listed[0]} with its output left open, still listed",
+                       rf"{re.escape(listed[0])} has no Q or QN connection", None))
+    else:
+        print("INFO no used-spares list ($SPARES_USED unset), so a functional flop is made a used spare in a copy, "
+              "with a list of its own", flush=True)
+        made, _chains, listed, made_note = netlist_made_used_spare(netlist, text)
+        made_list = write_used(os.path.join(args.work, "made_used.txt"), [listed], made_note)
+        made_open = made
+        for pin in ("QN", "Q"):
+            if pin in netlist.instances[listed[len(PREFIX):]][1]:
+                made_open = drop_pin(made_open, listed, pin)
+        tied = netlist_tied_spare(netlist)
+        tied_list = write_used(os.path.join(args.work, "tied_spare.txt"), [tied], f"{tied} still on its tie")
+        faults += [("made_used_spare_passes", made, made_note, None, made_list),
+                   ("listed_open_output", made_open, f"{listed} with its output left open, still listed",
+                    rf"{re.escape(listed)} has no Q or QN connection", made_list),
+                   ("tied_spare_listed", text, f"{tied} listed while on its tie",
+                    rf"{re.escape(tied)} has no Q or QN connection", tied_list)]
+    faults.append(("list_missing", text, "the used-spares list missing", r".*No such file.*",
+                   os.path.join(args.work, "missing.txt")))
     results = []
     for label, edited, detail, reason, listing in faults:
         folder = os.path.join(args.work, f"fault_{label}")
@@ -203,13 +221,23 @@ def spare_faults(args, netlist):
                    "--timeout", str(args.timeout)]
         environment = dict(os.environ, **({USED_VARIABLE: listing} if listing else {}))
         result = subprocess.run(command, capture_output=True, text=True, check=False, env=environment)
+        last = (result.stdout.strip().splitlines()[-1:] or ["no output"])[0]
+        os.remove(path)
+        # The made used spare is the one copy that must pass, with its flop read in the start state.
+        if reason is None:
+            taken = re.search(r"^PASS netlist: .*, 1 of 1 listed spares taken as functional cells,", result.stdout,
+                              re.M)
+            failing = re.findall(r"^FAIL (\w+):", result.stdout, re.M)
+            ok = result.returncode == 0 and taken is not None and not failing
+            results.append((f"fault_{label}", ok, f"{last}, exit {result.returncode} ({detail})" if ok else
+                            f"exit {result.returncode}, failing {', '.join(failing) or 'nothing'}"
+                            f"{'' if taken else ', the list not taken'}, {last} ({detail})"))
+            continue
         refused = re.search(rf"^FAIL run: {reason}$", result.stdout, re.M)
         if refused and result.returncode == 1:
             results.append((f"fault_{label}", True, f"{refused.group(0)} ({detail})"))
         else:
-            last = result.stdout.strip().splitlines()[-1:] or ["no output"]
-            results.append((f"fault_{label}", False, f"not refused, exit {result.returncode}, {last[0]} ({detail})"))
-        os.remove(path)
+            results.append((f"fault_{label}", False, f"not refused, exit {result.returncode}, {last} ({detail})"))
     return results
 
 

@@ -346,13 +346,27 @@ def check_ties(report, layout, parsed, listed):
             if (component, pin) in spare_inputs or (component == tie and pin in layout.pins(tie, "OUTPUT")):
                 continue
             faults.append(f"tie net {net} also reaches {component}/{pin}")
-    unused = sum(1 for name, entry in parsed.items() if entry[2] == "tie" and name not in driven.values())
-    notes = [f"{unused} ties unused"] if unused else []
+
+    # An ECO may take every load of a tie in an island whose spares it used. Elsewhere a tie that reaches
+    # no spare input means its loads went to another net, which the checks above do not see.
+    used_islands = {parsed[name][:2] for name in listed if name in parsed}
+    emptied = 0
+    for tie, (region, island, kind, _index) in sorted(parsed.items()):
+        if kind != "tie":
+            continue
+        nets = [net for net in (layout.pin_net.get((tie, pin)) for pin in layout.pins(tie, "OUTPUT")) if net]
+        if any(entry in spare_inputs for net in nets for entry in layout.net_pins[net]):
+            continue
+        if (region, island) in used_islands:
+            emptied += 1
+        else:
+            faults.append(f"{tie} drives no spare input (on {nets[0] if nets else 'no net'})")
+    notes = [f"{emptied} ties without spare inputs in islands with listed spares"] if emptied else []
     if listed:
         notes.append(f"{len(spare_inputs) - len(tied_inputs)} inputs of listed spares left to the used item")
     report.item("ties", not faults and bool(tied_inputs),
-                f"{len(tied_inputs)} spare inputs on {len(driven)} tie nets, which reach spare inputs only"
-                + "".join(f", {note}" for note in notes) if not faults
+                f"{len(tied_inputs)} spare inputs on {len(driven)} tie nets, which reach spare inputs only, "
+                f"every tie drives one" + "".join(f", {note}" for note in notes) if not faults
                 else f"{len(faults)} faults, such as {'; '.join(faults[:4])}")
 
 

@@ -25,6 +25,13 @@ def read_used(path):
     return names
 
 
+def write_used(path, names, comment):
+    """Writes a used-spares list as an ECO would, a comment line first, and returns its path."""
+    with open(path, "w") as handle:
+        handle.write(f"# {comment}\n" + "".join(f"{name}\n" for name in sorted(names)))
+    return path
+
+
 def used():
     """The spares that the ECO's list in $SPARES_USED names, or none when the variable is unset or empty.
 
