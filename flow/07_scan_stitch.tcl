@@ -371,9 +371,9 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend old_buffers $inst
-      lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]
+      lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^(CK)?INV} $master]}]
     } elseif {$inversions % 2} {
       error "[$inst getName] takes scan_en inverted"
     } else {

@@ -42,7 +42,7 @@ proc chain_next {net chain} {
         lappend found $iterm
       } elseif {[$inst getName] eq "scan_out_buf_$chain"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend pending $out
@@ -217,7 +217,7 @@ proc reorder_scan_chains {chains sync_pattern chain_file} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
           || [string match spare_* [$inst getName]]} {
         continue
       }
