@@ -42,8 +42,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# START PLACES
+# From the quadratic start every bank and the merge lie within 70 um of the
+# middle of the core, and spreading then decides which strip takes a bank's
+# cells. Global placement starts instead with each bank's cells over its own
+# strip, the merge over the east strip and the ingress units and register
+# block over the west strip (flow/seed_places.py).
+source $flow_out/06_seeds.tcl
+
+# FIRST PASS IN THE AREAS
+# Each group is held to its area while the cells find their order inside it,
+# and the areas are then taken off for the second pass.
+set groups {}
+dict for {area box} $seed_areas {
+  set region [odb::dbRegion_create $block seed_$area]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region seed_$area]
+  foreach name $seed_members($area) {
+    $group addInst [$block findInst $name]
+  }
+  lappend groups $group $region
+}
+global_placement -skip_initial_place -timing_driven -density $place_density
+foreach {group region} $groups {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 foreach cap $caps {
   odb::dbBlockage_destroy $cap
 }

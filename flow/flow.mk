@@ -20,7 +20,7 @@ FLOW_PYTHON = $(or $(PYTHON),python3)
 # Each stage also reads its own script, the settings and the stage before it.
 FLOW_INPUTS_01_floorplan = $(FLOW_NETLIST) $(FLOW_PLATFORM_FILES)
 FLOW_INPUTS_03_pins = $(FLOW_SDC) $(FLOW_SDC_HELPER) flow/pins_release12.txt
-FLOW_INPUTS_06_place = $(FLOW_SDC) $(FLOW_SDC_HELPER)
+FLOW_INPUTS_06_place = $(FLOW_SDC) $(FLOW_SDC_HELPER) $(FLOW_OUT)/06_seeds.tcl
 FLOW_INPUTS_08_repair = $(FLOW_SDC) $(FLOW_SDC_HELPER)
 FLOW_INPUTS_09_cts = $(FLOW_SDC) $(FLOW_SDC_HELPER) flow/scan_reorder.tcl
 FLOW_INPUTS_10_groute = $(FLOW_SDC) $(FLOW_SDC_HELPER)
@@ -58,6 +58,18 @@ $(eval $(call flow_stage,09_cts,08_repair))
 $(eval $(call flow_stage,10_groute,09_cts))
 $(eval $(call flow_stage,11_droute,10_groute))
 $(eval $(call flow_stage,12_finish,11_droute))
+
+# START PLACES
+# Written from the spare-cell stage's DEF, and an input of global placement by its content.
+FLOW_SEED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+$(FLOW_OUT)/06_seeds.tcl: $(FLOW_OUT)/05_spare_cells.odb flow/seed_places.py flow/settings.tcl
+	$(FLOW_PYTHON) flow/seed_places.py --def $(FLOW_OUT)/05_spare_cells.def --settings flow/settings.tcl \
+	    --lef $(FLOW_SEED_LEFS) --out $@.next > $(FLOW_OUT)/06_seeds.log 2>&1 || { tail -5 $(FLOW_OUT)/06_seeds.log; exit 1; }
+	mv -f $@.next $@
+
+$(FLOW_OUT)/06_place.sha256: $(FLOW_OUT)/06_seeds.tcl
 
 # The global-route estimate writes no database: its report stands for it.
 $(FLOW_OUT)/congestion.sha256: FORCE $(FLOW_OUT)/08_repair.sha256

@@ -121,8 +121,23 @@ set spare_min_region    5.0
 # STAGE 6: GLOBAL PLACEMENT
 set min_routing_layer   M2
 set max_routing_layer   M7
-set place_density       0.55
+# A bank's cells take about 2,380 um2 at placement, which its 42 x 84 um
+# strip holds at 0.68, so at 0.70 the channel stays free for the feed
+# broadcast and the results.
+set place_density       0.70
 set place_threads       $threads
+# Start places: a group's cells start spread over its area (a bank's strip,
+# where "bank" takes the bank's number from the name, or the west or east
+# strip). An unnamed cell joins the group nearest to it in steps over nets
+# of up to seed_max_fanout pins, within seed_depth steps, and starts among
+# its neighbours where two groups are as near or none is.
+set seed_groups {
+  {^u_bank\[(\d+)\]\.}                                        bank
+  {^u_merge\.}                                                 east
+  {^u_(csr|direct|consolidated|cfg_sync|core_sync)\.}          west
+}
+set seed_max_fanout     64
+set seed_depth          12
 
 # STAGE 7: SCAN STITCH
 set scan_chains         16
