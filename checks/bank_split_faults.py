@@ -125,24 +125,25 @@ def faults(facts, bound, passing):
         found += [(label, moves, "listed" if label.endswith("listed") else "empty", 1, reason) for label in labels]
 
     # One bank just over the bound and just at it
+    # The registers go to the channel in front of the bank's way 0 memory, which is no bank's own area,
+    # so that a bank with most of its registers at home can be taken over the bound without another
+    # bank's area holding more of them than its own.
     choice = None
     for bank in sorted(passing):
-        registers, outside = facts.total(bank), facts.outside(bank)
-        target = first_over(bound, registers)
-        extra = target - outside
-        own = facts.counts[bank][f"bank{bank}"]
-        for other in regions.neighbours[bank]:
-            if extra >= 1 and facts.counts[bank][f"bank{other}"] + extra < own - extra:
-                choice = (bank, other, target, extra)
-                break
-        if choice:
+        target = first_over(bound, facts.total(bank))
+        extra = target - facts.outside(bank)
+        if 1 <= extra <= len(facts.own[bank]) and facts.counts[bank][f"bank{bank}"] - extra > 0:
+            choice = (bank, target, extra)
             break
     labels = ["bound_exceeded", "bound_exceeded_listed", "bound_exceeded_commented", "at_bound"]
     if choice:
-        bank, other, target, extra = choice
-        shift = facts.pitch(bank, other)
-        over = {name: ("by", shift, 0) for name in facts.own[bank][:extra]}
-        at = {name: ("by", shift, 0) for name in facts.own[bank][:extra - 1]}
+        bank, target, extra = choice
+        way = regions.ways[bank][0]
+        spot = ((way[0] + way[2]) // 2, round(regions.split))
+        if regions.of(*spot) != ["channel"]:
+            raise RuntimeError(f"bank {bank}: {spot} in front of way 0 is not channel alone")
+        over = {name: ("at", *spot) for name in facts.own[bank][:extra]}
+        at = {name: ("at", *spot) for name in facts.own[bank][:extra - 1]}
         found += [("bound_exceeded", over, "empty", 1,
                    rf"^FAIL bank{bank}: share above the bound; .* {target} outside"),
                   ("bound_exceeded_listed", over, "listed", 0, rf"^PENDING bank{bank}: .* {target} outside"),
