@@ -249,8 +249,11 @@ FINAL_START_SEEDS ?= 1 2 3 4 5 6 7 8
 FINAL_START_JOBS ?= 4
 FINAL_START_DIR ?= $(BUILD)/random-start
 
-# The fault cuts the core reset of WINDOW bit 0, which the bench reads back after reset.
+# The fault cuts the core reset of WINDOW bit 0, which the bench reads back after reset. A run counts
+# as a catch only when its first error is the bench's line for that read (check_read in tb/frc_tb.sv),
+# with the read and expected values apart in the flop's bit.
 FINAL_START_FAULT_FLOP ?= u_csr.window[0]
+FINAL_START_FAULT_LINE ?= read of 04 gave (?P<read>[0-9a-f]+), expected (?P<expected>[0-9a-f]+)
 FINAL_START_FAULT_TESTS ?= reset_min
 
 FINAL_START_RUN = $(CHECKS_ENV) $(CHECKS_PYTHON) checks/random_start_check.py --netlist $(FINAL_START_NETLIST) \
@@ -267,7 +270,8 @@ final-random-start: $(FINAL_START_NETLIST)
 
 final-random-start-fault: $(FINAL_START_NETLIST)
 	$(if $(SIM_GATE_RUN),,$(error SIM_GATE_RUN is not set: tools/tools.mk defines it))
-	$(FINAL_START_RUN) --tests $(FINAL_START_FAULT_TESTS) --work $(FINAL_START_DIR)-fault --cut-reset '$(FINAL_START_FAULT_FLOP)'
+	$(FINAL_START_RUN) --tests $(FINAL_START_FAULT_TESTS) --work $(FINAL_START_DIR)-fault \
+	    --cut-reset '$(FINAL_START_FAULT_FLOP)' --cut-line '$(FINAL_START_FAULT_LINE)'
 
 # ABSTRACT PINS
 # The abstract's pins must equal release 1.2's, kept as a table, and each edited copy must fail the

@@ -31,6 +31,9 @@ OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 RESET_PORTS = ("core_rst_n", "cfg_rst_n")
 # A fair draw over some 30,000 flops lies within a few tenths of a percent of one half.
 ONES_RANGE = (0.4, 0.6)
+ERROR_LINE = re.compile(r"^(?:ERROR|FATAL)\b.*$", re.M)
+BENCH_ERROR = re.compile(r"ERROR edge \d+: (.*)")
+REVISION = re.compile(r"(localparam\s+logic\s*\[3:0\]\s*REVISION\s*=\s*4'd)(\d+)(\s*;)")
 
 
 class Fail(Exception):
@@ -158,6 +161,54 @@ def cut_reset(path, prefix):
     return text, flop, f"pin {pin} of {gate} ({master}) in front of {flop} tied to 1'b{released[net]}"
 
 
+# CUT VERDICT
+def flop_bit(name):
+    """The last index in a flop's name, which is its bit in the register read, or None."""
+    found = re.search(r"\[(\d+)\][^\[]*$", name)
+    return int(found.group(1)) if found else None
+
+
+def first_error(log):
+    """The first error line of a run, from the bench, an assertion or the simulator, or None."""
+    found = ERROR_LINE.search(log)
+    return found.group(0) if found else None
+
+
+def fails_on(log, pattern, bit=None):
+    """Whether the first error line of the run is the bench's own, with a message that matches the pattern.
+
+    With a bit, the groups read and expected of the pattern must differ in that bit. Later lines are not
+    read, because once the cut shows, further errors may follow from it."""
+    message = BENCH_ERROR.fullmatch(first_error(log) or "")
+    found = message and re.fullmatch(pattern, message.group(1))
+    if not found:
+        return False
+    if bit is None:
+        return True
+    return bool((int(found.group("read"), 16) ^ int(found.group("expected"), 16)) >> bit & 1)
+
+
+def cut_result(outcomes, pattern, flop, bit=None):
+    """The fault item from the name, ending and log of each run.
+
+    Every run that fails must fail first on the pattern, and at least one must fail. A passing run is
+    allowed, since a drawn start state can hide the cut. A run that fails on another line or breaks off
+    proves nothing about the cut and fails the item."""
+    reason = f"'{pattern}'" + ("" if bit is None else f" with bit {bit} off")
+    caught = [name for name, ending, log in outcomes if ending == "failed" and fails_on(log, pattern, bit)]
+    other = [(name, first_error(log)) for name, ending, log in outcomes
+             if ending == "failed" and not fails_on(log, pattern, bit)]
+    broken = [name for name, ending, _log in outcomes if ending == "broken"]
+    if broken:
+        return False, f"runs {', '.join(broken)} broke off"
+    if other:
+        names = ", ".join(name for name, _line in other)
+        return False, f"runs {names} fail first on another line than {reason} ({other[0][1] or 'no error line'})"
+    if not caught:
+        return False, f"every run passes with the reset of {flop} cut"
+    return True, f"{len(caught)} of {len(outcomes)} runs fail first on {reason} ({', '.join(caught)})"
+
+
 # SPARE TREATMENT
 def open_output(text, netlist, flop):
     for pin in ("QN", "Q"):
@@ -241,6 +292,62 @@ def spare_faults(args, netlist):
     return results
 
 
+# ANOTHER FAILURE
+def wrong_revision(bench):
+    """The bench's file list with the file that sets REVISION replaced by text that expects the next one.
+
+    Returns the list of (path, text or None for an unchanged file) and a note."""
+    edited = []
+    notes = []
+    for path in bench:
+        with open(path) as handle:
+            source = handle.read()
+        found = REVISION.search(source)
+        if not found:
+            edited.append((path, None))
+            continue
+        revision = int(found.group(2))
+        wrong = (revision + 1) % 16
+        edited.append((path, REVISION.sub(rf"\g<1>{wrong}\g<3>", source, count=1)))
+        notes.append(f"{os.path.basename(path)} expecting REVISION {wrong} instead of {revision}")
+    if len(notes) != 1:
+        raise Fail(f"{len(notes)} testbench files set REVISION, expected exactly one")
+    return edited, notes[0]
+
+
+def other_failure(args):
+    """The cut alone on one seed, against a bench that expects the next REVISION.
+
+    The runs then fail first on the INFO read, ahead of the WINDOW read-back, and the copy's fault item
+    must fail for that reason."""
+    folder = os.path.join(args.work, "fault_other_failure")
+    os.makedirs(folder, exist_ok=True)
+    edited, note = wrong_revision(args.bench)
+    bench = []
+    for path, text in edited:
+        if text is None:
+            bench.append(os.path.abspath(path))
+            continue
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        bench.append(copy)
+    command = [sys.executable, os.path.abspath(__file__), "--netlist", args.netlist, "--bench", *bench,
+               "--simulator", args.simulator, "--random-start", args.random_start, "--tests", args.tests[0],
+               "--seeds", str(args.seeds[0]), "--jobs", "1", "--work", folder, "--kit", args.kit,
+               "--timeout", str(args.timeout), "--cut-reset", args.cut_reset, "--cut-line", args.cut_line,
+               "--cut-only"]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    last = (result.stdout.strip().splitlines()[-1:] or ["no output"])[0]
+    refused = re.search(r"^FAIL fault_reset_cut: .*\((ERROR edge \d+: INFO read [0-9a-f]+, expected [0-9a-f]+)\)$",
+                        result.stdout, re.M)
+    if refused and result.returncode == 1:
+        return "fault_other_failure", True, f"the cut not counted, first line {refused.group(1)} ({note})"
+    item = re.search(r"^\w+ fault_reset_cut: .*$", result.stdout, re.M)
+    return "fault_other_failure", False, (f"exit {result.returncode}, {item.group(0) if item else 'no fault item'}, "
+                                          f"{last} ({note})")
+
+
 # RUNS
 def run_bench(job, args, files_path):
     test, seed = job
@@ -276,7 +383,7 @@ def verdict(run, flops):
     state = re.search(r"^RANDOM START state (\d+) flops, (\d+) ones, (\d+) unknown, signature (\S+)$", log, re.M)
     scan = re.search(r"^RANDOM START scan_en not low at (\d+) core_clk edges$", log, re.M)
     summary = re.search(rf"^SUMMARY test {run['test']} seed \d+ edges (\d+)$", log, re.M)
-    errors = re.findall(r"^(?:ERROR|FATAL)\b.*$", log, re.M)
+    errors = ERROR_LINE.findall(log)
     bench_passed = len(re.findall(r"^BENCH PASS$", log, re.M)) == 1 and not re.search(r"^BENCH FAIL", log, re.M)
     cost = f"{run['seconds']:.0f} s, {run['memory_gb']:.1f} GB"
     if run["timed_out"]:
@@ -314,8 +421,18 @@ def main(argv=None):
                                                        "platforms", "asap7"))
     parser.add_argument("--cut-reset", metavar="FLOP",
                         help="run a copy with the reset of the first flop so named cut; the runs must fail")
+    parser.add_argument("--cut-line", metavar="PATTERN",
+                        help="the bench's error message that the cut must give as the first error of a run; "
+                             "groups read and expected must then differ in the cut flop's bit")
+    parser.add_argument("--cut-only", action="store_true",
+                        help="run the cut without the spare copies and the bench with another REVISION")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
     args = parser.parse_args(argv)
+    if args.cut_reset and not args.cut_line:
+        parser.error("--cut-reset needs --cut-line")
+    groups = set(re.compile(args.cut_line).groupindex) if args.cut_line else set()
+    if groups and groups != {"read", "expected"}:
+        parser.error("--cut-line may name the groups read and expected, and no others")
     passed = failed = 0
 
     def item(name, ok, detail):
@@ -331,12 +448,15 @@ def main(argv=None):
         item("netlist", not problems, "; ".join(problems) if problems else detail)
         if problems:
             raise Fail("not a routed netlist without tap and fill cells")
-        if args.cut_reset:
+        if args.cut_reset and not args.cut_only:
             for result in spare_faults(args, netlist):
                 item(*result)
         netlist_path = os.path.abspath(args.netlist)
         if args.cut_reset:
             text, cut_flop, cut = cut_reset(args.netlist, args.cut_reset)
+            cut_bit = flop_bit(cut_flop) if groups else None
+            if groups and cut_bit is None:
+                raise Fail(f"{cut_flop} has no bit index to compare the read and expected values in")
             netlist_path = os.path.abspath(os.path.join(args.work, "reset_cut.v"))
             with open(netlist_path, "w") as handle:
                 handle.write(text)
@@ -358,15 +478,14 @@ def main(argv=None):
         # RUNS
         jobs = [(test, seed) for test in args.tests for seed in args.seeds]
         signatures = {}
-        caught, broken = [], []
+        outcomes = []
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for run in pool.map(lambda job: run_bench(job, args, files_path), jobs):
                 ending, state, line = verdict(run, len(flops))
                 name = f"{run['test']}_{run['seed']}"
                 if args.cut_reset:
                     print(f"INFO {name} {ending}: {line}", flush=True)
-                    caught += [name] if ending == "failed" else []
-                    broken += [name] if ending == "broken" else []
+                    outcomes.append((name, ending, run["log"]))
                 else:
                     item(name, ending == "passed", line)
                 if state:
@@ -390,11 +509,9 @@ def main(argv=None):
              f"{len(args.seeds)} seeds give {len(args.seeds)} start states in each of {len(args.tests)} tests")
 
         if args.cut_reset:
-            # A run that breaks off proves nothing about the fault, so it fails the fault set.
-            item("fault_reset_cut", bool(caught) and not broken,
-                 f"{len(caught)} of {len(jobs)} runs fail in the bench ({', '.join(caught)})" if caught and not broken
-                 else f"runs {', '.join(broken)} broke off" if broken
-                 else f"every run passes with the reset of {cut_flop} cut")
+            item("fault_reset_cut", *cut_result(outcomes, args.cut_line, cut_flop, cut_bit))
+        if args.cut_reset and not args.cut_only:
+            item(*other_failure(args))
         print(f"run time {time.time() - started:.0f} s")
     except Fail as error:
         item("run", False, str(error))
