@@ -45,6 +45,9 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha256 $(if $(2),$(FLOW_OUT)/$(2).odb) $$
 endef
 
 # STAGES
+# The first stamp hashes the netlist, so synthesis must have written it first.
+$(FLOW_OUT)/01_floorplan.sha256: $(FLOW_NETLIST)
+
 $(eval $(call flow_stage,01_floorplan,))
 $(eval $(call flow_stage,02_macros,01_floorplan))
 $(eval $(call flow_stage,03_pins,02_macros))
