@@ -83,7 +83,8 @@ puts "trunk nets with the double rule: $trunks"
 # a memory, and a memory hung on one came out up to 60 ps late. Each memory's
 # gate is made strong enough for the clock pin, moved beside it, and fed from
 # the ungated tree net whose arrival plus the gate's delay comes nearest the
-# mean register arrival.
+# mean register arrival. Only nets of strong tree cells take a gate: two gates
+# and their wires on a BUFx2's net made the registers below it 50 ps late.
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -138,8 +139,8 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]
-      || ![ungated [$driver getInst]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)[^x]*x(\d+)} [[[$driver getInst] getMaster] getName] -> kind drive]
+      || $drive < $macro_driver_min_drive || ![ungated [$driver getInst]]} {
     continue
   }
   set points {}

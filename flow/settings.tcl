@@ -174,6 +174,9 @@ set macro_gate_master   ICGx4_ASAP7_75t_L
 set macro_driver_delay  40
 set macro_wire_delay    0.3
 set macro_driver_reach  80
+# The least drive (the x number of the master) of a tree cell whose net
+# takes a memory's gate.
+set macro_driver_min_drive 6
 set clock_max_skew      40
 set clock_max_slew      50
 set hold_margin         3
