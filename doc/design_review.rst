@@ -36,7 +36,15 @@ the ECO's first run (21 spares, 57 nets). The script and the plan took the
 fixes of T8, T9, T11 and T12 before the recorded run r23. T6, T7 and T10
 needed no change of the design, and their rows say what covers them.
 
-These cases held and have no row. An event that reaches its counter at the
+U1 to U11 take release 1.5, which folds release 1.4's change into the sources
+and lays the block out anew with each bank's logic in its own strip. U1 to U5
+come from a review of the release's work order against the requirements, the
+plan, release 1.4 as released, its make rules, checks and run records, and the
+sign-off notes, and were fixed in the order before the work began. U6 to U11
+were found while the folded sources, the placement and the checks went in,
+each by a failing run or by reading a script that would have broken.
+
+These cases of release 1.4 held and have no row. An event that reaches its counter at the
 commit edge of a FREEZE write is counted under the old FREEZE, in the RTL
 patch and in the netlist, as the interface note states. A clear and an event
 while frozen leave the counter at zero, and a cfg reset while frozen keeps
@@ -349,3 +357,58 @@ not kept, so it does not stand in for the equivalence run.
      - The plan's clock table asks for the load added to the control gate's output and for the change of arrival at CONTROL bits 1:0, but ``eco_clock.rpt`` holds the arrivals after routing only, so neither figure can be read from the run. The first run's report puts FREEZE's clock pin 0.39 ps after CONTROL bit 1's at SS.
      - The script reports the arrival at the clock pins of the control flops and the load on the control gate's output net before its edits and after routing, with the same extraction. The plan's clock table holds r23's figures: 1.21 to 3.18 fF, and 10.5 ps later at SS.
      - ``eco_clock.rpt`` of the next ECO run, from which the plan's clock table is filled
+   * - U1
+     - serious
+     - The patches are applied to the sources while the ECO's make rules are still at the head. The patched-copy step applies each patch with ``patch --forward``, which stops on an applied patch, so the ECO's bench, mutants and model tests fail in CI, and 16 of the 31 steps of ``make signoff`` depend on the ECO's build (the views, their check and the abstract's pin check read the ECO's layout and sign-off). The routed stage's memory delay cells use the router's ECO hook file, which must stay.
+     - One commit folds the patches, takes the ECO's rules out of the Makefile, CI and ``make signoff``, and points the views at the main flow's layout and sign-off. The router hooks that the routed stage uses stay, and only the metal-only ECO's route hook leaves, in a tools/ commit of its own.
+     - CI and ``make signoff`` on the commit that folds the change and later (9fdbc42, d251123); the release run r28
+   * - U2
+     - serious
+     - A bound of 90% of a bank's registers in its own strip and the channel in front of it has no layout on record behind it: in release 1.1's placement bank 1 had 663 of its 4,490 registers (14.8%) in bank 2's strip, and r12 found that a bank's cells need about 2,470 um2 at placement against about 2,330 um2 that its strip offers. The floorplan check runs in CI and does not read the pending list, so a miss allowed after three attempts would still fail CI and the release.
+     - The bound is set from release 1.1's layout by the same script (bank 4, 2,695 of 4,450 registers outside, 60.6%). The script fails outright when a bank has more registers in another bank's area than in its own, and a miss of the bound stands in signoff/pending under the key ``bank_split``, which the script reads. The area in front of a bank is given as an x range, and the moved-bank layout is in the fault set.
+     - ``checks/bank_split.py`` and its faults in ``make flow-check`` (worst bank 20.2% in r26)
+   * - U3
+     - medium
+     - ``runs/signoff.csv`` holds r22's wire length of 1.398 m. A layout at 1.315 m is 5.9% below it and the record check allows 2%, so the clean-checkout release run fails its record check if the wire-length target is met.
+     - A ``--record`` run on the final layout's build renews the frc rows and removes frc_eco2's, and is committed first. The clean-checkout ``--release`` run is made on that commit.
+     - the recorded run r27 and the record check of the release run r28
+   * - U4
+     - medium
+     - The faults that edit a listed spare (chains, scan enable, open output of the random-start check) are made only when the ECO's list is set, and they need a spare that is stitched and clocked. With the ECO gone and a list made for the fault that names a still-tied spare, one fault crashes (a crash is no catch) and the others cannot be made.
+     - Each fault set makes a used spare in a copy: a functional flop renamed with the spare prefix and listed must pass, and every listed fault is made on it. A list that names a spare flop still on its tie must fail.
+     - ``make flow-check``, ``make checks-faults`` and ``make final-random-start-fault`` (``made_used_spare`` items)
+   * - U5
+     - medium
+     - Release 1.1, with its banks mostly in their own strips, ended with 30 tracks of overflow, and r12's four attempts found M6 near capacity at every memory edge. A target of no overflow would record a complete cure of the split (about 30 tracks) as a miss, the same as an attempt at 500.
+     - The split's fix is judged against release 1.1's 30 tracks on the same floorplan. No overflow stays listed as release 1.1's goal, with its best figure and cause.
+     - global route of each attempt (r26) and of the released layout (r27)
+   * - U6
+     - medium
+     - With start places, a repair put a ``CKINVDCx20`` (a clock inverter) into a scan chain link, and the reorder after the clock tree stopped at it with "0 successors", because its trace followed only ``BUF``, ``HB`` and ``INV`` cells. The stitch's scan-enable trace had the same gap.
+     - Both traces take ``CKINV`` cells as inverters (ba8e40b).
+     - the clock-tree stage of every flow run, ``make flow-check`` (chains, scan enable) and the scan shift simulation
+   * - U7
+     - low
+     - The bank-split fault set made its bound faults by moving registers into a neighbour's strip. On a layout whose banks hold over 80% at home, the registers needed to pass the bound outnumber those left at home, so the outright rule fired first and the faults could not be made; the fault set failed on the new layout.
+     - The bound faults move the registers into the channel in front of the bank's way 0 memory, which is no bank's area (92abfc4).
+     - ``make flow-check``: 11 of 11 faults on release 1.1's layout and on release 1.5's
+   * - U8
+     - low
+     - The random-start fault run counted any bench failure as the cut reset caught. A run that failed for another reason, such as a wrong INFO revision on an older layout, would have counted as a catch.
+     - The fault counts as caught only when a run fails on the read-back that the cut reset breaks, and a copy that fails for another reason must not count.
+     - ``make final-random-start-fault``
+   * - U9
+     - low
+     - The spare check passed a tie net emptied in an island without used spares, with the net left or deleted, so a tie left without loads by mistake would pass (T7).
+     - The ties item fails a tie that drives no spare input, unless its island holds a listed spare, and the fault set empties a tie net both ways.
+     - ``make check-spares`` and ``make check-spares-faults``
+   * - U10
+     - low
+     - One ``make`` call that rebuilds synthesis and the layout wrote the floorplan stage's content stamp before synthesis rewrote its netlist, so the stamp held the old netlist's hash, and the next call rebuilt every layout stage with the same result.
+     - The floorplan stage's stamp waits for the netlist.
+     - ``make flow-check`` after ``make gds`` on r27's build rebuilt nothing; a change of the RTL with both in one call was not tried again
+   * - U11
+     - low
+     - The model's test of INFO expected release 1.2's REVISION 1 and failed once release 1.4's model was folded in. REVISION numbers the register map, which is 2 since release 1.4.
+     - The test expects REVISION 2 (9fdbc42).
+     - ``python3 -m pytest tests/`` in CI

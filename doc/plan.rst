@@ -316,6 +316,14 @@ At the freeze the netlist gave a core of 295.056 x 196.56 um and a die of
 - During global placement the channel over each memory is held to 20% cell
   density, since there it is the only stretch with M2 and M4 for the
   broadcast and the results.
+- Global placement starts with each bank's cells spread over its own strip,
+  the merge's over the east strip and the ingress units' and register
+  block's over the west strip, holds each group to its area in a first pass
+  and then runs free (``flow/seed_places.py``, release 1.5). From the
+  quadratic start every bank lay in one heap in the middle of the core, and
+  spreading moved whole banks a strip east (runs/ r25, r26). At a density of
+  0.70 a bank's cells (about 2,380 um2) fit its 42 x 84 um strip, and the
+  channel is left to the broadcast and the results.
 - The channel between the rows is 204 - 2 x 84 = 36 um. It carries the feed
   broadcast and the bank queues, which sit at its edge next to their bank.
 - Each macro row sends its four banks' results (176 wires a bank, about 700 a
@@ -809,3 +817,18 @@ setup slack, func at SS                at least +20 ps
 hold slack at FF                       at least +5 ps
 power at the workload                  at most 99.6 mW
 =====================================  ==============
+
+Release 1.5
+-----------
+
+Release 1.5 is the next base-layer revision. It carries release 1.4's change
+in the RTL, the testbench and the model, and lays the block out anew with each
+bank's logic in its own strip (Floorplan). FREEZE is now an ordinary flop of
+the register block, on the scan chains and clocked through CONTROL's clock gate
+as the RTL describes it, and INFO still reads 0x46520206, because the register
+map does not change. The outline, the memory places, the power grid, the pins
+and the clock structure stay release 1.3's, and the pin stage still places the
+pins from release 1.2's table. The spare islands keep release 1.3's recipe,
+grid and rule, and their stage still places them before global placement. No ECO is built on
+this release, so the own checks make their own used spare in a copy for the
+faults that edit one.

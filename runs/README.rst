@@ -52,11 +52,21 @@ files made it. A record of each such run is beside it.
   delay cell that mends it.
 - r22_release.rst: the release run of 1.3 (``make signoff`` with
   ``--release``), SIGNOFF PASS, 18 of 18 steps.
+- r25_split_diagnosis.rst: why release 1.3's placement put whole banks in
+  the next strip east, with the registers by region of releases 1.1 and
+  1.3, the start and end of global placement, probes and the congestion
+  pictures.
+- r26_placement_attempts.rst: eleven attempts at placement by bank, judged
+  at global route, and the one kept (start places over each bank's strip).
+- r27_record.rst: the recorded run of release 1.5's layout, SIGNOFF PASS,
+  after a fix of the memory clock gates that the own clock check asked for,
+  with the figures against r22 and the worst paths.
 
-``signoff.csv`` is written by ``signoff run --record``, now by a recorded
-run on r22's build (release 1.3, commit 789057e), after r22 had compared
-itself with r20's figures. The rows of r15 (release 1.1) and of r17 (release 1.2's
-``frc_eco1``) are in the file as of commit f298ef0.
+``signoff.csv`` is written by ``signoff run --record``, now by the recorded
+run r27 on release 1.5's build (commit 3bb2a8e). Release 1.4's frc_eco2 rows
+left with its configuration; they and the frc rows of r22 (release 1.3) are
+in the file as of commit c0652a6, and the rows of r15 (release 1.1) and r17
+(release 1.2's ``frc_eco1``) as of commit f298ef0.
 ``worst_paths.py`` and ``cell_count.py`` print a run's worst paths and a
 layout's cells by kind for these records. ``power_table.py`` splits a
 sign-off power table by the same kinds and by register group.

@@ -25,3 +25,6 @@ r21_pins_hold,d9710e7,6,routing and whole sign-off with --record (pins frozen to
 r22_release,789057e,6,make signoff --release (release 1.3),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (above adjusted capacity),0,83361,109834,18497,SIGNOFF PASS with --release and record 17/17; 18 of 18 steps in 67 min; release 1.3; spares 984 cells 0.53% reach 33.0 um; pins equal to release 1.2; power 69.7 mW; hold buffers 4562
 r23_eco,8b110ac,6,ECO on release 1.3 and whole sign-off of frc_eco2 with --record (release 1.4),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (release 1.3's),0,83100,109834,18497,SIGNOFF PASS frc_eco2 29 passed; 21 spares used; 0 cells added/removed/resized/moved; 58 nets rerouted; M6 M7 V5 V6 unchanged; power 69.7 mW; eq-final equivalent; own checks and faults pass on the ECO's layout
 r24_release,c0652a6,6,make signoff --release (release 1.4: release 1.3 and the ECO),+29.9 (sign-off SS),0,+7.7 (sign-off FF),2139 (release 1.3's),0,83100,109834,18497,SIGNOFF PASS frc and frc_eco2 with --release and record 17/17 each; 31 of 31 steps in 121 min; ECO 0 cells added/removed/resized/moved; 58 nets rerouted; M6 M7 V5 V6 unchanged; views equal to sign-off; pins equal
+r25_split_diagnosis,9fdbc42,6,global placement probes and global route of the folded RTL with release 1.3's flow,+12.6 (router at global route),0,-2.9 (router at global route),1231 (above adjusted capacity),,83112,,,diagnosis: quadratic start heaps all banks in the middle; banks 1 and 2 a strip east; worst bank 71.8% outside its area; release 1.1 60.6% (bank 4)
+r26_placement_attempts,8c0981f,6,global route of 11 attempts; the kept one (A10) to GDS,+26.7 (router),0,+9.4 (router),46 (above adjusted capacity),0,83112,108426,18376,start places over each bank's strip with a first pass in regions and density 0.70; worst bank 20.2% outside; wire 1.295 m routed; hold buffers 4240
+r27_record,3bb2a8e,6,whole sign-off with --record (release 1.5),+44.3 (sign-off SS),0,+7.6 (sign-off FF),46 (above adjusted capacity),0,83100,107786,18348,SIGNOFF PASS 28 passed; runs/signoff.csv frc rows; power 68.9 mW; wire 1.304 m; core_clk skew 42.4 ps after memory gates left BUFx2 nets (first record at 92abfc4 had 105.6 ps); hold buffers 3426; cells 98796 and 18251 um2 without spares
