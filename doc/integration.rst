@@ -7,20 +7,46 @@ give what the chip team needs to place, supply, clock and time it. The
 behaviour at the ports is in the Hoarfrost-FRC interface note and the
 structure in the Hoarfrost-FRC plan.
 
-Release 1.4 is release 1.3's layout changed in metal alone. It adds a freeze
-of the counters as CONTROL bit 2, and INFO reads REVISION 2 (see Registers).
-The change is wired from spare cells that release 1.3 already holds. No cell
-is added, removed, moved or resized, so every base layer is release 1.3's, and
-so are the pins, the outline, the power grid, the memory places and the clock
-tree. Only the wiring on M1 to M5 changes. Release 1.3's pins are release
-1.2's, and its outline, grid, memory places and clock structure release
-1.1's.
+Release 1.5 is a new base-layer revision. It keeps release 1.4's register map,
+now in the RTL, so FREEZE is CONTROL bit 2 and INFO reads 0x46520206 (see
+Registers). FREEZE is an ordinary flop of the register block, on the scan
+chains and clocked through CONTROL's clock gate. The block is laid out anew with
+each bank's logic in its own strip between its two memories. In releases 1.3
+and 1.4 the placer had moved much of three banks into the next strip east, and
+global placement now starts from each bank's cells over its own strip (r25,
+r26). Release 1.4's ECO is gone, so no spare cell is used, and the scan chains
+are stitched anew (see Scan). The pins are release 1.4's, with the same 911
+pins in the same places and order. The outline, the memory places, the power
+grid and the clock structure are also kept. Release 1.4's pins are release
+1.2's, and its outline, grid, memory places and clock structure release 1.1's.
 
-Release 1.4's figures come from the ECO's recorded sign-off run (r23) and
-from the views built from the ECO's layout in r23's build. The other figures
-come from the release run of release 1.3 (r22) unless another run is named.
-They are given either as release 1.3's for comparison or for what the ECO does
-not change, such as the outline, the pins and the grid.
+Release 1.5's figures come from its recorded sign-off run (r27), from the own
+checks on r27's build, and from the views built from the main flow's layout on
+the build of commit 1f08bc9, which is the layout that r27 signed off. Figures
+of release 1.4 come from the ECO's sign-off run (r23) and its views, and those
+of release 1.3 from its release run (r22). They are given for comparison, or
+for what release 1.5 keeps, such as the outline, the pins and the grid.
+
+=================================  ====================  ====================
+figure                             release 1.5 (r27)     release 1.4 (r23)
+=================================  ====================  ====================
+setup slack, func at SS            +44.3 ps              +29.9 ps
+setup slack, shift at SS           +806.4 ps             +801.7 ps
+hold slack at FF, both modes       +7.60 ps              +7.75 ps
+power at the workload, TT          68.9 mW               69.7 mW
+static IR drop                     1.29%                 1.35%
+clock skew, sign-off               48.0 ps               46.4 ps
+port-register skew                 20.0 ps               17.6 ps
+clock-pin slew at TT               25.6 ps               24.5 ps
+standard cells, spares included    99,780                101,828
+cell area, spares included         18,348 um2            18,497 um2
+wire length, routed                1.304 m               1.398 m
+router and DRC markers             0 and 0               0 and 0
+=================================  ====================  ====================
+
+Sign-off of release 1.5 (r27) also passed LVS and found no net above M7. The
+kit has no LVS deck, so that LVS traces the GDS's metal and vias to the cells'
+pins and extracts no device.
 
 Outline and metal
 -----------------
@@ -58,18 +84,17 @@ ports                                               edge    span (um)           
 ``scan_in[15:0]``, ``scan_out[15:0]``               south   x 42 to 227          M5
 ==================================================  ======  ===================  ==========
 
-Release 1.4 keeps release 1.3's pins, and its sign-off holds the ports, the
-pins and their order to release 1.3's layout. Release 1.3's abstract has
-release 1.2's pins exactly, and release 1.2's had release 1.1's. The layout's
-pin stage places every signal pin from a table
-made from release 1.2's abstract (``flow/pins_release12.txt``), because the
-pin placer orders the pins anew for a new netlist. ``make lef-pins``
-(``checks/lef_pins.py``) compares the 911 pins of the abstract (909 signal
-pins, VDD and VSS) by name, direction, use and shape with that table. None
-differs in the build of r22. None differs on release 1.4's abstract either,
-from the ECO's layout of r23's build, and the check caught its three faults (a
-moved shape, a renamed pin and a flipped direction). A chip placed with
-release 1.1, 1.2 or 1.3 needs no change at the pins.
+Release 1.5 keeps release 1.4's pins, which are release 1.3's. Release 1.3's
+abstract has release 1.2's pins exactly, and release 1.2's had release 1.1's.
+The layout's pin stage places every signal pin from a table made from release
+1.2's abstract (``flow/pins_release12.txt``), because the pin placer orders the
+pins anew for a new netlist. ``make lef-pins`` (``checks/lef_pins.py``)
+compares the 911 pins of the abstract (909 signal pins, VDD and VSS) by name,
+direction, use and shape with that table. None differs on release 1.5's
+abstract, from the views of the build of 1f08bc9, and the check caught its
+three faults there (a moved shape, a renamed pin and a flipped direction). None
+differed in the build of r22 or on release 1.4's abstract from r23's build. A
+chip placed with release 1.1, 1.2, 1.3 or 1.4 needs no change at the pins.
 
 Spare cells
 -----------
@@ -84,20 +109,27 @@ TIELOx1 that hold every input low. Instances are named
 and their tie nets ``spare_<region>_<island>_tied_<n>``. The outputs of an
 unused spare are open, and the written netlists leave those pins out. They are
 FIXED and powered from the rails like any cell. The spares take 96.8 um2 and
-add 984 cells to the netlist.
+add 984 cells to the netlist, which holds 98,796 standard cells without them in
+release 1.5 (r27). Release 1.5 keeps release 1.3's recipe, grid and rule, and
+its islands are again placed before global placement.
 
-Release 1.4 puts 21 spares of the two islands nearest the register block
-(``spare_west_0`` and ``spare_west_1``) to use (r23), where the plan had
-counted 17. The four more come from nets with wires on M6 or M7, which the
-ECO must not change (plan, Release 1.4, As built). The spares keep their
-``spare_`` names. One of them, an SDFHx1, holds FREEZE. It is clocked by the
-control register's clock gate and sits in scan chain 2. The other spare flops
-are on no clock tree and in no scan chain.
+Release 1.5 uses no spare. Release 1.4's change is in the RTL now, so the ECO
+that built it from spares is not carried over, and every spare is tied and
+open again. The spare check of the flow's own checks, on r27's build, found the
+984 spare cells FIXED in their 41 islands, every one of the 2,173 spare inputs
+on one of the 164 tie nets, and none of the 820 spare outputs driving
+anything. The clock pins of the 41 spare flops are on tie nets, so they are on
+no clock tree and in no scan chain.
 
 A chip flow must keep every spare. They are dont_touch in the block's
 database, and a chip-level tool that removes cells without loads must be told
-to keep ``spare_*``. A chip tool that skips cells by that name, for scan or
-clocks, must not skip the spares that release 1.4 uses.
+to keep ``spare_*``. A later fix of release 1.5 in metal alone would be made
+as release 1.4's was (plan, Release 1.4). It adds, removes, moves and resizes
+no cell, fill included, and changes no net that has wires on M6, M7, V5 or V6,
+so only M1 to M5 and the vias V1 to V4 change, and the pins and the abstract
+stay as they are. Such a fix can put a spare flop on a clock and a scan chain,
+as release 1.4 did for FREEZE, and a chip tool that skips ``spare_*`` for scan
+or clocks must then not skip the spares that the fix uses.
 
 Clocks
 ------
@@ -109,16 +141,20 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  345.0 ps from the pin (``core_clk``) and 352.1 ps (``cfg_clk``) at SS in
-  the layout's own check of release 1.3 (r22). A skew between the pins
-  therefore appears one for one at the crossing registers. Release 1.4 keeps
-  release 1.3's trees and adds one sink, the FREEZE flop, on the control
-  register's clock gate. The own check on release 1.4's layout in r23's
-  build read the same means, 345.0 and 352.1 ps, and a skew of 44.6 ps.
-  Sign-off of release 1.4 (r23), which uses another timer, reads mean
-  arrivals of 348.4 ps (``core_clk``) and 353.9 ps (``cfg_clk``) at SS. The
-  chip must keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at
-  the pins, either way, at every corner.
+  297.1 ps from the pin (``core_clk``) and 308.7 ps (``cfg_clk``) at SS in
+  the layout's own check of release 1.5 on r27's build, which estimates the
+  wires from the placement. A skew between the pins therefore appears one for
+  one at the crossing registers. Release 1.5 builds both trees anew on its
+  placement, with release 1.3's structure, and FREEZE is one more sink of
+  CONTROL's clock gate. The own check read a ``core_clk`` skew of 42.4 ps and
+  an insertion delay of at most 323.8 ps, against means of 345.0 and 352.1 ps
+  and a skew of 44.6 ps in release 1.4 (r23's build). Sign-off of release 1.5
+  (r27), which uses another timer, reads mean arrivals of 312.7 ps
+  (``core_clk``) and 306.5 ps (``cfg_clk``) at SS, against 348.4 and 353.9 ps
+  in release 1.4 (r23). Note that the two timers disagree on which clock comes
+  later, by 11.5 ps in the own check and 6.2 ps at sign-off. The chip must
+  keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at the pins,
+  either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
 
 Resets
@@ -148,14 +184,14 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 1.35% with ideal sources at those points in release 1.4 (r23), as in
-  release 1.3 (r22), so the chip's grid down to the feed points may use the
-  rest.
-- Power at the sustained workload is 69.7 mW at TT in release 1.4 (r23),
-  about 100 mA from 0.7 V, as in release 1.3 (r22). It includes 2 mW
-  for each SRAM at full rate (24 mW for the 12), which is an assumption in
-  place of a memory power model, and the memories' clock energy on the edges
-  that their clock gates pass. It leaves out glitch power.
+  drops 1.29% with ideal sources at those points in release 1.5 (r27),
+  against 1.35% in releases 1.3 and 1.4 (r22, r23), so the chip's grid down
+  to the feed points may use the rest.
+- Power at the sustained workload is 68.9 mW at TT in release 1.5 (r27),
+  about 98 mA from 0.7 V, against 69.7 mW in releases 1.3 and 1.4. It
+  includes 2 mW for each SRAM at full rate (24 mW for the 12), which is an
+  assumption in place of a memory power model, and the memories' clock energy
+  on the edges that their clock gates pass. It leaves out glitch power.
 
 Scan
 ----
@@ -163,46 +199,48 @@ Scan
 - Full scan in 16 chains of 1,909 or 1,910 flip-flops, from
   ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
   both clocks, which must then carry the same clock at 200 MHz at most.
-- Release 1.4 changes two chains in metal. The FREEZE flop is cut into chain 2
-  right after CONTROL bit 1's flop, and chain 2's last flop moves to the head
-  of chain 6. Chains 2, 3 and 6 then hold 1,910 flops and the others 1,909,
-  30,547 in all. Test patterns made for release 1.3 do not fit release 1.4 and
-  must be generated again.
+- Release 1.5 stitches the chains anew by location on its new placement.
+  Chains 1, 2 and 6 hold 1,910 flops and the others 1,909, 30,547 in all.
+  FREEZE is an ordinary flop of the register block and lies in chain 1. The
+  order of flops in the chains differs from release 1.3's and 1.4's, so test
+  patterns made for those releases do not fit release 1.5. They must be
+  generated again from release 1.5's chain file (``09_scan_chains.txt`` of
+  the layout flow).
 - A chain that crosses between the two clock trees does so through a lockup
-  latch (1 in all). The scan flops have only an inverted output, so each chain
+  latch (2 in all, against 1 in releases 1.3 and 1.4). The 41 spare flops are
+  in no chain. The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
   predicts every ``scan_out`` bit from the traced chains. It passed on
-  release 1.3's layout in the build of r22, and on release 1.4's in the build
-  of r23 with the ECO's chain file.
-  The chains were stitched anew in release 1.3, so the order of flops in a
-  chain differs from release 1.1's.
+  release 1.5's layout in the build of r27 with that chain file, as it did on
+  release 1.3's in the build of r22 and on release 1.4's in the build of r23.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
   so the block must not run functionally with ``scan_en`` high.
 
 Registers
 ---------
 
-Release 1.4 adds FREEZE as CONTROL bit 2, with a reset value of 0. While it is
-1 the ten counters count nothing, so software can read a set of counters that
-describes one moment. Events in that time are not counted. A COUNTER_CLEAR
+Release 1.4 added FREEZE as CONTROL bit 2, with a reset value of 0, and
+release 1.5 keeps it. While it is 1 the ten counters count nothing, so
+software can read a set of counters that describes one moment. Events in that time are not counted. A COUNTER_CLEAR
 write and a core reset still clear the counters, the core reset clears
 FREEZE, and a cfg reset alone leaves it as it is. CONTROL's three bits share
 byte 0, so software sets FREEZE by a read-modify-write that keeps the enables.
 A write of 0x00000004 alone would also disable both feeds. The rules and the
 timing of a FREEZE write against the counted events are in the interface note
-(Registers and Register access). No other register changes apart from INFO.
+(Registers and Register access). No other register changed apart from INFO,
+and release 1.5 changes none.
 
 Release identification
 ----------------------
 
 Software tells the register maps apart by the REVISION field of INFO (bits
-11:8), which reads 2 in release 1.4, 1 in releases 1.2 and 1.3 and 0 in
-release 1.1. INFO therefore reads 0x46520206 in release 1.4, 0x46520106 in
-releases 1.2 and 1.3 and 0x46520006 in release 1.1 (interface note,
-Registers). Software should use FREEZE only where REVISION reads 2, because
-bit 2 of CONTROL reads 0 and ignores writes in earlier releases. Releases 1.2
-and 1.3 behave the same at every port and register, so software cannot tell
-them apart, and need not.
+11:8), which reads 2 in releases 1.4 and 1.5, 1 in releases 1.2 and 1.3 and 0
+in release 1.1. INFO therefore reads 0x46520206 in releases 1.4 and 1.5,
+0x46520106 in releases 1.2 and 1.3 and 0x46520006 in release 1.1 (interface
+note, Registers). Software should use FREEZE only where REVISION reads 2,
+because bit 2 of CONTROL reads 0 and ignores writes in earlier releases.
+Releases 1.2 and 1.3 share one register map, and so do releases 1.4 and 1.5,
+so software cannot tell the two releases of a pair apart, and need not.
 
 Timing budgets
 --------------
@@ -245,8 +283,9 @@ M8, M9, V7 to V9 and Pad. The check and the tests show that each file differs
 from the kit only by those removals, and the last line fails on any shape of
 the block's GDS on a removed layer. All of them passed in release 1.1's release
 run (r16). The layer check passed on release 1.3's GDS in the build of r22,
-and on release 1.4's (``build/eco/layout/final.gds`` of r23's build, the file
-that r23 signed off and that ``frc.gds`` copies).
+on release 1.4's (``build/eco/layout/final.gds`` of r23's build) and on
+release 1.5's (``build/flow/final.gds`` in the build of 1f08bc9, the file that
+r27 signed off and that release 1.5's ``frc.gds`` copies).
 
 Views
 -----
@@ -254,14 +293,15 @@ Views
 ``make views`` builds the hand-off views from the routed layout, running the layout flow first
 where it is out of date. Nothing it writes is committed. ``make views-check`` reads every view back
 as the chip team would and compares it with the sign-off reports, and ``make views-faults`` shows
-that check failing on edited copies. Release 1.3's views came from the main flow's layout
-(``build/flow/views``) and were read back against r22's reports.
+that check failing on edited copies.
 
-Release 1.4's views were built in the same way from the ECO's routed layout of r23's build, into
-``build/eco/layout/views``, and read back against r23's reports (``build/signoff-eco-record``). The
-ECO script of that build is the one in commit e88adb2. The figures in this section are release
-1.4's, from both targets on those views. Where a figure is compared with release 1.3's, it is
-r22's.
+Release 1.5's views come from the main flow's layout (``build/flow/views``), as release 1.3's did,
+where release 1.4's came from the ECO's layout (``build/eco/layout/views``). They were built on the
+build of commit 1f08bc9, the layout that r27 signed off, and read back against r27's reports
+(``build/signoff-full``). ``make views-check`` passed its three checks there (the abstract, the
+models, and the netlist, SPEF and SDC), and ``make lef-pins`` passed with its three faults caught.
+The figures in this section are release 1.5's, from those two targets. Where a figure is compared
+with release 1.4's, it is from r23's views, read back against r23's reports.
 
 ==========================================  ================================================  ==========================================
 file                                        contents                                          rests on
@@ -289,7 +329,7 @@ Notes on the views:
 - SS is 0.63 V and 100 C, FF is 0.77 V and 0 C. The kit has one set of RC rules, so ``frc.spef``
   serves both corners. Extraction takes the cut resistances from the platform's RC script, as
   sign-off does, and in release 1.0 the file equalled sign-off r09's own extraction apart from its
-  date line. That comparison was not repeated for releases 1.1 to 1.4.
+  date line. That comparison was not repeated for releases 1.1 to 1.5.
 - Each model is written in a session that has only its own corner loaded, from the mode's SDC with
   the ``set_driving_cell`` lines removed. The driver on the clock port would otherwise be counted
   into every arc of the model.
@@ -307,13 +347,14 @@ Notes on the views:
   and so picked other registers.
 - The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
   derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
-  therefore an estimate. No figure of this section rests on one in release 1.3. Every port is
-  registered next to its pin, and no SRAM lies on the worst path of any port group at SS and FF in
-  func, nor on the worst hold paths of r22 and r23. The worst setup path inside the block starts
-  at an SRAM's read data (``u_bank[0].u_bank.u_way1.u_ram`` into ``c_read_hit[1]``, +29.9 ps in
-  both r23 and r22), which is such an estimate. Hold into the memories'
-  inputs rests on the same views: the flow pads every memory input under 12 ps on its own
-  extraction, because sign-off read one such pin 7.4 ps lower (r21).
+  therefore an estimate. Every port is registered next to its pin, so no port figure of this
+  section passes an SRAM. The worst hold path of release 1.5 ends at an SRAM's input
+  (``u_bank[4].u_bank.clear_row[2]`` into ``u_bank[4].u_bank.u_way1.u_ram/addr_in[2]``, +7.60 ps at
+  FF in r27), so the hold slacks read back below are such estimates. Its worst setup path passes no
+  SRAM (``u_direct.port_key[23]`` into ``u_bank[1].u_bank.order_count[3]``, +44.3 ps). In
+  releases 1.3 and 1.4 it was the other way round, with the worst setup path starting at an SRAM's
+  read data (+29.9 ps in r22 and r23). The flow pads every memory input with less than 12 ps of
+  hold slack on its own extraction, because sign-off read one such pin 7.4 ps lower (r21).
 
 Timing on the model
 ~~~~~~~~~~~~~~~~~~~
@@ -331,19 +372,19 @@ count from the reference register's arrival, so the top moves each budget by tha
   late arrival, which stands for the launching register's.
 
 =============  ==================================  ==================================
-clock, corner  release 1.4 (ps)                    release 1.3 (ps)
+clock, corner  release 1.5 (ps)                    release 1.4 (ps)
 =============  ==================================  ==================================
-core_clk, SS   input +56.6 and -54.0, output 48.8  input +57.8 and -55.2, output 51.2
-core_clk, FF   input +36.2 and -39.6, output 29.1  input +36.3 and -39.7, output 29.3
-cfg_clk, SS    input +38.7 and -24.0, output 47.0  input +38.7 and -24.0, output 47.0
-cfg_clk, FF    input +21.9 and -14.1, output 26.6  input +21.9 and -14.1, output 26.6
+core_clk, SS   input +67.1 and -56.4, output 53.7  input +56.6 and -54.0, output 48.8
+core_clk, FF   input +43.3 and -34.5, output 31.9  input +36.2 and -39.6, output 29.1
+cfg_clk, SS    input +42.5 and -22.4, output 41.9  input +38.7 and -24.0, output 47.0
+cfg_clk, FF    input +24.1 and -12.4, output 24.0  input +21.9 and -14.1, output 26.6
 =============  ==================================  ==================================
 
 The moves come from the top's SDC that the check writes (``top_func_SS.sdc`` and
-``top_func_FF.sdc`` under ``views/check``). Release 1.4 keeps release 1.3's clock trees, with one
-sink added on the control register's clock gate. Its ``cfg_clk`` moves equal release 1.3's. Its
-``core_clk`` moves at SS are 1.2 ps smaller at the inputs and 2.4 ps smaller at the outputs, and
-those at FF differ by 0.2 ps at most.
+``top_func_FF.sdc`` under ``views/check``). Release 1.5's trees are built anew on its placement,
+so every move differs from release 1.4's. The largest change is at the ``core_clk`` inputs, whose
+setup move is 10.5 ps larger at SS and 7.1 ps larger at FF. The ``cfg_clk`` window at the outputs
+is 5.1 ps narrower at SS.
 
 The flat figures come from the routed netlist, SPEF and written SDC read into OpenSTA, the model
 figures from the top. The tolerance is 30 ps, the distance from the mean arrival that the limits
@@ -353,80 +394,90 @@ sits in the tree. Each row is the worst port of the group.
 ========  ======================  =====  =========  ==========  ===============  ==============
 corner    port group              check  flat (ps)  model (ps)  difference (ps)  tolerance (ps)
 ========  ======================  =====  =========  ==========  ===============  ==============
-func SS   direct stream in        setup  +33.3      +27.8       -5.5             30
-func SS   direct stream in        hold   +40.5      +45.7       +5.2             30
-func SS   consolidated stream in  setup  +45.9      +40.2       -5.7             30
-func SS   consolidated stream in  hold   +32.7      +44.2       +11.6            30
-func SS   result stream out       setup  +118.0     +111.5      -6.5             30
-func SS   result stream out       hold   +42.9      +51.7       +8.8             30
-func SS   AXI4-Lite               setup  +623.0     +617.6      -5.4             30
-func SS   AXI4-Lite               hold   +28.3      +34.5       +6.2             30
-func SS   scan                    setup  +206.5     +199.0      -7.4             30
-func SS   scan                    hold   +39.9      +48.9       +8.9             30
-func FF   direct stream in        setup  +254.0     +251.3      -2.6             30
-func FF   direct stream in        hold   +16.5      +20.1       +3.5             30
-func FF   consolidated stream in  setup  +264.0     +261.4      -2.6             30
-func FF   consolidated stream in  hold   +15.7      +18.6       +2.9             30
-func FF   result stream out       setup  +309.8     +305.4      -4.4             30
-func FF   result stream out       hold   +17.6      +22.4       +4.8             30
-func FF   AXI4-Lite               setup  +748.8     +746.1      -2.7             30
-func FF   AXI4-Lite               hold   +10.4      +13.2       +2.9             30
-func FF   scan                    setup  +313.5     +315.8      +2.2             30
-func FF   scan                    hold   +18.8      +20.3       +1.6             30
-shift SS  direct stream in        setup  +3484.3    +3478.8     -5.5             30
-shift SS  direct stream in        hold   +40.5      +45.7       +5.2             30
-shift SS  consolidated stream in  setup  +3496.9    +3491.2     -5.7             30
-shift SS  consolidated stream in  hold   +32.7      +44.2       +11.6            30
-shift SS  result stream out       setup  +3569.0    +3562.5     -6.5             30
-shift SS  result stream out       hold   +42.9      +51.7       +8.8             30
-shift SS  AXI4-Lite               setup  +3705.0    +3699.6     -5.4             30
-shift SS  AXI4-Lite               hold   +28.3      +34.5       +6.2             30
-shift SS  scan                    setup  +3707.5    +3700.0     -7.4             30
-shift SS  scan                    hold   +39.9      +48.9       +8.9             30
+func SS   direct stream in        setup  +60.6      +51.8       -8.8             30
+func SS   direct stream in        hold   +34.4      +45.1       +10.6            30
+func SS   consolidated stream in  setup  +45.1      +36.7       -8.4             30
+func SS   consolidated stream in  hold   +38.3      +48.4       +10.1            30
+func SS   result stream out       setup  +184.0     +175.6      -8.3             30
+func SS   result stream out       hold   +66.2      +70.6       +4.4             30
+func SS   AXI4-Lite               setup  +638.6     +633.4      -5.1             30
+func SS   AXI4-Lite               hold   +41.5      +48.0       +6.6             30
+func SS   scan                    setup  +215.1     +202.2      -12.9            30
+func SS   scan                    hold   +23.7      +16.0       -7.8             30
+func FF   direct stream in        setup  +269.1     +264.9      -4.2             30
+func FF   direct stream in        hold   +8.4       +13.3       +4.9             30
+func FF   consolidated stream in  setup  +254.0     +249.9      -4.1             30
+func FF   consolidated stream in  hold   +10.8      +15.7       +4.9             30
+func FF   result stream out       setup  +341.3     +337.2      -4.1             30
+func FF   result stream out       hold   +23.4      +28.4       +5.0             30
+func FF   AXI4-Lite               setup  +755.8     +753.2      -2.6             30
+func FF   AXI4-Lite               hold   +15.1      +18.2       +3.0             30
+func FF   scan                    setup  +311.2     +304.2      -7.0             30
+func FF   scan                    hold   +12.5      -0.5        -13.0            30
+shift SS  direct stream in        setup  +3511.6    +3502.8     -8.8             30
+shift SS  direct stream in        hold   +34.4      +45.1       +10.6            30
+shift SS  consolidated stream in  setup  +3496.1    +3487.7     -8.4             30
+shift SS  consolidated stream in  hold   +38.3      +48.4       +10.1            30
+shift SS  result stream out       setup  +3635.0    +3626.6     -8.3             30
+shift SS  result stream out       hold   +66.2      +70.6       +4.4             30
+shift SS  AXI4-Lite               setup  +3720.6    +3715.4     -5.1             30
+shift SS  AXI4-Lite               hold   +41.5      +48.0       +6.6             30
+shift SS  scan                    setup  +3716.1    +3703.2     -12.9            30
+shift SS  scan                    hold   +23.7      +16.0       -7.8             30
 ========  ======================  =====  =========  ==========  ===============  ==============
 
-Every group is within the tolerance in release 1.4, as in release 1.3 (r22), and the largest
-difference is 11.6 ps in both. Single ports are compared too. A port that is timed in one run and
-not in the other fails the check. In release 1.4, 148 single-port checks lie beyond 30 ps without
-failing it, as in release 1.3. All of them are the 37 ``csr_*`` outputs at SS in func and shift,
-about 40 ps low in setup and 38 ps low in hold on the model, on its pessimistic side, as in
-releases 1.1 and 1.2. The cause has not been traced.
+Every group is within the tolerance in release 1.5. The largest difference is 13.0 ps (scan hold
+at FF in func), against 11.6 ps in releases 1.3 and 1.4. Each row takes the worst port of the flat
+run and of the model separately, and these are not always the same port. Note that the model
+gives ``scan_in[1]`` a hold slack of -0.5 ps at FF in func, where the flat netlist gives
++22.2 ps, so a chip run on the model with these budgets will report a hold violation there. The
+model is 22.7 ps pessimistic on that port, inside the tolerance, so the check passes. The flat
+figure is the block's own, and the cause of the difference has not been traced.
+
+Single ports are compared too. A port that is timed in one run and not in the other fails the
+check. In release 1.5, 74 single-port checks lie beyond 30 ps without failing it, against 148 in
+release 1.4. All of them are the 37 ``csr_*`` outputs in setup at SS in func and shift, 34 to
+35 ps low on the model, on its pessimistic side. In releases 1.1 to 1.4 the same outputs were
+about 40 ps low in setup and 38 ps low in hold. The cause has not been traced.
 
 Sign-off slacks read back
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``frc.v``, ``frc.spef`` and each corner's written SDC, loaded into OpenSTA with the kit's libraries
-and the run-time copies, give the slacks of the sign-off run (r23's timing reports, setup at SS
-and hold at FF in each mode). The tolerance is 1 ps.
+and the run-time copies, give the slacks of the sign-off run (r27's timing reports in
+``build/signoff-full/timing``, setup at SS and hold at FF in each mode). The tolerance is 1 ps.
 While the SDC was written in the router's session, in release 1.0, its budgets counted from other
 reference registers and the func setup slack read back 1.0 ps low (+37.00 ps against +38.00 ps),
 and with one SDC a mode the FF hold of r20 read back 4.6 ps low.
 
 ==========  =====  ==================  ==================  ==================
-corner      check  sign-off r23, 1.4   read back, 1.4      sign-off r22, 1.3
+corner      check  sign-off r27, 1.5   read back, 1.5      sign-off r23, 1.4
 ==========  =====  ==================  ==================  ==================
-func FF     hold   +7.75 ps            +7.75 ps            +7.75 ps
-func SS     setup  +29.88 ps           +29.88 ps           +29.88 ps
-shift FF    hold   +7.75 ps            +7.75 ps            +7.75 ps
-shift SS    setup  +801.72 ps          +801.72 ps          +801.72 ps
+func FF     hold   +7.60 ps            +7.60 ps            +7.75 ps
+func SS     setup  +44.35 ps           +44.34 ps           +29.88 ps
+shift FF    hold   +7.60 ps            +7.60 ps            +7.75 ps
+shift SS    setup  +806.42 ps          +806.42 ps          +801.72 ps
 ==========  =====  ==================  ==================  ==================
+
+Every slack reads back within 0.01 ps in release 1.5. Release 1.4's read back equalled r23's
+figures.
 
 Faults
 ~~~~~~
 
 ``make views-faults`` edits a copy of a view for each case and passes only if every check fails
-on its copy. All five were caught in release 1.3 (r22) and in release 1.4, on the views of r23's
-build, with the reports below.
+on its copy. All five were caught in release 1.3 (r22), in release 1.4 on the views of r23's
+build, and in release 1.5 on the views of its release run (r28), with the reports below.
 
-===================================================  =======================================================  ====================================
-edited copy                                          what the check reported in r22                           release 1.4
-===================================================  =======================================================  ====================================
-LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF                    caught, with the same report
-LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF                    caught, with the same report
-LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin              caught, 60,138 um2 of M6
-model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model  caught, timed flat at +318.0 ps
-SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps     caught, +19.88 ps against +29.88 ps
-===================================================  =======================================================  ====================================
+===================================================  =======================================================  ===================================  ===================================
+edited copy                                          what the check reported in r22                           release 1.4                          release 1.5 (r28)
+===================================================  =======================================================  ===================================  ===================================
+LEF pin ``direct_tdata[10]`` moved by 0.96 um        shapes of the pin differ from the DEF                    caught, with the same report         caught, with the same report
+LEF pin ``result_tdata[3]`` on M2 in place of M6     shapes of the pin differ from the DEF                    caught, with the same report         caught, with the same report
+LEF without its M6 obstruction                       60,138 um2 of M6 neither obstructed nor pin              caught, 60,138 um2 of M6             caught, 60,138 um2 of M6
+model without the setup arc of ``direct_tdata[10]``  the port is timed flat (+316.8 ps) and not on the model  caught, timed flat at +318.0 ps      caught, timed flat at +298.7 ps
+SDC with ``core_clk`` at 899 ps                      func SS setup +19.88 ps against sign-off's +29.88 ps     caught, +19.88 ps against +29.88 ps  caught, +34.34 ps against +44.35 ps
+===================================================  =======================================================  ===================================  ===================================
 
 Not covered
 ~~~~~~~~~~~

@@ -61,6 +61,8 @@ files made it. A record of each such run is beside it.
 - r27_record.rst: the recorded run of release 1.5's layout, SIGNOFF PASS,
   after a fix of the memory clock gates that the own clock check asked for,
   with the figures against r22 and the worst paths.
+- r28_release.rst: the release run of 1.5 (``make signoff`` with
+  ``--release``), SIGNOFF PASS, 18 of 18 steps.
 
 ``signoff.csv`` is written by ``signoff run --record``, now by the recorded
 run r27 on release 1.5's build (commit 3bb2a8e). Release 1.4's frc_eco2 rows

@@ -28,3 +28,4 @@ r24_release,c0652a6,6,make signoff --release (release 1.4: release 1.3 and the E
 r25_split_diagnosis,9fdbc42,6,global placement probes and global route of the folded RTL with release 1.3's flow,+12.6 (router at global route),0,-2.9 (router at global route),1231 (above adjusted capacity),,83112,,,diagnosis: quadratic start heaps all banks in the middle; banks 1 and 2 a strip east; worst bank 71.8% outside its area; release 1.1 60.6% (bank 4)
 r26_placement_attempts,8c0981f,6,global route of 11 attempts; the kept one (A10) to GDS,+26.7 (router),0,+9.4 (router),46 (above adjusted capacity),0,83112,108426,18376,start places over each bank's strip with a first pass in regions and density 0.70; worst bank 20.2% outside; wire 1.295 m routed; hold buffers 4240
 r27_record,3bb2a8e,6,whole sign-off with --record (release 1.5),+44.3 (sign-off SS),0,+7.6 (sign-off FF),46 (above adjusted capacity),0,83100,107786,18348,SIGNOFF PASS 28 passed; runs/signoff.csv frc rows; power 68.9 mW; wire 1.304 m; core_clk skew 42.4 ps after memory gates left BUFx2 nets (first record at 92abfc4 had 105.6 ps); hold buffers 3426; cells 98796 and 18251 um2 without spares
+r28_release,1f08bc9,6,make signoff --release (release 1.5),+44.3 (sign-off SS),0,+7.6 (sign-off FF),46 (above adjusted capacity),0,83100,107786,18348,SIGNOFF PASS with --release and record 17/17; 18 of 18 steps in 94 min; final.def byte for byte r27's; views equal to sign-off and 5 faults caught; pins equal to release 1.2's; worst bank 20.2% outside its area

@@ -11,11 +11,136 @@ on a seven-layer stack (M1 to M7).
 
 ![layout overview](doc/frc_overview.png)
 
-The routed layout of release 1.3, whose base layers release 1.4 keeps: the
-twelve SRAM macros by bank (B) and way (W) in two rows, the placed standard
-cells in grey, the 41 spare-cell islands in green (drawn 2 um larger than they
-are), the VDD and VSS feed columns on M7 in orange, and the pins by edge with
-their counts (`make overview`).
+The routed layout of release 1.5: the twelve SRAM macros by bank (B) and way
+(W) in two rows, the placed standard cells in grey, each bank's in the strip
+between its two memories, the 41 spare-cell islands in green (drawn 2 um
+larger than they are), the VDD and VSS feed columns on M7 in orange, and the
+pins by edge with their counts (`make overview`).
+
+## Release 1.5
+
+Release 1.5 is a new base-layer revision. It carries release 1.4's counter
+freeze (CONTROL bit 2, INFO reads 0x46520206) in `rtl/`, `tb/` and `model/`,
+where FREEZE is an ordinary flop of the register block, and lays the block
+out anew so that each bank's logic stays in its own strip. The outline, the
+memory places, the power grid, the pins and the clock structure are release
+1.3's, and the register map is release 1.4's. Releases 1.3 and 1.4 had put
+whole banks in the next strip east, because global placement started from a
+quadratic placement that heaped every bank in the middle of the core
+(runs/r25_split_diagnosis.rst). Global placement now starts with each bank's
+cells over its own strip, in a first pass held to those areas
+(`flow/seed_places.py`, runs/r26_placement_attempts.rst). The plan gives the
+floorplan (doc/plan.rst, Floorplan and Release 1.5), and the integration
+note what changed for the chip (doc/integration.rst).
+
+Release 1.5 is commit 1f08bc9. The layout was recorded by r27
+(`runs/r27_record.rst`, SIGNOFF PASS, 28 passed), which wrote the frc rows
+of `runs/signoff.csv`. `make signoff SIGNOFF_RUN_FLAGS=--release` from a
+clean checkout of 1f08bc9 rebuilt that layout byte for byte and ended in
+**SIGNOFF PASS** with every own check passing, 18 of 18 steps in 94 minutes
+(run r28, `runs/r28_release.rst`). Its record check passed 17 of 17 against
+r27's figures, and `signoff/pending` is empty. CI (`.ci/run`) passed 13 of
+13 in 22 minutes in a fresh clone of 1f08bc9 with an empty HOME. The figures
+below are r27's, which r28 equals to the last digit. Later commits change
+only documents and records.
+
+| target of release 1.5 | goal | measured (r27) | state |
+|---|---|---|---|
+| each bank's registers outside its own area (`checks/bank_split.py` in `make flow-check`) | no bank in a neighbour's area more than in its own; share at most release 1.1's worst, 60.6% (bank 4) | worst bank 5, 897 of 4,450 (20.2%); every bank holds 80% or more at home | met |
+| global-route overflow | at most release 1.1's 30 tracks | 46 tracks (M4 28, M6 10, M2 8), 36 of them in the channel | missed (below) |
+| wire length | at most release 1.1's 1.315 m | 1.304 m | met |
+| cell area, without spares | no worse than release 1.3's 18,400 um2 | 18,251 um2 (18,348 with the spares) | met |
+| placed standard cells, without spares | no worse than release 1.3's 100,844 | 98,796 (99,780 with the spares) | met |
+| setup at SS | at least +20 ps | +44.3 ps func, +806.4 ps shift | met |
+| hold at FF | at least +5 ps | +7.6 ps, both modes | met |
+| power at the workload | at most 99.6 mW | 68.9 mW | met |
+| hold buffers (`make hold-count`) | at most 4,571 | 3,426 | met |
+| spare islands (`make check-spares`) | release 1.3's recipe; every cell within 40 um of each kind in its own region; at most 3% of cell area; FIXED, inputs tied, outputs open | 41 islands, worst reach 33.3 um, 0.53%, all 2,173 inputs on ties that each drive one, 820 outputs open; the emptied-tie fault is caught | met |
+| abstract's pins (`make lef-pins`) | equal to release 1.3's | 911 pins, none differs; its three faults caught (r28) | met |
+| views' read-back (`make views-check`) | equal to sign-off | equal in all four checks (+44.34 ps setup against +44.35, +7.60 ps hold); every port group of the models within 30 ps of flat timing (largest 13.0 ps); five faults caught (r28) | met |
+| mutants on the RTL | at least 28 of 30 and 18 of 20 | 28 of 30, 18 of 20, the four survivors of release 1.3, proved equivalent at the bank's ports by `make formal` (run on the folded sources) | met |
+| coverage | 100% and at least 99.6% | 100% and 99.6% | met |
+| random-start reset runs on the routed netlist | pass, fault caught | 24 of 24 runs from 8 start states; with WINDOW bit 0's reset cut all 8 runs fail first on its read-back, and a copy that fails on another line does not count (r28) | met |
+| equivalence of the routed netlist (`make eq-final`) | proved | EQUIVALENT | met |
+| `make model`, `make formal` on the folded sources | pass | all 15 model runs pass (16 minutes); formal passes (57 minutes) | met |
+| cell area, release 1.1's goal | at most 18,100 um2 | 18,251 um2 without the spares | missed (below) |
+| placed cells, release 1.1's goal | at most 98,500 | 98,796 without the spares | missed (below) |
+| no global-route overflow, release 1.1's goal | none | 46 tracks | missed (below) |
+
+Every target of release 1.0 stays met:
+
+| target of release 1.0 | specification | measured (r27) | state |
+|---|---|---|---|
+| core_clk at SS with OCV | 909 ps | +44.3 ps worst setup slack (func); +806.4 ps in shift | met |
+| hold, every mode and corner | 0 | +7.6 ps worst (FF, both modes) | met |
+| sustained rate | 1000 records per 1000 cycles | 1,638 (bench workload) | met, with conditions (below) |
+| match latency | at most 10 clocks | 9 (bench latency) | met |
+| die area | at most 60,139 um2 (frozen outline) | 60,139 um2, core 295.056 x 196.56 um | met |
+| starting utilization | 58%, 1.5:1 | 57.79%, 1.5011:1 (own check) | met |
+| final utilization | reported | 61.1% (cells, taps and macros over the core) | reported |
+| placed instances | about 80,000 | 99,780 standard cells with 984 spares, 107,786 with taps and macros | above plan (doc/plan.rst, Size) |
+| SLVT share | at most 28% | 3.7% of standard cells (own check) | met |
+| M6 and M7 strap share | at most 30% | 14.4% and 9.1% (own check) | met |
+| scan | 16 chains, lengths within one | 16 chains of 1,909 or 1,910 functional flops, 2 lockup latches, the 41 spare flops in none; shift simulation passes | met |
+| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | sign-off clock skew 48.0 ps, port-register skew 20.0 ps, clock-pin slew 25.6 ps at TT (limit 60); own check core_clk skew 42.4 ps, insertion at most 323.8 ps, means 297.1 and 308.7 ps | met |
+| static IR drop | at most 3% | 1.29% | met |
+| router DRC, KLayout DRC, LVS | none | 0 router violations, 0 DRC markers outside the stock rules, LVS clean (metal traced to every pin) | met |
+| no shape on M8, M9, V7 to V9, Pad | none | none in final.gds (`make gds-check`) | met |
+| coverage | 90% of lines and branches | 100% and 99.6% | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+
+The overflow and release 1.1's two cell goals stay missed after eleven
+placement attempts (runs/r26_placement_attempts.rst). The banks no longer
+cross their memories, and the overflow moved from the memory pairs (2,139
+tracks in release 1.3) to the channel: 36 of the 46 tracks lie on M4 and M2
+at the mouths of the strips, where the feed broadcast and the results pass
+the queue logic beside them. Capping the channel's density, sending the
+results along their row and other densities did not take it below the 20 to
+40 tracks by which the placer's draws differ; keeping the channel out of the
+banks' start areas halved it. The best single figure of an attempt was 41
+tracks, from another placer seed of the flow that was kept at 0.65 density,
+which was not kept because the overflow moves by that much from draw to draw.
+The cells are 296 and the area 151 um2 above release 1.1's goals; flip-flops
+and logic are set by synthesis (runs/r13_gating.rst). Detailed routing closes
+without a marker.
+
+Open for release 1.5:
+
+- Global-route overflow 46 tracks (release 1.1's 30 and no overflow are
+  missed), cell area 18,251 um2 and placed cells 98,796 without the spares
+  (release 1.1's 18,100 and 98,500 are missed), as above.
+- The layout's overflow moves by 20 to 40 tracks with the placer's seed, so
+  a change to the flow must be judged over several draws (runs/r26).
+- Hold into the memories rests on their typical views and on two
+  extractions that differ (r21); the routed stage pads memory inputs under
+  12 ps on the router's extraction.
+- The FREEZE latency is pinned by the bench at the default clock periods
+  only, and a CONTROL write that straddles a core reset is not checked for
+  its effect on counting (tb/README.rst, Release 1.4 bench).
+- The random-start reset runs on the routed netlist are two-state and
+  without cell delays, and cover eight start states (checks/README.rst).
+- The simulator once lost part of a run's log during a random-start fault
+  run; the check reads only the first error line (tools/README.rst).
+- The sustained rate of banks/8 records per clock is stated only for WINDOW
+  up to 2^18 and event times that advance at most 2^17 units in 4,096 cycles
+  a feed (interface note, Throughput; review finding R24). The requirements
+  give no such condition, and no rate was measured outside the reset window.
+- The protocol model's restart and enable runs cover one restart of one
+  feed and one disable at a time (model/README.rst).
+- The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
+- The LEF abstract has not been tried in a chip router. Its FF model gives
+  `scan_in[1]` a hold slack of -0.5 ps in func, where flat timing gives
+  +22.2 ps; the group is within the read-back's 30 ps, but a chip run on the
+  model will report a hold miss there, and the cause was not traced
+  (doc/integration.rst, Views).
+
+What the sign-off run states it left out or estimated is as for release 1.3
+(below): no sign-off DRC or LVS deck for the kit (the flow's KLayout deck ran
+on 126 of 630 windows, and 105,575 markers in 13 stock rules were not
+judged), the SRAM as a black box with typical timing only, 9,503 of 93,622
+compare points of sign-off's own netlist comparison on random cycles (`make
+eq-final` proves the whole netlist), power without glitches and static IR
+drop, and one set of RC rules for both corners.
 
 ## Release 1.4
 
@@ -27,7 +152,7 @@ cells: no cell is added, removed, moved or resized, fill included, and M6,
 M7, V5 and V6 keep release 1.3's shapes, so only M1 to M5 and V1 to V4
 change. `make` still rebuilds release 1.3 underneath, and the ECO is
 `eco/eco2.tcl` with the RTL, bench and model changes as patches in `eco/`
-(eco/README.rst). The plan gives the change and how the ECO builds it
+(eco/README.rst in commit c0652a6; release 1.5 took them into the sources). The plan gives the change and how the ECO builds it
 (doc/plan.rst, Release 1.4), the interface note the register and its timing
 (doc/interface.rst, Registers), and the integration note what changed for
 the chip (doc/integration.rst).
@@ -104,7 +229,7 @@ Open for release 1.4:
   review T7). Two tie nets of the used islands now hold no input.
 - The FREEZE latency is pinned by the bench at the default clock periods
   only, and a CONTROL write that straddles a core reset is not checked for
-  its effect on counting (the Release 1.4 bench section that eco/tb.patch adds to
+  its effect on counting (the Release 1.4 bench section that eco/tb.patch added to
   tb/README.rst).
 - The four mutant survivors are release 1.3's, with proofs in
   formal/README.rst that were not run again for release 1.4.
@@ -119,7 +244,7 @@ reads 0x46520106) in `rtl/`, `tb/` and `model/`, and adds 41 islands of spare
 cells, so that the next logic fix can be made in metal alone. The outline,
 the memory places, the power grid, the pins and the clock structure are
 release 1.1's. The plan derives the islands (doc/plan.rst, Spare cells), and
-eco/README.rst says how a metal-only ECO uses them.
+eco/README.rst in commit c0652a6 says how a metal-only ECO uses them.
 
 Release 1.3 is commit 789057e. `make signoff SIGNOFF_RUN_FLAGS=--release`
 from a clean checkout of that commit ended in **SIGNOFF PASS** with every own
@@ -245,16 +370,20 @@ What the sign-off run states it left out or estimated:
 ## Earlier releases
 
 Each release stays buildable from its commit: `git checkout COMMIT` in a
-clean clone, then `make signoff`. From release 1.3 on, the lock holds release
-1.2's patched bench, so the lock check (`signoff lock`, and the `lock` step
-of each sign-off run of `signoff/frc.toml`) at each earlier commit finds
-`tb/` different from the lock and fails; the other steps run as they did.
+clean clone, then `make signoff`. From release 1.5 on, the lock holds release
+1.4's patched bench, so the lock check (`signoff lock`, and the `lock` step
+of each sign-off run of `signoff/frc.toml`) at the commit of release 1.4 and
+every earlier one finds `tb/` different from the lock and fails; the other
+steps run as they did. Release 1.4's `signoff/frc_eco2.toml` reads the
+patched copy of the bench that its make rules write, and whether its lock
+step passes against today's lock was not tried.
 Release 1.2's `signoff/frc_eco1.toml` reads the patched copy of the bench
 that its make rules write, and whether its lock step passes was not tried.
 No earlier release was rebuilt against today's lock.
 
 | release | commit | what it is | release run |
 |---|---|---|---|
+| 1.5 | 1f08bc9 | new base layers with each bank's logic in its own strip, and release 1.4's change in the RTL | r28, SIGNOFF PASS |
 | 1.4 | c0652a6 | release 1.3's layout with FREEZE and REVISION 2 as a metal-only ECO on its spares | r24, SIGNOFF PASS for `frc` and `frc_eco2` |
 | 1.3 | 789057e | new base layers with 41 spare-cell islands and release 1.2's change in the RTL | r22, SIGNOFF PASS |
 | 1.2 | f298ef0 | release 1.1's layout with the register change as an ECO (27 cells) | r18, SIGNOFF PASS for `frc` and `frc_eco1` |
@@ -367,7 +496,7 @@ from a report, a review or a failing test.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout stages from floorplan to GDS, and the GDS merge |
 | `platform/` | the seven-layer technology set-up, made from the installed kit at build time |
-| `checks/` | own checks: floorplan, scan shift, reset, layout and clock targets, spare cells, random start, GDS layers, route gate, abstract pins |
+| `checks/` | own checks: floorplan, bank split, scan shift, reset, layout and clock targets, spare cells, random start, GDS layers, route gate, abstract pins |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -386,7 +515,7 @@ It runs `signoff run signoff/frc.toml --only lock,design,bench` and the
 mutation check, the technology set-up and its tests, synthesis, the
 equivalence check of the netlist against the RTL, the early sign-off on the
 netlist, the layout flow through detailed routing to GDS, the early sign-off
-on the placed layout, the floorplan and scan target checks, the route gate
+on the placed layout, the floorplan, scan and bank-split checks, the route gate
 (router markers or negative slack that `signoff/pending` does not list), the
 GDS layer check, the equivalence check of the routed netlist and the own
 checks of the routed layout, the spare-cell check among them. The model's
