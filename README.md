@@ -476,10 +476,10 @@ report of release 1.0 as the reason (runs/r10_power.rst, runs/README.rst).
 The freeze was declared again at e2679c5 for release 1.3, with release
 1.2's signed-off register change as the reason: that commit applies release
 1.2's patches to `rtl/`, `tb/` and `model/` and changes nothing else.
-The freeze was declared again for release 1.5, with release 1.4's
-signed-off counter freeze as the reason: the commit that folds release
-1.4's change applies its patches to `rtl/`, `tb/` and `model/`, and takes
-the ECO's script and rules out.
+The freeze was declared again at 9fdbc42 for release 1.5, with release
+1.4's signed-off counter freeze as the reason: that commit applies release
+1.4's patches to `rtl/`, `tb/` and `model/`, and takes the ECO's script and
+rules out.
 The outline stays as frozen. An RTL change after the freeze needs a reason
 from a report, a review or a failing test.
 
