@@ -5,6 +5,7 @@
     "rtl/frc_clock_gate.sv",
     "rtl/frc_sram.sv",
     "rtl/frc_hash.sv",
+    "rtl/frc_floor.sv",
     "rtl/frc_ingress.sv",
     "rtl/frc_bank_queue.sv",
     "rtl/frc_bank_horizon.sv",

@@ -99,7 +99,6 @@ module frc #(
   logic [56:0] direct_reference;         // R before the record, T for a first record
   logic [56:0] direct_watermark;
   logic        direct_watermark_valid;
-  logic        direct_seen;
   logic        direct_restart;
   logic        direct_count_record;
   logic        direct_count_out_of_sequence;
@@ -117,11 +116,28 @@ module frc #(
   logic [56:0] consolidated_reference;   // R before the record, T for a first record
   logic [56:0] consolidated_watermark;
   logic        consolidated_watermark_valid;
-  logic        consolidated_seen;
   logic        consolidated_restart;
   logic        consolidated_count_record;
   logic        consolidated_count_out_of_sequence;
   logic        consolidated_count_restart;
+
+  // FIRST-TIME FLOOR
+  logic [56:0] floor;
+  logic        floor_valid;
+
+  frc_floor u_floor (
+    .clk                         (core_clk),
+    .rst                         (rst),
+    .scan_en                     (scan_en),
+    .direct_enable               (direct_enable),
+    .direct_watermark_valid      (direct_watermark_valid),
+    .direct_watermark            (direct_watermark),
+    .consolidated_enable         (consolidated_enable),
+    .consolidated_watermark_valid(consolidated_watermark_valid),
+    .consolidated_watermark      (consolidated_watermark),
+    .floor                       (floor),
+    .floor_valid                 (floor_valid)
+  );
 
   // INGRESS
   frc_ingress #(
@@ -138,7 +154,8 @@ module frc #(
     .ready                (ready),
     .other_watermark      (consolidated_watermark),
     .other_watermark_valid(consolidated_watermark_valid),
-    .other_seen           (consolidated_seen),
+    .floor                (floor),
+    .floor_valid          (floor_valid),
     .other_restart        (consolidated_restart),
     .other_enable         (consolidated_enable),
     .room                 (&bank_direct_room),
@@ -154,7 +171,6 @@ module frc #(
     .record_reference     (direct_reference),
     .watermark            (direct_watermark),
     .watermark_valid      (direct_watermark_valid),
-    .seen                 (direct_seen),
     .restart              (direct_restart),
     .count_record         (direct_count_record),
     .count_out_of_sequence(direct_count_out_of_sequence),
@@ -175,7 +191,8 @@ module frc #(
     .ready                (ready),
     .other_watermark      (direct_watermark),
     .other_watermark_valid(direct_watermark_valid),
-    .other_seen           (direct_seen),
+    .floor                (floor),
+    .floor_valid          (floor_valid),
     .other_restart        (direct_restart),
     .other_enable         (direct_enable),
     .room                 (&bank_consolidated_room),
@@ -191,7 +208,6 @@ module frc #(
     .record_reference     (consolidated_reference),
     .watermark            (consolidated_watermark),
     .watermark_valid      (consolidated_watermark_valid),
-    .seen                 (consolidated_seen),
     .restart              (consolidated_restart),
     .count_record         (consolidated_count_record),
     .count_out_of_sequence(consolidated_count_out_of_sequence),

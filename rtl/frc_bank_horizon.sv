@@ -32,15 +32,22 @@ module frc_bank_horizon (
 
   // HORIZON
   // H is built in two register stages, so it is late. A late H is still a lower bound: a feed's R moves
-  // back only at a first time, which is never below the other feed's R, and H is frozen while an enabled
-  // feed has no valid watermark. A disabled feed keeps the term of its queued records.
+  // back only at a first time, which is never below the first-time floor, and H is frozen while an
+  // enabled feed has no valid watermark. An enabled feed's term is capped by its watermark, which keeps
+  // H at or below the floor when a record queued before a restart carries a higher reference. A
+  // disabled feed keeps the term of its queued records.
+  logic        direct_queue_first;
+  logic        consolidated_queue_first;
   logic [56:0] direct_candidate;
   logic [56:0] consolidated_candidate;
   logic        frozen;
 
+  assign direct_queue_first = direct_queued & !(direct_enable & (direct_watermark < direct_head_reference));
+  assign consolidated_queue_first = consolidated_queued & !(consolidated_enable & (consolidated_watermark < consolidated_head_reference));
+
   always_ff @(posedge clk) begin
-    direct_candidate <= direct_queued ? direct_head_reference : (direct_enable ? direct_watermark : '1);
-    consolidated_candidate <= consolidated_queued ? consolidated_head_reference : (consolidated_enable ? consolidated_watermark : '1);
+    direct_candidate <= direct_queue_first ? direct_head_reference : (direct_enable ? direct_watermark : '1);
+    consolidated_candidate <= consolidated_queue_first ? consolidated_head_reference : (consolidated_enable ? consolidated_watermark : '1);
     frozen <= !(direct_enable | consolidated_enable) | (direct_enable & !direct_watermark_valid) | (consolidated_enable & !consolidated_watermark_valid);
   end
 
@@ -70,7 +77,7 @@ module frc_bank_horizon (
   logic [56:0] effective;
   logic        effective_valid;
   logic [56:0] effective_step;
-  logic [56:0] effective_plus;
+  logic [57:0] effective_plus;      // with its carry, as E + 2^20 can pass the top of event time
   logic [56:0] previous;
   logic [8:0]  sweep_count;
   logic        sweep_done;
@@ -80,7 +87,7 @@ module frc_bank_horizon (
   assign sweep_done = sweep_count[8];
   assign load = age_issue & !effective_valid;
   assign advance = age_issue & effective_valid & sweep_done;
-  assign effective_plus = effective + STEP;
+  assign effective_plus = {1'b0, effective} + {1'b0, STEP};
 
   // The step is read only while the sweep is done, so it follows H from the last count before that on.
   logic step_clk;
@@ -94,7 +101,7 @@ module frc_bank_horizon (
 
   always_ff @(posedge step_clk) begin
     if (horizon > effective) begin
-      effective_step <= (horizon > effective_plus) ? effective_plus : horizon;
+      effective_step <= ({1'b0, horizon} > effective_plus) ? effective_plus[56:0] : horizon;
     end else begin
       effective_step <= effective;
     end
@@ -149,7 +156,7 @@ module frc_bank_horizon (
   // add at most 3 x 2^20, so every entry stays within 2^22 - 1 of the oldest one the ager can still hold.
   // The limit is registered a cycle after E or the window moves, and limit_valid waits for it.
   logic [20:0] margin;
-  logic [56:0] range_limit;
+  logic [57:0] range_limit;         // with its carry, as P + margin can pass the top of event time
   logic        limit_valid;
 
   logic        previous_moved;
@@ -169,7 +176,7 @@ module frc_bank_horizon (
   );
 
   always_ff @(posedge limit_clk) begin
-    range_limit <= previous + 57'(margin);
+    range_limit <= {1'b0, previous} + 58'(margin);
   end
 
   always_ff @(posedge clk) begin
@@ -177,8 +184,8 @@ module frc_bank_horizon (
   end
 
   always_ff @(posedge clk) begin
-    direct_range_block <= !rst & direct_watermark_valid & (!limit_valid | (direct_watermark > range_limit));
-    consolidated_range_block <= !rst & consolidated_watermark_valid & (!limit_valid | (consolidated_watermark > range_limit));
+    direct_range_block <= !rst & direct_watermark_valid & (!limit_valid | ({1'b0, direct_watermark} > range_limit));
+    consolidated_range_block <= !rst & consolidated_watermark_valid & (!limit_valid | ({1'b0, consolidated_watermark} > range_limit));
   end
 
   // CHECKS

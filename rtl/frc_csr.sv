@@ -65,6 +65,10 @@ module frc_csr #(
   // RESETS SEEN BY THE SLAVE
   // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
   // the held beats. A beat is never taken at the edge that clears the interface.
+  //
+  // The synchronized core reset can rise just before a cfg_clk edge, too late for the registers. It
+  // also masks the readies directly, so that no transfer is taken at an edge at which the core logic
+  // is in reset. A write taken there would commit into the reset and be lost.
   logic cfg_rst_seen;
   logic interface_reset;
   logic ready_reset;
@@ -97,8 +101,8 @@ module frc_csr #(
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
 
-  assign address_taken = csr_awvalid & address_ready;
-  assign data_taken = csr_wvalid & data_ready;
+  assign address_taken = csr_awvalid & csr_awready;
+  assign data_taken = csr_wvalid & csr_wready;
   assign write_complete = (address_held | address_taken) & (data_held | data_taken);
   assign address_held_next = !interface_reset & (address_held | address_taken) & !write_complete;
   assign data_held_next = !interface_reset & (data_held | data_taken) & !write_complete;
@@ -149,7 +153,7 @@ module frc_csr #(
   logic [31:0] read_data;
   logic [31:0] register_value;
 
-  assign read_taken = csr_arvalid & read_ready;
+  assign read_taken = csr_arvalid & csr_arready;
   assign read_pending_next = !interface_reset & read_taken;
   assign read_response_next = !response_reset & (read_pending | (read_response & !csr_rready));
 
@@ -190,11 +194,11 @@ module frc_csr #(
   end
 
   // AXI OUTPUTS
-  assign csr_awready = address_ready;
-  assign csr_wready = data_ready;
+  assign csr_awready = address_ready & !core_rst;
+  assign csr_wready = data_ready & !core_rst;
   assign csr_bvalid = write_response;
   assign csr_bresp = 2'b00;
-  assign csr_arready = read_ready;
+  assign csr_arready = read_ready & !core_rst;
   assign csr_rvalid = read_response;
   assign csr_rdata = read_data;
   assign csr_rresp = 2'b00;

@@ -15,9 +15,10 @@ module frc_ingress #(
   input  logic         enable,
   input  logic [20:0]  lead_limit,
   input  logic         ready,
-  input  logic [56:0]  other_watermark,         // the other feed's R, kept while its watermark is invalid
+  input  logic [56:0]  other_watermark,         // the other feed's R
   input  logic         other_watermark_valid,
-  input  logic         other_seen,
+  input  logic [56:0]  floor,
+  input  logic         floor_valid,
   input  logic         other_restart,
   input  logic         other_enable,
   input  logic         room,
@@ -37,7 +38,6 @@ module frc_ingress #(
   // Watermark
   output logic [56:0]  watermark,
   output logic         watermark_valid,
-  output logic         seen,                    // a valid watermark since the core reset
   output logic         restart,
 
   // Counter pulses
@@ -48,6 +48,7 @@ module frc_ingress #(
 
   // PORT REGISTER
   logic        accept;
+  logic        tready_held;
   logic        port_clk;
   logic        port_valid;
   logic [1:0]  port_kind;
@@ -96,8 +97,6 @@ module frc_ingress #(
   logic        near_reference;
   logic        near_stray;
   logic        before_last;
-  logic        below_other;
-  logic        below_own;
   logic        below_floor;
   logic        first;
   logic        take_first;
@@ -114,12 +113,7 @@ module frc_ingress #(
   assign before_last = port_event_time < last_time;
 
   // FLOOR
-  // The floor is the other feed's R while that is valid, else the larger R kept by a feed seen since
-  // reset. Both come straight from the registers, so a transfer of the other feed in the same cycle
-  // does not count.
-  assign below_other = port_event_time < other_watermark;
-  assign below_own = port_event_time < reference_time;
-  assign below_floor = other_watermark_valid ? below_other : ((seen & below_own) | (other_seen & below_other));
+  assign below_floor = floor_valid & (port_event_time < floor);
 
   // A first time sets the watermark, but its record is never stored: R has not been checked against
   // the banks' range yet, so the record could land too far from the entries already stored.
@@ -163,7 +157,6 @@ module frc_ingress #(
   always_ff @(posedge clk) begin
     enable_seen <= enable;
     watermark_valid <= valid_next;
-    seen <= !rst & (seen | watermark_valid | (port_valid & take_first));
     stray <= !clear & (port_valid ? (out_of_sequence & !first & !recover) : stray);
   end
 
@@ -251,8 +244,13 @@ module frc_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    s_tready <= !rst & ready & enable & !settle_start & (settle_count == '0) & !align_block & !(watermark_valid & range_block) & room;
+    tready_held <= !rst & ready & enable & !settle_start & (settle_count == '0) & !align_block & !(watermark_valid & range_block) & room;
   end
+
+  // The register above drops tready one edge after the synchronized reset rises, while the port
+  // register is already cleared at that edge. The reset itself masks that edge, so no transfer is taken
+  // at an edge that resets the logic behind the port.
+  assign s_tready = tready_held & !rst;
 
   // COUNTER PULSES
   always_ff @(posedge clk) begin
