@@ -55,8 +55,8 @@ define content_stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants signoff model test ci clean FORCE \
-	ci-bench ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
+.PHONY: all platform synth eq eq-final route-gate hold-count signoff-run early early-placed power-sources bench mutants coverage signoff model test ci clean FORCE \
+	ci-bench ci-coverage ci-model ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
 	final-random-start final-random-start-fault lef-pins
 
 all: synth
@@ -151,6 +151,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
 # The whole sign-off rebuilds everything from the sources to GDS, runs the own checks with their
 # fault sets, then the sign-off command on the result, and last the views' read-back, which compares
 # with that sign-off's reports. Each step runs even when an earlier one fails; the last line counts
@@ -209,11 +212,12 @@ bench-random-start:
 # Each step runs even when an earlier one fails; the last line counts them.
 CI_FLOW_TARGETS ?= place gds
 CI_CHECK_TARGETS ?= flow-check
-CI_STEPS := ci-bench ci-mutants ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
+CI_STEPS := ci-bench ci-mutants ci-coverage ci-platform ci-synth ci-eq ci-early ci-flow ci-early-placed ci-flow-check \
 	route-gate gds-check eq-final checks
 
 ci-bench: bench
 ci-mutants: mutants
+ci-coverage: coverage
 ci-model: model
 ci-platform: platform
 	$(PYTHON) -m pytest tests/

@@ -511,8 +511,8 @@ The test command is
 
     make ci
 
-It runs `signoff run signoff/frc.toml --only lock,design,bench` and the
-mutation check, the technology set-up and its tests, synthesis, the
+It runs `signoff run signoff/frc.toml --only lock,design,bench`, the
+mutation check and the coverage check, the technology set-up and its tests, synthesis, the
 equivalence check of the netlist against the RTL, the early sign-off on the
 netlist, the layout flow through detailed routing to GDS, the early sign-off
 on the placed layout, the floorplan, scan and bank-split checks, the route gate
