@@ -6,9 +6,12 @@ feed and from the consolidated tape, pairs the two copies of each event, and
 reports every record that finds no partner as a gap. This note gives what is
 seen at the ports and registers of the top module ``frc``, fully enough to
 verify the block from. The plan (Hoarfrost-FRC plan) gives the structure behind
-it. The note describes release 1.4. Releases 1.2 and 1.3 behave alike and
-differ from release 1.4 only in CONTROL and INFO. Release 1.1 differs in
-COUNTER_CLEAR as well (see Registers).
+it. The note describes release 1.6. Releases 1.4 and 1.5 have its register
+map and differ from it in the first-time floor, in event times within 2^20 of
+the top of their range, and in a handshake at the first edge of a core reset
+(see Event time and Resets). Releases 1.2 and 1.3 differ from release 1.5
+only in CONTROL and INFO, and release 1.1 in COUNTER_CLEAR as well (see
+Registers).
 
 Ports
 -----
@@ -117,7 +120,7 @@ Registers
 Addresses are byte addresses of 32-bit registers. ``csr_awaddr[1:0]`` and
 ``csr_araddr[1:0]`` are ignored. Write strobes are honoured byte by byte.
 Unlisted addresses read as zero and ignore writes. Every response is OKAY.
-Counters count modulo 2^32. The table gives the registers of release 1.4.
+Counters count modulo 2^32. The table gives the registers of release 1.6.
 
 =======  ============================  ======  ===========  ======================================================================
 address  name                          access  reset        fields
@@ -143,8 +146,8 @@ address  name                          access  reset        fields
 INFO is shown for ``BANKS`` = 6, the value the block is built with. REVISION
 numbers the register map. It became 1 in release 1.2, which added the clear of
 each counter, stayed 1 in release 1.3, whose map is the same, and is 2 from
-release 1.4, which adds FREEZE. A LEAD_LIMIT write above 2^20 is stored as
-2^20. STATUS bit 0 is set once the table clear that follows a core reset has
+release 1.4, which adds FREEZE. A LEAD_LIMIT write whose value, bits 31:0
+after the byte strobes, is above 2^20 is stored as 2^20. STATUS bit 0 is set once the table clear that follows a core reset has
 finished.
 
 CONTROL bits 2:0 lie in byte 0 and are written together under
@@ -191,8 +194,8 @@ COUNTER_CLEAR is written as 1 under its strobe and ignores bits 31:1, so a
 write of bits 1 to 10 alone clears nothing there. Its INFO reads 0x46520006,
 with REVISION 0.
 
-Software tells the releases apart by INFO bits 11:8 and can rely on FREEZE
-only where REVISION reads 2. The read-modify-write above does no harm on the
+Software tells the register maps apart by INFO bits 11:8, which read 2 in
+releases 1.4 to 1.6, and can rely on FREEZE only where REVISION reads 2. The read-modify-write above does no harm on the
 earlier releases, because it writes the enables back with their own values.
 The clear takes effect at the same edge in every release, so the counter
 timing below holds for releases 1.1 to 1.3 as well, apart from the FREEZE
@@ -212,8 +215,9 @@ B or R response follows in a later ``cfg_clk`` cycle.
 - A write takes effect at the first ``core_clk`` edge after the ``cfg_clk``
   edge at which it is complete, and its B response comes no earlier
   than the ``cfg_clk`` edge after that. Every acceptance decision and every
-  bank operation that starts after the B handshake uses the new value.
-  Operations already in flight may use either value.
+  bank operation that starts after the B handshake uses the new value. A
+  record accepted before the edge at which the write takes effect, and an age
+  operation issued before that edge, may use either value.
 - A read returns the register's value at a ``core_clk`` edge between its
   address handshake and its R handshake. A read and a write of one register
   accepted in the same cycle give either the old or the new value: the order
@@ -227,9 +231,11 @@ B or R response follows in a later ``cfg_clk`` cycle.
   edge is counted under the old value of FREEZE, so it is counted when the
   write sets FREEZE and lost when the write clears it.
 - Enabling a feed (its CONTROL bit going from 0 to 1) or disabling it clears
-  its watermark and its restart state (the pending out-of-sequence time), and
-  keeps its reference time for the floor (see Event time). A disabled feed
-  holds ``tready`` low. Its records that were accepted before are still
+  its watermark and its restart state (the pending out-of-sequence time). The
+  records and heartbeats that the feed accepted up to the edge at which the
+  write takes effect are checked against the old state, and later ones find
+  the watermark and restart state cleared. A disabled feed holds ``tready``
+  low. Its records that were accepted before are still
   processed, and they keep their term in every bank's horizon.
 
 A counter changes a fixed number of ``core_clk`` cycles after the transfer
@@ -241,7 +247,8 @@ value. For a FREEZE write they are the edge at which counting stops or
 resumes and the earliest edge at which a read can take a frozen counter or
 CONTROL's new bit 2. Where two figures are given, the larger one applies to a
 record accepted at a ``cfg_clk`` edge and to a beat transferred between two
-``cfg_clk`` edges.
+``cfg_clk`` edges. The last two rows give the same figures for STATUS bits
+2:1.
 
 ===================  ===================================  ========================================  =======  ==========
 event                counters                             counted from                              counter  read value
@@ -256,6 +263,11 @@ COUNTER_CLEAR write  the counters that the write selects  the ``cfg_clk`` edge a
                                                           is complete
 FREEZE write         every counter                        the ``cfg_clk`` edge at which the write   1        2
                                                           is complete
+first time, restart  STATUS bit 1 or 2 of the feed (set   the ``core_clk`` edge that accepts the    1        2 or 3
+                     by a first time, cleared by a        record or heartbeat
+                     restart)
+enable or disable    STATUS bit 1 or 2 of the feed,       the ``cfg_clk`` edge at which the         2        4
+                     cleared                              CONTROL write is complete
 ===================  ===================================  ========================================  =======  ==========
 
 A read therefore returns an accepted record or heartbeat when its address
@@ -304,16 +316,14 @@ Heartbeats and records are treated alike here, but only records go to the
 banks. Event times are compared as
 plain 57-bit numbers, and ``R + 2^20`` does not wrap.
 
-A feed without a valid watermark takes its first time against a floor F:
-
-- the other feed's R, when the other feed has a valid watermark;
-- otherwise the larger of the two feeds' last reference times, counting only
-  a feed that has had a valid watermark since the core reset (a feed keeps its
-  R when its watermark is cleared);
-- no floor, when neither feed has had a valid watermark since the core reset.
-
-The floor is read from the state after the transfers of earlier cycles, so a
-transfer of the other feed in the same cycle does not count.
+A feed without a valid watermark takes its first time against a floor F. F
+is the smaller R of the enabled feeds in the last cycle in which at least one
+feed was enabled and every enabled feed had a valid watermark. It does not move
+while an enabled feed waits for its first time or while both feeds are
+disabled. Before the first such cycle after a core reset there is no floor. For
+a record or heartbeat accepted at ``core_clk`` edge k, F is taken from the
+state after edge k - 1, with the enables in force then and the watermarks of
+the transfers accepted up to edge k - 2.
 
 For each record or heartbeat with event time T, in acceptance order:
 
@@ -345,9 +355,13 @@ longer than 2^20 units (134 ms) or after a bad timestamp. It costs two times
 out of sequence. While the restarted feed has no valid watermark, the other
 feed waits (see Acceptance).
 
-A feed whose other feed has no valid watermark takes its first time against
-the larger kept reference time. A feed running alone therefore cannot go back
-in time without a core reset.
+F is never below a bank's horizon (see Aging), so a first time never lies
+below an age that the table has reached. A feed whose time jumps far ahead
+sets neither feed's floor while the other feed keeps a valid watermark, and
+both feeds recover from it once the leading feed is disabled and enabled
+again. A feed running alone takes its own R as F and cannot go back in time
+without a core reset. Nor can the feeds when both have taken first times far
+ahead, because F is then the smaller of those times.
 
 The watermark of a feed is its R. It is valid from its first time until the
 next core reset, enable, disable or restart. An idle decoder must send a
@@ -381,8 +395,9 @@ or range bound, and in-sequence times alone take its watermark at most
 LEAD_LIMIT + 2^21 units past the other's. Two cases are not bounded. A first
 time may lie any distance above its floor, and a write that lowers LEAD_LIMIT
 leaves the present lead in place. In both the leading feed is held, while the
-other feed is enabled, until its lead is back within LEAD_LIMIT. ``tready``
-can also be low in other cycles. A feed without a valid watermark may always
+other feed is enabled, until its lead is back within LEAD_LIMIT. In every
+other cycle ``tready`` is high, apart from the lag of the registered copies
+described above. A feed without a valid watermark may always
 deliver, so both feeds start after reset.
 An accepted record never waits in the ingress, so acceptance order is the
 order of processing.
@@ -432,11 +447,12 @@ Aging
 
 Each bank keeps a horizon H, a lower bound of every event time that it can
 still be asked to process. Each feed that is enabled, or that still has
-records queued in the bank, gives one term: the reference time that the feed
-had before its oldest record still queued in that bank was accepted (the
-record's own time for a first time), or else the feed's watermark. A disabled
-feed gives only its queued term. H is the minimum of the terms. H is frozen
-while an enabled feed has no valid watermark or no feed is enabled.
+records queued in the bank, gives one term. Its queued term is the reference
+time that the feed had before its oldest record still queued in that bank was
+accepted (the record's own time for a first time). An enabled feed's term is
+the smaller of its watermark and its queued term, and a disabled feed gives
+only its queued term. H is the minimum of the terms. H is frozen while an
+enabled feed has no valid watermark or no feed is enabled.
 
 Each bank ages against an effective horizon E. After a core reset E is invalid,
 and the bank issues no age operation until H is valid. The first age operation
@@ -511,22 +527,32 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` may fall at any time. Each passes a
-two-stage synchronizer in its own clock and then acts synchronously.
+two-stage synchronizer in its own clock and then acts synchronously. The core
+logic is in reset at the ``core_clk`` edges from the third after
+``core_rst_n`` falls to the second after it rises. The register interface,
+which takes the cfg reset one register later, is in reset at the ``cfg_clk``
+edges from the fourth after ``cfg_rst_n`` falls to the third after it rises.
 
 ============  =====================  =============================================================
 reset         minimum low time       effect
 ============  =====================  =============================================================
-core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows, about 260 cycles)
+core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows), and STATUS.ready is set at most 260 ``core_clk`` cycles after ``core_rst_n`` rises
 cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting B or R response; registers, counters and traffic are not touched
 ============  =====================  =============================================================
 
-- While the core reset is active and until the table clear has finished,
-  ``direct_tready``, ``consolidated_tready`` and ``result_tvalid`` are low.
-  ``tready`` rises no earlier than the cycle after STATUS.ready is set.
-- While either reset is active, ``csr_awready``, ``csr_wready`` and
-  ``csr_arready`` are low, and ``csr_bvalid`` and ``csr_rvalid`` are low while
-  the register interface's own reset is active.
-- A write accepted before a core reset and applied during it is lost. A read
+- No port takes a transfer at an edge at which the logic behind it is in
+  reset. ``direct_tready`` and ``consolidated_tready`` are low at every edge
+  at which the core logic is in reset and until the table clear has finished,
+  and they rise no earlier than the cycle after STATUS.ready is set.
+  ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low at every
+  ``cfg_clk`` edge at which the core logic or the register interface is in
+  reset. A write therefore waits through a core reset and takes effect after
+  it.
+- ``result_tvalid`` is low from the edge after the core logic goes into reset
+  until the table clear has finished. ``csr_bvalid`` and ``csr_rvalid`` are
+  low while the register interface is in reset.
+- A write accepted before the core logic goes into reset and applied during
+  the reset is lost. A read
   answered during a core reset returns the reset value or the earlier value.
 - A COUNTER_CLEAR write in the first cycle after a core reset ends is accepted
   and takes effect as any other write. Nothing is counted before the table
@@ -539,5 +565,6 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
 - Both resets together act as each alone.
 - At power-up both resets must be low together for their minimum times. The
   core reset may end before the register interface's.
-- Accesses are accepted from the first cycles after both resets end, and
-  stream transfers from the end of the table clear.
+- ``csr_awready``, ``csr_wready`` and ``csr_arready`` rise within three
+  ``cfg_clk`` cycles after both reset pins are high, and stream transfers are
+  accepted from the end of the table clear.

@@ -189,7 +189,9 @@ Event time
 Event time is the timestamp in units of 128 ns. The ingress keeps it 57 bits
 wide (timestamp bits 63:7) for the sequence check, watermarks, alignment and
 horizons, so two feeds that start far apart never look aligned a wrap apart.
-Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
+Sums of event times (the lead bound, E + s and the range limit below) keep
+their carry in a 58th bit, so a time within s of 2^57 compares as the plain
+number that the interface note promises. Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
 difference inside a bank is taken modulo 2^23. The window test, the
 older-than test and the age test are exact while the entries of a bank and the
 record that probes them lie within 2^22 - 1 units of each other. We derive
@@ -268,19 +270,36 @@ time, so a 6.5-hour session replays in about 5.2 s. The rate itself was
 measured only at the reset window with events 0 to 2 units apart (the sizing
 table in the model's notes), where the range rule never holds.
 
-No record meets a partner that the ager retired. Every H is at most the
-reference time of each valid feed, and a first time is at least the floor:
-the other feed's R when that is valid, else the larger kept R. E is at most
-H, and R moves down only at a first time, which is at least the other feed's
-R. So every later time is at least E, more than WINDOW above a retired entry.
-A queued record of a disabled feed keeps its term in H for the same reason.
+No record meets a partner that the ager retired. Call a cycle settled when
+some feed is enabled and every enabled feed has a valid watermark. H moves
+only in settled cycles, and F is loaded only in them, with the smaller R of
+the enabled feeds. In a settled cycle every term of H is at most an enabled
+feed's R, because an enabled feed's term is capped by its watermark, so the H
+built from that cycle is at most the F loaded from it. F never falls: between
+settled cycles a feed's R only rises, a disabled feed leaves the minimum, and
+a feed that returns does so with a first time of at least F. H lags F by its
+two register stages and is frozen whenever F is, so H is at most F at every
+cycle. E is at most H, and R moves down only at a first time, which is at
+least F. So every later time is at least E, more than WINDOW above a retired
+entry. A queued record of a disabled feed keeps its term in H for the same
+reason.
+
+Without the cap, a record queued before a restart could keep its feed's term
+above the R of the first time after it, and H, and then E, could pass that
+R. Release 1.5 needed no cap, because its floor was the other feed's R, and
+that was never below H. But nothing lowered a kept R, so one bad first time
+far ahead floored both feeds for good once the other feed restarted (a
+counterexample run of the protocol model, see the model's notes). F follows
+the lower feed instead, which a bad time ahead cannot raise while the other
+feed is valid.
 
 The cost falls on the feeds, not on the bank's loop. Each first time and each
 restart costs one record as a gap out of sequence unless a heartbeat carries
-it. A feed whose times go back while the other feed is off can only resume
-above its own kept R, or after a core reset. A feed that jumps far ahead loses two
-records to the restart and is then held by the alignment and range rules
-until the other feed and the sweeps have caught up.
+it. A feed whose times go back while it runs alone can only resume above its
+own R, or after a core reset, and so can both feeds once both have taken a
+first time far ahead. A feed that jumps far ahead loses two records to the
+restart and is then held by the alignment and range rules until the other feed
+and the sweeps have caught up, or until software disables and enables it.
 
 The protocol model checks these rules at its small scale (see the model's
 notes). Its restart runs allow one restart of one feed per run, and its enable
@@ -344,7 +363,11 @@ Clocks, resets and scan
   handshake lives in ``cfg_clk``.
 - Each reset passes a ``frc_sync`` in its own domain and is then distributed as
   a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
-  The minimum lengths are in the interface note.
+  The minimum lengths are in the interface note. The port readies are
+  registered and so would fall one edge after the logic behind them is in
+  reset. The synchronized core reset therefore also masks the stream treadys
+  and the AXI4-Lite readies directly, so that no handshake takes place at an
+  edge at which the logic behind the port is in reset.
 - Shift mode runs both clocks at 200 MHz with ``scan_en`` high. All flip-flops
   are scan flops in 16 chains whose lengths differ by at most one, stitched by
   location in north-south bands after global placement, with lockup latches
