@@ -62,8 +62,20 @@ module frc #(
     .sync_out(cfg_rst_synced)
   );
 
-  assign rst = !core_rst_synced;
   assign cfg_rst = !cfg_rst_synced;
+
+  // The core logic takes its reset two stages after the synchronizer. The port readies are registered
+  // from the synchronizer's output, so they are low from the first edge at which the logic behind them
+  // is in reset, at either phase of cfg_clk, and they stay low until the logic has left it.
+  logic [1:0] core_rst_delay;
+  logic       port_rst;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_delay <= {core_rst_delay[0], !core_rst_synced};
+  end
+
+  assign rst = core_rst_delay[1];
+  assign port_rst = !core_rst_synced | rst;
 
   // SCAN
   // The chains are stitched after placement.
@@ -81,6 +93,8 @@ module frc #(
   logic [BANKS-1:0] bank_ready;
   logic [BANKS-1:0] bank_direct_room;
   logic [BANKS-1:0] bank_consolidated_room;
+  logic [BANKS-1:0] bank_direct_queued;
+  logic [BANKS-1:0] bank_consolidated_queued;
   logic [BANKS-1:0] bank_direct_range_block;
   logic [BANKS-1:0] bank_consolidated_range_block;
   logic             ready;
@@ -145,6 +159,7 @@ module frc #(
   ) u_direct (
     .clk                  (core_clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .scan_en              (scan_en),
     .s_tvalid             (direct_tvalid),
     .s_tready             (direct_tready),
@@ -159,6 +174,7 @@ module frc #(
     .other_restart        (consolidated_restart),
     .other_enable         (consolidated_enable),
     .room                 (&bank_direct_room),
+    .queued               (|bank_direct_queued),
     .range_block          (|bank_direct_range_block),
     .record_valid         (direct_valid),
     .record_bank          (direct_bank),
@@ -182,6 +198,7 @@ module frc #(
   ) u_consolidated (
     .clk                  (core_clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .scan_en              (scan_en),
     .s_tvalid             (consolidated_tvalid),
     .s_tready             (consolidated_tready),
@@ -196,6 +213,7 @@ module frc #(
     .other_restart        (direct_restart),
     .other_enable         (direct_enable),
     .room                 (&bank_consolidated_room),
+    .queued               (|bank_consolidated_queued),
     .range_block          (|bank_consolidated_range_block),
     .record_valid         (consolidated_valid),
     .record_bank          (consolidated_bank),
@@ -256,6 +274,8 @@ module frc #(
       .window                      (window),
       .direct_room                 (bank_direct_room[b]),
       .consolidated_room           (bank_consolidated_room[b]),
+      .direct_queued               (bank_direct_queued[b]),
+      .consolidated_queued         (bank_consolidated_queued[b]),
       .direct_range_block          (bank_direct_range_block[b]),
       .consolidated_range_block    (bank_consolidated_range_block[b]),
       .ready                       (bank_ready[b]),
@@ -299,6 +319,7 @@ module frc #(
     .core_clk                    (core_clk),
     .cfg_rst                     (cfg_rst),
     .core_rst                    (rst),
+    .core_port_rst               (port_rst),
     .scan_en                     (scan_en),
     .csr_awvalid                 (csr_awvalid),
     .csr_awready                 (csr_awready),

@@ -38,6 +38,8 @@ module frc_bank #(
 
   output logic         direct_room,
   output logic         consolidated_room,
+  output logic         direct_queued,
+  output logic         consolidated_queued,
   output logic         direct_range_block,
   output logic         consolidated_range_block,
   output logic         ready,
@@ -134,8 +136,6 @@ module frc_bank #(
   logic        consolidated_write;
   logic        direct_pop;
   logic        consolidated_pop;
-  logic        direct_queued;
-  logic        consolidated_queued;
 
   logic [7:0]  direct_head_row;
   logic [1:0]  direct_head_type;

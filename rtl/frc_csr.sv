@@ -6,6 +6,7 @@ module frc_csr #(
   input  logic        core_clk,
   input  logic        cfg_rst,
   input  logic        core_rst,
+  input  logic        core_port_rst,      // from the core reset synchronizer to the end of core_rst
   input  logic        scan_en,
 
   // AXI4-Lite slave (cfg_clk)
@@ -65,10 +66,8 @@ module frc_csr #(
   // RESETS SEEN BY THE SLAVE
   // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
   // the held beats. A beat is never taken at the edge that clears the interface.
-  //
-  // The synchronized core reset can rise just before a cfg_clk edge, too late for the registers. It
-  // also masks the readies directly, so that no transfer is taken at an edge at which the core logic
-  // is in reset. A write taken there would commit into the reset and be lost.
+  // The core logic takes its reset two core_clk cycles after core_port_rst rises, so the readies are
+  // already low at the first cfg_clk edge at which it is in reset, and a write waits for the reset to end.
   logic cfg_rst_seen;
   logic interface_reset;
   logic ready_reset;
@@ -79,7 +78,7 @@ module frc_csr #(
   end
 
   assign interface_reset = cfg_rst_seen;
-  assign ready_reset = cfg_rst | core_rst;
+  assign ready_reset = cfg_rst | core_port_rst;
   assign response_reset = cfg_rst | cfg_rst_seen;
 
   // WRITE CHANNELS (cfg_clk)
@@ -194,11 +193,11 @@ module frc_csr #(
   end
 
   // AXI OUTPUTS
-  assign csr_awready = address_ready & !core_rst;
-  assign csr_wready = data_ready & !core_rst;
+  assign csr_awready = address_ready;
+  assign csr_wready = data_ready;
   assign csr_bvalid = write_response;
   assign csr_bresp = 2'b00;
-  assign csr_arready = read_ready & !core_rst;
+  assign csr_arready = read_ready;
   assign csr_rvalid = read_response;
   assign csr_rdata = read_data;
   assign csr_rresp = 2'b00;

@@ -4,6 +4,7 @@ module frc_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,                // from the reset synchronizer to the end of rst
   input  logic         scan_en,
 
   // Feed
@@ -22,6 +23,7 @@ module frc_ingress #(
   input  logic         other_restart,
   input  logic         other_enable,
   input  logic         room,
+  input  logic         queued,                  // some bank queue of this feed holds a record
   input  logic         range_block,
 
   // Broadcast
@@ -48,7 +50,6 @@ module frc_ingress #(
 
   // PORT REGISTER
   logic        accept;
-  logic        tready_held;
   logic        port_clk;
   logic        port_valid;
   logic [1:0]  port_kind;
@@ -243,14 +244,36 @@ module frc_ingress #(
     end
   end
 
+  // FIRST-TIME HOLD
+  // A bank's horizon takes the term of its queue head alone. After a first time the feed therefore takes
+  // nothing more until every record that it accepted up to that time has left the bank queues, so that
+  // no record is queued behind one of a higher reference. The queue flags are seen two cycles after the
+  // first record's broadcast, and the hold lasts at least that long.
+  logic       queued_seen;
+  logic       first_hold;
+  logic [1:0] first_hold_count;
+
   always_ff @(posedge clk) begin
-    tready_held <= !rst & ready & enable & !settle_start & (settle_count == '0) & !align_block & !(watermark_valid & range_block) & room;
+    queued_seen <= queued;
   end
 
-  // The register above drops tready one edge after the synchronized reset rises, while the port
-  // register is already cleared at that edge. The reset itself masks that edge, so no transfer is taken
-  // at an edge that resets the logic behind the port.
-  assign s_tready = tready_held & !rst;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_hold <= 1'b0;
+      first_hold_count <= '0;
+    end else if (port_valid & take_first) begin
+      first_hold <= 1'b1;
+      first_hold_count <= 2'd2;
+    end else if (first_hold_count != '0) begin
+      first_hold_count <= first_hold_count - 2'd1;
+    end else if (!queued_seen) begin
+      first_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_tready <= !port_rst & ready & enable & !settle_start & (settle_count == '0) & !first_hold & !align_block & !(watermark_valid & range_block) & room;
+  end
 
   // COUNTER PULSES
   always_ff @(posedge clk) begin
