@@ -356,12 +356,15 @@ out of sequence. While the restarted feed has no valid watermark, the other
 feed waits (see Acceptance).
 
 F is never below a bank's horizon (see Aging), so a first time never lies
-below an age that the table has reached. A feed whose time jumps far ahead
-sets neither feed's floor while the other feed keeps a valid watermark, and
-both feeds recover from it once the leading feed is disabled and enabled
-again. A feed running alone takes its own R as F and cannot go back in time
-without a core reset. Nor can the feeds when both have taken first times far
-ahead, because F is then the smaller of those times.
+below an age that the table has reached. A feed whose first time lies far
+ahead does not raise F while the other feed is enabled with a valid watermark
+or waits for its first time. Both feeds recover from it without a core reset
+when software disables and enables the leading feed, and the other feed stays
+enabled until the leading feed has a valid watermark again. A feed running
+alone takes its own R as F and cannot go back in time without a core reset.
+Once a feed far ahead has been the only enabled feed with a valid watermark,
+or both feeds have taken first times far ahead, F stands at that time, and
+only a core reset brings the feeds back.
 
 The watermark of a feed is its R. It is valid from its first time until the
 next core reset, enable, disable or restart. An idle decoder must send a
@@ -382,7 +385,12 @@ Acceptance
   effective horizon, or the feed's watermark is more than
   ``2^20 - 1 - WINDOW`` units past the previous effective horizon of some bank
   (see Aging);
-- room: some bank queue of this feed has fewer than three free entries.
+- room: some bank queue of this feed has fewer than three free entries;
+- first-time hold: the feed has taken a first time, and some record that it
+  accepted up to that time is still in its bank queue. The hold lasts at least
+  until the third cycle after the first time is accepted, and until the banks
+  have issued those records, which takes a few cycles while
+  ``result_tready`` is high.
 
 A feed's ``tready`` is also low in the three cycles after each transfer that
 it accepts while it has no valid watermark (after its earlier transfers). That
@@ -449,7 +457,7 @@ Each bank keeps a horizon H, a lower bound of every event time that it can
 still be asked to process. Each feed that is enabled, or that still has
 records queued in the bank, gives one term. Its queued term is the reference
 time that the feed had before its oldest record still queued in that bank was
-accepted (the record's own time for a first time). An enabled feed's term is
+accepted, or the record's own time when the feed had no valid watermark then. An enabled feed's term is
 the smaller of its watermark and its queued term, and a disabled feed gives
 only its queued term. H is the minimum of the terms. H is frozen while an
 enabled feed has no valid watermark or no feed is enabled.
@@ -528,15 +536,16 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` may fall at any time. Each passes a
 two-stage synchronizer in its own clock and then acts synchronously. The core
-logic is in reset at the ``core_clk`` edges from the third after
-``core_rst_n`` falls to the second after it rises. The register interface,
-which takes the cfg reset one register later, is in reset at the ``cfg_clk``
-edges from the fourth after ``cfg_rst_n`` falls to the third after it rises.
+logic takes the core reset two more ``core_clk`` registers later, so it is in
+reset at the ``core_clk`` edges from the fifth after ``core_rst_n`` falls to
+the fourth after it rises. The register interface takes the cfg reset one
+register after its synchronizer, and is in reset at the ``cfg_clk`` edges from
+the fourth after ``cfg_rst_n`` falls to the third after it rises.
 
 ============  =====================  =============================================================
 reset         minimum low time       effect
 ============  =====================  =============================================================
-core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows), and STATUS.ready is set at most 260 ``core_clk`` cycles after ``core_rst_n`` rises
+core_rst_n    4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register to its reset value; drops results not yet transferred; then clears the table (256 rows), and STATUS.ready is set at most 262 ``core_clk`` cycles after ``core_rst_n`` rises
 cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting B or R response; registers, counters and traffic are not touched
 ============  =====================  =============================================================
 
@@ -549,8 +558,10 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   reset. A write therefore waits through a core reset and takes effect after
   it.
 - ``result_tvalid`` is low from the edge after the core logic goes into reset
-  until the table clear has finished. ``csr_bvalid`` and ``csr_rvalid`` are
-  low while the register interface is in reset.
+  until the table clear has finished. A beat offered before the reset may
+  still be transferred at the first edge in reset, and it is not counted.
+  ``csr_bvalid`` and ``csr_rvalid`` are low while the register interface is in
+  reset.
 - A write accepted before the core logic goes into reset and applied during
   the reset is lost. A read
   answered during a core reset returns the reset value or the earlier value.

@@ -189,9 +189,11 @@ Event time
 Event time is the timestamp in units of 128 ns. The ingress keeps it 57 bits
 wide (timestamp bits 63:7) for the sequence check, watermarks, alignment and
 horizons, so two feeds that start far apart never look aligned a wrap apart.
-Sums of event times (the lead bound, E + s and the range limit below) keep
-their carry in a 58th bit, so a time within s of 2^57 compares as the plain
-number that the interface note promises. Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
+Every sum of event times compares as the plain number that the interface note
+promises, also within s of 2^57. The lead bound, E + s and the range limit
+below keep their carry in a 58th bit. The sequence tests against R + s and
+O + s form no sum, since they compare the upper bits of the time with those of
+R or O and with the same bits plus one. Table entries keep 23 bits (timestamp bits 29:7, a wrap of 1.07 s), and every
 difference inside a bank is taken modulo 2^23. The window test, the
 older-than test and the age test are exact while the entries of a bank and the
 record that probes them lie within 2^22 - 1 units of each other. We derive
@@ -286,7 +288,13 @@ reason.
 
 Without the cap, a record queued before a restart could keep its feed's term
 above the R of the first time after it, and H, and then E, could pass that
-R. Release 1.5 needed no cap, because its floor was the other feed's R, and
+R. The cap covers the feed's own R but not a record stored after the first
+time while an older record of a higher reference waits ahead of it in the same
+queue. With ``result_tready`` low for long enough, R could rise past that
+record's time, and the ager could retire its partner before the bank issued
+it. After a first time the feed therefore takes nothing more until the records
+that it accepted up to then have left its bank queues, so that the references
+in a queue never fall from head to tail and the head's term is their minimum. Release 1.5 needed no cap, because its floor was the other feed's R, and
 that was never below H. But nothing lowered a kept R, so one bad first time
 far ahead floored both feeds for good once the other feed restarted (a
 counterexample run of the protocol model, see the model's notes). F follows
@@ -364,10 +372,14 @@ Clocks, resets and scan
 - Each reset passes a ``frc_sync`` in its own domain and is then distributed as
   a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
   The minimum lengths are in the interface note. The port readies are
-  registered and so would fall one edge after the logic behind them is in
-  reset. The synchronized core reset therefore also masks the stream treadys
-  and the AXI4-Lite readies directly, so that no handshake takes place at an
-  edge at which the logic behind the port is in reset.
+  registered, so they fall one edge after the reset that they see. The core
+  logic therefore takes the core reset two ``core_clk`` registers after the
+  synchronizer, and the stream treadys and the AXI4-Lite readies take it from
+  the synchronizer, held until the logic's reset ends. No handshake then takes
+  place at an edge at which the logic behind the port is in reset, at either
+  phase of ``cfg_clk``. A direct mask of the AXI4-Lite readies by the core
+  reset would leave 9 ps for a path from a ``core_clk`` register to a port
+  with 900 ps of output delay against ``cfg_clk``.
 - Shift mode runs both clocks at 200 MHz with ``scan_en`` high. All flip-flops
   are scan flops in 16 chains whose lengths differ by at most one, stitched by
   location in north-south bands after global placement, with lockup latches
