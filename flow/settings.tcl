@@ -134,7 +134,7 @@ set place_threads       $threads
 set seed_groups {
   {^u_bank\[(\d+)\]\.}                                        bank
   {^u_merge\.}                                                 east
-  {^u_(csr|direct|consolidated|cfg_sync|core_sync)\.}          west
+  {^u_(csr|direct|consolidated|floor|cfg_sync|core_sync)\.}    west
 }
 set seed_max_fanout     64
 set seed_depth          12
