@@ -135,6 +135,7 @@ set seed_groups {
   {^u_bank\[(\d+)\]\.}                                        bank
   {^u_merge\.}                                                 east
   {^u_(csr|direct|consolidated|floor|cfg_sync|core_sync)\.}    west
+  {^core_rst_delay\[}                                         west
 }
 set seed_max_fanout     64
 set seed_depth          12
