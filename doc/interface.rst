@@ -555,16 +555,21 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   and they rise no earlier than the cycle after STATUS.ready is set.
   ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low at every
   ``cfg_clk`` edge at which the core logic or the register interface is in
-  reset. A write therefore waits through a core reset and takes effect after
-  it.
+  reset.
+- A write that is complete at a ``cfg_clk`` edge from the third ``core_clk``
+  edge after ``core_rst_n`` falls on is held through the core reset. It takes
+  effect at the first ``core_clk`` edge after the third cycle after the core
+  logic has left its reset, and its B response follows as for any write. A
+  write that is complete at an earlier edge takes effect before the core logic
+  goes into reset, and the reset then clears it. The readies stay low while a
+  write is held, and a cfg reset drops it with its B response.
 - ``result_tvalid`` is low from the edge after the core logic goes into reset
   until the table clear has finished. A beat offered before the reset may
   still be transferred at the first edge in reset, and it is not counted.
   ``csr_bvalid`` and ``csr_rvalid`` are low while the register interface is in
   reset.
-- A write accepted before the core logic goes into reset and applied during
-  the reset is lost. A read
-  answered during a core reset returns the reset value or the earlier value.
+- A read answered during a core reset returns the reset value or the earlier
+  value.
 - A COUNTER_CLEAR write in the first cycle after a core reset ends is accepted
   and takes effect as any other write. Nothing is counted before the table
   clear has finished, so every counter is still zero then and the clear leaves

@@ -66,12 +66,15 @@ module frc_csr #(
   // RESETS SEEN BY THE SLAVE
   // The readies are registered, so they are dropped one cfg_clk edge before the cfg reset clears
   // the held beats. A beat is never taken at the edge that clears the interface.
-  // The core logic takes its reset two core_clk cycles after core_port_rst rises, so the readies are
-  // already low at the first cfg_clk edge at which it is in reset, and a write waits for the reset to end.
+  //
+  // The readies follow the core reset from its synchronizer, but a write can still complete at the last
+  // cfg_clk edge before they fall, with its commit due inside the core reset. Such a write is held
+  // until the core logic is out of reset and takes commits again, and its B response waits for it.
   logic cfg_rst_seen;
   logic interface_reset;
   logic ready_reset;
   logic response_reset;
+  logic core_closed;      // core reset on its way, active, or commits still ignored after it
 
   always_ff @(posedge cfg_clk) begin
     cfg_rst_seen <= cfg_rst;
@@ -91,6 +94,10 @@ module frc_csr #(
   logic        address_held_next;
   logic        data_held_next;
   logic        write_complete;
+  logic        write_due;
+  logic        write_go;
+  logic        write_deferred;
+  logic        write_deferred_next;
   logic        write_commit;
   logic        write_response;
   logic        write_response_next;
@@ -105,15 +112,19 @@ module frc_csr #(
   assign write_complete = (address_held | address_taken) & (data_held | data_taken);
   assign address_held_next = !interface_reset & (address_held | address_taken) & !write_complete;
   assign data_held_next = !interface_reset & (data_held | data_taken) & !write_complete;
-  assign write_response_next = !response_reset & (write_complete | (write_response & !csr_bready));
+  assign write_due = write_complete | write_deferred;
+  assign write_go = write_due & !core_closed;
+  assign write_deferred_next = !interface_reset & write_due & core_closed;
+  assign write_response_next = !response_reset & (write_go | (write_response & !csr_bready));
 
   always_ff @(posedge cfg_clk) begin
     address_held <= address_held_next;
     data_held <= data_held_next;
-    write_commit <= !interface_reset & write_complete;
+    write_deferred <= write_deferred_next;
+    write_commit <= !interface_reset & write_go;
     write_response <= write_response_next;
-    address_ready <= !ready_reset & !address_held_next & !write_response_next;
-    data_ready <= !ready_reset & !data_held_next & !write_response_next;
+    address_ready <= !ready_reset & !address_held_next & !write_deferred_next & !write_response_next;
+    data_ready <= !ready_reset & !data_held_next & !write_deferred_next & !write_response_next;
   end
 
   frc_clock_gate u_address_capture_gate (
@@ -223,6 +234,7 @@ module frc_csr #(
   end
 
   assign commit = write_commit & !commit_seen & (commit_hold == 2'd0);
+  assign core_closed = core_port_rst | (commit_hold != 2'd0);
 
   // WRITE DATA
   logic [31:0] strobe_mask;
