@@ -455,12 +455,13 @@ Aging
 
 Each bank keeps a horizon H, a lower bound of every event time that it can
 still be asked to process. Each feed that is enabled, or that still has
-records queued in the bank, gives one term. Its queued term is the reference
-time that the feed had before its oldest record still queued in that bank was
-accepted, or the record's own time when the feed had no valid watermark then. An enabled feed's term is
-the smaller of its watermark and its queued term, and a disabled feed gives
-only its queued term. H is the minimum of the terms. H is frozen while an
-enabled feed has no valid watermark or no feed is enabled.
+records queued in the bank, gives one term. While the feed has records queued
+in the bank, its term is the reference time that it had before its oldest
+record still queued there was accepted, or that record's own time when the
+feed had no valid watermark then. Otherwise an enabled feed's term is its
+watermark. H is the minimum of the terms. H is frozen while an enabled feed
+has no valid watermark, while a feed is in its first-time hold (see
+Acceptance), or while no feed is enabled.
 
 Each bank ages against an effective horizon E. After a core reset E is invalid,
 and the bank issues no age operation until H is valid. The first age operation

@@ -272,34 +272,35 @@ time, so a 6.5-hour session replays in about 5.2 s. The rate itself was
 measured only at the reset window with events 0 to 2 units apart (the sizing
 table in the model's notes), where the range rule never holds.
 
-No record meets a partner that the ager retired. Call a cycle settled when
-some feed is enabled and every enabled feed has a valid watermark. H moves
-only in settled cycles, and F is loaded only in them, with the smaller R of
-the enabled feeds. In a settled cycle every term of H is at most an enabled
-feed's R, because an enabled feed's term is capped by its watermark, so the H
-built from that cycle is at most the F loaded from it. F never falls: between
-settled cycles a feed's R only rises, a disabled feed leaves the minimum, and
-a feed that returns does so with a first time of at least F. H lags F by its
-two register stages and is frozen whenever F is, so H is at most F at every
-cycle. E is at most H, and R moves down only at a first time, which is at
-least F. So every later time is at least E, more than WINDOW above a retired
-entry. A queued record of a disabled feed keeps its term in H for the same
-reason.
+No record meets a partner that the ager retired. F is loaded, with the
+smaller R of the enabled feeds, in every cycle in which some feed is enabled
+and every enabled feed has a valid watermark. H moves only in those of them in
+which no feed is in its first-time hold, called settled here. After a
+first time the feed takes nothing more until every record that it accepted up
+to then has left its bank queues, so the references in a queue never fall
+from head to tail, and once the hold ends every queued term of an enabled
+feed is at most its R. In a settled cycle every term of H is therefore at most
+an enabled feed's R, and the H built from that cycle is at most the F loaded
+from it. F never falls: between those cycles a feed's R only rises, a disabled
+feed leaves the minimum, and a feed that returns does so with a first time of
+at least F. H lags F by its two register stages and is frozen whenever F is,
+so H is at most F at every cycle. E is at most H, and R moves down only at a
+first time, which is at least F. So every later time is at least E, more than
+WINDOW above a retired entry. A queued record of a disabled feed keeps its
+term in H for the same reason.
 
-Without the cap, a record queued before a restart could keep its feed's term
-above the R of the first time after it, and H, and then E, could pass that
-R. The cap covers the feed's own R but not a record stored after the first
-time while an older record of a higher reference waits ahead of it in the same
-queue. With ``result_tready`` low for long enough, R could rise past that
-record's time, and the ager could retire its partner before the bank issued
-it. After a first time the feed therefore takes nothing more until the records
-that it accepted up to then have left its bank queues, so that the references
-in a queue never fall from head to tail and the head's term is their minimum. Release 1.5 needed no cap, because its floor was the other feed's R, and
-that was never below H. But nothing lowered a kept R, so one bad first time
-far ahead floored both feeds for good once the other feed restarted (a
-counterexample run of the protocol model, see the model's notes). F follows
-the lower feed instead, which a bad time ahead cannot raise while the other
-feed is valid.
+The hold and the freeze cover a record queued before a restart, whose
+reference can lie above the R of the first time after it. Without them, H,
+and then E, could pass that R, and with ``result_tready`` low for long enough
+a record stored after the first time could wait behind the old one while the
+ager retired its partner. Release 1.5 needed neither, because its floor was
+the other feed's R, which was never below H. But nothing lowered a kept R, so
+one bad first time far ahead floored both feeds for good once the other feed
+restarted (a counterexample run of the protocol model, see the model's notes).
+F follows the lower feed instead, which a bad time ahead cannot raise while
+the other feed is valid. A cap of each queued term by the feed's watermark
+would also have kept H below F during the hold, at 12 comparators of 57 bits
+across the banks.
 
 The cost falls on the feeds, not on the bank's loop. Each first time and each
 restart costs one record as a gap out of sequence unless a heartbeat carries

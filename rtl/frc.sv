@@ -113,6 +113,7 @@ module frc #(
   logic [56:0] direct_reference;         // R before the record, T for a first record
   logic [56:0] direct_watermark;
   logic        direct_watermark_valid;
+  logic        direct_first_hold;
   logic        direct_restart;
   logic        direct_count_record;
   logic        direct_count_out_of_sequence;
@@ -130,6 +131,7 @@ module frc #(
   logic [56:0] consolidated_reference;   // R before the record, T for a first record
   logic [56:0] consolidated_watermark;
   logic        consolidated_watermark_valid;
+  logic        consolidated_first_hold;
   logic        consolidated_restart;
   logic        consolidated_count_record;
   logic        consolidated_count_out_of_sequence;
@@ -187,6 +189,7 @@ module frc #(
     .record_reference     (direct_reference),
     .watermark            (direct_watermark),
     .watermark_valid      (direct_watermark_valid),
+    .first_hold           (direct_first_hold),
     .restart              (direct_restart),
     .count_record         (direct_count_record),
     .count_out_of_sequence(direct_count_out_of_sequence),
@@ -226,6 +229,7 @@ module frc #(
     .record_reference     (consolidated_reference),
     .watermark            (consolidated_watermark),
     .watermark_valid      (consolidated_watermark_valid),
+    .first_hold           (consolidated_first_hold),
     .restart              (consolidated_restart),
     .count_record         (consolidated_count_record),
     .count_out_of_sequence(consolidated_count_out_of_sequence),
@@ -268,9 +272,11 @@ module frc #(
       .direct_watermark            (direct_watermark),
       .direct_watermark_valid      (direct_watermark_valid),
       .direct_enable               (direct_enable),
+      .direct_first_hold           (direct_first_hold),
       .consolidated_watermark      (consolidated_watermark),
       .consolidated_watermark_valid(consolidated_watermark_valid),
       .consolidated_enable         (consolidated_enable),
+      .consolidated_first_hold     (consolidated_first_hold),
       .window                      (window),
       .direct_room                 (bank_direct_room[b]),
       .consolidated_room           (bank_consolidated_room[b]),

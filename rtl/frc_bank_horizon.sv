@@ -9,12 +9,14 @@ module frc_bank_horizon (
   input  logic [56:0] direct_watermark,
   input  logic        direct_queued,
   input  logic [56:0] direct_head_reference,         // R before the record, T for a first record
+  input  logic        direct_first_hold,
 
   input  logic        consolidated_enable,
   input  logic        consolidated_watermark_valid,
   input  logic [56:0] consolidated_watermark,
   input  logic        consolidated_queued,
   input  logic [56:0] consolidated_head_reference,   // R before the record, T for a first record
+  input  logic        consolidated_first_hold,
 
   input  logic [19:0] window,
   input  logic        window_moved,       // window changed at the last edge
@@ -33,22 +35,17 @@ module frc_bank_horizon (
   // HORIZON
   // H is built in two register stages, so it is late. A late H is still a lower bound: a feed's R moves
   // back only at a first time, which is never below the first-time floor, and H is frozen while an
-  // enabled feed has no valid watermark. An enabled feed's term is capped by its watermark, which keeps
-  // H at or below the floor when a record queued before a restart carries a higher reference. A
-  // disabled feed keeps the term of its queued records.
-  logic        direct_queue_first;
-  logic        consolidated_queue_first;
+  // enabled feed has no valid watermark and through the hold after a first time, while records queued
+  // before it may carry a higher reference. A disabled feed keeps the term of its queued records.
   logic [56:0] direct_candidate;
   logic [56:0] consolidated_candidate;
   logic        frozen;
 
-  assign direct_queue_first = direct_queued & !(direct_enable & (direct_watermark < direct_head_reference));
-  assign consolidated_queue_first = consolidated_queued & !(consolidated_enable & (consolidated_watermark < consolidated_head_reference));
-
   always_ff @(posedge clk) begin
-    direct_candidate <= direct_queue_first ? direct_head_reference : (direct_enable ? direct_watermark : '1);
-    consolidated_candidate <= consolidated_queue_first ? consolidated_head_reference : (consolidated_enable ? consolidated_watermark : '1);
-    frozen <= !(direct_enable | consolidated_enable) | (direct_enable & !direct_watermark_valid) | (consolidated_enable & !consolidated_watermark_valid);
+    direct_candidate <= direct_queued ? direct_head_reference : (direct_enable ? direct_watermark : '1);
+    consolidated_candidate <= consolidated_queued ? consolidated_head_reference : (consolidated_enable ? consolidated_watermark : '1);
+    frozen <= !(direct_enable | consolidated_enable) | (direct_enable & !direct_watermark_valid) | (consolidated_enable & !consolidated_watermark_valid)
+            | direct_first_hold | consolidated_first_hold;
   end
 
   logic [56:0] horizon;

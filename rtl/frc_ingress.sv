@@ -40,6 +40,7 @@ module frc_ingress #(
   // Watermark
   output logic [56:0]  watermark,
   output logic         watermark_valid,
+  output logic         first_hold,              // after a first time, until the earlier records have left
   output logic         restart,
 
   // Counter pulses
@@ -247,10 +248,10 @@ module frc_ingress #(
   // FIRST-TIME HOLD
   // A bank's horizon takes the term of its queue head alone. After a first time the feed therefore takes
   // nothing more until every record that it accepted up to that time has left the bank queues, so that
-  // no record is queued behind one of a higher reference. The queue flags are seen two cycles after the
-  // first record's broadcast, and the hold lasts at least that long.
+  // no record is queued behind one of a higher reference, and the banks' horizons stay frozen meanwhile.
+  // The queue flags are seen two cycles after the first record's broadcast, and the hold lasts at least
+  // that long.
   logic       queued_seen;
-  logic       first_hold;
   logic [1:0] first_hold_count;
 
   always_ff @(posedge clk) begin
