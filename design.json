@@ -36,10 +36,10 @@
       "+test=loaded",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_min",
-      "+test=backpressure",
+      "+test=reset_min,reset_write",
+      "+test=backpressure,event_time_top",
       "+test=events",
-      "+test=order",
+      "+test=order,floor_recovery",
       "+test=registers",
       "+test=review",
       "+test=random"

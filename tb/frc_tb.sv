@@ -76,6 +76,9 @@ module frc_tb;
 
   // SETTINGS
   string  test_name = "workload";
+  string  test_list[$];              // the run's tests in order, from a comma-separated +test
+  int     test_index;
+  string  current_test;
   bit     trace;
   int     seed = 1;
   real    period_ns = 0.909;
@@ -117,6 +120,15 @@ module frc_tb;
   longint ready_zero_edge = -1;      // address edge of the latest STATUS read with ready low
   longint first_active_edge = -1;    // first tready or result_tvalid after the reset acted
   longint ready_read_edge = -1;      // edge at which STATUS.ready was last read as 1
+  longint ready_after_low = -1;      // STATUS.ready set after this edge (n-th after the rise), worst
+  longint ready_after_high = -1;     // and by this one
+  longint pins_high_edge = -1;       // first edge with both reset pins high after either was low
+  int     pins_high_cfg_edges;       // cfg_clk edges since then, that one included
+  bit     csr_ready_seen[3];
+  bit     csr_ready_busy[3];         // the channel was busy since the pins rose, so no figure
+  int     csr_ready_rise_worst = -1; // cfg_clk cycles from the pins to the readies, worst
+  int     csr_ready_figures;
+  int     ready_figures;
   logic [1:0] control_ring[16];
 
   // RANGE
@@ -142,6 +154,7 @@ module frc_tb;
   bit      lead_open[2];                       // a first time put the feed far ahead: its lead is not bounded
   longint  accept_edge_of[int];
   longint  accepted_total[2];
+  longint  change_edge_transfers[2];           // at the edge at which an enable change acts, and the next
 
   // RESULTS
   int      ready_percent = 100;
@@ -196,6 +209,9 @@ module frc_tb;
   int           read_wait;
   logic         bvalid_held;
   bit           commit_pending;
+  bit           commit_held;         // complete as the core reset came, applied after it
+  longint       held_edge;           // edge at which the held write was complete
+  longint       effect_edge = -1;    // edge at which the current write took effect
   logic [7:0]   commit_address;
   logic [31:0]  commit_data;
   logic [3:0]   commit_strobe;
@@ -253,8 +269,8 @@ module frc_tb;
     accept_edge_of[r.id] = edge_count;
     accepted_total[source]++;
 
-    if (core_low >= 5) begin
-      fail($sformatf("%s record accepted during the core reset",
+    if (core_in_reset()) begin
+      fail($sformatf("%s transfer accepted with the core logic in reset",
                      source == DIRECT ? "direct" : "consolidated"));
       return;
     end
@@ -284,6 +300,10 @@ module frc_tb;
 
     if (!model.mark_valid[source])
       first_hold_until[source] = edge_count + 3;
+    if (model.enable_changed[source])
+      change_edge_transfers[0]++;
+    else if (edge_count == model.enable_change_edge[source] + 1)
+      change_edge_transfers[1]++;
 
     model.now = edge_count;
     model.accept(r, edge_count);
@@ -355,9 +375,41 @@ module frc_tb;
       range_known = 1;
   endfunction
 
+  // The core logic takes the core reset two registers after its two-stage synchronizer, so it is in
+  // reset from the fifth edge after core_rst_n falls to the fourth after it rises.
+  function automatic bit core_in_reset_from(int first);
+    return core_assert_edge >= 0 && edge_count >= core_assert_edge + first &&
+           (core_low > 0 || edge_count <= core_release_edge + 3);
+  endfunction
+
+  function automatic bit core_in_reset();
+    return core_in_reset_from(4);
+  endfunction
+
+  // result_tvalid must be low from the edge after the core logic goes into reset
+  function automatic bit results_in_reset();
+    return core_in_reset_from(5);
+  endfunction
+
+  // The register interface takes the cfg reset one register later: it is in reset from the fourth
+  // cfg_clk edge at which cfg_rst_n is sampled low to the third at which it is sampled high again.
+  function automatic bit cfg_in_reset();
+    return cfg_low >= 4 || (cfg_release_edge >= 0 && edge_count - cfg_release_edge <= 4);
+  endfunction
+
+  // A write complete from the third edge after core_rst_n falls is held through the core reset
+  // and takes effect at the first edge after the third cycle after the core logic leaves it, the
+  // eighth edge after core_rst_n rises.
+  function automatic bit write_held_now();
+    return core_assert_edge >= 0 && edge_count >= core_assert_edge + 2 &&
+           (core_low > 0 || edge_count <= core_release_edge + 6);
+  endfunction
+
+  function automatic bit held_write_due();
+    return core_low == 0 && core_release_edge > core_assert_edge && edge_count >= core_release_edge + 7;
+  endfunction
+
   function automatic void check_ready_edge(string what);
-    if (core_low >= 5)
-      fail($sformatf("%s high during the core reset", what));
     if (recovering) begin
       if (ready_zero_edge >= 0 && edge_count < ready_zero_edge + 2)
         fail($sformatf("%s high before STATUS.ready (read as 0 at edge %0d)", what, ready_zero_edge));
@@ -377,7 +429,7 @@ module frc_tb;
     beat_edges.push_back(edge_count);
     if (beat_edges.size() > 64)
       void'(beat_edges.pop_front());
-    if (core_low >= 5) begin
+    if (results_in_reset()) begin
       fail("result transferred during the core reset");
       return;
     end
@@ -406,6 +458,32 @@ module frc_tb;
     end
   endfunction
 
+  // STATUS.READY AFTER A CORE RESET
+  // A read takes STATUS at an edge between its address and data handshakes, and tready rises no
+  // earlier than the cycle after ready is set, so the edge at which ready was set is bounded from
+  // both sides. Edges are counted from core_rst_n's rise, the first edge after it being 1.
+  localparam int READY_LIMIT = 262;
+
+  function automatic void note_ready_bounds(longint one_edge);
+    longint low;
+    longint high;
+    if (core_release_edge <= core_assert_edge || core_release_edge < 0)
+      return;
+    high = one_edge;
+    if (first_active_edge >= 0 && first_active_edge - 1 < high)
+      high = first_active_edge - 1;
+    high = high - core_release_edge + 1;
+    low = ready_zero_edge >= core_release_edge ? ready_zero_edge - core_release_edge + 2 : 1;
+    ready_figures++;
+    if (low > ready_after_low)
+      ready_after_low = low;
+    if (high > ready_after_high)
+      ready_after_high = high;
+    if (trace)
+      $display("TRACE edge %0d STATUS.ready set between edges %0d and %0d after core_rst_n rose",
+               edge_count, low, high);
+  endfunction
+
   // REGISTER READ CHECK
   function automatic void check_read(csr_request_t request, csr_status_t status);
     int index;
@@ -430,8 +508,13 @@ module frc_tb;
         if (recovering && status.address_edge > core_drop_edge) begin
           recovering = 0;
           ready_read_edge = edge_count;
+          note_ready_bounds(status.response_edge);
         end
       end else begin
+        if (recovering && core_low == 0 && core_release_edge > core_assert_edge &&
+            status.address_edge >= core_release_edge + READY_LIMIT)
+          fail($sformatf("STATUS.ready read as 0 at edge %0d after core_rst_n rose, limit %0d",
+                         status.address_edge - core_release_edge + 1, READY_LIMIT));
         if (recovering) begin
           if (status.address_edge > ready_zero_edge)
             ready_zero_edge = status.address_edge;
@@ -461,6 +544,13 @@ module frc_tb;
     if (commit_pending) begin
       model.csr_write(commit_address, commit_data, commit_strobe, edge_count, commit_uncertain);
       commit_pending = 0;
+      effect_edge = edge_count;
+    end
+    if (commit_held && held_write_due()) begin
+      model.csr_write(commit_address, commit_data, commit_strobe, edge_count,
+                      commit_uncertain || cfg_rst_n !== 1'b1 || cfg_in_reset());
+      commit_held = 0;
+      effect_edge = edge_count;
     end
     model.settle_events(edge_count);
     if (edge_count == 1)
@@ -476,12 +566,21 @@ module frc_tb;
         core_release_edge = edge_count;
       core_low = 0;
     end
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+      pins_high_edge = -1;
+    end else if (pins_high_edge < 0) begin
+      pins_high_edge = edge_count;
+      pins_high_cfg_edges = 0;
+      csr_ready_seen = '{0, 0, 0};
+      csr_ready_busy = '{0, 0, 0};
+    end
 
     // stream transfers
     sampled_tvalid[DIRECT] = direct_tvalid;
     sampled_tvalid[CONSOLIDATED] = consolidated_tvalid;
     sampled_tready[DIRECT] = direct_tready;
     sampled_tready[CONSOLIDATED] = consolidated_tready;
+    model.sample_floor();
     if (core_known) begin
       direct_beyond = beyond_bound(DIRECT);
       consolidated_beyond = beyond_bound(CONSOLIDATED);
@@ -493,6 +592,9 @@ module frc_tb;
         if (sampled_tready[s] === 1'bx)
           fail($sformatf("%s_tready unknown", s == DIRECT ? "direct" : "consolidated"));
         if (sampled_tready[s] === 1'b1) begin
+          if (core_in_reset())
+            fail($sformatf("%s_tready high with the core logic in reset (edge %0d after core_rst_n fell)",
+                           s == DIRECT ? "direct" : "consolidated", edge_count - core_assert_edge + 1));
           check_ready_edge(s == DIRECT ? "direct_tready" : "consolidated_tready");
           if (!control_at(edge_count - 2)[s] && core_low == 0 && edge_count - core_drop_edge > 4)
             fail($sformatf("%s_tready high while the feed is disabled",
@@ -509,8 +611,11 @@ module frc_tb;
 
       if (result_tvalid === 1'bx)
         fail("result_tvalid unknown");
-      if (result_tvalid === 1'b1)
+      if (result_tvalid === 1'b1) begin
+        if (results_in_reset())
+          fail("result_tvalid high during the core reset");
         check_ready_edge("result_tvalid");
+      end
       if (result_held && core_low == 0 && edge_count - core_release_edge > 8 &&
           edge_count - core_drop_edge > 8) begin
         if (result_tvalid !== 1'b1)
@@ -524,9 +629,11 @@ module frc_tb;
       result_held = result_tvalid === 1'b1 && !result_tready;
       result_held_data = result_tdata;
     end
+    model.commit_floor();
+    model.apply_enable_changes();
 
-    // the reset has acted: drop what it drops
-    if (core_low == 4) begin
+    // the reset has acted: drop what it drops, after a beat at its first edge
+    if (core_in_reset() && edge_count == core_assert_edge + 4) begin
       if (core_known)
         model.core_reset(edge_count);
       core_known = 1;
@@ -594,11 +701,12 @@ module frc_tb;
 
     // slave rules
     if (cfg_known && core_known) begin
-      if (cfg_low >= 4 || core_low >= 9) begin
+      if (cfg_in_reset() || core_in_reset()) begin
         if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
-          fail("csr ready high during a reset");
+          fail($sformatf("csr ready high during a %s reset: awready %b wready %b arready %b",
+                         cfg_in_reset() ? "cfg" : "core", csr_awready, csr_wready, csr_arready));
       end
-      if (cfg_low >= 4 && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
+      if (cfg_in_reset() && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
         fail("csr response valid during the cfg reset");
       if (csr_awready === 1'b1 && csr_bvalid !== 1'b0)
         fail("csr_awready high with a response waiting");
@@ -610,8 +718,45 @@ module frc_tb;
         fail($sformatf("csr_rresp %0d", csr_rresp));
       if (checks && bvalid_held && csr_bvalid !== 1'b1)
         fail("csr_bvalid withdrawn before its handshake");
+      if (csr_bvalid === 1'b1 && write_phase == 2 && (effect_edge < 0 || edge_count <= effect_edge))
+        fail($sformatf("csr_bvalid before the write took effect (complete at edge %0d%s)", held_edge,
+                       commit_held ? ", held through the core reset" : ""));
+      if (commit_held && edge_count > held_edge && (csr_awready !== 1'b0 || csr_wready !== 1'b0))
+        fail($sformatf("write readies high while a write is held through the core reset: awready %b wready %b",
+                       csr_awready, csr_wready));
       if (checks && rvalid_held && (csr_rvalid !== 1'b1 || csr_rdata !== rdata_held))
         fail("csr_rvalid withdrawn or csr_rdata changed before the handshake");
+    end
+    if (commit_held && cfg_in_reset())
+      commit_held = 0;
+
+    // The readies rise within three cfg_clk cycles after both reset pins are high, so each is high
+    // from the fourth cfg_clk edge on unless its channel is busy.
+    if (pins_high_edge >= 0 && pins_high_cfg_edges < 16) begin
+      bit idle[3];
+      logic ready[3];
+      pins_high_cfg_edges++;
+      idle[0] = !commit_held && (write_phase == 0 || (write_phase == 1 && !aw_done));
+      idle[1] = !commit_held && (write_phase == 0 || (write_phase == 1 && !w_done));
+      idle[2] = read_phase == 0 || read_phase == 1;
+      ready = '{csr_awready, csr_wready, csr_arready};
+      for (int i = 0; i < 3; i++) begin
+        if (!idle[i])
+          csr_ready_busy[i] = 1;
+        if (idle[i] && !csr_ready_seen[i] && cfg_known && core_known) begin
+          if (ready[i] === 1'b1) begin
+            csr_ready_seen[i] = 1;
+            if (!csr_ready_busy[i])
+              csr_ready_figures++;
+            if (!csr_ready_busy[i] && pins_high_cfg_edges - 1 > csr_ready_rise_worst)
+              csr_ready_rise_worst = pins_high_cfg_edges - 1;
+          end else if (pins_high_cfg_edges >= 4) begin
+            fail($sformatf("csr_%s low at the %0d-th cfg_clk edge after both reset pins rose",
+                           i == 0 ? "awready" : i == 1 ? "wready" : "arready", pins_high_cfg_edges));
+            csr_ready_seen[i] = 1;
+          end
+        end
+      end
     end
     bvalid_held = csr_bvalid === 1'b1 && !csr_bready;
     rvalid_held = csr_rvalid === 1'b1 && !csr_rready;
@@ -631,14 +776,15 @@ module frc_tb;
     if (csr_wvalid && csr_wready === 1'b1 && !w_done)
       w_done = 1;
     if (write_phase == 1 && aw_done && w_done) begin
-      bit uncertain;
-      uncertain = core_low >= 4 || (core_release_edge >= 0 && edge_count <= core_release_edge + 3);
-      // the write takes effect one core_clk edge after its handshake
-      commit_pending = 1;
+      // the write takes effect one core_clk edge after it is complete, or after the core reset
+      commit_uncertain = core_in_reset();
+      commit_held = write_held_now();
+      commit_pending = !commit_held;
+      held_edge = edge_count;
+      effect_edge = -1;
       commit_address = aw_address;
       commit_data = write_current.data;
       commit_strobe = write_current.strobe;
-      commit_uncertain = uncertain;
       status = write_status[write_current.id];
       status.address_edge = edge_count;
       write_status[write_current.id] = status;
@@ -787,6 +933,10 @@ module frc_tb;
              model.dropped, model.outstanding(), model.expired_checked, model.ambiguous_probes);
     $display("SUMMARY range_checked %0d", range_checked);
     $display("SUMMARY held_by_freeze %0d", model.frozen_events.sum());
+    $display("SUMMARY status_ready_set_edge worst between %0d and %0d over %0d core resets",
+             ready_after_low, ready_after_high, ready_figures);
+    $display("SUMMARY csr_readies_rise_cfg_cycles worst %0d over %0d rises", csr_ready_rise_worst,
+             csr_ready_figures);
     accepted = model.accepted_records[DIRECT] + model.accepted_records[CONSOLIDATED];
     if (model.reported + model.dropped + model.outstanding() != accepted)
       fail($sformatf("records unaccounted: %0d accepted, %0d reported, %0d dropped, %0d pending",
@@ -937,13 +1087,18 @@ module frc_tb;
     endtask
 
     // A feed left without a valid watermark holds the other feed back. When it has nothing to
-    // send, its decoder's next heartbeat is sent at the floor, as an idle decoder would.
+    // send, its decoder's next heartbeat is sent at the other feed's reference time, which is at
+    // or above the floor, or else at the floor, as an idle decoder would.
     function automatic void restart_idle_feed();
       longint floor_value;
       for (int s = 0; s < 2; s++)
         if (model.enabled(s) && !model.mark_valid[s] && queued(s) == 0 && !offered[s] &&
-            queued(1 - s) > 0 && model.floor_of(s, -2, floor_value))
-          heartbeat(s, floor_value);
+            queued(1 - s) > 0) begin
+          if (model.mark_valid[1 - s])
+            heartbeat(s, model.reference[1 - s]);
+          else if (model.floor_of(floor_value))
+            heartbeat(s, floor_value);
+        end
     endfunction
 
     task automatic wait_accepted(int id, int limit = 20000);
@@ -1182,8 +1337,8 @@ module frc_tb;
       logic [63:0] hash;
       logic [56:0] t;
       hash = 64'hCBF2_9CE4_8422_2325;
-      for (int i = 0; i < test_name.len(); i++)
-        hash = (hash ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+      for (int i = 0; i < current_test.len(); i++)
+        hash = (hash ^ 64'(current_test[i])) * 64'h0000_0100_0000_01B3;
       t = {hash[56:32], low ^ hash[31:0]};
       if (&t[56:36])
         t[36] = 1'b0;
@@ -1204,10 +1359,14 @@ module frc_tb;
     // move both feeds' time to at least the target, in steps that stay in sequence
     task automatic advance(longint target, int limit = 60000);
       longint start;
+      longint floor_value;
       start = edge_count;
+      if (!model.floor_of(floor_value))
+        floor_value = 0;
       for (int s = 0; s < 2; s++)
         if (!model.mark_valid[s] && model.enabled(s))
-          heartbeat(s, later(now_time, model.mark_valid[1 - s] ? model.reference[1 - s] : 0));
+          heartbeat(s, later(later(now_time, floor_value),
+                             model.mark_valid[1 - s] ? model.reference[1 - s] : 0));
       wait_sent(limit);
       while ((model.enabled(DIRECT) && model.reference[DIRECT] < target) ||
              (model.enabled(CONSOLIDATED) && model.reference[CONSOLIDATED] < target)) begin
@@ -1270,6 +1429,13 @@ module frc_tb;
     task automatic finish_run();
       drain();
       check_counters();
+      end_test();
+    endtask
+
+    // the last test of the run reports, and an earlier one hands over to the next
+    task automatic end_test();
+      if (test_index + 1 < test_list.size())
+        return;
       report();
     endtask
 
@@ -2217,8 +2383,9 @@ module frc_tb;
       now_time = hold + 1;
       wait_quiet();
 
-      // a restart back in time: the feed's times stay out of sequence below the other feed's
-      // reference, which is its floor, and the other feed waits until the feed has a first time
+      // a restart back in time: the feed's times stay out of sequence below the floor, the smaller
+      // reference time of the last settled cycle, and the other feed waits until the feed has a
+      // first time
       drain();
       results_before = model.results;
       restarts_before = model.restarts_total[DIRECT];
@@ -2400,7 +2567,9 @@ module frc_tb;
       longint expected[COUNTERS];
       u = longint'(1) << 19;
 
-      // startup alias: direct times below the consolidated first time are out of sequence
+      // startup alias: with no settled cycle since the reset there is no floor, so the direct
+      // trade at 6 below the consolidated first time is the direct first time and the rest are in
+      // sequence. The trade at 6 may expire before the counters are read.
       base = case_base();
       case_start(base);
       case_send(CONSOLIDATED, HEARTBEAT, base + 8 * u);
@@ -2409,8 +2578,8 @@ module frc_tb;
       case_send(DIRECT, HEARTBEAT, base + 8 * u);
       case_send(DIRECT, HEARTBEAT, base + 8 * u);
       case_send(DIRECT, TRADE, base + 8 * u);
-      expected = '{3, 0, 0, 0, 0, 2, 2, 0, 0, 0};
-      case_counters("startup_alias", expected);
+      expected = '{3, 0, 0, 0, 0, 1, 0, 0, 0, 0};
+      case_counters("startup_alias", expected, 1);
       drain();
 
       // restart jump: the restarting trade leaves as a gap out of sequence and nothing is stored
@@ -2448,7 +2617,8 @@ module frc_tb;
       end
 
       // enable below the horizon: the consolidated feed's first time after its enable is out of
-      // sequence below the larger kept reference time, and the direct trade stays or expires
+      // sequence below the floor, its reference time of the last settled cycle (when it was enabled
+      // alone), and the direct trade stays or expires
       base = case_base();
       case_start(base);
       case_send(DIRECT, HEARTBEAT, base + 8 * u);
@@ -2517,8 +2687,9 @@ module frc_tb;
       offer_percent = '{100, 100};
       drain();
 
-      // first timestamps five spans apart: the lagging feed's times below the leading feed's
-      // reference are out of sequence, and its first time is the first at or above it
+      // first timestamps five spans apart with no settled cycle since the reset, so no floor: the
+      // lagging feed's first time is taken far below the leading one, which waits by alignment
+      // until the lagging feed has climbed to it
       core_reset(8);
       wait_ready();
       results_before = model.results;
@@ -2540,8 +2711,8 @@ module frc_tb;
       if (model.results[MATCH] != results_before[MATCH] + 8)
         fail($sformatf("records five spans ahead: %0d of 8 matched their partners",
                        model.results[MATCH] - results_before[MATCH]));
-      if (model.counter[7] != 19)
-        fail($sformatf("lagging feed below the floor: %0d times out of sequence, expected 19",
+      if (model.counter[7] != 0)
+        fail($sformatf("lagging feed with no floor: %0d times out of sequence, expected 0",
                        model.counter[7]));
 
       // a full bank queue together with full buckets
@@ -2873,9 +3044,6 @@ module frc_tb;
         data = $urandom;
         if (address == REG_CONTROL)
           data[1:0] = 2'b11;
-        // whether bits above the field count toward the saturation is not specified
-        if (address == REG_LEAD_LIMIT)
-          data[31:21] = '0;
         csr_write(address | 8'($urandom_range(3)), data, 4'($urandom_range(15)));
         csr_read(address | 8'($urandom_range(3)), value);
       end
@@ -2997,6 +3165,28 @@ module frc_tb;
       traffic(300);
       wait_quiet();
 
+      // A feed disabled while it offers in every cycle. A transfer at the edge at which the write
+      // takes effect still meets the feed's watermark, and one at the next edge finds it cleared,
+      // so that one is a first time and leaves as a gap out of sequence.
+      change_edge_transfers = '{0, 0};
+      for (int trial = 0; trial < 12; trial++) begin
+        for (int i = 0; i < 40; i++)
+          void'(send(CONSOLIDATED, random_kind(), random_key(), now_time));
+        heartbeat(DIRECT, now_time);
+        cycles($urandom_range(8, 11));
+        csr_write(REG_CONTROL, 32'h1);
+        cycles(20);
+        csr_write(REG_CONTROL, 32'h3);
+        wait_quiet();
+        now_time++;
+      end
+      $display("NOTE transfers at the edge of a disable %0d, at the edge after it %0d",
+               change_edge_transfers[0], change_edge_transfers[1]);
+      if (change_edge_transfers[0] == 0 || change_edge_transfers[1] == 0)
+        fail("bench: no transfer at the edge at which a disable took effect, or at the edge after it");
+      traffic(300);
+      wait_quiet();
+
       // a feed starting late after a core reset, with a clear of every counter in the first cycle
       // after the reset
       core_reset(8);
@@ -3056,9 +3246,12 @@ module frc_tb;
       source = index % 2;
       train_records.delete();
       if (index < 2 || index > 5) begin
-        // a time in sequence first, so that the train's first time out of sequence is no restart
+        // A time in sequence first, so that the train's first time out of sequence is no restart.
+        // It may be the feed's first time, which holds the feed for a few cycles, so the train is
+        // queued only after that hold has passed and starts in the cycle after its release.
         heartbeat(source, model.reference[source]);
         wait_sent();
+        cycles(8);
         feed_pause[source] = 1;
         if (index >= 8)
           restarts(source, length);
@@ -3637,7 +3830,143 @@ module frc_tb;
       wait_quiet();
       busy_bank_expiry();
       clear_against_events();
+      first_time_hold();
       finish_run();
+    endtask
+
+    // FIRST-TIME HOLD
+    // A case against the first release 1.6 revision. With result_tready low, bank X's results fill up and
+    // the consolidated feed's record q waits in X's queue. The feed then restarts and takes a first
+    // time, and its record z for the direct entry p must wait at the port until q has issued. Had z
+    // waited behind q instead, its feed's later heartbeats would lift the horizon past p.
+    // Times are offsets from base.
+    task automatic hold_case_start(longint base, int bank, int partners, output record_t stored[$],
+                                   output record_t p);
+      core_reset(8);
+      wait_ready();
+      heartbeat(DIRECT, base + 10000);
+      heartbeat(CONSOLIDATED, base + 10000);
+      wait_sent();
+      stored.delete();
+      for (int i = 0; i < partners; i++)
+        stored.push_back(send(CONSOLIDATED, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)),
+                              base + 10010));
+      heartbeat(DIRECT, base + 10030);
+      heartbeat(DIRECT, base + 10030);
+      p = send(DIRECT, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)), base + 10040);
+      wait_quiet();
+      heartbeat(CONSOLIDATED, base + 14990);
+      heartbeat(CONSOLIDATED, base + 14990);
+      wait_sent();
+      ready_low_until = edge_count + 1000000;
+      cycles(16);
+    endtask
+
+    // the feed's tready stays low with nothing offered, so some bank queue of the feed lacks room
+    task automatic feed_held(int source, output bit held);
+      held = 0;
+      cycles(12);
+      for (int i = 0; i < 40; i++) begin
+        if ((source == DIRECT ? direct_tready : consolidated_tready) === 1'b1)
+          return;
+        cycles(1);
+      end
+      held = 1;
+    endtask
+
+    // match the stored partners from the first index on, with the result port free
+    task automatic hold_case_match(longint base, record_t stored[$], int first);
+      ready_low_until = 0;
+      for (int i = first; i < stored.size(); i++)
+        void'(send(DIRECT, stored[i].kind, stored[i].key, base + 10030));
+      wait_quiet();
+    endtask
+
+    task automatic first_time_hold();
+      record_t stored[$];
+      record_t p;
+      record_t q;
+      record_t first;
+      record_t z;
+      record_t fill;
+      longint base;
+      longint accepted_before;
+      longint direct_before;
+      longint matches_before;
+      int bank;
+      int direct_held;
+      int consolidated_held;
+      int fills;
+      bit held;
+      base = ((now_time >> 23) + 4) << 23;
+      bank = random_bank(0);
+
+      // Calibration. The direct feed fills X's results one record at a time until it is held by
+      // room, with some of its records left in X's queue. The consolidated feed then sends records
+      // to the stalled bank one at a time until it is held too, which counts the records that a
+      // queue holds before room is lost. The difference is what X takes with the port stalled.
+      hold_case_start(base, bank, 16, stored, p);
+      direct_held = 0;
+      for (int i = 0; i < 16 && direct_held == 0; i++) begin
+        fill = send(DIRECT, stored[i].kind, stored[i].key, base + 10030);
+        wait_accepted(fill.id);
+        feed_held(DIRECT, held);
+        if (held)
+          direct_held = i + 1;
+      end
+      consolidated_held = 0;
+      for (int i = 0; i < 8 && direct_held > 0 && consolidated_held == 0; i++) begin
+        fill = send(CONSOLIDATED, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)), base + 14990);
+        wait_accepted(fill.id);
+        feed_held(CONSOLIDATED, held);
+        if (held)
+          consolidated_held = i + 1;
+      end
+      fills = direct_held - consolidated_held;
+      $display("NOTE first-time hold: feeds held after %0d direct and %0d more consolidated records to bank %0d with result_tready low",
+               direct_held, consolidated_held, bank);
+      hold_case_match(base, stored, direct_held);
+      if (direct_held == 0 || consolidated_held == 0 || fills < 1) begin
+        fail("bench: bank X's results could not be filled");
+        return;
+      end
+      base += 1 << 23;
+
+      // The case. X holds no entry but p that can expire, since expired entries would fill the
+      // bank's gap results behind the stalled port and stop its ager before it reached p.
+      hold_case_start(base, bank, fills, stored, p);
+      matches_before = model.results[MATCH];
+      for (int i = 0; i < fills; i++)
+        void'(send(DIRECT, stored[i].kind, stored[i].key, base + 10030));
+      wait_sent();
+      cycles(12);
+      if (direct_tready !== 1'b1)
+        fail("bench: the direct feed is held after filling bank X's results");
+      q = send(CONSOLIDATED, random_kind(), key_in_bucket(fresh_bucket_in_bank(bank)), base + 15000);
+      wait_accepted(q.id);
+      heartbeat(CONSOLIDATED, base + 10050);
+      heartbeat(CONSOLIDATED, base + 10051);
+      first = send(CONSOLIDATED, HEARTBEAT, '0, base + 10052);
+      wait_accepted(first.id);
+      accepted_before = accepted_total[CONSOLIDATED];
+      direct_before = accepted_total[DIRECT];
+      z = send(CONSOLIDATED, p.kind, p.key, base + 10053);
+      heartbeat(CONSOLIDATED, base + 11500);
+      heartbeat(CONSOLIDATED, base + 12500);
+      heartbeat(DIRECT, base + 11000);
+      heartbeat(DIRECT, base + 12000);
+      heartbeat(DIRECT, base + 12100);
+      cycles(3 * 4096 + 2000);
+      if (accepted_total[CONSOLIDATED] != accepted_before)
+        fail($sformatf("consolidated feed took %0d transfers after its first time while its record %0d waited in stalled bank %0d",
+                       accepted_total[CONSOLIDATED] - accepted_before, q.id, bank));
+      if (accepted_total[DIRECT] - direct_before != 3)
+        fail("bench: the direct heartbeats were not taken while bank X was stalled");
+      ready_low_until = 0;
+      wait_quiet();
+      if (model.holds(p.id) || model.holds(z.id) || model.results[MATCH] != matches_before + fills + 1)
+        fail($sformatf("first-time hold: record %0d did not match entry %0d", z.id, p.id));
+      now_time = base + 12500;
     endtask
 
     // RUN 12: RANDOM
@@ -3748,6 +4077,367 @@ module frc_tb;
       end
       finish_run();
     endtask
+
+    // COUNTERS OF A DIRECTED CASE
+    // Every counter is read exactly, after a core reset. The wait is for the result stream to fall
+    // silent, not for the model's results, so that a design that made other beats still has its
+    // counters read.
+    task automatic expect_counters(string name, longint expected[COUNTERS], logic [31:0] status);
+      logic [31:0] value;
+      longint start;
+      wait_sent();
+      start = edge_count;
+      while (edge_count - last_beat_edge < 200 && edge_count - start < 20000)
+        @(negedge core_clk);
+      for (int i = 0; i < COUNTERS; i++) begin
+        csr_read(REG_DIRECT_RECORDS + 8'(4 * i), value);
+        if (value != expected[i])
+          fail($sformatf("%s: counter at %02h read %0d, expected %0d", name, REG_DIRECT_RECORDS + 4 * i,
+                         value, expected[i]));
+      end
+      csr_read(REG_STATUS, value);
+      if (value !== status)
+        fail($sformatf("%s: STATUS read %h, expected %h", name, value, status));
+    endtask
+
+    // Offers still waiting are dropped while the core logic is in reset, where no transfer can
+    // happen, so that a case that failed leaves nothing for the next one.
+    task automatic core_reset_dropping(int length = 8);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cycles(6);
+      direct_queue.delete();
+      consolidated_queue.delete();
+      offered = '{0, 0};
+      cycles(length - 6);
+      core_rst_n = 1'b1;
+      wait_ready();
+    endtask
+
+    // wait until both feeds have taken what was sent, or fail after the limit
+    task automatic wait_taken(string what, int limit, output bit taken);
+      longint start;
+      start = edge_count;
+      taken = 1;
+      while (queued(DIRECT) > 0 || queued(CONSOLIDATED) > 0 || offered[DIRECT] || offered[CONSOLIDATED]) begin
+        @(negedge core_clk);
+        if (edge_count - start > limit) begin
+          fail($sformatf("%s: %0d direct and %0d consolidated times not taken in %0d cycles (watermarks %b %0h and %b %0h)",
+                         what, queued(DIRECT) + offered[DIRECT], queued(CONSOLIDATED) + offered[CONSOLIDATED],
+                         limit, model.mark_valid[DIRECT], model.reference[DIRECT],
+                         model.mark_valid[CONSOLIDATED], model.reference[CONSOLIDATED]));
+          taken = 0;
+          return;
+        end
+      end
+    endtask
+
+    // FLOOR RECOVERY
+    // A corrupt consolidated first time far ahead, then restarts and enable changes on both feeds.
+    // The floor stays at the smaller reference time of the last settled cycle, so the good times
+    // that follow are taken as first times and the pair after them matches.
+    task automatic test_floor_recovery();
+      longint t;
+      longint d;
+      longint results_before[4];
+      longint expected[COUNTERS];
+      logic [79:0] key;
+      record_t corrupt;
+      record_t direct_trade;
+      record_t consolidated_trade;
+      watchdog_edges = edge_count + 150000;
+      start_run();
+      results_before = model.results;
+      t = 7000000;
+      d = t + 3 * SPAN;
+
+      // both first times
+      heartbeat(DIRECT, t);
+      heartbeat(CONSOLIDATED, t);
+      wait_sent();
+      expect_register(REG_STATUS, 32'h7);
+
+      // consolidated out of sequence, then a restart
+      heartbeat(CONSOLIDATED, t + 4 * SPAN);
+      heartbeat(CONSOLIDATED, t + 4 * SPAN + 1);
+      wait_sent();
+      expect_register(REG_CONSOLIDATED_RESTARTS, 32'h1);
+      expect_register(REG_STATUS, 32'h3);
+
+      // the corrupt trade is the consolidated first time
+      corrupt = send(CONSOLIDATED, TRADE, fresh_key(), t + (longint'(1) << 40));
+      wait_sent();
+      expect_register(REG_STATUS, 32'h7);
+
+      // direct out of sequence, then a restart
+      heartbeat(DIRECT, d);
+      heartbeat(DIRECT, d + 10);
+      wait_sent();
+      expect_register(REG_DIRECT_RESTARTS, 32'h1);
+      expect_register(REG_STATUS, 32'h5);
+
+      // disable and enable each feed and both
+      csr_write(REG_CONTROL, 32'h1, 4'b0001);
+      csr_write(REG_CONTROL, 32'h3, 4'b0001);
+      csr_write(REG_CONTROL, 32'h2, 4'b0001);
+      csr_write(REG_CONTROL, 32'h3, 4'b0001);
+      csr_write(REG_CONTROL, 32'h0, 4'b0001);
+      csr_write(REG_CONTROL, 32'h3, 4'b0001);
+      expect_register(REG_STATUS, 32'h1);
+
+      // good rising times on both feeds, then one pair
+      for (int i = 1; i <= 20; i++) begin
+        heartbeat(DIRECT, d + 1000 * i);
+        heartbeat(CONSOLIDATED, d + 1000 * i);
+      end
+      key = fresh_key();
+      direct_trade = send(DIRECT, TRADE, key, d + 20001);
+      consolidated_trade = send(CONSOLIDATED, TRADE, key, d + 20002);
+      wait_sent();
+      expected = '{1, 2, 1, 0, 0, 1, 2, 2, 1, 1};
+      expect_counters("floor recovery", expected, 32'h7);
+      if (model.results[MATCH] != results_before[MATCH] + 1 ||
+          model.results[GAP_OUT_OF_SEQUENCE] != results_before[GAP_OUT_OF_SEQUENCE] + 1 ||
+          model.holds(corrupt.id) || model.holds(direct_trade.id) || model.holds(consolidated_trade.id))
+        fail($sformatf("floor recovery: %0d matches and %0d gaps out of sequence, expected the pair's match and the corrupt trade's gap",
+                       model.results[MATCH] - results_before[MATCH],
+                       model.results[GAP_OUT_OF_SEQUENCE] - results_before[GAP_OUT_OF_SEQUENCE]));
+      now_time = d + 20003;
+      finish_run();
+    endtask
+
+    // TOP OF EVENT TIME
+    // Feeds at the top of the 57-bit event time. The effective horizon cannot step its full 2^20
+    // there, and the feeds must still be taken as the rules say. Nothing is left pending at the
+    // end, because time cannot pass the top to drain it.
+    task automatic test_event_time_top();
+      longint top;
+      longint t;
+      longint below[10];
+      logic [79:0] key;
+      record_t single;
+      record_t direct_trade;
+      record_t consolidated_trade;
+      bit taken;
+      longint restarts_before[2];
+      longint out_of_sequence_before[2];
+      watchdog_edges = edge_count + 300000;
+      start_run();
+      top = (longint'(1) << 57) - 1;
+
+      // both first times 2^19 below the top, then the top itself on the direct feed
+      heartbeat(DIRECT, top - SPAN / 2);
+      heartbeat(CONSOLIDATED, top - SPAN / 2);
+      wait_sent();
+      heartbeat(DIRECT, top);
+      heartbeat(CONSOLIDATED, top - 10);
+      wait_taken("heartbeats at the top", 4 * 4096, taken);
+      if (taken) begin
+        key = fresh_key();
+        direct_trade = send(DIRECT, TRADE, key, top - 4);
+        consolidated_trade = send(CONSOLIDATED, TRADE, key, top - 2);
+        wait_taken("a pair at the top", 4 * 4096, taken);
+      end
+      if (taken) begin
+        wait_quiet();
+        if (model.holds(direct_trade.id) || model.holds(consolidated_trade.id))
+          fail("a pair at the top of event time did not match");
+        check_counters();
+      end
+
+      // A walk to the top in steps, two heartbeats each, so that the step of 2^22 restarts both
+      // feeds. Pairs match at each step with times in sequence, and an entry left at the first
+      // step must expire on the way.
+      core_reset_dropping();
+      restarts_before = model.restarts_total;
+      out_of_sequence_before = model.out_of_sequence_total;
+      below = '{1 << 23, 1 << 22, 3 << 20, 1 << 21, 3 << 19, 1 << 20, (1 << 20) - 1024,
+                (1 << 20) - 2048, 3 << 18, 1 << 19};
+      foreach (below[k]) begin
+        t = top - below[k];
+        for (int s = 0; s < 2; s++) begin
+          heartbeat(s, t);
+          heartbeat(s, t);
+        end
+        if (k != 1) begin
+          key = fresh_key();
+          void'(send(DIRECT, TRADE, key, t + 1));
+          void'(send(CONSOLIDATED, TRADE, key, t + 2));
+        end
+        if (k == 0)
+          single = send(DIRECT, BID, fresh_key(), t + 3);
+        wait_taken($sformatf("step to %0d below the top", below[k]), 12 * 4096, taken);
+        if (!taken)
+          abort_run();
+        cycles(3 * 4096);
+        check_counters();
+      end
+      if (model.holds(single.id))
+        fail("an entry passed by the horizon near the top of event time did not expire");
+      if (model.restarts_total[DIRECT] - restarts_before[DIRECT] != 1 ||
+          model.restarts_total[CONSOLIDATED] - restarts_before[CONSOLIDATED] != 1 ||
+          model.out_of_sequence_total[DIRECT] - out_of_sequence_before[DIRECT] != 2 ||
+          model.out_of_sequence_total[CONSOLIDATED] - out_of_sequence_before[CONSOLIDATED] != 2)
+        fail("bench: the walk to the top did not restart each feed once");
+      wait_quiet();
+      check_counters();
+      end_test();
+    endtask
+
+    // REGISTER ACCESS IN A CORE RESET
+    // Edges are numbered from a cfg_clk edge, edge 0, and core_rst_n falls right after edge 0 or
+    // edge 1 for four cycles. The core logic is then in reset from the fifth edge after the fall to
+    // the fourth after the rise, and a write complete from the third edge after the fall on is
+    // held and takes effect at the eighth edge after the rise.
+    task automatic reset_fall(int phase, output longint zero_edge, output longint fall_edge,
+                              output longint rise_edge);
+      zero_edge = edge_count;
+      if (phase == 1)
+        @(negedge core_clk);
+      core_rst_n = 1'b0;
+      fall_edge = edge_count;
+      cycles(4);
+      core_rst_n = 1'b1;
+      rise_edge = edge_count;
+    endtask
+
+    task automatic wait_cfg_edge();
+      @(negedge core_clk);
+      while (cfg_clk !== 1'b1)
+        @(negedge core_clk);
+    endtask
+
+    function automatic void check_not_in_reset(string what, longint taken, longint zero_edge,
+                                               longint fall_edge, longint rise_edge);
+      if (taken >= fall_edge + 5 && taken <= rise_edge + 4)
+        fail($sformatf("%s taken at edge %0d, with the core logic in reset from edge %0d to %0d", what,
+                       taken - zero_edge, fall_edge + 5 - zero_edge, rise_edge + 4 - zero_edge));
+    endfunction
+
+    // The work order's case: the write and a LEAD_LIMIT read rise right after edge 2, so the write
+    // is complete at edge 4, the fourth edge after the fall at one phase and the third at the other.
+    // A WINDOW read waits behind the first read through the reset.
+    task automatic reset_write_case(int phase);
+      logic [31:0] value;
+      logic [31:0] window_value;
+      int write_id;
+      int read_id;
+      int window_read;
+      longint zero_edge;
+      longint fall_edge;
+      longint rise_edge;
+      longint effect;
+      csr_write(REG_LEAD_LIMIT, 32'h5000);
+      cycles(20);
+      wait_cfg_edge();
+      write_id = start_write(REG_WINDOW, 32'h111);
+      read_id = start_read(REG_LEAD_LIMIT);
+      window_read = start_read(REG_WINDOW);
+      reset_fall(phase, zero_edge, fall_edge, rise_edge);
+      wait_write(write_id);
+      wait_read(read_id, value);
+      wait_read(window_read, window_value);
+      effect = rise_edge + 8;
+      $display("NOTE reset write: reset fell after edge %0d, write complete at edge %0d, B at edge %0d, reads at edges %0d and %0d",
+               fall_edge - zero_edge, write_status[write_id].address_edge - zero_edge,
+               write_status[write_id].response_edge - zero_edge,
+               read_status[read_id].address_edge - zero_edge,
+               read_status[window_read].address_edge - zero_edge);
+      if (write_status[write_id].address_edge != zero_edge + 4)
+        fail($sformatf("bench: WINDOW write complete at edge %0d, not at edge 4",
+                       write_status[write_id].address_edge - zero_edge));
+      check_not_in_reset("WINDOW write", write_status[write_id].address_edge, zero_edge, fall_edge, rise_edge);
+      check_not_in_reset("LEAD_LIMIT read", read_status[read_id].address_edge, zero_edge, fall_edge, rise_edge);
+      check_not_in_reset("WINDOW read", read_status[window_read].address_edge, zero_edge, fall_edge, rise_edge);
+      if (!write_status[write_id].responded)
+        fail("WINDOW write held through a core reset got no response");
+      else if (write_status[write_id].response_edge <= effect)
+        fail($sformatf("B of the held WINDOW write at edge %0d, before the write takes effect at edge %0d",
+                       write_status[write_id].response_edge - zero_edge, effect - zero_edge));
+      if (value !== 32'h5000 && value !== LEAD_LIMIT_RESET)
+        fail($sformatf("LEAD_LIMIT read %h across a core reset, expected 00005000 or %h", value,
+                       LEAD_LIMIT_RESET));
+      if (window_value !== WINDOW_RESET && window_value !== 32'h111)
+        fail($sformatf("WINDOW read %h after the core reset, expected %h or 00000111", window_value,
+                       WINDOW_RESET));
+      wait_ready();
+      csr_read(REG_WINDOW, value);
+      if (value !== 32'h111)
+        fail($sformatf("WINDOW read %h after a write held through a core reset, expected 111", value));
+      csr_write(REG_WINDOW, WINDOW_RESET);
+    endtask
+
+    // The boundary: a write complete at edge 2, the first or second edge after the fall, takes
+    // effect before the reset and is cleared by it. A LEAD_LIMIT write raised after its B waits
+    // through the reset and is applied.
+    task automatic reset_early_write_case(int phase);
+      logic [31:0] value;
+      int early_id;
+      int late_id;
+      longint zero_edge;
+      longint fall_edge;
+      longint rise_edge;
+      cycles(20);
+      wait_cfg_edge();
+      early_id = start_write(REG_WINDOW, 32'h222);
+      late_id = start_write(REG_LEAD_LIMIT, 32'h6000);
+      cycles(2);
+      reset_fall(phase, zero_edge, fall_edge, rise_edge);
+      wait_write(early_id);
+      wait_write(late_id);
+      $display("NOTE early write: reset fell after edge %0d, WINDOW write complete at edge %0d, LEAD_LIMIT write at edge %0d",
+               fall_edge - zero_edge, write_status[early_id].address_edge - zero_edge,
+               write_status[late_id].address_edge - zero_edge);
+      if (write_status[early_id].address_edge != zero_edge + 2)
+        fail($sformatf("bench: WINDOW write complete at edge %0d, not at edge 2",
+                       write_status[early_id].address_edge - zero_edge));
+      check_not_in_reset("LEAD_LIMIT write", write_status[late_id].address_edge, zero_edge, fall_edge, rise_edge);
+      wait_ready();
+      csr_read(REG_WINDOW, value);
+      if (value !== WINDOW_RESET)
+        fail($sformatf("WINDOW read %h after a write complete before the third edge of a core reset, expected %h",
+                       value, WINDOW_RESET));
+      csr_read(REG_LEAD_LIMIT, value);
+      if (value !== 32'h6000)
+        fail($sformatf("LEAD_LIMIT read %h after a write raised in a core reset, expected 00006000", value));
+      csr_write(REG_LEAD_LIMIT, LEAD_LIMIT_RESET);
+    endtask
+
+    // both feeds offer in every cycle while the reset falls, so that a transfer is offered at the
+    // first edge at which the core logic is in reset, the fifth after the fall
+    task automatic reset_stream_case(int phase);
+      prime();
+      wait_sent();
+      for (int i = 0; i < 48; i++) begin
+        heartbeat(DIRECT, now_time);
+        heartbeat(CONSOLIDATED, now_time);
+      end
+      cycles(8);
+      while (cfg_clk !== 1'b1)
+        @(negedge core_clk);
+      if (phase == 1)
+        @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cycles(4);
+      if (!offered[DIRECT] || !offered[CONSOLIDATED])
+        fail("bench: no transfer offered at the fifth edge after core_rst_n fell");
+      core_rst_n = 1'b1;
+      wait_ready();
+      wait_sent();
+      check_counters();
+    endtask
+
+    task automatic test_reset_write();
+      watchdog_edges = edge_count + 60000;
+      start_run();
+      for (int phase = 0; phase < 2; phase++) begin
+        reset_write_case(phase);
+        reset_early_write_case(phase);
+      end
+      for (int phase = 0; phase < 2; phase++)
+        reset_stream_case(phase);
+      finish_run();
+    endtask
   endclass
 
   frc_tb_runner runner = new();
@@ -3759,25 +4449,45 @@ module frc_tb;
     trace = $test$plusargs("trace");
     model.verbose = trace;
     void'($urandom(seed));
-    $display("NOTE test %s seed %0d", test_name, seed);
-    case (test_name)
-      "workload": runner.test_workload();
-      "latency": runner.test_latency();
-      "loaded": runner.test_loaded();
-      "reset_core": runner.test_reset_core();
-      "reset_cfg": runner.test_reset_cfg();
-      "reset_min": runner.test_reset_min();
-      "backpressure": runner.test_backpressure();
-      "events": runner.test_events();
-      "order": runner.test_order();
-      "registers": runner.test_registers();
-      "review": runner.test_review();
-      "random": runner.test_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        report();
+    current_test = "";
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(current_test);
+        current_test = "";
+      end else begin
+        current_test = {current_test, test_name.substr(i, i)};
       end
-    endcase
+
+    // A run may chain tests, each after a core reset, because the sign-off takes at most twelve
+    // runs. Each test but the last hands over after its own final checks.
+    foreach (test_list[i]) begin
+      test_index = i;
+      current_test = test_list[i];
+      $display("NOTE test %s seed %0d", current_test, seed);
+      if (i > 0)
+        runner.core_reset(8);
+      case (current_test)
+        "workload": runner.test_workload();
+        "latency": runner.test_latency();
+        "loaded": runner.test_loaded();
+        "reset_core": runner.test_reset_core();
+        "reset_cfg": runner.test_reset_cfg();
+        "reset_min": runner.test_reset_min();
+        "backpressure": runner.test_backpressure();
+        "events": runner.test_events();
+        "order": runner.test_order();
+        "registers": runner.test_registers();
+        "review": runner.test_review();
+        "random": runner.test_random();
+        "floor_recovery": runner.test_floor_recovery();
+        "event_time_top": runner.test_event_time_top();
+        "reset_write": runner.test_reset_write();
+        default: begin
+          fail($sformatf("unknown test %s", current_test));
+          report();
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -281,13 +281,15 @@ package frc_tb_pkg;
     bit     last_out[2];
     longint out_time[2];
     longint special_edge[2];
-    bit     had_mark[2];              // a valid watermark since the core reset, so R is kept for the floor
 
-    // each feed's state before its transfer of the current edge, for the other feed's floor
-    longint prior_edge[2];
-    bit     prior_valid[2];
-    bit     prior_had[2];
-    longint prior_reference[2];
+    bit     enable_changed[2];        // cleared after the transfers of the edge at which CONTROL acts
+    longint enable_change_edge[2] = '{-1, -1};
+
+    // floor of first times: the smaller R of the enabled feeds in the last settled cycle
+    bit     floor_valid;
+    longint floor_value;
+    bit     floor_settled;            // the cycle sampled at this edge, for transfers of later edges
+    longint floor_sample;
 
     // table and results still to come
     entry_t  table_entry[];
@@ -325,7 +327,6 @@ package frc_tb_pkg;
       epoch_bound.push_back(0);
       epoch_valid.push_back(0);
       latency_edge = -1;
-      prior_edge = '{-1, -1};
       for (int i = 0; i < COUNTERS; i++) begin
         clear_edge[i] = -1000;
         for (int k = 0; k <= CLEAR_MARGIN; k++)
@@ -392,9 +393,10 @@ package frc_tb_pkg;
         for (int b = 0; b < 4; b++)
           if (strobe[b])
             merged[8*b +: 8] = data[8*b +: 8];
-        merged &= config_mask(index);
+        // LEAD_LIMIT saturates on the whole word after the strobes, bits above its field included
         if (index == 2 && merged > 32'h0010_0000)
           merged = 32'h0010_0000;
+        merged &= config_mask(index);
         if (uncertain) begin
           alternative_open[index] = 1;
           alternative[index] = config_value[index];
@@ -402,8 +404,8 @@ package frc_tb_pkg;
         if (index == 0)
           for (int s = 0; s < 2; s++)
             if (merged[s] != config_value[0][s]) begin
-              mark_valid[s] = 0;
-              last_out[s] = 0;
+              enable_changed[s] = 1;
+              enable_change_edge[s] = edge_number;
             end
         set_config(index, merged, edge_number);
         update_bound();
@@ -412,6 +414,18 @@ package frc_tb_pkg;
           if ((strobe[0] && data[0]) || (strobe[(i + 1) / 8] && data[i + 1]))
             clear_counter(i, edge_number);
       end
+    endfunction
+
+    // A transfer at the edge at which an enable change takes effect still meets the feed's old
+    // watermark and restart state, and later ones find them cleared.
+    function void apply_enable_changes();
+      for (int s = 0; s < 2; s++)
+        if (enable_changed[s]) begin
+          mark_valid[s] = 0;
+          last_out[s] = 0;
+          enable_changed[s] = 0;
+        end
+      update_bound();
     endfunction
 
     // COUNTERS
@@ -453,7 +467,9 @@ package frc_tb_pkg;
       events[index]++;
       counter_recent[index][counter_next[index]] = edge_number;
       counter_next[index] = (counter_next[index] + 1) % (CLEAR_MARGIN + 1);
-      if (edge_number == clear_edge[index])
+      // An event that reaches its counter at the clear's own edge is lost there. A beat transferred
+      // at the edge at which the clear is complete is tallied only after the clear.
+      if (counter_edge(index, edge_number) == clear_edge[index])
         counter_below[index]++;
     endfunction
 
@@ -558,11 +574,12 @@ package frc_tb_pkg;
         counter_settle(i, 0);
       for (int s = 0; s < 2; s++) begin
         mark_valid[s] = 0;
-        had_mark[s] = 0;
         last_out[s] = 0;
         special_edge[s] = edge_number;
-        prior_edge[s] = -1;
       end
+      floor_valid = 0;
+      floor_settled = 0;
+      enable_changed = '{0, 0};
       new_epoch();
     endfunction
 
@@ -615,30 +632,39 @@ package frc_tb_pkg;
     localparam int IN_SEQUENCE = 1;
     localparam int FIRST_TIME = 2;
 
-    // The floor of a feed without a valid watermark comes from the state after earlier edges, so
-    // the other feed's transfer in this edge is read from its prior state.
-    function bit floor_of(int source, longint edge_number, output longint value);
-      int other;
-      bit other_valid;
-      bit other_had;
-      longint other_reference;
-      other = 1 - source;
-      other_valid = prior_edge[other] == edge_number ? prior_valid[other] : mark_valid[other];
-      other_had = prior_edge[other] == edge_number ? prior_had[other] : had_mark[other];
-      other_reference = prior_edge[other] == edge_number ? prior_reference[other] : reference[other];
-      if (other_valid) begin
-        value = other_reference;
-        return 1;
+    // A cycle is settled when some feed is enabled and every enabled feed has a valid watermark.
+    // The cycle that follows edge k is judged with the enables in force after edge k and the
+    // watermarks before the transfers of edge k, and its floor serves transfers from edge k + 1 on.
+    // sample_floor runs before the edge's transfers and commit_floor after them.
+    function void sample_floor();
+      bit any;
+      longint low;
+      any = 0;
+      low = 0;
+      floor_settled = 0;
+      for (int s = 0; s < 2; s++)
+        if (enabled(s)) begin
+          if (!mark_valid[s])
+            return;
+          if (!any || reference[s] < low)
+            low = reference[s];
+          any = 1;
+        end
+      floor_settled = any;
+      floor_sample = low;
+    endfunction
+
+    function void commit_floor();
+      if (floor_settled) begin
+        floor_valid = 1;
+        floor_value = floor_sample;
       end
-      if (had_mark[source] && other_had)
-        value = reference[source] > other_reference ? reference[source] : other_reference;
-      else if (had_mark[source])
-        value = reference[source];
-      else if (other_had)
-        value = other_reference;
-      else
-        return 0;
-      return 1;
+      floor_settled = 0;
+    endfunction
+
+    function bit floor_of(output longint value);
+      value = floor_value;
+      return floor_valid;
     endfunction
 
     function void count_out_of_sequence(int source, longint t, longint edge_number);
@@ -651,19 +677,12 @@ package frc_tb_pkg;
 
     // returns OUT_OF_SEQUENCE, IN_SEQUENCE or FIRST_TIME
     function int classify(int source, longint t, longint edge_number);
-      longint floor_value;
-      prior_edge[source] = edge_number;
-      prior_valid[source] = mark_valid[source];
-      prior_had[source] = had_mark[source];
-      prior_reference[source] = reference[source];
-
       if (!mark_valid[source]) begin
-        if (floor_of(source, edge_number, floor_value) && t < floor_value) begin
+        if (floor_valid && t < floor_value) begin
           count_out_of_sequence(source, t, edge_number);
           return OUT_OF_SEQUENCE;
         end
         mark_valid[source] = 1;
-        had_mark[source] = 1;
         reference[source] = t;
         last_time[source] = t;
         last_out[source] = 0;
