@@ -44,6 +44,15 @@ sign-off notes, and were fixed in the order before the work began. U6 to U11
 were found while the folded sources, the placement and the checks went in,
 each by a failing run or by reading a script that would have broken.
 
+V1 to V5 take release 1.6, which mends three defects of release 1.5: the
+first-time floor, the event-time sums near the top of their range, and a
+register write taken as the core logic goes into reset. They come from a
+review of the plan's and the interface note's new text on the floor, the
+horizon term, the carries and the resets, which worked cases through the
+rules cycle by cycle, against the first revision of the mends. The second
+revision took the fixes of V1 and V3, and the documents those of V2, V4 and
+V5.
+
 These cases of release 1.4 held and have no row. An event that reaches its counter at the
 commit edge of a FREEZE write is counted under the old FREEZE, in the RTL
 patch and in the netlist, as the interface note states. A clear and an event
@@ -412,3 +421,29 @@ not kept, so it does not stand in for the equivalence run.
      - The model's test of INFO expected release 1.2's REVISION 1 and failed once release 1.4's model was folded in. REVISION numbers the register map, which is 2 since release 1.4.
      - The test expects REVISION 2 (9fdbc42).
      - ``python3 -m pytest tests/`` in CI
+   * - V1
+     - high
+     - A bank's horizon takes the term of its queue head alone. A feed that restarts and takes a first time below its earlier R can then store a record (z, time 10,053) behind an older queued record of a higher reference (q, 14,990) while ``result_tready`` is low. With the watermark cap alone, R rises to 11,500 by in-sequence heartbeats, E follows to 11,500, and the ager retires z's partner (10,040) as a gap expired before the bank issues z. With ``result_tready`` high the same order matches.
+     - After a first time the feed takes nothing more until every record that it accepted up to then has left its bank queues (first-time hold, a7009e4), so the references in a queue never fall from head to tail. The banks' horizons are frozen through the hold, which replaced the watermark cap of the first revision and its 12 comparators of 57 bits.
+     - bench test of the case (tb/README.rst)
+   * - V2
+     - high
+     - The first revision of the note said that both feeds recover from a feed far ahead once the leading feed is disabled and enabled. If the other feed is disabled first while the leading feed is valid, F takes the leading feed's time, and every later time of either feed is out of sequence until a core reset.
+     - No design change: while a feed is the only enabled feed with a valid watermark, F follows its R, because the banks' horizons do. The note states when recovery works (disable and enable the leading feed while the other stays enabled) and when only a core reset does.
+     - the protocol model's runs on the floor (model notes)
+   * - V3
+     - medium
+     - The first revision masked the AXI4-Lite readies directly by the synchronized core reset. That reset can rise at a ``core_clk`` edge between two ``cfg_clk`` edges, which leaves 909 - 900 - 27 ps for a path to a port with 900 ps of output delay: it cannot close (synthesis's estimate missed ``cfg_clk`` by 160 ps).
+     - The core logic takes its reset two ``core_clk`` registers after the synchronizer, and the readies are registered from the synchronizer's output, held to the end of the logic's reset (a7009e4).
+     - bench test of a write at the start of a core reset at both phases; sign-off timing
+   * - V4
+     - medium
+     - The note left open whether a result beat can transfer at the first edge at which the core logic is in reset, since ``result_tvalid`` is registered.
+     - The note states that a beat offered before the reset may still transfer at that edge and is not counted.
+     - the bench's reset runs
+   * - V5
+     - low
+     - The plan listed only the lead bound, E + s and the range limit as sums that keep their carry, and neither document covered O + s of the restart rule.
+     - The plan lists every sum of event times, and says that R + s and O + s are tested without a sum.
+     - bench test at the top of event time
+

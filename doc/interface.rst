@@ -559,11 +559,13 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   reset.
 - A write that is complete at a ``cfg_clk`` edge from the third ``core_clk``
   edge after ``core_rst_n`` falls on is held through the core reset. It takes
-  effect at the first ``core_clk`` edge after the third cycle after the core
-  logic has left its reset, and its B response follows as for any write. A
-  write that is complete at an earlier edge takes effect before the core logic
-  goes into reset, and the reset then clears it. The readies stay low while a
-  write is held, and a cfg reset drops it with its B response.
+  effect at the ninth or tenth ``core_clk`` edge after ``core_rst_n`` rises
+  (the fifth or sixth after the core logic's last edge in reset, by the phase
+  of ``cfg_clk``), and its B response follows as for any write. A write that
+  is complete at an earlier edge takes effect before the core logic goes into
+  reset, and the reset then clears it. ``csr_awready`` and ``csr_wready`` stay
+  low while a write is held, and a cfg reset drops it with its B response.
+  Reads go on meanwhile.
 - ``result_tvalid`` is low from the edge after the core logic goes into reset
   until the table clear has finished. A beat offered before the reset may
   still be transferred at the first edge in reset, and it is not counted.
