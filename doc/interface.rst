@@ -213,7 +213,8 @@ order or together, and the write is complete once the slave holds both. The
 B or R response follows in a later ``cfg_clk`` cycle.
 
 - A write takes effect at the first ``core_clk`` edge after the ``cfg_clk``
-  edge at which it is complete, and its B response comes no earlier
+  edge at which it is complete, or, when a core reset holds it, after its
+  release (see Resets). Its B response comes no earlier
   than the ``cfg_clk`` edge after that. Every acceptance decision and every
   bank operation that starts after the B handshake uses the new value. A
   record accepted before the edge at which the write takes effect, and an age
@@ -478,7 +479,7 @@ way 0 first. The rules of Event time and Acceptance keep every entry
 less than 2^22 units from E (see Matching), so the test is exact.
 
 A record that is still to come never matches an entry that the ager retired:
-its event time is at least H, and H is at least E, so it lies more than
+its event time is at least F, and F is at least E, so it lies more than
 WINDOW above every retired entry. At a fixed WINDOW an expired entry is always
 older than a live one, so the live contents of the table do not depend on when
 the ager runs.
@@ -541,7 +542,9 @@ logic takes the core reset two more ``core_clk`` registers later, so it is in
 reset at the ``core_clk`` edges from the fifth after ``core_rst_n`` falls to
 the fourth after it rises. The register interface takes the cfg reset one
 register after its synchronizer, and is in reset at the ``cfg_clk`` edges from
-the fourth after ``cfg_rst_n`` falls to the third after it rises.
+the fourth after ``cfg_rst_n`` falls to the third after it rises. These counts
+take a pin change as seen at the next clock edge. A change too close to that
+edge may be seen one edge later, and every count then grows by one.
 
 ============  =====================  =============================================================
 reset         minimum low time       effect
@@ -558,14 +561,18 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   ``cfg_clk`` edge at which the core logic or the register interface is in
   reset.
 - A write that is complete at a ``cfg_clk`` edge from the third ``core_clk``
-  edge after ``core_rst_n`` falls on is held through the core reset. It takes
-  effect at the ninth or tenth ``core_clk`` edge after ``core_rst_n`` rises
-  (the fifth or sixth after the core logic's last edge in reset, by the phase
-  of ``cfg_clk``), and its B response follows as for any write. A write that
-  is complete at an earlier edge takes effect before the core logic goes into
-  reset, and the reset then clears it. ``csr_awready`` and ``csr_wready`` stay
-  low while a write is held, and a cfg reset drops it with its B response.
-  Reads go on meanwhile.
+  edge after ``core_rst_n`` falls to the seventh after it rises is held. A
+  held write is released at the first ``cfg_clk`` edge at which a write
+  complete there would not be held, and takes effect at the next ``core_clk``
+  edge, the ninth or tenth after ``core_rst_n`` rises by the phase of
+  ``cfg_clk``. A second core reset that starts first holds it again. Its B response follows as for any write.
+  A write that is complete before the third edge takes effect before the core
+  logic goes into reset, and the reset then clears it. ``csr_awready`` and
+  ``csr_wready`` stay low while a write is held. Reads are taken meanwhile at
+  every edge at which the core logic is not in reset. A held write is dropped
+  with its B response if the register interface goes into reset before its
+  release. Released before that, it takes effect, and only its B response can
+  be lost.
 - ``result_tvalid`` is low from the edge after the core logic goes into reset
   until the table clear has finished. A beat offered before the reset may
   still be transferred at the first edge in reset, and it is not counted.
@@ -581,9 +588,12 @@ cfg_rst_n     4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and
   or stay frozen, through it. A clear in the first cycle after it clears the
   selected counters when it takes effect, and the others keep the events that
   they counted during the reset.
-- Both resets together act as each alone.
-- At power-up both resets must be low together for their minimum times. The
+- Both resets together act as each alone, except that the cfg reset drops a
+  write that the core reset holds.
+- At power-up both resets must be low together for their minimum times, with
+  both clocks running. The
   core reset may end before the register interface's.
 - ``csr_awready``, ``csr_wready`` and ``csr_arready`` rise within three
-  ``cfg_clk`` cycles after both reset pins are high, and stream transfers are
-  accepted from the end of the table clear.
+  ``cfg_clk`` cycles after both reset pins are high, unless a write is held.
+  The write readies then rise after its B response, as after any write.
+  Stream transfers are accepted from the end of the table clear.

@@ -284,7 +284,10 @@ an enabled feed's R, and the H built from that cycle is at most the F loaded
 from it. F never falls: between those cycles a feed's R only rises, a disabled
 feed leaves the minimum, and a feed that returns does so with a first time of
 at least F. H lags F by its two register stages and is frozen whenever F is,
-so H is at most F at every cycle. E is at most H, and R moves down only at a
+so H is at most F at every cycle. Its first stage registers the terms and the
+freeze from the same cycle's inputs, and the ingress raises a feed's
+watermark valid flag and its hold at the same edge, so H is built only from
+the inputs of settled cycles. E is at most H, and R moves down only at a
 first time, which is at least F. So every later time is at least E, more than
 WINDOW above a retired entry. A queued record of a disabled feed keeps its
 term in H for the same reason.
