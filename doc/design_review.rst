@@ -51,7 +51,10 @@ review of the plan's and the interface note's new text on the floor, the
 horizon term, the carries and the resets, which worked cases through the
 rules cycle by cycle, against the first revision of the mends. The second
 revision took the fixes of V1 and V3, and the documents those of V2, V4 and
-V5.
+V5. V6 to V11 come from a second review of the same kind, against the second
+revision (the first-time hold with the horizons frozen through it, the core
+reset two registers after its synchronizer and the held register write).
+Their fixes are in the documents.
 
 These cases of release 1.4 held and have no row. An event that reaches its counter at the
 commit edge of a FREEZE write is counted under the old FREEZE, in the RTL
@@ -446,4 +449,34 @@ not kept, so it does not stand in for the equivalence run.
      - The plan listed only the lead bound, E + s and the range limit as sums that keep their carry, and neither document covered O + s of the restart rule.
      - The plan lists every sum of event times, and says that R + s and O + s are tested without a sum.
      - bench test at the top of event time
+   * - V6
+     - high (not a fault of the design)
+     - If H's term stage kept running during a first-time hold, the first settled cycle after it would load terms built during the hold, such as the other feed's R above F, and E could pass F. The plan did not say which inputs H is built from.
+     - The RTL registers the terms and the freeze from one cycle's inputs, and the ingress raises a feed's watermark valid flag and its hold at one edge, so H is built only from settled cycles. The plan now says so.
+     - the review run's queued-record case; the protocol model's check that H never exceeds F
+   * - V7
+     - medium
+     - The note promised that the readies rise within three ``cfg_clk`` cycles after both reset pins are high, while the write readies stay low as long as a write is held.
+     - The note excepts a held write: its readies rise after its B response.
+     - bench checks of the readies' rise and of a held write (``reset_write``)
+   * - V8
+     - medium
+     - The note left open what happens to a held write when a second core reset starts before it takes effect.
+     - A held write is released at the first ``cfg_clk`` edge at which a new write would not be held, so a second reset that starts first holds it again; the note says so.
+     - reasoning on the RTL's release condition; no bench run starts a second reset during a held write
+   * - V9
+     - medium
+     - The note did not say which cfg reset drops a held write.
+     - Dropped if the register interface goes into reset before the release; otherwise the write takes effect and only its B response can be lost.
+     - the bench models it; no run puts a cfg reset on a held write (tb/README.rst)
+   * - V10
+     - low
+     - Wording: no end to the held window, reads said to go on during the reset, both resets said to act as each alone, edge counts that assume the synchronizer's set-up time, clocks at power-up, and the write's effect edge under Register access without the held case.
+     - Each sentence was corrected in the interface note.
+     - --
+   * - V11
+     - low
+     - Aging claimed H is at least E, but a record out of sequence that waits with its own time as its term lowers H below E until it leaves. Results are unaffected, since it is never stored.
+     - The note bounds a later record by F, which is at least E.
+     - --
 
