@@ -7,44 +7,53 @@ give what the chip team needs to place, supply, clock and time it. The
 behaviour at the ports is in the Hoarfrost-FRC interface note and the
 structure in the Hoarfrost-FRC plan.
 
-Release 1.5 is a new base-layer revision. It keeps release 1.4's register map,
-now in the RTL, so FREEZE is CONTROL bit 2 and INFO reads 0x46520206 (see
-Registers). FREEZE is an ordinary flop of the register block, on the scan
-chains and clocked through CONTROL's clock gate. The block is laid out anew with
-each bank's logic in its own strip between its two memories. In releases 1.3
-and 1.4 the placer had moved much of three banks into the next strip east, and
-global placement now starts from each bank's cells over its own strip (r25,
-r26). Release 1.4's ECO is gone, so no spare cell is used, and the scan chains
-are stitched anew (see Scan). The pins are release 1.4's, with the same 911
-pins in the same places and order. The outline, the memory places, the power
-grid and the clock structure are also kept. Release 1.4's pins are release
-1.2's, and its outline, grid, memory places and clock structure release 1.1's.
+Release 1.6 is a new base-layer revision that mends three defects of release
+1.5 at the ports (Hoarfrost-FRC interface note, Event time, Acceptance, Aging
+and Resets):
 
-Release 1.5's figures come from its recorded sign-off run (r27), from the own
-checks on r27's build, and from the views built from the main flow's layout on
-the build of commit 1f08bc9, which is the layout that r27 signed off. Figures
-of release 1.4 come from the ECO's sign-off run (r23) and its views, and those
-of release 1.3 from its release run (r22). They are given for comparison, or
-for what release 1.5 keeps, such as the outline, the pins and the grid.
+- A feed without a valid watermark takes its first time against a new floor,
+  so one bad first time far ahead no longer leaves both feeds out of sequence
+  until a core reset. After a first time the feed's ``tready`` stays low until
+  its earlier records have left the bank queues.
+- Event times within 2^20 of the top of their 57-bit range compare as plain
+  numbers, so the feeds are no longer held for good there.
+- The core logic takes the core reset two ``core_clk`` cycles later than in
+  release 1.5, and no stream or AXI4-Lite handshake takes place at an edge at
+  which it is in reset. A register write that completes as the core reset
+  starts is held and applied after it, where release 1.5 answered it OKAY and
+  lost it. STATUS.ready comes two cycles later, at most 262 cycles after
+  ``core_rst_n`` rises.
+
+The register map is release 1.4's, and INFO still reads 0x46520206, so
+software cannot tell releases 1.4 to 1.6 apart by INFO. The memory's setup and
+hold checks now carry its 10% margin in both modes' SDC, as its delays did
+(see Views). The block is laid out anew with release 1.5's flow, so the pins,
+outline, memory places, power grid and clock structure are release 1.5's,
+with each bank's logic in its own strip. No spare cell is used, and the scan
+chains are stitched anew on the new placement (see Scan).
+
+Release 1.6's figures come from its recorded sign-off run (r30) on the build
+of commit 5713f8b, and from the own checks and views of the same layout.
+Figures of release 1.5 come from r27 and are given for comparison.
 
 =================================  ====================  ====================
-figure                             release 1.5 (r27)     release 1.4 (r23)
+figure                             release 1.6 (r30)     release 1.5 (r27)
 =================================  ====================  ====================
-setup slack, func at SS            +44.3 ps              +29.9 ps
-setup slack, shift at SS           +806.4 ps             +801.7 ps
-hold slack at FF, both modes       +7.60 ps              +7.75 ps
-power at the workload, TT          68.9 mW               69.7 mW
-static IR drop                     1.29%                 1.35%
-clock skew, sign-off               48.0 ps               46.4 ps
-port-register skew                 20.0 ps               17.6 ps
-clock-pin slew at TT               25.6 ps               24.5 ps
-standard cells, spares included    99,780                101,828
-cell area, spares included         18,348 um2            18,497 um2
-wire length, routed                1.304 m               1.398 m
-router and DRC markers             0 and 0               0 and 0
+setup slack, func at SS            +30.2 ps              +44.3 ps
+setup slack, shift at SS           +821.3 ps             +806.4 ps
+hold slack at FF, both modes       +7.03 ps              +7.60 ps
+power at the workload, TT          68.9 mW               68.9 mW
+static IR drop                     1.35%                 1.29%
+clock skew, sign-off               43.4 ps               48.0 ps
+port-register skew                 17.7 ps               20.0 ps
+clock-pin slew at TT               25.3 ps               25.6 ps
+standard cells, spares included    100,943               99,780
+cell area, spares included         18,394 um2            18,348 um2
+wire length, routed                1.276 m               1.304 m
+router and DRC markers             0 and 0              0 and 0
 =================================  ====================  ====================
 
-Sign-off of release 1.5 (r27) also passed LVS and found no net above M7. The
+Sign-off of release 1.6 (r30) also passed LVS and found no net above M7. The
 kit has no LVS deck, so that LVS traces the GDS's metal and vias to the cells'
 pins and extracts no device.
 
@@ -345,16 +354,18 @@ Notes on the views:
   against sign-off's +5.24 ps. The SDC is written in OpenROAD because the router's timer, with the same SPEF, placed
   the registers up to 0.17 ps apart from OpenSTA and counted the SRAMs' clock pins into the mean,
   and so picked other registers.
-- The SRAM macro is a black box in the GDS and has only a typical timing view, which the SDC
-  derates by 10% either way. Every figure inside the block that rests on a path through an SRAM is
-  therefore an estimate. Every port is registered next to its pin, so no port figure of this
-  section passes an SRAM. The worst hold path of release 1.5 ends at an SRAM's input
-  (``u_bank[4].u_bank.clear_row[2]`` into ``u_bank[4].u_bank.u_way1.u_ram/addr_in[2]``, +7.60 ps at
-  FF in r27), so the hold slacks read back below are such estimates. Its worst setup path passes no
-  SRAM (``u_direct.port_key[23]`` into ``u_bank[1].u_bank.order_count[3]``, +44.3 ps). In
-  releases 1.3 and 1.4 it was the other way round, with the worst setup path starting at an SRAM's
-  read data (+29.9 ps in r22 and r23). The flow pads every memory input with less than 12 ps of
-  hold slack on its own extraction, because sign-off read one such pin 7.4 ps lower (r21).
+- The SRAM macro is a black box in the GDS and has only a typical timing view. The SDC of each mode
+  derates it by 10% either way: its delays by 0.90 early and 1.10 late (``-cell_delay``), and its
+  setup and hold checks at ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in`` by 1.10
+  (``-cell_check``), which makes each 55 ps in place of the view's 50. Release 1.5 derated the delays
+  alone. Every figure inside the block that rests on a path through an SRAM is an estimate. Every
+  port is registered next to its pin, so no port figure of this section passes an SRAM. In release
+  1.6 (r30) neither worst path passes an SRAM: the worst hold path is a port path
+  (``csr_wdata[21]`` into ``u_csr.write_data[21]``, +7.03 ps at FF) and the worst setup path too
+  (``consolidated_tdata[123]`` into ``u_consolidated.port_high_before[19]``, +30.2 ps). Release 1.5's
+  worst hold path ended at an SRAM's address input (+7.60 ps in r27, without the check derate). The
+  flow pads every memory input with less than 12 ps of hold slack on its own
+  extraction, because sign-off read one such pin 7.4 ps lower (r21).
 
 Timing on the model
 ~~~~~~~~~~~~~~~~~~~
