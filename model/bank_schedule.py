@@ -97,6 +97,7 @@ class Simulation:
         self.lead_limit = lead_limit
         self.streams = [deque(stream) for stream in streams]
         self.feed_time = [frc.FeedTime(), frc.FeedTime()]
+        self.floor = frc.Floor()
         self.watermark = [(False, 0), (False, 0)]
         self.staged_watermark = list(self.watermark)
         self.port = [None, None]
@@ -168,13 +169,14 @@ class Simulation:
             if not (self.tready[feed] and self.streams[feed]):
                 continue
             record = self.streams[feed].popleft()
-            status = self.feed_time[feed].observe(record.event_time, self.feed_time[1 - feed].snapshot())
+            status = self.feed_time[feed].observe(record.event_time, self.floor.at(cycle))
             reference = self.watermark[feed][1]
             bank_index, row = frc.bank_and_row(record.key, self.bank_count)
             self.port[feed] = (self.banks[bank_index], row, record, status not in frc.NOT_STORED,
                                reference, self.arrival)
             self.arrival += 1
             self.accepted += 1
+        self.floor.cycle_done(cycle, self.feed_time)
 
         # The watermark moves one cycle after acceptance
         self.watermark = self.staged_watermark

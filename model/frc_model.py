@@ -321,7 +321,6 @@ NOT_STORED = (FIRST, RESTART, OUT_OF_SEQUENCE)
 
 class FeedTime:
     def __init__(self):
-        self.seen = False          # a valid watermark since the core reset; reference is then kept
         self.reference = 0
         self.clear()
 
@@ -331,24 +330,12 @@ class FeedTime:
         self.previous_out = False
         self.previous_out_time = 0
 
-    def snapshot(self):
-        return (self.valid, self.seen, self.reference)
-
-    def floor(self, other):
-        """Floor for a first time; other is the other feed's snapshot from before this cycle."""
-        other_valid, other_seen, other_reference = other
-        if other_valid:
-            return other_reference
-        kept = [r for seen, r in ((self.seen, self.reference), (other_seen, other_reference)) if seen]
-        return max(kept) if kept else None
-
-    def observe(self, event_time, other=(False, False, 0)):
+    def observe(self, event_time, floor=None):
+        """Sequence rules for one time; floor is None before the first settled cycle."""
         if not self.valid:
-            floor = self.floor(other)
             if floor is not None and event_time < floor:
                 return OUT_OF_SEQUENCE
             self.valid = True
-            self.seen = True
             self.reference = event_time
             self.last = event_time
             self.previous_out = False
@@ -365,6 +352,43 @@ class FeedTime:
         self.previous_out = True
         self.previous_out_time = event_time
         return OUT_OF_SEQUENCE
+
+
+class Floor:
+    """The floor register of first times.
+
+    At every edge at which some feed is enabled and every enabled feed has a valid watermark, the
+    register takes the smaller R of the enabled feeds, and it holds otherwise. At edge k it sees the
+    enables after edge k - 1 and the watermarks set by the transfers of edges up to k - 2."""
+
+    def __init__(self):
+        self.value = None
+        self.control = RESET_CONTROL
+        self.watermarks = ((False, 0), (False, 0))
+        self.changes = []           # (edge, control or None, watermarks or None)
+
+    def written(self, cycle, control):
+        self.changes.append((cycle + 1, control, None))
+
+    def cycle_done(self, cycle, feeds):
+        self.changes.append((cycle + 2, None, tuple((feed.valid, feed.reference) for feed in feeds)))
+
+    def at(self, edge):
+        """The register as a record accepted at this edge reads it."""
+        self.changes.sort(key=lambda change: change[0])
+        while self.changes and self.changes[0][0] <= edge:
+            changed_at, control, watermarks = self.changes.pop(0)
+            if control is not None:
+                self.control = control
+            if watermarks is not None:
+                self.watermarks = watermarks
+            if self.changes and self.changes[0][0] == changed_at:
+                continue
+            # Between changes the inputs hold, and taking the same minimum again changes nothing.
+            enabled = [self.watermarks[f] for f in FEEDS if self.control >> f & 1]
+            if enabled and all(valid for valid, _ in enabled):
+                self.value = min(reference for _, reference in enabled)
+        return self.value
 
 
 # TABLE ENTRIES
@@ -493,6 +517,7 @@ class Reconciler:
         outcome = Outcome()
         self.freeze = FreezeSpans(events)
         steps = self._time_pass(events, outcome)
+        self.statuses = [(step["event"], step["status"]) for step in steps]
         bounds = self._horizon_bounds(steps)
         self._table_pass(steps, bounds, outcome)
         return outcome
@@ -527,9 +552,14 @@ class Reconciler:
         lead_allowance = [None, None]
         steps = []
         cycle = None
-        before_cycle = [feeds[f].snapshot() for f in FEEDS]
+        floor = Floor()
 
         for event in ordered:
+            if event.cycle != cycle:
+                if cycle is not None:
+                    floor.cycle_done(cycle, feeds)
+                cycle = event.cycle
+
             if isinstance(event, RegisterWrite):
                 mask = strobe_mask(event.strobe)
                 if event.address == REGISTERS["CONTROL"]:
@@ -538,6 +568,7 @@ class Reconciler:
                         if (new ^ control) >> feed & 1:
                             feeds[feed].clear()
                     control = new
+                    floor.written(event.cycle, control)
                 elif event.address == REGISTERS["WINDOW"]:
                     window = (event.value & mask | window & ~mask) & 0xFFFFF
                     window_low = min(window_low, window)
@@ -562,10 +593,6 @@ class Reconciler:
                                              if event.cycle - CLEAR_GUARD <= cycle < event.cycle)
                 continue
 
-            # The floor sees the other feed as it was after the transfers of earlier cycles.
-            if event.cycle != cycle:
-                cycle = event.cycle
-                before_cycle = [feeds[f].snapshot() for f in FEEDS]
             feed = event.feed
             name = FEED_NAMES[feed].upper()
             state = feeds[feed]
@@ -587,7 +614,7 @@ class Reconciler:
             enabled = tuple(f for f in FEEDS if control >> f & 1)
             reference_before = state.reference
             valid_before = state.valid
-            status = state.observe(event.record.event_time, before_cycle[1 - feed])
+            status = state.observe(event.record.event_time, floor.at(event.cycle))
             if status in (OUT_OF_SEQUENCE, RESTART):
                 count(f"{name}_OUT_OF_SEQUENCE", event.cycle)
             if status == RESTART:

@@ -32,13 +32,18 @@ const
 -- times a run. TOGGLE_FEED is the feed whose enable may change, and DISABLE_LIMIT bounds its
 -- disables. A disabled feed may always be enabled again, so a run never ends in a state with
 -- no rule to fire.
--- HEARTBEATS lets a feed send heartbeats as well as records. PROGRESS checks that each feed
--- can always be accepted again (a slow pass over every state).
+-- HEARTBEATS lets a feed send heartbeats as well as records. HEARTBEAT_FEED and RECORD_FEED
+-- (0, 1, or 2 for both) are the feeds that may send heartbeats and records. PROGRESS checks
+-- that each feed can always be accepted again (a slow pass over every state). START_BELOW lets
+-- the second feed after reset offer a first time below the first feed's reference time.
   JUMPS: false;
   TOGGLES: false;
   ADVANCE_ANY: true;
   HEARTBEATS: true;
+  HEARTBEAT_FEED: 2;
+  RECORD_FEED: 2;
   PROGRESS: false;
+  START_BELOW: true;
 
 -- RULE SWITCHES
 -- HOLD_UNLOADED: the range check also holds a feed with a valid watermark while some bank's
@@ -47,12 +52,17 @@ const
 -- EVICT_EXPIRED_FIRST: when the age test retires exactly one entry of a full bucket, the
 -- bucket gives up that entry without comparing entry times. QUEUED_OF_DISABLED: the horizon
 -- keeps the term of a disabled feed's queued records and drops only its watermark term.
--- FLOOR_FIRST: a first time below the floor (the other feed's valid reference time, else the
--- larger kept reference time) is out of sequence; any other first time sets the watermark,
--- and its record leaves as a gap. RESTART_CLEARS: a restart clears the watermark, its time is
--- out of sequence, and the effective horizon is left alone. SETTLE: a feed that accepts while
--- it has no valid watermark takes nothing more past a block until the block has cleared.
+-- FLOOR_FIRST: a first time below the floor is out of sequence; any other first time sets the
+-- watermark, and its record leaves as a gap. RESTART_CLEARS: a restart clears the watermark,
+-- its time is out of sequence, and the effective horizon is left alone. SETTLE: a feed that
+-- accepts while it has no valid watermark takes nothing more past a block until the block has
+-- cleared.
 -- RANGE_PREVIOUS: the range check uses the effective horizon before its latest advance.
+-- FLOOR_SETTLED: the floor is the smaller reference time of the enabled feeds in the last state
+-- in which every enabled feed had a valid watermark; else release 1.5's floor (the other feed's
+-- valid reference time, else the larger kept one). FIRST_HOLD: after a first time the feed
+-- takes nothing more until every record that it accepted up to then has left the queue.
+-- HOLD_FREEZE: the horizon is frozen while a feed is in that hold.
   HOLD_UNLOADED: false;
   FIRST_NEAR_OTHER: false;
   EVICT_EXPIRED_FIRST: false;
@@ -61,6 +71,9 @@ const
   RESTART_CLEARS: false;
   SETTLE: false;
   RANGE_PREVIOUS: false;
+  FLOOR_SETTLED: false;
+  FIRST_HOLD: false;
+  HOLD_FREEZE: false;
 
 type
   time_t: 0..SPAN-1;
@@ -94,8 +107,9 @@ type
     last: time_t;
     out: boolean;
     out_time: time_t;
-    seen: boolean;                    -- had a valid watermark since reset; reference is kept
+    seen: boolean;                    -- release 1.5: a valid watermark since reset, reference kept
     past: 0..LAG;                     -- records accepted while the check showed a block
+    hold: boolean;                    -- first-time hold
   end;
 
   ghost_t: record
@@ -115,6 +129,8 @@ var
   previous: time_t;                   -- effective horizon before its latest advance
   horizon_valid: boolean;
   horizon: time_t;
+  floor_valid: boolean;               -- a settled state since reset
+  floor: time_t;
   row_visited: boolean;
   ghosts: array [0..GHOSTS-1] of ghost_t;
   outstanding: 0..SLOTS + 2;          -- records accepted and not yet in a result
@@ -200,10 +216,36 @@ begin
   return h;
 end;
 
--- The horizon holds its last value while it is frozen.
+function settled_floor(): time_t;
+var f0: time_t;
+begin
+  if !feeds[1].enabled then return feeds[0].reference; endif;
+  if !feeds[0].enabled then return feeds[1].reference; endif;
+  f0 := feeds[0].reference;
+  if feeds[1].reference < f0 then return feeds[1].reference; endif;
+  return f0;
+end;
+
+function frozen(): boolean;
+begin
+  if !current_valid() then return true; endif;
+  for f: feed_t do
+    if HOLD_FREEZE & feeds[f].hold then return true; endif;
+  endfor;
+  return false;
+end;
+
+-- The floor is kept under release 1.5's rule as well, for the recovery check.
 procedure track_horizon();
 begin
+  for f: feed_t do
+    if feeds[f].hold & !feed_queued(f) then feeds[f].hold := false; endif;
+  endfor;
   if current_valid() then
+    floor_valid := true;
+    floor := settled_floor();
+  endif;
+  if !frozen() then
     horizon_valid := true;
     horizon := current_horizon();
   endif;
@@ -236,9 +278,11 @@ begin
     if s < queued & queue[s].feed = feed then count := count + 1; endif;
   endfor;
   if count >= DEPTH then return false; endif;
+  if feeds[feed].hold then return false; endif;
   return !blocked(feed, feeds[feed].valid, feeds[feed].reference) | feeds[feed].past < LAG;
 end;
 
+-- RELEASE 1.5 FLOOR
 function has_floor(state: feed_state_t; other: feed_state_t): boolean;
 begin
   return other.valid | state.seen | other.seen;
@@ -252,10 +296,13 @@ begin
   return other.reference;
 end;
 
+-- A first time is offered around the settled floor under either floor rule, so that the
+-- recovery check sees the times that the specification takes.
 function anchor(feed: feed_t): time_t;
 begin
   if feeds[feed].valid then return feeds[feed].reference; endif;
-  if FLOOR_FIRST & has_floor(feeds[feed], feeds[1 - feed]) then
+  if FLOOR_FIRST & floor_valid then return floor; endif;
+  if FLOOR_FIRST & !FLOOR_SETTLED & has_floor(feeds[feed], feeds[1 - feed]) then
     return floor_time(feeds[feed], feeds[1 - feed]);
   endif;
   if feeds[1 - feed].valid then return feeds[1 - feed].reference; endif;
@@ -286,22 +333,25 @@ var t: reach_t;
 begin
   t := anchor(feed) + choice_offset(choice);
   if t < 0 | t >= SPAN then return false; endif;
+  if !START_BELOW & !floor_valid & !feeds[feed].valid & feeds[1 - feed].valid
+     & t < feeds[1 - feed].reference then
+    return false;
+  endif;
   if ordinary(feed, choice) then return true; endif;
   return JUMPS & jumps < JUMP_LIMIT & (JUMP_FEED = 2 | feed = JUMP_FEED);
 end;
 
 -- Sequence rules; returns false for a time out of sequence.
 function observe(var state: feed_state_t; other: feed_state_t; t: time_t; var restarted: boolean): boolean;
-var floor: time_t;
 begin
   restarted := false;
   if !state.valid & FLOOR_FIRST then
-    if has_floor(state, other) then
-      floor := floor_time(state, other);
-      if t < floor then return false; endif;
+    if FLOOR_SETTLED & floor_valid & t < floor then return false; endif;
+    if !FLOOR_SETTLED & has_floor(state, other) then
+      if t < floor_time(state, other) then return false; endif;
     endif;
     state.valid := true;
-    state.seen := true;
+    state.seen := !FLOOR_SETTLED;
     state.reference := t;
     state.last := t;
     state.out := false;
@@ -329,6 +379,7 @@ begin
   endif;
   if state.out & state.out_time <= t & t <= state.out_time + STEP & RESTART_CLEARS then
     state.valid := false;
+    if FLOOR_SETTLED then state.reference := 0; endif;
     state.last := state.reference;
     state.out := false;
     state.out_time := 0;
@@ -405,6 +456,7 @@ begin
   if effective_valid & effective < m then m := effective; endif;
   if effective_valid & previous < m then m := previous; endif;
   if horizon_valid & horizon < m then m := horizon; endif;
+  if floor_valid & floor < m then m := floor; endif;
   for s: slot_t do
     if s < queued then
       if queue[s].time < m then m := queue[s].time; endif;
@@ -434,6 +486,7 @@ begin
     previous := previous - amount;
   endif;
   if horizon_valid then horizon := horizon - amount; endif;
+  if floor_valid then floor := floor - amount; endif;
   for s: slot_t do
     if s < queued then
       queue[s].time := queue[s].time - amount;
@@ -475,11 +528,12 @@ begin
   for f: feed_t do
     if !blocked(f, feeds[f].valid, feeds[f].reference) then feeds[f].past := 0; endif;
   endfor;
-  -- A kept reference below the other feed's reference never sets a floor again: while this feed
-  -- is invalid, the other feed's reference only rises, or falls to a first time that is at least
-  -- the larger kept reference.
+  -- Release 1.5: a kept reference below the other feed's reference never sets a floor again.
+  -- While this feed is invalid, the other feed's reference only rises, or falls to a first time
+  -- that is at least the larger kept reference.
   for f: feed_t do
-    if !feeds[f].valid & feeds[f].seen & feeds[1 - f].seen & feeds[f].reference < feeds[1 - f].reference then
+    if !FLOOR_SETTLED & !feeds[f].valid & feeds[f].seen & feeds[1 - f].seen
+       & feeds[f].reference < feeds[1 - f].reference then
       feeds[f].reference := feeds[1 - f].reference;
       feeds[f].last := feeds[1 - f].reference;
     endif;
@@ -511,6 +565,7 @@ begin
   for f: feed_t do
     feeds[f].enabled := true;
     feeds[f].seen := false;
+    feeds[f].hold := false;
     clear_feed_time(feeds[f]);
   endfor;
   for s: slot_t do
@@ -527,6 +582,8 @@ begin
   previous := 0;
   horizon_valid := false;
   horizon := 0;
+  floor_valid := false;
+  floor := 0;
   row_visited := false;
   for g: 0..GHOSTS-1 do
     ghosts[g].valid := false;
@@ -544,7 +601,9 @@ end;
 
 ruleset feed: feed_t; key: key_t; choice: 0..CHOICES-1 do
   rule "accept"
-    may_accept(feed) & choice_allowed(feed, choice) & (HEARTBEATS | key != 0)
+    may_accept(feed) & choice_allowed(feed, choice)
+    & (key != 0 | HEARTBEATS & (HEARTBEAT_FEED = 2 | feed = HEARTBEAT_FEED))
+    & (key = 0 | RECORD_FEED = 2 | feed = RECORD_FEED)
   ==>
   var t: time_t;
   var before: time_t;
@@ -560,7 +619,18 @@ ruleset feed: feed_t; key: key_t; choice: 0..CHOICES-1 do
       feeds[feed].past := feeds[feed].past + 1;
     endif;
     in_sequence := observe(feeds[feed], feeds[1 - feed], t, restarted);
+
+    -- Recovery and the horizon's bound on a first time. With the other feed invalid too, nothing
+    -- but the floor may hold a time back.
+    if settling & !feeds[1 - feed].valid & floor_valid & t >= floor & !feeds[feed].valid then
+      error "a time at or above the floor was out of sequence";
+    endif;
+    if FLOOR_FIRST & settling & feeds[feed].valid & effective_valid then
+      assert t >= effective "a first time lies below the effective horizon";
+    endif;
+
     if SETTLE & settling then feeds[feed].past := LAG; endif;
+    if FIRST_HOLD & settling & feeds[feed].valid then feeds[feed].hold := true; endif;
     if restarted & !RESTART_CLEARS then
       effective_valid := false;
       effective := 0;
@@ -681,13 +751,13 @@ end;
 -- end of a complete sweep, by at most STEP toward the horizon.
 
 rule "age this row"
-  effective_valid | current_valid()
+  effective_valid | horizon_valid
 ==>
 var d: offset_t;
 begin
   if !effective_valid then
     effective_valid := true;
-    effective := current_horizon();
+    effective := horizon;
     previous := effective;
   endif;
   for w: way_t do
@@ -706,11 +776,11 @@ begin
 end;
 
 rule "age another row"
-  !effective_valid & current_valid()
+  !effective_valid & horizon_valid
 ==>
 begin
   effective_valid := true;
-  effective := current_horizon();
+  effective := horizon;
   previous := effective;
   settle();
 end;
@@ -732,6 +802,9 @@ end;
 
 invariant "every accepted record is queued, pending or reported exactly once"
   outstanding = queued + (table[0].state != EMPTY ? 1 : 0) + (table[1].state != EMPTY ? 1 : 0);
+
+invariant "the horizon is at most the floor"
+  !(FLOOR_FIRST & FLOOR_SETTLED & horizon_valid & floor_valid) | horizon <= floor;
 
 liveness "direct feed accepts again"
   !PROGRESS | may_accept(0);

@@ -104,10 +104,9 @@ def test_sequence_and_restart():
     assert feed.observe(1020) == frc.IN_SEQUENCE and feed.reference == 1010
     assert feed.observe(1005) == frc.OUT_OF_SEQUENCE and feed.reference == 1010
     assert feed.observe(5_000_000) == frc.OUT_OF_SEQUENCE
-    assert feed.observe(5_000_010) == frc.RESTART and not feed.valid and feed.reference == 1010
-    # Alone, the feed takes its first time against its own kept reference time.
-    assert feed.observe(1009) == frc.OUT_OF_SEQUENCE and not feed.valid
-    assert feed.observe(5_000_020) == frc.FIRST and feed.reference == 5_000_020
+    assert feed.observe(5_000_010) == frc.RESTART and not feed.valid
+    assert feed.observe(1009, floor=1010) == frc.OUT_OF_SEQUENCE and not feed.valid
+    assert feed.observe(5_000_020, floor=1010) == frc.FIRST and feed.reference == 5_000_020
     edge = frc.FeedTime()
     edge.observe(0)
     assert edge.observe(frc.STEP) == frc.IN_SEQUENCE
@@ -115,19 +114,72 @@ def test_sequence_and_restart():
     assert edge.observe(frc.STEP + frc.STEP + 1 + frc.STEP) == frc.RESTART
 
 
+def heartbeat(cycle, feed, units):
+    return frc.Accepted(cycle, feed, frc.Record(0, timestamp=units * UNIT))
+
+
+def control(cycle, value):
+    return frc.RegisterWrite(cycle, frc.REGISTERS["CONTROL"], value, strobe=0x1)
+
+
+def out_of_sequence(events):
+    counters = frc.Reconciler().run(events).counters
+    return counters["DIRECT_OUT_OF_SEQUENCE"][0], counters["CONSOLIDATED_OUT_OF_SEQUENCE"][0]
+
+
 def test_floor():
-    # The other feed's valid reference time is the floor, whichever is larger.
-    feed = frc.FeedTime()
-    feed.observe(5000)
-    feed.clear()
-    assert feed.observe(2999, (True, True, 3000)) == frc.OUT_OF_SEQUENCE
-    assert feed.observe(3000, (True, True, 3000)) == frc.FIRST and feed.reference == 3000
-    # With the other feed invalid, the larger kept reference time counts.
-    feed.clear()
-    assert feed.observe(3999, (False, True, 4000)) == frc.OUT_OF_SEQUENCE
-    assert feed.observe(4000, (False, True, 4000)) == frc.FIRST
-    # Before any feed has had a valid watermark there is no floor.
-    assert frc.FeedTime().observe(7, (False, False, 0)) == frc.FIRST
+    # Before the first settled cycle there is no floor, so the second feed may start below the first.
+    start = [heartbeat(10, frc.DIRECT, 5000), heartbeat(20, frc.CONSOLIDATED, 1000)]
+    assert out_of_sequence(start) == (0, 0)
+
+    # The floor is the smaller R of the two, here the consolidated one, although the direct feed
+    # restarts while the consolidated feed is valid and ahead.
+    settled = [heartbeat(10, frc.DIRECT, 3000), heartbeat(10, frc.CONSOLIDATED, 5000),
+               heartbeat(20, frc.DIRECT, 5_000_000), heartbeat(30, frc.DIRECT, 5_000_010)]
+    assert out_of_sequence(settled + [heartbeat(40, frc.DIRECT, 2999)]) == (3, 0)
+    assert out_of_sequence(settled + [heartbeat(40, frc.DIRECT, 3000)]) == (2, 0)
+
+    # The floor holds while a feed waits for its first time and while no feed is enabled.
+    idle = settled + [control(40, 0x0), control(50, 0x3)]
+    assert out_of_sequence(idle + [heartbeat(60, frc.CONSOLIDATED, 2999)]) == (2, 1)
+    assert out_of_sequence(idle + [heartbeat(60, frc.CONSOLIDATED, 3000),
+                                   heartbeat(70, frc.DIRECT, 3000)]) == (2, 0)
+
+
+def test_floor_of_a_feed_running_alone():
+    # With the other feed disabled, the floor follows the one left, which cannot go back in time.
+    alone = [heartbeat(10, frc.DIRECT, 1000), heartbeat(10, frc.CONSOLIDATED, 1000), control(20, 0x1),
+             heartbeat(30, frc.DIRECT, 9000), heartbeat(31, frc.DIRECT, 9000),
+             heartbeat(40, frc.DIRECT, 5_000_000), heartbeat(41, frc.DIRECT, 5_000_010)]
+    assert out_of_sequence(alone + [heartbeat(50, frc.DIRECT, 8999)]) == (3, 0)
+    assert out_of_sequence(alone + [heartbeat(50, frc.DIRECT, 9000)]) == (2, 0)
+
+
+def test_floor_cycle_detail():
+    # A record accepted at edge k reads the floor taken from the watermarks of transfers up to edge
+    # k - 2. The direct feed (R 2000) restarts at edge 31 and sends 1200 at edge 32. A consolidated
+    # transfer at edge 31 or 32 does not reach the floor (1000), one at edge 30 does (1500).
+    def restart_with_raise(raise_cycle):
+        return [heartbeat(10, frc.DIRECT, 1000), heartbeat(10, frc.CONSOLIDATED, 1000),
+                heartbeat(20, frc.DIRECT, 2000), heartbeat(21, frc.DIRECT, 2000),
+                heartbeat(20, frc.CONSOLIDATED, 1500),
+                heartbeat(29, frc.DIRECT, 5_000_000), heartbeat(31, frc.DIRECT, 5_000_010),
+                heartbeat(raise_cycle, frc.CONSOLIDATED, 1800), heartbeat(32, frc.DIRECT, 1200)]
+
+    assert out_of_sequence(restart_with_raise(32)) == (2, 0)
+    assert out_of_sequence(restart_with_raise(31)) == (2, 0)
+    assert out_of_sequence(restart_with_raise(30)) == (3, 0)
+
+    # The enables count from the edge after the write. While the direct feed is disabled, the floor
+    # follows the consolidated R, which reaches 1500 by a transfer at edge 39. The direct feed is
+    # enabled at edge 40, so the floor was last taken at edge 40 and is still 1000.
+    def enable_after_raise(raise_cycle):
+        return [heartbeat(10, frc.DIRECT, 1000), heartbeat(10, frc.CONSOLIDATED, 1000), control(20, 0x2),
+                heartbeat(30, frc.CONSOLIDATED, 1500), heartbeat(raise_cycle, frc.CONSOLIDATED, 1500),
+                control(40, 0x3), heartbeat(50, frc.DIRECT, 1200)]
+
+    assert out_of_sequence(enable_after_raise(39)) == (0, 0)
+    assert out_of_sequence(enable_after_raise(38)) == (1, 0)
 
 
 def test_first_time_stands_for_both_last_times():
@@ -137,14 +189,13 @@ def test_first_time_stands_for_both_last_times():
     assert feed.observe(1500) == frc.IN_SEQUENCE and feed.reference == 1000
     assert feed.observe(1200) == frc.IN_SEQUENCE and feed.reference == 1200
     # After a restart, the next in-sequence time is compared with the new first time, not the old R.
-    other = (True, True, 1000)
     feed = frc.FeedTime()
-    feed.observe(1000, other)
-    assert feed.observe(5_000_000, other) == frc.OUT_OF_SEQUENCE
-    assert feed.observe(5_000_010, other) == frc.RESTART
-    assert feed.observe(5_000_020, other) == frc.FIRST
-    assert feed.observe(5_000_030, other) == frc.IN_SEQUENCE and feed.reference == 5_000_020
-    assert feed.observe(2000, other) == frc.OUT_OF_SEQUENCE and feed.reference == 5_000_020
+    feed.observe(1000)
+    assert feed.observe(5_000_000, 1000) == frc.OUT_OF_SEQUENCE
+    assert feed.observe(5_000_010, 1000) == frc.RESTART
+    assert feed.observe(5_000_020, 1000) == frc.FIRST
+    assert feed.observe(5_000_030, 1000) == frc.IN_SEQUENCE and feed.reference == 5_000_020
+    assert feed.observe(2000, 1000) == frc.OUT_OF_SEQUENCE and feed.reference == 5_000_020
 
 
 def lead_notes(outcome):
@@ -247,6 +298,42 @@ def test_case_restart():
     assert outcome.counters["CONSOLIDATED_RESTARTS"] == (0, 0)
 
 
+def test_case_bad_first_time():
+    # After a corrupt first time far ahead on the consolidated feed, restarts of both feeds and the
+    # enable writes, the first good heartbeat of each feed is a first time and the pair matches.
+    events, banks = frc.parse_case((CASES / "bad_first_time.case").read_text().splitlines())
+    reconciler = frc.Reconciler(banks)
+    outcome = reconciler.run(events)
+    d = 7_000_000 + 3 * (1 << 20)
+    assert beats(outcome)[1:] == [(4, 1, (frc.MATCH,),
+                                   frc.Beat(frc.MATCH, 1, KEY, direct=side(1, d + 20001),
+                                            consolidated=side(2, d + 20002)))]
+    for name in ("DIRECT", "CONSOLIDATED"):
+        assert outcome.counters[f"{name}_OUT_OF_SEQUENCE"] == (2, 2)
+        assert outcome.counters[f"{name}_RESTARTS"] == (1, 1)
+    assert outcome.counters["GAPS_OUT_OF_SEQUENCE"] == (1, 1)
+    assert reconciler.final_references == (d + 20000, d + 20000)
+    assert outcome.leftovers == [] and outcome.notes == []
+
+    good = [(event.feed, status) for event, status in reconciler.statuses if event.cycle >= 200]
+    for feed in frc.FEEDS:
+        assert [status for source, status in good if source == feed] == [frc.FIRST] + [frc.IN_SEQUENCE] * 20
+
+
+def test_disabling_the_good_feed_alone():
+    # A limit of the floor rule: disabling the good feed while the bad one stays enabled lets the
+    # floor follow the bad feed, and the good feed's times stay out of sequence until both restart
+    # from a cycle in which the bad feed was disabled first.
+    bad = [heartbeat(10, frc.DIRECT, 1000), heartbeat(10, frc.CONSOLIDATED, 1000),
+           heartbeat(20, frc.CONSOLIDATED, 5_000_000), heartbeat(30, frc.CONSOLIDATED, 5_000_010),
+           heartbeat(40, frc.CONSOLIDATED, 9_000_000)]
+    good_first = bad + [control(100, 0x2), control(110, 0x3), heartbeat(120, frc.DIRECT, 2000)]
+    assert out_of_sequence(good_first) == (1, 2)
+    bad_first = bad + [control(100, 0x1), control(110, 0x0), control(120, 0x3),
+                       heartbeat(130, frc.DIRECT, 2000), heartbeat(130, frc.CONSOLIDATED, 2000)]
+    assert out_of_sequence(bad_first) == (0, 2)
+
+
 def test_first_record_is_not_stored():
     # A record that carries a feed's first time leaves as gap out of sequence and is not counted.
     events = [frc.Accepted(10, frc.DIRECT, frc.Record(1, KEY, 1000 * UNIT, 1)),
@@ -256,16 +343,6 @@ def test_first_record_is_not_stored():
     assert [(r.reasons, r.beat.direct) for r in outcome.results] == [((frc.GAP_OUT_OF_SEQUENCE,), side(1, 1000))]
     assert outcome.counters["DIRECT_OUT_OF_SEQUENCE"] == (0, 0)
     assert [left.entry.tag for left in outcome.leftovers] == [2]
-
-
-def test_floor_ignores_the_same_cycle():
-    # Both first times in one cycle see no floor; a cycle later the other feed's time counts.
-    same = [frc.Accepted(10, frc.DIRECT, frc.Record(0, timestamp=5000 * UNIT)),
-            frc.Accepted(10, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT))]
-    later = [frc.Accepted(10, frc.DIRECT, frc.Record(0, timestamp=5000 * UNIT)),
-             frc.Accepted(11, frc.CONSOLIDATED, frc.Record(0, timestamp=1000 * UNIT))]
-    assert frc.Reconciler().run(same).counters["CONSOLIDATED_OUT_OF_SEQUENCE"] == (0, 0)
-    assert frc.Reconciler().run(later).counters["CONSOLIDATED_OUT_OF_SEQUENCE"] == (1, 1)
 
 
 def test_stale_entry_may_leave_either_way():
