@@ -320,8 +320,13 @@ record past a block. A second restart, restarts of both feeds together, a
 second disable and a lag of three records in those scenarios rest on the
 argument above. The model also shows that the range bound
 counted from the present E, even with the margin reduced by the window, still
-lets a stale entry and a new one lie 2^22 apart. WINDOW writes are not in the
-model.
+lets a stale entry and a new one lie 2^22 apart. Its checks that H never
+exceeds F and that a first time is never below E hold under the rules above,
+and they fail without the first-time hold or without the freeze through it.
+With release 1.5's floor the model refuses a time at or above the floor while
+neither feed is valid, which is the defect's counterexample. The hold runs
+send records on one feed only, so that a retired partner without the hold
+rests on the argument above. WINDOW writes are not in the model.
 
 Floorplan
 ---------
@@ -871,3 +876,21 @@ pins from release 1.2's table. The spare islands keep release 1.3's recipe,
 grid and rule, and their stage still places them before global placement. No ECO is built on
 this release, so the own checks make their own used spare in a copy for the
 faults that edit one.
+
+Release 1.6
+-----------
+
+Release 1.6 is the next base-layer revision. It mends three defects of
+release 1.5 that change what is seen at the ports: the first-time floor and
+the hold and freeze that come with it (Event time), the carry of the
+event-time sums near the top of their range (Event time), and the core reset,
+which the core logic now takes two registers after its synchronizer while the
+readies take it from the synchronizer, with a register write held through the
+reset (Clocks, resets and scan). The register map does not change, and INFO still
+reads 0x46520206. The memory's setup and hold checks carry its 10% margin in
+both SDCs, as its delays did. The block is laid out anew with release 1.5's
+flow. The first-time floor's register and the core reset's two delay
+registers start global placement over the west strip with the ingress and
+the reset's synchronizer. Outline, memory places, power grid, pins, clock
+structure and spare islands stay release 1.5's.
+
