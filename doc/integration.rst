@@ -118,13 +118,12 @@ TIELOx1 that hold every input low. Instances are named
 and their tie nets ``spare_<region>_<island>_tied_<n>``. The outputs of an
 unused spare are open, and the written netlists leave those pins out. They are
 FIXED and powered from the rails like any cell. The spares take 96.8 um2 and
-add 984 cells to the netlist, which holds 98,796 standard cells without them in
-release 1.5 (r27). Release 1.5 keeps release 1.3's recipe, grid and rule, and
-its islands are again placed before global placement.
+add 984 cells to the netlist, which holds 99,959 standard cells without them in
+release 1.6 (r30's build). Releases 1.5 and 1.6 keep release 1.3's recipe,
+grid and rule, and their islands are placed before global placement.
 
-Release 1.5 uses no spare. Release 1.4's change is in the RTL now, so the ECO
-that built it from spares is not carried over, and every spare is tied and
-open again. The spare check of the flow's own checks, on r27's build, found the
+Release 1.6 uses no spare, as release 1.5 did not. The spare check of the
+flow's own checks, on r30's build, found the
 984 spare cells FIXED in their 41 islands, every one of the 2,173 spare inputs
 on one of the 164 tie nets, and none of the 820 spare outputs driving
 anything. The clock pins of the 41 spare flops are on tie nets, so they are on
@@ -132,7 +131,7 @@ no clock tree and in no scan chain.
 
 A chip flow must keep every spare. They are dont_touch in the block's
 database, and a chip-level tool that removes cells without loads must be told
-to keep ``spare_*``. A later fix of release 1.5 in metal alone would be made
+to keep ``spare_*``. A later fix of release 1.6 in metal alone would be made
 as release 1.4's was (plan, Release 1.4). It adds, removes, moves and resizes
 no cell, fill included, and changes no net that has wires on M6, M7, V5 or V6,
 so only M1 to M5 and the vias V1 to V4 change, and the pins and the abstract
@@ -150,18 +149,17 @@ Clocks
   clock, with no source latency, so it assumes that the two pins see their
   common edges at the same time.
 - Inside the block both trees are balanced to a mean register arrival of
-  297.1 ps from the pin (``core_clk``) and 308.7 ps (``cfg_clk``) at SS in
-  the layout's own check of release 1.5 on r27's build, which estimates the
+  326.3 ps from the pin (``core_clk``) and 334.9 ps (``cfg_clk``) at SS in
+  the layout's own check of release 1.6 on r30's build, which estimates the
   wires from the placement. A skew between the pins therefore appears one for
-  one at the crossing registers. Release 1.5 builds both trees anew on its
-  placement, with release 1.3's structure, and FREEZE is one more sink of
-  CONTROL's clock gate. The own check read a ``core_clk`` skew of 42.4 ps and
-  an insertion delay of at most 323.8 ps, against means of 345.0 and 352.1 ps
-  and a skew of 44.6 ps in release 1.4 (r23's build). Sign-off of release 1.5
-  (r27), which uses another timer, reads mean arrivals of 312.7 ps
-  (``core_clk``) and 306.5 ps (``cfg_clk``) at SS, against 348.4 and 353.9 ps
-  in release 1.4 (r23). Note that the two timers disagree on which clock comes
-  later, by 11.5 ps in the own check and 6.2 ps at sign-off. The chip must
+  one at the crossing registers. Release 1.6 builds both trees anew on its
+  placement, with release 1.3's structure. The own check read a ``core_clk``
+  skew of 31.6 ps and an insertion delay of at most 343.7 ps, against means
+  of 297.1 and 308.7 ps and a skew of 42.4 ps in release 1.5 (r27's build).
+  Sign-off of release 1.6 (r30), which uses another timer, reads mean
+  arrivals of 338.5 ps at the ``core_clk`` port registers and 332.3 ps at the
+  ``cfg_clk`` ones at SS. Note that the two timers disagree on which clock
+  comes later. The chip must
   keep the arrival of ``cfg_clk`` within 10 ps of ``core_clk`` at the pins,
   either way, at every corner.
 - In shift mode both pins carry the same scan clock, at most 200 MHz.
@@ -170,12 +168,15 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and pass a two-stage synchronizer in
-their own clock, with the clocks running.
+their own clock, with the clocks running. In release 1.6 the core logic takes
+the core reset two ``core_clk`` registers after its synchronizer, and a
+register write that completes as the reset starts is held and applied after
+it (interface note, Resets).
 
 ==============  =====================  ==============================================================
 reset           minimum low time       effect of this reset alone
 ==============  =====================  ==============================================================
-``core_rst_n``  4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register, drops results not yet transferred, then clears the table (about 260 cycles, STATUS.ready low)
+``core_rst_n``  4 ``core_clk`` cycles  clears every pending entry, queue, watermark, counter and register, drops results not yet transferred, then clears the table (STATUS.ready low, set at most 262 cycles after ``core_rst_n`` rises)
 ``cfg_rst_n``   4 ``cfg_clk`` cycles   returns the AXI4-Lite interface to idle and drops a waiting response; registers, counters and traffic are kept
 ==============  =====================  ==============================================================
 
@@ -193,11 +194,11 @@ Power
   x = 40 + 40i um, both at y = 20 + 40j um from the die's origin (35 points
   each, 70 in all).
 - The block's share of the static IR-drop budget is 3% of the supply. It
-  drops 1.29% with ideal sources at those points in release 1.5 (r27),
-  against 1.35% in releases 1.3 and 1.4 (r22, r23), so the chip's grid down
-  to the feed points may use the rest.
-- Power at the sustained workload is 68.9 mW at TT in release 1.5 (r27),
-  about 98 mA from 0.7 V, against 69.7 mW in releases 1.3 and 1.4. It
+  drops 1.35% with ideal sources at those points in release 1.6 (r30),
+  against 1.29% in release 1.5 (r27), so the chip's grid down to the feed
+  points may use the rest.
+- Power at the sustained workload is 68.9 mW at TT in release 1.6 (r30),
+  about 98 mA from 0.7 V, as in release 1.5. It
   includes 2 mW for each SRAM at full rate (24 mW for the 12), which is an
   assumption in place of a memory power model, and the memories' clock energy
   on the edges that their clock gates pass. It leaves out glitch power.
@@ -205,23 +206,22 @@ Power
 Scan
 ----
 
-- Full scan in 16 chains of 1,909 or 1,910 flip-flops, from
+- Full scan in 16 chains of 1,913 or 1,914 flip-flops, from
   ``scan_in[i]`` to ``scan_out[i]``. The chains shift with ``scan_en`` high on
   both clocks, which must then carry the same clock at 200 MHz at most.
-- Release 1.5 stitches the chains anew by location on its new placement.
-  Chains 1, 2 and 6 hold 1,910 flops and the others 1,909, 30,547 in all.
-  FREEZE is an ordinary flop of the register block and lies in chain 1. The
-  order of flops in the chains differs from release 1.3's and 1.4's, so test
-  patterns made for those releases do not fit release 1.5. They must be
-  generated again from release 1.5's chain file (``09_scan_chains.txt`` of
-  the layout flow).
+- Release 1.6 stitches the chains anew by location on its new placement,
+  30,620 flops in all, 73 more than release 1.5 for the first-time floor,
+  the first-time hold and the core reset's delay registers. The order of
+  flops in the chains differs from release 1.5's, so test patterns made for
+  earlier releases do not fit release 1.6. They must be generated again from
+  release 1.6's chain file (``09_scan_chains.txt`` of the layout flow).
 - A chain that crosses between the two clock trees does so through a lockup
   latch (2 in all, against 1 in releases 1.3 and 1.4). The 41 spare flops are
   in no chain. The scan flops have only an inverted output, so each chain
   inverts at every stage. The shift simulation of the flow's own checks
   predicts every ``scan_out`` bit from the traced chains. It passed on
-  release 1.5's layout in the build of r27 with that chain file, as it did on
-  release 1.3's in the build of r22 and on release 1.4's in the build of r23.
+  release 1.6's layout in the build of r30 with that chain file, as it did on
+  release 1.5's in the build of r27.
 - ``scan_en`` is low in functional operation. It also enables every clock gate,
   so the block must not run functionally with ``scan_en`` high.
 
@@ -229,7 +229,7 @@ Registers
 ---------
 
 Release 1.4 added FREEZE as CONTROL bit 2, with a reset value of 0, and
-release 1.5 keeps it. While it is 1 the ten counters count nothing, so
+releases 1.5 and 1.6 keep it. While it is 1 the ten counters count nothing, so
 software can read a set of counters that describes one moment. Events in that time are not counted. A COUNTER_CLEAR
 write and a core reset still clear the counters, the core reset clears
 FREEZE, and a cfg reset alone leaves it as it is. CONTROL's three bits share
@@ -237,26 +237,29 @@ byte 0, so software sets FREEZE by a read-modify-write that keeps the enables.
 A write of 0x00000004 alone would also disable both feeds. The rules and the
 timing of a FREEZE write against the counted events are in the interface note
 (Registers and Register access). No other register changed apart from INFO,
-and release 1.5 changes none.
+and releases 1.5 and 1.6 change none.
 
 Release identification
 ----------------------
 
 Software tells the register maps apart by the REVISION field of INFO (bits
-11:8), which reads 2 in releases 1.4 and 1.5, 1 in releases 1.2 and 1.3 and 0
-in release 1.1. INFO therefore reads 0x46520206 in releases 1.4 and 1.5,
+11:8), which reads 2 in releases 1.4 to 1.6, 1 in releases 1.2 and 1.3 and 0
+in release 1.1. INFO therefore reads 0x46520206 in releases 1.4 to 1.6,
 0x46520106 in releases 1.2 and 1.3 and 0x46520006 in release 1.1 (interface
 note, Registers). Software should use FREEZE only where REVISION reads 2,
 because bit 2 of CONTROL reads 0 and ignores writes in earlier releases.
-Releases 1.2 and 1.3 share one register map, and so do releases 1.4 and 1.5,
-so software cannot tell the two releases of a pair apart, and need not.
+Releases 1.2 and 1.3 share one register map, and so do releases 1.4 to 1.6,
+so software cannot tell those releases apart by INFO. Releases 1.4 and 1.5
+differ from release 1.6 at the ports only in the first-time floor, in event
+times at the top of their range and in a write at the start of a core reset,
+none of which software needs to tell apart.
 
 Timing budgets
 --------------
 
 The block meets these budgets against the mean clock arrival at its port
 registers, with 27 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10%
-on the SRAM's delays. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+on the SRAM's delays and on its setup and hold checks. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each
 output loaded with 5 fF.
 
 ====================================  ============  ============  ==============
