@@ -63,9 +63,15 @@ files made it. A record of each such run is beside it.
   with the figures against r22 and the worst paths.
 - r28_release.rst: the release run of 1.5 (``make signoff`` with
   ``--release``), SIGNOFF PASS, 18 of 18 steps.
+- r29_mends.rst: four builds of release 1.6's mends to the layout, and what
+  each changed.
+- r30_record.rst: the recorded run of release 1.6's layout.
+- r31_release.rst: the release run of 1.6.
 
 ``signoff.csv`` is written by ``signoff run --record``, now by the recorded
-run r27 on release 1.5's build (commit 3bb2a8e). Release 1.4's frc_eco2 rows
+run r30 on release 1.6's build (commit 5713f8b), with the bench's figures
+renewed by a ``--record --only`` run of the bench checks on the same build.
+The frc rows of r27 (release 1.5) are in the file as of commit 58a7474. Release 1.4's frc_eco2 rows
 left with its configuration; they and the frc rows of r22 (release 1.3) are
 in the file as of commit c0652a6, and the rows of r15 (release 1.1) and r17
 (release 1.2's ``frc_eco1``) as of commit f298ef0.
