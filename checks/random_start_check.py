@@ -106,8 +106,13 @@ def connections(netlist):
     return drivers, loads
 
 
+# The core logic takes its reset two registers after the synchronizer, so the chain is followed
+# through four flops, and every net from the synchronizer's output on counts as a reset.
+RESET_STAGES = 4
+
+
 def released_nets(netlist, loads, port):
-    """Nets behind the port's two synchronizer flops, each with its value while the port is high."""
+    """Nets behind the port's synchronizer flops and the registers after them, each with its value while the port is high."""
     values = {}
     frontier = [(netlist.net(port), 1, 0)]
     seen = set()
@@ -116,13 +121,13 @@ def released_nets(netlist, loads, port):
         if (net, stage) in seen:
             continue
         seen.add((net, stage))
-        if stage == 2:
+        if stage >= 2:
             values[net] = value
         for name, pin in loads.get(net, []):
             master, pins = netlist.instances[name]
             if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
                 frontier.append((netlist.net(pins["Y"][0]), value ^ bool(INVERTER.match(master)), stage))
-            elif pin == "D" and SEQUENTIAL.match(master) and stage < 2:
+            elif pin == "D" and SEQUENTIAL.match(master) and stage < RESET_STAGES:
                 output = output_pin(netlist, name)
                 frontier.append((netlist.net(pins[output][0]), value ^ (output == "QN"), stage + 1))
     if not values:
