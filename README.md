@@ -11,11 +11,161 @@ on a seven-layer stack (M1 to M7).
 
 ![layout overview](doc/frc_overview.png)
 
-The routed layout of release 1.5: the twelve SRAM macros by bank (B) and way
+The routed layout of release 1.6: the twelve SRAM macros by bank (B) and way
 (W) in two rows, the placed standard cells in grey, each bank's in the strip
 between its two memories, the 41 spare-cell islands in green (drawn 2 um
 larger than they are), the VDD and VSS feed columns on M7 in orange, and the
 pins by edge with their counts (`make overview`).
+
+## Release 1.6
+
+Release 1.6 mends three defects of release 1.5 at the ports and lays the
+block out anew with release 1.5's flow:
+
+- A feed without a valid watermark now takes its first time against the
+  smaller R of the enabled feeds in the last cycle in which every enabled
+  feed had a valid watermark. Release 1.5's floor, the other feed's R or the
+  larger kept R, let one bad first time far ahead floor both feeds for good
+  once the other feed restarted. After a first time the feed takes nothing
+  more until its earlier records have left the bank queues, and the banks'
+  horizons stay frozen meanwhile (`rtl/frc_floor.sv`, `rtl/frc_ingress.sv`).
+- The sums of event times near the top of the 57-bit range keep their carry,
+  so the feeds are no longer held for good there and E no longer steps back
+  (`rtl/frc_bank_horizon.sv`).
+- The core logic takes the core reset two cycles after its synchronizer, and
+  the stream and AXI4-Lite readies take it from the synchronizer, so no port
+  takes a transfer at an edge at which the logic behind it is in reset. A
+  register write that completes as the reset starts is held and applied
+  after it, where release 1.5 answered it OKAY and lost it (`rtl/frc.sv`,
+  `rtl/frc_csr.sv`).
+
+Both SDCs now derate the memory's setup and hold checks by its 10% margin,
+as they did its delays, and CI runs sign-off's coverage check. The interface
+note states the new rules, the plan argues them (doc/plan.rst, Event time),
+and the integration note gives what changed for the chip. The scripts and
+patches of release 1.2's and release 1.4's ECOs stay in `eco/`, outside make
+and CI, as they ran at commits f298ef0 and c0652a6.
+
+Release 1.6 is commit e15f793, with the own random-start fault check as
+mended in 85b0928. The layout was recorded by r30 (`runs/r30_record.rst`),
+which wrote the frc rows of `runs/signoff.csv`; runs/r29_mends.rst gives the
+four builds that led to it. `make signoff SIGNOFF_RUN_FLAGS=--release` from a
+clean checkout of e15f793 rebuilt that layout byte for byte and ended in
+**SIGNOFF PASS** (29 passed, record 17 of 17, run r31,
+`runs/r31_release.rst`), with 17 of its 18 steps passing in 122 minutes.
+The failed step, `make final-random-start-fault`, did not find the core
+reset behind the two new delay registers; 85b0928 mends the check, and
+the step alone, run at 85b0928 on r31's build (the same netlist), passed 10
+of 10 with all 8 runs failing first on the WINDOW read-back.
+`signoff/pending` is empty. CI (`.ci/run`) passed 14 of 14 in a
+fresh clone of e15f793 with an empty HOME, and again at e462180, which adds
+the models. Later commits change only the models, their tests, that check,
+documents and records, which no other step of `make signoff` reads.
+
+| target of release 1.6 | goal | measured (r30) | state |
+|---|---|---|---|
+| recovery after a bad first time (bench `floor_recovery`) | fails on release 1.5, passes | release 1.5 counts 21 good times of each feed out of sequence and reads STATUS 1; release 1.6 passes, with one match | met |
+| event times at the top of the range (bench `event_time_top`) | fails on release 1.5, passes | release 1.5 holds both feeds for good and fires `a_effective_forward`; release 1.6 passes | met |
+| a write as the core reset starts (bench `reset_write`, both phases of `cfg_clk`) | fails on release 1.5, passes | release 1.5 takes it at edge 4 and loses it; release 1.6 holds it, WINDOW reads 0x111 after the reset, and no handshake falls at an edge in reset | met |
+| memory's check derates | `-cell_check` 1.10 early and late on `fakeram_256x128` in both SDCs, hold at least +5 ps | in force; hold +7.03 ps at FF, on a port path; no worst path passes a memory | met |
+| coverage in CI | sign-off's coverage check in `make ci` | `ci-coverage` step | met |
+| protocol model | the old floor found as a counterexample, `make model` passes | `old-floor` finds a time at or above the floor refused while neither feed is valid; all runs pass in 22 minutes, with the hold's runs cut down (model/README.rst); pytest 169 passed | met |
+| `make formal` on the mended bank | pass | the four survivors proved equivalent and the four must-fail runs fail, on 5713f8b (89 minutes on a shared machine) | met |
+| mutants and coverage on the RTL | at least 28 of 30 and 18 of 20; 100% and 99.6% | 28 of 30, 18 of 20, release 1.5's four survivors; 100% and 99.62% | met |
+
+Release 1.5's targets on the new layout:
+
+| target | goal | measured (r30) | state |
+|---|---|---|---|
+| each bank's registers outside its own area (`make flow-check`) | at most release 1.1's 60.6%, none more in a neighbour | worst bank 5, 700 of 4,451 (15.7%) | met |
+| global-route overflow | at most release 1.1's 30 tracks | 89 tracks (M4 58, M6 16, M2 15) | missed (below) |
+| wire length | at most release 1.1's 1.315 m | 1.276 m | met |
+| cell area, without spares | no worse than release 1.3's 18,400 um2 | 18,297 um2 (18,394 with the spares) | met |
+| placed standard cells, without spares | no worse than release 1.3's 100,844 | 99,959 (100,943 with the spares) | met |
+| setup at SS | at least +20 ps | +30.2 ps func, +821.3 ps shift | met |
+| hold at FF | at least +5 ps | +7.03 ps, both modes | met |
+| power at the workload | at most 99.6 mW | 68.9 mW | met |
+| hold buffers (`make hold-count`) | at most 4,571 | 4,240 | met |
+| spare islands (`make check-spares`) | release 1.3's recipe, reach 40 um, at most 3%, FIXED, tied, open | 41 islands, worst reach 33.0 um, 984 cells FIXED, faults caught | met |
+| abstract's pins (`make lef-pins`) | equal to release 1.3's | 911 pins, none differs; its three faults caught (r31) | met |
+| views' read-back (`make views-check`) | equal to sign-off | equal in all four checks (+30.20 ps setup, +7.03 ps hold); every port group of the models within 30 ps of flat timing (largest 19.8 ps); five faults caught (r31) | met |
+| random-start reset runs on the routed netlist | pass, fault caught | 24 of 24 runs from 8 start states (r31); with WINDOW bit 0's reset cut all 8 runs fail first on its read-back, in the step run again at 85b0928 | met |
+| equivalence of the routed netlist (`make eq-final`) | proved | EQUIVALENT (r31) | met |
+| cell area, release 1.1's goal | at most 18,100 um2 | 18,297 um2 without the spares | missed (below) |
+| placed cells, release 1.1's goal | at most 98,500 | 99,959 without the spares | missed (below) |
+| no global-route overflow, release 1.1's goal | none | 89 tracks | missed (below) |
+
+Every target of release 1.0 stays met:
+
+| target of release 1.0 | specification | measured (r30) | state |
+|---|---|---|---|
+| core_clk at SS with OCV | 909 ps | +30.2 ps worst setup slack (func); +821.3 ps in shift | met |
+| hold, every mode and corner | 0 | +7.03 ps worst (FF, both modes) | met |
+| sustained rate | 1000 records per 1000 cycles | 1,620 (bench workload) | met, with conditions (interface note, Throughput) |
+| match latency | at most 10 clocks | 9 (bench latency) | met |
+| die area | at most 60,139 um2 (frozen outline) | 60,139 um2, core 295.056 x 196.56 um | met |
+| starting utilization | 58%, 1.5:1 | 57.93%, 1.5011:1 (own check) | met |
+| final utilization | reported | 60.8% (cells and macros over the core, no taps) | reported |
+| placed instances | about 80,000 | 100,943 standard cells with 984 spares, 108,949 with taps and macros | above plan (doc/plan.rst, Size) |
+| SLVT share | at most 28% | 3.4% of standard cells (own check) | met |
+| M6 and M7 strap share | at most 30% | 14.4% and 9.1% (own check) | met |
+| scan | 16 chains, lengths within one | 16 chains of 1,913 or 1,914 flops, 2 lockup latches, the 41 spare flops in none; shift simulation passes | met |
+| clock trees | skew 80 ps, insertion 400 ps, balance 30 ps, port registers 45 ps | sign-off clock skew 43.4 ps, port-register skew 17.7 ps, clock-pin slew 25.3 ps at TT (limit 60); own check core_clk skew 31.6 ps, insertion at most 343.7 ps, means 326.3 and 334.9 ps | met |
+| static IR drop | at most 3% | 1.35% | met |
+| router DRC, KLayout DRC, LVS | none | 0 router violations, 0 DRC markers outside the stock rules, LVS clean (metal traced to every pin) | met |
+| no shape on M8, M9, V7 to V9, Pad | none | none in final.gds (`make gds-check`) | met |
+| coverage | 90% of lines and branches | 100% and 99.62% | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+
+The overflow and release 1.1's two cell goals stay missed. The overflow lies
+at the mouths of the strips and the memory corners, as in release 1.5, and
+moves by 20 to 40 tracks from one placer draw to the next; release 1.5's
+eleven attempts (runs/r26_placement_attempts.rst) did not take it below
+that spread, and release 1.6 made none of its own. Release 1.6's 89 tracks
+stand against release 1.5's 46. The cells and area grew by about 650
+synthesized cells for the mends and by the hold buffers that the memory's
+check derates need (4,240 against 3,426).
+
+Open for release 1.6:
+
+- Global-route overflow 89 tracks, and release 1.1's cell goals, as above.
+- Recovery from a feed far ahead needs software to disable and enable the
+  leading feed while the other stays enabled. Once such a feed has been the
+  only enabled feed with a valid watermark, or both feeds have taken first
+  times far ahead, only a core reset brings them back (interface note, Event
+  time; design review V2).
+- No bench run starts a second core reset or a cfg reset while a write is
+  held; those outcomes rest on the RTL's release condition and the bench's
+  model (design review V8, V9).
+- The bench applies a held write at the earliest edge that the note gives;
+  no read can tell that edge from the RTL's one or two edges later.
+- The protocol model's hold runs send records on one feed only, so the
+  retired partner that the first-time hold prevents rests on the plan's
+  argument; the model shows only H above F without the hold
+  (model/README.rst).
+- Hold into the memories rests on their typical views, now with their
+  setup and hold checks derated by 10%.
+- The FREEZE latency is pinned by the bench at the default clock periods
+  only (tb/README.rst, Release 1.4 bench).
+- The random-start reset runs on the routed netlist are two-state and
+  without cell delays, and cover eight start states (checks/README.rst).
+- The simulator once lost part of a run's log during a random-start fault
+  run; the check reads only the first error line (tools/README.rst).
+- The sustained rate is stated only for WINDOW up to 2^18 and event times
+  that advance at most 2^17 units in 4,096 cycles a feed (interface note,
+  Throughput; review finding R24).
+- The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
+- The LEF abstract has not been tried in a chip router. Release 1.5's FF
+  model gave `scan_in[1]` a hold slack of -0.5 ps against +22.2 ps flat;
+  release 1.6's gives the scan inputs +19.9 ps against +23.0 ps flat (r31),
+  and the cause of the earlier gap was not traced.
+
+What the sign-off run states it left out or estimated is as for release 1.3
+(below): no sign-off DRC or LVS deck for the kit (the flow's KLayout deck ran
+on 126 of 630 windows, and 104,117 markers in 13 stock rules were not
+judged in r30), the SRAM as a black box with typical timing only, power
+without glitches and static IR drop, and one set of RC rules for both
+corners.
 
 ## Release 1.5
 
@@ -480,6 +630,12 @@ The freeze was declared again at 9fdbc42 for release 1.5, with release
 1.4's signed-off counter freeze as the reason: that commit applies release
 1.4's patches to `rtl/`, `tb/` and `model/`, and takes the ECO's script and
 rules out.
+The freeze was declared again at 5713f8b for release 1.6, with three
+defects of release 1.5 as the reason, each shown by a bench run that fails
+on release 1.5 (`floor_recovery`, `event_time_top`, `reset_write`), and
+two faults of the mends' first revision found by review (doc/design_review.rst,
+V1 and V3). The RTL commits between are 3c96664, a7009e4, 7e8112e and
+5713f8b.
 The outline stays as frozen. An RTL change after the freeze needs a reason
 from a report, a review or a failing test.
 
@@ -491,6 +647,7 @@ from a report, a review or a failing test.
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the kit's SRAM and clock gate |
 | `tb/` | the self-checking testbench, twelve runs |
+| `eco/` | scripts, patches and sign-off configurations of release 1.2's and release 1.4's ECOs, kept as they ran at f298ef0 and c0652a6; neither make nor CI reads them |
 | `formal/` | the induction proofs that the bank's surviving mutants are equivalent at its ports, and the runs that must fail |
 | `model/` | Python reference model, queue sizing and two Murphi models (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
