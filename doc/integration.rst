@@ -93,14 +93,15 @@ ports                                               edge    span (um)           
 ``scan_in[15:0]``, ``scan_out[15:0]``               south   x 42 to 227          M5
 ==================================================  ======  ===================  ==========
 
-Release 1.5 keeps release 1.4's pins, which are release 1.3's. Release 1.3's
+Releases 1.5 and 1.6 keep release 1.4's pins, which are release 1.3's. Release 1.3's
 abstract has release 1.2's pins exactly, and release 1.2's had release 1.1's.
 The layout's pin stage places every signal pin from a table made from release
 1.2's abstract (``flow/pins_release12.txt``), because the pin placer orders the
 pins anew for a new netlist. ``make lef-pins`` (``checks/lef_pins.py``)
 compares the 911 pins of the abstract (909 signal pins, VDD and VSS) by name,
-direction, use and shape with that table. None differs on release 1.5's
-abstract, from the views of the build of 1f08bc9, and the check caught its
+direction, use and shape with that table. None differs on release 1.6's
+abstract, from the views of its release run (r31), as none did on release
+1.5's from the views of the build of 1f08bc9, and the check caught its
 three faults there (a moved shape, a renamed pin and a flipped direction). None
 differed in the build of r22 or on release 1.4's abstract from r23's build. A
 chip placed with release 1.1, 1.2, 1.3 or 1.4 needs no change at the pins.
@@ -306,6 +307,14 @@ Views
 where it is out of date. Nothing it writes is committed. ``make views-check`` reads every view back
 as the chip team would and compares it with the sign-off reports, and ``make views-faults`` shows
 that check failing on edited copies.
+
+Release 1.6's views come from the main flow's layout of its release run (r31, a clean checkout of
+commit e15f793), read back against that run's sign-off. ``make views-check`` passed its three checks:
+the netlist, SPEF and SDC give the four sign-off slacks exactly (+30.20 and +821.32 ps setup, +7.03
+ps hold in both modes), every port group of the models lies within 30 ps of flat timing (the largest
+difference 19.8 ps, scan hold at SS, and the scan inputs' hold at FF +19.9 ps on the model against
++23.0 ps flat), and ``make views-faults`` caught its five faults. The tables below are release 1.5's,
+kept for comparison.
 
 Release 1.5's views come from the main flow's layout (``build/flow/views``), as release 1.3's did,
 where release 1.4's came from the ECO's layout (``build/eco/layout/views``). They were built on the
