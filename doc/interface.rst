@@ -249,7 +249,8 @@ resumes and the earliest edge at which a read can take a frozen counter or
 CONTROL's new bit 2. Where two figures are given, the larger one applies to a
 record accepted at a ``cfg_clk`` edge and to a beat transferred between two
 ``cfg_clk`` edges. The last two rows give the same figures for STATUS bits
-2:1.
+2:1, where the larger figure of a first time or restart applies to a record
+or heartbeat accepted between two ``cfg_clk`` edges.
 
 ===================  ===================================  ========================================  =======  ==========
 event                counters                             counted from                              counter  read value
@@ -517,7 +518,10 @@ feeds (0.75 at ``BANKS`` = 6) under a uniform key mix, with aging and with
 
 - WINDOW is at most 2^18;
 - the event time of each feed advances by at most 2^17 units (16.8 ms) in
-  any 4,096 cycles, which is 32 units (4.1 us) a cycle on average.
+  any 4,096 cycles, which is 32 units (4.1 us) a cycle on average;
+- at ``BANKS`` = 8, at least a tenth of the records find their partner. A
+  record without one leaves in a result beat of its own, and the result port
+  carries one beat a cycle.
 
 Under these conditions the range rule holds a feed only until every bank has
 loaded its effective horizon after a core reset, or while the feed's watermark

@@ -296,14 +296,10 @@ The hold and the freeze cover a record queued before a restart, whose
 reference can lie above the R of the first time after it. Without them, H,
 and then E, could pass that R, and with ``result_tready`` low for long enough
 a record stored after the first time could wait behind the old one while the
-ager retired its partner. Release 1.5 needed neither, because its floor was
-the other feed's R, which was never below H. But nothing lowered a kept R, so
-one bad first time far ahead floored both feeds for good once the other feed
-restarted (a counterexample run of the protocol model, see the model's notes).
-F follows the lower feed instead, which a bad time ahead cannot raise while
-the other feed is valid. A cap of each queued term by the feed's watermark
-would also have kept H below F during the hold, at 12 comparators of 57 bits
-across the banks.
+ager retired its partner. F follows the lower feed, which a bad time ahead
+cannot raise while the other feed is valid. A cap of each queued term by the
+feed's watermark would also keep H below F during the hold, at 12 comparators
+of 57 bits across the banks.
 
 The cost falls on the feeds, not on the bank's loop. Each first time and each
 restart costs one record as a gap out of sequence unless a heartbeat carries

@@ -151,9 +151,11 @@ Open for release 1.6:
   without cell delays, and cover eight start states (checks/README.rst).
 - The simulator once lost part of a run's log during a random-start fault
   run; the check reads only the first error line (tools/README.rst).
-- The sustained rate is stated only for WINDOW up to 2^18 and event times
-  that advance at most 2^17 units in 4,096 cycles a feed (interface note,
-  Throughput; review finding R24).
+- The sustained rate is stated only for WINDOW up to 2^18, event times
+  that advance at most 2^17 units in 4,096 cycles a feed, and, at eight
+  banks, at least a tenth of the records finding their partner, since a
+  record without one leaves in a result beat of its own and the result port
+  carries one beat a cycle (interface note, Throughput; review finding R24).
 - The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
 - The LEF abstract has not been tried in a chip router. Release 1.5's FF
   model gave `scan_in[1]` a hold slack of -0.5 ps against +22.2 ps flat;
