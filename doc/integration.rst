@@ -100,7 +100,7 @@ The layout's pin stage places every signal pin from a table made from release
 pins anew for a new netlist. ``make lef-pins`` (``checks/lef_pins.py``)
 compares the 911 pins of the abstract (909 signal pins, VDD and VSS) by name,
 direction, use and shape with that table. None differs on release 1.6's
-abstract, from the views of its release run (r31), as none did on release
+abstract, from the views of its release run (r32), as none did on release
 1.5's from the views of the build of 1f08bc9, and the check caught its
 three faults there (a moved shape, a renamed pin and a flipped direction). None
 differed in the build of r22 or on release 1.4's abstract from r23's build. A
@@ -308,8 +308,8 @@ where it is out of date. Nothing it writes is committed. ``make views-check`` re
 as the chip team would and compares it with the sign-off reports, and ``make views-faults`` shows
 that check failing on edited copies.
 
-Release 1.6's views come from the main flow's layout of its release run (r31, a clean checkout of
-commit e15f793), read back against that run's sign-off. ``make views-check`` passed its three checks:
+Release 1.6's views come from the main flow's layout of its release run (r32, a clean checkout of
+commit 6c16107), read back against that run's sign-off. ``make views-check`` passed its three checks:
 the netlist, SPEF and SDC give the four sign-off slacks exactly (+30.20 and +821.32 ps setup, +7.03
 ps hold in both modes), every port group of the models lies within 30 ps of flat timing (the largest
 difference 19.8 ps, scan hold at SS, and the scan inputs' hold at FF +19.9 ps on the model against

@@ -66,7 +66,8 @@ files made it. A record of each such run is beside it.
 - r29_mends.rst: four builds of release 1.6's mends to the layout, and what
   each changed.
 - r30_record.rst: the recorded run of release 1.6's layout.
-- r31_release.rst: the release run of 1.6.
+- r31_release.rst: a release run of 1.6 at e15f793, 17 of 18 steps.
+- r32_release.rst: the release run of 1.6 at 6c16107, 18 of 18 steps, and its sign-off.
 
 ``signoff.csv`` is written by ``signoff run --record``, now by the recorded
 run r30 on release 1.6's build (commit 5713f8b), with the bench's figures

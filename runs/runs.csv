@@ -32,3 +32,4 @@ r28_release,1f08bc9,6,make signoff --release (release 1.5),+44.3 (sign-off SS),0
 r29_mends,5713f8b,6,four builds to GDS of the mends (B1 3c96664 to B4 5713f8b),+28.3 (router B4),0,+7.8 (router B4),89 (above adjusted capacity),0,83760,108949,18394,B1 -150.7 ps on the direct mask of the AXI4-Lite readies; B2 wire 1.327 m; B3 reset delay registers in the west start group 1.291 m; B4 horizons frozen through the first-time hold in place of the cap 1.276 m; hold buffers 4240
 r30_record,5713f8b,6,whole sign-off with --record (release 1.6),+30.2 (sign-off SS),0,+7.0 (sign-off FF),89 (above adjusted capacity),0,83748,108949,18394,24 passed on the layout; bench coverage mutants gatesim passed 4 of 4 in a --record --only run with release 1.6's bench; power 68.9 mW; wire 1.276 m; cells 99959 and 18297 um2 without spares
 r31_release,e15f793,6,make signoff --release (release 1.6),+30.2 (sign-off SS),0,+7.0 (sign-off FF),89 (above adjusted capacity),0,83748,108949,18394,SIGNOFF PASS 29 with --release and record 17/17; 17 of 18 steps in 122 min; final-random-start-fault failed to find the reset behind the new delay registers; mended in 85b0928 and passed alone on the same build; final.def byte for byte r30's; views equal to sign-off and 5 faults caught; pins equal
+r32_release,6c16107,6,make signoff --release (release 1.6),+30.2 (sign-off SS),0,+7.0 (sign-off FF),89 (above adjusted capacity),0,83748,108949,18394,SIGNOFF PASS 29 with --release and record 17/17; 18 of 18 steps in 121 min; final.def and final.v byte for byte r31's; views equal to sign-off and 5 faults caught; pins equal

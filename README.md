@@ -46,21 +46,17 @@ and the integration note gives what changed for the chip. The scripts and
 patches of release 1.2's and release 1.4's ECOs stay in `eco/`, outside make
 and CI, as they ran at commits f298ef0 and c0652a6.
 
-Release 1.6 is commit e15f793, with the own random-start fault check as
-mended in 85b0928. The layout was recorded by r30 (`runs/r30_record.rst`),
-which wrote the frc rows of `runs/signoff.csv`; runs/r29_mends.rst gives the
-four builds that led to it. `make signoff SIGNOFF_RUN_FLAGS=--release` from a
-clean checkout of e15f793 rebuilt that layout byte for byte and ended in
-**SIGNOFF PASS** (29 passed, record 17 of 17, run r31,
-`runs/r31_release.rst`), with 17 of its 18 steps passing in 122 minutes.
-The failed step, `make final-random-start-fault`, did not find the core
-reset behind the two new delay registers; 85b0928 mends the check, and
-the step alone, run at 85b0928 on r31's build (the same netlist), passed 10
-of 10 with all 8 runs failing first on the WINDOW read-back.
-`signoff/pending` is empty. CI (`.ci/run`) passed 14 of 14 in a
-fresh clone of e15f793 with an empty HOME, and again at e462180, which adds
-the models. Later commits change only the models, their tests, that check,
-documents and records, which no other step of `make signoff` reads.
+Release 1.6 is commit 6c16107. Its RTL, constraints and flow are those of
+5713f8b, where the RTL is frozen. The layout was recorded by r30
+(`runs/r30_record.rst`), which wrote the frc rows of `runs/signoff.csv`;
+runs/r29_mends.rst gives the four builds that led to it. Its release
+sign-off is run r32 (`runs/r32_release.rst`): `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean checkout of 6c16107 rebuilt that
+layout byte for byte, ended in **SIGNOFF PASS** (29 passed, record 17 of
+17), and passed all 18 of its steps in 121 minutes. `signoff/pending` is
+empty. CI (`.ci/run`) passed 14 of 14 in fresh clones of e462180 and of
+09d2517 with an empty HOME. Later commits change only documents and
+records.
 
 | target of release 1.6 | goal | measured (r30) | state |
 |---|---|---|---|
@@ -87,10 +83,10 @@ Release 1.5's targets on the new layout:
 | power at the workload | at most 99.6 mW | 68.9 mW | met |
 | hold buffers (`make hold-count`) | at most 4,571 | 4,240 | met |
 | spare islands (`make check-spares`) | release 1.3's recipe, reach 40 um, at most 3%, FIXED, tied, open | 41 islands, worst reach 33.0 um, 984 cells FIXED, faults caught | met |
-| abstract's pins (`make lef-pins`) | equal to release 1.3's | 911 pins, none differs; its three faults caught (r31) | met |
-| views' read-back (`make views-check`) | equal to sign-off | equal in all four checks (+30.20 ps setup, +7.03 ps hold); every port group of the models within 30 ps of flat timing (largest 19.8 ps); five faults caught (r31) | met |
-| random-start reset runs on the routed netlist | pass, fault caught | 24 of 24 runs from 8 start states (r31); with WINDOW bit 0's reset cut all 8 runs fail first on its read-back, in the step run again at 85b0928 | met |
-| equivalence of the routed netlist (`make eq-final`) | proved | EQUIVALENT (r31) | met |
+| abstract's pins (`make lef-pins`) | equal to release 1.3's | 911 pins, none differs; its three faults caught (r32) | met |
+| views' read-back (`make views-check`) | equal to sign-off | equal in all four checks (+30.20 ps setup, +7.03 ps hold); every port group of the models within 30 ps of flat timing (largest 19.8 ps); five faults caught (r32) | met |
+| random-start reset runs on the routed netlist | pass, fault caught | 24 of 24 runs from 8 start states; with WINDOW bit 0's reset cut all 8 runs fail first on its read-back (r32) | met |
+| equivalence of the routed netlist (`make eq-final`) | proved | EQUIVALENT (r32) | met |
 | cell area, release 1.1's goal | at most 18,100 um2 | 18,297 um2 without the spares | missed (below) |
 | placed cells, release 1.1's goal | at most 98,500 | 99,959 without the spares | missed (below) |
 | no global-route overflow, release 1.1's goal | none | 89 tracks | missed (below) |
@@ -159,7 +155,7 @@ Open for release 1.6:
 - The placed cells stay above the plan's 80,000 (doc/plan.rst, Size).
 - The LEF abstract has not been tried in a chip router. Release 1.5's FF
   model gave `scan_in[1]` a hold slack of -0.5 ps against +22.2 ps flat;
-  release 1.6's gives the scan inputs +19.9 ps against +23.0 ps flat (r31),
+  release 1.6's gives the scan inputs +19.9 ps against +23.0 ps flat (r32),
   and the cause of the earlier gap was not traced.
 
 What the sign-off run states it left out or estimated is as for release 1.3
@@ -535,6 +531,7 @@ No earlier release was rebuilt against today's lock.
 
 | release | commit | what it is | release run |
 |---|---|---|---|
+| 1.6 | 6c16107 | new base layers with the first-time floor, the carries at the top of event time and the held write at a core reset, and the memory's check derates | r32, SIGNOFF PASS, 18 of 18 steps |
 | 1.5 | 1f08bc9 | new base layers with each bank's logic in its own strip, and release 1.4's change in the RTL | r28, SIGNOFF PASS |
 | 1.4 | c0652a6 | release 1.3's layout with FREEZE and REVISION 2 as a metal-only ECO on its spares | r24, SIGNOFF PASS for `frc` and `frc_eco2` |
 | 1.3 | 789057e | new base layers with 41 spare-cell islands and release 1.2's change in the RTL | r22, SIGNOFF PASS |
